@@ -30,7 +30,9 @@ module cdr_hist (
   logic [7:1] valid_stage;
   logic [6:1] close_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the control registers stay one copy per lane: flat synthesis merged both lanes' copies,
+  // and a shared register then drove the two lanes from opposite sides of the core
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
       close_stage <= '0;
@@ -115,7 +117,7 @@ module cdr_hist (
   // row fields, odd bank on odd positions
   logic row_odd_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_odd_select <= 1'b0;
     end else begin
@@ -197,7 +199,7 @@ module cdr_hist (
   logic [9:0] window_hold [8];
   logic [9:0] accumulated [8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_data_valid <= 1'b0;
       restart <= 1'b0;
@@ -263,7 +265,7 @@ module cdr_hist (
   assign close = close_stage[3];
 
   // closing histogram until its store write, none before the first close
-  always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed_histogram <= '0;
       closed_valid <= 1'b0;

@@ -51,7 +51,8 @@ module cdr_picker (
   logic       close_stage [4:6];
   logic       enough_stage [4:6];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // one copy per lane, as in the histogram unit
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 3; n <= 6; n++) begin
         phase_stage[n] <= '0;

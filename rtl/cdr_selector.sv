@@ -42,7 +42,8 @@ module cdr_selector (
   assign late = word_held[{1'b1, phase}];
 
   // elastic buffer write, stamped with the handover cycle two cycles back
-  always_ff @(posedge clk or negedge rst_n) begin
+  // one copy per lane, as in the histogram unit
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_held <= 1'b0;
       eb_pin <= '0;
