@@ -1606,7 +1606,7 @@ module niihau_cdr_tb;
       end
     end
     probe = 0;
-    rst_n = 0;
+    rst_n = 1;
     ring_in = 0;
     ring_load = 0;
     test_mode = 0;
@@ -1669,7 +1669,10 @@ module niihau_cdr_tb;
                300000.0);
     join_none
 
-    // power-on reset
+    // power-on reset, a falling edge first, since two-state gate simulations start every
+    // flop at a random value and only an edge on rst_n clears those behind a closed gate
+    #(1.0);
+    rst_n = 0;
     #(RESET_NS + 100.0 + ($urandom % 5000) / 1000.0);
     rst_n = 1;
     repeat (RING_RESET_EDGES) @(posedge ring_clk);
