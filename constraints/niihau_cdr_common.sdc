@@ -17,13 +17,12 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
 # output handshake
 set_output_delay -clock out_fwd -max 4.5 [get_ports out_valid]
 set_output_delay -clock out_fwd -min 0.0 [get_ports out_valid]
-set_input_delay -clock out_clk -max 5.0 [get_ports out_ready]
-set_input_delay -clock out_clk -min 0.0 [get_ports out_ready]
 
-# The receiver launches out_ready from the out_fwd edge it sees, so the
-# same window is timed a second time from the out_fwd pin.
-set_input_delay -clock out_fwd -reference_pin [get_ports out_fwd] -max 5.0 -add_delay [get_ports out_ready]
-set_input_delay -clock out_fwd -reference_pin [get_ports out_fwd] -min 0.0 -add_delay [get_ports out_ready]
+# The receiver launches out_ready from the out_fwd edge that it sees, so its
+# window counts from the out_fwd pin like those of the outputs, and not from
+# the out_clk pin two pad delays earlier.
+set_input_delay -clock out_fwd -max 5.0 [get_ports out_ready]
+set_input_delay -clock out_fwd -min 0.0 [get_ports out_ready]
 
 # chip reset
 set reset_synchronizers [get_pins -hierarchical {*u_reset_sync_*.stage*/RESET_B}]

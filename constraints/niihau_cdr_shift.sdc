@@ -8,7 +8,8 @@ set_clock_uncertainty -setup 1.5 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # mode straps
-# the tester holds test_mode and scan_en high and rst_n released while it shifts
+# The tester holds test_mode and scan_en high and rst_n released while it
+# shifts. test_mode also holds the FIFO port B multiplexer on out_clk.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
@@ -31,6 +32,15 @@ set_output_delay -clock out_clk -max 22.0 [get_ports {out_data[6]}]
 set_output_delay -clock out_clk -min 0.0 [get_ports {out_data[6]}]
 set_output_delay -clock ring_clk -max 22.0 [get_ports {out_data[7]}]
 set_output_delay -clock ring_clk -min 0.0 [get_ports {out_data[7]}]
+
+# scan inputs into the probe synchronizers
+set scan_in [get_ports {probe[0] probe[1] probe[2] probe[3] probe[4] probe[5] probe[6] probe[7]}]
+set first_stages [get_pins -hierarchical {*u_probe_sync.stage1*/D}]
+
+# The first stage of each probe synchronizer samples its pin asynchronously,
+# and in shift its only load, the D input of the second stage, is deselected
+# by scan_en. Hold from the scan inputs is left untimed there, setup is not.
+set_false_path -hold -from $scan_in -to $first_stages
 
 # other probes
 set probes {}
