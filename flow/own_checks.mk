@@ -1,0 +1,58 @@
+# targets of the specification that the sign-off command does not measure
+OWN_DB      ?= $(FLOW_DIR)/final.odb
+OWN_REPORTS ?= $(FLOW_DIR)/reports/own
+OWN_SDC_DIR ?= constraints
+OWN_MODES   ?= func shift memtest
+OWN_CORNERS ?= slow fast
+OWN_THREADS ?= 2
+# seconds, a session that runs longer fails
+OWN_TIMEOUT ?= 3600
+OWN_CHECK   := env OWN_TIMEOUT=$(OWN_TIMEOUT) sh scripts/own_check.sh
+
+# parasitics for each corner, extracted or estimated in the session when empty
+OWN_SPEF_slow ?=
+OWN_SPEF_fast ?=
+
+INSERTION_DB    ?= $(OWN_DB)
+INSERTION_LIMIT ?= 3.5
+SLEW_DB         ?= $(OWN_DB)
+LAYOUT_DB       ?= $(OWN_DB)
+SPARE_PREFIX    ?= spare_
+SPARE_MIN_PCT   ?= 2
+DECAP_MAX_GAP   ?= 20
+
+.PHONY: insertion-delay clock-slew layout-targets own-checks
+
+# Each mode and corner gets an openroad session of its own, because with two corners
+# loaded a forwarded clock's latency mixes them.
+clock_sessions = status=0; \
+  $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),\
+  env CLOCK_CHECK=$(1) CLOCK_DB=$(2) CLOCK_MODE=$(mode) CLOCK_CORNER=$(corner) \
+  CLOCK_SDC=$(OWN_SDC_DIR)/$(DESIGN)_$(mode).sdc CLOCK_SPEF=$(OWN_SPEF_$(corner)) \
+  CLOCK_LIMIT=$(INSERTION_LIMIT) CLOCK_THREADS=$(OWN_THREADS) CLOCK_WORK=$(OWN_REPORTS) \
+  $(OWN_CHECK) $(1) $(OWN_REPORTS)/$(1)_$(mode)_$(corner).log $(OPENROAD) scripts/clock_report.tcl \
+  || status=1;)) exit $$status
+
+insertion_delay = $(call clock_sessions,insertion-delay,$(INSERTION_DB))
+clock_slew = $(call clock_sessions,clock-slew,$(SLEW_DB))
+layout_targets = $(OWN_CHECK) layout-targets $(OWN_REPORTS)/layout-targets.log \
+  $(PYTHON_DB) scripts/layout_targets.py $(LAYOUT_DB) --spare-prefix $(SPARE_PREFIX) \
+  --spare-min-pct $(SPARE_MIN_PCT) --decap-max-gap-um $(DECAP_MAX_GAP)
+
+insertion-delay:
+	@$(insertion_delay)
+
+clock-slew:
+	@$(clock_slew)
+
+layout-targets:
+	@$(layout_targets)
+
+# every check runs, and the first miss does not stop the others
+own-checks:
+	@status=0; \
+	( $(insertion_delay) ) || status=1; \
+	( $(clock_slew) ) || status=1; \
+	( $(layout_targets) ) || status=1; \
+	if [ $$status -ne 0 ]; then echo "own-checks: FAIL"; exit 1; fi; \
+	echo "own-checks: pass"
