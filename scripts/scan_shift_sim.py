@@ -159,9 +159,17 @@ def export(database, work):
             chain["error"] = f"flops on {', '.join(chain['clocks'])}"
         chained |= members
 
-    scan_flops = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName() in scan_masters]
-    loose = [name for name in scan_flops if name not in chained]
-    result["scan_flops"] = len(scan_flops)
+    # a spare scan flop has its scan enable on a tie cell and belongs to no chain
+    def tied_off(inst):
+        net = inst.findITerm("SCE").getNet()
+        driver = net.getFirstOutput() if net is not None else None
+        return driver is not None and driver.getInst().getMaster().getName().startswith("sg13g2_tie")
+
+    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName() in scan_masters]
+    spares = [inst.getName() for inst in scan_flops if inst.getName() not in chained and tied_off(inst)]
+    loose = [inst.getName() for inst in scan_flops if inst.getName() not in chained and not tied_off(inst)]
+    result["scan_flops"] = len(scan_flops) - len(spares)
+    result["spares"] = len(spares)
     if loose:
         result["errors"].append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
 
@@ -263,7 +271,8 @@ def main():
         print(tail(f"{work}/export.log"))
         return fail("netlist or chain trace not written")
     trace = json.load(open(f"{work}/chains.json"))
-    print(f"netlist and chain trace: {time.time() - start:.0f} s, {trace['scan_flops']} scan flops")
+    print(f"netlist and chain trace: {time.time() - start:.0f} s, {trace['scan_flops']} scan flops"
+          f"{', ' + str(trace['spares']) + ' spare scan flops with scan enable tied off' if trace['spares'] else ''}")
 
     stitched = {}
     if args.stitch_log:

@@ -20,6 +20,8 @@ CLOCK_TO_Q = 0.1
 CLOCK_PATH = re.compile(r"(\((?:pos|neg)edge CLK => \(Q(?:_N)? : D\)\)) = \(0\.0,0\.0\);")
 
 FLOP = re.compile(r"^\s*(sg13g2_s?df\w+)\s", re.M)
+CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
 
 def fail(message):
@@ -81,6 +83,23 @@ def main():
     counts = ", ".join(f"{count} {cell}" for cell, count in sorted(flops.items()))
     paths = delayed_cells(models[0], out / "sg13g2_stdcell_delayed.v")
     models[0] = out / "sg13g2_stdcell_delayed.v"
+
+    # cells from outside the kit, such as the bond pads of a layout netlist, only load their nets
+    text = netlist.read_text()
+    modeled = set()
+    for path in models:
+        modeled |= set(re.findall(r"^\s*module\s+(\w+)", path.read_text(errors="replace"), re.M))
+    defined = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+    stubs = []
+    for cell in sorted(set(CELL.findall(text)) - modeled - defined - KEYWORDS):
+        if cell.startswith("sg13g2_") or cell.startswith("RM_IHPSG13"):
+            fail(f"no kit model for {cell}")
+        pins = sorted(set(re.findall(r"\.(\w+)\s*\(", " ".join(re.findall(rf"^\s*{cell}\s+\S+\s*\(([^;]*)\);", text, re.M)))))
+        stubs.append(f"module {cell} ({', '.join(pins)});\n" + "".join(f"  input {pin};\n" for pin in pins) + "endmodule\n")
+    if stubs:
+        (out / "stubs.v").write_text("\n".join(stubs))
+        models.append(out / "stubs.v")
+        print(f"xcheck: {len(stubs)} cells outside the kit taken as loads")
     print(f"xcheck: flops {counts}")
     print(f"xcheck: clock-to-Q {CLOCK_TO_Q} ns on {paths} specify paths of the cell models")
 

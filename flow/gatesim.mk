@@ -1,0 +1,36 @@
+# gate-level checks on the final netlist and database
+GATESIM_DIR      ?= build/gatesim
+FINAL_ODB        ?= $(FLOW_DIR)/final.odb
+FINAL_NETLIST    ?= $(FLOW_DIR)/final.v
+MEMTEST_NETLIST  ?= $(FINAL_NETLIST)
+MEMTEST_DAMAGE   ?= F1:B_DOUT:5
+IDLE_POWER_DB    ?= $(FINAL_ODB)
+IDLE_POWER_LIMIT ?= 15
+GATE_CHECKS      := memtest-sim scan-sim-final xcheck-final idle-power
+
+.PHONY: gate-checks $(GATE_CHECKS)
+
+# memory test through the register ring, then again with one macro output bit held at 0
+memtest-sim: $(MEMTEST_NETLIST)
+	python3 scripts/memtest_sim.py $(MEMTEST_NETLIST) --work $(GATESIM_DIR)/memtest --damage $(MEMTEST_DAMAGE)
+
+scan-sim-final: $(FINAL_ODB)
+	python3 scripts/scan_shift_sim.py $(FINAL_ODB) --work $(GATESIM_DIR)/scan_final \
+	  $(if $(wildcard $(SCAN_SIM_STITCH_LOG)),--stitch-log $(SCAN_SIM_STITCH_LOG))
+
+xcheck-final: $(FINAL_NETLIST)
+	python3 scripts/xcheck.py $(FINAL_NETLIST) --out $(GATESIM_DIR)/xcheck_final
+
+# standard-cell power with capture disarmed, in percent of the peak workload's
+idle-power: $(IDLE_POWER_DB)
+	python3 scripts/idle_power.py $(IDLE_POWER_DB) --work $(GATESIM_DIR)/idle_power --limit $(IDLE_POWER_LIMIT)
+
+# every check runs, also after one has failed
+gate-checks:
+	@passed=0; failed=0; \
+	for check in $(GATE_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "gate-checks: $$check failed"; fi; \
+	done; \
+	echo "gate-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
