@@ -8,8 +8,8 @@ OPENROAD  := openroad -no_init -no_splash -exit
 PYTHON_DB := openroad -no_splash -python -exit
 
 export DESIGN KIT PLATFORM_DIR THREADS FLOW_DIR RTL_FILES
-export LEF_FILES SLOW_CELL_LIB SLOW_LIBS FAST_LIBS SDC_FUNC IMAGE_LAYERS
-export $(filter SYNTH_% FLOORPLAN_% MACRO_% SCAN_% PDN_% PLACE_% CHECK_%,$(.VARIABLES))
+export LEF_FILES SLOW_CELL_LIB SLOW_LIBS FAST_LIBS SDC_FUNC SDC_SHIFT IMAGE_LAYERS
+export $(filter SYNTH_% FLOORPLAN_% MACRO_% SCAN_% SPARE_% PDN_% PLACE_% CHECK_%,$(.VARIABLES))
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan scan macros pdn global place check-floorplan ci-flow clean-flow FORCE
@@ -116,8 +116,8 @@ clean-flow:
 # continuous integration
 CI_DIR     := build/ci
 CI_STEPS   := ci-function ci-model ci-flow ci-early
-SIGNOFF    := signoff run signoff/niihau_cdr.toml
-CI_CHECKS  ?= lock,design,bench,mutants
+SIGNOFF    := signoff run signoff/niihau_cdr.toml -D flow=$(FLOW_DIR)
+CI_CHECKS  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci $(CI_STEPS)
 
@@ -139,7 +139,28 @@ ci-model:
 ci-early: $(FLOW_DIR)/placed.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/placed.odb -j 8 --out $(CI_DIR)/early
 
+# sign-off: the chip from the checkout to the final GDS, then the sign-off command and the
+# project's own checks, each run even when an earlier one fails
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_STEPS := signoff-run check-floorplan own-checks gate-checks
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff: $(FLOW_DIR)/final.gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(FLOW_DIR)/final.gds
+	$(SIGNOFF) -j $(SIGNOFF_JOBS)
+
 # later stages and own checks
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/xcheck.mk
+-include flow/own_checks.mk
+-include flow/gatesim.mk

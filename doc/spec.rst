@@ -664,22 +664,23 @@ A_std = 0.573 mm² without synthesis buffers, and with the floorplan's own
 count (cells after buffer removal, tie and keep cells, 0.581 mm²) the core is
 (0.536 + 0.581) / 0.55 = 2.03 mm², 1,425.12 x 1,425.06 um after rounding to
 the row and site grid, at 54.99% utilization (runs record "Placement of the
-trial netlist").
+trial netlist"). With one control register per lane kept apart (runs record
+"Macro bands against global-route overflow") the count is 0.585 mm², and the
+core is 1,428.48 x 1,428.84 um at 54.96%.
 
 The die is the core plus 0.68 mm, for the seal ring (70 um), bond pads (70 um),
-pads (180 um) and core ring space (20 um) on both sides, so 2,106 um square. A side then holds 1.77 mm of pad
-ring between the 180 um corners, of which 16 pads of 80 um take 1.28 mm, and
-the remaining 0.49 mm takes I/O fillers, one beside every supply pad
-(design review, finding R6).
+pads (180 um) and core ring space (20 um) on both sides, so 2,110 um square. A
+side then holds 1.77 mm of pad ring between the 180 um corners, of which 16
+pads of 80 um take 1.28 mm, and the remaining 0.49 mm takes I/O fillers, one
+beside every supply pad (design review, finding R6).
 
 The plan's macro row of a 64x64 beside a 256x48 is 784.48 + 596.48 =
-1,380.96 um wide, 1,460.96 um with 20 um halos on both sides and between, and
-1,510.96 um with the 50 um west row beside it. The 55% outline reaches that
-width only for A_std of at least 0.55 x 1.511² - 0.536 = 0.72 mm², and the
-first synthesis gives 0.58 mm², so the rows are rearranged and the utilization
-target is kept (design review, finding R6). Every 64x64 and 256x48 stands in
-one column against the west edge row, and the FIFO pair stands at the east
-centre:
+1,380.96 um wide. It fits the 1,428 um core only flush with the west core edge
+and with the two halos touching, and a 64x64 beside a FIFO macro (1,487.31 um)
+fits nowhere. No vertical layer passes a macro, because Metal1 to Metal4 are
+blocked there and Metal5 runs horizontally and carries the straps. The macros
+are therefore arranged so that none has logic on both sides that talks across
+it:
 
 .. list-table:: Macro placement (core from x = 340.32, y = 340.20 um)
    :header-rows: 1
@@ -691,67 +692,66 @@ centre:
      - Pins face
    * - E0, lane 0 even bank
      - R0
-     - 410.4, 1629.2
+     - 340.32, 1632.96
      - down, the lane 0 channel
+   * - H0, lane 0 epoch store
+     - R0
+     - 1164.48, 1580.04
+     - down, the lane 0 channel's open east end
    * - O0, lane 0 odd bank
      - MX
-     - 410.4, 1413.7
+     - 410.40, 1398.60
      - up, the lane 0 channel
-   * - H0, lane 0 epoch store
-     - MX
-     - 410.4, 1194.5
-     - up, toward O0 and the lane logic
    * - F0, FIFO upper half
      - R0
-     - 1042.6, 1111.3
-     - down, the FIFO channel
+     - 410.40, 1220.94
+     - down, the middle of the core
    * - F1, FIFO lower half
      - MX
-     - 1042.6, 858.1
-     - up, the FIFO channel
-   * - H1, lane 1 epoch store
-     - R0
-     - 410.4, 790.0
-     - down, toward O1 and the lane logic
+     - 410.40, 752.22
+     - up, the middle of the core
    * - O1, lane 1 odd bank
      - R0
-     - 410.4, 627.5
+     - 410.40, 646.38
      - down, the lane 1 channel
+   * - H1, lane 1 epoch store
+     - MX
+     - 1164.48, 412.02
+     - up, the lane 1 channel's open east end
    * - E1, lane 1 even bank
      - MX
-     - 410.4, 412.0
+     - 340.32, 412.02
      - up, the lane 1 channel
 
-Each lane's banks face each other across a channel of 151 um, each epoch store
-lies 100 um from its inner bank, and the FIFO macros face a channel of 116 um.
-The width of 1,425 um holds the west row (50 um), a halo, a 64x64 (784.48 um)
-and 230 um of logic east of it. The elastic buffers and the framer fill the
-centre between the epoch stores, and the serializer sits at the east pads.
+Each lane's even bank and epoch store share the band along the north or south
+edge rows, and the odd bank faces them across a lane channel of 170 um, so one
+region holds the lane's histogram logic and opens to the east. Each FIFO macro
+stands back to back with an odd bank, 40 um away, and the FIFO pair faces
+across the 332 um middle of the core, where the elastic buffers, the framer and
+the FIFO logic sit. The middle opens to the east pads and the serializer.
 
 Placement
 ---------
 
 Rows of standard cells about 50 um deep run along the north, south and west
 core edges and hold the probe synchronizers, the clock root gates and the
-reset synchronizers next to their pads (design review, finding R7). No pad
-wire crosses a macro, because Metal5 runs horizontally and carries the straps
-over the macros, and Metal1 to Metal4 are blocked there. Pad wires reach the
-core through the rows, the gaps between macros and the halos. The north probes
-of lane 1 run about 1.2 mm as single registered wires.
-
-Each lane's two 64x64 banks face each other across a channel of about 150 um
-that holds the lane core. One bank lies along the edge row, and the 256x48
-lies beyond the inner bank with its pins toward the lane's epoch logic. The
-elastic buffers and the framer sit between the two lanes, because a selector
-write needs about ten wires while the framer reads 32 fill counts and 60 bits
-of each buffer. The FIFO macros face a channel with the FIFO logic, and the
-serializer sits at the east pads.
+reset synchronizers next to their pads (design review, finding R7). Behind the
+north and south bands only those pad cells stand, under soft placement
+blockages, and their wires reach the core through the 40 um between the even
+bank and the epoch store of each band.
 
 Macros keep a halo of at least 20 um, and channels with pins on both sides are
 at least 100 um wide. Macros are placed in R0 or MX only, so their Metal4
 supply pins run upright and cross the Metal5 straps, and every macro's pin
 edge faces the logic that uses it. The exact coordinates are set by the
 floorplan script.
+
+Spare gates are placed after the clock tree in 168 groups on a square grid of
+75.6 um, each of 12 gates (two nand2, two nor2, two inv, buf_2, buf_4, mux2,
+a21oi, o21ai and xor2) with their inputs tied low, 2.45% of the cell area
+then. They carry no flop, because a spare flop needs a clock, and a clock pin
+added to the built tree breaks its fanout limit. Decap cells fill the free
+rows before detailed routing.
 
 Clock trees
 -----------

@@ -10,10 +10,12 @@ CTS_FORWARD_PIN      := u_pad_out_fwd/c2p
 CTS_FORWARD_SOURCE   := u_pad_out_clk/p2c
 CTS_BUFFERS          := sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER      := sg13g2_buf_16
+CTS_ROOT_GATES       := u_core.u_gate_*.u_gate
 CTS_CLUSTER_SIZE     := 8
 CTS_CLUSTER_DIAMETER := 60
 CTS_BUF_DISTANCE     := 200
 CTS_ROUTING_LAYERS   := Metal2-Metal5
+CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
 CTS_SETUP_MARGIN     := 0.0
 # 0.03 ns left no hold slack at sign-off on this kit
 CTS_HOLD_MARGIN      := 0.08
@@ -24,10 +26,17 @@ ROUTE_ADJUSTMENTS   := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 ROUTE_DIODE         := sg13g2_antennanp
 ROUTE_DECAP_CELLS   := sg13g2_decap_8 sg13g2_decap_4
 ROUTE_FILL_CELLS    := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-ROUTE_CONGESTION_ITERATIONS := 30
+ROUTE_CONGESTION_ITERATIONS := 20
+# 1 leaves the last few overflows to the detailed router, which the global-route report
+# then lists; 0 stops the flow on any
+ROUTE_ALLOW_CONGESTION      := 1
 ROUTE_ANTENNA_ITERATIONS := 5
 ROUTE_ANTENNA_MARGIN     := 30
 ROUTE_END_ITERATION      := 64
+
+# routed-database repair
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN  := 0.05
 
 # final layout
 GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
@@ -37,54 +46,80 @@ GDS_MAP   := $(PLATFORM_DIR)/sg13g2.map
 # bit-cell kit cells that stay empty after the merge, as the platform allows them
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-# the detailed router shares the machine, so the later stages keep to six threads
-BACKEND_THREADS := 6
+# seal ring and fill on the streamed layout: macros and the pad ring kept out whole, fill
+# squares (size, step) on one grid from the die's origin, each metal brought to 45%
+GDS_FILL_BLOCKS     := RM_IHPSG13_|sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad
+GDS_FILL_MARGIN     := 1.2
+GDS_FILL_SEAL_SPACE := 2
+GDS_FILL_SPACE      := 0.6
+GDS_FILL_DENSITY    := 0.45
+GDS_FILL_FRONT      := 4.96:4.56:5.76 2.4:2.0:3.2 1.4:1.0:2.2
+GDS_FILL_METALS     := Metal1:4:0.64 Metal2:4:0.64 Metal3:4:0.64 Metal4:4:0.64 Metal5:4:0.64
 
-export $(filter CTS_% ROUTE_% GDS_% BACKEND_THREADS,$(.VARIABLES))
+# the later stages keep to eight threads, since runs repeat exactly only at one count
+BACKEND_THREADS := 8
 
-.PHONY: cts global_route route final
+export $(filter CTS_% ROUTE_% ECO_% GDS_% BACKEND_THREADS,$(.VARIABLES))
+
+.PHONY: cts global_route route eco final
 
 # clock tree and timing repair
 cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.record: $(FLOW_DIR)/placed.odb FORCE
 	$(call record,CTS_% PLACE_DONT_USE PLACE_ROUTING_LAYERS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/cts.tcl flow/cts_repair.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
+	  flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
 	  $(FLOW_DIR)/placed.odb)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
 	$(call step,cts,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts.tcl)
 	$(call step,cts_repair,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts_repair.tcl)
+	$(call step,shift_repair,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/shift_repair.tcl)
 
 # SRAM pin diodes, global routing, antenna repair and decap
 global_route: $(FLOW_DIR)/global_route.odb
 
 $(FLOW_DIR)/global_route.record: $(FLOW_DIR)/cts.odb FORCE
-	$(call record,ROUTE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/global_route.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
-	  $(FLOW_DIR)/cts.odb)
+	$(call record,ROUTE_% SPARE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
+	  flow/spares.py flow/global_route.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) \
+	  $(wildcard constraints/*.sdc) $(FLOW_DIR)/cts.odb)
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.record
+	$(call step,spares,env SPARE_INPUT=cts SPARE_OUTPUT=cts_spares $(PYTHON_DB) flow/spares.py)
 	$(call step,global_route,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/global_route.tcl)
 
-# detailed routing and fill
-route: $(FLOW_DIR)/final.odb
+# detailed routing
+route: $(FLOW_DIR)/routed.odb
 
 $(FLOW_DIR)/route.record: $(FLOW_DIR)/global_route.odb FORCE
-	$(call record,ROUTE_% SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/route.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
-	  $(FLOW_DIR)/global_route.odb)
+	$(call record,ROUTE_% BACKEND_THREADS,flow/route.tcl flow/libs.tcl $(FLOW_DIR)/global_route.odb)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.record
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.record
 	$(call step,route,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
+
+# timing repair on the routed database, fill and the final views
+eco: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
+	$(call record,ECO_% ROUTE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
+	  flow/eco.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
+	  $(FLOW_DIR)/routed.odb)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.record
+	$(call step,eco,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 
 # layout stream
 final: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/final.record: $(FLOW_DIR)/final.odb FORCE
-	$(call record,GDS_%,flow/gds.sh $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def)
+	$(call record,GDS_%,flow/gds.sh flow/gds_finish.py $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.record
 	$(call step,gds,flow/gds.sh)
+	$(call step,gds_finish,env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  THREADS=$(BACKEND_THREADS) klayout -n sg13g2 -zz -rd in_gds=$(FLOW_DIR)/final_stream.gds \
+	  -rd in_def=$(FLOW_DIR)/final.def -rd out_file=$(FLOW_DIR)/final.gds -r flow/gds_finish.py)
 
 .DEFAULT_GOAL := $(backend_goal)

@@ -21,7 +21,8 @@ FAST_LIBS     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
 # constraints
-SDC_FUNC ?= constraints/niihau_cdr_func.sdc
+SDC_FUNC  ?= constraints/niihau_cdr_func.sdc
+SDC_SHIFT ?= constraints/niihau_cdr_shift.sdc
 
 # synthesis
 # the delay script maps for speed, the default one left paths 1.25 ns slower on this kit
@@ -63,9 +64,7 @@ FLOORPLAN_PADS_EAST  := out_data[7] out_data[6] out_data[5] out_data[4] IOVSS VS
 
 # macros
 MACRO_HALO         := 20
-MACRO_LANE_CHANNEL := 150
-MACRO_FIFO_CHANNEL := 120
-MACRO_BANK_GAP     := 100
+MACRO_LANE_CHANNEL := 170
 MACRO_LANE_PATTERN := lane\D*(\d)
 MACRO_EVEN_PATTERN := even
 
@@ -97,6 +96,16 @@ PDN_SRAM_WIDTH   := 2.0
 PDN_SRAM_PITCH   := 10.0
 PDN_SRAM_SPACING := 2.0
 PDN_SRAM_OFFSET  := 2.0
+
+# spare gates, in groups on a square grid, placed after the clock tree; 2.5% of the cell area
+# then, since the repairs before routing still add cells
+SPARE_CELLS       := sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_inv_2:2 sg13g2_buf_2:1 sg13g2_buf_4:1 \
+                     sg13g2_mux2_1:1 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 sg13g2_xor2_1:1
+SPARE_TIE_LO      := sg13g2_tielo L_LO
+SPARE_TIE_HI      := sg13g2_tiehi L_HI
+SPARE_TIE_LOADS   := 8
+SPARE_AREA_PCT    := 2.5
+SPARE_FLOP_CLOCK  :=
 
 # placement
 # below the feasible density (0.74 after scan), so the placer spreads the cells evenly

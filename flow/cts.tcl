@@ -9,6 +9,38 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 estimate_parasitics -placement
 
+# Each root clock gate drives one strong buffer at its side, and the tree grows from that
+# buffer. Driven straight from the weak gate output, the tree's root at the centre of its
+# sinks cost 1.3 ns at the slow corner.
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(CTS_ROOT_GATES) [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  set root_net [odb::dbNet_create $block "[$net getName]_root"]
+  $root_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] "[$inst getName]_root"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $root_net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
 # The tree is built from the pads' core side. From the ports, the builder would take the pad
 # cells as sinks of the board nets, so each clock is moved to its pad output for this step
 # and the constraints are read again after it. The forwarded clock is left out meanwhile.
@@ -27,7 +59,6 @@ foreach clock [all_clocks] {
 # out_clk also drives the out_fwd pad. The builder would trace through that pad onto the
 # board net, and its latency balancing crashes on it, so the pad is taken off the clock for
 # this step and joins the pad's own output again afterwards, ahead of every tree buffer.
-set block [ord::get_db_block]
 set forward_pin [$block findITerm $::env(CTS_FORWARD_PIN)]
 set forward_source [$block findITerm $::env(CTS_FORWARD_SOURCE)]
 $forward_pin disconnect

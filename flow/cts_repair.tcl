@@ -2,6 +2,42 @@ source flow/libs.tcl
 source flow/timing_summary.tcl
 read_stage cts_tree
 
+# The builder delays each SRAM clock to the registers' latency with a chain of delay buffers,
+# and the memory-test input of the port B multiplexer too. An SRAM input then needs about
+# 0.37 ns of hold at the fast corner, which costs a hold buffer on every macro input. The
+# chains that lead only to SRAM clock pins or to the multiplexer go, so that the macros are
+# clocked early: their read data gains the same time, and their inputs have ns to spare.
+proc leads_to_macros {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set name [$load getName]
+    if {[[$load getMaster] isBlock] || $name eq $::env(CTS_EARLY_MUX) || [string match clkload* $name]} {
+      continue
+    }
+    if {[regexp {^(clkbuf|delaybuf)} $name]} {
+      if {[leads_to_macros [[$load findITerm X] getNet]]} {
+        continue
+      }
+    }
+    return 0
+  }
+  return 1
+}
+
+set early_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [leads_to_macros [[$inst findITerm X] getNet]]} {
+    lappend early_buffers [$inst getName]
+  }
+}
+puts "cts: [llength $early_buffers] delay buffers removed ahead of SRAM clocks and the port B multiplexer"
+if {[llength $early_buffers]} {
+  remove_buffers {*}$early_buffers
+}
+
 # the constraints again, now with propagated clocks
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

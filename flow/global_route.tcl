@@ -1,6 +1,6 @@
 source flow/libs.tcl
 source flow/timing_summary.tcl
-read_stage cts
+read_stage cts_spares
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -46,6 +46,18 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
+# The board nets join each chip pin, its bond pad and its pad cell by abutment, inside the
+# pad ring where no track is free. Marked special, the routers leave them as they are.
+set board_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+    $net setSpecial
+    incr board_nets
+  }
+}
+puts "board nets joined by abutment: $board_nets"
+
 # Crowding Metal2 slows the detailed router most, so the lower layers keep more room free.
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
 foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
@@ -54,7 +66,9 @@ foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
 }
 
 set reports $::env(FLOW_DIR)/reports
-global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $reports/route_congestion.rpt -verbose
+set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $reports/route_congestion.rpt \
+  -verbose {*}$congestion
 estimate_parasitics -global_routing
 report_timing_summary global_route
 
@@ -63,9 +77,9 @@ repair_antennas $::env(ROUTE_DIODE) -iterations $::env(ROUTE_ANTENNA_ITERATIONS)
   -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
 check_antennas -report_file $reports/global_route_antennas.txt
 
-# Decap goes in before detailed routing, so that the router sees its Metal1. Placed after it
-# as fill, it breaks the Metal1 spacing rule next to the wires.
-filler_placement -prefix DECAP_ $::env(ROUTE_DECAP_CELLS)
+# Decap and fill go in before detailed routing, so that the router sees their Metal1. Decap
+# placed after it breaks the Metal1 spacing rule next to the wires.
+filler_placement -prefix DECAP_ $::env(ROUTE_DECAP_CELLS) $::env(ROUTE_FILL_CELLS)
 global_connect
 check_placement -verbose
 

@@ -14,8 +14,6 @@ dbu = block.getDbUnitsPerMicron()
 halo = float(os.environ["MACRO_HALO"])
 edge_rows = float(os.environ["FLOORPLAN_EDGE_ROWS"])
 lane_channel = float(os.environ["MACRO_LANE_CHANNEL"])
-fifo_channel = float(os.environ["MACRO_FIFO_CHANNEL"])
-bank_gap = float(os.environ["MACRO_BANK_GAP"])
 
 core = block.getCoreArea()
 core_x0, core_y0, core_x1, core_y1 = (value / dbu for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
@@ -76,20 +74,24 @@ def height(key):
     return size(macros[key])[1]
 
 
-# lane 0 runs along the north rows and lane 1 along the south rows, each bank pair facing
-# across its lane channel. Each 256x48 sits under its inner bank, facing it, beside a FIFO
-# macro, and the FIFO pair faces its logic across the centre channel. R0 has the pins on
-# the lower edge, MX on the upper one.
+# Each lane's three macros face one channel: the even bank and the epoch store share the
+# band along the north rows (lane 0) or the south rows (lane 1), the even bank flush with the
+# west core edge and their halos touching, so that no row is left between them, and the odd
+# bank faces them across the lane channel. A lane's histogram logic then sits in one region,
+# never on both sides of a macro, where no vertical layer passes. Each FIFO macro stands back
+# to back with an odd bank, and the pair faces across the middle of the core, where the
+# buffers, the framer and the serializer are open to the east. R0 has the pins on the lower
+# edge, MX on the upper one.
 places = {
-    "E0": ("R0", west, top - height("E0")),
-    "E1": ("MX", west, bottom),
-    "F0": ("R0", core_x1 - halo - width("F0"), middle + fifo_channel / 2),
-    "F1": ("MX", core_x1 - halo - width("F1"), middle - fifo_channel / 2 - height("F1")),
+    "E0": ("R0", core_x0, top - height("E0")),
+    "H0": ("R0", core_x0 + width("E0") + 2 * halo, top - height("H0")),
+    "E1": ("MX", core_x0, bottom),
+    "H1": ("MX", core_x0 + width("E1") + 2 * halo, bottom),
 }
 places["O0"] = ("MX", west, places["E0"][2] - lane_channel - height("O0"))
 places["O1"] = ("R0", west, bottom + height("E1") + lane_channel)
-places["H0"] = ("MX", west, places["O0"][2] - bank_gap - height("H0"))
-places["H1"] = ("R0", west, places["O1"][2] + height("O1") + bank_gap)
+places["F0"] = ("R0", west, places["O0"][2] - 2 * halo - height("F0"))
+places["F1"] = ("MX", west, places["O1"][2] + height("O1") + 2 * halo)
 
 boxes = {}
 for key, (orient, x, y) in places.items():
@@ -104,9 +106,10 @@ for key, (orient, x, y) in places.items():
     boxes[key] = (x, y, x + macro_width, y + macro_height)
     print(f"macros: {key} {inst.getName()} {orient} at ({x:.2f}, {y:.2f})")
 
-# legality: inside the core clear of the edge rows, a halo apart, pin edges facing across 100 um at least
+# legality: inside the core clear of the north and south edge rows, a halo apart, pin edges
+# facing across 100 um at least
 for key, (x0, y0, x1, y1) in boxes.items():
-    if x0 < west - 1e-3 or y0 < bottom - 1e-3 or y1 > top + 1e-3 or x1 > core_x1 - halo + 1e-3:
+    if x0 < core_x0 - 1e-3 or y0 < bottom - 1e-3 or y1 > top + 1e-3 or x1 > core_x1 + 1e-3:
         sys.exit(f"macros: {key} leaves the core or enters the edge rows, the rows must be rearranged")
 for first in boxes:
     for second in boxes:
@@ -117,4 +120,14 @@ for first in boxes:
         if first < second and a[0] < b[2] and b[0] < a[2] and places[upper][0] == "R0" and places[lower][0] == "MX" \
                 and boxes[upper][1] - boxes[lower][3] < 100:
             sys.exit(f"macros: the pin edges of {upper} and {lower} face across less than 100 um")
+# the edge rows behind the band macros keep their pad cells but take no other logic, whose
+# wires would have to cross the band
+for key in ("E0", "H0", "E1", "H1"):
+    x0, y0, x1, y1 = boxes[key]
+    y0, y1 = (y1 + halo, core_y1) if key.endswith("0") else (core_y0, y0 - halo)
+    x0, x1 = max(x0 - halo, core_x0), min(x1 + halo, core_x1)
+    blockage = odb.dbBlockage_create(block, *(int(round(value * dbu)) for value in (x0, y0, x1, y1)))
+    blockage.setSoft()
+    print(f"macros: soft blockage behind {key} from ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
+
 odb.write_db(db, f"{flow_dir}/macros_placed.odb")

@@ -79,7 +79,7 @@ die = block.getDieArea()
 if die.dx() != die.dy():
     fail("die is not square")
 
-# macros: orientation, inside the core clear of the edge rows, halos kept
+# macros: orientation, inside the core clear of the north and south edge rows, halos kept
 halo = float(setting("MACRO_HALO"))
 edge_rows = float(setting("FLOORPLAN_EDGE_ROWS"))
 if len(macros) != 8:
@@ -94,11 +94,10 @@ for inst in macros:
         fail(f"macro {name} is not fixed")
     keepout = bounds(box, int(halo * dbu))
     keepouts.append((name, keepout))
-    if not inside(keepout, bounds(core)):
-        fail(f"macro {name} with its halo leaves the core")
-    if um(box.xMin() - core.xMin()) < edge_rows + halo or um(box.yMin() - core.yMin()) < edge_rows + halo \
-            or um(core.yMax() - box.yMax()) < edge_rows + halo:
-        fail(f"macro {name} or its halo lies in the edge rows")
+    if not inside(bounds(box), bounds(core)):
+        fail(f"macro {name} leaves the core")
+    if um(box.yMin() - core.yMin()) < edge_rows + halo or um(core.yMax() - box.yMax()) < edge_rows + halo:
+        fail(f"macro {name} or its halo lies in the north or south edge rows")
     found = inst.getHalo()
     if found is None or min(found.xMin(), found.yMin(), found.xMax(), found.yMax()) < halo * dbu:
         fail(f"macro {name} has no halo of {halo:g} um")

@@ -1,10 +1,14 @@
 include = "signoff/niihau_cdr.limits.toml"
 design = "design.json"
 
+# the flow's stage folder, FLOW_DIR of the Makefile
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # modes
 [[mode]]
@@ -144,3 +148,8 @@ reason = "scan flops and chain stitching are added after synthesis, with scan-in
 
 [power]
 workload = "test=workload"
+
+# The extra rules of the kit's deck take over an hour on this die, and a release leaves
+# them out above 10,000 cells as well.
+[decks]
+extra_rules = false

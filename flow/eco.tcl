@@ -1,0 +1,103 @@
+source flow/libs.tcl
+source flow/timing_summary.tcl
+read_stage routed
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(PLACE_DONT_USE)
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+# parasitics from the routed wires
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $::env(FLOW_DIR)/$name.spef
+  read_spef $::env(FLOW_DIR)/$name.spef
+}
+extract routed
+report_timing_summary routed
+
+# pins of every net, to find the nets that the repair touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set failing 0
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    incr failing [llength [find_timing_paths -corner $corner -path_delay $delay -slack_max 0.0 \
+      -group_path_count 1 -endpoint_path_count 1]]
+  }
+}
+puts "eco: [expr {$failing ? {timing misses, repairing} : {timing met, no repair}}]"
+
+if {$failing} {
+  set before [net_pins]
+  remove_fillers
+  set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
+  foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
+    lassign [split $adjustment :] layer value
+    set_global_routing_layer_adjustment $layer $value
+  }
+  global_route -start_incremental
+
+  # setup first, then hold with the setup margin kept
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+
+  # only new and resized cells move in the legaliser
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+  detailed_placement
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement -prefix DECAP_ $::env(ROUTE_DECAP_CELLS) $::env(ROUTE_FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # nets whose pins changed or moved lose their wires and are routed again
+  set after [net_pins]
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets rerouted"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+
+# final views
+check_placement -verbose
+check_antennas -report_file $reports/final_antennas.txt
+
+# database and DEF first, extraction drops the router's patches
+write_db $::env(FLOW_DIR)/final.odb
+write_def $::env(FLOW_DIR)/final.def
+write_verilog $::env(FLOW_DIR)/final.v
+
+extract final
+report_timing_summary final
+puts [exec cat $reports/final_clocks.txt]
