@@ -12,7 +12,7 @@ export LEF_FILES SLOW_CELL_LIB SLOW_LIBS FAST_LIBS SDC_FUNC SDC_SHIFT IMAGE_LAYE
 export $(filter SYNTH_% FLOORPLAN_% MACRO_% SCAN_% SPARE_% PDN_% PLACE_% CHECK_%,$(.VARIABLES))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan macros pdn global place check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan scan macros pdn global place picture check-floorplan ci-flow clean-flow FORCE
 
 # a stage's record holds its settings and the hashes of its input files. The record is
 # rewritten only when its content changes, so a stage reruns on content and not on dates.
@@ -103,6 +103,11 @@ $(FLOW_DIR)/place.record: $(FLOW_DIR)/place_stitched.odb FORCE
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.record
 	$(call step,place,$(OPENROAD) flow/place.tcl)
 	$(call step,image,python3 flow/layout_image.py $(FLOW_DIR)/placed.def $(FLOW_DIR)/reports/placed.png)
+
+# a small picture of a stage's DEF for runs/: make picture DEF=... PNG=...
+PICTURE_SIZE ?= 480
+picture:
+	python3 scripts/layout_picture.py $(DEF) $(PNG) $(PICTURE_SIZE)
 
 # checks
 check-floorplan: $(FLOW_DIR)/placed.odb

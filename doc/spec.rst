@@ -921,3 +921,13 @@ definition, and the model's figures above are the ones the runs check.
    * - ``+test=ring``
      - ring shift and load during traffic, the 96-bit frame returned as
        specified, margin changes, a new capture at margin 2
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that declares it in the README. The last
+change before the freeze kept each lane's control registers apart, because
+flat synthesis had merged them across the lanes and the shared register
+missed setup after the clock tree by 0.818 ns. A later change to ``rtl/``
+needs a reason from a timing or layout report, a review finding or a failing
+test, given in its commit and in the runs record that shows it.

@@ -26,7 +26,7 @@ ROUTE_ADJUSTMENTS   := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 ROUTE_DIODE         := sg13g2_antennanp
 ROUTE_DECAP_CELLS   := sg13g2_decap_8 sg13g2_decap_4
 ROUTE_FILL_CELLS    := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-ROUTE_CONGESTION_ITERATIONS := 20
+ROUTE_CONGESTION_ITERATIONS := 30
 # 1 leaves the last few overflows to the detailed router, which the global-route report
 # then lists; 0 stops the flow on any
 ROUTE_ALLOW_CONGESTION      := 1
@@ -85,7 +85,9 @@ $(FLOW_DIR)/global_route.record: $(FLOW_DIR)/cts.odb FORCE
 	  $(wildcard constraints/*.sdc) $(FLOW_DIR)/cts.odb)
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.record
-	$(call step,spares,env SPARE_INPUT=cts SPARE_OUTPUT=cts_spares $(PYTHON_DB) flow/spares.py)
+	$(if $(filter-out 0,$(SPARE_AREA_PCT)),\
+	  $(call step,spares,env SPARE_INPUT=cts SPARE_OUTPUT=cts_spares $(PYTHON_DB) flow/spares.py),\
+	  cp $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts_spares.odb)
 	$(call step,global_route,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/global_route.tcl)
 
 # detailed routing

@@ -104,7 +104,10 @@ SPARE_CELLS       := sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_inv_2:2 sg13g2_buf_
 SPARE_TIE_LO      := sg13g2_tielo L_LO
 SPARE_TIE_HI      := sg13g2_tiehi L_HI
 SPARE_TIE_LOADS   := 8
-SPARE_AREA_PCT    := 2.5
+# Left out for now (0): dropped into the routed-ready placement, the groups scattered and
+# added 11% of wire length, and global routing then overflowed (runs record "Macro bands
+# against global-route overflow"). They belong before detailed placement.
+SPARE_AREA_PCT    := 0
 SPARE_FLOP_CLOCK  :=
 
 # placement

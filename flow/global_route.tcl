@@ -42,6 +42,7 @@ foreach macro [[ord::get_db_block] getInsts] {
 }
 puts "SRAM pin diodes: $::sram_diodes"
 global_connect
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

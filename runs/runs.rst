@@ -110,3 +110,57 @@ floorplan without synthesis buffers.
      - not reached
      -
      - Staggered macro rows, second global route
+   * - cts-route-c
+     - H and F macros in the north and south bands; clock tree and repair; global route failed
+     - -0.818 (both corners in one session)
+     - -37.92
+     - -1.644 slow, -1.947 fast
+     - 11,173
+     - not reached
+     -
+     - Macro bands against global-route overflow
+   * - cts-route-d
+     - lane macros around one channel, FIFO pair in the west middle; global route failed
+     - -2.395 (both corners, before early SRAM clocks)
+     - -81.82
+     - -1.615 fast
+     - 28,264
+     - not reached
+     -
+     - Macro bands against global-route overflow
+   * - cts-route-e
+     - as d, FIFO pair in the east middle; global route failed
+     - -7.118 (both corners, before early SRAM clocks)
+     - -94.32
+     - -1.840 fast
+     - 29,275
+     - not reached
+     -
+     - Macro bands against global-route overflow
+   * - cts-route-f
+     - FIFO macros back to back with the odd banks, early SRAM clocks, root buffers; global route failed
+     - -1.376 on out_ready alone (one corner per session)
+     - -87.40 (both corners)
+     - 0.000 slow, fast only on out_ready with both corners loaded
+     - 815 (561 on board nets)
+     - not reached
+     -
+     - Macro bands against global-route overflow
+   * - cts-route-g
+     - as f, board nets special, placer fence, shift hold repair; global route failed
+     - -3.30 on out_valid, -1.39 on out_ready (one corner)
+     -
+     -
+     - 328
+     - not reached
+     -
+     - Macro bands against global-route overflow
+   * - cts-route-h
+     - odd banks flush west, serializer box, spares at placement; global route failed
+     - -1.9 on out_ready (one corner)
+     - -133.42 (both corners)
+     -
+     - 19,007
+     - not reached
+     -
+     - Macro bands against global-route overflow

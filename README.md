@@ -10,31 +10,32 @@ A register ring on its own 20 MHz clock configures the part, reads its status
 and starts a March C- test of the eight SRAM macros. The chip is one flat
 level, `niihau_cdr`, with 64 pads.
 
-<img src="runs/place-trial/placed_small.png" width="360" alt="placed chip">
+<img src="runs/macro-bands/placed_small.png" width="360" alt="placed chip">
 
-The placed chip of run place-d: pad ring, the four state banks and two epoch
-stores in a column on the west side, the FIFO pair at the east centre.
+The placed chip of run cts-route-f: each lane's even bank and epoch store in
+a band along the north or south rows, the odd banks facing them, and the FIFO
+pair back to back with the odd banks across the middle of the core.
 
 ## Status
 
-This is the trial netlist: specification, reference model, full RTL,
-testbench, constraints by mode, and the flow through detailed placement. It is
-**not signed off**. Clock trees, routing, GDS and the full sign-off run come
-next.
+The RTL is frozen (see below). The flow runs from synthesis through scan,
+floorplan, power grid, placement, clock trees, global and detailed routing, a
+timing ECO on the routed database and the GDS with seal ring and fill. The
+chip is **not signed off**: the figures below and the open items say where it
+stands.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | placed WNS 0.000 ns, TNS 0.000 ns, worst core path +0.510 ns (ideal clocks) | place-d | 7592ed7 |
-| output clock 100 MHz, forwarded clock, ring 20 MHz | placed WNS 0.000 ns on `out_clk`, `out_fwd`, `ring_clk` (ideal clocks) | place-d | 7592ed7 |
-| about 33,000 standard cells | 33,091 without synthesis buffers (42,874 with them) at `EB_DEPTH` = 60 | synth-eb-depth | 62d0e95 |
-| `EB_DEPTH` within 52 to 60, nearest 33,000 cells | 60 | synth-eb-depth | 62d0e95 |
-| starting core utilization 55% | 54.99%, core 1,425.12 x 1,425.06 um, die 2,106 um square | place-d | 7592ed7 |
-| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | 0288ad7 |
-| insertion delay at most 3.5 ns | about 3.45 ns from the `core_clk` pad at the slow corner, first tree only, not routed | cts-route-a | 48d844d |
-| static IR drop 2% per rail at 1.25 x peak | not analysed | | |
-| disarmed power at most 15% of peak | not measured | | |
-| spare cells 2% of cell area, decap in free rows | not inserted yet | | |
-| antenna, DRC and LVS clean with seal ring and fill | no GDS yet | | |
+| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | after the tree, one corner per session: every core path met | cts-route-f | 31c96a0 |
+| output clock 100 MHz, forwarded clock, ring 20 MHz | after the tree: `out_ready` setup -1.376 ns at the slow corner (69 serializer registers), every other port met | cts-route-f | 31c96a0 |
+| about 33,000 standard cells | 33,367 without synthesis buffers (43,057 with them), one control register per lane kept apart | macro bands | 14eae11 |
+| starting core utilization 55% | 54.96%, core 1,428.48 x 1,428.84 um, die 2,110 um square | cts-route-f | 31c96a0 |
+| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | 5933346 |
+| insertion delay at most 3.5 ns | `core_clk` latest register 2.93 ns after the port at the slow corner (placement parasitics) | cts-route-f | 31c96a0 |
+| static IR drop 2% per rail at 1.25 x peak | see the sign-off figures | | |
+| disarmed power at most 15% of peak | 5.5% (3.826 of 69.382 mW, typical corner, placement parasitics, an estimate) on the first clock-tree database | gate-level checks | 7afa0f0 |
+| spare cells 2% of cell area, decap in free rows | decap and fill in every free row before detailed routing; spare cells not in the landed chip (see open items) | | |
+| antenna, DRC and LVS clean with seal ring and fill | see the sign-off figures | | |
 
 ## Verification
 
