@@ -162,3 +162,28 @@ cts-route-i). ``out_ready`` stays a listed miss: its budget leaves about
 front of 69 registers, because the forwarded clock leaves its pad 4.64 ns
 after the out_clk edge at the slow corner, and only a serializer placed
 within about 150 um of the pad with its own logic would meet it.
+
+Run cts-route-i
+---------------
+
+The landed flow rebuilt cts-route-f's placement and tree exactly (same
+content of every input, eight threads), added the shift-mode hold repair (8
+endpoints, 31 buffers, worst shift hold +0.07 ns) and routed globally with
+the board nets special: 236 overflows after 30 iterations, at 25.56% of the
+resources::
+
+   Total          1741874        445206           25.56%             3 /  3 / 236
+
+Two attempts before it went wrong and were stopped: spare groups dropped in
+after the tree (9,893 overflows after 20 iterations, the legaliser moved
+cells by 10.8 um on average and added 18% of wire length), and the same with
+every placed cell locked, so that only the spares and the SRAM pin diodes
+moved (the diodes were then pushed behind the band macros, 168 to 364
+overflows in each 100 um over both epoch stores). Antenna repair after the
+global route then ran incremental routes for over 40 minutes at one thread,
+repairing 82, then 56 violations with jumpers and 184 diodes.
+
+Note on the logs of this run: three stopped attempts left their OpenROAD
+processes running (the make was stopped, its children were not), and they
+wrote into the same log until they were killed. The figures above are those
+of the last attempt, read from its congestion report and final lines.

@@ -164,3 +164,12 @@ floorplan without synthesis buffers.
      - not reached
      -
      - Macro bands against global-route overflow
+   * - cts-route-i
+     - placement and tree of cts-route-f, shift hold repair, board nets special; global route with the last overflows left to the detailed router
+     - -3.409 at global route (both corners in one session, global-route parasitics)
+     - -109.88
+     - -0.232 slow, -1.776 fast (both corners)
+     - 236
+     - not reached at the time of writing
+     - 808,595 before spares
+     - Macro bands against global-route overflow

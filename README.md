@@ -42,36 +42,69 @@ stands.
 | check | result | where |
 |---|---|---|
 | reference model (`model/`), 24 tests | pass | `python3 -m pytest -q model` |
-| top-level testbench, 11 runs, `signoff run --only lock,design,bench` | bench 16 of 16 items, every run BENCH PASS, 16.6 s of simulation in all | `make ci-function` |
+| top-level testbench, 11 runs, `signoff run --only lock,design,bench` | bench 16 of 16 items, every run BENCH PASS | `make ci-function` |
+| coverage (`signoff run --only coverage`), held in CI | 3 of 3 items pass (90% of lines and branches or more; 99.47% and 98.73% at the trial netlist) | `make ci-function` |
 | mutants (`signoff run --only mutants`) | 26 of 30 caught overall (bar 26), 16 of 20 in control logic (bar 14) | `make ci-function` |
-| coverage (not yet held in CI) | 99.47% of lines, 98.73% of branches | `signoff run --only coverage` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
-| scan shift through all eight chains (own script) | 8 of 8 chains, 6,935 flops, on the placed chip; fails on a damaged copy | `make scan-sim` |
-| four-state reset check in Icarus (own script) | control outputs known after reset on the synthesized and placed netlists; fails on a damaged copy | `make xcheck` |
-| floorplan and scan check on the placed database | pass; fails on a damaged copy (runs record "Floorplan check on a bad database") | `make check-floorplan` |
+| floorplan and scan check on the placed database | pass; fails on a damaged copy | `make check-floorplan` |
+| scan shift through all eight chains (own script) | 8 of 8 chains, 6,935 flops, on the placed chip and on a clock-tree database; fails on a damaged copy | `make scan-sim`, `make scan-sim-final` |
+| four-state reset check in Icarus (own script) | control outputs known after reset on the synthesized, placed and clock-tree netlists; fails on a damaged copy | `make xcheck`, `make xcheck-final` |
+| memory test through the register ring on a gate netlist (own script) | all eight macros pass; one macro output bit held at 0 sets that macro's fail bit alone | `make memtest-sim` |
+| standard-cell power disarmed against the peak workload (own script) | 5.5% on the first clock-tree database, placement parasitics; fails above 15% | `make idle-power` |
+| insertion delay, clock-pin slew, spares and decap (own scripts) | written and seen to fail on bad inputs (runs record "Own checks"); not yet run on a routed database | `make own-checks` |
+
+The own checks on the final database (`make own-checks gate-checks`) and the
+full sign-off (`make signoff`) need the routed chip, see the open items.
+
+## RTL freeze
+
+The RTL is frozen from commit f9b9084. The last change kept each lane's
+control registers apart, after flat synthesis had merged them across the
+lanes and the shared register missed setup by 0.818 ns after the clock tree
+(runs record "Macro bands against global-route overflow"). A later change to
+`rtl/` needs a reason from a report, a review finding or a failing test.
 
 ## Open items
 
-- The landed flow ends at detailed placement. The clock-tree, global-route and
-  detailed-route stages exist (`make cts global_route route`), and a first run
-  built the trees (`core_clk` about 3.45 ns from its pad, inside 3.5 ns) but
-  failed global routing with 27,026 overflows (run cts-route-a). Staggering
-  the macro rows so that none spans the core did not help (31,110, run
-  cts-route-b); the worst overflow lies in the pad-ring cells and in the
-  centre band of the buffers and framer, which the next run must examine.
-  Until global routing converges, the GDS, fill, seal ring and every layout,
-  power, IR, DRC and LVS check of the sign-off are not built.
-- After the tree, `out_ready` misses hold by up to 2.05 ns because the port
-  budgets still count from the ideal clock edge, not from the mean arrival of
-  the built tree (run cts-route-a).
+- Detailed routing, the timing ECO on the routed database, the GDS and the
+  full sign-off in all modes and corners have not completed on the landed
+  floorplan. Global routing of run cts-route-i (the landed flow) ended with
+  236 overflows, which the flow leaves to the detailed router
+  (`ROUTE_ALLOW_CONGESTION` = 1). Until a routed database exists, every
+  layout, power, IR, DRC, LVS and extracted-timing check of `make signoff`
+  is open, and `signoff/pending` holds no row because nothing was judged.
+- `out_ready` misses setup by 1.38 ns at the slow corner after the tree: the
+  forwarded clock leaves its pad 4.64 ns after the `out_clk` edge, which
+  leaves about 2.4 ns for the input pad, the wire and the logic in front of
+  69 serializer registers that are spread towards the FIFO read data. A
+  placer fence for the serializer crashed the timing-driven placer
+  (RSZ-2008) and the legaliser, and moving the registers by script made the
+  routing and the path worse (runs record "Macro bands against global-route
+  overflow").
+- Spare cells are not in the landed chip (`SPARE_AREA_PCT` = 0). Dropped in
+  after the clock tree they scattered and added 11% of wire length; placed
+  FIRM before global placement, as `flow/spares.py` allows (runs record
+  "Spare cells, seal ring and fill"), they kept tie nets under 26 um on the
+  first floorplan, but that has not run on the landed floorplan. The spare
+  check of `make layout-targets` therefore fails.
+- Setup read -3.41 ns with both corners loaded at global route; the figure
+  mixes the corners and global-route parasitics and is to be judged one
+  corner at a time after extraction.
+- The seal ring and fill were measured only on an unrouted layout (kit
+  density deck passes); the kit's main deck there showed markers only in
+  unfilled one-site row gaps, between the kit's bond pad and pad cell
+  (Pad.fR, which sign-off notes and does not count) and inside the kit's
+  SRAM and pad layouts.
+- The extra rules of the kit's DRC deck are left out of the sign-off run
+  (`[decks] extra_rules = false`), as a release of this size does; they took
+  about two hours on the unrouted layout.
 - The north and south core supply pads reach the core ring only through the
-  pad ring's own bus, because the grid joins the pads across east and west
-  only. The drop this causes is not analysed.
-- A few data inputs of lane 0's state banks show 0.62 to 0.69 ns of slew
-  against the 0.6 ns limit after placement (run place-d).
+  pad ring's own bus. The drop this causes is not analysed.
 - The phase picker holds 500 ppm as specified and recovers every bit up to
   about 1,000 ppm in the reference model; beyond about 1,100 ppm some pins
   slip. The wrap run therefore uses +-750 ppm.
+- The directed chip-level test of an overflow in each cycle between choice
+  and take runs only at random at the ports (`+test=backpressure`).
 
 Mutants that survive, with the reason no port shows them (listed as
 weaknesses of the testbench, not answered by design changes):
@@ -91,10 +124,10 @@ weaknesses of the testbench, not answered by design changes):
 - the FIFO read side's `running` flag stuck at 1, which matters only if the
   serial clock runs during an output reset.
 
-Not covered by any run: a disarm during the 256-cycle clear pass, a memory
-test that finds a fault, and the `test_mode` arms of the scan-out multiplexer
-and the reset bypass. A core reset may release up to three records already
-fetched by the output side; the runs saw at most two.
+Not covered by any run: a disarm during the 256-cycle clear pass, and the
+`test_mode` arms of the scan-out multiplexer and the reset bypass. A core
+reset may release up to three records already fetched by the output side;
+the runs saw at most two.
 
 ## Layout of the repository
 
@@ -106,23 +139,31 @@ fetched by the output side; the runs saw at most two.
 | `doc/` | specification, interface, design review tables |
 | `constraints/` | SDC for the modes `func`, `shift` and `memtest` |
 | `flow/` | flow stages (Yosys, OpenROAD Tcl, Python on OpenDB) and settings |
-| `scripts/` | own checks on the placed database |
+| `scripts/` | own checks on the placed, routed and final databases and netlists |
+| `tests/` | benches of the own gate-level checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | run table, run records, report excerpts and layout pictures |
 
 ## Building and testing
 
 Tools needed: `signoff` (the project's sign-off, on the PATH), Yosys with
-`read_slang`, OpenROAD, Verilator, KLayout and Python 3 with pytest, and the
-IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with
+pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off checks lock, design, bench and mutants, the model tests, the flow
-from synthesis through detailed placement with the floorplan check, and the
-early sign-off on the placed database, and ends with a line `ci: N passed, N
-failed`. From a clean checkout it took about 18 minutes at commit 0288ad7
-(mutants 272 s, flow 7 minutes, early sign-off 68 s). `make place` alone rebuilds the placed chip in `build/flow/`, and each
-stage reruns only when the content of its inputs changes.
+It runs the sign-off checks lock, design, bench, coverage and mutants, the
+model tests, the flow from synthesis through detailed placement with the
+floorplan check, and the early sign-off on the placed database, and ends with
+a line `ci: N passed, N failed`.
+
+    make signoff
+
+builds the chip from the checkout to the final GDS (clock trees, global and
+detailed routing, the ECO stage, seal ring and fill) and then runs `signoff
+run signoff/niihau_cdr.toml` and the project's own checks, each even when an
+earlier one fails. Each stage reruns only when the content of its inputs
+changes; `FLOW_DIR` picks the stage folder (default `build/flow`), and the
+back-end stages keep to eight threads, at which runs repeat exactly.
