@@ -702,6 +702,7 @@ module niihau_cdr_tb;
   int          stop_byte;
   bit          out_hold;
   bit          chip_in_reset;
+  bit          coupling_fault;
   int          byte_count;
   logic [63:0] assembling;
   longint      bytes_total;
@@ -1398,6 +1399,21 @@ module niihau_cdr_tb;
     ring_poll(status);
     if (status[ST_ARMED] || status[ST_PENDING]) fail($sformatf("status %h: capture arming after the test without arm seen 0", status[79:64]));
 
+    // a coupling fault that only the final read element finds, in both epoch stores
+    disarm_capture();
+    coupling_fault = 1;
+    request_test(control);
+    polls = 0;
+    do begin
+      ring_poll(status);
+      polls++;
+    end while (!(status[ST_DONE] && !status[ST_BUSY]) && polls < 40);
+    coupling_fault = 0;
+    $display("t=%0.1f ns: memory test with a coupling fault, status %h", $realtime, status[79:64]);
+    if (status[ST_FAIL +: 8] != 8'b0010_0100) begin
+      fail($sformatf("coupling fault in H0 and H1: fail bits %b, 00100100 expected", status[ST_FAIL +: 8]));
+    end
+
     // a core reset ends a running test without test_done
     disarm_capture();
     request_test(control);
@@ -1707,3 +1723,37 @@ module niihau_cdr_tb;
   end
 
 endmodule
+
+// Writing 0 to address 0 for the third time in a test, the last write of March C-, sets bit 0
+// of address 255, which only the final read element visits again.
+module niihau_cdr_tb_coupling_fault (
+  input logic       clock,
+  input logic       enable,
+  input logic       memory_enable,
+  input logic       write_enable,
+  input logic [7:0] address,
+  input logic       data
+);
+  int writes;
+
+  always @(posedge clock) begin
+    if (!niihau_cdr_tb.coupling_fault) begin
+      writes = 0;
+    end else if (enable && memory_enable && write_enable && address == 8'd0 && !data) begin
+      writes++;
+      if (writes == 3) begin
+        #(0.1);
+        i_SRAM_1P_behavioral_bm_bist.memory[255][0] = 1'b1;
+      end
+    end
+  end
+endmodule
+
+bind RM_IHPSG13_1P_256x48_c2_bm_bist niihau_cdr_tb_coupling_fault u_coupling_fault (
+  .clock(A_BIST_CLK),
+  .enable(A_BIST_EN),
+  .memory_enable(A_BIST_MEN),
+  .write_enable(A_BIST_WEN),
+  .address(A_BIST_ADDR),
+  .data(A_BIST_DIN[0])
+);
