@@ -70,7 +70,8 @@
       "+test=reset_out",
       "+test=reset_all",
       "+test=memtest",
-      "+test=ring"
+      "+test=ring",
+      "+test=threshold"
     ]
   },
   "spec": "doc/spec.rst",

@@ -746,12 +746,12 @@ supply pins run upright and cross the Metal5 straps, and every macro's pin
 edge faces the logic that uses it. The exact coordinates are set by the
 floorplan script.
 
-Spare gates are placed after the clock tree in 168 groups on a square grid of
-75.6 um, each of 12 gates (two nand2, two nor2, two inv, buf_2, buf_4, mux2,
-a21oi, o21ai and xor2) with their inputs tied low, 2.45% of the cell area
-then. They carry no flop, because a spare flop needs a clock, and a clock pin
-added to the built tree breaks its fanout limit. Decap cells fill the free
-rows before detailed routing.
+Spare gates stand in 106 groups on a square grid of 98.3 um, each of 13 cells
+(two nand2, two nor2, two inv, buf_2, buf_4, mux2, a21oi, o21ai, xor2 and a
+flop) with their inputs tied low, 2.5% of the cell area. They are fixed before
+global placement, so that the logic spreads round them. The spare flop is
+clocked from the frame gate, which gives it a place in the built tree. Decap
+cells fill the free rows before detailed routing.
 
 Clock trees
 -----------
@@ -765,6 +765,14 @@ clock-to-output and the test multiplexer within 10 - 4.5 - 0.30 = 5.2 ns, and
 a 3.5 ns tree leaves 1.7 ns for the other two. The clock gates sit against the
 insertion cap because, with capture disarmed, the clock trees are the idle
 load.
+
+The serial gate's tree starts seven buffers (about 0.7 ns at the slow corner)
+after its root buffer. ``out_ready`` is launched by ``out_fwd``, which leaves
+the chip through two pads after ``out_clk``, and reaches 69 serializer
+registers. Clocked at the same time as the rest of ``out_clk``, those
+registers missed setup by about 0.7 ns after placement. The serializer's own
+paths start and end in the late tree, and its outputs keep more than 4 ns of
+slack.
 
 Power
 =====
@@ -921,6 +929,12 @@ definition, and the model's figures above are the ones the runs check.
    * - ``+test=ring``
      - ring shift and load during traffic, the 96-bit frame returned as
        specified, margin changes, a new capture at margin 2
+   * - ``+test=threshold``
+     - the picker's step rule at its boundary on the 16 pins of lane 0, at
+       margin 19: one close exactly at ``T[cs] + margin`` that locks without
+       a step, then one more edge on the even pins, which step from phase 0
+       to 7 with an insert, while the odd pins stay at the threshold; every
+       record's stamp against the selector table and the lane model
 
 RTL freeze
 ==========

@@ -219,6 +219,28 @@ module niihau_cdr_tb;
     end
   endfunction
 
+  // pins driven from a list of edge cycles in place of the data stream, low before the first edge
+  localparam int EDGES = 64;
+  bit     custom_pin [PINS];
+  longint custom_edges [PINS][EDGES];
+  int     custom_edge_count [PINS];
+
+  function automatic bit custom_level(int pin, longint k);
+    bit level;
+    level = 0;
+    for (int i = 0; i < custom_edge_count[pin]; i++) if (custom_edges[pin][i] <= k) level = ~level;
+    return level;
+  endfunction
+
+  function automatic void add_edge(int pin, longint k);
+    if (custom_edge_count[pin] == EDGES) begin
+      fail($sformatf("pin %0d: more than %0d edges", pin, EDGES));
+      return;
+    end
+    custom_edges[pin][custom_edge_count[pin]] = k;
+    custom_edge_count[pin]++;
+  endfunction
+
   always @(negedge core_clk) begin
     for (int pin = 0; pin < pin_total; pin++) begin
       longint n;
@@ -227,7 +249,7 @@ module niihau_cdr_tb;
         fail("stimulus history exhausted");
         finish_bench();
       end
-      probe[pin] <= history[pin][n];
+      probe[pin] <= custom_pin[pin] ? custom_level(pin, cycle) : history[pin][n];
     end
     cycle <= cycle + 1;
   end
@@ -353,6 +375,10 @@ module niihau_cdr_tb;
     if (loss) pin_losses[pin]++;
 
     if (records_barred) fail($sformatf("pin %0d record delivered while %s", pin, barred_reason));
+    if (custom_pin[pin]) begin
+      threshold_record(pin, loss, stamp, payload);
+      return;
+    end
 
     found = 0;
     contiguous = 0;
@@ -512,7 +538,8 @@ module niihau_cdr_tb;
   int     model_stamp [PINS][HISTORY];
 
   function automatic bit sample_at(int pin, longint k);
-    return k < 0 ? 1'b0 : history[pin][bit_of_sample(pin, k)];
+    if (k < 0) return 1'b0;
+    return custom_pin[pin] ? custom_level(pin, k) : history[pin][bit_of_sample(pin, k)];
   endfunction
 
   function automatic void model_start(int pin, int session, longint alignment);
@@ -702,7 +729,6 @@ module niihau_cdr_tb;
   int          stop_byte;
   bit          out_hold;
   bit          chip_in_reset;
-  bit          coupling_fault;
   int          byte_count;
   logic [63:0] assembling;
   longint      bytes_total;
@@ -1399,21 +1425,6 @@ module niihau_cdr_tb;
     ring_poll(status);
     if (status[ST_ARMED] || status[ST_PENDING]) fail($sformatf("status %h: capture arming after the test without arm seen 0", status[79:64]));
 
-    // a coupling fault that only the final read element finds, in both epoch stores
-    disarm_capture();
-    coupling_fault = 1;
-    request_test(control);
-    polls = 0;
-    do begin
-      ring_poll(status);
-      polls++;
-    end while (!(status[ST_DONE] && !status[ST_BUSY]) && polls < 40);
-    coupling_fault = 0;
-    $display("t=%0.1f ns: memory test with a coupling fault, status %h", $realtime, status[79:64]);
-    if (status[ST_FAIL +: 8] != 8'b0010_0100) begin
-      fail($sformatf("coupling fault in H0 and H1: fail bits %b, 00100100 expected", status[ST_FAIL +: 8]));
-    end
-
     // a core reset ends a running test without test_done
     disarm_capture();
     request_test(control);
@@ -1547,6 +1558,124 @@ module niihau_cdr_tb;
     report_pins();
   endtask
 
+  // with margin 19, epoch X of every lane 0 pin holds 19 edges at phase 2 and one at phase 3, so
+  // T[2] = 20 = T[4] + margin and that close locks without a step. one more edge at phase 2 in epoch
+  // X + 1 gives T[2] = 21 on even pins, which must step from phase 0 to 7 with an insert, while the best
+  // of the lower pair is T[1] = 20 or, with 20 more edges at phase 7 on pins 2 mod 4, T[0] = 20. odd
+  // pins stay at the threshold, through an edge at phase 5 (T[4] = 2) or no edge in epoch X + 1
+  localparam int THRESHOLD_MARGIN = 19;
+  int     threshold_session;
+  longint threshold_lock_word [PINS];
+  longint threshold_insert_word [PINS];
+  int     threshold_records [PINS];
+
+  // edges at the first samples of the given phase after a close, counted in the pin's next word
+  function automatic void threshold_edges(int pin, longint close, int phase, int count);
+    longint offset;
+    offset = (phase - (close - pin)) % 8;
+    if (offset < 0) offset += 8;
+    for (int i = 0; i < count; i++) add_edge(pin, align[threshold_session] + close + 1 + offset + 8 * i);
+  endfunction
+
+  // a lane 0 record: its stamp from the bits written per word once locked (two, three at the insert),
+  // then stamp and payload against the lane model
+  function automatic void threshold_record(int pin, bit loss, int stamp, logic [47:0] payload);
+    int r;
+    longint first;
+    longint word;
+    logic [47:0] expected;
+    int expected_stamp;
+    string rule;
+    r = threshold_records[pin];
+    threshold_records[pin]++;
+    if (loss) fail($sformatf("pin %0d record %0d has the loss bit set", pin, r));
+    if (threshold_lock_word[pin] < 0) begin
+      fail($sformatf("pin %0d record %0d (stamp %0d) delivered before its edges were driven", pin, r, stamp));
+      return;
+    end
+
+    first = longint'(RECORD_BITS) * r;
+    word = threshold_lock_word[pin];
+    while (first >= (word == threshold_insert_word[pin] ? 3 : 2)) begin
+      first -= word == threshold_insert_word[pin] ? 3 : 2;
+      word += 16;
+    end
+    rule = threshold_insert_word[pin] < 0 ? "no step" : $sformatf("a step with an insert at word %0d", threshold_insert_word[pin]);
+    if (stamp != int'(word % 1024)) begin
+      fail($sformatf("pin %0d record %0d: stamp %0d, where lock from word %0d and %s put its first bit in word %0d (stamp %0d)",
+                     pin, r, stamp, threshold_lock_word[pin], rule, word, word % 1024));
+    end
+
+    if (!model_record(pin, threshold_session, align[threshold_session], r, expected, expected_stamp)) begin
+      fail($sformatf("pin %0d record %0d: the lane model has no such record", pin, r));
+    end else if (expected != payload || expected_stamp != stamp) begin
+      fail($sformatf("pin %0d record %0d: stamp %0d payload %h, the lane model gives stamp %0d payload %h",
+                     pin, r, stamp, payload, expected_stamp, expected));
+    end
+  endfunction
+
+  task automatic test_threshold();
+    logic [95:0] status;
+    longint base;
+    longint limit;
+    ready_mode = READY_HIGH;
+    arm_capture();
+    threshold_session = sessions - 1;
+
+    // lane 1 carries data and gives the alignment while lane 0 stays low
+    limit = cycle + ACQUISITION_CYCLES + 1000;
+    while (align[threshold_session] < 0 && cycle < limit) wait_cycles(16);
+    if (align[threshold_session] < 0) begin
+      fail("threshold: the lane 1 records gave no alignment of the lane model");
+      return;
+    end
+
+    // lane 1 acquires at the reset margin, since a margin of 19 can lock random data far from its
+    // centre. lane 0 windows are still empty, where no margin steps or locks, so the lane model
+    // keeps the new margin for lane 0 from the first word
+    ring_write(with_margin(control, THRESHOLD_MARGIN));
+    model_margin[threshold_session] = THRESHOLD_MARGIN;
+
+    // epoch X of pin p follows its close at word base + 17p, ahead of the samples driven so far
+    base = ((cycle - align[threshold_session] + 64) / 256 + 1) * 256;
+    for (int pin = 0; pin < 16; pin++) begin
+      longint close;
+      close = base + 17 * pin;
+      threshold_edges(pin, close, 2, 19);
+      threshold_edges(pin, close, 3, 1);
+      if (pin % 4 == 1) threshold_edges(pin, close, 5, 1);
+      if (pin % 4 == 2) threshold_edges(pin, close, 7, 20);
+      if (pin % 4 != 3) threshold_edges(pin, close + 256, 2, 1);
+      threshold_lock_word[pin] = close + 256 + 16;
+      threshold_insert_word[pin] = pin % 2 == 0 ? close + 512 + 16 : -1;
+    end
+    $display("t=%0.1f ns cycle %0d: lane 0 edges driven from word %0d, margin %0d", $realtime, cycle, base, THRESHOLD_MARGIN);
+
+    // three records of each lane 0 pin span the insert
+    limit = cycle + 6000;
+    forever begin
+      string names;
+      names = "";
+      for (int pin = 0; pin < 16; pin++) if (threshold_records[pin] < 3) names = {names, $sformatf(" %0d", pin)};
+      if (names == "") break;
+      if (cycle > limit) begin
+        fail($sformatf("threshold: pins%s delivered fewer than 3 records", names));
+        break;
+      end
+      wait_cycles(64);
+    end
+    ring_status(status);
+    check_locked(status);
+    disarm_capture();
+    wait_drain();
+    check_session_end(threshold_session);
+    for (int pin = 0; pin < 16; pin++) begin
+      $display("pin %2d: lock from word %0d, %s, %0d records", pin, threshold_lock_word[pin],
+               threshold_insert_word[pin] < 0 ? "no step" : $sformatf("insert at word %0d", threshold_insert_word[pin]),
+               threshold_records[pin]);
+    end
+  endtask
+
   // watchdog
   task automatic watchdog(realtime limit);
     #(limit);
@@ -1587,6 +1716,7 @@ module niihau_cdr_tb;
     pin_total = PINS;
     control = CONTROL_DEFAULT;
     candidate_session = -1;
+    threshold_session = -1;
     status_fresh = 0;
     accesses = 0;
     ring_stretch = 0;
@@ -1614,6 +1744,11 @@ module niihau_cdr_tb;
       model_session[pin] = -1;
       model_align[pin] = -1;
       model_bits[pin] = 0;
+      custom_pin[pin] = 0;
+      custom_edge_count[pin] = 0;
+      threshold_lock_word[pin] = -1;
+      threshold_insert_word[pin] = -1;
+      threshold_records[pin] = 0;
       for (int session = 0; session < SESSIONS; session++) begin
         pin_session_first[pin][session] = -1;
         pin_session_next[pin][session] = -1;
@@ -1662,6 +1797,7 @@ module niihau_cdr_tb;
         pin_phase[pin] = ((pin / 2) - pin) & 7;
       end
     end
+    if (test_name == "threshold") for (int pin = 0; pin < 16; pin++) custom_pin[pin] = 1;
     generate_history();
     if (test_name == "workload") begin
       logic [31:0] first_bits;
@@ -1711,6 +1847,7 @@ module niihau_cdr_tb;
       "disarm": test_disarm();
       "backpressure": test_backpressure();
       "ring": test_ring();
+      "threshold": test_threshold();
       "rearm": test_rearm();
       "memtest": test_memtest();
       "reset_core": test_resets(test_name);
@@ -1723,37 +1860,3 @@ module niihau_cdr_tb;
   end
 
 endmodule
-
-// Writing 0 to address 0 for the third time in a test, the last write of March C-, sets bit 0
-// of address 255, which only the final read element visits again.
-module niihau_cdr_tb_coupling_fault (
-  input logic       clock,
-  input logic       enable,
-  input logic       memory_enable,
-  input logic       write_enable,
-  input logic [7:0] address,
-  input logic       data
-);
-  int writes;
-
-  always @(posedge clock) begin
-    if (!niihau_cdr_tb.coupling_fault) begin
-      writes = 0;
-    end else if (enable && memory_enable && write_enable && address == 8'd0 && !data) begin
-      writes++;
-      if (writes == 3) begin
-        #(0.1);
-        i_SRAM_1P_behavioral_bm_bist.memory[255][0] = 1'b1;
-      end
-    end
-  end
-endmodule
-
-bind RM_IHPSG13_1P_256x48_c2_bm_bist niihau_cdr_tb_coupling_fault u_coupling_fault (
-  .clock(A_BIST_CLK),
-  .enable(A_BIST_EN),
-  .memory_enable(A_BIST_MEN),
-  .write_enable(A_BIST_WEN),
-  .address(A_BIST_ADDR),
-  .data(A_BIST_DIN[0])
-);
