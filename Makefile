@@ -85,11 +85,12 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.record
 global: $(FLOW_DIR)/place_stitched.odb
 
 $(FLOW_DIR)/global.record: $(FLOW_DIR)/pdn.odb FORCE
-	$(call record,PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTING_LAYERS PLACE_DONT_USE SCAN_% SLOW_LIBS FAST_LIBS,\
-	  flow/global_place.tcl flow/scan_stitch.py flow/libs.tcl \
+	$(call record,PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTING_LAYERS PLACE_DONT_USE SCAN_% SPARE_% SLOW_LIBS FAST_LIBS,\
+	  flow/spares.py flow/global_place.tcl flow/scan_stitch.py flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/pdn.odb)
 
 $(FLOW_DIR)/place_stitched.odb: $(FLOW_DIR)/global.record
+	$(call step,spares,env SPARE_INPUT=pdn SPARE_OUTPUT=pdn_spares SPARE_STATUS=FIRM $(PYTHON_DB) flow/spares.py)
 	$(call step,global_place,$(OPENROAD) flow/global_place.tcl)
 	$(call step,scan_stitch,$(PYTHON_DB) flow/scan_stitch.py)
 

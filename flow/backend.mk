@@ -16,6 +16,9 @@ CTS_CLUSTER_DIAMETER := 60
 CTS_BUF_DISTANCE     := 200
 CTS_ROUTING_LAYERS   := Metal2-Metal5
 CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
+# about 0.1 ns a buffer at the slow corner; the serial tree's insertion stays under 3.5 ns
+CTS_LATE_ROOT        := u_core.u_gate_serial.u_gate_root
+CTS_LATE_BUFFERS     := 7
 CTS_SETUP_MARGIN     := 0.0
 # 0.03 ns left no hold slack at sign-off on this kit
 CTS_HOLD_MARGIN      := 0.08
@@ -30,7 +33,10 @@ ROUTE_CONGESTION_ITERATIONS := 30
 # 1 leaves the last few overflows to the detailed router, which the global-route report
 # then lists; 0 stops the flow on any
 ROUTE_ALLOW_CONGESTION      := 1
-ROUTE_ANTENNA_ITERATIONS := 5
+ROUTE_ANTENNA_ITERATIONS := 2
+# timing repair with the global routes' parasitics
+ROUTE_SETUP_MARGIN       := 0.05
+ROUTE_HOLD_MARGIN        := 0.08
 ROUTE_ANTENNA_MARGIN     := 30
 ROUTE_END_ITERATION      := 64
 
@@ -68,7 +74,7 @@ cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.record: $(FLOW_DIR)/placed.odb FORCE
 	$(call record,CTS_% PLACE_DONT_USE PLACE_ROUTING_LAYERS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
+	  flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
 	  $(FLOW_DIR)/placed.odb)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
@@ -80,14 +86,11 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
 global_route: $(FLOW_DIR)/global_route.odb
 
 $(FLOW_DIR)/global_route.record: $(FLOW_DIR)/cts.odb FORCE
-	$(call record,ROUTE_% SPARE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/spares.py flow/global_route.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) \
+	$(call record,ROUTE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
+	  flow/global_route.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) \
 	  $(wildcard constraints/*.sdc) $(FLOW_DIR)/cts.odb)
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.record
-	$(if $(filter-out 0,$(SPARE_AREA_PCT)),\
-	  $(call step,spares,env SPARE_INPUT=cts SPARE_OUTPUT=cts_spares $(PYTHON_DB) flow/spares.py),\
-	  cp $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts_spares.odb)
 	$(call step,global_route,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/global_route.tcl)
 
 # detailed routing
@@ -104,7 +107,7 @@ eco: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
 	$(call record,ECO_% ROUTE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/eco.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
+	  flow/eco.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
 	  $(FLOW_DIR)/routed.odb)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.record

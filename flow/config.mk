@@ -97,18 +97,16 @@ PDN_SRAM_PITCH   := 10.0
 PDN_SRAM_SPACING := 2.0
 PDN_SRAM_OFFSET  := 2.0
 
-# spare gates, in groups on a square grid, placed after the clock tree; 2.5% of the cell area
-# then, since the repairs before routing still add cells
+# spare gates, in groups on a square grid, fixed ahead of global placement so that the
+# logic spreads round them; 2.5% of the cell area then leaves 2% after the tree and repairs
 SPARE_CELLS       := sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_inv_2:2 sg13g2_buf_2:1 sg13g2_buf_4:1 \
-                     sg13g2_mux2_1:1 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 sg13g2_xor2_1:1
+                     sg13g2_mux2_1:1 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 sg13g2_xor2_1:1 sg13g2_dfrbpq_1:1
 SPARE_TIE_LO      := sg13g2_tielo L_LO
 SPARE_TIE_HI      := sg13g2_tiehi L_HI
 SPARE_TIE_LOADS   := 8
-# Left out for now (0): dropped into the routed-ready placement, the groups scattered and
-# added 11% of wire length, and global routing then overflowed (runs record "Macro bands
-# against global-route overflow"). They belong before detailed placement.
-SPARE_AREA_PCT    := 0
-SPARE_FLOP_CLOCK  :=
+SPARE_AREA_PCT    := 2.5
+# the spare flop's clock is the frame gate's output, so the tree reaches it
+SPARE_FLOP_CLOCK  := u_core.u_gate_frame.u_gate/GCLK
 
 # placement
 # below the feasible density (0.74 after scan), so the placer spreads the cells evenly

@@ -38,9 +38,41 @@ if {[llength $early_buffers]} {
   remove_buffers {*}$early_buffers
 }
 
+# out_ready arrives from the board after the forwarded clock has crossed two pads, and its
+# fanout to the serializer misses setup by about 0.7 ns at the slow corner. The serial gate's
+# tree starts that much later, from a chain of root buffers; the serializer's own outputs
+# have more than 4 ns to spare.
+set late_root [[ord::get_db_block] findInst $::env(CTS_LATE_ROOT)]
+set late_net [[$late_root findITerm X] getNet]
+set late_loads {}
+foreach iterm [$late_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend late_loads $iterm
+  }
+}
+set driver $late_net
+for {set stage 0} {$stage < $::env(CTS_LATE_BUFFERS)} {incr stage} {
+  set net [odb::dbNet_create [ord::get_db_block] "[$late_net getName]_late$stage"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] \
+    "[$late_root getName]_late$stage"]
+  [$buffer findITerm A] connect $driver
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$late_root getLocation]
+  $buffer setPlacementStatus PLACED
+  set driver $net
+}
+foreach iterm $late_loads {
+  $iterm disconnect
+  $iterm connect $driver
+}
+puts "cts: [llength $late_loads] loads of [$late_root getName] behind $::env(CTS_LATE_BUFFERS) buffers"
+global_connect
+
 # the constraints again, now with propagated clocks
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+source flow/forwarded_hold.tcl
 set_propagated_clock [all_clocks]
 
 set_dont_use $::env(PLACE_DONT_USE)

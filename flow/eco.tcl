@@ -1,8 +1,10 @@
 source flow/libs.tcl
 source flow/timing_summary.tcl
+source flow/legalise.tcl
 read_stage routed
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+source flow/forwarded_hold.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
@@ -50,23 +52,13 @@ if {$failing} {
     set_global_routing_layer_adjustment $layer $value
   }
   global_route -start_incremental
+  set snapshot [placement_snapshot]
 
   # setup first, then hold with the setup margin kept
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
-  # only new and resized cells move in the legaliser
-  set moved {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend moved $inst
-    }
-  }
-  detailed_placement
-  foreach inst $moved {
-    $inst setPlacementStatus PLACED
-  }
+  legalise_changed $snapshot
   filler_placement -prefix DECAP_ $::env(ROUTE_DECAP_CELLS) $::env(ROUTE_FILL_CELLS)
   global_connect
   check_placement -verbose

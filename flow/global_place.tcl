@@ -1,5 +1,5 @@
 source flow/libs.tcl
-read_stage pdn
+read_stage pdn_spares
 read_sdc $::env(SDC_FUNC)
 
 set_dont_use $::env(PLACE_DONT_USE)

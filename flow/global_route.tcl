@@ -1,8 +1,9 @@
 source flow/libs.tcl
 source flow/timing_summary.tcl
-read_stage cts_spares
+read_stage cts
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+source flow/forwarded_hold.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 
@@ -71,11 +72,31 @@ set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $reports/route_congestion.rpt \
   -verbose {*}$congestion
 estimate_parasitics -global_routing
+report_timing_summary global_route_initial
+
+# The routes detour round the macro bands and the pad ring, so some nets carry several times the
+# load that placement estimated. Drivers, buffers and hold cells are repaired with the global
+# routes' parasitics; only the nets that the repair changes are routed again.
+source flow/legalise.tcl
+proc reroute_changed {name snapshot} {
+  global_route -start_incremental
+  legalise_changed $snapshot
+  global_route -end_incremental {*}$::congestion -congestion_report_file $::reports/${name}_congestion.rpt
+  estimate_parasitics -global_routing
+}
+set snapshot [placement_snapshot]
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
+reroute_changed route_repair_design $snapshot
+report_timing_summary global_route_design
+set snapshot [placement_snapshot]
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+reroute_changed route_repair_timing $snapshot
 report_timing_summary global_route
 
 # antennas, with margin for the wiring the detailed router adds
 repair_antennas $::env(ROUTE_DIODE) -iterations $::env(ROUTE_ANTENNA_ITERATIONS) \
-  -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+  -ratio_margin $::env(ROUTE_ANTENNA_MARGIN) {*}$congestion
 check_antennas -report_file $reports/global_route_antennas.txt
 
 # Decap and fill go in before detailed routing, so that the router sees their Metal1. Decap

@@ -5,6 +5,7 @@ read_stage cts
 # their pads, which the functional constraints never time, and only the shift mode can.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SHIFT)
+source flow/forwarded_hold.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(PLACE_ROUTING_LAYERS) -clock $::env(CTS_ROUTING_LAYERS)

@@ -57,6 +57,10 @@ cell_area = sum(area(inst.getMaster()) for inst in block.getInsts() if inst.getM
 target = float(os.environ["SPARE_AREA_PCT"]) / 100 * cell_area
 gate_area = sum(area(cell) for cell in gates)
 needed = math.ceil(target / gate_area)
+if needed == 0:
+    print("spares: none asked for")
+    odb.write_db(db, f"{flow_dir}/{os.environ['SPARE_OUTPUT']}.odb")
+    sys.exit(0)
 
 # the group stands on three rows, each cell padded by a site on either side as in the legaliser
 rows = sorted(block.getRows(), key=lambda row: (row.getOrigin()[1], row.getOrigin()[0]))
@@ -68,15 +72,17 @@ for cell in sorted(group, key=lambda cell: -cell.getWidth()):
 group_width = max(sum(cell.getWidth() + 2 * site_width for cell in line) for line in group_rows)
 group_height = len(group_rows) * row_height
 
-# keep-outs: macros with their halos, and placement blockages
+# keep-outs: macros with their halos, fixed cells and placement blockages
 keepouts = []
 for inst in block.getInsts():
+    box = inst.getBBox()
     if inst.getMaster().isBlock():
-        box = inst.getBBox()
         halo = inst.getHalo()
         margins = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) if halo is not None else (0, 0, 0, 0)
         keepouts.append((box.xMin() - margins[0], box.yMin() - margins[1],
                          box.xMax() + margins[2], box.yMax() + margins[3]))
+    elif inst.getMaster().isCore() and inst.isFixed():
+        keepouts.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 for blockage in block.getBlockages():
     box = blockage.getBBox()
     keepouts.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
@@ -125,6 +131,10 @@ while len(points) < needed and pitch > row_height:
 if len(points) < needed:
     sys.exit(f"spares: room for {len(points)} of {needed} groups")
 
+# Ahead of global placement the groups stay FIRM where they stand, and the placer spreads the
+# logic around them. Later they are PLACED and the legaliser makes room.
+status = os.environ.get("SPARE_STATUS", "PLACED")
+
 # cells, tie nets and connections
 spares = []
 tie_nets = []
@@ -139,7 +149,7 @@ for column, line, (x0, y0, x1, y1) in points:
             inst = odb.dbInst_create(block, cell, f"{prefix}_{len(members)}_{cell.getName().removeprefix('sg13g2_')}")
             inst.setOrient(row.getOrient())
             inst.setLocation(x + site_width, row.getOrigin()[1])
-            inst.setPlacementStatus("PLACED")
+            inst.setPlacementStatus(status)
             x += cell.getWidth() + 2 * site_width
             members.append(inst)
             if cell is tie_low:

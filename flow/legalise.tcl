@@ -1,0 +1,26 @@
+# Cells that a repair adds or resizes are legalised around the others, which keep their
+# places. A full legalisation after a repair moved cells by up to 186 um.
+proc placement_snapshot {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc legalise_changed {snapshot} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $snapshot $name] &&
+        [dict get $snapshot $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  puts "legalise: [llength $kept] cells kept in place"
+}
