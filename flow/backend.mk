@@ -25,6 +25,7 @@ CTS_HOLD_MARGIN      := 0.08
 
 # routing
 ROUTE_SIGNAL_LAYERS := Metal2-Metal5
+ROUTE_MACRO_OBS_LAYERS :=
 ROUTE_ADJUSTMENTS   := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 ROUTE_DIODE         := sg13g2_antennanp
 ROUTE_DECAP_CELLS   := sg13g2_decap_8 sg13g2_decap_4
@@ -34,13 +35,15 @@ ROUTE_CONGESTION_ITERATIONS := 30
 # then lists; 0 stops the flow on any
 ROUTE_ALLOW_CONGESTION      := 1
 ROUTE_ANTENNA_ITERATIONS := 2
-# timing repair with the global routes' parasitics
+# timing repair with the global routes' parasitics, off (see flow/global_route.tcl)
+ROUTE_REPAIR             := 0
 ROUTE_SETUP_MARGIN       := 0.05
 ROUTE_HOLD_MARGIN        := 0.08
 ROUTE_ANTENNA_MARGIN     := 30
-ROUTE_END_ITERATION      := 64
+ROUTE_END_ITERATION      := 20
 
-# routed-database repair
+# routed-database repair; 0 writes the final views of the routed database as they are
+ECO_REPAIR       := 1
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
 

@@ -43,7 +43,7 @@ foreach corner {slow fast} {
 }
 puts "eco: [expr {$failing ? {timing misses, repairing} : {timing met, no repair}}]"
 
-if {$failing} {
+if {$failing && $::env(ECO_REPAIR)} {
   set before [net_pins]
   remove_fillers
   set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
@@ -59,7 +59,7 @@ if {$failing} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
   legalise_changed $snapshot
-  filler_placement -prefix DECAP_ $::env(ROUTE_DECAP_CELLS) $::env(ROUTE_FILL_CELLS)
+  filler_placement -prefix DECAP_ [concat $::env(ROUTE_DECAP_CELLS) $::env(ROUTE_FILL_CELLS)]
   global_connect
   check_placement -verbose
 
@@ -77,7 +77,8 @@ if {$failing} {
     }
   }
   puts "eco: $touched nets rerouted"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  global_route -end_incremental {*}$congestion -congestion_report_file $reports/eco_congestion.rpt
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 

@@ -60,6 +60,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "board nets joined by abutment: $board_nets"
 
+# Routing layers closed over every macro (ROUTE_MACRO_OBS_LAYERS). The SRAMs' supply pins run
+# upright on Metal4 across the whole macro, and the detailed router left shorts to them over
+# the south band; closing Metal4 there has not yet been routed in full.
+foreach macro [[ord::get_db_block] getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach layer $::env(ROUTE_MACRO_OBS_LAYERS) {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # Crowding Metal2 slows the detailed router most, so the lower layers keep more room free.
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
 foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
@@ -72,11 +86,13 @@ set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $reports/route_congestion.rpt \
   -verbose {*}$congestion
 estimate_parasitics -global_routing
-report_timing_summary global_route_initial
+report_timing_summary global_route
 
-# The routes detour round the macro bands and the pad ring, so some nets carry several times the
-# load that placement estimated. Drivers, buffers and hold cells are repaired with the global
-# routes' parasitics; only the nets that the repair changes are routed again.
+# Repair with the global routes' parasitics is left to the routed database (ROUTE_REPAIR 0).
+# Here it put chains of weak fanout buffers on the memory-test data nets, and the legaliser
+# then moved new buffers by up to 304 um with the other cells kept in place, or every cell
+# when they were not; either way setup fell to -11 ns and worse after the nets were routed
+# again.
 source flow/legalise.tcl
 proc reroute_changed {name snapshot} {
   global_route -start_incremental
@@ -84,15 +100,17 @@ proc reroute_changed {name snapshot} {
   global_route -end_incremental {*}$::congestion -congestion_report_file $::reports/${name}_congestion.rpt
   estimate_parasitics -global_routing
 }
-set snapshot [placement_snapshot]
-repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
-reroute_changed route_repair_design $snapshot
-report_timing_summary global_route_design
-set snapshot [placement_snapshot]
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
-reroute_changed route_repair_timing $snapshot
-report_timing_summary global_route
+if {$::env(ROUTE_REPAIR)} {
+  set snapshot [placement_snapshot]
+  repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
+  reroute_changed route_repair_design $snapshot
+  report_timing_summary global_route_design
+  set snapshot [placement_snapshot]
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+  reroute_changed route_repair_timing $snapshot
+  report_timing_summary global_route
+}
 
 # antennas, with margin for the wiring the detailed router adds
 repair_antennas $::env(ROUTE_DIODE) -iterations $::env(ROUTE_ANTENNA_ITERATIONS) \
@@ -101,7 +119,7 @@ check_antennas -report_file $reports/global_route_antennas.txt
 
 # Decap and fill go in before detailed routing, so that the router sees their Metal1. Decap
 # placed after it breaks the Metal1 spacing rule next to the wires.
-filler_placement -prefix DECAP_ $::env(ROUTE_DECAP_CELLS) $::env(ROUTE_FILL_CELLS)
+filler_placement -prefix DECAP_ [concat $::env(ROUTE_DECAP_CELLS) $::env(ROUTE_FILL_CELLS)]
 global_connect
 check_placement -verbose
 

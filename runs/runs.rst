@@ -173,3 +173,21 @@ floorplan without synthesis buffers.
      - not reached at the time of writing
      - 808,595 before spares
      - Macro bands against global-route overflow
+   * - cts-route-j
+     - as cts-route-i, repair at global route with every cell legalised; stopped in repair
+     - -11.292 after the repair and incremental route (both corners)
+     - -701.4
+     -
+     - 236, then 5,141 after the incremental route
+     - not reached
+     -
+     - Routing the chip
+   * - route-k
+     - spares fixed before global placement, late serial tree; stopped after global route
+     - -11.107 at global route (both corners)
+     - -813.24
+     - -1.478 fast (both corners)
+     - 16,255
+     - not reached
+     -
+     - Routing the chip

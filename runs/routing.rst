@@ -1,0 +1,73 @@
+Routing the chip
+================
+
+These runs take the landed placement (run cts-route-i) through the clock tree,
+global and detailed routing, the ECO stage and the GDS. Timing is read with
+both corners loaded in the flow's own sessions, except where a line says one
+corner, which is how sign-off reads it. The forwarded clock's latency mixes
+the two corners in a session that loads both, so the ports timed against
+``out_fwd`` are judged one corner at a time.
+
+cts-route-j: repair at global route, every cell legalised
+---------------------------------------------------------
+
+The flow of run cts-route-i, with ``repair_design`` and ``repair_timing`` on
+the global routes' parasitics, each followed by ``detailed_placement`` and an
+incremental global route. The global route itself repeated cts-route-i
+exactly (236 overflows, the same four timing lines). ``repair_design`` then
+found 226 slew, 73 fanout and 79 capacitance violations and inserted 483
+buffers. The legaliser after it moved every cell again (174,545 um in all,
+up to 186 um), the incremental route left 5,141 overflows, and setup fell:
+
+.. code-block:: text
+
+   slow  setup WNS   -3.409 ns  TNS   -109.875 ns  failing endpoints 120    (global route)
+   0* | ... | -11.292 | -196.6 | -701.4 | 271 | u_core.u_fifo_lo.u_bist.address\[5\]_reg/D
+
+The run was stopped in ``repair_timing``.
+
+route-k: spares before global placement and a late serial tree
+--------------------------------------------------------------
+
+Spare groups (106 of 13 cells with a flop, 2.5% of the cell area, on a
+98.3 um grid) fixed before global placement, and the serial gate's tree
+started seven root buffers late for ``out_ready``. Placement wire length did
+not change (legalised HPWL 2,077,058 um against 2,076,866 um), but global
+routing overflowed 16,255 times, with 5,281 of them on vertical edges of no
+capacity inside the core and 9,658 outside it, against 236 for the same
+flow without the spares:
+
+.. code-block:: text
+
+   Total          1741874        604428           34.70%            11 / 13 / 16255
+   slow  setup WNS  -11.107 ns  TNS   -813.243 ns  failing endpoints 416
+
+The spares are left out again (``SPARE_AREA_PCT`` = 0) and stay open. A
+first look at the tree of this run, one corner at a time, showed a 0.98 ns
+delay cell (``hold16808``) on ``out_ready`` from the hold repair with both
+corners loaded, where the fast corner alone read 0.92 ns of hold slack
+without it (in ``func`` and ``shift``). The repair sessions now leave out the
+hold of the ports that are timed against ``out_fwd``
+(``flow/forwarded_hold.tcl``); sign-off keeps it.
+
+route-l: late serial tree, repair at global route with cells kept in place
+--------------------------------------------------------------------------
+
+The placement of cts-route-i (the placed DEF is identical), the late serial
+tree and the forwarded-hold setting. One corner at a time after the tree,
+``out_ready`` read -0.842 ns at the slow corner, against -1.388 ns without
+the late tree. Global routing overflowed 487 times. ``repair_design`` then
+inserted 483 buffers, and the legaliser, with every older cell kept in
+place, moved the new ones by up to 304 um. After the incremental route the
+memory-test data net of lane 1's even bank ran through a chain of 19
+``buf_1`` fanout buffers to 12.5 ns of slew at the macro:
+
+.. code-block:: text
+
+   slow  setup WNS   -2.677 ns  TNS    -93.167 ns  failing endpoints 98     (global route)
+   slow  setup WNS  -34.643 ns  TNS  -1784.466 ns  failing endpoints 285    (after repair_design)
+   ...   fanout17052/X (sg13g2_buf_1)  7  0.942  5.266  2.672  28.738
+   ...   u_core.u_lane1.u_hist.u_state_even.u_macro/A_BIST_DIN[55]  12.526  4.242  32.980
+
+Repair at global route is switched off (``ROUTE_REPAIR`` = 0) and left to
+the ECO stage on the extracted routed database.
