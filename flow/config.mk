@@ -104,9 +104,7 @@ SPARE_CELLS       := sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_inv_2:2 sg13g2_buf_
 SPARE_TIE_LO      := sg13g2_tielo L_LO
 SPARE_TIE_HI      := sg13g2_tiehi L_HI
 SPARE_TIE_LOADS   := 8
-# Left out for now (0). Fixed before global placement at 2.5%, the groups took global
-# routing from 236 to 16,255 overflows (runs record "Routing the chip").
-SPARE_AREA_PCT    := 0
+SPARE_AREA_PCT    := 2.5
 # the spare flop's clock is the frame gate's output, so the tree reaches it
 SPARE_FLOP_CLOCK  := u_core.u_gate_frame.u_gate/GCLK
 

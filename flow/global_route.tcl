@@ -44,7 +44,11 @@ foreach macro [[ord::get_db_block] getInsts] {
 puts "SRAM pin diodes: $::sram_diodes"
 global_connect
 
+# The SRAM pin diodes go in unpadded. Padded like the logic, they found no room in the full lane
+# channels, and the legaliser threw them and their neighbours across the macro rows into the
+# empty edge rows, whose nets then overflowed the macros' blocked layers.
 set_placement_padding -global -left 1 -right 1
+set_placement_padding -masters $::env(ROUTE_DIODE) -left 0 -right 0
 detailed_placement
 check_placement -verbose
 

@@ -71,3 +71,56 @@ memory-test data net of lane 1's even bank ran through a chain of 19
 
 Repair at global route is switched off (``ROUTE_REPAIR`` = 0) and left to
 the ECO stage on the extracted routed database.
+
+Spare cells and the SRAM pin diodes (global route only)
+-------------------------------------------------------
+
+The global-route stage adds 2,644 diodes beside the SRAM pins and legalises
+with one site of padding on either side of every cell, so a diode needs a
+gap of seven sites. After the tree, cells with their padding fill 83 to 97%
+of the rows in every core tile and 88 to 96% in the lane channels. Without
+the diodes that legalisation moves nothing. With them it moved 237,533 um in
+all (up to 142.3 um) on route-l and 366,450 um (up to 216.8 um) on route-k,
+and threw diodes and logic from the lane channels across the macro rows into
+the empty edge rows (328 diodes and 48 cells on route-l, 636 and 235 on
+route-k; ``clkload1`` went from (1004, 586) to (1004, 385.6)). About 14,000
+of route-k's 16,255 overflows are on nets of cells in the edge rows. The
+spares only pushed the full channels over the edge.
+
+Global route alone, on the tree databases of route-k and route-l:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - spares
+     - diode padding
+     - overflow
+   * - route-l
+     - none
+     - one site
+     - 482 (two threads; 487 at eight)
+   * - route-l
+     - none
+     - none
+     - 0
+   * - route-k
+     - 106 groups on 98.28 um, 2.50%
+     - one site
+     - 16,255
+   * - route-k
+     - 106 groups on 98.28 um, 2.50%
+     - none
+     - 58
+   * - route-k
+     - 106 groups on 98.28 um, 2.50%
+     - no diodes
+     - 34
+
+Groups kept 40 um or 60 um clear of the macro halos routed with 11,207 and
+6,172 overflows (one-site padding). Diodes added before global placement
+stopped the timing-driven placer (RSZ-2008) or the tree builder (ODB-0047,
+a diode on a macro clock pin). The flow now places the diodes unpadded and
+the spares at 2.5% before global placement (2.20% of the cell area at global
+route). That flow has not yet been routed in detail, timed at global route
+or checked for pin access beside the unpadded diodes.
