@@ -42,8 +42,10 @@ ROUTE_HOLD_MARGIN        := 0.08
 ROUTE_ANTENNA_MARGIN     := 30
 ROUTE_END_ITERATION      := 20
 
-# routed-database repair; 0 writes the final views of the routed database as they are
-ECO_REPAIR       := 1
+# routed-database repair; 0 writes the final views of the routed database as they are. Off:
+# on run route-l, repair_timing stopped with RSZ-0074 (a global route that reached one pin
+# of two) after the detailed router had left 201 violations.
+ECO_REPAIR       := 0
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
 

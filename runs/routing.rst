@@ -124,3 +124,45 @@ a diode on a macro clock pin). The flow now places the diodes unpadded and
 the spares at 2.5% before global placement (2.20% of the cell area at global
 route). That flow has not yet been routed in detail, timed at global route
 or checked for pin access beside the unpadded diodes.
+
+route-l: detailed route, final views and GDS
+--------------------------------------------
+
+With repair at global route off, global routing of route-l overflowed 487
+times, with setup at -2.677 ns (both corners in one session). Antenna repair
+found 73 violations, inserted 30 jumpers and 120 diodes, and left none after
+its second round. The detailed router fell from 15,236 violations after its
+first pass to 222 by the 9th iteration and then stayed between 201 and 297;
+a first attempt at 64 iterations was stopped at the 10th, and the rerun with
+20 iterations ended with 201:
+
+.. code-block:: text
+
+   Viol/Layer      Metal4 Metal5
+   Metal Spacing       24      0
+   Short              194      3        (9th iteration)
+   [INFO DRT-0199]   Number of violations = 201.      (20th iteration)
+
+Most of the shorts are between signal wires and ``VSS`` on Metal4 inside
+lane 1's epoch store and odd bank (for example ``next_record[14]`` at
+x = 475 um, y = 412 to 476 um), where the macros' supply pins run upright.
+Extracted with the kit's rules, with both corners loaded:
+
+.. code-block:: text
+
+   slow  setup WNS   -4.955 ns  TNS   -251.041 ns  failing endpoints 209
+   slow  hold  WNS   -0.969 ns  TNS     -3.018 ns  failing endpoints 24
+   fast  setup WNS    0.000 ns  TNS      0.000 ns  failing endpoints 0
+   fast  hold  WNS   -0.851 ns  TNS    -21.880 ns  failing endpoints 190
+
+The worst path (``routing/worst_setup.txt``) runs through an ``o21ai_1``
+that drives 0.475 pF at 7.0 ns of slew. The ECO stage's ``repair_timing``
+stopped on this database:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_52113_/X' and net '_20524_' at grid (1306800, 1479600): found route to 1 pins, expected 2
+
+The final views and the GDS were therefore written from the routed database
+without repair (``ECO_REPAIR`` = 0): the seal ring and fill took 117 s, with
+Metal1 to Metal5 drawn at 31.5, 19.0, 39.7, 38.2 and 38.9% before fill.

@@ -191,3 +191,12 @@ floorplan without synthesis buffers.
      - not reached
      -
      - Routing the chip
+   * - route-l
+     - late serial tree, no repair at global route; detailed route (20 iterations), final views without repair, GDS, full sign-off
+     - -4.955 extracted (both corners)
+     - -251.04
+     - -0.969 slow, -0.851 fast (both corners)
+     - 487
+     - 201 router violations at the end
+     - 808,595 before spares
+     - Routing the chip
