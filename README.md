@@ -29,15 +29,15 @@ the section "Sign-off of run route-l" below.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | extracted, both corners in one session: setup WNS -4.955 ns, TNS -251.0 ns, 209 endpoints; worst paths are single gates driving long wires (an `o21ai_1` into 0.475 pF, 7.0 ns of slew), which no repair on routed parasitics has yet reached | route-l | 0722969 |
+| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -5.854 ns at the slow corner (349 endpoints), -0.596 ns typical; the flow's own extraction with both corners loaded: setup WNS -4.955 ns, TNS -251.0 ns, 209 endpoints; worst paths are single gates driving long wires (an `o21ai_1` into 0.475 pF, 7.0 ns of slew), which no repair on routed parasitics has yet reached | route-l | 0722969 |
 | hold | extracted, both corners in one session: -0.969 ns slow (24 endpoints), -0.851 ns fast (190 endpoints) | route-l | 0722969 |
-| output clock 100 MHz, forwarded clock, ring 20 MHz | after the tree, slow corner alone: `out_ready` -0.842 ns with the serial tree seven buffers late (-1.388 ns without), `out_data` +0.508 ns; routed figures in the sign-off section | route-l | 0722969 |
+| output clock 100 MHz, forwarded clock, ring 20 MHz | after the tree, slow corner alone: `out_ready` -0.842 ns with the serial tree seven buffers late (-1.388 ns without), `out_data` +0.508 ns; sign-off after routing in the section below | route-l | 0722969 |
 | about 33,000 standard cells | 33,367 without synthesis buffers (43,057 with them) | route-l | 0722969 |
 | starting core utilization 55% | 54.96%, core 1,428.48 x 1,428.84 um, die 2,110 um square | route-l | 0722969 |
 | throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | 0e536d3 |
-| insertion delay at most 3.5 ns | see the own checks below | route-l | 0722969 |
-| static IR drop 2% per rail at 1.25 x peak | see the sign-off section | route-l | 0722969 |
-| disarmed power at most 15% of peak | see the own checks below | route-l | 0722969 |
+| insertion delay at most 3.5 ns | own check passes in every mode and corner; latest sink 3.069 ns from the `out_clk` pad at the slow corner | route-l | 0722969 |
+| static IR drop 2% per rail at 1.25 x peak | not analysed: the sign-off configuration names no supply source yet (grid and ir fail) | route-l | 0722969 |
+| disarmed power at most 15% of peak | own script could not run on the routed chip (OpenSTA `stoll`); 5.5% on an earlier clock-tree database; peak workload 93.0 mW (sign-off power) | route-l | 0722969 |
 | spare cells 2% of cell area on a regular grid | not in route-l; the flow at HEAD places 2.5% (106 groups on 98.28 um) before global placement, 2.20% at global route, judged at global route only | spares record | d80cdf5 |
 | decap in the free rows | decap and fill in every free row before detailed routing | route-l | 0722969 |
 | routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | detailed router stopped after 20 iterations with 201 violations (Metal4 shorts to the SRAMs' supply pins over the south band, Metal4 and Metal2 spacing); antenna repair left none at global route; deck figures in the sign-off section | route-l | 0722969 |
