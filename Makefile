@@ -148,6 +148,9 @@ ci-early: $(FLOW_DIR)/placed.odb
 # sign-off: the chip from the checkout to the final GDS, then the sign-off command and the
 # project's own checks, each run even when an earlier one fails
 SIGNOFF_JOBS  ?= 8
+# --record writes the run's figures to runs/signoff.csv, which the record check compares later
+# runs against: give SIGNOFF_RECORD=--record once after a change that moves them, and commit it
+SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := signoff-run check-floorplan own-checks gate-checks
 
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -162,7 +165,12 @@ signoff: $(FLOW_DIR)/final.gds
 	test $$failed -eq 0
 
 signoff-run: $(FLOW_DIR)/final.gds
-	$(SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+# the supply feed points of the sign-off configuration ([power] sources), printed from a
+# database for pasting into signoff/niihau_cdr.toml
+power-sources: $(FLOW_DIR)/final.odb
+	$(PYTHON_DB) scripts/power_sources.py $(FLOW_DIR)/final.odb
 
 # later stages and own checks
 -include flow/backend.mk

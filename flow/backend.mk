@@ -112,11 +112,15 @@ eco: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
 	$(call record,ECO_% ROUTE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/eco.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
-	  $(FLOW_DIR)/routed.odb)
+	  flow/eco.tcl flow/extract.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
+	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/routed.odb)
 
+# extraction runs in sessions of its own, since it drops the router's patches from the
+# database that it reads
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.record
+	$(call step,extract_routed,env THREADS=$(BACKEND_THREADS) EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl)
 	$(call step,eco,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl)
+	$(call step,extract_final,env THREADS=$(BACKEND_THREADS) EXTRACT_STAGE=final $(OPENROAD) flow/extract.tcl)
 
 $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 

@@ -10,15 +10,10 @@ set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
-# parasitics from the routed wires
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef $::env(FLOW_DIR)/$name.spef
-  read_spef $::env(FLOW_DIR)/$name.spef
-}
-extract routed
-report_timing_summary routed
+# parasitics of the routed wires, extracted in a session of their own (flow/extract.tcl),
+# since extraction drops the router's patches from the database that it reads
+read_spef $::env(FLOW_DIR)/routed.spef
+report_timing_summary eco_start
 
 # pins of every net, to find the nets that the repair touches
 proc net_pins {} {
@@ -86,11 +81,7 @@ if {$failing && $::env(ECO_REPAIR)} {
 check_placement -verbose
 check_antennas -report_file $reports/final_antennas.txt
 
-# database and DEF first, extraction drops the router's patches
+# The final views; their parasitics come from flow/extract.tcl in a session of its own.
 write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def
 write_verilog $::env(FLOW_DIR)/final.v
-
-extract final
-report_timing_summary final
-puts [exec cat $reports/final_clocks.txt]

@@ -94,6 +94,31 @@ def fail(message):
     sys.exit(1)
 
 
+def drop_real_variables(path):
+    """Removes the bench's real-valued variables from a VCD in place and returns their count.
+
+    Verilator dumps the bench's real variables along with the design, and OpenSTA's VCD reader
+    stops on their value changes with a bare 'stoll' (seen on the routed chip). The design
+    under the dumped scope has none, so no activity is lost."""
+    real_ids = set()
+    kept = f"{path}.tmp"
+    with open(path, errors="replace") as source, open(kept, "w") as target:
+        header = True
+        for line in source:
+            if header:
+                match = re.match(r"\s*\$var real \d+ (\S+) ", line)
+                if match:
+                    real_ids.add(match.group(1))
+                    continue
+                if "$enddefinitions" in line:
+                    header = False
+                target.write(line)
+            elif line[:1] not in "rR":
+                target.write(line)
+    os.replace(kept, path)
+    return len(real_ids)
+
+
 def figures(log):
     values = {}
     for line in open(log, errors="replace"):
@@ -194,8 +219,10 @@ def main():
                 or "POWER WINDOW " not in open(f"{work}/{name}_dump.log", errors="replace").read():
             print(tail(f"{work}/{name}_dump.log"))
             fail(f"{name} window not dumped")
+        dropped = drop_real_variables(vcd)
         print(f"idle power: {name} window {begin / 1000:.2f} to {end / 1000:.2f} us ({first} to {last}), "
-              f"{os.path.getsize(vcd) / 1e6:.0f} MB VCD, {time.time() - start:.0f} s")
+              f"{os.path.getsize(vcd) / 1e6:.0f} MB VCD, {dropped} real bench variables dropped, "
+              f"{time.time() - start:.0f} s")
 
     # power of both windows at the typical corner
     start = time.time()

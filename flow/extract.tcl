@@ -1,0 +1,19 @@
+# Parasitics of a routed stage, in a session of its own (EXTRACT_STAGE: routed or final).
+# extract_parasitics rewrites the wires it reads and drops the detailed router's patches, so
+# no database is written here: the stage's database stays as the router left it. (On run
+# route-l, the final views came out of a session that had extracted first, and the sign-off
+# router check then found 9,690 Min Area markers on the lost patches.)
+source flow/libs.tcl
+source flow/timing_summary.tcl
+set stage $::env(EXTRACT_STAGE)
+read_stage $stage
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/$stage.spef
+read_spef $::env(FLOW_DIR)/$stage.spef
+report_timing_summary $stage
+puts [exec cat $::env(FLOW_DIR)/reports/${stage}_clocks.txt]
