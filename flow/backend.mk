@@ -25,7 +25,7 @@ CTS_HOLD_MARGIN      := 0.08
 
 # routing
 ROUTE_SIGNAL_LAYERS := Metal2-Metal5
-ROUTE_MACRO_OBS_LAYERS :=
+ROUTE_MACRO_OBS_LAYERS := Metal4
 ROUTE_ADJUSTMENTS   := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 ROUTE_DIODE         := sg13g2_antennanp
 ROUTE_DECAP_CELLS   := sg13g2_decap_8 sg13g2_decap_4
@@ -35,19 +35,25 @@ ROUTE_CONGESTION_ITERATIONS := 30
 # then lists; 0 stops the flow on any
 ROUTE_ALLOW_CONGESTION      := 1
 ROUTE_ANTENNA_ITERATIONS := 2
-# timing repair with the global routes' parasitics, off (see flow/global_route.tcl)
-ROUTE_REPAIR             := 0
+# repair with the global routes' parasitics (flow/global_route.tcl): driver buffers, setup, hold
+ROUTE_REPAIR             := 1
+ROUTE_DRIVE_BUFFER       := sg13g2_buf_8
 ROUTE_SETUP_MARGIN       := 0.05
 ROUTE_HOLD_MARGIN        := 0.08
 ROUTE_ANTENNA_MARGIN     := 30
 ROUTE_END_ITERATION      := 20
 
-# routed-database repair; 0 writes the final views of the routed database as they are. Off:
-# on run route-l, repair_timing stopped with RSZ-0074 (a global route that reached one pin
-# of two) after the detailed router had left 201 violations.
+# routed-database repair in two rounds (flow/eco.tcl): driver buffers on the nets over their
+# slew or capacitance limit, then setup and hold repair; 0 writes the routed database as it is.
+# The resizer's own buffering found no tree for the long detoured nets on run route-l (RSZ-0075),
+# and repair_timing alone stopped there once with RSZ-0074. Off by default: each round's
+# detailed route went over the whole die again (on route-l's database, 8,728 violations at 30%
+# of its first pass after 6 minutes, as many as a fresh route), so the repair moved to global
+# route, and this stage serves the last few misses when switched on.
 ECO_REPAIR       := 0
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
+ECO_DRIVE_BUFFER := sg13g2_buf_8
 
 # final layout
 GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
@@ -92,8 +98,8 @@ global_route: $(FLOW_DIR)/global_route.odb
 
 $(FLOW_DIR)/global_route.record: $(FLOW_DIR)/cts.odb FORCE
 	$(call record,ROUTE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/global_route.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) \
-	  $(wildcard constraints/*.sdc) $(FLOW_DIR)/cts.odb)
+	  flow/global_route.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
+	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/cts.odb)
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.record
 	$(call step,global_route,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/global_route.tcl)
@@ -112,15 +118,19 @@ eco: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
 	$(call record,ECO_% ROUTE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/eco.tcl flow/extract.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
+	  flow/eco.tcl flow/extract.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/routed.odb)
 
-# extraction runs in sessions of its own, since it drops the router's patches from the
-# database that it reads
+# Extraction runs in sessions of its own, since it drops the router's patches from the
+# database that it reads. Two repair rounds (flow/eco.tcl), each routed again and extracted.
+eco_round = env THREADS=$(BACKEND_THREADS) ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) flow/eco.tcl
+extract_stage = env THREADS=$(BACKEND_THREADS) EXTRACT_STAGE=$(1) $(OPENROAD) flow/extract.tcl
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.record
-	$(call step,extract_routed,env THREADS=$(BACKEND_THREADS) EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl)
-	$(call step,eco,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl)
-	$(call step,extract_final,env THREADS=$(BACKEND_THREADS) EXTRACT_STAGE=final $(OPENROAD) flow/extract.tcl)
+	$(call step,extract_routed,$(call extract_stage,routed))
+	$(call step,eco_drive,$(call eco_round,drive,routed,eco_drive))
+	$(call step,extract_eco_drive,$(call extract_stage,eco_drive))
+	$(call step,eco_timing,$(call eco_round,timing,eco_drive,final))
+	$(call step,extract_final,$(call extract_stage,final))
 
 $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 

@@ -1,7 +1,18 @@
+# One round of repair on a routed database (ECO_INPUT), written as ECO_OUTPUT. Each round reads
+# the parasitics that flow/extract.tcl wrote for its input in a session of its own, since
+# extraction drops the router's patches from the database that it reads.
+#   drive:  a buffer beside the driver of every signal net over its slew or capacitance limit
+#   timing: setup repair, then hold repair with the setup margin kept
+# A net that a round changes loses its wires and is routed again, incrementally; the others keep
+# theirs. ECO_REPAIR 0 writes the input as it is.
 source flow/libs.tcl
 source flow/timing_summary.tcl
 source flow/legalise.tcl
-read_stage routed
+source flow/drive.tcl
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_stage $input
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source flow/forwarded_hold.tcl
@@ -9,13 +20,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
+read_spef $::env(FLOW_DIR)/$input.spef
+report_timing_summary eco_${round}_start
 
-# parasitics of the routed wires, extracted in a session of their own (flow/extract.tcl),
-# since extraction drops the router's patches from the database that it reads
-read_spef $::env(FLOW_DIR)/routed.spef
-report_timing_summary eco_start
-
-# pins of every net, to find the nets that the repair touches
+# pins of every net, to find the nets that the round touches
 proc net_pins {} {
   set pins [dict create]
   foreach net [$::block getNets] {
@@ -29,16 +37,7 @@ proc net_pins {} {
   return $pins
 }
 
-set failing 0
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    incr failing [llength [find_timing_paths -corner $corner -path_delay $delay -slack_max 0.0 \
-      -group_path_count 1 -endpoint_path_count 1]]
-  }
-}
-puts "eco: [expr {$failing ? {timing misses, repairing} : {timing met, no repair}}]"
-
-if {$failing && $::env(ECO_REPAIR)} {
+if {$::env(ECO_REPAIR)} {
   set before [net_pins]
   remove_fillers
   set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
@@ -49,9 +48,19 @@ if {$failing && $::env(ECO_REPAIR)} {
   global_route -start_incremental
   set snapshot [placement_snapshot]
 
-  # setup first, then hold with the setup margin kept
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+  if {$round eq "drive"} {
+    drive_nets [electrical_nets $reports/eco_${round}_violators.txt] $::env(ECO_DRIVE_BUFFER) eco_drive
+  } else {
+    # The resizer may still stop on a net whose global route it cannot rebuild (RSZ-0074, run
+    # route-l); the round then keeps what it has changed and goes on to hold.
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap} message]} {
+      puts "eco: setup repair stopped: $message"
+    }
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)} message]} {
+      puts "eco: hold repair stopped: $message"
+    }
+  }
+  report_timing_summary eco_${round}_estimated
 
   legalise_changed $snapshot
   filler_placement -prefix DECAP_ [concat $::env(ROUTE_DECAP_CELLS) $::env(ROUTE_FILL_CELLS)]
@@ -73,15 +82,16 @@ if {$failing && $::env(ECO_REPAIR)} {
   }
   puts "eco: $touched nets rerouted"
   set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-  global_route -end_incremental {*}$congestion -congestion_report_file $reports/eco_congestion.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  global_route -end_incremental {*}$congestion -congestion_report_file $reports/eco_${round}_congestion.rpt
+  detailed_route -output_drc $reports/eco_${round}_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 
-# final views
 check_placement -verbose
-check_antennas -report_file $reports/final_antennas.txt
+check_antennas -report_file $reports/${output}_antennas.txt
 
-# The final views; their parasitics come from flow/extract.tcl in a session of its own.
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
-write_verilog $::env(FLOW_DIR)/final.v
+# no extraction in this session: it would drop the router's patches
+write_db $::env(FLOW_DIR)/$output.odb
+if {$output eq "final"} {
+  write_def $::env(FLOW_DIR)/final.def
+  write_verilog $::env(FLOW_DIR)/final.v
+}

@@ -64,9 +64,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "board nets joined by abutment: $board_nets"
 
-# Routing layers closed over every macro (ROUTE_MACRO_OBS_LAYERS). The SRAMs' supply pins run
-# upright on Metal4 across the whole macro, and the detailed router left shorts to them over
-# the south band; closing Metal4 there has not yet been routed in full.
+# Routing layers closed over every macro (ROUTE_MACRO_OBS_LAYERS). The SRAMs' supply pins and
+# obstructions take nearly all of Metal4 over them, and the detailed router of run route-l left
+# 183 Metal4 shorts to those pins. The global router already counted Metal4 there as full (the
+# same routes with and without the closure, run route-m), so the closure only keeps the detailed
+# router out.
 foreach macro [[ord::get_db_block] getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -92,28 +94,29 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congest
 estimate_parasitics -global_routing
 report_timing_summary global_route
 
-# Repair with the global routes' parasitics is left to the routed database (ROUTE_REPAIR 0).
-# Here it put chains of weak fanout buffers on the memory-test data nets, and the legaliser
-# then moved new buffers by up to 304 um with the other cells kept in place, or every cell
-# when they were not; either way setup fell to -11 ns and worse after the nets were routed
-# again.
+# Repair with the global routes' parasitics (ROUTE_REPAIR). Incremental global routing starts
+# ahead of the changes, so that every net that they touch is routed again; the cells that the
+# repair adds or resizes are then legalised around the others, which keep their places. First a
+# strong buffer beside the driver of each net over its slew or capacitance limit (flow/drive.tcl),
+# then setup repair and hold repair with the setup margin kept. On run route-l, repair here
+# started incremental routing only after the changes, and setup fell to -11 ns after routing.
 source flow/legalise.tcl
-proc reroute_changed {name snapshot} {
-  global_route -start_incremental
-  legalise_changed $snapshot
-  global_route -end_incremental {*}$::congestion -congestion_report_file $::reports/${name}_congestion.rpt
-  estimate_parasitics -global_routing
-}
+source flow/drive.tcl
 if {$::env(ROUTE_REPAIR)} {
+  global_route -start_incremental
   set snapshot [placement_snapshot]
-  repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
-  reroute_changed route_repair_design $snapshot
-  report_timing_summary global_route_design
-  set snapshot [placement_snapshot]
-  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
-  reroute_changed route_repair_timing $snapshot
-  report_timing_summary global_route
+  drive_nets [electrical_nets $reports/global_route_violators.txt] $::env(ROUTE_DRIVE_BUFFER) route_drive
+  if {[catch {repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap} message]} {
+    puts "global_route: setup repair stopped: $message"
+  }
+  if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)} message]} {
+    puts "global_route: hold repair stopped: $message"
+  }
+  report_timing_summary global_route_estimated
+  legalise_changed $snapshot
+  global_route -end_incremental {*}$congestion -congestion_report_file $reports/route_repair_congestion.rpt
+  estimate_parasitics -global_routing
+  report_timing_summary global_route_repaired
 }
 
 # antennas, with margin for the wiring the detailed router adds
