@@ -43,14 +43,14 @@ ROUTE_HOLD_MARGIN        := 0.08
 ROUTE_ANTENNA_MARGIN     := 30
 ROUTE_END_ITERATION      := 20
 
-# routed-database repair in two rounds (flow/eco.tcl): driver buffers on the nets over their
-# slew or capacitance limit, then setup and hold repair; 0 writes the routed database as it is.
-# The resizer's own buffering found no tree for the long detoured nets on run route-l (RSZ-0075),
-# and repair_timing alone stopped there once with RSZ-0074. Off by default: each round's
-# detailed route went over the whole die again (on route-l's database, 8,728 violations at 30%
-# of its first pass after 6 minutes, as many as a fresh route), so the repair moved to global
-# route, and this stage serves the last few misses when switched on.
-ECO_REPAIR       := 0
+# routed-database repair (flow/eco.tcl), one round of ECO_ROUND: timing (setup, then hold with
+# the setup margin kept) or drive (driver buffers on the nets over their slew or capacitance
+# limit); 0 writes the routed database as it is. With the routed parasitics read from a file,
+# the resizer estimates its changes at once, where at global route each change waits for its
+# own incremental route. On run route-l, repair_timing alone stopped once with RSZ-0074 (a
+# global route that reached one pin of two); the round then keeps what it changed.
+ECO_REPAIR       := 1
+ECO_ROUND        := timing
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
 ECO_DRIVE_BUFFER := sg13g2_buf_8
@@ -122,14 +122,12 @@ $(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/routed.odb)
 
 # Extraction runs in sessions of its own, since it drops the router's patches from the
-# database that it reads. Two repair rounds (flow/eco.tcl), each routed again and extracted.
+# database that it reads. One repair round (flow/eco.tcl), routed again and extracted.
 eco_round = env THREADS=$(BACKEND_THREADS) ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) flow/eco.tcl
 extract_stage = env THREADS=$(BACKEND_THREADS) EXTRACT_STAGE=$(1) $(OPENROAD) flow/extract.tcl
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.record
 	$(call step,extract_routed,$(call extract_stage,routed))
-	$(call step,eco_drive,$(call eco_round,drive,routed,eco_drive))
-	$(call step,extract_eco_drive,$(call extract_stage,eco_drive))
-	$(call step,eco_timing,$(call eco_round,timing,eco_drive,final))
+	$(call step,eco,$(call eco_round,$(ECO_ROUND),routed,final))
 	$(call step,extract_final,$(call extract_stage,final))
 
 $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;

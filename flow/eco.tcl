@@ -45,7 +45,8 @@ if {$::env(ECO_REPAIR)} {
     lassign [split $adjustment :] layer value
     set_global_routing_layer_adjustment $layer $value
   }
-  global_route -start_incremental
+  set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  global_route -start_incremental {*}$congestion
   set snapshot [placement_snapshot]
 
   if {$round eq "drive"} {
@@ -81,7 +82,6 @@ if {$::env(ECO_REPAIR)} {
     }
   }
   puts "eco: $touched nets rerouted"
-  set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
   global_route -end_incremental {*}$congestion -congestion_report_file $reports/eco_${round}_congestion.rpt
   detailed_route -output_drc $reports/eco_${round}_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }

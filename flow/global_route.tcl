@@ -98,19 +98,27 @@ report_timing_summary global_route
 # ahead of the changes, so that every net that they touch is routed again; the cells that the
 # repair adds or resizes are then legalised around the others, which keep their places. First a
 # strong buffer beside the driver of each net over its slew or capacitance limit (flow/drive.tcl),
-# then setup repair and hold repair with the setup margin kept. On run route-l, repair here
-# started incremental routing only after the changes, and setup fell to -11 ns after routing.
+# then setup repair. On run route-l, repair here started incremental routing only after the
+# changes, and setup fell to -11 ns after routing. Hold is left to the routed database
+# (flow/eco.tcl): here every hold buffer waits for its own incremental route, and on run route-p
+# the hold repair had not finished its first pass over 870 endpoints after 25 minutes.
 source flow/legalise.tcl
 source flow/drive.tcl
 if {$::env(ROUTE_REPAIR)} {
-  global_route -start_incremental
+  # -allow_congestion here too: the routes that each change asks for are checked against it, and
+  # without it the first driver buffer stopped the estimator (GRT-0232, then EST-0104 on every
+  # later change, run route-o).
+  global_route -start_incremental {*}$congestion
   set snapshot [placement_snapshot]
-  drive_nets [electrical_nets $reports/global_route_violators.txt] $::env(ROUTE_DRIVE_BUFFER) route_drive
+  set nets [electrical_nets $reports/global_route_violators.txt]
+  # The buffers go in with placement parasitics, which follow each change at once; the global
+  # router then routes all the changed nets in one pass for the repairs after them.
+  estimate_parasitics -placement
+  drive_nets $nets $::env(ROUTE_DRIVE_BUFFER) route_drive
+  estimate_parasitics -global_routing
+  report_timing_summary global_route_driven
   if {[catch {repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap} message]} {
     puts "global_route: setup repair stopped: $message"
-  }
-  if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)} message]} {
-    puts "global_route: hold repair stopped: $message"
   }
   report_timing_summary global_route_estimated
   legalise_changed $snapshot

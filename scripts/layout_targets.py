@@ -60,6 +60,7 @@ spares = []
 decaps = []
 logic = []
 macros = []
+diodes = []
 for inst in placed:
     master = inst.getMaster()
     name = master.getName()
@@ -69,6 +70,8 @@ for inst in placed:
         decaps.append(inst)
     elif fill_name.match(name) or master.getType() == "CORE_SPACER":
         continue
+    elif master.isCore() and (master.getType() == "CORE_ANTENNACELL" or re.search("antenna|diode", name, re.IGNORECASE)):
+        diodes.append(inst)
     elif not master.isCore() or master.getType() in ("CORE_ANTENNACELL", "CORE_WELLTAP") or other_name.search(name):
         continue
     else:
@@ -198,10 +201,12 @@ report(f"{len(decaps)} decap cells, {decap_area:.0f} um2")
 if not decaps:
     fail("no decap cells (sg13g2_decap_*)")
 
-# Free row space: only function cells and decap count as taken. Fill cells hold no
-# capacitance, so a long stretch of fill alone fails as well.
+# Free row space: function cells, antenna diodes and decap count as taken. Fill cells hold no
+# capacitance, so a long stretch of fill alone fails as well. (The diodes beside the SRAM pins
+# fill whole row stretches under the macros' pin edges, where no decap can go; on run route-n
+# the check read 20 such stretches as free.)
 taken = {}
-for inst in logic + decaps + macros:
+for inst in logic + decaps + macros + diodes:
     box = inst.getBBox()
     for bottom in rows_under(box.yMin(), box.yMax()):
         taken.setdefault(bottom, []).append((box.xMin(), box.xMax()))
