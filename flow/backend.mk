@@ -25,7 +25,7 @@ CTS_HOLD_MARGIN      := 0.08
 
 # routing
 ROUTE_SIGNAL_LAYERS := Metal2-Metal5
-ROUTE_MACRO_OBS_LAYERS := Metal4
+ROUTE_MACRO_OBS_LAYERS :=
 ROUTE_ADJUSTMENTS   := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 ROUTE_DIODE         := sg13g2_antennanp
 ROUTE_DECAP_CELLS   := sg13g2_decap_8 sg13g2_decap_4

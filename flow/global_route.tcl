@@ -64,11 +64,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "board nets joined by abutment: $board_nets"
 
-# Routing layers closed over every macro (ROUTE_MACRO_OBS_LAYERS). The SRAMs' supply pins and
-# obstructions take nearly all of Metal4 over them, and the detailed router of run route-l left
-# 183 Metal4 shorts to those pins. The global router already counted Metal4 there as full (the
-# same routes with and without the closure, run route-m), so the closure only keeps the detailed
-# router out.
+# Routing layers closed over every macro (ROUTE_MACRO_OBS_LAYERS, empty). The SRAMs' supply pins
+# and obstructions take nearly all of Metal4 over them, and the detailed router of run route-l
+# left 183 Metal4 shorts to those pins. The global router already counted Metal4 there as full
+# (the same routes with and without the closure, run route-m), and with Metal4 closed the
+# detailed router still crossed the south band macros on Metal4, now into the closure: about
+# 300 violations after ten iterations on run route-q, against 12 at the end without it.
 foreach macro [[ord::get_db_block] getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue

@@ -166,3 +166,105 @@ stopped on this database:
 The final views and the GDS were therefore written from the routed database
 without repair (``ECO_REPAIR`` = 0): the seal ring and fill took 117 s, with
 Metal1 to Metal5 drawn at 31.5, 19.0, 39.7, 38.2 and 38.9% before fill.
+
+The final views of route-l were written from a session that had extracted
+the parasitics first. Extraction drops the detailed router's patches from the
+database that it reads, and the sign-off router check then found 9,690 Min
+Area markers on Metal2 to Metal4 (a net of route-l had eight patch
+rectangles in ``routed.odb`` and none in ``final.odb``). Extraction now runs
+in sessions of its own (``flow/extract.tcl``), which write no database.
+
+route-m: Metal4 closed over the SRAMs (global route only)
+---------------------------------------------------------
+
+The tree database of route-n below with ``ROUTE_MACRO_OBS_LAYERS`` = Metal4.
+The SRAMs' supply pins and obstructions already take nearly all of Metal4
+over them (46 to 48% in pins, 46 to 50% in obstructions, by their LEFs), and
+the global router gave exactly the same result as without the closure
+(60 overflows, 444,927 vias, usage 1,780,003). The detailed route was
+stopped after its first pass to free the cores; the closure is kept, since it
+only keeps the detailed router off the supply pins.
+
+route-n: spares and unpadded diodes, routed and signed off
+----------------------------------------------------------
+
+The flow of commit 527b192 from a clean checkout (``make signoff``): spare
+groups at 2.5% before global placement, the SRAM pin diodes unpadded, no
+repair at global route. The final views, GDS and sign-off came from the flow
+of commit 6705ec2, which differs only after detailed routing (extraction in
+sessions of its own, feed points for the drop analysis). Global routing
+overflowed 60 times (Metal5 40, Metal3 15, Metal4 4, Metal2 1):
+
+.. code-block:: text
+
+   slow  setup WNS   -3.873 ns  TNS   -108.969 ns  failing endpoints 193
+   slow  hold  WNS   -1.078 ns  TNS    -43.739 ns  failing endpoints 233
+   fast  setup WNS   -0.337 ns  TNS     -4.442 ns  failing endpoints 26
+   fast  hold  WNS   -1.159 ns  TNS   -158.077 ns  failing endpoints 614
+
+Antenna repair found 84 violations, inserted 42 jumpers and 88 diodes, and
+left 9. The detailed router took 30 minutes (1,821 s) and 18 iterations: 14,667
+violations after the first, 51 after the fourth, and 12 Metal4 shorts to
+``VSS`` at the end, over lane 1's odd bank (x = 1,104 to 1,138 um,
+y = 648 to 704 um). Extracted, both corners in one session:
+
+.. code-block:: text
+
+   slow  setup WNS   -5.008 ns  TNS   -210.275 ns  failing endpoints 253
+   slow  hold  WNS   -0.837 ns  TNS    -36.204 ns  failing endpoints 188
+   fast  setup WNS   -0.206 ns  TNS     -1.240 ns  failing endpoints 16
+   fast  hold  WNS   -1.494 ns  TNS   -104.322 ns  failing endpoints 494
+
+With the patches kept, the sign-off router check found only those shorts
+(14 markers, 4 shorts in its trace); the LVS short is the same place (``VSS``
+with ``_00814_`` and ``net15443``).
+
+Long nets with weak drivers
+---------------------------
+
+The worst paths of route-l and route-n run through single gates into wires
+that detour around the macro rows: on route-l, the ``o21ai_1`` ``_46011_``
+drives a two-load net whose pins lie 357 um apart (half perimeter) over
+2,331 um of routed wire, and ``_70569_`` (``a221oi_1``) drives 1,863 um for
+332 um. Metal1 to Metal3 are closed over the SRAMs and Metal4 nearly so, so
+a net whose cells sit on both sides of a macro row goes round its end. The
+resizer's own buffering found no tree for these nets on the routed database
+(RSZ-0075, ``makeBufferedNet failed``), so ``repair_design`` left them and
+``repair_timing`` stopped once with RSZ-0074. A flow procedure
+(``flow/drive.tcl``) now puts a ``buf_8`` beside the driver of every signal
+net over its slew or capacitance limit, or makes a driving buffer a
+``buf_8``.
+
+route-o: repair at global route, estimator stopped by congestion
+----------------------------------------------------------------
+
+The tree database of route-n, with the driver buffers and ``repair_timing``
+after ``global_route -start_incremental``. The first ``insert_buffer`` asked
+the global router for the changed nets, which stopped on the 60 overflows
+left by the first route; every later change then failed:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   [WARNING EST-0165] Exception during parasitic update: GRT-0232.
+   [ERROR EST-0104] inconsistent parasitics state
+   drive: 1 driver buffers inserted, 109 buffers resized
+
+``-allow_congestion`` is now given to ``-start_incremental`` too. Each
+``insert_buffer`` also waited for its own incremental route (a stack sample
+showed ``insert_buffer_after_driver_cmd`` in
+``GlobalRouter::updateDirtyRoutes``), so the buffers now go in with placement
+parasitics and the global router routes all changed nets in one pass.
+
+route-p: driver buffers and setup repair at global route
+--------------------------------------------------------
+
+With both changes, 724 pins over their limits gave 136 nets: 109 driving
+buffers became ``buf_8`` and 27 gates got a ``buf_8`` beside them. Setup at
+global route (both corners in one session) went from -3.873 ns (193
+endpoints, TNS -108.97 ns) to -1.949 ns (118, -35.35 ns), and
+``repair_timing`` then left 9 endpoints (-1.934 ns, TNS -14.63 ns), the worst
+at ``out_data[0]``, which a session with both corners loaded misreads. The
+hold repair that followed had not finished its first pass over 870 endpoints
+after 25 minutes, since each hold buffer waited for its own incremental route,
+and the run was stopped. Hold now goes to the routed database.
