@@ -48,8 +48,12 @@ ROUTE_END_ITERATION      := 20
 # limit); 0 writes the routed database as it is. With the routed parasitics read from a file,
 # the resizer estimates its changes at once, where at global route each change waits for its
 # own incremental route. On run route-l, repair_timing alone stopped once with RSZ-0074 (a
-# global route that reached one pin of two); the round then keeps what it changed.
-ECO_REPAIR       := 1
+# global route that reached one pin of two); the round then keeps what it changed. Off by
+# default: on route-n's database the round fixed hold in its estimate (43 hold buffers, -0.934
+# to -0.088 ns at the fast corner) but its incremental global route took 10 minutes and its
+# detailed route began as a whole new one (7,435 violations at 40% of the first pass after
+# 6 minutes), about 45 minutes in all, which this release could not yet afford.
+ECO_REPAIR       := 0
 ECO_ROUND        := timing
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
