@@ -213,3 +213,21 @@ without an error and extracted nothing. A generated clock on the output of
 database busy until the session was stopped, after 30 minutes with
 ``-combinational`` and after 2 minutes with ``-divide_by 1``. A session with
 such an SDC will therefore end at ``OWN_TIMEOUT``.
+
+On the routed chip (run route-n)
+--------------------------------
+
+``make signoff`` ran the own checks on route-n's final database: insertion
+delay passed in every mode and corner (latest sink 3.057 ns from the
+``out_clk`` pad at slow), clock-pin slew had nothing to judge, and
+``layout-targets`` passed the spares (2.20%, 106 groups, 98.2 um grid) and
+failed the decap with 20 row stretches over 20 um. The longest of them held
+SRAM pin diodes, packed side by side under the macros' pin edges
+(``ROW_45_1`` from x = 354.2 um: ``sram_diode_2280`` and on), which the check
+counted as free row space. It now counts antenna diodes as taken, like
+function cells and decap; on the same database it then reads 17 stretches,
+each of fill cells only (``ROW_130_2`` from x = 1,730.4 um: ``fill_8`` after
+``fill_8``), and still fails::
+
+   layout-targets: 17 row stretches longer than 20 um hold neither logic nor decap
+   layout-targets: FAIL 17 row stretches without decap over 20 um, longest 38.4 um in ROW_130_2 from x 1730.4 um

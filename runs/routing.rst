@@ -268,3 +268,38 @@ at ``out_data[0]``, which a session with both corners loaded misreads. The
 hold repair that followed had not finished its first pass over 870 endpoints
 after 25 minutes, since each hold buffer waited for its own incremental route,
 and the run was stopped. Hold now goes to the routed database.
+
+route-q: repair at global route, Metal4 closed over the SRAMs
+-------------------------------------------------------------
+
+Driver buffers and setup repair as in route-p, no hold repair, and Metal4
+closed over the SRAMs (route-m). After the incremental route of the changed
+nets, both corners in one session:
+
+.. code-block:: text
+
+   slow  setup WNS   -1.945 ns  TNS    -23.689 ns  failing endpoints 39
+   slow  hold  WNS   -1.078 ns  TNS    -43.308 ns  failing endpoints 232
+   fast  setup WNS   -0.189 ns  TNS     -0.525 ns  failing endpoints 5
+   fast  hold  WNS   -1.159 ns  TNS   -158.015 ns  failing endpoints 608
+
+against -3.873 ns and 193 endpoints before the repair. Antenna repair left 6
+violations. The detailed router still crossed the south band macros on Metal4,
+now into the closure (``srcs: obstruction: net:net15715``, 338 shorts at the
+5th iteration), and stood at 222 violations after the 11th iteration, against
+15 for route-n at the same point. The run was stopped and Metal4 left open
+again.
+
+The ECO round on route-n's database
+-----------------------------------
+
+One round of ``flow/eco.tcl`` (``ECO_ROUND`` = timing) on route-n's routed
+database and parasitics, at six threads beside other runs. ``repair_timing
+-setup`` stopped on RSZ-0074 again (``take_pin[2]``, "found route to 2 pins,
+expected 6"), and the round went on as written. The hold repair inserted 43
+hold buffers and left, in its own estimate, -0.088 ns at the fast corner (one
+endpoint) from -0.934 ns. The incremental global route of the 1,337 touched
+nets then took about ten minutes, and the detailed router began as a whole new
+route: 7,435 violations at 40% of its first pass after 6 minutes. The run was
+stopped there. A round costs about 45 minutes, so the stage is off by default
+(``ECO_REPAIR`` = 0) and kept as a switch.

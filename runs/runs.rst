@@ -200,3 +200,48 @@ floorplan without synthesis buffers.
      - 201 router violations at the end
      - 808,595 before spares
      - Routing the chip
+   * - route-m
+     - tree database of route-n, Metal4 closed over the SRAMs; global route, detailed route stopped in its first pass
+     - -3.873 at global route (both corners)
+     - -108.97
+     - -1.159 fast (both corners)
+     - 60 (the same routes as route-n)
+     - not reached
+     - 805,401 with spares
+     - Routing the chip
+   * - route-n
+     - ``make signoff`` from a clean checkout: spares at 2.5%, unpadded SRAM pin diodes, no repair after the tree; detailed route (18 iterations), final views and GDS from the flow of 6705ec2, full sign-off and own checks
+     - -5.008 extracted (both corners); sign-off -6.137
+     - -210.28
+     - -0.837 slow, -1.494 fast (both corners); sign-off -0.874
+     - 60
+     - 12 router violations at the end; sign-off 14 markers, 18 DRC (density only)
+     - 805,401 with spares
+     - Routing the chip
+   * - route-o
+     - as route-n with repair at global route; the estimator stopped on the first driver buffer (GRT-0232)
+     - -3.873 at global route (both corners)
+     - -108.97
+     -
+     - 60
+     - stopped
+     - 805,401 with spares
+     - Routing the chip
+   * - route-p
+     - driver buffers and setup repair at global route; stopped in hold repair
+     - -1.934 estimated after repair (both corners)
+     - -14.63
+     - -1.159 fast (both corners)
+     - 60
+     - not reached
+     - 805,401 with spares
+     - Routing the chip
+   * - route-q
+     - as route-p without hold repair, Metal4 closed over the SRAMs; detailed route stopped at its 11th iteration
+     - -1.945 after the incremental route (both corners)
+     - -23.69
+     - -1.159 fast (both corners)
+     - 60 before the repair (the incremental route reports none)
+     - 222 at the 11th iteration (Metal4 into the closure)
+     - 805,401 with spares
+     - Routing the chip
