@@ -303,3 +303,26 @@ nets then took about ten minutes, and the detailed router began as a whole new
 route: 7,435 violations at 40% of its first pass after 6 minutes. The run was
 stopped there. A round costs about 45 minutes, so the stage is off by default
 (``ECO_REPAIR`` = 0) and kept as a switch.
+
+route-r: repair at global route, Metal4 open (stopped in detailed route)
+------------------------------------------------------------------------
+
+The flow of commit 464055f: route-q's repair at global route with Metal4 left
+open over the SRAMs. Global routing and the repair repeated route-q (-1.945 ns
+after the incremental route). The detailed router converged slowly, with
+later iterations of 11 to 12 minutes each:
+
+.. code-block:: text
+
+   Number of violations = 15250, 2377, 2211, 256, 203, 190, 179, 179, 157, 153, 126, 126, 110
+   Viol/Layer      Metal4 Metal5
+   Metal Spacing       10      2
+   Short               97      1          (13th iteration)
+
+Most shorts are again to ``VSS`` and ``VDD`` on Metal4 over the south band
+macros (lane 1's even bank and epoch store, y = 412 to 476 um), on nets such
+as ``u_core.u_fifo_lo.bist_addr[4]`` whose drivers the repair had changed;
+route-n ended with 12 at the 18th. The run was stopped after 13 iterations and
+65 minutes, so that the release run could finish; the flow at HEAD is the one
+of this run with the ECO round off, and it has not yet been routed to the
+end.

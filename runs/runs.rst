@@ -245,3 +245,12 @@ floorplan without synthesis buffers.
      - 222 at the 11th iteration (Metal4 into the closure)
      - 805,401 with spares
      - Routing the chip
+   * - route-r
+     - as route-q with Metal4 open; detailed route stopped after its 13th iteration
+     - -1.945 after the incremental route (both corners)
+     - -23.69
+     - -1.159 fast (both corners)
+     - 60 before the repair
+     - 110 at the 13th iteration (108 on Metal4, mostly shorts to supply over the south band)
+     - 805,401 with spares
+     - Routing the chip

@@ -12,35 +12,51 @@ level, `niihau_cdr`, with 64 pads.
 
 <img src="runs/routing/routed.png" width="360" alt="routed chip">
 
-The routed chip of run route-l, with seal ring space, pad ring and the eight
+The routed chip of run route-n, with seal ring space, pad ring and the eight
 SRAM macros in their bands (records "Routing the chip" and "Macro bands against
 global-route overflow").
 
 ## Status
 
 The RTL is frozen (see below). The flow runs from synthesis through scan,
-floorplan, power grid, placement, clock trees, global and detailed routing,
-the final views and the GDS with seal ring and fill, and `make signoff` runs
-the sign-off command and the project's own checks on it. The chip is **not
-signed off**. Run route-l is the first routed chip: it was built by the flow of
-commit 0722969 with the ECO stage's repair off (the stage's repair stopped
-with RSZ-0074 on it). The sign-off of that chip and its misses by class are in
-the section "Sign-off of run route-l" below.
+floorplan, power grid, spare cells, placement, clock trees, global and
+detailed routing, the final views and the GDS with seal ring and fill, and
+`make signoff` runs the sign-off command and the project's own checks on it.
+The chip is **not signed off**.
+
+Run route-n is the chip that `make signoff` built and judged: from a clean
+checkout of commit 527b192 through detailed routing, and the final views, GDS,
+sign-off and own checks with the flow of commit 6705ec2, which differs only
+after detailed routing (extraction in sessions of its own, so that the
+router's patches stay; feed points for the drop analysis). The sign-off ended
+**SIGNOFF OPEN**: every miss is listed in `signoff/pending`; the section
+"Sign-off of run route-n" has the checks and figures.
+
+The flow at HEAD goes further than route-n at global route: a strong buffer
+beside the driver of each net over its slew or capacitance limit and setup
+repair on the global routes' parasitics took setup there from -3.873 ns to
+-1.945 ns (run route-q). Its detailed route (run route-r) converged slowly
+and was stopped after 13 iterations with 110 violations, most of them Metal4
+shorts to supply over the south band, so the flow at HEAD has not yet built
+a routed chip. The routed-database ECO round exists but is off by default
+(about 45 minutes a round). Figures below are route-n's unless a row says
+otherwise.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -5.854 ns at the slow corner (349 endpoints), -0.596 ns typical; the flow's own extraction with both corners loaded: setup WNS -4.955 ns, TNS -251.0 ns, 209 endpoints; worst paths are single gates driving long wires (an `o21ai_1` into 0.475 pF, 7.0 ns of slew), which no repair on routed parasitics has yet reached | route-l | 0722969 |
-| hold | extracted, both corners in one session: -0.969 ns slow (24 endpoints), -0.851 ns fast (190 endpoints) | route-l | 0722969 |
-| output clock 100 MHz, forwarded clock, ring 20 MHz | after the tree, slow corner alone: `out_ready` -0.842 ns with the serial tree seven buffers late (-1.388 ns without), `out_data` +0.508 ns; sign-off after routing in the section below | route-l | 0722969 |
-| about 33,000 standard cells | 33,367 without synthesis buffers (43,057 with them) | route-l | 0722969 |
-| starting core utilization 55% | 54.96%, core 1,428.48 x 1,428.84 um, die 2,110 um square | route-l | 0722969 |
+| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -6.137 ns at slow (340 endpoints in func), -0.359 ns at typical; recovery -0.780 ns (46 endpoints); the flow's extraction with both corners loaded: -5.008 ns, TNS -210.3 ns, 253 endpoints. Worst path: `armed_reg` to the SRAMs' `A_MEN` through an `inv_1` into 1.234 pF of wire that detours round the macro rows | route-n | 6705ec2 |
+| the same, flow at HEAD, global route | -1.945 ns, TNS -23.7 ns, 39 endpoints after driver buffers and setup repair (from -3.873 ns, 193 endpoints) | route-q | 63ebf7a |
+| hold | sign-off -0.874 ns slow, -0.812 ns fast (BIST scan inputs across clock branches, up to 421 endpoints) | route-n | 6705ec2 |
+| output clock 100 MHz, forwarded clock, ring 20 MHz | sign-off: output setup +0.570 ns at slow (`out_data[0]`), output hold +1.024 ns at fast; `out_clk` port skew 0.352 ns in func, 0.501 ns against 0.5 in memtest; `out_ready` read -0.842 ns after the tree on route-l, one corner at a time | route-n, route-l | 6705ec2, 0722969 |
+| about 33,000 standard cells | 33,349 logic cells at sign-off, 43,109 synthesized with synthesis buffers; 47,278 placed cells with tree, spares, diodes and decap | route-n | 6705ec2 |
+| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 66.5% after the tree, spares, diodes and decap | route-n | 6705ec2 |
 | throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | 0e536d3 |
-| insertion delay at most 3.5 ns | own check passes in every mode and corner; latest sink 3.069 ns from the `out_clk` pad at the slow corner | route-l | 0722969 |
-| static IR drop 2% per rail at 1.25 x peak | not analysed: the sign-off configuration names no supply source yet (grid and ir fail) | route-l | 0722969 |
-| disarmed power at most 15% of peak | own script could not run on the routed chip (OpenSTA `stoll`); 5.5% on an earlier clock-tree database; peak workload 93.0 mW (sign-off power) | route-l | 0722969 |
-| spare cells 2% of cell area on a regular grid | not in route-l; the flow at HEAD places 2.5% (106 groups on 98.28 um) before global placement, 2.20% at global route, judged at global route only | spares record | d80cdf5 |
-| decap in the free rows | decap and fill in every free row before detailed routing | route-l | 0722969 |
-| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | detailed router stopped after 20 iterations with 201 violations (Metal4 shorts to the SRAMs' supply pins over the south band, Metal4 and Metal2 spacing); antenna repair left none at global route; deck figures in the sign-off section | route-l | 0722969 |
+| insertion delay at most 3.5 ns | own check passes in every mode and corner; latest sink 3.057 ns from the `out_clk` pad at slow, 1.912 ns for `core_clk` | route-n | 6705ec2 |
+| static IR drop at most 1.6% (sign-off limit) | 0.54% (6.5 mV), fed at the ring-to-pad stubs beside the east and west supply pads | route-n | 6705ec2 |
+| disarmed power at most 15% of peak | 5.2%: standard cells 3.463 mW idle against 67.060 mW peak; sign-off power 93.3 mW on the workload | route-n | 6705ec2 |
+| spare cells 2% of cell area on a regular grid | 2.20% (17,694 um2), 106 groups on a 98.2 x 98.3 um grid, every grid point served | route-n | 6705ec2 |
+| decap in the free rows | 9,117 decap cells (72,776 um2); 17 row stretches over 20 um hold only fill cells (longest 38.4 um), so the own check fails | route-n | 6705ec2 |
+| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5; 12 router violations at the end, all Metal4 shorts to `VSS` over lane 1's odd bank; 11 antenna nets; DRC: metal density only; LVS: one short at those wires | route-n | 6705ec2 |
 
 ## Verification
 
@@ -52,7 +68,7 @@ the section "Sign-off of run route-l" below.
 | mutants (`signoff run --only mutants`) | 25 of 30 caught overall (bar 26, open in `signoff/pending`), 16 of 20 in control logic (bar 14) | `make ci-function` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass; fails on a damaged copy | `make check-floorplan` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 4 passed, 0 failed`, exit 0, at commit d80cdf5 | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 4 passed, 0 failed`, exit 0, at commit 63ebf7a | `make ci` |
 
 The own checks on the routed chip are listed in the sign-off section.
 
@@ -65,77 +81,95 @@ merged them across the lanes and the shared register missed setup by
 overflow"). A later change to `rtl/` needs a reason from a report, a review
 finding or a failing test.
 
-## Sign-off of run route-l
+## Sign-off of run route-n
 
-`signoff run signoff/niihau_cdr.toml -D flow=<route-l stage folder> -j 12`
-on the routed chip of route-l (flow of commit 0722969, final views without
-the ECO repair) ended with:
+`make signoff` on route-n ran `signoff run signoff/niihau_cdr.toml -D
+flow=build/flow -j 6`, then the floorplan check, the own checks and the
+gate-level checks, each even when an earlier one failed. The sign-off ended:
 
-    SIGNOFF FAIL niihau_cdr (not signed off): 19 passed; failed: grid, routing, antenna, ir, drc, lvs, slack, clocks, electrical, record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN niihau_cdr (not signed off): 21 passed; open: mutants, routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
 
-Every miss has a row in `signoff/pending` with its figure. Die 2,110 x
-2,110 um, core 1,428.48 x 1,428.84 um (2.041 mm2), 45,307 placed cells,
-utilisation 65.5% after the tree, repairs, diodes and decap.
+A second run on the same chip at commit 7f722fc, with the pending rows of
+route-n's figures and `--record` (`signoff run signoff/niihau_cdr.toml -D
+flow=<route-n stage folder> -j 7 --record`), wrote the 19 figures of
+`runs/signoff.csv` (generated by that command, not edited) and ended with the
+same checks open:
 
-| check | result on route-l |
+    SIGNOFF OPEN niihau_cdr (not signed off): 21 passed; open: mutants, routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every miss has a row in `signoff/pending` with its figure.
+
+| check | result on route-n |
 |---|---|
-| lock, design, size, structure, crossings, equiv, rtl, bench, coverage, gatesim, placement, macros, parasitics, corners, sdc, constrained, exceptions, power, goals | pass (19); coverage 99.47% lines, 98.73% branches; gatesim 24 of 24 on the synthesized and final netlists; power 93.0 mW on the workload |
+| lock, design, size, structure, crossings, equiv, rtl, bench, coverage, gatesim, placement, macros, grid, ir, power, parasitics, corners, sdc, constrained, exceptions, goals | pass (21); coverage 99.47% lines, 98.73% branches; gatesim 24 of 24; grid and IR with the pads' feed points, drop 0.54%; power 93.3 mW on the workload |
 | mutants | open: 25 of 30 (bar 26), 16 of 20 in control logic |
-| slack | 19 of 57 items miss: setup -5.854 ns at slow in func and memtest (349 endpoints), -3.987 ns in shift, -0.596 ns at typical; hold -1.030 ns slow, -0.844 ns typical, -0.722 ns fast; recovery -0.012 ns (7 endpoints); pulse width -0.138 ns (3 endpoints) |
-| electrical | 18 of 28 items miss: 888 pins over slew at slow (worst 7.92 ns), 130 over capacitance (worst 774 fF) |
-| clocks | 3 of 27 items miss: clock-pin slew at the typical corner up to 1,538 ps against 150 ps (191 pins); clock skew 1.469 ns, port skew 1.126 ns |
-| routing | 12 of 15 items miss: 9,918 checker markers (Min_Area 9,690 on Metal2 to Metal4, 183 Metal4 and 5 Metal5 shorts to supply, 38 spacing, 1 via spacing, 1 NS_Metal), 52 shorts in the trace, 52 board nets above Metal5 (on the bond pads' TopMetal2) |
-| antenna | 5 nets over the ratio of 200 (worst 474.5) |
-| drc | 41 markers in 11 rules: Metal2, Metal4, Metal5 width and spacing and Via4 spacing over the south band, Metal2 global density, and Metal2 to Metal5 density in 18 windows of 800 um |
-| lvs | 23 of 24 items pass; 1 short of VDD, VSS and a signal at one SRAM pin diode |
-| grid, ir | no block pin and no `power.sources` for VDD, VSS, IOVDD, IOVSS, so the drop was not analysed (the pads feed the ring, and the configuration names no source yet) |
-| record | `runs/signoff.csv` not yet written |
+| slack | 17 of 57 items miss: setup -6.137 ns at slow in func and memtest, -2.751 ns in shift, -1.408 ns at typical in memtest; hold -0.874 ns slow, -0.868 ns typical, -0.812 ns fast; recovery -0.780 ns (46 endpoints) |
+| electrical | 18 of 28 items miss: 786 pins over slew at slow (worst 8.91 ns against 2.51), 115 over capacitance (worst 1,381 fF against 300; SRAM `B_DOUT` 582 fF against 64) |
+| clocks | 4 of 27 items miss: clock-pin slew at typical up to 1,269 ps against 150 (194 pins, leaves of the lane clock at the probe capture flops), `out_clk` port skew 0.501 ns against 0.5 in memtest |
+| routing | 3 of 6 items miss: 14 checker markers, all Metal4 shorts to `VSS` over lane 1's odd bank; 4 shorts in the trace; the 52 chip ports on the bond pads' TopMetal2 above the Metal5 top layer (a misfit of the locked limit for a chip with pads, see `signoff/pending`) |
+| antenna | 11 nets over the ratio of 200 (worst 381.6 on Metal3) |
+| drc | 5 of 8 items miss, all metal density: global Metal2 below 35%, and Metal2 to Metal5 coverage below 25% in 800 um windows over the core; no width, spacing or via marker |
+| lvs | 23 of 24 items pass; 1 short of `VSS` with two signals at the Metal4 shorts |
+| record | open in the first run (no `runs/signoff.csv` yet); written, and not compared, in the second |
 
-The project's own checks on the same database (`make own-checks
-gate-checks` with that stage folder):
+The project's own checks on the same database:
 
 | own check | result |
 |---|---|
-| insertion delay from each clock pad, every mode and corner | pass; latest slow-corner sinks 1.918 ns (`core_clk`), 3.069 ns (`out_clk`, the late serial tree), 0.624 ns (`ring_clk`) |
-| clock-pin slew | nothing to judge: no SDC of any mode sets a clock-path transition limit (sign-off's clocks check judges 150 ps at the typical corner, above) |
-| spares, decap (`layout-targets`) | fail: route-l has no spare groups; 11,191 decap cells (88,263 um2), 10 row stretches over 20 um without decap (longest 40.8 um) |
+| insertion delay from each clock pad, every mode and corner | pass; latest slow-corner sinks 1.912 ns (`core_clk`), 3.057 ns (`out_clk`, the late serial tree), 0.623 ns (`ring_clk`) |
+| clock-pin slew | nothing to judge: no SDC of any mode sets a clock-path transition limit (the sign-off clocks check judges 150 ps at the typical corner, above) |
+| spares, decap (`layout-targets`) | spares pass (2.20%, 106 groups, 98.2 um grid); decap fails: 17 row stretches over 20 um hold only fill cells (with the check as at HEAD, which counts the SRAM pin diodes as taken row space; the run itself, with the older check, read 20) |
+| floorplan and scan check | pass |
 | memory test through the ring on the final netlist | pass; one macro output bit held at 0 sets that macro's fail bit alone |
 | scan shift through all chains on the final database | pass, 8 of 8 chains, 6,987 flops |
 | four-state reset check (Icarus) on the final netlist | pass, no control output unknown after reset |
-| standard-cell power disarmed against peak | could not run: OpenSTA stopped with `stoll` in the script's power step after reading the activity; counted as a fail (it gave 5.5% on a clock-tree database earlier) |
+| standard-cell power disarmed against peak | pass, 5.2% (3.463 mW against 67.060 mW), activity on 100% of 158,908 pins |
 
 ## Open items
 
-- Timing of the routed chip misses by several ns (see the status table). The
-  ECO stage (`flow/eco.tcl`) extracts the routed database and repairs with
-  `repair_timing`; on route-l it stopped with RSZ-0074 ("Failed to build tree
-  from global routes ... found route to 1 pins, expected 2"), so the final
-  views of route-l are the routed database as it is (`ECO_REPAIR` = 0, now
-  the default). The worst paths need `repair_design` on routed parasitics
-  (single gates into long wires), which no stage runs yet: at global route it
-  put chains of `buf_1` fanout buffers on the memory-test data nets and
-  setup fell to -11 ns and -34.6 ns after the incremental route
-  (`ROUTE_REPAIR` = 0; runs record "Routing the chip").
-- The detailed router was stopped after 20 iterations (`ROUTE_END_ITERATION`)
-  with 201 violations, most of them Metal4 shorts to the SRAMs' upright
-  supply pins over the south band. `ROUTE_MACRO_OBS_LAYERS` closes layers over
-  the macros; with Metal4 closed, global routing was unchanged (487
-  overflows) and the detailed route was stopped before it ended, so the
-  setting is empty.
-- `out_ready` missed setup by 0.842 ns after the tree at the slow corner alone,
-  even with the serial gate's tree seven buffers late (spec, section "Clock
-  trees").
-- Spare cells are not in route-l. The cause of the overflow with spares was
-  found in the SRAM pin diodes' padding (runs record "Routing the chip",
-  section "Spare cells and the SRAM pin diodes"); the flow at HEAD places the
-  diodes unpadded and the spares at 2.5%, which has been judged at global
-  route only (58 overflows).
+- Timing of the routed chip misses by several ns on route-n. The worst paths
+  are single gates and weak buffers driving nets that detour round the macro
+  rows, where Metal1 to Metal3 are closed and Metal4 is nearly full of the
+  SRAMs' supply pins (an `inv_1` into 1.234 pF). The resizer's own buffering
+  finds no tree for these nets on the routed database (RSZ-0075) and
+  `repair_timing` there stops with RSZ-0074. The flow at HEAD puts a `buf_8`
+  beside each such driver and repairs setup at global route (route-q: -3.873
+  to -1.945 ns there), but its detailed route (route-r) stood at 110
+  violations after 13 iterations and was stopped, so none of it is in a
+  signed-off chip yet. The placer does not see the detours, so
+  cells of one path still sit on both sides of a macro row; a floorplan or
+  fence change that keeps them apart has not been tried.
+- Hold misses by up to 0.874 ns after routing, mostly BIST scan inputs fed
+  across clock branches. Hold repair at global route waits for an incremental
+  route per buffer (route-p); on the routed parasitics one ECO round fixed it
+  in its estimate but costs about 45 minutes with its new detailed route, so
+  `ECO_REPAIR` is 0 by default and no ECO round is in a signed-off chip.
+- Clock-pin slew at the typical corner reaches 1,269 ps against 150 ps at 194
+  pins: leaf nets of the lane clock reach the probe capture flops around the
+  pad ring over about 600 um of cells and 3 mm of routed wire. The tree
+  builder's clustering does not split them; no fix has been tried.
+- 12 Metal4 shorts to `VSS` remain over lane 1's odd bank (and the one LVS
+  short there). Closing Metal4 over the macros made it worse (route-q).
+- 11 antenna nets after detailed routing; antenna repair runs at global route
+  only.
+- Metal density: the fill (4 um squares, 0.6 um clearance, macros and pads
+  kept out) leaves global Metal2 below 35% and some 800 um windows below 25%
+  on Metal2 to Metal5. Smaller squares at that clearance gave less fill.
+- Decap: 17 row stretches over 20 um hold fill cells only, where
+  `filler_placement` chose `fill_8` over `decap_8`.
+- The locked top layer (Metal5) counts the 52 chip ports on the bond pads'
+  TopMetal2; the requirements limit signal routing, which stays on Metal2 to
+  Metal5. Listed in `signoff/pending` as a misfit of the limit.
+- `out_ready` missed setup by 0.842 ns after the tree on route-l, one corner at
+  a time, with the serial gate's tree seven buffers late (spec, section "Clock
+  trees"); it has not been read separately on route-n.
 - The repair sessions leave out the hold of the ports timed against
   `out_fwd` (`flow/forwarded_hold.tcl`), because with both corners loaded the
   forwarded clock's latency mixes them; sign-off keeps the constraint and
   judges it one corner at a time.
 - The north and south core supply pads reach the core ring only through the
-  pad ring's own bus.
+  pad ring's own bus; the drop analysis feeds the ring only at the stubs beside
+  the east and west supply pads (`scripts/power_sources.py`).
 - The extra rules of the kit's DRC deck are left out of the sign-off run
   (`[decks] extra_rules = false`), as a release of this size does; they took
   about two hours on the unrouted layout.
@@ -209,3 +243,9 @@ run signoff/niihau_cdr.toml` and the project's own checks, each even when an
 earlier one fails. Each stage reruns only when the content of its inputs
 changes; `FLOW_DIR` picks the stage folder (default `build/flow`), and the
 back-end stages keep to eight threads, at which runs repeat exactly.
+`make signoff SIGNOFF_RECORD=--record` also writes the run's figures to
+`runs/signoff.csv`, which later runs' record check compares against; commit
+it after a change that moves them. `make power-sources` prints the supply
+feed points for `signoff/niihau_cdr.toml` from the final database. The ECO
+round on the routed database runs with `ECO_REPAIR=1` (`ECO_ROUND` timing or
+drive).
