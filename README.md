@@ -68,7 +68,7 @@ otherwise.
 | mutants (`signoff run --only mutants`) | 25 of 30 caught overall (bar 26, open in `signoff/pending`), 16 of 20 in control logic (bar 14) | `make ci-function` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass; fails on a damaged copy | `make check-floorplan` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 4 passed, 0 failed`, exit 0, at commit 63ebf7a | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 4 passed, 0 failed`, exit 0, at commit 7f722fc (later commits change only `README.md` and `runs/`) | `make ci` |
 
 The own checks on the routed chip are listed in the sign-off section.
 
