@@ -119,3 +119,8 @@ density = true
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+# outline at the starting utilization of 55%, frozen with the RTL: 2,110 um square
+[[goal]]
+figure = "die_area_um2"
+max = 4452100.0
