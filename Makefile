@@ -8,7 +8,7 @@ OPENROAD  := openroad -no_init -no_splash -exit
 PYTHON_DB := openroad -no_splash -python -exit
 
 export DESIGN KIT PLATFORM_DIR THREADS FLOW_DIR RTL_FILES
-export LEF_FILES SLOW_CELL_LIB SLOW_LIBS FAST_LIBS SDC_FUNC SDC_SHIFT IMAGE_LAYERS
+export LEF_FILES SLOW_CELL_LIB SLOW_LIBS TYP_LIBS FAST_LIBS RC_CAP_SCALE SDC_FUNC SDC_SHIFT IMAGE_LAYERS
 export $(filter SYNTH_% FLOORPLAN_% MACRO_% SCAN_% SPARE_% PDN_% PLACE_% CHECK_%,$(.VARIABLES))
 
 .DELETE_ON_ERROR:
@@ -64,13 +64,14 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.record
 macros: $(FLOW_DIR)/macros.odb
 
 $(FLOW_DIR)/macros.record: $(FLOW_DIR)/scan.odb FORCE
-	$(call record,MACRO_% FLOORPLAN_EDGE_ROWS,flow/macro_place.py flow/macros.tcl flow/pad_cells.py \
+	$(call record,MACRO_% FLOORPLAN_EDGE_ROWS,flow/macro_place.py flow/macros.tcl flow/pad_cells.py flow/macro_registers.py \
 	  $(FLOW_DIR)/scan.odb $(FLOW_DIR)/synth_scopes.txt)
 
 $(FLOW_DIR)/macros.odb: $(FLOW_DIR)/macros.record
 	$(call step,macro_place,$(PYTHON_DB) flow/macro_place.py)
 	$(call step,macros,$(OPENROAD) flow/macros.tcl)
 	$(call step,pad_cells,$(PYTHON_DB) flow/pad_cells.py)
+	$(call step,macro_registers,$(PYTHON_DB) flow/macro_registers.py)
 
 # power grid
 pdn: $(FLOW_DIR)/pdn.odb

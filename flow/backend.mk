@@ -15,6 +15,15 @@ CTS_CLUSTER_SIZE     := 8
 CTS_CLUSTER_DIAMETER := 60
 CTS_BUF_DISTANCE     := 200
 CTS_ROUTING_LAYERS   := Metal2-Metal5
+# leaves split after the tree (flow/clock_split.py): sinks across a macro or beyond the reach
+# from their driver get their own buffers, each over at most the span
+CTS_SPLIT_BUFFER     := sg13g2_buf_8
+CTS_SPLIT_SPAN       := 150
+CTS_SPLIT_REACH      := 250
+# the edge rows' branches: row buffers over at most the zone span, fed this many levels above
+# the leaves that served the rows before
+CTS_EDGE_ZONE_SPAN   := 700
+CTS_EDGE_LEVELS_UP   := 2
 CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
 # about 0.1 ns a buffer at the slow corner; the serial tree's insertion stays under 3.5 ns
 CTS_LATE_ROOT        := u_core.u_gate_serial.u_gate_root
@@ -42,6 +51,7 @@ ROUTE_SETUP_MARGIN       := 0.05
 ROUTE_HOLD_MARGIN        := 0.08
 ROUTE_ANTENNA_MARGIN     := 30
 ROUTE_END_ITERATION      := 20
+ROUTE_DRT_ANTENNA_ROUNDS := 3
 
 # routed-database repair (flow/eco.tcl), one round of ECO_ROUND: timing (setup, then hold with
 # the setup margin kept) or drive (driver buffers on the nets over their slew or capacitance
@@ -89,11 +99,12 @@ cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.record: $(FLOW_DIR)/placed.odb FORCE
 	$(call record,CTS_% PLACE_DONT_USE PLACE_ROUTING_LAYERS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/cts.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
+	  flow/cts.tcl flow/clock_split.py flow/cts_repair.tcl flow/shift_repair.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
 	  $(FLOW_DIR)/placed.odb)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
 	$(call step,cts,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts.tcl)
+	$(call step,clock_split,$(PYTHON_DB) flow/clock_split.py)
 	$(call step,cts_repair,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts_repair.tcl)
 	$(call step,shift_repair,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/shift_repair.tcl)
 
@@ -112,7 +123,7 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.record
 route: $(FLOW_DIR)/routed.odb
 
 $(FLOW_DIR)/route.record: $(FLOW_DIR)/global_route.odb FORCE
-	$(call record,ROUTE_% BACKEND_THREADS,flow/route.tcl flow/libs.tcl $(FLOW_DIR)/global_route.odb)
+	$(call record,ROUTE_% BACKEND_THREADS,flow/route.tcl flow/legalise.tcl flow/libs.tcl $(FLOW_DIR)/global_route.odb)
 
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.record
 	$(call step,route,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
@@ -122,17 +133,20 @@ eco: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
 	$(call record,ECO_% ROUTE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/eco.tcl flow/extract.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
+	  flow/eco.tcl flow/extract.tcl flow/stage_timing.sh flow/corner_timing.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/routed.odb)
 
 # Extraction runs in sessions of its own, since it drops the router's patches from the
-# database that it reads. One repair round (flow/eco.tcl), routed again and extracted.
+# database that it reads. One repair round (flow/eco.tcl), routed again and extracted. Each
+# extracted stage is timed as sign-off times it (flow/stage_timing.sh).
 eco_round = env THREADS=$(BACKEND_THREADS) ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) flow/eco.tcl
 extract_stage = env THREADS=$(BACKEND_THREADS) EXTRACT_STAGE=$(1) $(OPENROAD) flow/extract.tcl
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.record
 	$(call step,extract_routed,$(call extract_stage,routed))
+	$(call step,timing_routed,flow/stage_timing.sh routed)
 	$(call step,eco,$(call eco_round,$(ECO_ROUND),routed,final))
 	$(call step,extract_final,$(call extract_stage,final))
+	$(call step,timing_final,flow/stage_timing.sh final)
 
 $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 

@@ -12,13 +12,23 @@ MACROS      := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM
 MACRO_LEFS  := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 LEF_FILES   := $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(MACRO_LEFS)
 
-SLOW_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Standard-cell timing from the flow platform's views, as sign-off times them (the kit's own
+# differ in input capacitance ranges only)
+SLOW_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_LIBS     := $(SLOW_CELL_LIB) \
                  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-FAST_LIBS     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+TYP_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                 $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+FAST_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Sign-off times the slow corner with maximum and the fast one with minimum wire capacitance,
+# 12% from the nominal extraction. The estimates before routing and the flow's own SPEF of
+# each corner are scaled alike, so that repair aims at the figures that sign-off reads.
+RC_CAP_SCALE := slow 1.12 typ 1.0 fast 0.88
 
 # constraints
 SDC_FUNC  ?= constraints/niihau_cdr_func.sdc
@@ -67,6 +77,10 @@ MACRO_HALO         := 20
 MACRO_LANE_CHANNEL := 170
 MACRO_LANE_PATTERN := lane\D*(\d)
 MACRO_EVEN_PATTERN := even
+# registers at the SRAM pins (flow/macro_registers.py): masters, and the rows they may take
+# from the pin edge's halo outwards
+MACRO_REGISTER_MASTERS := ^sg13g2_s?dfrbp
+MACRO_REGISTER_DEPTH   := 40
 
 # scan
 SCAN_FLOPS       := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
@@ -124,3 +138,5 @@ IMAGE_LAYERS           := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.l
 
 # floorplan check
 CHECK_PAD_DISTANCE := 150
+CHECK_DETOUR_UM    := 50
+CHECK_CROSSING_NETS := 0

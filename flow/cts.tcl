@@ -63,6 +63,35 @@ set forward_pin [$block findITerm $::env(CTS_FORWARD_PIN)]
 set forward_source [$block findITerm $::env(CTS_FORWARD_SOURCE)]
 $forward_pin disconnect
 
+# The SRAM clock pins leave their nets while the tree is built, and join it again at their
+# own registers' leaves (flow/clock_split.py), so that each macro is clocked with the registers
+# that feed it. The builder would otherwise balance them on a macro tree of their own, with
+# delay chains that the repair after the tree strips again. Each pin's net and the wrapper's
+# registers on that net are written down for that step.
+set macro_clocks [open $::env(FLOW_DIR)/cts_macro_clocks.txt w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set scope [string range [$inst getName] 0 [string last . [$inst getName]]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {_CLK$} $pin] || $net eq "NULL"} {
+      continue
+    }
+    puts $macro_clocks "pin [$inst getName] $pin [$net getName]"
+    foreach load [$net getITerms] {
+      set register [$load getInst]
+      if {[[$load getMTerm] getName] eq "CLK" && [string first $scope [$register getName]] == 0} {
+        puts $macro_clocks "register [$inst getName] $pin [$register getName]"
+      }
+    }
+    $iterm disconnect
+  }
+}
+close $macro_clocks
+
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters stay at 8 sinks
 # and the trunk is buffered every CTS_BUF_DISTANCE. Without a non-default rule on the
 # trunk, repair_timing after the tree does not stop on ODB-0445.

@@ -1,6 +1,6 @@
 source flow/libs.tcl
 source flow/timing_summary.tcl
-read_stage cts_tree
+read_stage cts_split
 
 # The builder delays each SRAM clock to the registers' latency with a chain of delay buffers,
 # and the memory-test input of the port B multiplexer too. An SRAM input then needs about

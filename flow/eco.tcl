@@ -20,7 +20,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
-read_spef $::env(FLOW_DIR)/$input.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_DIR)/${input}_$corner.spef
+}
 report_timing_summary eco_${round}_start
 
 # pins of every net, to find the nets that the round touches
@@ -64,8 +66,7 @@ if {$::env(ECO_REPAIR)} {
   report_timing_summary eco_${round}_estimated
 
   legalise_changed $snapshot
-  filler_placement -prefix DECAP_ [concat $::env(ROUTE_DECAP_CELLS) $::env(ROUTE_FILL_CELLS)]
-  global_connect
+  place_fillers
   check_placement -verbose
 
   # nets whose pins changed or moved lose their wires and are routed again

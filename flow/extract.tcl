@@ -4,16 +4,15 @@
 # route-l, the final views came out of a session that had extracted first, and the sign-off
 # router check then found 9,690 Min Area markers on the lost patches.)
 source flow/libs.tcl
-source flow/timing_summary.tcl
 set stage $::env(EXTRACT_STAGE)
 read_stage $stage
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/$stage.spef
-read_spef $::env(FLOW_DIR)/$stage.spef
-report_timing_summary $stage
-puts [exec cat $::env(FLOW_DIR)/reports/${stage}_clocks.txt]
+
+# each corner's copy with its capacitance scale in the header (RC_CAP_SCALE), as sign-off reads it
+foreach {corner scale} $::env(RC_CAP_SCALE) {
+  exec sed -e "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $::env(FLOW_DIR)/$stage.spef \
+    > $::env(FLOW_DIR)/${stage}_$corner.spef
+}

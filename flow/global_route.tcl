@@ -135,8 +135,7 @@ check_antennas -report_file $reports/global_route_antennas.txt
 
 # Decap and fill go in before detailed routing, so that the router sees their Metal1. Decap
 # placed after it breaks the Metal1 spacing rule next to the wires.
-filler_placement -prefix DECAP_ [concat $::env(ROUTE_DECAP_CELLS) $::env(ROUTE_FILL_CELLS)]
-global_connect
+place_fillers
 check_placement -verbose
 
 write_db $::env(FLOW_DIR)/global_route.odb

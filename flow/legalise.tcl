@@ -24,3 +24,11 @@ proc legalise_changed {snapshot} {
   }
   puts "legalise: [llength $kept] cells kept in place"
 }
+
+# Decap takes every free stretch that one fits, fill cells the rest. Given together, the filler
+# placer took fill_8 for some stretches over 20 um (17 on run route-n).
+proc place_fillers {} {
+  filler_placement -prefix DECAP_ $::env(ROUTE_DECAP_CELLS)
+  filler_placement -prefix FILL_ $::env(ROUTE_FILL_CELLS)
+  global_connect
+}

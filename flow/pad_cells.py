@@ -47,12 +47,21 @@ def nearest_free(row, target_x, width):
     return None
 
 
+# The rows behind the band macros along the north and south edges serve only the pads there.
+# A west or east pad's cells placed behind a band would send their nets round the band's end.
+macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+band_top = max(box.yMax() for box in macro_boxes) / dbu
+band_bottom = min(box.yMin() for box in macro_boxes) / dbu
+
+
 # the free site nearest to the target within 200 um up or down
-def put(inst, target_x, target_y):
+def put(inst, target_x, target_y, inner=False):
     width = inst.getMaster().getWidth() / dbu
     best = None
     for row in rows:
         y = row.getOrigin()[1] / dbu
+        if inner and (y > band_top or y < band_bottom):
+            continue
         x = nearest_free(row, target_x, width) if abs(y - target_y) <= 200 else None
         if x is not None and (best is None or abs(x - target_x) + abs(y - target_y) < best[0]):
             best = (abs(x - target_x) + abs(y - target_y), row, x)
@@ -77,6 +86,7 @@ for pad in block.getInsts():
     if pad.getMaster().getName() != "sg13g2_IOPadIn" or pad.findITerm("p2c").getNet() is None:
         continue
     x, y = target(pad, 4)
+    inner = not core_x0 < point(pad.findITerm("p2c"))[0] < core_x1
     for iterm in pad.findITerm("p2c").getNet().getITerms():
         inst = iterm.getInst()
         master = inst.getMaster().getName()
@@ -84,18 +94,18 @@ for pad in block.getInsts():
         if inst.isFixed():
             continue
         if pin == "D" and "dfrb" in master:
-            put(inst, x, y)
+            put(inst, x, y, inner)
             second = [load.getInst() for load in inst.findITerm("Q").getNet().getITerms()
                       if load.isInputSignal() and load.getMTerm().getName() == "D"]
             if len(second) == 1:
-                put(second[0], x, y)
+                put(second[0], x, y, inner)
                 placed += 1
             placed += 1
         elif pin == "CLK" and master == "sg13g2_slgcp_1":
-            put(inst, x, y)
+            put(inst, x, y, inner)
             placed += 1
         elif any(inst.getName().replace("\\", "").startswith(scope) for scope in reset_scopes):
-            put(inst, x, y)
+            put(inst, x, y, inner)
             placed += 1
 
 print(f"pad cells: {placed} cells fixed next to their pads")

@@ -324,6 +324,52 @@ for inst in macros:
         if not any(overlaps(bounds(box), via) for via in boxes):
             fail(f"macro {inst.getName()} has no {net_name} via from Metal4 to Metal5")
 
+# Signal nets with pins on both sides of a macro, each pin within the macro's width, must go
+# round its end on Metal1 to Metal4: counted where that detour exceeds CHECK_DETOUR_UM beyond
+# the net's own box. The plan routes the north and south pads' nets through the gaps in the
+# band macros, so nets with a pin behind a band are counted apart; of the others at most
+# CHECK_CROSSING_NETS may cross.
+detour_limit = float(setting("CHECK_DETOUR_UM")) * dbu
+macro_boxes = [inst.getBBox() for inst in macros]
+band_top = max(box.yMax() for box in macro_boxes)
+band_bottom = min(box.yMin() for box in macro_boxes)
+crossing = []
+through_gaps = 0
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.isSpecial():
+        continue
+    points = []
+    for iterm in net.getITerms():
+        found, x, y = iterm.getAvgXY()
+        if not found:
+            box = iterm.getInst().getBBox()
+            x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        points.append((x, y))
+    worst = 0
+    for box in macro_boxes:
+        inside = [p for p in points if box.xMin() <= p[0] <= box.xMax()]
+        above = [p for p in inside if p[1] >= box.yMax()]
+        below = [p for p in inside if p[1] <= box.yMin()]
+        if not above or not below:
+            continue
+        xs = [p[0] for p in points]
+        east = box.xMax() - max(xs) if box.xMax() < core.xMax() - 10 * dbu else float("inf")
+        west = min(xs) - box.xMin() if box.xMin() > core.xMin() + 10 * dbu else float("inf")
+        worst = max(worst, 2 * min(east, west))
+    if worst > detour_limit:
+        if any(p[1] > band_top or p[1] < band_bottom for p in points):
+            through_gaps += 1
+        else:
+            crossing.append((worst, net.getName()))
+crossing.sort(reverse=True)
+allowed = int(setting("CHECK_CROSSING_NETS"))
+print(f"macro crossings: {through_gaps} nets of the band-edge rows through the band gaps; "
+      f"{len(crossing)} other signal nets go round a macro's end, {allowed} allowed")
+for worst, name in crossing[:10]:
+    print(f"  {name}: {um(worst):.0f} um of detour")
+if len(crossing) > allowed:
+    fail(f"{len(crossing)} signal nets have pins on both sides of a macro, {allowed} allowed")
+
 if failures:
     print(f"check_floorplan: {len(failures)} failures")
     sys.exit(1)

@@ -1,0 +1,116 @@
+import bisect
+import os
+import re
+
+import odb
+
+flow_dir = os.environ["FLOW_DIR"]
+db = odb.dbDatabase.create()
+odb.read_db(db, f"{flow_dir}/macros.odb")
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+register_pattern = re.compile(os.environ["MACRO_REGISTER_MASTERS"])
+depth = float(os.environ["MACRO_REGISTER_DEPTH"])
+
+rows = sorted(block.getRows(), key=lambda row: row.getOrigin()[1])
+site_width = rows[0].getSite().getWidth() / dbu
+gap = 2 * site_width
+
+# row space already taken by fixed cells
+taken = {row.getName(): [] for row in rows}
+row_at = {row.getOrigin()[1]: row for row in rows}
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() or not inst.isPlaced():
+        continue
+    box = inst.getBBox()
+    row = row_at.get(box.yMin())
+    if row is not None:
+        taken[row.getName()].append((box.xMin() / dbu, box.xMax() / dbu))
+for spans in taken.values():
+    spans.sort()
+
+
+def free(row, x, width):
+    box = row.getBBox()
+    if x < box.xMin() / dbu + gap / 2 or x + width > box.xMax() / dbu - gap / 2:
+        return False
+    spans = taken[row.getName()]
+    index = bisect.bisect_left(spans, (x, x))
+    for start, end in spans[max(index - 1, 0):index + 1]:
+        if not (x + width + gap <= start or end + gap <= x):
+            return False
+    return True
+
+
+def nearest_free(row, target_x, width, reach):
+    origin = row.getBBox().xMin() / dbu
+    for step in range(int(reach / site_width)):
+        for x in (target_x + step * site_width, target_x - step * site_width):
+            x = origin + round((x - origin) / site_width) * site_width
+            if free(row, x, width):
+                return x
+    return None
+
+
+def is_register(inst):
+    return register_pattern.search(inst.getMaster().getName()) is not None
+
+
+# The registers that drive an SRAM input or take its output stand in the rows at the macro's
+# pin edge, each below its pins, fixed ahead of global placement. Placed by the placer, read
+# registers stood up to 600 um from their macro (582 fF on B_DOUT on run route-n), and each
+# lane's logic followed them to both sides of the macro rows.
+placed = 0
+for macro in block.getInsts():
+    if not macro.getMaster().isBlock():
+        continue
+    scope = macro.getName()[:macro.getName().rfind(".") + 1]
+    box = macro.getBBox()
+    middle = (box.yMin() + box.yMax()) / 2
+    targets = {}
+    for iterm in macro.getITerms():
+        net = iterm.getNet()
+        if net is None or iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        found, x, y = iterm.getAvgXY()
+        for other in net.getITerms():
+            inst = other.getInst()
+            if inst == macro or not is_register(inst) or not inst.getName().startswith(scope):
+                continue
+            if iterm.isInputSignal() and not other.isOutputSignal():
+                continue
+            if iterm.isOutputSignal() and other.getMTerm().getName() != "D":
+                continue
+            targets.setdefault(inst.getName(), (inst, []))[1].append((x / dbu, y / dbu))
+    below = None
+    for name, (inst, points) in sorted(targets.items(), key=lambda item: sum(p[0] for p in item[1][1]) / len(item[1][1])):
+        x = sum(p[0] for p in points) / len(points)
+        below = sum(p[1] for p in points) / len(points) < middle / dbu
+        edge = box.yMin() / dbu if below else box.yMax() / dbu
+        width = inst.getMaster().getWidth() / dbu
+        best = None
+        for row in rows:
+            row_y = row.getOrigin()[1] / dbu
+            row_top = row_y + row.getSite().getHeight() / dbu
+            if (below and row_top > edge) or (not below and row_y < edge):
+                continue
+            distance = edge - row_top if below else row_y - edge
+            if distance > depth or (best is not None and distance > best[0]):
+                continue
+            column = nearest_free(row, x - width / 2, width, depth if best is None else best[0] - distance)
+            if column is not None:
+                cost = abs(column + width / 2 - x) + distance
+                if best is None or cost < best[0]:
+                    best = (cost, row, column)
+        if best is None:
+            raise SystemExit(f"macro registers: no room for {name} within {depth} um of {macro.getName()}")
+        cost, row, column = best
+        bisect.insort(taken[row.getName()], (column, column + width))
+        inst.setOrient(row.getOrient())
+        inst.setLocation(int(round(column * dbu)), row.getOrigin()[1])
+        inst.setPlacementStatus("FIRM")
+        placed += 1
+    print(f"macro registers: {len(targets)} registers of {macro.getName()} at its pin edge")
+
+print(f"macro registers: {placed} registers fixed at the SRAM pin edges")
+odb.write_db(db, f"{flow_dir}/macros.odb")
