@@ -17,10 +17,11 @@ module cdr_fifo_rd (
   logic [8:0] write_gray_sync;
   logic [8:0] read_pointer;
   logic [8:0] read_pointer_next;
+  logic [8:0] read_gray_now;
   logic       running;
   logic       start;
   logic       read;
-  logic       fetch;
+  logic [1:0] fetch;
   logic       filled;
 
   cdr_sync2 #(
@@ -43,12 +44,15 @@ module cdr_fifo_rd (
     end
   end
 
-  assign start = running & slot_free & ~read & ~fetch & ~record_valid & (read_gray != write_gray_sync);
+  assign start = running & slot_free & ~busy & (read_gray_now != write_gray_sync);
 
   // The read strobe and the pointer take the FIFO reset, not the domain
   // reset. An output reset that lands mid-cycle then completes one read or
-  // none, and the pointer never moves halfway.
+  // none, and the pointer never moves halfway. The Gray pointer sent to the
+  // write side moves on the edge at which the macro reads the row, one edge
+  // after the wrapper takes the read, so a stopped clock never frees a row early.
   assign read_pointer_next = read_pointer + 9'(read);
+  assign read_gray_now = read_pointer ^ (read_pointer >> 1);
 
   always_ff @(posedge clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
@@ -58,33 +62,35 @@ module cdr_fifo_rd (
     end else begin
       read <= start;
       read_pointer <= read_pointer_next;
-      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      read_gray <= read_gray_now;
     end
   end
 
-  // read port, data registered in the macro wrapper one edge after the read
+  // read port
+  // The wrapper registers the read, the macro reads an edge later and the row is
+  // registered at the edge after that, so the record is valid three edges after the strobe.
   assign sram_men = read;
   assign sram_ren = read;
   assign sram_addr = read_pointer[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch <= 1'b0;
+      fetch <= '0;
       record_valid <= 1'b0;
     end else begin
-      fetch <= read;
-      record_valid <= fetch;
+      fetch <= {fetch[0], read};
+      record_valid <= fetch[1];
     end
   end
 
-  assign busy = read | fetch | record_valid;
+  assign busy = read | (|fetch) | record_valid;
 
   // empty flag on the ungated clock for the gate enable and the ring
   always_ff @(posedge clk_free or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
       filled <= 1'b0;
     end else begin
-      filled <= read_gray != write_gray_sync;
+      filled <= read_gray_now != write_gray_sync;
     end
   end
 

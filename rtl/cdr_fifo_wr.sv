@@ -17,6 +17,7 @@ module cdr_fifo_wr (
 
   logic [8:0] write_pointer;
   logic [8:0] write_pointer_next;
+  logic [8:0] write_gray_now;
   logic [8:0] read_gray_sync;
   logic [8:0] read_binary;
   logic [8:0] read_pointer;
@@ -30,14 +31,18 @@ module cdr_fifo_wr (
   assign sram_din_low = record[31:0];
 
   assign write_pointer_next = write_pointer + 9'(write);
+  assign write_gray_now = write_pointer ^ (write_pointer >> 1);
 
+  // The Gray pointer sent to the read side moves on the edge that writes the row into the
+  // macro, one edge after the wrapper takes the write. With core_clk stopped between the
+  // two edges, an earlier pointer would let the read side fetch a row not yet written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else begin
       write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_gray <= write_gray_now;
     end
   end
 
@@ -65,7 +70,7 @@ module cdr_fifo_wr (
       filled <= 1'b0;
     end else begin
       read_pointer <= read_binary;
-      filled <= write_gray != read_gray_sync;
+      filled <= write_gray_now != read_gray_sync;
     end
   end
 

@@ -3,17 +3,13 @@ module cdr_sram_2p_256x32 (
   input  logic        rst_n_a,
   input  logic        a_men,
   input  logic        a_wen,
-  input  logic        a_ren,
   input  logic [7:0]  a_addr,
   input  logic [31:0] a_din,
-  output logic [31:0] a_dout,
   input  logic        b_clk,
   input  logic        rst_n_b,
   input  logic        b_men,
-  input  logic        b_wen,
   input  logic        b_ren,
   input  logic [7:0]  b_addr,
-  input  logic [31:0] b_din,
   output logic [31:0] b_dout,
   input  logic        test_start,
   output logic        test_done,
@@ -31,13 +27,52 @@ module cdr_sram_2p_256x32 (
   logic [7:0]  bist_addr;
   logic [31:0] bist_din;
 
+  // macro input registers
+  // Every functional input pin takes its value straight from one of these. The keep stops
+  // flat synthesis from sharing them between the two FIFO macros, since each copy belongs at
+  // its own macro's pins. Port A only writes and port B only reads, so A_REN, B_WEN and
+  // B_DIN are tied.
+  logic        macro_a_men_q;
+  logic        macro_a_wen_q;
+  logic [7:0]  macro_a_addr_q;
+  logic [31:0] macro_a_din_q;
+  logic        macro_b_men_q;
+  logic        macro_b_ren_q;
+  logic [7:0]  macro_b_addr_q;
+
+  (* keep *) always_ff @(posedge a_clk or negedge rst_n_a) begin
+    if (!rst_n_a) begin
+      macro_a_men_q <= 1'b0;
+      macro_a_wen_q <= 1'b0;
+      macro_a_addr_q <= '0;
+      macro_a_din_q <= '0;
+    end else begin
+      macro_a_men_q <= a_men;
+      macro_a_wen_q <= a_wen;
+      macro_a_addr_q <= a_addr;
+      macro_a_din_q <= a_din;
+    end
+  end
+
+  (* keep *) always_ff @(posedge b_clk or negedge rst_n_b) begin
+    if (!rst_n_b) begin
+      macro_b_men_q <= 1'b0;
+      macro_b_ren_q <= 1'b0;
+      macro_b_addr_q <= '0;
+    end else begin
+      macro_b_men_q <= b_men;
+      macro_b_ren_q <= b_ren;
+      macro_b_addr_q <= b_addr;
+    end
+  end
+
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK(a_clk),
-    .A_MEN(a_men),
-    .A_WEN(a_wen),
-    .A_REN(a_ren),
-    .A_ADDR(a_addr),
-    .A_DIN(a_din),
+    .A_MEN(macro_a_men_q),
+    .A_WEN(macro_a_wen_q),
+    .A_REN(1'b0),
+    .A_ADDR(macro_a_addr_q),
+    .A_DIN(macro_a_din_q),
     .A_DLY(1'b1),
     .A_DOUT(macro_a_dout),
     .A_BM({32{1'b1}}),
@@ -50,11 +85,11 @@ module cdr_sram_2p_256x32 (
     .A_BIST_DIN(bist_din),
     .A_BIST_BM({32{1'b1}}),
     .B_CLK(b_clk),
-    .B_MEN(b_men),
-    .B_WEN(b_wen),
-    .B_REN(b_ren),
-    .B_ADDR(b_addr),
-    .B_DIN(b_din),
+    .B_MEN(macro_b_men_q),
+    .B_WEN(1'b0),
+    .B_REN(macro_b_ren_q),
+    .B_ADDR(macro_b_addr_q),
+    .B_DIN(32'd0),
     .B_DLY(1'b1),
     .B_DOUT(macro_b_dout),
     .B_BM({32{1'b1}}),
@@ -85,7 +120,6 @@ module cdr_sram_2p_256x32 (
     end
   end
 
-  assign a_dout = a_dout_q;
   assign b_dout = b_dout_q;
 
   // both ports are tested from a_clk, so b_clk must carry the same clock during the test
@@ -113,32 +147,32 @@ module cdr_sram_2p_256x32 (
   // these checks leave out, because the next arm clears every row anyway.
   a_bist_enable_before: assert property (
     @(posedge a_clk) disable iff (!rst_n_a)
-    !(u_bist.enable_edge && (a_men || bist_men[0]))
+    !(u_bist.enable_edge && (macro_a_men_q || bist_men[0]))
   );
 
   a_bist_enable_after: assert property (
     @(posedge a_clk) disable iff (!rst_n_a)
-    !(($past(u_bist.enable_edge) || $past(u_bist.enable_edge, 2)) && (a_men || bist_men[0]))
+    !(($past(u_bist.enable_edge) || $past(u_bist.enable_edge, 2)) && (macro_a_men_q || bist_men[0]))
   );
 
   a_functional_idle_in_test: assert property (
     @(posedge a_clk) disable iff (!rst_n_a)
-    !(bist_en && a_men)
+    !(bist_en && macro_a_men_q)
   );
 
   b_bist_enable_before: assert property (
     @(posedge b_clk) disable iff (!rst_n_b)
-    !(u_bist.enable_edge && (b_men || bist_men[1]))
+    !(u_bist.enable_edge && (macro_b_men_q || bist_men[1]))
   );
 
   b_bist_enable_after: assert property (
     @(posedge b_clk) disable iff (!rst_n_b)
-    !(($past(u_bist.enable_edge) || $past(u_bist.enable_edge, 2)) && (b_men || bist_men[1]))
+    !(($past(u_bist.enable_edge) || $past(u_bist.enable_edge, 2)) && (macro_b_men_q || bist_men[1]))
   );
 
   b_functional_idle_in_test: assert property (
     @(posedge b_clk) disable iff (!rst_n_b)
-    !(bist_en && b_men)
+    !(bist_en && macro_b_men_q)
   );
 
 endmodule
