@@ -27,8 +27,8 @@ module cdr_hist (
   assign frame = slot[7:4];
 
   // word pipeline, index is the stage counted from handover
-  logic [7:1] valid_stage;
-  logic [6:1] close_stage;
+  logic [8:1] valid_stage;
+  logic [7:1] close_stage;
 
   // the control registers stay one copy per lane: flat synthesis merged both lanes' copies,
   // and a shared register then drove the two lanes from opposite sides of the core
@@ -37,8 +37,8 @@ module cdr_hist (
       valid_stage <= '0;
       close_stage <= '0;
     end else begin
-      valid_stage <= {valid_stage[6:1], armed};
-      close_stage <= {close_stage[5:1], frame == position};
+      valid_stage <= {valid_stage[7:1], armed};
+      close_stage <= {close_stage[6:1], frame == position};
     end
   end
 
@@ -46,6 +46,7 @@ module cdr_hist (
 
   // clear pass address
   logic [7:0] clear_address;
+  logic       clear_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,10 +58,21 @@ module cdr_hist (
     end
   end
 
+  assign clear_last = clear & (clear_address == 8'hff);
+
   // state banks
+  // An access enters the wrapper one cycle before it reaches the macro, so the row of the
+  // pin that is handed over next is read now, and its data still arrives at stage 2. The
+  // write-back leaves at stage 8 and reaches the macro nine cycles after the read, an odd
+  // count that keeps the read and the write in different banks in every cycle. In the last
+  // clear cycle the banks read pin 0's row instead of clearing row 63, which the pass has
+  // already cleared three times.
+  logic [3:0]  read_pin;
   logic [3:0]  write_pin;
   logic [2:0]  read_row;
   logic [2:0]  write_row;
+  logic        bank_read;
+  logic        bank_clear;
   logic        even_read;
   logic        odd_read;
   logic        even_write;
@@ -74,16 +86,18 @@ module cdr_hist (
   logic [47:0] counts_write;
   logic [5:0]  state_write;
 
-  assign write_pin = position - 4'd7;
-  assign read_row = position[3:1];
+  assign read_pin = position + 4'd1;
+  assign write_pin = position - 4'd8;
+  assign read_row = read_pin[3:1];
   assign write_row = write_pin[3:1];
-  assign even_read = armed & ~position[0];
-  assign odd_read = armed & position[0];
-  assign even_write = clear | (armed & valid_stage[7] & position[0]);
-  assign odd_write = clear | (armed & valid_stage[7] & ~position[0]);
-  assign even_address = clear ? clear_address[5:0] : {3'b000, position[0] ? write_row : read_row};
-  assign odd_address = clear ? clear_address[5:0] : {3'b000, position[0] ? read_row : write_row};
-  assign state_write = clear ? '0 : {lock_next, wrap_next, phase_next};
+  assign bank_read = armed | clear_last;
+  assign bank_clear = clear & ~clear_last;
+  assign even_read = bank_read & ~read_pin[0];
+  assign odd_read = bank_read & read_pin[0];
+  assign even_write = bank_clear | (armed & valid_stage[8] & ~write_pin[0]);
+  assign odd_write = bank_clear | (armed & valid_stage[8] & write_pin[0]);
+  assign even_address = bank_clear ? clear_address[5:0] : {3'b000, read_pin[0] ? write_row : read_row};
+  assign odd_address = bank_clear ? clear_address[5:0] : {3'b000, read_pin[0] ? read_row : write_row};
   assign row_write = {10'b0, state_write, counts_write};
 
   cdr_sram_64x64 u_state_even (
@@ -130,40 +144,47 @@ module cdr_hist (
   assign wrap = row[52:51];
   assign locked = row[53];
 
-  // epoch store schedule, position p of frame f (reads return two cycles later)
+  // epoch store schedule at the macro, position p of frame f (reads return two cycles later)
   //
   //   p      store access        accumulator
   //   0      read pin f+1        add
   //   1      read pin f+1        add, result to window hold (pin f complete)
-  //   2      write pin f-1       restart with the first read of pin f+1
-  //   3      read pin f+1        add
-  //   4      read pin f+1        no data, p 2 was the write
-  //   5-15   read pin f+1        add
+  //   2      read pin f+1        restart with the first read of pin f+1
+  //   3      write pin f-1       add
+  //   4      read pin f+1        add
+  //   5      read pin f+1        no data, p 3 was the write
+  //   6-15   read pin f+1        add
   //
-  // Pin f closes at position f of frame f and takes the window hold two cycles
-  // later. The hold keeps pin f from position 2 of frame f to position 1 of
-  // frame f+1, so pins 14 and 15, which take it at positions 0 and 1 of the
-  // next frame, still find their own sums while the accumulator finishes pin
-  // f+1. Pin 15 takes it in the same cycle as the hold loads pin 0. The closing
-  // histogram waits in its own register for the write at position 2, and pin
-  // 15 is written one cycle before pin 0 reloads that register.
+  // Each access enters the wrapper one cycle ahead of the macro, so reads are addressed from
+  // the next slot and the write of pin f-1 enters at position 2. Pin f closes at position f
+  // of frame f and takes the window hold two cycles later. The hold keeps pin f from
+  // position 2 of frame f to position 1 of frame f+1, so pins 14 and 15, which take it at
+  // positions 0 and 1 of the next frame, still find their own sums while the accumulator
+  // finishes pin f+1. Pin 15 takes it in the same cycle as the hold loads pin 0, and its
+  // closing histogram enters the wrapper on the edge that reloads that register with pin 0's.
+  // The last clear write reaches the macro in the first armed cycle, so that cycle's read is
+  // not made and adds nothing, as the cleared row would.
   logic [3:0]  epoch;
   logic [47:0] closed_histogram;
   logic        closed_valid;
   logic        store_write;
   logic        store_read;
   logic [7:0]  store_address;
+  logic [7:0]  next_slot;
+  logic [3:0]  next_epoch;
   logic [3:0]  read_epoch;
   logic [3:0]  write_epoch;
   logic [47:0] store_din;
   logic [47:0] store_dout;
 
   // reads skip the slot that the coming close overwrites, pin 0 closes in the next round
-  assign read_epoch = epoch + position + ((frame == 4'd15) ? 4'd15 : 4'd14);
+  assign next_slot = slot + 8'd1;
+  assign next_epoch = epoch + {3'b000, slot == 8'hff};
+  assign read_epoch = next_epoch + next_slot[3:0] + ((next_slot[7:4] == 4'd15) ? 4'd14 : 4'd13);
   assign write_epoch = epoch - {3'b000, frame == 4'd0};
   assign store_write = clear | (armed & closed_valid & (position == 4'd2));
   assign store_read = armed & (position != 4'd2);
-  assign store_address = clear ? clear_address : (position == 4'd2) ? {frame - 4'd1, write_epoch} : {frame + 4'd1, read_epoch};
+  assign store_address = clear ? clear_address : (position == 4'd2) ? {frame - 4'd1, write_epoch} : {next_slot[7:4] + 4'd1, read_epoch};
   assign store_din = clear ? '0 : closed_histogram;
 
   cdr_sram_256x48 u_epoch_store (
@@ -192,6 +213,7 @@ module cdr_hist (
   end
 
   // window accumulator and hold, controls decoded a cycle ahead
+  // Store data arrives three cycles after its access enters the wrapper.
   logic       store_data_valid;
   logic       restart;
   logic       hold_load;
@@ -205,7 +227,7 @@ module cdr_hist (
       restart <= 1'b0;
       hold_load <= 1'b0;
     end else begin
-      store_data_valid <= valid_stage[1] & (position != 4'd3);
+      store_data_valid <= valid_stage[2] & (position != 4'd4);
       restart <= clear | (position == 4'd1);
       hold_load <= position == 4'd0;
     end
@@ -277,32 +299,40 @@ module cdr_hist (
     end
   end
 
-  // counts wait for the close decision, a closed epoch restarts at zero
-  logic [47:0] histogram_delay [3:6];
+  // write-back at stage 8, counts wait for the close decision, a closed epoch restarts at zero
+  // The write from the first clear cycle can carry a row from before the disarm. The later
+  // rounds of the pass clear that row again.
+  logic [47:0] histogram_delay [3:7];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 3; n <= 6; n++) begin
+      for (int n = 3; n <= 7; n++) begin
         histogram_delay[n] <= '0;
       end
       counts_write <= '0;
+      state_write <= '0;
     end else begin
       histogram_delay[3] <= histogram;
-      for (int n = 4; n <= 6; n++) begin
+      for (int n = 4; n <= 7; n++) begin
         histogram_delay[n] <= histogram_delay[n-1];
       end
-      counts_write <= (close_stage[6] | clear) ? '0 : histogram_delay[6];
+      counts_write <= (close_stage[7] | clear) ? '0 : histogram_delay[7];
+      state_write <= clear ? '0 : {lock_next, wrap_next, phase_next};
     end
   end
 
-  // lock flags
+  // lock flags, from the decision at stage 7
+  logic [3:0] decision_pin;
+
+  assign decision_pin = position - 4'd7;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock <= '0;
     end else if (clear) begin
       lock <= '0;
     end else if (armed & valid_stage[7] & lock_next) begin
-      lock[write_pin] <= 1'b1;
+      lock[decision_pin] <= 1'b1;
     end
   end
 

@@ -21,13 +21,39 @@ module cdr_sram_64x64 (
   logic [5:0]  bist_addr;
   logic [63:0] bist_din;
 
+  // macro input registers
+  // Every functional input pin takes its value straight from one of these. The keep stops
+  // flat synthesis from sharing them between macros with equal inputs, since each copy
+  // belongs at its own macro's pins.
+  logic        macro_men_q;
+  logic        macro_wen_q;
+  logic        macro_ren_q;
+  logic [5:0]  macro_addr_q;
+  logic [63:0] macro_din_q;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_men_q <= 1'b0;
+      macro_wen_q <= 1'b0;
+      macro_ren_q <= 1'b0;
+      macro_addr_q <= '0;
+      macro_din_q <= '0;
+    end else begin
+      macro_men_q <= men;
+      macro_wen_q <= wen;
+      macro_ren_q <= ren;
+      macro_addr_q <= addr;
+      macro_din_q <= din;
+    end
+  end
+
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(men),
-    .A_WEN(wen),
-    .A_REN(ren),
-    .A_ADDR(addr),
-    .A_DIN(din),
+    .A_MEN(macro_men_q),
+    .A_WEN(macro_wen_q),
+    .A_REN(macro_ren_q),
+    .A_ADDR(macro_addr_q),
+    .A_DIN(macro_din_q),
     .A_DLY(1'b1),
     .A_DOUT(macro_dout),
     .A_BM({64{1'b1}}),
@@ -76,17 +102,17 @@ module cdr_sram_64x64 (
   // these checks leave out, because the next arm clears every row anyway.
   bist_enable_before: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(u_bist.enable_edge && (men || bist_men))
+    !(u_bist.enable_edge && (macro_men_q || bist_men))
   );
 
   bist_enable_after: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(($past(u_bist.enable_edge) || $past(u_bist.enable_edge, 2)) && (men || bist_men))
+    !(($past(u_bist.enable_edge) || $past(u_bist.enable_edge, 2)) && (macro_men_q || bist_men))
   );
 
   functional_idle_in_test: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(bist_en && men)
+    !(bist_en && macro_men_q)
   );
 
 endmodule
