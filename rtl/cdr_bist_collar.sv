@@ -36,8 +36,10 @@ module cdr_bist_collar #(
   logic                    data_q;
   logic [PORTS-1:0]        check_1;
   logic [PORTS-1:0]        check_2;
+  logic [PORTS-1:0]        check_3;
   logic                    expect_1;
   logic                    expect_2;
+  logic                    expect_3;
 
   // march element decode
   logic                    single_op;
@@ -67,13 +69,9 @@ module cdr_bist_collar #(
     assign port_select = {port_b, !port_b};
   end
 
-  // edge that clocks a bist_en change
-  logic enable_edge;
-
-  assign enable_edge = (state == ENTER) || (state == DROP);
-
   // Enter, lead, exit and trail keep every enable low at the edges around a bist_en change,
-  // which the macro requires.
+  // which the macro requires. The wrapper delays every test pin by the same edge, so the
+  // spacing holds at the macro.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -147,7 +145,7 @@ module cdr_bist_collar #(
     end
   end
 
-  // macro pins
+  // test pins, registered once more at the macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_men <= '0;
@@ -168,25 +166,30 @@ module cdr_bist_collar #(
 
   assign bist_din = {DATA_WIDTH{data_q}};
 
-  // compare, two cycles after the read reaches the macro
+  // compare, three cycles after the read leaves the collar
+  // The last read of a test is compared in FINISH, on the edge that sets test_done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_1 <= '0;
       check_2 <= '0;
+      check_3 <= '0;
       expect_1 <= 1'b0;
       expect_2 <= 1'b0;
+      expect_3 <= 1'b0;
     end else begin
       check_1 <= bist_men & {PORTS{bist_ren}};
       check_2 <= check_1;
+      check_3 <= check_2;
       expect_1 <= data_q;
       expect_2 <= expect_1;
+      expect_3 <= expect_2;
     end
   end
 
   logic [PORTS-1:0] port_mismatch;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_compare
-    assign port_mismatch[p] = expect_2 ? !(&read_data[p]) : (|read_data[p]);
+    assign port_mismatch[p] = expect_3 ? !(&read_data[p]) : (|read_data[p]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,7 +197,7 @@ module cdr_bist_collar #(
       test_fail <= 1'b0;
     end else if (state == IDLE && test_start) begin
       test_fail <= 1'b0;
-    end else if (|(check_2 & port_mismatch)) begin
+    end else if (|(check_3 & port_mismatch)) begin
       test_fail <= 1'b1;
     end
   end

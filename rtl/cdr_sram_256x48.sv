@@ -22,14 +22,20 @@ module cdr_sram_256x48 (
   logic [47:0] bist_din;
 
   // macro input registers
-  // Every functional input pin takes its value straight from one of these. The keep stops
-  // flat synthesis from sharing them between macros with equal inputs, since each copy
-  // belongs at its own macro's pins.
+  // Every input pin takes its value straight from one of these. The keep stops flat
+  // synthesis from sharing them between macros with equal inputs, since each copy belongs
+  // at its own macro's pins.
   logic        macro_men_q;
   logic        macro_wen_q;
   logic        macro_ren_q;
   logic [7:0]  macro_addr_q;
   logic [47:0] macro_din_q;
+  logic        bist_en_q;
+  logic        bist_men_q;
+  logic        bist_wen_q;
+  logic        bist_ren_q;
+  logic [7:0]  bist_addr_q;
+  logic [47:0] bist_din_q;
 
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,6 +53,34 @@ module cdr_sram_256x48 (
     end
   end
 
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q <= 1'b0;
+      bist_men_q <= 1'b0;
+      bist_wen_q <= 1'b0;
+      bist_ren_q <= 1'b0;
+      bist_addr_q <= '0;
+    end else begin
+      bist_en_q <= bist_en;
+      bist_men_q <= bist_men;
+      bist_wen_q <= bist_wen;
+      bist_ren_q <= bist_ren;
+      bist_addr_q <= bist_addr;
+    end
+  end
+
+  // The collar drives every data bit with one value. A register per bit keeps synthesis
+  // from folding them into one register that would drive the whole row of pins.
+  for (genvar i = 0; i < 48; i++) begin : g_bist_din
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bist_din_q[i] <= 1'b0;
+      end else begin
+        bist_din_q[i] <= bist_din[i];
+      end
+    end
+  end
+
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(macro_men_q),
@@ -58,12 +92,12 @@ module cdr_sram_256x48 (
     .A_DOUT(macro_dout),
     .A_BM({48{1'b1}}),
     .A_BIST_CLK(clk),
-    .A_BIST_EN(bist_en),
-    .A_BIST_MEN(bist_men),
-    .A_BIST_WEN(bist_wen),
-    .A_BIST_REN(bist_ren),
-    .A_BIST_ADDR(bist_addr),
-    .A_BIST_DIN(bist_din),
+    .A_BIST_EN(bist_en_q),
+    .A_BIST_MEN(bist_men_q),
+    .A_BIST_WEN(bist_wen_q),
+    .A_BIST_REN(bist_ren_q),
+    .A_BIST_ADDR(bist_addr_q),
+    .A_BIST_DIN(bist_din_q),
     .A_BIST_BM({48{1'b1}})
   );
 
@@ -97,22 +131,22 @@ module cdr_sram_256x48 (
     .test_fail(test_fail)
   );
 
-  // No access at the edge that clocks a BIST_EN change or at the two edges after it.
+  // No access at the macro at the edge that changes BIST_EN or at the two edges after it.
   // A core reset in a test drops BIST_EN asynchronously with the clock stopped, which
   // these checks leave out, because the next arm clears every row anyway.
   bist_enable_before: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(u_bist.enable_edge && (macro_men_q || bist_men))
+    !((bist_en != bist_en_q) && (macro_men_q || bist_men_q))
   );
 
   bist_enable_after: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(($past(u_bist.enable_edge) || $past(u_bist.enable_edge, 2)) && (macro_men_q || bist_men))
+    !(($past(bist_en != bist_en_q) || $past(bist_en != bist_en_q, 2)) && (macro_men_q || bist_men_q))
   );
 
   functional_idle_in_test: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(bist_en && macro_men_q)
+    !(bist_en_q && macro_men_q)
   );
 
 endmodule

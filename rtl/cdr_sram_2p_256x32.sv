@@ -28,10 +28,10 @@ module cdr_sram_2p_256x32 (
   logic [31:0] bist_din;
 
   // macro input registers
-  // Every functional input pin takes its value straight from one of these. The keep stops
-  // flat synthesis from sharing them between the two FIFO macros, since each copy belongs at
+  // Every input pin takes its value straight from one of these. The keep stops flat
+  // synthesis from sharing them between the two FIFO macros, since each copy belongs at
   // its own macro's pins. Port A only writes and port B only reads, so A_REN, B_WEN and
-  // B_DIN are tied.
+  // B_DIN are tied. The test registers run on a_clk and drive both ports.
   logic        macro_a_men_q;
   logic        macro_a_wen_q;
   logic [7:0]  macro_a_addr_q;
@@ -39,6 +39,12 @@ module cdr_sram_2p_256x32 (
   logic        macro_b_men_q;
   logic        macro_b_ren_q;
   logic [7:0]  macro_b_addr_q;
+  logic        bist_en_q;
+  logic [1:0]  bist_men_q;
+  logic        bist_wen_q;
+  logic        bist_ren_q;
+  logic [7:0]  bist_addr_q;
+  logic [31:0] bist_din_q;
 
   (* keep *) always_ff @(posedge a_clk or negedge rst_n_a) begin
     if (!rst_n_a) begin
@@ -66,6 +72,34 @@ module cdr_sram_2p_256x32 (
     end
   end
 
+  (* keep *) always_ff @(posedge a_clk or negedge rst_n_a) begin
+    if (!rst_n_a) begin
+      bist_en_q <= 1'b0;
+      bist_men_q <= '0;
+      bist_wen_q <= 1'b0;
+      bist_ren_q <= 1'b0;
+      bist_addr_q <= '0;
+    end else begin
+      bist_en_q <= bist_en;
+      bist_men_q <= bist_men;
+      bist_wen_q <= bist_wen;
+      bist_ren_q <= bist_ren;
+      bist_addr_q <= bist_addr;
+    end
+  end
+
+  // The collar drives every data bit with one value. A register per bit keeps synthesis
+  // from folding them into one register that would drive the whole row of pins.
+  for (genvar i = 0; i < 32; i++) begin : g_bist_din
+    (* keep *) always_ff @(posedge a_clk or negedge rst_n_a) begin
+      if (!rst_n_a) begin
+        bist_din_q[i] <= 1'b0;
+      end else begin
+        bist_din_q[i] <= bist_din[i];
+      end
+    end
+  end
+
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK(a_clk),
     .A_MEN(macro_a_men_q),
@@ -77,12 +111,12 @@ module cdr_sram_2p_256x32 (
     .A_DOUT(macro_a_dout),
     .A_BM({32{1'b1}}),
     .A_BIST_CLK(a_clk),
-    .A_BIST_EN(bist_en),
-    .A_BIST_MEN(bist_men[0]),
-    .A_BIST_WEN(bist_wen),
-    .A_BIST_REN(bist_ren),
-    .A_BIST_ADDR(bist_addr),
-    .A_BIST_DIN(bist_din),
+    .A_BIST_EN(bist_en_q),
+    .A_BIST_MEN(bist_men_q[0]),
+    .A_BIST_WEN(bist_wen_q),
+    .A_BIST_REN(bist_ren_q),
+    .A_BIST_ADDR(bist_addr_q),
+    .A_BIST_DIN(bist_din_q),
     .A_BIST_BM({32{1'b1}}),
     .B_CLK(b_clk),
     .B_MEN(macro_b_men_q),
@@ -94,12 +128,12 @@ module cdr_sram_2p_256x32 (
     .B_DOUT(macro_b_dout),
     .B_BM({32{1'b1}}),
     .B_BIST_CLK(b_clk),
-    .B_BIST_EN(bist_en),
-    .B_BIST_MEN(bist_men[1]),
-    .B_BIST_WEN(bist_wen),
-    .B_BIST_REN(bist_ren),
-    .B_BIST_ADDR(bist_addr),
-    .B_BIST_DIN(bist_din),
+    .B_BIST_EN(bist_en_q),
+    .B_BIST_MEN(bist_men_q[1]),
+    .B_BIST_WEN(bist_wen_q),
+    .B_BIST_REN(bist_ren_q),
+    .B_BIST_ADDR(bist_addr_q),
+    .B_BIST_DIN(bist_din_q),
     .B_BIST_BM({32{1'b1}})
   );
 
@@ -142,37 +176,37 @@ module cdr_sram_2p_256x32 (
     .test_fail(test_fail)
   );
 
-  // No access at the edge that clocks a BIST_EN change or at the two edges after it.
+  // No access at the macro at the edge that changes BIST_EN or at the two edges after it.
   // A core reset in a test drops BIST_EN asynchronously with the clock stopped, which
   // these checks leave out, because the next arm clears every row anyway.
   a_bist_enable_before: assert property (
     @(posedge a_clk) disable iff (!rst_n_a)
-    !(u_bist.enable_edge && (macro_a_men_q || bist_men[0]))
+    !((bist_en != bist_en_q) && (macro_a_men_q || bist_men_q[0]))
   );
 
   a_bist_enable_after: assert property (
     @(posedge a_clk) disable iff (!rst_n_a)
-    !(($past(u_bist.enable_edge) || $past(u_bist.enable_edge, 2)) && (macro_a_men_q || bist_men[0]))
+    !(($past(bist_en != bist_en_q) || $past(bist_en != bist_en_q, 2)) && (macro_a_men_q || bist_men_q[0]))
   );
 
   a_functional_idle_in_test: assert property (
     @(posedge a_clk) disable iff (!rst_n_a)
-    !(bist_en && macro_a_men_q)
+    !(bist_en_q && macro_a_men_q)
   );
 
   b_bist_enable_before: assert property (
     @(posedge b_clk) disable iff (!rst_n_b)
-    !(u_bist.enable_edge && (macro_b_men_q || bist_men[1]))
+    !((bist_en != bist_en_q) && (macro_b_men_q || bist_men_q[1]))
   );
 
   b_bist_enable_after: assert property (
     @(posedge b_clk) disable iff (!rst_n_b)
-    !(($past(u_bist.enable_edge) || $past(u_bist.enable_edge, 2)) && (macro_b_men_q || bist_men[1]))
+    !(($past(bist_en != bist_en_q) || $past(bist_en != bist_en_q, 2)) && (macro_b_men_q || bist_men_q[1]))
   );
 
   b_functional_idle_in_test: assert property (
     @(posedge b_clk) disable iff (!rst_n_b)
-    !(bist_en && macro_b_men_q)
+    !(bist_en_q && macro_b_men_q)
   );
 
 endmodule
