@@ -382,22 +382,25 @@ resource, or states that the order is free.
    * - Requests
      - Outcome
    * - state bank read and write-back
-     - Reads of a bank fall in cycles of one parity and write-backs, after an
-       odd latency of at most 11 cycles, in the other, so they never meet. A
-       row's write-back always precedes its next read, 16 cycles after the
-       first, and no bypass exists.
+     - Reads of a bank fall in cycles of one parity and write-backs, 9 cycles
+       after the read, in the other, so they never meet. A row's write-back
+       always precedes its next read, 16 cycles after the first, and no bypass
+       exists.
    * - epoch store reads and write
      - One access per cycle by a fixed slot schedule, 15 reads and one write
        per frame. The window reads of a pin come before its own close, and
        the write of its histogram replaces its oldest epoch after them, so no
        read meets the row being written.
    * - clear pass and lane accesses
-     - The clear pass alone writes the lane memories in CLEARING. The lanes
-       start in the first ARMED cycle.
+     - The clear pass alone writes the lane memories in CLEARING. Its last
+       write reaches the epoch store in the first ARMED cycle, which makes no
+       read of the store, and in the last CLEARING cycle the state banks read
+       the first pin's row instead of clearing. The lanes start in the first
+       ARMED cycle.
    * - memory test and functional accesses
-     - The test runs only in TESTING, with functional access off and
-       ``MEN`` and ``BIST_MEN`` low for a cycle before and after each change of
-       ``BIST_EN``.
+     - The test runs only in TESTING, with functional access off. At the
+       macro pins no access falls on the edge that changes ``BIST_EN`` or on
+       the two edges after it.
    * - buffer write and framer take of one pin in one cycle
      - The take goes first and leaves with the head record as it stood at the
        start of the cycle. The written bits never enter the taken record, and
@@ -416,9 +419,11 @@ resource, or states that the order is free.
    * - FIFO empty
      - The serializer waits and ``out_valid`` is 0 between records.
    * - FIFO write and read
-     - Independent ports. The read side sees a record only after its write
-       has crossed, and the write side reuses a row only after its read has
-       crossed, so no row is read and written in the same cycle.
+     - Independent ports. Each Gray pointer moves on the edge at which the
+       macro writes or reads the row, so the read side sees a record only
+       after its write, and the write side reuses a row only after its read,
+       even with a clock stopped between the wrapper's edge and the macro's.
+       No row is read and written in the same cycle.
    * - ring load during traffic
      - Control takes effect after its crossing (``arm`` in two to three core
        cycles, ``margin`` at the first close after it is sampled, resets at

@@ -138,15 +138,19 @@ bank for odd ``p``. The row holds the running counts of the current epoch
 insert or drop) and the lock flag, 54 of its 64 bits. Rows 8 to 63 are unused
 in function and are covered by the memory test.
 
-The row is read when the word arrives and written back ``L`` cycles later.
-Even pins arrive only in even cycles and odd pins only in odd cycles, so each
-bank reads in one parity and must write in the other, which makes ``L`` odd.
-The pin's next read of the same row comes 16 cycles after the first, and the
-requirements cap a word's state read to write-back at 12 cycles, so ``L`` is
-one of 1, 3, ..., 11 and no bypass is needed. The read data is registered next
-to the macro in the cycle after the read and reaches the lane logic two cycles
-after the read edge, which leaves up to nine cycles for the count update, the
-window sum and the phase decision.
+The macro reads the row in the cycle in which the word arrives and writes it
+back ``L`` cycles later. Even pins arrive only in even cycles and odd pins only
+in odd cycles, so each bank reads in one parity and must write in the other,
+which makes ``L`` odd. The pin's next read of the same row comes 16 cycles
+after the first, and the requirements cap a word's state read to write-back at
+12 cycles, so ``L`` is one of 1, 3, ..., 11 and no bypass is needed. Because
+every macro input is registered in its wrapper (see `SRAM wrappers`_), the read
+enters the wrapper in the cycle before the word arrives, addressed from the
+next slot. The read data is registered next to the macro and reaches the lane
+logic two cycles after the read edge, at stage 2, where stage n is n cycles
+after the word arrives. The phase decision is ready at stage 7, and the
+write-back enters the wrapper at stage 8 and reaches the macro at stage 9, so
+``L`` is 9, the first odd count after the decision.
 
 Epoch store and window
 ----------------------
@@ -165,6 +169,44 @@ the frame by the read latency and the picker latency, and each pin's 15-epoch
 sum is held, double-buffered, until its own picker has taken it. This keeps
 pins 14, 15, 30 and 31, which close at the end of a frame, on their own
 history (design review, finding R1).
+
+.. list-table:: Epoch store schedule at the macro, position p of frame f
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Position
+     - Access
+     - Accumulator, with the data of the access two cycles earlier
+   * - 0
+     - read pin f+1
+     - add
+   * - 1
+     - read pin f+1
+     - add, result to the window hold (pin f complete)
+   * - 2
+     - read pin f+1
+     - restart with the first read of pin f+1
+   * - 3
+     - write pin f-1
+     - add
+   * - 4
+     - read pin f+1
+     - add
+   * - 5
+     - read pin f+1
+     - nothing, position 3 was the write
+   * - 6 to 15
+     - read pin f+1
+     - add
+
+Each access enters the wrapper one position earlier. The reads of pin f+1
+cover its 15 slots other than the one that its coming close overwrites, and
+pin f takes the window hold two cycles after its close, from position 2 of
+frame f to position 1 of frame f+1. The write of pin f-1 enters the wrapper at
+position 2, which for pin 15 is the last cycle before pin 0's close reloads
+the closing-histogram register. The last write of the clear pass reaches
+the macro in the first ARMED cycle, so the read of that slot is not made and
+adds 0, which is what the cleared row holds.
 
 Phase picker
 ------------
@@ -347,9 +389,107 @@ only when its own reset source is released and the request and acknowledge
 are low again. The handshake, the pointer synchronizers and the reset
 synchronizers run on ungated clocks.
 
+Each side moves the Gray pointer that it sends on the edge at which the macro
+writes or reads the row, one edge after the wrapper has taken the access (see
+`SRAM wrappers`_). The read side therefore never fetches a row that is not yet
+written, and the write side never reuses a row that is not yet read, even when
+a clock stops between the two edges. The read logic has one read in flight at
+a time, and its record reaches the serializer three ``out_clk`` edges after
+the read strobe.
+
 The serializer holds the record being sent and one prefetched record, so
 records follow without a gap. It sends byte 0 (``record[63:56]``) first and
 ends a record early only at an output-domain reset.
+
+SRAM wrappers
+=============
+
+Each macro sits behind its own wrapper, ``cdr_sram_64x64``,
+``cdr_sram_256x48`` or ``cdr_sram_2p_256x32``. Every input pin of the macro,
+functional and test, is driven straight from a register in the wrapper, and
+every data output goes straight into a register, so no path of logic or long
+wire ends at a macro pin. An access reaches the macro one cycle after it
+enters the wrapper.
+
+.. list-table:: Macro input registers
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Wrapper
+     - Registers
+     - Clock and reset
+   * - ``cdr_sram_64x64``, ``cdr_sram_256x48``
+     - ``macro_men_q``, ``macro_wen_q``, ``macro_ren_q``, ``macro_addr_q``,
+       ``macro_din_q``
+     - lane clock, core reset
+   * -
+     - ``bist_en_q``, ``bist_men_q``, ``bist_wen_q``, ``bist_ren_q``,
+       ``bist_addr_q``, ``bist_din_q``
+     - lane clock, core reset
+   * - ``cdr_sram_2p_256x32``
+     - ``macro_a_men_q``, ``macro_a_wen_q``, ``macro_a_addr_q``,
+       ``macro_a_din_q``
+     - ``a_clk`` (frame gate), core reset
+   * -
+     - ``macro_b_men_q``, ``macro_b_ren_q``, ``macro_b_addr_q``
+     - ``b_clk`` (port B multiplexer), output reset
+   * -
+     - ``bist_en_q``, ``bist_men_q[1:0]`` (port A, port B), ``bist_wen_q``,
+       ``bist_ren_q``, ``bist_addr_q``, ``bist_din_q``, each driving the pin
+       of both ports
+     - ``a_clk``, core reset
+
+The wrappers are ``u_state_even``, ``u_state_odd`` and ``u_epoch_store`` in
+``u_core.u_lane0.u_hist`` and ``u_core.u_lane1.u_hist``, and
+``u_core.u_fifo_hi`` and ``u_core.u_fifo_lo``. Every register resets to 0.
+Each wrapper keeps its own copy, which flat synthesis would otherwise share
+between macros with equal inputs, and ``bist_din_q`` has one register per data
+pin although the collar drives every bit with one value. ``A_DLY`` and
+``B_DLY`` are tied to 1, ``A_BM`` and every ``BIST_BM`` to all ones, and on the
+two-port macros ``A_REN``, ``B_WEN`` and ``B_DIN`` to 0, because port A only
+writes and port B only reads. Bits 63:54 of the state banks' data are always
+0, so synthesis ties those pins as well. The wrapper registers are 980
+flip-flops, and with the longer lane and collar pipelines the change adds
+1,105 flip-flops, about 52,000 um² of standard-cell area before scan
+replacement.
+
+.. list-table:: Access timing through the wrappers
+   :header-rows: 1
+   :widths: 34 20 18 28
+
+   * - Access
+     - At the wrapper input
+     - At the macro pins
+     - Result
+   * - state bank read for the word handed over in cycle t
+     - t - 1
+     - t
+     - row at the lane in t + 2
+   * - state bank write-back of that word
+     - t + 8
+     - t + 9
+     -
+   * - epoch store, schedule position p
+     - position p - 1
+     - position p
+     - data at the accumulator in position p + 2
+   * - FIFO write, framer write in ``core_clk`` cycle k
+     - k
+     - k + 1
+     - write pointer moves at the end of k + 1
+   * - FIFO read, strobe in ``out_clk`` cycle r
+     - r
+     - r + 1
+     - read pointer moves at the end of r + 1, record to the serializer in
+       r + 3
+   * - memory test access, issued by the collar in cycle c
+     - c
+     - c + 1
+     - read data compared in c + 3
+
+The macro samples its pins at the end of the cycle given. The lane issues its
+accesses a cycle ahead, so the latency from a probe sample to its record is
+unchanged, while the FIFO and the memory test take the extra cycle.
 
 Throughput
 ==========
@@ -434,7 +574,8 @@ The arm control runs on the ungated core clock.
      - CLEARING, or DISARMED when ``arm`` returns to 0
    * - CLEARING
      - 256 cycles, every row of the lane memories written to 0 (the 256x48 at
-       the cycle count, the 64x64 banks at rows 0 to 63), every fill,
+       the cycle count, the 64x64 banks at rows 0 to 63 in the first 255
+       cycles), every fill,
        pointer, stamp, loss, overflow and lock flag and the word counter
        cleared
      - ARMED
@@ -608,8 +749,10 @@ Memory test
 ===========
 
 The ring starts March C- on all eight macros at once. A collar next to each
-macro drives its BIST port, generates addresses and all-0 and all-1 data
-backgrounds, and compares the registered read data. The sequence is up(w0),
+macro generates addresses and all-0 and all-1 data backgrounds, drives the
+BIST port through the wrapper's test registers one cycle after it issues an
+access, and compares the registered read data three cycles after it issues
+the read. The sequence is up(w0),
 up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), 10 operations per
 row. The two-port macros run it through port A and then through port B. The
 longest collar needs 2 x 10 x 256 = 5,120 cycles (37 us), so ``test_busy`` is
@@ -617,8 +760,11 @@ set for a little over that time. The sequencer returns ``test_done`` and a
 fail bit per macro to the ring.
 
 Every port holds ``MEN`` and ``BIST_MEN`` low for a cycle before and after each
-change of ``BIST_EN``, as the macro datasheet requires, and an assertion in each
-SRAM wrapper checks it. After a test the FIFO is reset and capture needs a new
+change of ``BIST_EN``, as the macro datasheet requires: no access at the edge
+that changes ``BIST_EN`` at the macro or at the two edges after it. The
+wrapper delays every test pin by the same edge, so the collar's spacing holds
+at the macro, and an assertion in each SRAM wrapper checks it at the
+registered macro pins. After a test the FIFO is reset and capture needs a new
 arm, with ``arm`` seen 0 at least once (design review, finding R5).
 
 Floorplan and clocking

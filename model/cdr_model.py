@@ -264,15 +264,16 @@ class CdrModel:
     Selector bits reach the elastic buffer write_latency cycles after the word
     was handed over. A chosen pin is taken one cycle later and its record
     enters the FIFO framer_latency cycles after the take. Pointers cross the
-    FIFO in sync_delay cycles. The port moves one byte per out_clk edge, with
-    out_edges_num edges every out_edges_den core cycles (8 in 11 is 100 MHz
-    against 137.5 MHz).
+    FIFO in sync_delay cycles, one of them the edge from the macro's wrapper
+    to the macro, on which each pointer moves. The port moves one byte per
+    out_clk edge, with out_edges_num edges every out_edges_den core cycles
+    (8 in 11 is 100 MHz against 137.5 MHz).
     """
 
     def __init__(self, stimulus: Stimulus, eb_depth: int = EB_DEPTH,
                  margin: int = DEFAULT_MARGIN, sample_offset: int = 0, log_closes: bool = False,
                  write_latency: int = 4, framer_latency: int = 3,
-                 sync_delay: int = 3, arm_sync: int = 2,
+                 sync_delay: int = 4, arm_sync: int = 2,
                  out_edges_num: int = 8, out_edges_den: int = 11,
                  fifo_depth: int = FIFO_DEPTH, test_cycles: int = 5200):
         self.stimulus = stimulus
