@@ -1,0 +1,560 @@
+============================
+Niihau-CDR integration notes
+============================
+
+Niihau-CDR is a 32-channel blind-oversampling data recovery receiver in IHP
+SG13G2, delivered as one flat chip (``niihau_cdr``) on a 2,110 um square die
+with 64 pads. It samples 32 asynchronous probe pins once per cycle of a
+137.5 MHz core clock, recovers up to 17.1875 Mb/s on each pin and streams the
+bits as 64-bit records on an 8-bit forwarded-clock port at 100 MHz. A register
+ring on its own 20 MHz clock configures the part, reads its status and starts
+the memory test, and several parts can share one ring on a board.
+
+The place and cell of every pad are given in the pad list, and what is seen
+at the ports and in the ring registers in the interface specification. The
+measured figures below come from run route-n, the routed chip that the
+sign-off command judged (runs record "Routing the chip"), and each names the
+check that read it. Figures marked as from the specification are targets and
+were not measured. The chip is not signed off (see `Known limits`_).
+
+Supplies
+========
+
+The core runs from ``VDD`` and ``VSS`` at 1.2 V. The pad ring's I/O circuits
+run from ``IOVDD`` and ``IOVSS`` at 3.3 V, and the kit's I/O libraries used
+for timing take 3.0 V at the slow corner and 3.6 V at the fast. The core is
+timed at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and
+-40 C (fast).
+
+.. list-table:: Supply pads
+   :header-rows: 1
+   :widths: 14 28 10 48
+
+   * - Supply
+     - Pad cell
+     - Pads
+     - Sides
+   * - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 4
+     - one on each side
+   * - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 4
+     - one on each side
+   * - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 2
+     - north and east
+   * - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 2
+     - north and east
+
+Every pad cell connects to all four supplies through the pad ring's buses,
+so the signal pads on the west and south sides take their I/O supply along
+the ring from the north and east pads. Each supply pad has an I/O filler on
+both sides. The grid's TopMetal1 and TopMetal2 straps end on a core ring,
+which is joined directly to the east and west core supply pads. The north and
+south core supply pads reach it only through the pad ring's bus.
+
+Static IR drop at the peak workload is 0.54% (6.5 mV) on ``VDD`` and 0.48%
+(5.8 mV) on ``VSS``, against the specification's 1.6% (2% at 1.25 times
+peak). The analysis feeds the core ring at the stubs beside the east and west
+supply pads (run route-n, sign-off IR check).
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 16 12 12 14 34
+
+   * - Clock
+     - Pad
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - ``core_clk``
+     - input, north
+     - 137.5 MHz
+     - 7.2727 ns
+     - 0.218 ns
+     - probe synchronizers, lanes, elastic buffers, framer, FIFO write,
+       arm control, memory test
+   * - ``out_clk``
+     - input, east
+     - 100 MHz
+     - 10 ns
+     - 0.30 ns
+     - FIFO read, serializer
+   * - ``ring_clk``
+     - input, north
+     - 20 MHz
+     - 50 ns
+     - 1.5 ns
+     - register ring
+   * - ``out_fwd``
+     - output, east
+     - 100 MHz
+     - 10 ns
+     - 0.30 ns
+     - ``out_clk`` forwarded to the receiver, same polarity
+
+The three input clocks are mutually asynchronous and can come from separate
+sources. The constraints reserve a setup uncertainty of 3% of each period and
+a hold uncertainty of 50 ps, which must cover the jitter of the board's clock
+sources. The timing assumes a duty cycle of 50% on every clock.
+
+``core_clk`` also sets the sampling rate. A probe bit spans eight samples, so
+the probe bit rate scales with it, and the phase pickers track a probe that
+stays within 500 ppm of ``core_clk`` / 8 (specification). At full probe rate
+the output port is loaded to 91.7% (specification, section "Throughput"), so
+``out_clk`` must keep its 100 MHz while ``core_clk`` runs at 137.5 MHz and
+every pin carries data.
+
+Port budgets
+============
+
+The budgets below hold in ``func`` and ``memtest``. They are the board's share
+of each transfer, measured at the chip's pins. Outputs are timed into 5 pF
+and inputs as driven by the equivalent of ``sg13g2_buf_4``. The output pads'
+Liberty capacitance limit of 2.6 pF lies below that load, and the pads' delay
+tables still cover it (interface specification, section "Ports").
+
+.. list-table:: Board budgets
+   :header-rows: 1
+   :widths: 22 24 27 27
+
+   * - Port
+     - Reference
+     - Maximum
+     - Minimum
+   * - ``probe[31:0]``
+     - none
+     - asynchronous, up to 17.1875 Mb/s
+     - asynchronous
+   * - ``out_data[7:0]``, ``out_valid``
+     - rising ``out_fwd`` at its pin
+     - output delay 4.5 ns
+     - output delay 0
+   * - ``out_ready``
+     - rising ``out_fwd`` at its pin
+     - input delay 5.0 ns
+     - input delay 0
+   * - ``ring_in``, ``ring_load``
+     - rising ``ring_clk``
+     - input delay 20 ns
+     - input delay 0
+   * - ``ring_out``
+     - rising ``ring_clk``
+     - output delay 22 ns
+     - output delay 0
+   * - ``rst_n``
+     - none
+     - asynchronous assert
+     - low for 200 ns
+   * - ``test_mode``, ``scan_en``
+     - none
+     - tied low in ``func`` and ``memtest``
+     -
+
+The sign-off timing of run route-n read these margins at the ports, the same
+in ``func`` and ``memtest``:
+
+.. list-table:: Port slack on run route-n
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Path
+     - Setup, slow corner
+     - Hold, fast corner
+   * - ``out_data``, ``out_valid`` against ``out_fwd``
+     - +0.570 ns (``out_data[0]``)
+     - +1.024 ns (``out_valid``)
+   * - ``out_ready`` into the serializer
+     - -0.472 ns (``out_data[5]`` register)
+     - +0.640 ns
+   * - ``ring_in``, ``ring_load`` into the ring
+     - +24.33 ns
+     - +0.222 ns
+   * - ``ring_out``
+     - +19.13 ns (``ring_out`` at its pin 7.37 ns after ``ring_clk``)
+     - +2.003 ns
+
+In a chain of parts, ``ring_out`` of one part drives ``ring_in`` of the next.
+Its 7.37 ns at the slow corner, plus the trace and any lead of the next
+part's ``ring_clk``, must stay within that part's 20 ns input budget. At the
+fast corner ``ring_out`` changes no sooner than 2.0 ns after ``ring_clk`` at
+its pin, so ``ring_clk`` must not reach the next part later than this part by
+more than 2.0 ns plus the ``ring_out`` trace delay.
+
+Resets
+======
+
+``rst_n`` asserts asynchronously in every domain and is released through a
+two-flop synchronizer in each. The constraints bound its skew to those
+synchronizers at 7 ns and leave its removal untimed, so the release can fall
+anywhere in a clock cycle. The ring can also hold the core domain or the
+output domain in reset on its own. The minimum lengths are the
+specification's.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 18 14 30 38
+
+   * - Source
+     - Domains
+     - Minimum length
+     - Clocks needed
+   * - ``rst_n``
+     - all
+     - 200 ns (four ``ring_clk`` periods)
+     - ``core_clk`` and ``out_clk`` for the FIFO reset handshake
+   * - ``core_reset`` (control bit 1)
+     - core
+     - one ring load to the next, at least 97 ``ring_clk`` periods (4.85 us)
+     - ``core_clk`` and ``out_clk``
+   * - ``out_reset`` (control bit 2)
+     - output
+     - one ring load to the next, at least 97 ``ring_clk`` periods (4.85 us)
+     - ``core_clk`` and ``out_clk``
+
+The start-up sequence is:
+
+#. Run ``core_clk``, ``out_clk`` and ``ring_clk``.
+#. Hold ``rst_n`` low for at least 200 ns, then release it.
+#. Give at least four ``ring_clk`` edges before the first ring pass. The ring
+   ignores the first two edges after ``rst_n`` rises and may act on the third.
+#. The control register then holds 0x080 (margin 8, capture disarmed) and the
+   FIFO is empty.
+
+A domain leaves reset only when its own source is released and the FIFO reset
+handshake has completed, so ``core_in_reset`` (status bit 77) or
+``out_in_reset`` (bit 78) can stay 1 for a few cycles after the other
+domain's reset ends. With ``core_clk`` stopped, ``out_in_reset`` stays 1
+until the core clock runs again. While a domain is in reset its ports accept
+nothing and ``out_valid`` stays low. A core reset alone lets the output side
+deliver the records it has already taken from the FIFO, at most three, and
+discards the rest. The full behaviour at the ports is given in the interface
+specification, section "Reset behaviour".
+
+Register ring
+=============
+
+Each part holds a 96-bit shift register and a 10-bit control register. At a
+rising ``ring_clk`` edge with ``ring_load`` low the register shifts by one
+bit from ``ring_in`` towards ``ring_out``. At an edge with ``ring_load`` high
+the control register takes bits 9 to 0 of the shift register, and the shift
+register takes the 96 status bits.
+
+For a chain of N parts the host shifts 96N bits with ``ring_load`` low and then
+gives one edge with ``ring_load`` high. Bit 0 of each word goes first, and the
+word of the part farthest from the host goes first. The status captured at
+the load comes out on ``ring_out`` during the next pass in the same order, bit
+0 first and the farthest part first. A pass for one part takes 97
+``ring_clk`` periods (4.85 us at 20 MHz). Every control value then lasts at
+least that long, so the core never misses a change. The bit fields are given
+in the interface specification, section "Register ring".
+
+.. list-table:: Control words in normal use (margin 8)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Word
+     - Effect
+   * - 0x080
+     - capture disarmed, the value after ``rst_n``
+   * - 0x081
+     - capture armed
+   * - 0x088
+     - memory test requested, when the previous load had ``test_start`` at 0
+   * - 0x082
+     - core domain held in reset
+   * - 0x084
+     - output domain held in reset
+
+The hysteresis margin of the phase pickers sits in bits 9 to 4 (0 to 63
+edges). A new margin takes effect at the first epoch close after the core has
+sampled it.
+
+Arming
+------
+
+A load with ``arm`` at 1 takes the part through PENDING, which waits until no
+complete record is left from an earlier capture, and CLEARING, which writes
+every lane memory and buffer to 0 in 256 core cycles. Status bit
+``arm_pending`` (65) is set during both, and ``armed`` (64) once capture runs.
+With random data within 500 ppm, every pin's first record is taken within
+2,048 core cycles (about 15 us) of the first armed cycle (specification,
+section "Throughput figure"). A load with ``arm`` at 0 stops capture at
+once. Records already complete are still delivered, and partial ones are
+discarded.
+
+Status
+------
+
+.. list-table:: Status fields read most often
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Name
+     - Use
+   * - 31:0
+     - ``overflow``
+     - a pin has discarded a record since the last arm
+   * - 63:32
+     - ``lock``
+     - a pin's phase picker has locked
+   * - 64, 65
+     - ``armed``, ``arm_pending``
+     - capture running, or on its way
+   * - 77, 78
+     - ``core_in_reset``, ``out_in_reset``
+     - a domain is still in reset
+   * - 79
+     - ``fifo_empty``
+     - the output FIFO is empty, as the output domain sees it
+
+Each status bit crosses into ``ring_clk`` through its own synchronizer, so a
+captured bit is two to three ``ring_clk`` periods old, and the bits of one
+capture can come from different core or output cycles.
+
+Output port
+===========
+
+``out_data`` and ``out_valid`` are registered on ``out_clk``, and ``out_fwd``
+is ``out_clk`` passed through an output pad of the same type. The receiver
+samples ``out_data`` and ``out_valid`` at the rising edge of ``out_fwd`` and
+launches ``out_ready`` from the same edge. A byte moves at a rising edge where
+``out_valid`` and ``out_ready`` are both 1. A record is eight bytes, most
+significant first. ``out_valid`` rises with byte 0 and stays high until byte 7
+has moved, and ``out_data`` holds its byte while ``out_ready`` is low. Records
+follow each other without a gap when they are ready. The record fields and
+the handshake rules are given in the interface specification, section
+"Output port".
+
+On run route-n the receiver gets at least 4.5 + 0.570 ns of setup and 1.024 ns
+of hold at the chip's pins, before any skew between ``out_fwd`` and the data
+lines on the board. ``out_ready`` misses its 5.0 ns budget by 0.472 ns at the
+slow corner on that chip, so it must reach the pin within 4.5 ns of the
+``out_fwd`` edge until this is repaired.
+
+The port carries 12.5 million records per second against 11.46 million at
+full probe rate. With ``out_ready`` low, the 256-record FIFO fills in 3,072
+core cycles (22.3 us), and the reference model shows the first lost record
+22.8 us after ``out_ready`` falls. A full FIFO drains in about 246 us once
+``out_ready`` returns (specification, section "Throughput"). A loss sets the
+``loss`` bit of the pin's next record and its ``overflow`` status bit.
+
+Memory test
+===========
+
+The memory test runs March C- on all eight SRAM macros at once through their
+BIST ports, on ``core_clk``. A start is accepted only while capture is
+disarmed, the FIFO is empty, the serializer is idle and no complete record
+waits. Otherwise it is refused and ``test_refused`` (status bit 68) is set.
+
+#. Load 0x080, so that ``arm`` and ``test_start`` are 0.
+#. Load 0x088. The rising ``test_start`` requests the test, and ``test_busy``
+   (66) is set while it runs, about 5,120 core cycles (37 us, specification).
+#. Read the status in later passes until ``test_done`` (67) is 1, with
+   ``test_refused`` at 0. The fail bits are then valid.
+#. Load 0x080 before the next request or the next arm. After a test the FIFO
+   has been reset, and capture arms again only after ``arm`` has been seen at 0.
+
+.. list-table:: Fail bits (valid with ``test_done``)
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Status bit
+     - Macro
+     - Function
+   * - 69
+     - E0
+     - lane 0 even state bank, 64x64
+   * - 70
+     - O0
+     - lane 0 odd state bank, 64x64
+   * - 71
+     - H0
+     - lane 0 epoch store, 256x48
+   * - 72
+     - E1
+     - lane 1 even state bank, 64x64
+   * - 73
+     - O1
+     - lane 1 odd state bank, 64x64
+   * - 74
+     - H1
+     - lane 1 epoch store, 256x48
+   * - 75
+     - F0
+     - FIFO upper half, two-port 256x32
+   * - 76
+     - F1
+     - FIFO lower half, two-port 256x32
+
+The test through the ring passed on the final netlist of run route-n, and with
+one macro output bit held at 0 it set that macro's fail bit alone (run
+route-n, gate-level memory-test check). That simulation uses the kit's
+behavioural SRAM models without delays.
+
+Scan test
+=========
+
+Scan has eight chains. Each chain is clocked by one clock only, so no chain
+crosses a clock domain. Chain i enters at ``probe[i]`` and leaves at
+``out_data[i]`` through a ``test_mode`` multiplexer ahead of the pad. The
+chain lengths come from the scan stitch of run route-n.
+
+.. list-table:: Scan chains on run route-n
+   :header-rows: 1
+   :widths: 12 18 20 22 28
+
+   * - Chain
+     - Clock
+     - Scan in
+     - Scan out
+     - Flops
+   * - 0 to 4
+     - ``core_clk``
+     - ``probe[0]`` to ``probe[4]``
+     - ``out_data[0]`` to ``out_data[4]``
+     - 1,093 each
+   * - 5
+     - ``core_clk``
+     - ``probe[5]``
+     - ``out_data[5]``
+     - 1,088
+   * - 6
+     - ``out_clk``
+     - ``probe[6]``
+     - ``out_data[6]``
+     - 244
+   * - 7
+     - ``ring_clk``
+     - ``probe[7]``
+     - ``out_data[7]``
+     - 190
+   * - total
+     -
+     -
+     -
+     - 6,987
+
+In shift, ``test_mode`` and ``scan_en`` are held at 1 and ``rst_n`` at 1.
+``test_mode`` bypasses the reset synchronizers, enables the root clock gates
+and keeps the FIFO port B clock on ``out_clk``. ``core_clk``, ``out_clk`` and
+``ring_clk`` all run at 50 ns (20 MHz), and the constraints give them the
+same waveform, rising together. Scan inputs have an input delay of 20 ns and
+scan outputs an output delay of 22 ns, both with a minimum of 0, against the
+clock of their chain. Loading the longest chain takes 1,093 shift cycles.
+
+The shift simulation through all eight chains passed on the final database of
+run route-n (gate-level scan-shift check). The constraints define shift only,
+so a capture cycle with ``scan_en`` low and ``test_mode`` high is not timed by
+any mode.
+
+Power
+=====
+
+The project's idle-power check takes the activity of the testbench's
+sustained workload, simulated on the final netlist of run route-n, and sums
+the power at the typical corner (1.2 V, 25 C) with parasitics extracted from
+the routed layout. The peak window has every pin toggling random data at full
+rate with the output streaming. The disarmed window follows the disarm, with
+all three clocks and the probes still running.
+
+.. list-table:: Power on run route-n (mW, typical corner)
+   :header-rows: 1
+   :widths: 22 20 18 18 22
+
+   * - Window
+     - Standard cells
+     - Macros
+     - Pads
+     - Total
+   * - peak (30.32 to 50.32 us)
+     - 67.060
+     - 31.256
+     - 31.894
+     - 130.209
+   * - disarmed (128.91 to 148.91 us)
+     - 3.463
+     - 0.001
+     - 11.155
+     - 14.619
+
+Disarmed standard-cell power is 5.2% of peak, within the specification's 15%.
+The sign-off command's power check reads 93.3 mW for the workload on the same
+chip (run route-n). The two totals come from different tools and have not
+been reconciled.
+
+Known limits
+============
+
+The chip is not signed off. The sign-off of run route-n ended with::
+
+   SIGNOFF OPEN niihau_cdr (not signed off): 21 passed; open: mutants, routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Every open check stands in the sign-off's list of open items with its figure.
+The GDS of route-n holds metal shorts and an LVS short, so it is not fit for
+tape-out. The limits that matter for integration are:
+
+.. list-table:: Open items on run route-n
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Figure
+   * - setup
+     - -6.137 ns at the slow corner in ``func`` and ``memtest`` (340 endpoints,
+       ``armed_reg`` to the SRAMs' ``A_MEN`` over a detoured wire), -0.359 ns
+       at typical in ``func`` and -1.408 ns in ``memtest``, -2.751 ns in
+       ``shift``, so the core clock does not reach 137.5 MHz at the slow
+       corner
+   * - hold and recovery
+     - hold -0.874 ns at slow and -0.812 ns at fast, mostly BIST scan inputs
+       fed across clock branches, recovery -0.780 ns (46 endpoints)
+   * - ``out_ready``
+     - setup -0.472 ns at the slow corner against its 5.0 ns budget
+   * - scan inputs in ``shift``
+     - hold -0.226 ns at the fast corner from ``probe[0]`` and -0.084 ns from
+       ``probe[5]``, so the tester must hold the scan inputs for at least
+       0.23 ns after the clock edge at the pins until this is repaired
+   * - slew and capacitance
+     - 786 pins over the slew limit at slow (worst 8.91 ns against 2.51 ns),
+       115 over capacitance
+   * - clocks
+     - clock-pin slew up to 1,269 ps against 150 ps at typical (194 pins),
+       ``out_clk`` port skew 0.501 ns against 0.5 ns in ``memtest``
+   * - routing and LVS
+     - 12 Metal4 shorts to ``VSS`` over lane 1's odd bank (14 checker markers)
+       and one LVS short of ``VSS`` with two signals at the same place
+   * - antennas
+     - 11 nets over the ratio of 200 (worst 381.6 on Metal3)
+   * - metal density
+     - global Metal2 below 35%, and Metal2 to Metal5 below 25% in some 800 um
+       windows over the core
+   * - chip ports
+     - the 52 signal ports sit on the bond pads' TopMetal2, above the Metal5
+       top layer of the locked limits
+   * - core supply
+     - the north and south core supply pads reach the core ring only through
+       the pad ring's bus
+   * - decap
+     - 17 row stretches over 20 um hold fill cells only
+   * - testbench
+     - 25 of 30 mutants caught against a bar of 26
+
+The sign-off's DRC run leaves out the extra rules of the kit's deck. The phase
+pickers hold the specified 500 ppm and recover every bit up to about
+1,000 ppm in the reference model, but beyond about 1,100 ppm some pins slip.
+The testbench covers neither a disarm during the 256-cycle clear pass nor the
+``test_mode`` inputs of the scan-out multiplexer and the reset bypass. A core
+reset can release up to three records already fetched by the output side, and
+the runs saw at most two. An overflow in each cycle between the framer's
+choice and take is exercised only at random at the ports.
