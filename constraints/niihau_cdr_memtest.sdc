@@ -36,7 +36,7 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_ports {probe[*]}]
 set_false_path -hold -from [get_ports {probe[*]}]
 
 # FIFO port B
-set port_b_inputs [get_pins -hierarchical {*u_fifo_*.u_macro/B_?EN *u_fifo_*.u_macro/B_ADDR* *u_fifo_*.b_dout_q*/RESET_B}]
+set port_b_inputs [get_pins -hierarchical {*u_fifo_*.macro_b_*_q*/D *u_fifo_*.macro_b_*_q*/RESET_B *u_fifo_*.b_dout_q*/RESET_B}]
 set port_b_data [get_cells -hierarchical {*u_fifo_*.b_dout_q*}]
 
 # Port B runs on core_clk during the test. The read logic and the

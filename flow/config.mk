@@ -49,13 +49,14 @@ SYNTH_KEEP_MODULES := cdr_sync2 cdr_reset_sync cdr_clock_gate cdr_clock_mux cdr_
 # floorplan
 # pad margin per side: seal ring 70, bond pad 70, pad 180, core ring 20
 FLOORPLAN_UTILIZATION := 0.55
+# core side frozen with the RTL of the first full pass, from the 55% starting utilization
+FLOORPLAN_CORE_SIDE   := 1428.4
 FLOORPLAN_SEAL        := 70
 FLOORPLAN_BONDPAD     := 70
 FLOORPLAN_PAD_DEPTH   := 180
 FLOORPLAN_RING_SPACE  := 20
 FLOORPLAN_EDGE_ROWS   := 50
 # narrowest core: west rows, a 256x48 and a FIFO macro side by side, three halos
-FLOORPLAN_MIN_CORE    := 1412
 FLOORPLAN_SITE        := CoreSite
 FLOORPLAN_IO_FILLERS  := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 \
                          sg13g2_Filler400 sg13g2_Filler200

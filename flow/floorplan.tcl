@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 
-# core from utilization, die from the pad ring
+# The outline was frozen with the RTL at the 55% starting utilization (FLOORPLAN_CORE_SIDE), so
+# registers added since then raise the utilization inside it; the die follows from the pad ring.
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -53,7 +54,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set side [expr {max(sqrt(($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)), $::env(FLOORPLAN_MIN_CORE))}]
+set side $::env(FLOORPLAN_CORE_SIDE)
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.1f %% of a %.2f um core" $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($side * $side)}] $side]
 
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(FLOORPLAN_SITE)]

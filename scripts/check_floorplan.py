@@ -71,8 +71,11 @@ utilization = used / (um(floorplan_core.dx()) * um(floorplan_core.dy()))
 target = float(setting("FLOORPLAN_UTILIZATION"))
 print(f"utilization at the floorplan {100 * utilization:.1f} %, core {um(core.dx()):.1f} x {um(core.dy()):.1f} um, "
       f"die {um(block.getDieArea().dx()):.1f} um")
-if abs(utilization - target) > 0.02:
-    fail(f"utilization at the floorplan {100 * utilization:.1f} % is outside {100 * target:.0f} +- 2 %")
+side = float(setting("FLOORPLAN_CORE_SIDE"))
+if abs(um(floorplan_core.dx()) - side) > 1 or abs(um(floorplan_core.dy()) - side) > 1:
+    fail(f"core {um(floorplan_core.dx()):.2f} x {um(floorplan_core.dy()):.2f} um is not the frozen {side:g} um outline")
+if utilization < target - 0.02:
+    fail(f"utilization at the floorplan {100 * utilization:.1f} % lies below the starting {100 * target:.0f} %")
 placed_used = sum(area(inst) for inst in block.getInsts() if inst.getMaster().isCore() or inst.getMaster().isBlock())
 print(f"utilization after placement {100 * placed_used / (um(core.dx()) * um(core.dy())):.1f} %")
 die = block.getDieArea()
