@@ -41,6 +41,7 @@ proc net_pins {} {
 
 if {$::env(ECO_REPAIR)} {
   set before [net_pins]
+  set fillers [filler_snapshot]
   remove_fillers
   set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
   foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
@@ -66,7 +67,7 @@ if {$::env(ECO_REPAIR)} {
   report_timing_summary eco_${round}_estimated
 
   legalise_changed $snapshot
-  place_fillers
+  restore_fillers $fillers $snapshot
   check_placement -verbose
 
   # nets whose pins changed or moved lose their wires and are routed again

@@ -32,3 +32,56 @@ proc place_fillers {} {
   filler_placement -prefix FILL_ $::env(ROUTE_FILL_CELLS)
   global_connect
 }
+
+# Fillers of a routed database, kept by name, master and place, so that an ECO can put back
+# every one that the changed cells leave free. New decap there would put Metal1 beside the
+# router's wires, so the gaps that the changes leave get plain fill cells only.
+proc filler_snapshot {} {
+  set fillers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(DECAP_|FILL_)} [$inst getName]]} {
+      lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $fillers
+}
+
+proc restore_fillers {fillers snapshot} {
+  set block [ord::get_db_block]
+  # cells that the round added, resized or moved, by row
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [[$inst getMaster] getName]} {
+      set box [$inst getBBox]
+      dict lappend changed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set restored 0
+  set dropped 0
+  foreach filler $fillers {
+    lassign $filler name master x y orient
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set clash 0
+    if {[dict exists $changed $y]} {
+      foreach span [dict get $changed $y] {
+        if {[lindex $span 0] < $x + $width && $x < [lindex $span 1]} {
+          set clash 1
+          break
+        }
+      }
+    }
+    if {$clash} {
+      incr dropped
+      continue
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  filler_placement -prefix FILL_ECO_ $::env(ROUTE_FILL_CELLS)
+  global_connect
+  puts "fillers: $restored put back, $dropped left out where the round placed cells"
+}

@@ -11,6 +11,7 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 register_pattern = re.compile(os.environ["MACRO_REGISTER_MASTERS"])
 depth = float(os.environ["MACRO_REGISTER_DEPTH"])
+reach = float(os.environ["MACRO_REGISTER_REACH"])
 
 rows = sorted(block.getRows(), key=lambda row: row.getOrigin()[1])
 site_width = rows[0].getSite().getWidth() / dbu
@@ -97,7 +98,7 @@ for macro in block.getInsts():
             distance = edge - row_top if below else row_y - edge
             if distance > depth or (best is not None and distance > best[0]):
                 continue
-            column = nearest_free(row, x - width / 2, width, depth if best is None else best[0] - distance)
+            column = nearest_free(row, x - width / 2, width, reach if best is None else best[0] - distance)
             if column is not None:
                 cost = abs(column + width / 2 - x) + distance
                 if best is None or cost < best[0]:
