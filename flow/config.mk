@@ -139,6 +139,8 @@ PLACE_CAP_MARGIN       := 10
 IMAGE_LAYERS           := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 # floorplan check
-CHECK_PAD_DISTANCE := 150
+# west and east pads beside a band macro put their cells in the rows inside the band, up to
+# 175 um away (flow/pad_cells.py)
+CHECK_PAD_DISTANCE := 200
 CHECK_DETOUR_UM    := 50
 CHECK_CROSSING_NETS := 0

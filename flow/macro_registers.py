@@ -61,6 +61,31 @@ def is_register(inst):
 # pin edge, each below its pins, fixed ahead of global placement. Placed by the placer, read
 # registers stood up to 600 um from their macro (582 fF on B_DOUT on run route-n), and each
 # lane's logic followed them to both sides of the macro rows.
+def place(inst, x, below, edge, limit):
+    width = inst.getMaster().getWidth() / dbu
+    best = None
+    for row in rows:
+        row_y = row.getOrigin()[1] / dbu
+        row_top = row_y + row.getSite().getHeight() / dbu
+        if (below and row_top > edge) or (not below and row_y < edge):
+            continue
+        distance = edge - row_top if below else row_y - edge
+        if distance > limit or (best is not None and distance > best[0]):
+            continue
+        column = nearest_free(row, x - width / 2, width, reach if best is None else best[0] - distance)
+        if column is not None:
+            cost = abs(column + width / 2 - x) + distance
+            if best is None or cost < best[0]:
+                best = (cost, row, column)
+    if best is None:
+        raise SystemExit(f"macro registers: no room for {inst.getName()} within {limit} um of its macro")
+    cost, row, column = best
+    bisect.insort(taken[row.getName()], (column, column + width))
+    inst.setOrient(row.getOrient())
+    inst.setLocation(int(round(column * dbu)), row.getOrigin()[1])
+    inst.setPlacementStatus("FIRM")
+
+
 placed = 0
 for macro in block.getInsts():
     if not macro.getMaster().isBlock():
@@ -83,35 +108,34 @@ for macro in block.getInsts():
             if iterm.isOutputSignal() and other.getMTerm().getName() != "D":
                 continue
             targets.setdefault(inst.getName(), (inst, []))[1].append((x / dbu, y / dbu))
-    below = None
+    votes = 0
     for name, (inst, points) in sorted(targets.items(), key=lambda item: sum(p[0] for p in item[1][1]) / len(item[1][1])):
         x = sum(p[0] for p in points) / len(points)
         below = sum(p[1] for p in points) / len(points) < middle / dbu
-        edge = box.yMin() / dbu if below else box.yMax() / dbu
-        width = inst.getMaster().getWidth() / dbu
-        best = None
-        for row in rows:
-            row_y = row.getOrigin()[1] / dbu
-            row_top = row_y + row.getSite().getHeight() / dbu
-            if (below and row_top > edge) or (not below and row_y < edge):
-                continue
-            distance = edge - row_top if below else row_y - edge
-            if distance > depth or (best is not None and distance > best[0]):
-                continue
-            column = nearest_free(row, x - width / 2, width, reach if best is None else best[0] - distance)
-            if column is not None:
-                cost = abs(column + width / 2 - x) + distance
-                if best is None or cost < best[0]:
-                    best = (cost, row, column)
-        if best is None:
-            raise SystemExit(f"macro registers: no room for {name} within {depth} um of {macro.getName()}")
-        cost, row, column = best
-        bisect.insort(taken[row.getName()], (column, column + width))
-        inst.setOrient(row.getOrient())
-        inst.setLocation(int(round(column * dbu)), row.getOrigin()[1])
-        inst.setPlacementStatus("FIRM")
+        votes += 1 if below else -1
+        place(inst, x, below, box.yMin() / dbu if below else box.yMax() / dbu, depth)
         placed += 1
-    print(f"macro registers: {len(targets)} registers of {macro.getName()} at its pin edge")
 
-print(f"macro registers: {placed} registers fixed at the SRAM pin edges")
+    # The wrapper's other registers (the memory-test collar, the port B read side) stand in the
+    # rows behind them, each below the registers that it talks to. Left to the placer, the two
+    # FIFO collars went to the lane channels across the macro rows.
+    below = votes > 0
+    edge = box.yMin() / dbu if below else box.yMax() / dbu
+    rest = [inst for inst in block.getInsts() if inst.getName().startswith(scope) and is_register(inst)
+            and inst.getName() not in targets]
+    for inst in sorted(rest, key=lambda inst: inst.getName()):
+        xs = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getITermCount() > 20:
+                continue
+            for other in net.getITerms():
+                if other.getInst().getName() in targets:
+                    xs.append((other.getInst().getBBox().xMin() + other.getInst().getBBox().xMax()) / 2 / dbu)
+        x = sum(xs) / len(xs) if xs else (box.xMin() + box.xMax()) / 2 / dbu
+        place(inst, x, below, edge, 2 * depth)
+        placed += 1
+    print(f"macro registers: {len(targets)} registers at the pins of {macro.getName()}, {len(rest)} behind them")
+
+print(f"macro registers: {placed} registers of the SRAM wrappers fixed at their macros")
 odb.write_db(db, f"{flow_dir}/macros.odb")
