@@ -54,7 +54,9 @@
   "bench": {
     "top": "niihau_cdr_tb",
     "files": [
-      "tb/niihau_cdr_tb.sv"
+      "tb/niihau_cdr_tb.sv",
+      "tb/RM_IHPSG13_1P_256x48_c2_bm_bist.sv",
+      "tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"
     ],
     "inc": [],
     "data": [],
@@ -63,15 +65,15 @@
       "+test=workload",
       "+test=tracking",
       "+test=wrap",
-      "+test=disarm",
-      "+test=rearm",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_out",
-      "+test=reset_all",
-      "+test=memtest",
+      "+test=threshold",
       "+test=ring",
-      "+test=threshold"
+      "+test=arming",
+      "+test=overflow",
+      "+test=resets",
+      "+test=reset_fetch",
+      "+test=memtest",
+      "+test=memory_fault +memory_fault",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

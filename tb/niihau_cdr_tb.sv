@@ -3,7 +3,7 @@ module niihau_cdr_tb;
   localparam int PINS = 32;
   localparam int RECORD_BITS = 48;
   localparam int HISTORY = 32768;
-  localparam int SESSIONS = 64;
+  localparam int SESSIONS = 128;
   localparam real OUT_PERIOD = 10.0;
   localparam real RING_PERIOD = 50.0;
   localparam real RESET_NS = 200.0;
@@ -40,6 +40,8 @@ module niihau_cdr_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_STOP = 3;
+  localparam int READY_COUNT = 4;
+  localparam int READY_HOLD_NONZERO = 5;
 
   logic [31:0] probe;
   logic        core_clk;
@@ -87,6 +89,7 @@ module niihau_cdr_tb;
   bit      core_stop;
   realtime core_first_rise;
   realtime out_first_rise;
+  real     out_period;
   realtime ring_stretch;
 
   // a stopped core clock stays low and restarts on its own grid
@@ -99,12 +102,14 @@ module niihau_cdr_tb;
   endtask
 
   task automatic run_out_clock();
+    realtime high;
+    high = $floor(out_period * 500.0 + 0.5) / 1000.0;
     out_clk = 0;
-    #(out_first_rise - OUT_PERIOD / 2);
+    #(out_first_rise - (out_period - high));
     forever begin
-      #(OUT_PERIOD / 2);
+      #(out_period - high);
       out_clk = 1;
-      #(OUT_PERIOD / 2);
+      #(high);
       out_clk = 0;
     end
   endtask
@@ -146,7 +151,7 @@ module niihau_cdr_tb;
       real cost;
       t = start + step * 0.01;
       cost = torus_distance((t - core_first_rise) / (2.0 * core_half), core_target)
-           + torus_distance((t - out_first_rise) / OUT_PERIOD, out_target);
+           + torus_distance((t - out_first_rise) / out_period, out_target);
       if (cost < best_cost - 1e-9) begin
         best = t;
         best_cost = cost;
@@ -158,7 +163,19 @@ module niihau_cdr_tb;
   function automatic string phase_text(realtime t);
     return $sformatf("core phase %0.2f, out phase %0.2f",
                      fraction((t - core_first_rise) / (2.0 * core_half)),
-                     fraction((t - out_first_rise) / OUT_PERIOD));
+                     fraction((t - out_first_rise) / out_period));
+  endfunction
+
+  // core cycle of a time, counted from the first rising edge
+  function automatic longint core_index(realtime t);
+    return longint'($floor((t - core_first_rise) / (2.0 * core_half) + 1e-6));
+  endfunction
+
+  // earliest time from start at the given phase of the core period
+  function automatic realtime core_phase_time(realtime start, real phase);
+    real periods;
+    periods = $ceil((start - core_first_rise) / (2.0 * core_half) - phase);
+    return core_first_rise + (periods + phase) * 2.0 * core_half;
   endfunction
 
   // reporting
@@ -241,6 +258,14 @@ module niihau_cdr_tb;
     custom_edge_count[pin]++;
   endfunction
 
+  // pins held low from a given cycle on, and the scan inputs held low in scan shift
+  longint pin_silent_from [PINS];
+  bit     scan_in_low;
+
+  function automatic bit silent(int pin, longint k);
+    return pin_silent_from[pin] >= 0 && k >= pin_silent_from[pin];
+  endfunction
+
   always @(negedge core_clk) begin
     for (int pin = 0; pin < pin_total; pin++) begin
       longint n;
@@ -249,7 +274,11 @@ module niihau_cdr_tb;
         fail("stimulus history exhausted");
         finish_bench();
       end
-      probe[pin] <= custom_pin[pin] ? custom_level(pin, cycle) : history[pin][n];
+      if (silent(pin, cycle) || scan_in_low && pin < 8) begin
+        probe[pin] <= 1'b0;
+      end else begin
+        probe[pin] <= custom_pin[pin] ? custom_level(pin, cycle) : history[pin][n];
+      end
     end
     cycle <= cycle + 1;
   end
@@ -264,6 +293,14 @@ module niihau_cdr_tb;
   int     session_high [SESSIONS];
   int     sessions;
   bit     session_open;
+  bit     session_empty [SESSIONS];
+  bit     first_loss_forbidden;
+
+  // the one pin that carries data while the FIFO is held full, and its records that arrived
+  localparam int OVERFLOW_RECORDS = 512;
+  int     overflow_pin;
+  int     overflow_session;
+  bit     overflow_delivered [OVERFLOW_RECORDS];
 
   function automatic void open_session(string why);
     if (session_open) return;
@@ -275,6 +312,7 @@ module niihau_cdr_tb;
     session_end[sessions] = -1;
     session_disarmed[sessions] = 0;
     session_stamp_known[sessions] = 0;
+    session_empty[sessions] = 0;
     session_low[sessions] = 0;
     session_high[sessions] = 0;
     align[sessions] = -1;
@@ -436,6 +474,12 @@ module niihau_cdr_tb;
       return;
     end
     pin_gap_ok[pin] = 0;
+    if (session_empty[session]) begin
+      fail($sformatf("pin %0d record at bit %0d belongs to session %0d, which must deliver nothing", pin, n, session));
+    end
+    if (first_loss_forbidden && !contiguous && gap == 0 && loss) begin
+      fail($sformatf("pin %0d first record of session %0d at bit %0d carries the loss bit", pin, session, n));
+    end
 
     // losses
     if (gap > 0) begin
@@ -536,9 +580,10 @@ module niihau_cdr_tb;
   int     model_bits [PINS];
   bit     model_value [PINS][HISTORY];
   int     model_stamp [PINS][HISTORY];
+  int     model_word_of [PINS][HISTORY];
 
   function automatic bit sample_at(int pin, longint k);
-    if (k < 0) return 1'b0;
+    if (k < 0 || silent(pin, k)) return 1'b0;
     return custom_pin[pin] ? custom_level(pin, k) : history[pin][bit_of_sample(pin, k)];
   endfunction
 
@@ -562,6 +607,7 @@ module niihau_cdr_tb;
     if (model_bits[pin] >= HISTORY) return;
     model_value[pin][model_bits[pin]] = value;
     model_stamp[pin][model_bits[pin]] = int'(word % 1024);
+    model_word_of[pin][model_bits[pin]] = int'(word);
     model_bits[pin]++;
   endfunction
 
@@ -698,6 +744,7 @@ module niihau_cdr_tb;
       end
     end
 
+    if (pin == overflow_pin && session == overflow_session && r >= 0 && r < OVERFLOW_RECORDS) overflow_delivered[r] = 1;
     if (!model_record(pin, session, align[session], r, expected, expected_stamp)) begin
       fail($sformatf("pin %0d record %0d at bit %0d of session %0d: the lane model has no such record yet", pin, r, n, session));
     end else if (expected != payload || expected_stamp != stamp) begin
@@ -741,6 +788,9 @@ module niihau_cdr_tb;
   int          core_reset_records;
   bit          held;
   logic [7:0]  held_data;
+  int          ready_budget;
+  realtime     last_transfer;
+  bit          port_ignored;
 
   always @(negedge out_clk) begin
     if (fwd_pending && fwd_rise != byte_time) fail("out_fwd did not rise with the out_clk edge of a transfer");
@@ -751,6 +801,15 @@ module niihau_cdr_tb;
       READY_RANDOM: out_ready <= ($urandom % 100) < ready_percent;
       READY_STOP: begin
         if (out_valid === 1'b1 && byte_count == stop_byte) begin
+          out_ready <= 0;
+          ready_mode = READY_LOW;
+        end else begin
+          out_ready <= 1;
+        end
+      end
+      READY_COUNT: out_ready <= ready_budget > 0;
+      READY_HOLD_NONZERO: begin
+        if (out_valid === 1'b1 && out_data !== 8'h00) begin
           out_ready <= 0;
           ready_mode = READY_LOW;
         end else begin
@@ -768,7 +827,7 @@ module niihau_cdr_tb;
   end
 
   always @(posedge out_clk) begin
-    if (started) begin
+    if (started && !port_ignored) begin
       if (out_valid === 1'b1) quiet_cycles = 0;
       else quiet_cycles++;
       if (chip_in_reset && (out_valid !== 1'b0 || out_data !== 8'h00)) begin
@@ -788,6 +847,8 @@ module niihau_cdr_tb;
         byte_count++;
         bytes_total++;
         byte_time = $realtime;
+        last_transfer = $realtime;
+        if (ready_mode == READY_COUNT && ready_budget > 0) ready_budget--;
         fwd_pending = 1;
         if (byte_count == 8) begin
           byte_count = 0;
@@ -819,6 +880,7 @@ module niihau_cdr_tb;
     control = value;
     accesses++;
     if (!previous[CORE_RESET] && value[CORE_RESET]) begin
+      if (fetch_position >= 0 && byte_count == fetch_position && out_valid === 1'b1) fetch_position = -1;
       core_reset_time = $realtime;
       core_reset_session = sessions - 1;
       core_reset_records = 0;
@@ -1194,11 +1256,7 @@ module niihau_cdr_tb;
     arm_capture();
     wait_records(1, ACQUISITION_CYCLES, "acquisition");
     wait_records(2, 1000, "acquisition");
-    ready_mode = READY_LOW;
-    do begin
-      ring_poll(status);
-    end while (status[31:0] != 32'hFFFF_FFFF && cycle < 30000);
-    if (status[31:0] != 32'hFFFF_FFFF) fail($sformatf("overflow status %h with out_ready low", status[31:0]));
+    fill_until_overflow("overflow", status);
     if (!status[ST_ARMED]) fail("capture not armed during the overflow");
 
     // single slots free up while the buffers overflow, so choices meet overflows
@@ -1307,11 +1365,7 @@ module niihau_cdr_tb;
     wait_records(2, 1000, "acquisition");
 
     // fill the fifo and overflow the buffers
-    ready_mode = READY_LOW;
-    do begin
-      ring_poll(status);
-    end while (status[31:0] != 32'hFFFF_FFFF && cycle < 30000);
-    if (status[31:0] != 32'hFFFF_FFFF) fail($sformatf("overflow status %h with out_ready low", status[31:0]));
+    fill_until_overflow("overflow", status);
     disarm_capture();
     ended = sessions - 1;
 
@@ -1676,6 +1730,493 @@ module niihau_cdr_tb;
     end
   endtask
 
+  // records sent out one by one while out_ready is otherwise low
+  task automatic release_records(int count);
+    ready_budget = 8 * count;
+    ready_mode = READY_COUNT;
+    wait (ready_budget == 0);
+    ready_mode = READY_LOW;
+  endtask
+
+  // fill the FIFO with out_ready low until every pin has discarded a record
+  task automatic fill_until_overflow(string what, output logic [95:0] status);
+    longint limit;
+    ready_mode = READY_LOW;
+    limit = cycle + 30000;
+    do begin
+      ring_poll(status);
+    end while (status[31:0] != 32'hFFFF_FFFF && cycle < limit);
+    if (status[31:0] != 32'hFFFF_FFFF) fail($sformatf("%s: overflow status %h with out_ready low", what, status[31:0]));
+  endtask
+
+  // out_ready held low at byte 0 of a record, so each record sent out later ends with the byte
+  // that frees its FIFO slot
+  task automatic stop_at_record_start();
+    stop_byte = 0;
+    ready_mode = READY_STOP;
+    wait (ready_mode == READY_LOW);
+  endtask
+
+  task automatic arm_at_core_phase(output realtime at);
+    logic [9:0] value;
+    logic [95:0] status;
+    value = control;
+    value[ARM] = 1;
+    value[TEST_START] = 0;
+    at = core_phase_time($realtime + 97 * RING_PERIOD + 100.0, 0.5);
+    ring_access_at(value, at, status);
+  endtask
+
+  // word that writes bit n of the pin's stream in the session, from the lane model
+  function automatic longint model_bit_word(int pin, int session, longint n);
+    logic [47:0] payload;
+    int stamp;
+    if (!model_record(pin, session, align[session], int'(n / RECORD_BITS), payload, stamp)) return -1;
+    return longint'(model_word_of[pin][n]);
+  endfunction
+
+  // overflow between choice and take. with the FIFO held full and one pin carrying data, the pin
+  // waits with a full record until a write overflows it. one record sent out frees one slot, and
+  // the framer chooses the pin a fixed, unknown number of cycles after that record's last byte. the
+  // offset is the core cycle of that byte less the overflowing word, both from the first ARMED
+  // cycle, so the record must be kept below one offset and lost from it on
+  localparam int EB_DEPTH = 60;
+  localparam int OVERFLOW_REACH = 16;
+
+  task automatic test_overflow();
+    logic [95:0] status;
+    realtime arm_a;
+    realtime arm_b;
+    int session_a;
+    longint base;
+    longint limit;
+    int record;
+    int edge_class;
+    real best_phase;
+    int trial_of [int];
+    int trial_records [$];
+    int first_lost;
+    int last_kept;
+    bit ordered;
+    loss_allowed = 1;
+    loss_forbidden_after = 0;
+    wrap_direction_checked = 0;
+    ready_mode = READY_HIGH;
+
+    // every pin, until the FIFO is full and each buffer has discarded a record
+    arm_at_core_phase(arm_a);
+    session_a = sessions - 1;
+    wait_records(2, ACQUISITION_CYCLES, "acquisition");
+    if (align[session_a] < 0) begin
+      fail("overflow: the first session gave no alignment of the lane model");
+      return;
+    end
+    fill_until_overflow("overflow", status);
+    stop_at_record_start();
+    disarm_capture();
+
+    // the records kept at the disarm take the slots of 32 records sent out
+    release_records(32);
+    wait_cycles(200);
+
+    // only the chosen pin carries data from here. both arm loads stand at one core phase, so both
+    // sessions start the same number of cycles after their loads
+    for (int pin = 0; pin < pin_total; pin++) if (pin != overflow_pin) pin_silent_from[pin] = cycle;
+    arm_at_core_phase(arm_b);
+    overflow_session = sessions - 1;
+    align[overflow_session] = align[session_a] + core_index(arm_b) - core_index(arm_a);
+    $display("t=%0.1f ns: pin %0d alone in session %0d, lane model aligned at stream sample %0d",
+             $realtime, overflow_pin, overflow_session, align[overflow_session]);
+
+    // the pin fills the free slots, then discards. the status taken at the arm load still holds
+    // the first session's flags
+    limit = cycle + 60000;
+    ring_status(status);
+    while (!status[overflow_pin] && cycle < limit) begin
+      ring_poll(status);
+    end
+    if (!status[overflow_pin]) begin
+      fail($sformatf("overflow: pin %0d never discarded a record with the FIFO full", overflow_pin));
+      return;
+    end
+
+    // out_clk edges of one phase against core_clk, which repeat every 11 core cycles
+    edge_class = 0;
+    best_phase = 1.0;
+    for (int j = 0; j < 8; j++) begin
+      real distance;
+      distance = torus_distance((out_first_rise + j * out_period - core_first_rise) / (2.0 * core_half), 0.5);
+      if (distance < best_phase) begin
+        best_phase = distance;
+        edge_class = j;
+      end
+    end
+
+    // trials on every second record, so each starts with the FIFO full whatever the last one did
+    base = align[overflow_session];
+    record = 0;
+    while (model_bit_word(overflow_pin, overflow_session, longint'(RECORD_BITS) * record + EB_DEPTH) + base
+           < cycle + OVERFLOW_REACH + 400 && record < OVERFLOW_RECORDS - 4) begin
+      record++;
+    end
+    while (trial_of.size() < 2 * OVERFLOW_REACH + 1 && trial_records.size() < 80 && record < OVERFLOW_RECORDS - 4) begin
+      longint overflow_word;
+      longint first_edge;
+      realtime chosen;
+      int chosen_offset;
+      bit found;
+      overflow_word = model_bit_word(overflow_pin, overflow_session, longint'(RECORD_BITS) * record + EB_DEPTH);
+      if (overflow_word < 0) begin
+        fail($sformatf("overflow: the lane model has no record %0d of pin %0d", record, overflow_pin));
+        break;
+      end
+      found = 0;
+      first_edge = longint'($floor((core_first_rise + (base + overflow_word - OVERFLOW_REACH - 2) * 2.0 * core_half
+                                    - out_first_rise) / out_period));
+      for (longint j = first_edge; j < first_edge + 40; j++) begin
+        realtime t;
+        int offset;
+        if (((j - edge_class) % 8 + 8) % 8 != 0) continue;
+        t = out_first_rise + j * out_period;
+        offset = int'(core_index(t) - base - overflow_word);
+        if (offset < -OVERFLOW_REACH || offset > OVERFLOW_REACH || trial_of.exists(offset)) continue;
+        if (!found || (offset < 0 ? -offset : offset) < (chosen_offset < 0 ? -chosen_offset : chosen_offset)) begin
+          found = 1;
+          chosen = t;
+          chosen_offset = offset;
+        end
+      end
+      if (found) begin
+        realtime start;
+        start = chosen - 7.5 * out_period - 1.0;
+        if (start <= $realtime) begin
+          fail($sformatf("overflow: trial on record %0d planned %0.1f ns too late", record, $realtime - start));
+          break;
+        end
+        #(start - $realtime);
+        release_records(1);
+        if (last_transfer < chosen - 0.01 || last_transfer > chosen + 0.01) begin
+          fail($sformatf("overflow: the record sent for trial %0d left at %0.3f ns, planned %0.3f ns", record, last_transfer, chosen));
+        end
+        trial_of[chosen_offset] = record;
+        trial_records.push_back(record);
+        if (verbose) $display("t=%0.1f ns: trial on record %0d of pin %0d at offset %0d", $realtime, record, overflow_pin, chosen_offset);
+      end
+      record += 2;
+    end
+    wait_cycles(800);
+
+    // deliver everything, then judge
+    ready_mode = READY_HIGH;
+    wait_cycles(1000);
+    disarm_capture();
+    wait_drain();
+    check_session_end(overflow_session);
+    foreach (trial_records[i]) begin
+      int m;
+      m = trial_records[i];
+      if (overflow_delivered[m] == overflow_delivered[m + 1]) begin
+        fail($sformatf("overflow: records %0d and %0d of pin %0d both %s, exactly one of them expected",
+                       m, m + 1, overflow_pin, overflow_delivered[m] ? "delivered" : "missing"));
+      end
+    end
+    first_lost = OVERFLOW_REACH + 1;
+    last_kept = -OVERFLOW_REACH - 1;
+    ordered = 1;
+    for (int offset = -OVERFLOW_REACH; offset <= OVERFLOW_REACH; offset++) begin
+      if (!trial_of.exists(offset)) begin
+        fail($sformatf("overflow: offset %0d was never tried", offset));
+        continue;
+      end
+      if (verbose) $display("offset %0d: record %0d %s", offset, trial_of[offset], overflow_delivered[trial_of[offset]] ? "kept" : "lost");
+      if (overflow_delivered[trial_of[offset]]) begin
+        last_kept = offset;
+        if (first_lost <= OVERFLOW_REACH) ordered = 0;
+      end else if (first_lost > OVERFLOW_REACH) begin
+        first_lost = offset;
+      end
+    end
+    if (!ordered) begin
+      fail($sformatf("overflow: records kept at offsets above the first lost one (%0d, last kept %0d)", first_lost, last_kept));
+    end else if (first_lost > OVERFLOW_REACH || first_lost == -OVERFLOW_REACH) begin
+      fail($sformatf("overflow: offsets %0d to %0d do not cross from kept to lost", -OVERFLOW_REACH, OVERFLOW_REACH));
+    end else begin
+      $display("overflow window: offset %0d kept whole (overflowing write in the take cycle), offset %0d lost (overflow in the choice cycle), %0d trials",
+               first_lost - 1, first_lost, trial_records.size());
+    end
+  endtask
+
+  // disarm in the clear pass. the pass starts late only behind a record that waits for FIFO room,
+  // so one record leaves before each disarm and the disarm follows its last byte by about 130 cycles
+  localparam int CLEAR_DISARM_DELAY = 128;
+
+  task automatic test_clear_disarm();
+    logic [95:0] status;
+    bit landed;
+    int attempts;
+    realtime release_end;
+    realtime disarm_at;
+    loss_allowed = 1;
+    ready_mode = READY_HIGH;
+    arm_capture();
+    wait_records(1, ACQUISITION_CYCLES, "acquisition");
+    wait_records(2, 1000, "acquisition");
+    fill_until_overflow("clear pass", status);
+    stop_at_record_start();
+    disarm_capture();
+
+    landed = 0;
+    attempts = 0;
+    while (!landed && attempts < 40) begin
+      logic [9:0] value;
+      attempts++;
+      arm_capture();
+      session_empty[sessions - 1] = 1;
+      if (attempts == 1) begin
+        ring_status(status);
+        if (status[ST_PENDING] !== 1'b1 || status[ST_ARMED] !== 1'b0) begin
+          fail($sformatf("arm with records waiting: status %h, arm_pending expected", status[79:64]));
+          break;
+        end
+      end
+
+      value = control;
+      value[ARM] = 0;
+      disarm_at = $realtime + 97 * RING_PERIOD + 200.0;
+      fork
+        ring_access_at(value, disarm_at, status);
+        begin
+          #(disarm_at - $realtime - CLEAR_DISARM_DELAY * 2.0 * core_half - 8 * out_period - 20.0);
+          release_records(1);
+          release_end = last_transfer;
+        end
+      join
+      ring_status(status);
+      if (status[ST_ARMED] || status[ST_PENDING]) begin
+        fail($sformatf("disarm %0d: status %h, capture still armed or pending", attempts, status[79:64]));
+        break;
+      end
+
+      // a disarm in PENDING keeps every flag; the clear pass clears them as it starts
+      if (status[31:0] == 0) begin
+        landed = 1;
+        $display("t=%0.1f ns: disarm %0.0f core cycles after the last waiting record's slot was freed, clear pass cut (attempt %0d)",
+                 $realtime, (disarm_at - release_end) / (2.0 * core_half), attempts);
+        if (status[63:32] != 0) fail($sformatf("lock status %h after a disarm in the clear pass", status[63:32]));
+        if (status[ST_CORE_RESET] || status[ST_OUT_RESET]) fail($sformatf("status %h after a disarm in the clear pass", status[79:64]));
+      end
+    end
+    if (!landed) fail($sformatf("no disarm fell in the clear pass in %0d attempts", attempts));
+
+    // the kept records are delivered, the cut session delivers nothing, and a new capture runs
+    wait_drain();
+    ring_status(status);
+    if (status[ST_ARMED] || status[ST_PENDING] || !status[ST_FIFO_EMPTY]) fail($sformatf("status %h after the drain", status[79:64]));
+    loss_allowed = 0;
+    arm_capture();
+    wait_records(1, ACQUISITION_CYCLES, "capture after the cut clear pass");
+    wait_records(4, 2000, "capture after the cut clear pass");
+    ring_status(status);
+    check_locked(status);
+    disarm_capture();
+    wait_drain();
+    check_session_end(sessions - 1);
+    report_pins();
+  endtask
+
+  // test_mode: the reset bypass at the ring and the scan-out multiplexer at out_data
+  localparam int SCAN_FLUSH_CYCLES = 3000;
+
+  // rst_n rises 22 ns before the ring edge that takes bit 0 of a 96-bit shift
+  task automatic reset_into_shift(logic [95:0] pattern, output logic [95:0] returned);
+    logic [95:0] old;
+    rst_n = 0;
+    close_session(0, "rst_n");
+    out_reset_begin();
+    control = CONTROL_DEFAULT;
+    #(1.0);
+    chip_in_reset = 1;
+    #(RESET_NS);
+    @(posedge ring_clk);
+    #(5.0);
+    chip_in_reset = 0;
+    ring_frame_in = pattern;
+    ring_shift_request = 1;
+    ring_load_request = 0;
+    ring_busy = 1;
+    @(negedge ring_clk);
+    #(3.0);
+    rst_n = 1;
+    out_hold = 0;
+    wait (!ring_busy);
+    old = ring_frame_out;
+    if (old !== 96'h0) fail($sformatf("ring shifted out %h after rst_n, zeros expected", old));
+    ring_shift({$urandom, $urandom, $urandom}, returned);
+    status_fresh = 0;
+  endtask
+
+  task automatic test_test_mode();
+    logic [95:0] pattern;
+    logic [95:0] returned;
+    logic [95:0] status;
+    logic [7:0]  held_byte;
+    ready_mode = READY_HIGH;
+
+    // synchronized release: the first two edges are ignored, the third may act
+    pattern = {$urandom, $urandom, $urandom};
+    pattern[2:0] = 3'b111;
+    test_mode = 0;
+    reset_into_shift(pattern, returned);
+    if (returned !== {pattern[95:2], 2'b00} && returned !== {pattern[95:3], 3'b000}) begin
+      fail($sformatf("test_mode 0: ring returned %h for %h, the first two or three bits lost expected", returned, pattern));
+    end
+
+    // bypassed release: the ring acts on the first edge
+    pattern = {$urandom, $urandom, $urandom};
+    pattern[2:0] = 3'b111;
+    test_mode = 1;
+    reset_into_shift(pattern, returned);
+    if (returned !== pattern) fail($sformatf("test_mode 1: ring returned %h for %h, every bit expected", returned, pattern));
+    $display("t=%0.1f ns: ring acts on the first edge after rst_n with test_mode 1", $realtime);
+
+    // a record byte held on out_data
+    test_mode = 0;
+    chip_reset($realtime + 1.0);
+    arm_capture();
+    wait_records(1, ACQUISITION_CYCLES, "acquisition");
+    wait_records(2, 1000, "acquisition");
+    ready_mode = READY_HOLD_NONZERO;
+    wait (ready_mode == READY_LOW);
+    disarm_capture();
+    @(negedge out_clk);
+    held_byte = out_data;
+    if (out_valid !== 1'b1 || held_byte === 8'h00) fail($sformatf("out_valid %b, out_data %h: a nonzero byte held expected", out_valid, held_byte));
+
+    // zeros shifted in for longer than any chain (about 1,100 flops at most), so the scan outputs
+    // read 0 whatever the serializer holds
+    port_ignored = 1;
+    held = 0;
+    test_mode = 1;
+    scan_in_low = 1;
+    scan_en = 1;
+    wait_cycles(SCAN_FLUSH_CYCLES);
+    repeat (16) begin
+      @(negedge out_clk);
+      if (out_data !== 8'h00) fail($sformatf("out_data %h in scan shift after zeros on every chain, 00 expected (byte %h held)", out_data, held_byte));
+    end
+    $display("t=%0.1f ns: out_data reads the scan outputs with test_mode 1, byte %h held behind them", $realtime, held_byte);
+    scan_en = 0;
+    scan_in_low = 0;
+    test_mode = 0;
+
+    // shift leaves the flops of a netlist in any state, so a chip reset follows
+    chip_reset($realtime + 1.0);
+    port_ignored = 0;
+    held = 0;
+    ring_access(CONTROL_DEFAULT, status);
+    ring_access(CONTROL_DEFAULT, status);
+    if (status[ST_ARMED] || status[ST_PENDING] || status[ST_CORE_RESET] || status[ST_OUT_RESET] || !status[ST_FIFO_EMPTY]) begin
+      fail($sformatf("status after rst_n %h", status[79:64]));
+    end
+    ready_mode = READY_HIGH;
+    arm_capture();
+    wait_records(1, ACQUISITION_CYCLES, "capture after test_mode");
+    wait_records(3, 1500, "capture after test_mode");
+    disarm_capture();
+    wait_drain();
+    check_session_end(sessions - 1);
+    report_pins();
+  endtask
+
+  // core reset with records streaming, loaded before each byte of a record
+  localparam int FETCH_ROUNDS = 8;
+  int fetch_position;
+
+  task automatic test_reset_fetch();
+    logic [95:0] status;
+    int released [4];
+    first_loss_forbidden = 1;
+    loss_allowed = 1;
+    ready_mode = READY_HIGH;
+    arm_capture();
+    wait_records(1, ACQUISITION_CYCLES, "acquisition");
+    foreach (released[i]) released[i] = 0;
+    for (int round = 0; round < FETCH_ROUNDS; round++) begin
+      logic [9:0] value;
+      logic [95:0] frame;
+      realtime at;
+      int position;
+      real part;
+      longint step;
+      position = round % 8;
+      part = round % 2 == 0 ? 0.3 : 0.8;
+
+      // a backlog, so records leave back to back through the reset
+      ready_mode = READY_LOW;
+      wait_cycles(900);
+      ready_mode = READY_HIGH;
+      wait_cycles(100);
+      value = control;
+      value[CORE_RESET] = 1;
+      frame = {$urandom, $urandom, $urandom};
+      frame[9:0] = value;
+      ring_shift(frame, status);
+
+      // a byte leaves at every out_clk edge, so the edge that moves byte `position` is known ahead
+      step = longint'($ceil(($realtime + RING_PERIOD + 40.0 - last_transfer) / out_period));
+      while (((byte_count + step - 1) % 8 + 8) % 8 != position) step++;
+      at = last_transfer + step * out_period - part * out_period;
+      fetch_position = position;
+      ring_load_at(value, at);
+      if (fetch_position != -1) fail($sformatf("core reset %0d: stream not at byte %0d when the reset was loaded", round, position));
+      $display("t=%0.1f ns: core reset before byte %0d of a record (%s)", at, position, phase_text(at));
+
+      // released: each old record whole, at most three, nothing after them until the new capture
+      wait_cycles(400);
+      value[CORE_RESET] = 0;
+      ring_write(value);
+      wait_more(1, 12000, $sformatf("stream after core reset %0d", round));
+      $display("t=%0.1f ns: %0d records released after core reset %0d", $realtime, core_reset_records, round);
+      if (core_reset_records < 1) fail($sformatf("core reset %0d: the record in the output register was not finished", round));
+      released[core_reset_records > 3 ? 3 : core_reset_records]++;
+    end
+    $display("records released after a core reset: one %0d times, two %0d, three %0d", released[1], released[2], released[3]);
+    if (released[3] == 0) fail("no core reset released three records");
+    disarm_capture();
+    wait_drain();
+    check_session_end(sessions - 1);
+    report_pins();
+  endtask
+
+  // coupling faults of the SRAM models that +memory_fault selects. the epoch stores fail only in
+  // the final read element of March C-, the FIFO halves only in the first descending one
+  localparam logic [7:0] FAULTY_MACROS = 8'b1110_0100;
+
+  task automatic test_memory_fault();
+    logic [95:0] status;
+    int polls;
+    if (!$test$plusargs("memory_fault")) fail("+test=memory_fault needs +memory_fault, which puts the faults into the SRAM models");
+    records_barred = 1;
+    barred_reason = "the memory test runs";
+    for (int round = 0; round < 2; round++) begin
+      request_test(control);
+      polls = 0;
+      do begin
+        ring_poll(status);
+        polls++;
+        if (polls == 1 && (status[ST_DONE] || status[ST_REFUSED] || !status[ST_BUSY])) begin
+          fail($sformatf("start %0d: status %h, test_busy alone expected", round, status[79:64]));
+        end
+      end while (!(status[ST_DONE] && !status[ST_BUSY]) && polls < 40);
+      $display("t=%0.1f ns: memory test %0d status %h, fail bits %b", $realtime, round, status[79:64], status[ST_FAIL +: 8]);
+      if (!status[ST_DONE]) fail("memory test did not finish");
+      if (status[ST_FAIL +: 8] != FAULTY_MACROS) begin
+        fail($sformatf("memory test fail bits %b, %b expected (H0, H1, F0 and F1 faulty)", status[ST_FAIL +: 8], FAULTY_MACROS));
+      end
+    end
+    records_barred = 0;
+  endtask
+
   // watchdog
   task automatic watchdog(realtime limit);
     #(limit);
@@ -1713,6 +2254,15 @@ module niihau_cdr_tb;
     core_reset_time = 0;
     core_reset_session = -1;
     core_reset_records = 0;
+    fetch_position = -2;
+    ready_budget = 0;
+    last_transfer = 0;
+    port_ignored = 0;
+    scan_in_low = 0;
+    first_loss_forbidden = 0;
+    overflow_pin = -1;
+    overflow_session = -1;
+    foreach (overflow_delivered[i]) overflow_delivered[i] = 0;
     pin_total = PINS;
     control = CONTROL_DEFAULT;
     candidate_session = -1;
@@ -1746,6 +2296,7 @@ module niihau_cdr_tb;
       model_bits[pin] = 0;
       custom_pin[pin] = 0;
       custom_edge_count[pin] = 0;
+      pin_silent_from[pin] = -1;
       threshold_lock_word[pin] = -1;
       threshold_insert_word[pin] = -1;
       threshold_records[pin] = 0;
@@ -1798,6 +2349,7 @@ module niihau_cdr_tb;
       end
     end
     if (test_name == "threshold") for (int pin = 0; pin < 16; pin++) custom_pin[pin] = 1;
+    if (test_name == "overflow") overflow_pin = 5;
     generate_history();
     if (test_name == "workload") begin
       logic [31:0] first_bits;
@@ -1808,6 +2360,10 @@ module niihau_cdr_tb;
     // clocks at random phases
     core_half = $floor(core_period * 500.0 + 0.5) / 1000.0;
     core_first_rise = core_half;
+
+    // the overflow run keeps out_clk at 11 core periods to 8, so edges of one phase repeat exactly
+    out_period = OUT_PERIOD;
+    if (test_name == "overflow") out_period = $floor(11.0 * 2.0 * core_half / 8.0 * 1000.0 + 0.5) / 1000.0;
     out_first_rise = 5.0 + ($urandom % 9000) / 1000.0 + 0.3;
     fork
       run_core_clock();
@@ -1816,8 +2372,10 @@ module niihau_cdr_tb;
     join_none
 
     fork
-      watchdog(test_name == "disarm" || test_name == "ring" ? 600000.0 :
-               test_name == "reset_core" || test_name == "reset_out" || test_name == "reset_all" ? 900000.0 :
+      watchdog(test_name == "resets" ? 2700000.0 :
+               test_name == "arming" ? 1500000.0 :
+               test_name == "overflow" ? 1200000.0 :
+               test_name == "ring" || test_name == "reset_fetch" ? 600000.0 :
                300000.0);
     join_none
 
@@ -1844,15 +2402,28 @@ module niihau_cdr_tb;
       "workload": test_workload();
       "tracking": test_tracking();
       "wrap": test_wrap();
-      "disarm": test_disarm();
-      "backpressure": test_backpressure();
       "ring": test_ring();
       "threshold": test_threshold();
-      "rearm": test_rearm();
       "memtest": test_memtest();
-      "reset_core": test_resets(test_name);
-      "reset_out": test_resets(test_name);
-      "reset_all": test_resets(test_name);
+      "memory_fault": test_memory_fault();
+      "test_mode": test_test_mode();
+      "reset_fetch": test_reset_fetch();
+
+      // the bench may hold twelve runs, so related tests share one
+      "arming": begin
+        test_disarm();
+        test_rearm();
+        test_clear_disarm();
+      end
+      "resets": begin
+        test_resets("reset_core");
+        test_resets("reset_out");
+        test_resets("reset_all");
+      end
+      "overflow": begin
+        test_backpressure();
+        test_overflow();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d records, %0d ring accesses, %0d core cycles, %0.1f us", test_name, records_total, accesses, cycle, $realtime / 1000.0);
