@@ -99,7 +99,7 @@ cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.record: $(FLOW_DIR)/placed.odb FORCE
 	$(call record,CTS_% PLACE_DONT_USE PLACE_ROUTING_LAYERS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/cts.tcl flow/clock_split.py flow/cts_repair.tcl flow/shift_repair.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
+	  flow/cts.tcl flow/clock_split.py flow/cts_repair.tcl flow/shift_repair.tcl flow/memtest_repair.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
 	  $(FLOW_DIR)/placed.odb)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
@@ -107,6 +107,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
 	$(call step,clock_split,$(PYTHON_DB) flow/clock_split.py)
 	$(call step,cts_repair,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts_repair.tcl)
 	$(call step,shift_repair,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/shift_repair.tcl)
+	$(call step,memtest_repair,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/memtest_repair.tcl)
 
 # SRAM pin diodes, global routing, antenna repair and decap
 global_route: $(FLOW_DIR)/global_route.odb

@@ -12,6 +12,7 @@ dbu = block.getDbUnitsPerMicron()
 register_pattern = re.compile(os.environ["MACRO_REGISTER_MASTERS"])
 depth = float(os.environ["MACRO_REGISTER_DEPTH"])
 reach = float(os.environ["MACRO_REGISTER_REACH"])
+spacing = float(os.environ["MACRO_REGISTER_GAP"])
 
 rows = sorted(block.getRows(), key=lambda row: row.getOrigin()[1])
 site_width = rows[0].getSite().getWidth() / dbu
@@ -31,7 +32,7 @@ for spans in taken.values():
     spans.sort()
 
 
-def free(row, x, width):
+def free(row, x, width, gap=gap):
     box = row.getBBox()
     if x < box.xMin() / dbu + gap / 2 or x + width > box.xMax() / dbu - gap / 2:
         return False
@@ -43,12 +44,12 @@ def free(row, x, width):
     return True
 
 
-def nearest_free(row, target_x, width, reach):
+def nearest_free(row, target_x, width, reach, gap=gap):
     origin = row.getBBox().xMin() / dbu
     for step in range(int(reach / site_width)):
         for x in (target_x + step * site_width, target_x - step * site_width):
             x = origin + round((x - origin) / site_width) * site_width
-            if free(row, x, width):
+            if free(row, x, width, gap):
                 return x
     return None
 
@@ -61,7 +62,10 @@ def is_register(inst):
 # pin edge, each below its pins, fixed ahead of global placement. Placed by the placer, read
 # registers stood up to 600 um from their macro (582 fF on B_DOUT on run route-n), and each
 # lane's logic followed them to both sides of the macro rows.
-def place(inst, x, below, edge, limit):
+# Each register at a pin keeps MACRO_REGISTER_GAP of its row free beside it for the delay cells
+# that the SRAM inputs' hold needs (about 1 ns at the slow corner, two delay cells a pin). Packed
+# tight, the 2,135 hold cells of run route-s found no room and the legaliser stopped (DPL-0036).
+def place(inst, x, below, edge, limit, gap=gap):
     width = inst.getMaster().getWidth() / dbu
     best = None
     for row in rows:
@@ -72,7 +76,7 @@ def place(inst, x, below, edge, limit):
         distance = edge - row_top if below else row_y - edge
         if distance > limit or (best is not None and distance > best[0]):
             continue
-        column = nearest_free(row, x - width / 2, width, reach if best is None else best[0] - distance)
+        column = nearest_free(row, x - width / 2, width, reach if best is None else best[0] - distance, gap)
         if column is not None:
             cost = abs(column + width / 2 - x) + distance
             if best is None or cost < best[0]:
@@ -113,7 +117,7 @@ for macro in block.getInsts():
         x = sum(p[0] for p in points) / len(points)
         below = sum(p[1] for p in points) / len(points) < middle / dbu
         votes += 1 if below else -1
-        place(inst, x, below, box.yMin() / dbu if below else box.yMax() / dbu, depth)
+        place(inst, x, below, box.yMin() / dbu if below else box.yMax() / dbu, depth, spacing)
         placed += 1
 
     # The wrapper's other registers (the memory-test collar, the port B read side) stand in the
