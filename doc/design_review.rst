@@ -7,7 +7,9 @@ reviewers who had no part in it and worked concrete cases through it. Each
 finding below gives the case that fails, its severity, the change made to the
 plan and the test or run that covers it. The numbers follow the design review
 (findings R1 to R8). A second review of the corrected plan and its module
-interfaces found four further cases (C1 to C4).
+interfaces found four further cases (C1 to C4). A third review, of the change
+that drives every SRAM input from a register in its wrapper, found five (W1 to
+W5).
 
 First review
 ============
@@ -163,10 +165,11 @@ Second review
      - high
      - A take whose pin's fill is below 48 in the take cycle is cancelled and
        writes nothing, and the pin's next record carries the loss bit.
-     - ``+test=backpressure``, where choices meet overflows at random under a
-       5% ``out_ready`` duty. The reference model's checks of an overflow in
-       and after the choice cycle. No run directs an overflow into each cycle
-       between choice and take at the chip's ports.
+     - ``+test=overflow``, which first runs the random backpressure case and
+       then releases single records at 33 consecutive core-cycle offsets
+       around a pin's overflowing write, so that the overflow falls into each
+       cycle between choice and take. The reference model's checks of an
+       overflow in and after the choice cycle.
    * - C4
      - A re-arm ran the clear pass at once and erased complete records that
        the disarm had kept for delivery.
@@ -175,3 +178,71 @@ Second review
        shown as ``arm_pending`` in the status. The same condition gates a
        memory-test start.
      - ``+test=rearm``, and the reference model's re-arm check.
+
+Third review
+============
+
+The change under review drives every SRAM input pin from a register in the
+macro's wrapper and takes every read straight into a register, with the lanes
+issuing their accesses one cycle ahead, the state write-back at stage 9 and a
+new epoch-store schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A disarm during the clear pass stops the lane clock with the clear
+       address part-way. The next clear pass starts from there, ends its
+       count early and writes a state row in the cycle that should read pin
+       0's row, so pin 0's first word of the next session uses a stale phase,
+       lock and count.
+     - high
+     - The clear pass ends on the slot count, and the clear address is the
+       slot for both banks and the epoch store.
+     - ``+test=arming``, whose third part disarms during the clear pass and
+       checks the next session against the testbench's lane model. It failed
+       on the change before the fix.
+   * - W2
+     - With each macro clocked from its own registers' leaf, every input pin
+       misses hold: the macros need 0.36 to 0.43 ns at the fast corner and
+       up to 1.05 ns at the slow one, against a register clock-to-output of
+       0.15 to 0.38 ns.
+     - high
+     - Hold at the SRAM inputs is met by delay cells, about two a pin, placed
+       in room kept free beside the pin registers. The macros are not
+       clocked early.
+     - Hold repair after the tree in the flow, and the sign-off hold items
+       of every mode and corner.
+   * - W3
+     - The FIFO macros' port B test pins come from test registers on the
+       write clock. Only the memory-test mode times them for hold, and no
+       repair session read that mode, so 81 pins missed hold at the fast
+       corner.
+     - medium
+     - A hold repair session in the memory-test mode follows the functional
+       and shift ones after the tree.
+     - The sign-off hold items of the memory-test mode.
+   * - W4
+     - The 1,105 added registers raise the utilization inside the frozen
+       outline from 55.0% to 57.5% at the floorplan.
+     - medium
+     - The outline stays frozen as the locked die-area goal requires, and the
+       specification states the utilization inside it. The floorplan check
+       fails below the starting 55%.
+     - The floorplan check in CI and the sign-off size and goals checks.
+   * - W5
+     - Port A's wrapper registers take the core reset while the write strobe
+       and pointer take the FIFO reset. A core reset just after a write's
+       macro edge can change the macro's inputs inside its hold window while
+       the read side, still running, reads that row and sends a corrupt
+       record.
+     - low
+     - Port A's functional wrapper registers take the FIFO's core-side reset.
+     - Analysis only: no simulation shows a hold-window race.
+

@@ -773,8 +773,9 @@ Floorplan and clocking
 Sizes
 -----
 
-The die is square and core-limited. The core follows from a starting
-utilization of 55%, standard cells and macros over the core area.
+The die is square and core-limited. The core followed from a starting
+utilization of 55%, standard cells and macros over the core area, and was
+then frozen at that outline.
 
 .. list-table:: Macro area (from the LEF views)
    :header-rows: 1
@@ -812,7 +813,9 @@ count (cells after buffer removal, tie and keep cells, 0.581 mm²) the core is
 the row and site grid, at 54.99% utilization (runs record "Placement of the
 trial netlist"). With one control register per lane kept apart (runs record
 "Macro bands against global-route overflow") the count is 0.585 mm², and the
-core is 1,428.48 x 1,428.84 um at 54.96%.
+core is 1,428.48 x 1,428.84 um at 54.96%. That outline is frozen. The SRAM
+wrapper registers (section "SRAM wrappers") add 1,105 flops, and the floorplan
+count rises to 0.637 mm², 57.5% of the same core (run route-t).
 
 The die is the core plus 0.68 mm, for the seal ring (70 um), bond pads (70 um),
 pads (180 um) and core ring space (20 um) on both sides, so 2,110 um square. A
