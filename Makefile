@@ -122,7 +122,7 @@ clean-flow:
 
 # continuous integration
 CI_DIR     := build/ci
-CI_STEPS   := ci-function ci-model ci-flow ci-early
+CI_STEPS   := ci-function ci-model ci-proof ci-flow ci-early
 SIGNOFF    := signoff run signoff/niihau_cdr.toml -D flow=$(FLOW_DIR)
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 
@@ -142,6 +142,10 @@ ci-function:
 
 ci-model:
 	python3 -m pytest -q model
+
+# the surviving picker mutant proved equivalent, with a control mutation that must not prove
+ci-proof:
+	sh tb/picker_tie_proof.sh $(CI_DIR)/picker_tie
 
 ci-early: $(FLOW_DIR)/placed.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/placed.odb -j 8 --out $(CI_DIR)/early
