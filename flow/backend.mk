@@ -99,7 +99,7 @@ cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.record: $(FLOW_DIR)/placed.odb FORCE
 	$(call record,CTS_% PLACE_DONT_USE PLACE_ROUTING_LAYERS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/cts.tcl flow/clock_split.py flow/cts_repair.tcl flow/shift_repair.tcl flow/memtest_repair.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
+	  flow/cts.tcl flow/clock_split.py flow/cts_repair.tcl flow/shift_repair.tcl flow/memtest_repair.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
 	  $(FLOW_DIR)/placed.odb)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record

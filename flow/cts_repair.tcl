@@ -1,4 +1,5 @@
 source flow/libs.tcl
+source flow/legalise.tcl
 source flow/timing_summary.tcl
 read_stage cts_split
 
@@ -88,8 +89,7 @@ repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CA
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 global_connect
-set_placement_padding -global -left 1 -right 1
-detailed_placement
+legalise
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

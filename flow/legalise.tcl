@@ -85,3 +85,15 @@ proc restore_fillers {fillers snapshot} {
   global_connect
   puts "fillers: $restored put back, $dropped left out where the round placed cells"
 }
+
+# Legalisation after a repair. Padded by a site on each side, as the detailed router likes, the
+# rows round the SRAM pin registers had no room for the 2,100 hold cells of run route-t
+# (DPL-0036 on 107 cells); the padding then goes where it does not fit.
+proc legalise {} {
+  set_placement_padding -global -left 1 -right 1
+  if {[catch {detailed_placement} message]} {
+    puts "legalise: $message, again without padding"
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement -max_displacement {1000 200}
+  }
+}

@@ -1,4 +1,5 @@
 source flow/libs.tcl
+source flow/legalise.tcl
 read_stage cts
 
 # Hold in scan shift. The scan inputs reach the first flop of each chain straight from
@@ -20,8 +21,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 
 global_connect
-set_placement_padding -global -left 1 -right 1
-detailed_placement
+legalise
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min
