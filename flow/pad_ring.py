@@ -73,6 +73,19 @@ def place(inst, orient, x, y):
     inst.setPlacementStatus("FIRM")
 
 
+def pad_pin_box(inst, layer):
+    for mpin in inst.getMaster().findMTerm("pad").getMPins():
+        for shape in mpin.getGeometry():
+            if shape.getTechLayer() == layer:
+                corners = [odb.Point(shape.xMin(), shape.yMin()), odb.Point(shape.xMax(), shape.yMax())]
+                for corner in corners:
+                    inst.getTransform().apply(corner)
+                xs = sorted(corner.getX() for corner in corners)
+                ys = sorted(corner.getY() for corner in corners)
+                return xs[0], ys[0], xs[1], ys[1]
+    sys.exit(f"pad ring: {inst.getName()} has no pad pin on {layer.getName()}")
+
+
 # corners
 for name, orient, x, y in (("sw", "R0", offset, offset), ("se", "R90", die_size - inner, offset),
                            ("ne", "R180", die_size - inner, die_size - inner), ("nw", "R270", offset, die_size - inner)):
@@ -129,8 +142,9 @@ for name, kind in supplies.items():
     net.setSigType(kind)
     nets[name] = net
 
-# bond pads over every pad, and the chip's pins on them
-layer = db.getTech().findLayer("TopMetal2")
+# Bond pads over every pad, and the chip's pins on the pad cells' pad pin. The pins take its
+# Metal5 shape, since signal nets stop at Metal5, and the bond pad joins the net by abutment.
+layer = db.getTech().findLayer("Metal5")
 for name, inst in sorted(pads.items()):
     side = next(side for side, (orient, location) in sides.items() if orient == inst.getOrient())
     box = inst.getBBox()
@@ -146,7 +160,7 @@ for name, inst in sorted(pads.items()):
     bond_inst.findITerm("pad").connect(net)
     for bterm in net.getBTerms():
         pin = odb.dbBPin_create(bterm)
-        odb.dbBox_create(pin, layer, to_dbu(x), to_dbu(y), to_dbu(x + bond), to_dbu(y + bond))
+        odb.dbBox_create(pin, layer, *pad_pin_box(inst, layer))
         pin.setPlacementStatus("FIRM")
 
 odb.write_db(db, f"{flow_dir}/floorplan.odb")
