@@ -50,9 +50,9 @@ FLOORPLAN_SITE        := CoreSite
 FLOORPLAN_IO_FILLERS  := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 \
                          sg13g2_Filler400 sg13g2_Filler200
 
-# pad table, west to east on north and south, north to south on west and east. The ring
-# reaches the pads only across east and west, so the north and south supply pads sit next
-# to the west corners and feed it through a short stretch of the pad ring's bus.
+# pad table, west to east on north and south, north to south on west and east. The north and
+# south supply pads sit next to the west corners, near the ring's west stubs, and each also has
+# a stub of its own from the ring (flow/pdn.tcl).
 FLOORPLAN_PADS_NORTH := probe[14] probe[15] VDD VSS test_mode scan_en IOVDD core_clk rst_n IOVSS \
                         ring_clk ring_in ring_load ring_out probe[30] probe[31]
 FLOORPLAN_PADS_SOUTH := VDD VSS probe[16] probe[17] probe[18] probe[19] probe[20] probe[21] probe[22] \

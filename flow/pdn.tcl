@@ -15,8 +15,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: rails and top straps on a ring fed by the pads. The pads' TopMetal1 blockage
-# reaches past their supply pins, so the ring joins the pads across east and west in
-# TopMetal2 only, and the north and south supply pads feed it through the pad ring's own bus.
+# reaches past their supply pins, so pdngen joins the ring to the pads across east and west
+# in TopMetal2 only. The north and south supply pads get stubs of their own below.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::env(PDN_RING_WIDTH) \
   -spacings $::env(PDN_RING_SPACING) -core_offsets $::env(PDN_RING_OFFSET) -connect_to_pads
@@ -50,6 +50,178 @@ add_pdn_stripe -grid logic -layer TopMetal1 -width $::env(PDN_TOP_WIDTH) -pitch 
   -spacing $::env(PDN_TOP_SPACING) -offset $::env(PDN_TOP_OFFSET) -extend_to_core_ring
 add_pdn_connect -grid logic -layers {Metal5 TopMetal1}
 pdngen
+
+# Stubs from the ring to the north and south supply pads, straight onto the pad's pin that
+# faces the core. VDD, the outer ring, goes in TopMetal2 onto the pad's TopMetal2 pin above
+# the TopMetal1 bus. VSS goes in TopMetal1 under the VDD ring onto the pad's VSS band, the bus
+# band nearest the core, with TopVia2 cuts onto its own ring. Each gap over the pin that
+# clears the straps' ends gets a stub, unless it is narrower than the ring.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set grid [$tech getManufacturingGrid]
+set ring_layer [$tech findLayer TopMetal2]
+set min_width [ord::microns_to_dbu $::env(PDN_RING_WIDTH)]
+set via_rule [$tech findViaGenerateRule viaTop2Array]
+for {set index 0} {$index < [$via_rule getViaLayerRuleCount]} {incr index} {
+  set rule_layer [$via_rule getViaLayerRule $index]
+  if {[$rule_layer hasRect]} {
+    set cut_layer [$rule_layer getLayer]
+    set cut [[$rule_layer getRect] dx]
+    set cut_pitch [lindex [$rule_layer getSpacing] 0]
+  } else {
+    set enclosure [lindex [$rule_layer getEnclosure] 0]
+  }
+}
+
+set stubs 0
+foreach {net_name pad_master pin_name layer_name} {VDD sg13g2_IOPadVdd vdd TopMetal2 VSS sg13g2_IOPadVss vss TopMetal1} {
+  set net [$block findNet $net_name]
+  set layer [$tech findLayer $layer_name]
+  set space [$layer getSpacing]
+  foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getName] ne $pad_master} {
+      continue
+    }
+    set box [$pad getBBox]
+    if {[$box yMin] >= [$core yMax]} {
+      set north 1
+    } elseif {[$box yMax] <= [$core yMin]} {
+      set north 0
+    } else {
+      continue
+    }
+
+    # pin shape nearest the core
+    set pin {}
+    foreach mpin [[[$pad getMaster] findMTerm $pin_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $layer} {
+          continue
+        }
+        set corners {}
+        foreach {x y} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+          set point [odb::new_Point $x $y]
+          [$pad getTransform] apply $point
+          lappend corners [$point getX] [$point getY]
+        }
+        lassign $corners x0 y0 x1 y1
+        set shape_box [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+        set distance [expr {$north ? [lindex $shape_box 1] - [$core yMax] : [$core yMin] - [lindex $shape_box 3]}]
+        if {$pin eq {} || $distance < $pin_distance} {
+          set pin $shape_box
+          set pin_distance $distance
+        }
+      }
+    }
+    if {$pin eq {}} {
+      error "pdn: [$pad getName] has no $pin_name pin on $layer_name"
+    }
+    lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+
+    # ring section between core and pad
+    set ring {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $ring_layer && [$sbox getWireShapeType] eq "RING"
+            && [$sbox xMin] <= $pin_x0 && [$sbox xMax] >= $pin_x1
+            && ($north ? [$sbox yMin] >= [$core yMax] : [$sbox yMax] <= [$core yMin])} {
+          set ring $sbox
+        }
+      }
+    }
+    if {$ring eq {}} {
+      error "pdn: no $net_name ring between the core and [$pad getName]"
+    }
+    if {$north} {
+      set y0 [$ring yMin]
+      set y1 $pin_y1
+    } else {
+      set y0 $pin_y0
+      set y1 [$ring yMax]
+    }
+
+    # gaps over the pin, clear of the grid's other shapes on the layer
+    set gaps [list [list [expr {max($pin_x0, [$box xMin])}] [expr {min($pin_x1, [$box xMax])}]]]
+    foreach grid_net [list [$block findNet VDD] [$block findNet VSS]] {
+      foreach swire [$grid_net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+            if {$grid_net eq $net || $layer ni [list [$via getTopLayer] [$via getBottomLayer]]} {
+              continue
+            }
+          } elseif {[$sbox getTechLayer] ne $layer || $sbox eq $ring} {
+            continue
+          }
+          if {[$sbox yMax] + $space <= $y0 || [$sbox yMin] - $space >= $y1} {
+            continue
+          }
+          set low [expr {[$sbox xMin] - $space}]
+          set high [expr {[$sbox xMax] + $space}]
+          set next {}
+          foreach gap $gaps {
+            lassign $gap a b
+            if {$high <= $a || $low >= $b} {
+              lappend next $gap
+              continue
+            }
+            if {$low > $a} {
+              lappend next [list $a $low]
+            }
+            if {$high < $b} {
+              lappend next [list $high $b]
+            }
+          }
+          set gaps $next
+        }
+      }
+    }
+
+    set wide_gaps {}
+    foreach gap $gaps {
+      if {[lindex $gap 1] - [lindex $gap 0] >= $min_width} {
+        lappend wide_gaps $gap
+      }
+    }
+    if {$wide_gaps eq {}} {
+      error "pdn: no room for a stub to [$pad getName]"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach gap $wide_gaps {
+      lassign $gap x0 x1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+      incr stubs
+      if {$layer eq $ring_layer} {
+        continue
+      }
+
+      # TopVia2 cuts onto the ring
+      set width [expr {$x1 - $x0}]
+      set height [expr {[$ring yMax] - [$ring yMin]}]
+      set via_name "pad_stub_via_${width}_${height}"
+      set via [$block findVia $via_name]
+      if {$via eq "NULL"} {
+        set via [odb::dbVia_create $block $via_name]
+        odb::dbBox_create $via $layer 0 0 $width $height
+        odb::dbBox_create $via $ring_layer 0 0 $width $height
+        set columns [expr {($width - 2 * $enclosure - $cut) / $cut_pitch + 1}]
+        set rows [expr {($height - 2 * $enclosure - $cut) / $cut_pitch + 1}]
+        set left [expr {($width - ($columns - 1) * $cut_pitch - $cut) / 2 / $grid * $grid}]
+        set bottom [expr {($height - ($rows - 1) * $cut_pitch - $cut) / 2 / $grid * $grid}]
+        for {set column 0} {$column < $columns} {incr column} {
+          for {set row 0} {$row < $rows} {incr row} {
+            set x [expr {$left + $column * $cut_pitch}]
+            set y [expr {$bottom + $row * $cut_pitch}]
+            odb::dbBox_create $via $cut_layer $x $y [expr {$x + $cut}] [expr {$y + $cut}]
+          }
+        }
+      }
+      odb::dbSBox_create $swire $via $x0 [$ring yMin] STRIPE
+    }
+  }
+}
+puts "pdn: $stubs stubs to the north and south supply pads"
 
 # every supply pin on a net, every macro and cell reached from the pads
 set open_pins 0

@@ -2,14 +2,14 @@
 
 Run: openroad -python -exit scripts/power_sources.py DATABASE
 
-The core ring joins the pads across east and west only, in TopMetal2 stubs that land on the
-pad ring's own supply bus (flow/pdn.tcl). Current enters at the supply pads and reaches the
-stubs through that bus, which is inside the pad cells and not a wire of the net. The feed
-points are therefore the two stubs nearest each east or west supply pad of a net, one on each
-side of it, at the stub's middle. The north and south supply pads reach the core only through
-the bus and get no feed point, which leaves the analysis on the pessimistic side. The IO supply
-nets have no wire outside the pad cells: their feed point is the middle of one of their pads'
-TopMetal2 pin shapes on the core side. The script prints the TOML lines.
+Across east and west, the core ring joins the pads in TopMetal2 stubs that land on the pad
+ring's own supply bus (flow/pdn.tcl). Current enters at the supply pads and reaches those stubs
+through the bus, which is inside the pad cells and not a wire of the net, so an east or west
+supply pad is fed at the middle of the two stubs nearest it, one on each side. The north and
+south supply pads have stubs of their own onto their pins, and each such stub is fed at the
+middle of its part over the pad. The IO supply nets have no wire outside the pad cells: their
+feed point is the middle of one of their pads' TopMetal2 pin shapes on the core side. The
+script prints the TOML lines.
 """
 import sys
 
@@ -35,11 +35,20 @@ for net_name, master in pad_masters.items():
     stubs = [box for wire in net.getSWires() for box in wire.getWires()
              if not box.isVia() and box.getTechLayer().getName() == "TopMetal2"
              and (box.xMin() >= core.xMax() or box.xMax() <= core.xMin())]
+    wires = [box for wire in net.getSWires() for box in wire.getWires() if not box.isVia()]
     for pad in pads:
         box = pad.getBBox()
         east = box.xMin() >= core.xMax()
         west = box.xMax() <= core.xMin()
         if not (east or west):
+            # north and south: the stubs that reach into the pad
+            for wire in wires:
+                if wire.xMin() >= box.xMin() and wire.xMax() <= box.xMax() \
+                        and wire.yMax() > box.yMin() and wire.yMin() < box.yMax():
+                    y_low = max(wire.yMin(), box.yMin())
+                    y_high = min(wire.yMax(), box.yMax())
+                    points.append((wire.getTechLayer().getName(), (wire.xMin() + wire.xMax()) / 2 / dbu,
+                                   (y_low + y_high) / 2 / dbu))
             continue
         centre = (box.yMin() + box.yMax()) / 2
         side = [stub for stub in stubs if (stub.xMin() >= core.xMax()) == east]
