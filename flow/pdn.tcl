@@ -55,13 +55,15 @@ pdngen
 # faces the core. VDD, the outer ring, goes in TopMetal2 onto the pad's TopMetal2 pin above
 # the TopMetal1 bus. VSS goes in TopMetal1 under the VDD ring onto the pad's VSS band, the bus
 # band nearest the core, with TopVia2 cuts onto its own ring. Each gap over the pin that
-# clears the straps' ends gets a stub, unless it is narrower than the ring.
+# clears the straps' ends gets a stub, unless it is narrower than the ring, and a wider gap
+# gets one of PDN_PAD_STUB_WIDTH in its middle.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
 set grid [$tech getManufacturingGrid]
 set ring_layer [$tech findLayer TopMetal2]
 set min_width [ord::microns_to_dbu $::env(PDN_RING_WIDTH)]
+set max_width [ord::microns_to_dbu $::env(PDN_PAD_STUB_WIDTH)]
 set via_rule [$tech findViaGenerateRule viaTop2Array]
 for {set index 0} {$index < [$via_rule getViaLayerRuleCount]} {incr index} {
   set rule_layer [$via_rule getViaLayerRule $index]
@@ -190,6 +192,10 @@ foreach {net_name pad_master pin_name layer_name} {VDD sg13g2_IOPadVdd vdd TopMe
     set swire [odb::dbSWire_create $net ROUTED]
     foreach gap $wide_gaps {
       lassign $gap x0 x1
+      if {$x1 - $x0 > $max_width} {
+        set x0 [expr {($x0 + $x1 - $max_width) / 2 / $grid * $grid}]
+        set x1 [expr {$x0 + $max_width}]
+      }
       odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
       incr stubs
       if {$layer eq $ring_layer} {
