@@ -96,9 +96,9 @@ PDN_SRAM_WIDTH   := 2.0
 PDN_SRAM_PITCH   := 10.0
 PDN_SRAM_SPACING := 2.0
 PDN_SRAM_OFFSET  := 2.0
-# A stub widens the ring where it joins it, and the kit's wide TopMetal2 spacing (TM2.bR, 5 um
-# over a parallel run of more than 50 um) then holds against the VSS ring 2 um away. Stubs
-# stay at 40 um, so the run along that ring stays under 50 um.
+# A VDD stub makes the ring wide where it joins it, and the kit's wide TopMetal2 spacing
+# (TM2.bR, 5 um along a run of more than 50 um) then applies to the VSS ring 2 um away. At
+# 40 um that run stays under 50 um.
 PDN_PAD_STUB_WIDTH := 40
 
 # spare gates, in groups on a square grid, fixed ahead of global placement so that the
