@@ -61,9 +61,9 @@ FLOORPLAN_SITE        := CoreSite
 FLOORPLAN_IO_FILLERS  := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 \
                          sg13g2_Filler400 sg13g2_Filler200
 
-# pad table, west to east on north and south, north to south on west and east. The ring
-# reaches the pads only across east and west, so the north and south supply pads sit next
-# to the west corners and feed it through a short stretch of the pad ring's bus.
+# pad table, west to east on north and south, north to south on west and east. The north and
+# south supply pads sit next to the west corners, near the ring's west stubs, and each also has
+# a stub of its own from the ring (flow/pdn.tcl).
 FLOORPLAN_PADS_NORTH := probe[14] probe[15] VDD VSS test_mode scan_en IOVDD core_clk rst_n IOVSS \
                         ring_clk ring_in ring_load ring_out probe[30] probe[31]
 FLOORPLAN_PADS_SOUTH := VDD VSS probe[16] probe[17] probe[18] probe[19] probe[20] probe[21] probe[22] \
@@ -113,6 +113,10 @@ PDN_SRAM_WIDTH   := 2.0
 PDN_SRAM_PITCH   := 10.0
 PDN_SRAM_SPACING := 2.0
 PDN_SRAM_OFFSET  := 2.0
+# A VDD stub makes the ring wide where it joins it, and the kit's wide TopMetal2 spacing
+# (TM2.bR, 5 um along a run of more than 50 um) then applies to the VSS ring 2 um away. At
+# 40 um that run stays under 50 um.
+PDN_PAD_STUB_WIDTH := 40
 
 # spare gates, in groups on a square grid, fixed ahead of global placement so that the
 # logic spreads round them; 2.5% of the cell area then leaves 2% after the tree and repairs
