@@ -81,9 +81,11 @@ MACRO_EVEN_PATTERN := even
 # registers at the SRAM pins (flow/macro_registers.py): masters, the rows they may take from
 # the pin edge outwards, and how far along the edge from their pins
 MACRO_REGISTER_MASTERS := ^sg13g2_s?dfrbp
-MACRO_REGISTER_DEPTH   := 60
+MACRO_REGISTER_DEPTH   := 80
 MACRO_REGISTER_REACH   := 300
-MACRO_REGISTER_GAP     := 10
+MACRO_REGISTER_GAP     := 12
+MACRO_HOLD_CELL        := sg13g2_dlygate4sd3_1
+MACRO_HOLD_CELLS       := 2
 
 # scan
 SCAN_FLOPS       := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \

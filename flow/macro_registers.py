@@ -13,6 +13,8 @@ register_pattern = re.compile(os.environ["MACRO_REGISTER_MASTERS"])
 depth = float(os.environ["MACRO_REGISTER_DEPTH"])
 reach = float(os.environ["MACRO_REGISTER_REACH"])
 spacing = float(os.environ["MACRO_REGISTER_GAP"])
+delay_master = db.findMaster(os.environ["MACRO_HOLD_CELL"])
+delay_count = int(os.environ["MACRO_HOLD_CELLS"])
 
 rows = sorted(block.getRows(), key=lambda row: row.getOrigin()[1])
 site_width = rows[0].getSite().getWidth() / dbu
@@ -90,6 +92,51 @@ def place(inst, x, below, edge, limit, gap=gap):
     inst.setPlacementStatus("FIRM")
 
 
+# The macros sample their inputs late: hold is up to 0.43 ns at the fast corner and 1.05 ns at
+# the slow one, against 0.15 to 0.38 ns from the registers' clock to their outputs. Each net from
+# a pin register to the macro gets MACRO_HOLD_CELLS delay cells in a row beside its register, so
+# that the macros are clocked with their registers and the placer counts the cells' room. Left
+# to the hold repair after the tree, 2,109 such cells found no room there (run route-t).
+def is_input(inst, macro):
+    net = inst.findITerm("Q").getNet() if inst.findITerm("Q") else None
+    return net is not None and any(iterm.getInst() == macro for iterm in net.getITerms())
+
+
+def add_delays(register, macro):
+    net = register.findITerm("Q").getNet()
+    pins = [iterm for iterm in net.getITerms() if iterm.getInst() == macro]
+    row_y = register.getLocation()[1]
+    nearby = sorted(rows, key=lambda row: abs(row.getOrigin()[1] - row_y))[:7]
+    x = register.getBBox().xMax() / dbu
+    source = net
+    for index in range(delay_count):
+        cell = odb.dbInst_create(block, delay_master, f"{register.getName()}_hold{index}")
+        cell.findITerm("A").connect(source)
+        source = odb.dbNet_create(block, f"{net.getName()}_hold{index}")
+        cell.findITerm("X").connect(source)
+        width = delay_master.getWidth() / dbu
+        best = None
+        for row in nearby:
+            column = nearest_free(row, x, width, reach)
+            if column is not None:
+                cost = abs(column - x) + abs(row.getOrigin()[1] - row_y) / dbu
+                if best is None or cost < best[0]:
+                    best = (cost, row, column)
+        if best is None:
+            raise SystemExit(f"macro registers: no room for the hold cells of {register.getName()}")
+        cost, row, column = best
+        bisect.insort(taken[row.getName()], (column, column + width))
+        cell.setOrient(row.getOrient())
+        cell.setLocation(int(round(column * dbu)), row.getOrigin()[1])
+        cell.setPlacementStatus("FIRM")
+        x = column + width
+    for pin in pins:
+        pin.disconnect()
+        pin.connect(source)
+    return delay_count
+
+
+delays = 0
 placed = 0
 for macro in block.getInsts():
     if not macro.getMaster().isBlock():
@@ -119,6 +166,8 @@ for macro in block.getInsts():
         votes += 1 if below else -1
         place(inst, x, below, box.yMin() / dbu if below else box.yMax() / dbu, depth, spacing)
         placed += 1
+        if is_input(inst, macro):
+            delays += add_delays(inst, macro)
 
     # The wrapper's other registers (the memory-test collar, the port B read side) stand in the
     # rows behind them, each below the registers that it talks to. Left to the placer, the two
@@ -141,5 +190,5 @@ for macro in block.getInsts():
         placed += 1
     print(f"macro registers: {len(targets)} registers at the pins of {macro.getName()}, {len(rest)} behind them")
 
-print(f"macro registers: {placed} registers of the SRAM wrappers fixed at their macros")
+print(f"macro registers: {placed} registers of the SRAM wrappers fixed at their macros, {delays} hold cells")
 odb.write_db(db, f"{flow_dir}/macros.odb")
