@@ -132,8 +132,10 @@ SPARE_AREA_PCT    := 2.5
 SPARE_FLOP_CLOCK  := u_core.u_gate_frame.u_gate/GCLK
 
 # placement
-# below the feasible density (0.74 after scan), so the placer spreads the cells evenly
-PLACE_DENSITY          := 0.68
+# With the SRAM wrapper registers and their hold cells the cells take 68% of the core after
+# placement, and at a target of 0.68 the placer filled the rows behind the band macros and
+# spread the FIFO into the lane channels (run route-u): the target leaves it some room
+PLACE_DENSITY          := 0.76
 PLACE_TIMING_DRIVEN    := 1
 PLACE_ROUTING_LAYERS   := Metal2-Metal5
 PLACE_DONT_USE         := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
