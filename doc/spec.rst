@@ -411,6 +411,17 @@ every data output goes straight into a register, so no path of logic or long
 wire ends at a macro pin. An access reaches the macro one cycle after it
 enters the wrapper.
 
+A disarm stops the lane clock on the edge that loads the last access into
+the wrapper registers, so that access reaches its macro at the next lane edge.
+After a capture this is the first edge of the next clear pass or memory test,
+and both then write every row. A cut clear pass gets one more lane edge, which
+takes its last clear write into the macros and returns the lanes' clear
+address to 0. Without that edge the next pass would start at the row where the
+cut pass stopped and read pin 0's state row in the middle of the pass, and pin
+0 would start from a stale row. The first state bank write of a pass can still
+carry a row from before the disarm, and the later rounds of the pass clear
+that row again.
+
 .. list-table:: Macro input registers
    :header-rows: 1
    :widths: 24 50 26
@@ -578,7 +589,7 @@ The arm control runs on the ungated core clock.
        cycles), every fill,
        pointer, stamp, loss, overflow and lock flag and the word counter
        cleared
-     - ARMED
+     - ARMED after the 256th cycle, DISARMED at once when ``arm`` is 0
    * - ARMED
      - capture, lanes and selector writes run
      - DISARMED at once when ``arm`` is 0
@@ -591,6 +602,10 @@ A memory test start is accepted only in DISARMED with the FIFO empty (write
 side), the serializer idle, no pin holding a full record and the framer
 pipeline empty. Otherwise it is refused, ``test_refused`` is set and nothing
 else changes. The status bit ``arm_pending`` is set in PENDING and CLEARING.
+
+A disarm in CLEARING cuts the clear pass and leaves the lane memories partly
+cleared. Capture never starts from a cut pass, because the next arm runs a
+whole pass from row 0 and cycle 0 of the word counter.
 
 Disarm stops capture and selector writes at once and discards partial records.
 The framer branch stops only when no pin holds a full record. The output
@@ -653,7 +668,8 @@ registered on the ungated clock of its gate.
    * - lane
      - ``core_clk``
      - capture, edges, histogram, picker, selector, lane SRAMs
-     - clearing, armed or memory test running
+     - clearing, armed or memory test running, and one cycle after clearing
+       ends
    * - frame
      - ``core_clk``
      - elastic buffers, framer, FIFO write logic, FIFO port A

@@ -263,6 +263,9 @@ module cdr_arm_ctrl (
   end
 
   // root gate enables
+  // The lane branch runs one edge past the end of a clear pass, so that a cut
+  // pass returns the lanes' clear address to 0 and its last write reaches the
+  // macros. Otherwise the next pass starts at the row where this one stopped.
   // The frame branch runs one edge past the end of capture so that the
   // buffers see the disarm. The port B clock select changes only on an edge
   // where both gated clocks are stopped.
@@ -272,7 +275,7 @@ module cdr_arm_ctrl (
       frame_enable <= 1'b0;
       memtest_select <= 1'b0;
     end else begin
-      lane_enable <= lane_enable_next;
+      lane_enable <= lane_enable_next || (state == CLEARING);
       frame_enable <= lane_enable_next || (state == CLEARING) || (state == ARMED) || any_ready || framer_busy_q;
       memtest_select <= (state_next == TEST_RUN) || (state_next == TEST_RELEASE);
     end
