@@ -67,15 +67,23 @@ GDS_MAP   := $(PLATFORM_DIR)/sg13g2.map
 # bit-cell kit cells that stay empty after the merge, as the platform allows them
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-# seal ring and fill on the streamed layout: macros and the pad ring kept out whole, fill
-# squares (size, step) on one grid from the die's origin, each metal brought to 45%
+# seal ring and fill on the streamed layout. Macros and the pad ring are kept out by outline,
+# each only on the layers it draws, so Metal5 fill passes over the SRAMs. Metal fill keeps
+# GDS_FILL_SPACE from drawn metal and GDS_FILL_GAP between its own shapes (kit minimum 0.42).
+# Its shapes (across:along the layer's direction, kit width 1 to 5 um) are tried largest
+# first, and each GDS_FILL_TILE square keeps enough of them to reach the layer's target.
+# Metal2 aims at 50%, because the pin stubs in the standard-cell rows leave room for only
+# about 27% and the I/O pads hold about 10%, while the kit's rule over the die is 35%.
 GDS_FILL_BLOCKS     := RM_IHPSG13_|sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad
 GDS_FILL_MARGIN     := 1.2
 GDS_FILL_SEAL_SPACE := 2
-GDS_FILL_SPACE      := 0.6
-GDS_FILL_DENSITY    := 0.45
 GDS_FILL_FRONT      := 4.96:4.56:5.76 2.4:2.0:3.2 1.4:1.0:2.2
-GDS_FILL_METALS     := Metal1:4:0.64 Metal2:4:0.64 Metal3:4:0.64 Metal4:4:0.64 Metal5:4:0.64
+GDS_FILL_SPACE      := 0.45
+GDS_FILL_GAP        := 0.45
+GDS_FILL_SHAPES     := 5:5 2:5 1:5 2:2 1:2 1:1
+GDS_FILL_TILE       := 100
+GDS_FILL_METALS     := Metal1:horizontal:0.45 Metal2:vertical:0.5 Metal3:horizontal:0.45 Metal4:vertical:0.45 \
+                       Metal5:horizontal:0.45
 
 # the later stages keep to eight threads, since runs repeat exactly only at one count
 BACKEND_THREADS := 8

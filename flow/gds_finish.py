@@ -1,4 +1,5 @@
 import os
+import random
 import re
 import time
 
@@ -10,6 +11,7 @@ layout = kdb.Layout()
 layout.read(in_gds)
 top = layout.top_cell()
 dbu = layout.dbu
+threads = int(os.environ.get("THREADS", "4"))
 
 
 def um(value):
@@ -60,108 +62,203 @@ seal = top.insert(kdb.CellInstArray(variant, kdb.Trans(die.left, die.bottom)))
 seal.flatten()
 layout.cleanup()
 seal_inner = kdb.Region(top.begin_shapes_rec(layout.layer(39, 0))).merged().holes()
+inside = seal_inner.sized(-um(os.environ["GDS_FILL_SEAL_SPACE"]))
 print(f"gds_finish: seal ring {width:.1f} x {height:.1f} um inside a {edge:g} um edge, {time.time() - start:.0f} s")
 
-# keep-outs: macros and the pad ring whole, standard cells by outline. A cell with devices is
-# a standard cell, the rest of the top cell's instances are vias.
+# keep-outs: macros and the pad ring by outline, standard cells by outline. A cell with
+# devices is a standard cell, the rest of the top cell's instances are vias.
 block_pattern = re.compile(os.environ["GDS_FILL_BLOCKS"])
 devices = [index for index in (layout.find_layer(number, 0) for number in (1, 5, 6, 14, 31)) if index is not None]
-blocks = kdb.Region()
+blocks = []
 cells = kdb.Region()
-block_cells = set()
 standard_cells = set()
 for instance in top.each_inst():
     cell = instance.cell
     if block_pattern.match(cell.name):
-        blocks.insert(instance.bbox())
-        block_cells.add(cell.cell_index())
+        blocks.append((instance.bbox(), cell.cell_index()))
     elif cell.cell_index() in standard_cells or any(not cell.bbox(index).empty() for index in devices):
         cells.insert(instance.bbox())
         standard_cells.add(cell.cell_index())
-blocks.merge()
 cells.merge()
 margin = um(os.environ["GDS_FILL_MARGIN"])
-area = seal_inner.sized(-um(os.environ["GDS_FILL_SEAL_SPACE"])) - blocks.sized(margin)
 
 
-# squares of one size on a pitch, wherever one fits in the free region, through a scratch
-# cell. The part left over keeps one gap from the squares, for a finer pass. The grid starts
-# at the die origin: a grid of its own in each free polygon would leave squares off the 5 nm
-# grid and closer than the gap across narrow keep-outs.
-def squares(free, size, pitch):
+# Blocks are kept out only on the layers that they draw, so that metal fill can pass over a
+# macro or a pad corner that leaves a layer empty.
+def blocked(number):
+    index = layout.find_layer(number, 0)
+    found = kdb.Region()
+    users = set()
+    for box, cell_index in blocks:
+        if index is not None and not layout.cell(cell_index).bbox(index).empty():
+            found.insert(box)
+            users.add(cell_index)
+    return found.merged().sized(margin), users
+
+
+# Boxes of one size on a step, wherever one fits in the free region, through a scratch cell.
+# What is left keeps one gap from them, for the next pass. fill_region hands back the
+# polygons that took no box apart from the rest, so both are kept. Without an origin each
+# free polygon gets its own, which reaches into narrow gaps, and the boxes are then moved
+# down onto the 5 nm grid (at most 4 nm, inside the clearance).
+def squares(free, box_width, box_height, gap, origin):
     scratch = layout.layer()
     probe = layout.create_cell("fill_probe")
-    probe.shapes(scratch).insert(kdb.Box(0, 0, size, size))
+    shape = kdb.Box(0, 0, box_width, box_height)
+    probe.shapes(scratch).insert(shape)
     left = kdb.Region()
-    top.fill_region(free, probe.cell_index(), kdb.Box(0, 0, size, size), kdb.Vector(pitch, 0), kdb.Vector(0, pitch),
-                    die.p1, left, kdb.Vector(pitch - size, pitch - size), None, kdb.Box())
-    placed = kdb.Region()
-    placed.insert(top.begin_shapes_rec(scratch))
+    untouched = kdb.Region()
+    top.fill_region(free, probe.cell_index(), shape, kdb.Vector(box_width + gap, 0), kdb.Vector(0, box_height + gap),
+                    origin, left, kdb.Vector(gap, gap), untouched, kdb.Box())
+    grid = um(0.005)
+    placed = []
+    for polygon in kdb.Region(top.begin_shapes_rec(scratch)).each():
+        box = polygon.bbox()
+        placed.append(box.moved(-(box.left % grid), -(box.bottom % grid)))
     layout.delete_cell(probe.cell_index())
     layout.delete_layer(scratch)
-    return placed, left
+    return placed, left + untouched
+
+
+# Density over the die and in the kit's 800 um windows on a 400 um step, with the extra
+# windows that end on the die's top and right edges. Areas are summed in 10 um bins.
+bin_size = um(10)
+columns = (die.width() + bin_size - 1) // bin_size
+bin_rows = (die.height() + bin_size - 1) // bin_size
+
+
+class Bins(kdb.TileOutputReceiver):
+    def __init__(self):
+        self.area = [[0.0] * bin_rows for column in range(columns)]
+
+    def put(self, column, row, tile, area, dbu, clip):
+        self.area[column][row] = area
+
+
+def binned(region):
+    bins = Bins()
+    processor = kdb.TilingProcessor()
+    processor.input("shapes", region)
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.tile_size(bin_size * dbu, bin_size * dbu)
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    processor.frame = die.to_dtype(dbu)
+    processor.output("area", bins)
+    processor.queue("_output(area, shapes.area(_tile.bbox))")
+    processor.execute("density bins")
+    return bins.area
+
+
+def add_boxes(bins, boxes):
+    for box in boxes:
+        for column in range((box.left - die.left) // bin_size, (box.right - 1 - die.left) // bin_size + 1):
+            for row in range((box.bottom - die.bottom) // bin_size, (box.top - 1 - die.bottom) // bin_size + 1):
+                cell_box = kdb.Box(die.left + column * bin_size, die.bottom + row * bin_size,
+                                   die.left + (column + 1) * bin_size, die.bottom + (row + 1) * bin_size)
+                bins[column][row] += (box & cell_box).area()
+
+
+window = um(800) // bin_size
+window_step = um(400) // bin_size
+
+
+def starts(count):
+    return sorted(set(list(range(0, max(count - window, 0) + 1, window_step)) + [max(count - window, 0)]))
+
+
+def density(bins):
+    total = sum(map(sum, bins)) / die.area()
+    windows = []
+    for column in starts(columns):
+        for row in starts(bin_rows):
+            part = [bins[x][y] for x in range(column, min(column + window, columns))
+                    for y in range(row, min(row + window, bin_rows))]
+            windows.append(sum(part) / (len(part) * bin_size * bin_size))
+    return f"{100 * total:.1f} % (800 um windows {100 * min(windows):.1f} to {100 * max(windows):.1f} %)"
+
+
+def drawn_region(number, datatypes, skipped=()):
+    shapes = kdb.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            search = top.begin_shapes_rec(index)
+            search.unselect_cells(list(skipped))
+            shapes += kdb.Region(search)
+    return shapes
 
 
 # Activ and GatPoly fill lie apart from cells and rows. Each GatPoly square covers its Activ
 # square with the kit's 0.18 um end cap, as in the kit's own fill pattern.
-front_free = area - cells.sized(margin) - rows.sized(margin)
+front_blocks = kdb.Region([box for box, cell_index in blocks]).merged().sized(margin)
+front_free = inside - front_blocks - cells.sized(margin) - rows.sized(margin)
 for name in ("Activ", "GatPoly"):
-    front_free -= kdb.Region(top.begin_shapes_rec(layout.layer(LAYERS[name], NOFILL)))
-activ = kdb.Region()
-poly = kdb.Region()
+    front_free -= drawn_region(LAYERS[name], [NOFILL])
+activ = []
+poly = []
 for entry in os.environ["GDS_FILL_FRONT"].split():
     poly_size, activ_size, pitch = (um(value) for value in entry.split(":"))
-    placed, front_free = squares(front_free, poly_size, pitch)
+    placed, front_free = squares(front_free, poly_size, poly_size, pitch - poly_size, die.p1)
     poly += placed
-    activ += placed.sized(-(poly_size - activ_size) // 2)
-top.shapes(layout.layer(LAYERS["Activ"], FILL)).insert(activ)
-top.shapes(layout.layer(LAYERS["GatPoly"], FILL)).insert(poly)
-print(f"gds_finish: Activ fill {mm2(activ):.3f} mm2, GatPoly fill {mm2(poly):.3f} mm2, "
-      f"{time.time() - start:.0f} s")
-
-
-# drawn metal outside the cells that are kept out whole
-def drawn(number, skipped):
-    shapes = kdb.Region()
-    for datatype in (0, 2):
-        search = top.begin_shapes_rec(layout.layer(number, datatype))
-        search.unselect_cells(list(skipped))
-        shapes.insert(search)
-    return shapes
-
-
-# Metal1 fill stays off the rows, where the cells and their rails leave no room. The upper
-# layers get a square pitch that brings each to GDS_FILL_DENSITY over the die, no denser.
-die_area = die.area() * dbu * dbu / 1e6
-store = kdb.DeepShapeStore()
-store.threads = int(os.environ.get("THREADS", "4"))
-target = float(os.environ["GDS_FILL_DENSITY"])
-clearance = um(os.environ["GDS_FILL_SPACE"])
-grid = um(0.01)
-for entry in os.environ["GDS_FILL_METALS"].split():
-    name, size, densest = entry.split(":")
+    activ += [box.enlarged(-((poly_size - activ_size) // 2)) for box in placed]
+for name, boxes, datatypes in (("Activ", activ, [0, 20, FILL]), ("GatPoly", poly, [0, FILL])):
     number = LAYERS[name]
+    top.shapes(layout.layer(number, FILL)).insert(kdb.Region(boxes))
+    bins = binned(drawn_region(number, datatypes))
+    print(f"gds_finish: {name} fill {sum(box.area() for box in boxes) * dbu * dbu / 1e6:.3f} mm2, "
+          f"density {density(bins)}, {time.time() - start:.0f} s")
+
+# Metal fill candidates come from GDS_FILL_SHAPES in turn, each pass in what the one before
+# left: the largest squares on one grid from the die's origin, the strips and small squares
+# per free polygon, so that they reach between the wires. Every tile then keeps just enough
+# of them, largest first and otherwise in a fixed random order, to bring its own metal to
+# the layer's target.
+clearance = um(os.environ["GDS_FILL_SPACE"])
+gap = um(os.environ["GDS_FILL_GAP"])
+tile = um(os.environ["GDS_FILL_TILE"]) // bin_size
+shapes = [[um(value) for value in entry.split(":")] for entry in os.environ["GDS_FILL_SHAPES"].split()]
+for entry in os.environ["GDS_FILL_METALS"].split():
+    name, direction, target = entry.split(":")
+    number = LAYERS[name]
+    layer_blocks, users = blocked(number)
     if name == "Metal1":
-        free = area - cells.sized(margin) - rows.sized(margin) - drawn(number, block_cells | standard_cells).sized(clearance)
+        free = inside - layer_blocks - cells.sized(margin) - rows.sized(margin)
+        users |= standard_cells
     else:
-        free = area - drawn(number, block_cells).sized(clearance)
-    free -= kdb.Region(top.begin_shapes_rec(layout.layer(number, NOFILL)))
-    free -= kdb.Region(top.begin_shapes_rec(layout.layer(*NO_METAL_FILL)))
-    present = mm2(kdb.Region(top.begin_shapes_rec(layout.layer(number, 0)), store))
-    needed = max(target * die_area - present, 0.0)
-    # the pitch from the share of the free area that the fill needs, corrected once for the
-    # squares that do not fit
-    size = um(size)
-    density = min(float(densest), needed / max(mm2(free), 1e-9))
-    fill = kdb.Region()
-    for attempt in range(2):
-        if density > 0:
-            pitch = max(round(size / density ** 0.5 / grid) * grid, size + 2 * clearance)
-            fill = squares(free, size, pitch)[0]
-            density = min(float(densest), density * needed / max(mm2(fill), 1e-9))
-    top.shapes(layout.layer(number, FILL)).insert(fill)
-    print(f"gds_finish: {name} {100 * present / die_area:.1f} % drawn, fill {mm2(fill):.3f} mm2 "
-          f"({100 * mm2(fill) / die_area:.1f} %), {time.time() - start:.0f} s")
+        free = inside - layer_blocks
+    free -= drawn_region(number, [0, 2], users).sized(clearance)
+    free -= drawn_region(number, [NOFILL]) + drawn_region(NO_METAL_FILL[0], [NO_METAL_FILL[1]])
+
+    candidates = []
+    for across, along in shapes:
+        box_width, box_height = (across, along) if direction == "vertical" else (along, across)
+        origin = die.p1 if not candidates else None
+        placed, free = squares(free, box_width, box_height, gap, origin)
+        candidates += placed
+
+    # share of each tile
+    bins = binned(drawn_region(number, [0]))
+    groups = {}
+    for box in candidates:
+        center = box.center()
+        key = ((center.x - die.left) // bin_size // tile, (center.y - die.bottom) // bin_size // tile)
+        groups.setdefault(key, []).append(box)
+    fill = []
+    for (column, row), boxes in sorted(groups.items()):
+        spans = (range(column * tile, min((column + 1) * tile, columns)), range(row * tile, min((row + 1) * tile, bin_rows)))
+        present = sum(bins[x][y] for x in spans[0] for y in spans[1])
+        needed = float(target) * len(spans[0]) * len(spans[1]) * bin_size * bin_size - present
+        random.Random(column * 1000 + row).shuffle(boxes)
+        for box in sorted(boxes, key=lambda box: -box.area()):
+            if needed < box.area() / 2:
+                continue
+            fill.append(box)
+            needed -= box.area()
+    top.shapes(layout.layer(number, FILL)).insert(kdb.Region(fill))
+    add_boxes(bins, fill)
+    print(f"gds_finish: {name} fill {sum(box.area() for box in fill) * dbu * dbu / 1e6:.3f} mm2 in {len(fill)} shapes "
+          f"of {len(candidates)} places, density {density(bins)}, {time.time() - start:.0f} s")
 
 options = kdb.SaveLayoutOptions()
 options.write_context_info = False
