@@ -120,6 +120,29 @@ def squares(free, box_width, box_height, gap, origin):
     return placed, left + untouched
 
 
+# fill_region without an origin can set boxes of one pass closer than the step, and the
+# passes can come closer than the gap at a polygon's corner, so every box that comes within
+# the gap of one kept before it is dropped.
+def separated(boxes, gap):
+    bucket = um(10)
+    kept = {}
+    result = []
+    for box in boxes:
+        reach = box.enlarged(gap, gap)
+        keys = [(x, y) for x in range(reach.left // bucket, reach.right // bucket + 1)
+                for y in range(reach.bottom // bucket, reach.top // bucket + 1)]
+        nearest = gap * gap
+        for other in (other for key in keys for other in kept.get(key, [])):
+            across = max(0, other.left - box.right, box.left - other.right)
+            along = max(0, other.bottom - box.top, box.bottom - other.top)
+            nearest = min(nearest, across * across + along * along)
+        if nearest >= gap * gap:
+            result.append(box)
+            for key in keys:
+                kept.setdefault(key, []).append(box)
+    return result
+
+
 # Density over the die and in the kit's 800 um windows on a 400 um step, with the extra
 # windows that end on the die's top and right edges. Areas are summed in 10 um bins.
 bin_size = um(10)
@@ -236,6 +259,7 @@ for entry in os.environ["GDS_FILL_METALS"].split():
         origin = die.p1 if not candidates else None
         placed, free = squares(free, box_width, box_height, gap, origin)
         candidates += placed
+    candidates = separated(candidates, gap)
 
     # share of each tile
     bins = binned(drawn_region(number, [0]))
