@@ -72,8 +72,9 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_c
 # GDS_FILL_SPACE from drawn metal and GDS_FILL_GAP between its own shapes (kit minimum 0.42).
 # Its shapes (across:along the layer's direction, kit width 1 to 5 um) are tried largest
 # first, and each GDS_FILL_TILE square keeps enough of them to reach the layer's target.
-# Metal2 aims at 50%, because the pin stubs in the standard-cell rows leave room for only
-# about 27% and the I/O pads hold about 10%, while the kit's rule over the die is 35%.
+# Metal2 aims at 55%, because the pin stubs in the standard-cell rows leave room for only
+# about 27% and the I/O pads hold about 10%, while the kit's rule over the die is 35%. The
+# other metals aim lower, since the pad ring already holds about 80% of Metal3 to Metal5.
 GDS_FILL_BLOCKS     := RM_IHPSG13_|sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad
 GDS_FILL_MARGIN     := 1.2
 GDS_FILL_SEAL_SPACE := 2
@@ -82,8 +83,8 @@ GDS_FILL_SPACE      := 0.45
 GDS_FILL_GAP        := 0.45
 GDS_FILL_SHAPES     := 5:5 2:5 1:5 2:2 1:2 1:1
 GDS_FILL_TILE       := 100
-GDS_FILL_METALS     := Metal1:horizontal:0.45 Metal2:vertical:0.5 Metal3:horizontal:0.45 Metal4:vertical:0.45 \
-                       Metal5:horizontal:0.45
+GDS_FILL_METALS     := Metal1:horizontal:0.45 Metal2:vertical:0.55 Metal3:horizontal:0.4 Metal4:vertical:0.4 \
+                       Metal5:horizontal:0.4
 
 # the later stages keep to eight threads, since runs repeat exactly only at one count
 BACKEND_THREADS := 8
