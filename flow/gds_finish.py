@@ -18,10 +18,6 @@ def um(value):
     return int(round(float(value) / dbu))
 
 
-def mm2(region):
-    return region.area() * dbu * dbu / 1e6
-
-
 # kit layer numbers, drawn on datatype 0, fill on 22 and fill blockage on 23
 LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 FILL = 22
