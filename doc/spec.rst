@@ -905,7 +905,7 @@ north and south bands only those pad cells stand, under soft placement
 blockages, and their wires reach the core through the 40 um between the even
 bank and the epoch store of each band.
 
-Macros keep a halo of at least 20 um, and channels with pins on both sides are
+Macros keep a halo of at least 12 um, and channels with pins on both sides are
 at least 100 um wide. Macros are placed in R0 or MX only, so their Metal4
 supply pins run upright and cross the Metal5 straps, and every macro's pin
 edge faces the logic that uses it. The exact coordinates are set by the

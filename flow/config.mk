@@ -74,7 +74,9 @@ FLOORPLAN_PADS_EAST  := out_data[7] out_data[6] out_data[5] out_data[4] IOVSS VS
                         out_clk out_valid VDD IOVDD out_data[3] out_data[2] out_data[1] out_data[0]
 
 # macros
-MACRO_HALO         := 20
+# A halo of 20 um left the placer 8% of the core short once the SRAM wrapper registers came
+# (a target density of 0.92, and the tree's buffers found no room, run route-v)
+MACRO_HALO         := 12
 MACRO_LANE_CHANNEL := 170
 MACRO_LANE_PATTERN := lane\D*(\d)
 MACRO_EVEN_PATTERN := even

@@ -1,4 +1,5 @@
 source flow/libs.tcl
+source flow/legalise.tcl
 read_stage placed
 read_sdc $::env(SDC_FUNC)
 
@@ -102,8 +103,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 
 $forward_pin connect [$forward_source getNet]
 
-set_placement_padding -global -left 1 -right 1
-detailed_placement
+legalise
 
 # Timing in the session that built the tree crashes (ORD-2018 or a segmentation fault in
 # the first update), so the repair runs from this database in a session of its own.

@@ -21,15 +21,14 @@ site_width = rows[0].getSite().getWidth() / dbu
 gap = 2 * site_width
 
 # row space already taken by fixed cells
-taken = {row.getName(): [] for row in rows}
+taken = {row.getOrigin()[1]: [] for row in rows}
 row_at = {row.getOrigin()[1]: row for row in rows}
 for inst in block.getInsts():
     if inst.getMaster().isBlock() or not inst.isPlaced():
         continue
     box = inst.getBBox()
-    row = row_at.get(box.yMin())
-    if row is not None:
-        taken[row.getName()].append((box.xMin() / dbu, box.xMax() / dbu))
+    if box.yMin() in taken:
+        taken[box.yMin()].append((box.xMin() / dbu, box.xMax() / dbu))
 for spans in taken.values():
     spans.sort()
 
@@ -38,7 +37,7 @@ def free(row, x, width, gap=gap):
     box = row.getBBox()
     if x < box.xMin() / dbu + gap / 2 or x + width > box.xMax() / dbu - gap / 2:
         return False
-    spans = taken[row.getName()]
+    spans = taken[row.getOrigin()[1]]
     index = bisect.bisect_left(spans, (x, x))
     for start, end in spans[max(index - 1, 0):index + 1]:
         if not (x + width + gap <= start or end + gap <= x):
@@ -86,7 +85,7 @@ def place(inst, x, below, edge, limit, gap=gap):
     if best is None:
         raise SystemExit(f"macro registers: no room for {inst.getName()} within {limit} um of its macro")
     cost, row, column = best
-    bisect.insort(taken[row.getName()], (column, column + width))
+    bisect.insort(taken[row.getOrigin()[1]], (column, column + width))
     inst.setOrient(row.getOrient())
     inst.setLocation(int(round(column * dbu)), row.getOrigin()[1])
     inst.setPlacementStatus("FIRM")
@@ -125,7 +124,7 @@ def add_delays(register, macro):
         if best is None:
             raise SystemExit(f"macro registers: no room for the hold cells of {register.getName()}")
         cost, row, column = best
-        bisect.insort(taken[row.getName()], (column, column + width))
+        bisect.insort(taken[row.getOrigin()[1]], (column, column + width))
         cell.setOrient(row.getOrient())
         cell.setLocation(int(round(column * dbu)), row.getOrigin()[1])
         cell.setPlacementStatus("FIRM")
