@@ -891,7 +891,7 @@ it:
 Each lane's even bank and epoch store share the band along the north or south
 edge rows, and the odd bank faces them across a lane channel of 170 um, so one
 region holds the lane's histogram logic and opens to the east. Each FIFO macro
-stands back to back with an odd bank, 40 um away, and the FIFO pair faces
+stands back to back with an odd bank, 24 um away, and the FIFO pair faces
 across the 332 um middle of the core, where the elastic buffers, the framer and
 the FIFO logic sit. The middle opens to the east pads and the serializer.
 
@@ -902,7 +902,7 @@ Rows of standard cells about 50 um deep run along the north, south and west
 core edges and hold the probe synchronizers, the clock root gates and the
 reset synchronizers next to their pads (design review, finding R7). Behind the
 north and south bands only those pad cells stand, under soft placement
-blockages, and their wires reach the core through the 40 um between the even
+blockages, and their wires reach the core through the 24 um between the even
 bank and the epoch store of each band.
 
 Macros keep a halo of at least 12 um, and channels with pins on both sides are
