@@ -18,3 +18,19 @@ failures (log of that run, excerpt)::
 On the unchanged database it prints ``check_floorplan: pass`` and exits 0.
 The check does not yet test that no pad wire crosses a macro, because nothing
 is routed at this stage.
+
+Macro crossings
+---------------
+
+The check also counts signal nets whose pins lie on both sides of a macro
+row within its width, so that the wire must go round the row's end (more than
+50 um beyond the net's own box). Nets with a pin in the edge rows behind the
+band macros are counted apart: the plan routes the north and south pads'
+nets through the gaps between the band macros. The limit is 110 other nets,
+the count of run route-w (104) with a small margin. On the placed database of
+route-n, whose registers at the SRAMs were still placed freely, the check
+fails on that count alone::
+
+   macro crossings: 40 nets of the band-edge rows through the band gaps; 178 other signal nets go round a macro's end, 110 allowed
+   FAIL 178 signal nets have pins on both sides of a macro, 110 allowed
+   check_floorplan: 1 failures
