@@ -9,9 +9,12 @@ OWN_THREADS ?= 2
 OWN_TIMEOUT ?= 3600
 OWN_CHECK   := env OWN_TIMEOUT=$(OWN_TIMEOUT) sh scripts/own_check.sh
 
-# parasitics for each corner, extracted or estimated in the session when empty
-OWN_SPEF_slow ?=
-OWN_SPEF_fast ?=
+# Parasitics for each corner: the final stage's own SPEF with sign-off's capacitance scale
+# (flow/extract.tcl). On route-n the sessions extracted at nominal capacitance themselves and
+# read 1.912 ns for core_clk, where sign-off's worst path showed 3.135 ns of clock network at
+# armed_reg; the check counts from the pad's core side, 0.48 ns after the port at slow.
+OWN_SPEF_slow ?= $(FLOW_DIR)/final_slow.spef
+OWN_SPEF_fast ?= $(FLOW_DIR)/final_fast.spef
 
 INSERTION_DB    ?= $(OWN_DB)
 INSERTION_LIMIT ?= 3.5
