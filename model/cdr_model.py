@@ -413,7 +413,9 @@ class CdrModel:
                 self._clear_pass()
         elif self.state == CLEARING:
             self.clear_count += 1
-            if self.clear_count == CLEAR_CYCLES:
+            if not arm:
+                self.state = DISARMED
+            elif self.clear_count == CLEAR_CYCLES:
                 self.state = ARMED
                 self.word_count = 0
                 self.armed_cycles.append(cycle)

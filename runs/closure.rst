@@ -1,0 +1,121 @@
+Closure of the routed chip
+==========================
+
+Runs route-s to route-w took the flow from route-n's sign-off misses towards
+closure: one timing view with sign-off, registers at every SRAM pin, the
+SRAMs clocked with those registers, clock leaves split at the macro rows, and
+a floorplan that leaves room for them. Figures are at the slow corner in the
+``func`` mode unless a line says otherwise.
+
+One timing view
+---------------
+
+route-n read -5.008 ns of setup in the flow's own session and -6.137 ns at
+sign-off. The flow's session loaded both corners and read its SPEF at nominal
+capacitance, while sign-off extracts with the same rules but reads the slow
+corner with 1.12 and the fast corner with 0.88 times the capacitance, as the
+headers of its SPEF files show::
+
+   slow_1p08V_125C.spef: *C_UNIT 1.12 PF
+   fast_1p32V_m40C.spef: *C_UNIT 0.88 PF
+
+The flow now scales the platform's wire estimates per corner
+(``RC_CAP_SCALE``), writes a SPEF for each corner after extraction, and times
+each extracted stage in one session per mode and corner with the sign-off
+constraints and the platform's cell views that sign-off reads
+(``flow/stage_timing.sh``). On route-n's final database and SPEF this gives
+the sign-off figures exactly:
+
+=========================  =============  ============
+route-n, memtest            flow (new)     sign-off
+=========================  =============  ============
+setup, slow                 -6.137 ns      -6.137 ns
+hold, slow                  -0.874 ns      -0.874 ns
+hold, fast                  -0.812 ns      -0.812 ns
+=========================  =============  ============
+
+The same sessions on sign-off's own SPEF read -6.229 ns in ``func``; the
+0.09 ns left came from the kit's cell views, which the flow then replaced by
+the platform's that sign-off uses. The insertion-delay check read 1.912 ns for
+``core_clk`` where sign-off's worst path showed 3.135 ns of clock network at
+``armed_reg``: the check extracted at nominal capacitance in its own session
+and counts from the pad's core side (0.48 ns after the port). It now reads the
+final stage's SPEF of each corner.
+
+Registers at the SRAM pins
+--------------------------
+
+The RTL drives every SRAM input from a register in its wrapper and takes every
+read straight into one (specification, section "SRAM wrappers"; third design
+review). The floorplan fixes these registers in the rows at each macro's pin
+edge before global placement (``flow/macro_registers.py``), each below its
+pins, with the wrapper's other registers (the memory-test collar, port B's
+read side) behind them: 1,774 registers in all.
+
+The macros sample their inputs late. Their hold time is up to 0.43 ns at the
+fast corner and 1.05 ns at the slow one, against 0.15 to 0.38 ns from a
+register's clock to its output::
+
+   A_ADDR hold_rising (slow) 1.0519,1.0314,1.0002,0.9601,0.8849,0.7492,0.5158
+
+With the macros clocked from their own registers' leaves, 959 endpoints
+missed hold at the slow corner by up to 0.943 ns after the tree (route-t).
+Hold repair inserted 2,109 cells there, the legaliser then had no room beside
+the pin registers (DPL-0036 on 107 cells), and legalising without padding
+moved cells so far that setup fell to -5.609 ns. Since route-u each net from
+a pin register to its macro gets two delay cells beside the register before
+global placement (1,960 cells); the hold repair after the tree then added 359.
+
+Room in the core
+----------------
+
+The 1,105 wrapper registers and the hold cells raised the utilization in the
+frozen outline from 55.0% to 57.7% at the floorplan and 68.5% after placement.
+The global placer counts the macros with their halos as fixed, and it ran at
+a density of 0.84 on route-n, 0.89 on route-s and 0.92 from route-u on, where
+it put cells into the rows behind the band macros (746 nets through the band
+gaps) and the tree builder's buffers found no room (DPL-0036 in the tree
+stage, route-v). A halo of 12 um instead of 20 (route-w) gave back 8% of the
+free area: the placer ran at 0.84 again, with 35 nets through the band gaps.
+
+Macro crossings
+---------------
+
+The floorplan check counts signal nets with pins on both sides of a macro row
+within its width. Three attempts were made to keep them apart:
+
+- Region groups for the global placer (``dbRegion`` with a group of lane 0's
+  cells over its channel): only 770 of 1,788 cells ended inside, so the
+  global placer does not hold to regions in this build, and the detailed
+  placer would have moved the rest by hundreds of microns.
+- A script that moves each cell across a macro row when most of its pins lie
+  on the other side: 66 moves in 23 minutes of Python on OpenDB, too slow and
+  too few to use.
+- Registers anchored at the SRAM pins, then the wrappers' other registers too:
+  from 178 nets (route-n's placement) to 93 (route-s), 102 (route-t) and 104
+  (route-w).
+
+The rest are mostly the FIFO's read data and the serializer, whose cells the
+placer puts in the lane channels beside the crowded middle of the core. The
+check allows 110 and fails above that.
+
+Clock leaves
+------------
+
+On route-n the tree builder's leaves crossed the macro rows: a ``buf_16`` in
+the middle of the core drove registers in the south channel over 3,082 um of
+wire, and the probe synchronizers at the pads hung on leaves from inside the
+core, 1,269 ps of slew at the typical corner. After the tree,
+``flow/clock_split.py`` now
+
+- puts each SRAM's clock pins back on the leaf of its own registers
+  (disconnected while the tree is built, so that no macro tree with delay
+  chains is built for them),
+- gives the registers fixed in the edge rows a branch for each side and clock:
+  row buffers fed two levels above their former leaves, and leaves of at most
+  150 um along the row,
+- splits every other leaf whose registers lie across a macro or more than
+  250 um from its driver, with a buffer of its own on the far side.
+
+On route-w this joined 20 SRAM clock pins, and added 32 buffers for the edge
+rows and 49 for 38 leaves reached across a macro or far.
