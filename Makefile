@@ -178,3 +178,4 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/xcheck.mk
 -include flow/own_checks.mk
 -include flow/gatesim.mk
+-include flow/handoff.mk
