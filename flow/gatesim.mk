@@ -8,6 +8,15 @@ IDLE_POWER_DB    ?= $(FINAL_ODB)
 IDLE_POWER_LIMIT ?= 15
 GATE_CHECKS      := memtest-sim scan-sim-final xcheck-final idle-power
 
+# the same memory test and scan shift with the delays of the hand-off views, slow (maximum
+# delays) and fast (minimum delays), in Icarus
+SDF_VIEWS        ?= $(FLOW_DIR)/views
+SDF_CORNERS      := slow fast
+SDF_DELAYS_slow  := max
+SDF_DELAYS_fast  := min
+SDF_SIMS         := $(foreach corner,$(SDF_CORNERS),memtest-sim-sdf-$(corner) scan-sim-sdf-$(corner))
+GATE_CHECKS      += $(SDF_SIMS)
+
 .PHONY: gate-checks $(GATE_CHECKS)
 
 # memory test through the register ring, then again with one macro output bit held at 0
@@ -20,6 +29,16 @@ scan-sim-final: $(FINAL_ODB)
 
 xcheck-final: $(FINAL_NETLIST)
 	python3 scripts/xcheck.py $(FINAL_NETLIST) --out $(GATESIM_DIR)/xcheck_final
+
+# The damaged-macro run is left to the zero-delay test, which checks the same function at a
+# third of the cost.
+$(foreach corner,$(SDF_CORNERS),memtest-sim-sdf-$(corner)): memtest-sim-sdf-%: $(MEMTEST_NETLIST) $(SDF_VIEWS)/$(DESIGN)_%.sdf
+	python3 scripts/memtest_sim.py $(MEMTEST_NETLIST) --sdf $(SDF_VIEWS)/$(DESIGN)_$*.sdf --delays $(SDF_DELAYS_$*) \
+	  --work $(GATESIM_DIR)/memtest_sdf_$* --damage none
+
+$(foreach corner,$(SDF_CORNERS),scan-sim-sdf-$(corner)): scan-sim-sdf-%: $(FINAL_ODB) $(SDF_VIEWS)/$(DESIGN)_%.sdf
+	python3 scripts/scan_shift_sim.py $(FINAL_ODB) --sdf $(SDF_VIEWS)/$(DESIGN)_$*.sdf --delays $(SDF_DELAYS_$*) \
+	  --work $(GATESIM_DIR)/scan_sdf_$* $(if $(wildcard $(SCAN_SIM_STITCH_LOG)),--stitch-log $(SCAN_SIM_STITCH_LOG))
 
 # standard-cell power with capture disarmed, in percent of the peak workload's
 idle-power: $(IDLE_POWER_DB)

@@ -35,7 +35,8 @@ SIGNOFF_STEPS += views
 
 views: $(VIEWS)
 	python3 flow/read_back.py --views $(VIEWS_DIR) --database $(HANDOFF_DB) \
-	  --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --report $(VIEWS_DIR)/read_back.txt
+	  --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --jobs $(HANDOFF_THREADS) \
+	  --report $(VIEWS_DIR)/read_back.txt
 
 # layout with seal ring and fill, as sign-off judged it
 $(VIEWS_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)

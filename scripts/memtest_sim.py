@@ -9,6 +9,7 @@ import sys
 import time
 
 from scan_shift_sim import CLOCK_GATE_MODEL
+from xcheck import kit_models, outside_stubs, sdf_build, sdf_errors
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tests", "memtest_gate_tb.sv")
@@ -157,13 +158,15 @@ def main():
     parser.add_argument("--damage", default="F1:B_DOUT:5",
                         help="macro, read port and bit held at 0 in a second run, or 'none'")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--sdf", help="delays to annotate, which runs the test in Icarus instead of Verilator")
+    parser.add_argument("--delays", choices=("min", "max"), default="max", help="value of each SDF min:max pair")
     args = parser.parse_args()
 
     # tools and inputs
-    for tool in ("yosys", "verilator"):
+    for tool in ("iverilog", "vvp") if args.sdf else ("yosys", "verilator"):
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
-    for path in (args.netlist, BENCH):
+    for path in (args.netlist, BENCH) + ((args.sdf,) if args.sdf else ()):
         if not os.path.isfile(path):
             fail(f"missing {path}")
     work = os.path.abspath(args.work)
@@ -191,39 +194,31 @@ def main():
     with open(netlist, "w") as handle:
         handle.write(netlist_text)
 
-    models, used = cell_models(netlist_text, work, fail)
-    macros = sum(total for cell, (_, total) in used.items() if cell.startswith("RM_IHPSG13"))
-    if macros != len(MACRO_BITS):
-        fail(f"{macros} SRAM macros in the netlist, {len(MACRO_BITS)} expected")
-    cells = sum(total for _, total in used.values())
-    print(f"memtest: {cells} cell instances, {macros} SRAM macros on the kit's behavioural models")
+    if args.sdf:
+        command = icarus_build(netlist_text, damage, args.sdf, args.delays, work)
+    else:
+        command = verilator_build(netlist_text, damage, netlist, work, args.threads)
 
-    # build
-    start = time.time()
-    sources = [models] + sram_models() + ([os.path.join(work, "stuck.v")] if damage else []) + [netlist, BENCH]
-    build = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "memtest_gate_tb",
-             "--timescale", "1ns/1ps", "-DFUNCTIONAL", "--x-assign", "unique", "--x-initial", "unique",
-             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
-             "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-             "-Mdir", f"{work}/obj", "-o", "memtest_sim"] + sources
-    state = verilate(build, sources, f"{work}/build.log", f"{work}/obj/memtest_sim")
-    if state is None:
-        print(tail(f"{work}/build.log"))
-        fail(f"verilator build failed, see {work}/build.log")
-    print(f"memtest: verilator model {state}, {time.time() - start:.0f} s")
-
-    # Every flop and memory bit starts at 1, so reset must clear them. A random start is not used
-    # because a reset net that starts low sees no falling edge in a two-state simulation, and the
-    # flops behind a closed clock gate then keep their start value.
+    # A Verilator run starts every flop and memory bit at 1, so reset must clear them. A random
+    # start is not used because a reset net that starts low sees no falling edge in a two-state
+    # simulation, and the flops behind a closed clock gate then keep their start value. Icarus
+    # starts them unknown.
     def simulate(label, plusargs):
         log = f"{work}/{label}.log"
         start = time.time()
-        status = run([f"{work}/obj/memtest_sim", "+verilator+rand+reset+1"] + plusargs, log)
+        status = run(command + plusargs, log)
         lines = [line.rstrip() for line in open(log, errors="replace")
                  if line.startswith("memtest:") or line.startswith("MEMTEST")]
         for line in lines:
             print(f"  {label}: {line}")
         verdict = "MEMTEST PASS" in lines and "MEMTEST FAIL" not in lines and status == 0
+        if args.sdf:
+            errors = sdf_errors(log, os.path.join(work, "netlist_sdf.v"))
+            for error in errors[:5]:
+                print(f"  {label}: {error}")
+            if errors:
+                print(f"memtest: {label} run has {len(errors)} SDF errors")
+                verdict = False
         print(f"memtest: {label} run {'pass' if verdict else 'FAIL'} ({time.time() - start:.0f} s, {log})")
         return verdict
 
@@ -239,6 +234,64 @@ def main():
         return 1
     print("memtest: PASS")
     return 0
+
+
+def verilator_build(netlist_text, damage, netlist, work, threads):
+    models, used = cell_models(netlist_text, work, fail)
+    macros = sum(total for cell, (_, total) in used.items() if cell.startswith("RM_IHPSG13"))
+    if macros != len(MACRO_BITS):
+        fail(f"{macros} SRAM macros in the netlist, {len(MACRO_BITS)} expected")
+    cells = sum(total for _, total in used.values())
+    print(f"memtest: {cells} cell instances, {macros} SRAM macros on the kit's behavioural models")
+
+    start = time.time()
+    sources = [models] + sram_models() + ([os.path.join(work, "stuck.v")] if damage else []) + [netlist, BENCH]
+    build = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "memtest_gate_tb",
+             "--timescale", "1ns/1ps", "-DFUNCTIONAL", "--x-assign", "unique", "--x-initial", "unique",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
+             "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+             "-Mdir", f"{work}/obj", "-o", "memtest_sim"] + sources
+    state = verilate(build, sources, f"{work}/build.log", f"{work}/obj/memtest_sim")
+    if state is None:
+        print(tail(f"{work}/build.log"))
+        fail(f"verilator build failed, see {work}/build.log")
+    print(f"memtest: verilator model {state}, {time.time() - start:.0f} s")
+    return [f"{work}/obj/memtest_sim", "+verilator+rand+reset+1"]
+
+
+# The kit's cell and SRAM models with their specify paths (no FUNCTIONAL), each cell annotated
+# from the SDF. Icarus evaluates none of the models' timing checks.
+def icarus_build(netlist_text, damage, sdf, delays, work):
+    models = [str(path) for path in kit_models()]
+    for path in models:
+        if not os.path.isfile(path):
+            fail(f"missing {path}")
+    inner = {}
+    if damage:
+        models.append(os.path.join(work, "stuck.v"))
+        instance = re.search(r"^\s*RM_IHPSG13_\w+_stuck\s+\\?(\S+)", netlist_text, re.M).group(1)
+        inner[instance] = "u_good"
+
+    start = time.time()
+    netlist, annotation, counts = sdf_build(netlist_text, sdf, delays, work, "memtest_gate_tb.dut", inner)
+    stubs = outside_stubs(open(netlist).read(), models, fail)
+    if stubs:
+        models.append(os.path.join(work, "stubs.v"))
+        with open(models[-1], "w") as handle:
+            handle.write(stubs)
+    print(f"memtest: SDF {sdf}, {delays} delays on {counts['cells']} cells, {counts['delayed pins']} interconnect "
+          f"delays of {counts['interconnects']} (the rest 0), one delay for each of {counts['bus paths']} SRAM read "
+          f"buses, {counts['timing checks']} cells' timing checks not evaluated, {time.time() - start:.0f} s")
+
+    start = time.time()
+    binary = os.path.join(work, "memtest_sim.vvp")
+    build = ["iverilog", "-g2012", "-gspecify", "-s", "memtest_gate_tb", "-s", "sdf_annotation", "-o", binary,
+             annotation, BENCH, netlist] + models
+    if run(build, f"{work}/build.log") != 0:
+        print(tail(f"{work}/build.log"))
+        fail(f"iverilog failed, see {work}/build.log")
+    print(f"memtest: icarus build {time.time() - start:.0f} s")
+    return ["vvp", "-n", binary]
 
 
 if __name__ == "__main__":

@@ -8,6 +8,8 @@ import subprocess
 import sys
 import time
 
+from xcheck import kit_models, outside_stubs, sdf_build, sdf_errors
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tests", "scan_shift_tb.sv")
 CHAIN_COUNT = 8
@@ -234,6 +236,8 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scan_sim"))
     parser.add_argument("--stitch-log", help="log of the scan stitch, whose chain sizes the trace must match")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--sdf", help="delays to annotate, which runs the shift in Icarus instead of Verilator")
+    parser.add_argument("--delays", choices=("min", "max"), default="max", help="value of each SDF min:max pair")
     args = parser.parse_args()
 
     if os.environ.get("SCAN_SIM_STAGE") == "export":
@@ -245,19 +249,19 @@ def main():
         return 1
 
     # tools and inputs
-    for tool in ("openroad", "yosys", "verilator"):
+    for tool in ("openroad", "iverilog", "vvp") if args.sdf else ("openroad", "yosys", "verilator"):
         if shutil.which(tool) is None:
             return fail(f"{tool} not found")
     kit = os.environ.get("KIT") or os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
     liberty = [os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"),
                os.path.join(kit, "sg13g2_io", "lib", "sg13g2_io_typ_1p2V_3p3V_25C.lib")]
-    for path in [args.database, BENCH] + liberty + ([args.stitch_log] if args.stitch_log else []):
+    for path in [args.database, BENCH] + liberty + ([args.stitch_log] if args.stitch_log else []) + ([args.sdf] if args.sdf else []):
         if not os.path.isfile(path):
             return fail(f"missing {path}")
     database = os.path.abspath(args.database)
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    for stale in ("netlist.v", "chains.json", "models.v", "shift.log"):
+    for stale in ("netlist.v", "chains.json", "models.v", "shift.log", "seen.log"):
         if os.path.exists(os.path.join(work, stale)):
             os.remove(os.path.join(work, stale))
 
@@ -283,11 +287,22 @@ def main():
         if len(stitched) != CHAIN_COUNT:
             return fail(f"{len(stitched)} chains in {args.stitch_log}")
 
+    cycles = max(chain["length"] for chain in trace["chains"]) + MARGIN
+    if args.sdf:
+        shifted = icarus_shift(work, args.sdf, args.delays, cycles)
+    else:
+        shifted = verilator_shift(work, liberty, trace, cycles, args.threads)
+    if isinstance(shifted, str):
+        return fail(shifted)
+    return compare(trace, stitched, *shifted, cycles)
+
+
+def verilator_shift(work, liberty, trace, cycles, threads):
     # cell models from Liberty, with the clock gate and macro stubs added
     start = time.time()
     reads = "; ".join(f"read_liberty -ignore_miss_func {path}" for path in liberty)
     if run(["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {work}/models.v"], f"{work}/models.log") != 0:
-        return fail(f"yosys could not read the Liberty files, see {work}/models.log")
+        return f"yosys could not read the Liberty files, see {work}/models.log"
     with open(f"{work}/models.v", "a") as models:
         models.write(CLOCK_GATE_MODEL)
         models.write(trace["macro_stubs"])
@@ -295,34 +310,108 @@ def main():
     used = set(re.findall(r"^ (\w+) +\S+ *\(", open(f"{work}/netlist.v").read(), re.M))
     unmodeled = sorted(used - modeled)
     if unmodeled:
-        return fail(f"no model for {', '.join(unmodeled)}")
+        return f"no model for {', '.join(unmodeled)}"
 
     # build
-    lengths = [chain["length"] for chain in trace["chains"]]
-    cycles = max(lengths) + MARGIN
-    build = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "scan_shift_tb",
+    build = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "scan_shift_tb",
              "--timescale", "1ns/1ps", f"-GCYCLES={cycles}", "--x-assign", "fast", "--x-initial", "fast",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
              "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
              "-Mdir", f"{work}/obj", "-o", "scan_shift_sim", f"{work}/models.v", f"{work}/netlist.v", BENCH]
     if run(build, f"{work}/build.log") != 0:
         print(tail(f"{work}/build.log"))
-        return fail("verilator build failed")
+        return "verilator build failed"
     print(f"verilator build: {time.time() - start:.0f} s, {cycles} shift cycles")
 
     # shift
     start = time.time()
     if run([f"{work}/obj/scan_shift_sim", f"+log={work}/shift.log"], f"{work}/run.log") != 0:
         print(tail(f"{work}/run.log"))
-        return fail("simulation stopped")
+        return "simulation stopped"
     rows = [line.split() for line in open(f"{work}/shift.log") if line.strip()]
     if len(rows) != cycles:
-        return fail(f"simulation wrote {len(rows)} of {cycles} cycles")
+        return f"simulation wrote {len(rows)} of {cycles} cycles"
     sent = ["".join(str(int(row[1], 16) >> index & 1) for row in rows) for index in range(CHAIN_COUNT)]
     seen = ["".join(str(int(row[2], 16) >> index & 1) for row in rows) for index in range(CHAIN_COUNT)]
     print(f"shift simulation: {time.time() - start:.0f} s")
+    return sent, seen
 
+
+def icarus_shift(work, sdf, delays, cycles):
+    # Icarus takes no unpacked array parameter, so the run compiles a copy of the bench in which
+    # the seeds are a variable, copied into the state element by element.
+    bench = open(BENCH).read()
+    edits = [(r"parameter logic \[31:0\] SEEDS \[8\] =", "logic [31:0] SEEDS [8] ="),
+             (r"(\n\s*)state = SEEDS;", r"\1foreach (state[chain]) state[chain] = SEEDS[chain];")]
+    for pattern, replacement in edits:
+        bench, count = re.subn(pattern, replacement, bench)
+        if count != 1:
+            return f"{pattern} found {count} times in {BENCH}, the Icarus copy cannot be made"
+    with open(f"{work}/scan_shift_tb.sv", "w") as handle:
+        handle.write(bench)
+
+    # The bench prints the scan-outs in hex, which loses the known bits of a nibble with an
+    # unknown one, so a monitor samples them bit by bit at the same time, 5 ns into each cycle.
+    with open(f"{work}/scan_monitor.v", "w") as handle:
+        handle.write(f"""`timescale 1ns / 1ps
+module scan_monitor;
+  integer log_file;
+  initial begin
+    log_file = $fopen("{work}/seen.log", "w");
+    #5;
+    repeat ({cycles}) begin
+      $fwrite(log_file, "%b\\n", scan_shift_tb.out_data);
+      #50;
+    end
+    $fclose(log_file);
+  end
+endmodule
+""")
+
+    start = time.time()
+    models = [str(path) for path in kit_models()]
+    netlist, annotation, counts = sdf_build(open(f"{work}/netlist.v").read(), sdf, delays, work, "scan_shift_tb.dut")
+    missing = []
+    stubs = outside_stubs(open(netlist).read(), models, missing.append)
+    if missing:
+        return "; ".join(missing)
+    if stubs:
+        models.append(f"{work}/stubs.v")
+        with open(models[-1], "w") as handle:
+            handle.write(stubs)
+    print(f"SDF {sdf}, {delays} delays on {counts['cells']} cells, {counts['delayed pins']} interconnect delays "
+          f"of {counts['interconnects']} (the rest 0), {counts['timing checks']} cells' timing checks not evaluated")
+
+    binary = f"{work}/scan_shift_sim.vvp"
+    build = ["iverilog", "-g2012", "-gspecify", "-s", "scan_shift_tb", "-s", "sdf_annotation", "-s", "scan_monitor",
+             f"-Pscan_shift_tb.CYCLES={cycles}", "-o", binary, annotation, f"{work}/scan_monitor.v",
+             f"{work}/scan_shift_tb.sv", netlist] + models
+    if run(build, f"{work}/build.log") != 0:
+        print(tail(f"{work}/build.log"))
+        return "icarus build failed"
+    print(f"icarus build: {time.time() - start:.0f} s, {cycles} shift cycles")
+
+    start = time.time()
+    if run(["vvp", "-n", binary, f"+log={work}/shift.log"], f"{work}/run.log") != 0:
+        print(tail(f"{work}/run.log"))
+        return "simulation stopped"
+    errors = sdf_errors(f"{work}/run.log", netlist)
+    if errors:
+        print("\n".join(errors[:5]))
+        return f"{len(errors)} SDF errors, see {work}/run.log"
+    rows = [line.split() for line in open(f"{work}/shift.log") if line.strip()]
+    seen_rows = [line.strip() for line in open(f"{work}/seen.log") if line.strip()]
+    if len(rows) != cycles or len(seen_rows) != cycles:
+        return f"simulation wrote {len(rows)} and {len(seen_rows)} of {cycles} cycles"
+    sent = ["".join(str(int(row[1], 16) >> index & 1) for row in rows) for index in range(CHAIN_COUNT)]
+    seen = ["".join(row[7 - index] for row in seen_rows) for index in range(CHAIN_COUNT)]
+    print(f"shift simulation: {time.time() - start:.0f} s")
+    return sent, seen
+
+
+def compare(trace, stitched, sent, seen, cycles):
     # compare each scan-out with its own pattern delayed by the chain length
+    lengths = [chain["length"] for chain in trace["chains"]]
     failures = 0
     print(f"{'chain':>5}  {'clock':<9} {'length':>6}  result")
     for chain in trace["chains"]:

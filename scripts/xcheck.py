@@ -52,6 +52,203 @@ def run(command, log, cwd, limit):
     return result.returncode, time.time() - start
 
 
+def kit_models():
+    kit = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
+    cells = kit / "sg13g2_stdcell" / "verilog"
+    sram = kit / "sg13g2_sram" / "verilog"
+    models = [cells / "sg13g2_stdcell.v", cells / "sg13g2_udp.v", kit / "sg13g2_io" / "verilog" / "sg13g2_io.v",
+              sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v", sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+    return models + [sram / f"{macro}.v" for macro in MACROS]
+
+
+def outside_stubs(text, models, on_fail):
+    modeled = set()
+    for path in models:
+        modeled |= set(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(errors="replace"), re.M))
+    defined = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+    stubs = []
+    for cell in sorted(set(CELL.findall(text)) - modeled - defined - KEYWORDS):
+        if cell.startswith("sg13g2_") or cell.startswith("RM_IHPSG13"):
+            on_fail(f"no kit model for {cell}")
+        pins = sorted(set(re.findall(r"\.(\w+)\s*\(", " ".join(re.findall(rf"^\s*{cell}\s+\S+\s*\(([^;]*)\);", text, re.M)))))
+        stubs.append(f"module {cell} ({', '.join(pins)});\n" + "".join(f"  input {pin};\n" for pin in pins) + "endmodule\n")
+    return "\n".join(stubs)
+
+
+# SDF runs in Icarus
+# Icarus looks up each SDF instance by a linear scan of its scope, which on a flat netlist of
+# 50,000 cells did not finish annotating in 40 minutes. Each cell therefore gets an SDF of its
+# own, annotated on its own scope. Icarus has no PORT entry and finds no INTERCONNECT in a flat
+# scope in time, so every interconnect delay becomes a delayed assign in front of its load pin,
+# and bus pins (the SRAM outputs) take one delay for the whole bus, the bus's worst one. Timing
+# checks are dropped, because Icarus does not evaluate them.
+SDF_TRIPLE = re.compile(r"\((-?[\d.]*):(-?[\d.]*):(-?[\d.]*)\)")
+SDF_BUS_PATH = re.compile(r"\(IOPATH (\S+) (\w+)\[\d+\] \(([\d.]+):[\d.]+:[\d.]+\) \(([\d.]+):[\d.]+:[\d.]+\)\)\n")
+INSTANCE = re.compile(r"^ *([A-Za-z_]\w*) +([A-Za-z_][\w$]*) *\((.*?)\);\n", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\((\{[^}]*\}|[^()]*)\)")
+
+
+def plain_names(text):
+    """Every escaped identifier of a netlist renamed to a plain one, and the names given."""
+    used = set(re.findall(r"(?<![\\\w$])[A-Za-z_][\w$]*", text))
+    names = {}
+
+    def plain(match):
+        name = match.group(1)
+        if name not in names:
+            base = candidate = re.sub(r"\W", "_", name)
+            suffix = 0
+            while candidate in used:
+                suffix += 1
+                candidate = f"{base}_{suffix}"
+            used.add(candidate)
+            names[name] = candidate
+        return names[name] + " "
+
+    return re.sub(r"\\(\S+)\s", plain, text), names
+
+
+def skip_group(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        depth += {"(": 1, ")": -1}.get(text[index], 0)
+        if depth == 0:
+            return index + 1
+    return len(text)
+
+
+def sdf_build(netlist_text, sdf_path, delays, work, scope, inner=None):
+    """Netlist, per-cell SDF files and an annotation module for an Icarus run with one value of
+    each min:max pair (delays: min or max). inner maps an instance whose cell is a wrapper to the
+    instance inside it that takes the delays."""
+    column = {"min": 0, "max": 2}[delays]
+    pick = min if delays == "min" else max
+
+    # escaped names taken plain, and physical cells, which connect nothing, left out
+    netlist_text, names = plain_names(netlist_text)
+    netlist_text = INSTANCE.sub(lambda match: match.group(0) if match.group(3).strip() else "", netlist_text)
+
+    def plain(path):
+        name = re.sub(r"\\(.)", r"\1", path)
+        return names.get(name, name)
+
+    def value(number):
+        return f"({number}:{number}:{number})"
+
+    def triple(match):
+        return value(match.group(column + 1) or match.group(2) or match.group(3 - column))
+
+    text = open(sdf_path).read().rstrip()
+    cells = re.split(r"\n \(CELL\n", text[:-1])[1:]
+    folder = os.path.join(work, "sdf")
+    os.makedirs(folder, exist_ok=True)
+    for stale in os.listdir(folder):
+        os.remove(os.path.join(folder, stale))
+    calls = []
+    loads = {}
+    counts = {"cells": 0, "timing checks": 0, "interconnects": 0, "interconnects to ports": 0, "bus paths": 0}
+    for cell in cells:
+        celltype = re.search(r'\(CELLTYPE "([^"]+)"\)', cell).group(1)
+        instance = re.search(r"\(INSTANCE ?([^)]*)\)", cell)
+        body = cell[instance.end():]
+        while "(TIMINGCHECK" in body:
+            start = body.index("(TIMINGCHECK")
+            body = body[:start] + body[skip_group(body, start):]
+            counts["timing checks"] += 1
+        body = SDF_TRIPLE.sub(triple, body)
+
+        if not instance.group(1).strip():
+            for load, rise, fall in re.findall(r"\(INTERCONNECT \S+ (\S+) \(([\d.]+):[^)]*\) \(([\d.]+):[^)]*\)\)", body):
+                if "/" not in load:
+                    counts["interconnects to ports"] += 1
+                    continue
+                counts["interconnects"] += 1
+                if float(rise) == 0 and float(fall) == 0:
+                    continue
+                name, pin = load.rsplit("/", 1)
+                loads.setdefault(plain(name), {})[pin] = (rise, fall)
+            continue
+
+        buses = {}
+        for source, bus, rise, fall in SDF_BUS_PATH.findall(body):
+            rises, falls = buses.setdefault((source, bus), ([], []))
+            rises.append(float(rise))
+            falls.append(float(fall))
+        if buses:
+            paths = "".join(f"    (IOPATH {source} {bus} {value(pick(rises))} {value(pick(falls))})\n"
+                            for (source, bus), (rises, falls) in buses.items())
+            body = SDF_BUS_PATH.sub("", body).replace("(ABSOLUTE\n", "(ABSOLUTE\n" + paths, 1)
+            counts["bus paths"] += len(buses)
+
+        original = re.sub(r"\\(.)", r"\1", instance.group(1).strip())
+        name = names.get(original, original)
+        if original in (inner or {}):
+            name += "." + inner[original]
+        counts["cells"] += 1
+        path = os.path.join(folder, f"{counts['cells']}.sdf")
+        with open(path, "w") as handle:
+            handle.write(f'(DELAYFILE\n (SDFVERSION "3.0")\n (DIVIDER /)\n (TIMESCALE 1ns)\n (CELL\n'
+                         f'  (CELLTYPE "{celltype}")\n  (INSTANCE){body}\n)\n')
+        calls.append(f'    $sdf_annotate("{path}", {scope}.{name});')
+
+    # interconnect delays in front of their load pins
+    wires = []
+
+    def delayed(net, delay):
+        wire = f"sdf_wire_{len(wires)}"
+        wires.append((wire, f"  assign #({delay[0]}, {delay[1]}) {wire} = {net};\n"))
+        return wire
+
+    def connect(match):
+        pins = loads.get(match.group(2))
+        if not pins:
+            return match.group(0)
+
+        def pin(connection):
+            port, net = connection.group(1), connection.group(2).strip()
+            if net.startswith("{"):
+                parts = [part.strip() for part in net[1:-1].split(",")]
+                for index, part in enumerate(parts):
+                    bit = f"{port}[{len(parts) - 1 - index}]"
+                    if bit in pins:
+                        parts[index] = delayed(part, pins[bit])
+                return f".{port}({{{', '.join(parts)}}})"
+            if port in pins and net:
+                return f".{port}({delayed(net, pins[port])})"
+            return connection.group(0)
+
+        return match.group(0).replace(match.group(3), CONNECTION.sub(pin, match.group(3)), 1)
+
+    netlist_text = INSTANCE.sub(connect, netlist_text)
+    counts["delayed pins"] = len(wires)
+    header = netlist_text.index(");\n", netlist_text.index("module ")) + 3
+    netlist_text = (netlist_text[:header] + "".join(f"  wire {wire};\n" for wire, _ in wires) + netlist_text[header:]
+                    ).replace("\nendmodule", "\n" + "".join(assign for _, assign in wires) + "endmodule", 1)
+
+    netlist = os.path.join(work, "netlist_sdf.v")
+    with open(netlist, "w") as handle:
+        handle.write("`timescale 1ns/1ps\n" + netlist_text)
+    annotation = os.path.join(work, "sdf_annotation.v")
+    with open(annotation, "w") as handle:
+        handle.write("`timescale 1ns/1ps\nmodule sdf_annotation;\n  initial begin\n" + "\n".join(calls)
+                     + "\n  end\nendmodule\n")
+    return netlist, annotation, counts
+
+
+def sdf_errors(log, netlist):
+    """SDF errors of a run, less those on paths to an output that connects nothing (spare gates)."""
+    text = open(netlist).read()
+    errors = []
+    for line in open(log, errors="replace"):
+        if not line.startswith("SDF ERROR") and not line.startswith("SDF WARNING"):
+            continue
+        found = re.search(r"Unable to match ModPath \S+ -> (\w+) in \S+\.(\w+)$", line.strip())
+        if found and not re.search(rf"^ *\w+ +{found.group(2)} *\([^;]*\.{found.group(1)}\(", text, re.M):
+            continue
+        errors.append(line.strip())
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser(description="four-state check of the control outputs after reset")
     parser.add_argument("netlist", nargs="?", default="build/flow/synth.v")
@@ -60,12 +257,7 @@ def main():
     args = parser.parse_args()
 
     # inputs
-    kit = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
-    cells = kit / "sg13g2_stdcell" / "verilog"
-    sram = kit / "sg13g2_sram" / "verilog"
-    models = [cells / "sg13g2_stdcell.v", cells / "sg13g2_udp.v", kit / "sg13g2_io" / "verilog" / "sg13g2_io.v",
-              sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v", sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-    models += [sram / f"{macro}.v" for macro in MACROS]
+    models = kit_models()
     netlist = Path(args.netlist).absolute()
     for path in [netlist, BENCH] + models:
         if not path.is_file():
@@ -85,21 +277,11 @@ def main():
     models[0] = out / "sg13g2_stdcell_delayed.v"
 
     # cells from outside the kit, such as the bond pads of a layout netlist, only load their nets
-    text = netlist.read_text()
-    modeled = set()
-    for path in models:
-        modeled |= set(re.findall(r"^\s*module\s+(\w+)", path.read_text(errors="replace"), re.M))
-    defined = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
-    stubs = []
-    for cell in sorted(set(CELL.findall(text)) - modeled - defined - KEYWORDS):
-        if cell.startswith("sg13g2_") or cell.startswith("RM_IHPSG13"):
-            fail(f"no kit model for {cell}")
-        pins = sorted(set(re.findall(r"\.(\w+)\s*\(", " ".join(re.findall(rf"^\s*{cell}\s+\S+\s*\(([^;]*)\);", text, re.M)))))
-        stubs.append(f"module {cell} ({', '.join(pins)});\n" + "".join(f"  input {pin};\n" for pin in pins) + "endmodule\n")
+    stubs = outside_stubs(netlist.read_text(), models, fail)
     if stubs:
-        (out / "stubs.v").write_text("\n".join(stubs))
+        (out / "stubs.v").write_text(stubs)
         models.append(out / "stubs.v")
-        print(f"xcheck: {len(stubs)} cells outside the kit taken as loads")
+        print(f"xcheck: {stubs.count('endmodule')} cells outside the kit taken as loads")
     print(f"xcheck: flops {counts}")
     print(f"xcheck: clock-to-Q {CLOCK_TO_Q} ns on {paths} specify paths of the cell models")
 
