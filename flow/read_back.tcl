@@ -105,7 +105,7 @@ foreach corner $::env(HANDOFF_CORNERS) {
   sta::redirect_string_begin
   set failed [catch {read_liberty $views/${design}_$corner.lib} message]
   set log [sta::redirect_string_end]
-  set warnings [regexp -all -inline -line {^.*Warning.*$} $log]
+  set warnings [regexp -all -inline -line -nocase {^.*warning.*$} $log]
   if {$failed} {
     verdict lib_$corner [list "read_liberty: $message"] ""
     continue

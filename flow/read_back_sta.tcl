@@ -16,7 +16,7 @@ proc quiet_read {command} {
   sta::redirect_string_begin
   set failed [catch {uplevel #0 $command} message]
   set log [sta::redirect_string_end]
-  set problems [regexp -all -inline -line {^.*(Warning|Error).*$} $log]
+  set problems [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $log]
   if {$failed} {
     lappend problems $message
   }
@@ -65,11 +65,18 @@ if {$::env(READ_BACK_SPEF) ne ""} {
   # port joined to its pad by abutment with the bond pad.
   set unloaded 0
   set pads 0
-  set listing [lindex [regexp -inline {unannotated drivers\.(.*?)Found} $report] 1]
-  foreach line [split $listing \n] {
+  set bare {}
+  set first [string first "unannotated drivers." $report]
+  set listing [string range $report $first [string first "Found" $report [expr {$first + 1}]]]
+  set listing [lrange [split $listing \n] 1 end-1]
+  foreach line $listing {
     set name [string map {\\ {}} [string trim $line]]
     if {$name eq ""} {
       continue
+    }
+    # each lookup takes a while, and ten loaded nets are enough to fail
+    if {[llength $bare] + [llength $problems] >= 10} {
+      break
     }
     lassign [find_driver $name] driver net
     if {$driver eq ""} {
@@ -98,8 +105,11 @@ if {$::env(READ_BACK_SPEF) ne ""} {
     } elseif {$pads_only} {
       incr pads
     } else {
-      lappend problems "no parasitics on loaded net [get_full_name $net]"
+      lappend bare [get_full_name $net]
     }
+  }
+  if {[llength $bare]} {
+    lappend problems "loaded nets without parasitics, such as [join [lrange $bare 0 2] {, }]"
   }
   set nets [llength [get_nets *]]
   verdict $view $problems "$nets nets in the netlist, drivers without parasitics: $unloaded with no load,\
