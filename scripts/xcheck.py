@@ -76,12 +76,12 @@ def outside_stubs(text, models, on_fail):
 
 
 # SDF runs in Icarus
-# Icarus looks up each SDF instance by a linear scan of its scope, which on a flat netlist of
-# 50,000 cells did not finish annotating in 40 minutes. Each cell therefore gets an SDF of its
-# own, annotated on its own scope. Icarus has no PORT entry and finds no INTERCONNECT in a flat
-# scope in time, so every interconnect delay becomes a delayed assign in front of its load pin,
-# and bus pins (the SRAM outputs) take one delay for the whole bus, the bus's worst one. Timing
-# checks are dropped, because Icarus does not evaluate them.
+# Icarus finds each SDF instance by scanning its scope, so annotating this flat netlist from one
+# file had not finished after 40 minutes. Each cell gets an SDF of its own, annotated on the
+# cell's scope. Icarus reads no PORT entry, and an INTERCONNECT needs the same slow scan, so each
+# interconnect delay becomes a delayed assign in front of its load pin. An SRAM read bus takes its
+# worst bit's delay on every bit, because Icarus parses no bus bit in an IOPATH. Timing checks are
+# dropped, since Icarus evaluates none.
 SDF_TRIPLE = re.compile(r"\((-?[\d.]*):(-?[\d.]*):(-?[\d.]*)\)")
 SDF_BUS_PATH = re.compile(r"\(IOPATH (\S+) (\w+)\[\d+\] \(([\d.]+):[\d.]+:[\d.]+\) \(([\d.]+):[\d.]+:[\d.]+\)\)\n")
 INSTANCE = re.compile(r"^ *([A-Za-z_]\w*) +([A-Za-z_][\w$]*) *\((.*?)\);\n", re.M | re.S)
