@@ -184,3 +184,4 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/own_checks.mk
 -include flow/gatesim.mk
 -include flow/docs.mk
+-include flow/handoff.mk
