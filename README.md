@@ -18,29 +18,25 @@ global-route overflow").
 
 ## Status
 
-The RTL is frozen (see below). The flow runs from synthesis through scan,
-floorplan, power grid, spare cells, placement, clock trees, global and
-detailed routing, the final views and the GDS with seal ring and fill, and
-`make signoff` runs the sign-off command and the project's own checks on it.
-The chip is **not signed off**.
+The chip is **not signed off**. Run route-n (commit 6705ec2) is still the
+only chip that `make signoff` has built and judged, with **SIGNOFF OPEN** and
+every miss in `signoff/pending` (section "Sign-off of run route-n").
 
-Run route-n is the chip that `make signoff` built and judged: from a clean
-checkout of commit 527b192 through detailed routing, and the final views, GDS,
-sign-off and own checks with the flow of commit 6705ec2, which differs only
-after detailed routing (extraction in sessions of its own, so that the
-router's patches stay; feed points for the drop analysis). The sign-off ended
-**SIGNOFF OPEN**: every miss is listed in `signoff/pending`; the section
-"Sign-off of run route-n" has the checks and figures.
+Since then the RTL drives every SRAM input from a register in the macro's
+wrapper and takes every read straight into one (specification, section "SRAM
+wrappers"), because route-n's worst path ran from logic into an SRAM pin over
+a detoured wire. The flow at HEAD times every extracted stage as sign-off
+does, places those registers and the delay cells for the macros' late input
+hold at each macro's pin edge, clocks each SRAM on its own registers' leaf,
+splits clock leaves that reach across a macro row, repairs after the tree in
+all three modes, and routes antennas again after detailed routing. Run route-w
+took the new RTL through global routing: placement met timing, but global
+routing ended with 38,324 overflows and 7.0 m of wire against route-n's 60
+and 4.3 m, so no chip of the new RTL has been routed in detail yet (records
+"Closure of the routed chip" and the runs table). A run with the 20 um halo
+back (route-x) went further as recorded in the runs table.
 
-The flow at HEAD goes further than route-n at global route: a strong buffer
-beside the driver of each net over its slew or capacitance limit and setup
-repair on the global routes' parasitics took setup there from -3.873 ns to
--1.945 ns (run route-q). Its detailed route (run route-r) converged slowly
-and was stopped after 13 iterations with 110 violations, most of them Metal4
-shorts to supply over the south band, so the flow at HEAD has not yet built
-a routed chip. The routed-database ECO round exists but is off by default
-(about 45 minutes a round). Figures below are route-n's unless a row says
-otherwise.
+Figures below are route-n's unless a row says otherwise.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
@@ -64,22 +60,51 @@ otherwise.
 |---|---|---|
 | reference model (`model/`), 24 tests | pass | `python3 -m pytest -q model` |
 | top-level testbench, 12 runs, `signoff run --only lock,design,bench` | bench 17 of 17 items, every run BENCH PASS | `make ci-function` |
-| coverage (`signoff run --only coverage`), held in CI | 3 of 3 items pass (90% of lines and branches or more) | `make ci-function` |
-| mutants (`signoff run --only mutants`) | 25 of 30 caught overall (bar 26, open in `signoff/pending`), 16 of 20 in control logic (bar 14) | `make ci-function` |
+| coverage (`signoff run --only coverage`), held in CI | 3 of 3 items pass, 100% of lines and branches | `make ci-function` |
+| mutants (`signoff run --only mutants`) | pass: 27 of 30 caught overall (bar 26), 17 of 20 in control logic (bar 14) | `make ci-function` |
+| equivalence of the surviving picker mutant (`tb/picker_tie_proof.sh`, Yosys) | proved; the control mutation on the other comparator input does not prove, as it must not | `make ci-proof` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
-| floorplan and scan check on the placed database | pass; fails on a damaged copy | `make check-floorplan` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 4 passed, 0 failed`, exit 0, at commit 7f722fc (later commits change only `README.md` and `runs/`) | `make ci` |
+| floorplan and scan check on the placed database | pass at HEAD (104 nets round a macro row's end, 110 allowed); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
+| pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-n's database; fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
+
+The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
+`ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
+pass), `overflow` (random backpressure, then an overflow directed at each of
+33 consecutive core cycles around the framer's choice and take),
+`resets` (core, output and chip resets in mid-traffic), `reset_fetch` (a core
+reset loaded before each byte of a streaming record; at most three fetched
+records are released), `memtest`, `memory_fault` and `test_mode` (the scan-out
+multiplexer and the reset bypass with `test_mode` high).
+
+The memory test also runs against faulty memories. The testbench holds its
+own models of the 256x48 and two-port 256x32 macros
+(`tb/RM_IHPSG13_1P_256x48_c2_bm_bist.sv`, `tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv`),
+listed among the bench files in `design.json`; the sign-off command adds a
+kit model only for a macro that the sources do not define, so these models
+replace the kit's in every run. Each wraps the kit's behavioural core as the
+kit's functional model does and adds one coupling fault only when the run is
+given `+memory_fault`, which only `+test=memory_fault` passes. Every other
+run, and the design, see fault-free memories.
 
 The own checks on the routed chip are listed in the sign-off section.
 
-## RTL freeze
+## RTL changes
 
-The RTL is frozen from commit f9b9084 and has not changed since. The last
-change kept each lane's control registers apart, after flat synthesis had
-merged them across the lanes and the shared register missed setup by
-0.818 ns after the clock tree (runs record "Macro bands against global-route
-overflow"). A later change to `rtl/` needs a reason from a report, a review
-finding or a failing test.
+The RTL was frozen from commit f9b9084 until route-n's sign-off. It then
+changed for a reported reason: every SRAM input pin is driven straight from a
+register in the macro's wrapper and every read goes straight into one, since
+route-n's worst path (-6.137 ns) ran from `armed_reg` through an inverter into
+`A_MEN` over a detoured 1.234 pF wire. The lanes issue their accesses a cycle
+ahead, the state write-back moved to stage 9 (within the 12 cycles of the
+requirements), the epoch store has a new schedule, and the FIFO's Gray
+pointers move on the macro's edge. The change added 1,105 flops. A third
+design review of it (`doc/design_review.rst`, cases W1 to W5) found a stale
+state row after a clear pass cut by a disarm (fixed: the lane clock runs one
+edge past the clear pass, covered by `+test=arming`), the macros' late input
+hold (met by delay cells in the flow), the memory test's port B hold (a
+repair session in that mode), the utilization inside the frozen outline
+(57.7% at the floorplan), and a core reset racing a FIFO write's hold window
+(open, analysis only).
 
 ## Sign-off of run route-n
 
@@ -127,83 +152,88 @@ The project's own checks on the same database:
 
 ## Open items
 
-- Timing of the routed chip misses by several ns on route-n. The worst paths
-  are single gates and weak buffers driving nets that detour round the macro
-  rows, where Metal1 to Metal3 are closed and Metal4 is nearly full of the
-  SRAMs' supply pins (an `inv_1` into 1.234 pF). The resizer's own buffering
-  finds no tree for these nets on the routed database (RSZ-0075) and
-  `repair_timing` there stops with RSZ-0074. The flow at HEAD puts a `buf_8`
-  beside each such driver and repairs setup at global route (route-q: -3.873
-  to -1.945 ns there), but its detailed route (route-r) stood at 110
-  violations after 13 iterations and was stopped, so none of it is in a
-  signed-off chip yet. The placer does not see the detours, so
-  cells of one path still sit on both sides of a macro row; a floorplan or
-  fence change that keeps them apart has not been tried.
-- Hold misses by up to 0.874 ns after routing, mostly BIST scan inputs fed
-  across clock branches. Hold repair at global route waits for an incremental
-  route per buffer (route-p); on the routed parasitics one ECO round fixed it
-  in its estimate but costs about 45 minutes with its new detailed route, so
-  `ECO_REPAIR` is 0 by default and no ECO round is in a signed-off chip.
-- Clock-pin slew at the typical corner reaches 1,269 ps against 150 ps at 194
-  pins: leaf nets of the lane clock reach the probe capture flops around the
-  pad ring over about 600 um of cells and 3 mm of routed wire. The tree
-  builder's clustering does not split them; no fix has been tried.
-- 12 Metal4 shorts to `VSS` remain over lane 1's odd bank (and the one LVS
-  short there). Closing Metal4 over the macros made it worse (route-q).
-- 11 antenna nets after detailed routing; antenna repair runs at global route
-  only.
-- Metal density: the fill (4 um squares, 0.6 um clearance, macros and pads
-  kept out) leaves global Metal2 below 35% and some 800 um windows below 25%
-  on Metal2 to Metal5. Smaller squares at that clearance gave less fill.
-- Decap: 17 row stretches over 20 um hold fill cells only, where
-  `filler_placement` chose `fill_8` over `decap_8`.
-- The locked top layer (Metal5) counts the 52 chip ports on the bond pads'
-  TopMetal2; the requirements limit signal routing, which stays on Metal2 to
-  Metal5. Listed in `signoff/pending` as a misfit of the limit.
-- `out_ready` missed setup by 0.842 ns after the tree on route-l, one corner at
-  a time, with the serial gate's tree seven buffers late (spec, section "Clock
-  trees"); it has not been read separately on route-n.
-- The repair sessions leave out the hold of the ports timed against
-  `out_fwd` (`flow/forwarded_hold.tcl`), because with both corners loaded the
-  forwarded clock's latency mixes them; sign-off keeps the constraint and
-  judges it one corner at a time.
-- The north and south core supply pads reach the core ring only through the
-  pad ring's own bus; the drop analysis feeds the ring only at the stubs beside
-  the east and west supply pads (`scripts/power_sources.py`).
+- No chip of the current RTL has been routed in detail. With the registers
+  and hold cells at the SRAM pin edges and a 12 um halo, global routing of
+  route-w overflowed 38,324 times with 63% more wire than route-n, and
+  setup read -31 ns on the global routes; the placer there ran at 0.84 of
+  its free area. With the 20 um halo the placer ran at 0.92 and the tree
+  stage's legaliser found no room (route-v). Where the extra wire comes from
+  (the register rows along each macro's full width, the crowded pin edges,
+  or the clock splits) has not been measured.
+- After the tree, route-w still missed setup by 3.757 ns at slow: the
+  window sums of lane 1's histogram read the two state banks' registers,
+  which now stand along the full 784 um width of each bank, through weak
+  gates with long wires.
+- Signal nets that go round a macro row's end: 104 on route-w (the check
+  allows 110). Region groups for the global placer and a script that moves
+  cells across were tried and did not help (record "Closure of the routed
+  chip"); the FIFO read side and the serializer still spill into the lane
+  channels.
+- route-n's sign-off misses (slack, electrical, clocks, routing, antenna, drc,
+  lvs) stand in `signoff/pending` with their figures. Fixes at HEAD that have
+  not yet been judged on a routed chip of `make signoff`: the clock leaf
+  splits (route-n's 1,269 ps leaves), antenna repair after detailed routing,
+  decap ahead of fill, the fill that meets every density rule (0 DRC
+  violations on a copy of route-n's GDS), the chip ports on the pads'
+  Metal5 pad pin (routing top layer and LVS ports pass on a copy of
+  route-n), and the north and south supply pads joined to the core ring
+  (drop 0.41% on that copy).
+- Metal4 is left open over the SRAMs (closing it made routing worse on
+  route-q); route-n's 14 Metal4 shorts were over lane 1's odd bank.
+- The routed-database ECO round keeps unchanged fillers in place now, but has
+  not run since; `ECO_REPAIR` is 0.
+- A core reset just after a FIFO write's macro edge can change port A's
+  inputs inside the macro's hold window while the read side still reads that
+  row (design review, case W5). Port A's wrapper registers still take the
+  core reset; no simulation shows the race.
+- The SDF simulations on route-n's netlist fail: the scan shift on 7 of 8
+  chains, matching shift-mode hold misses that static timing also reports,
+  and the memory test, consistent with memtest-mode hold misses. Icarus
+  applies the kit's delays but none of its timing checks; Verilator ignores
+  SDF. The zero-delay runs pass.
+- The arming run's clear-pass disarm lands at the same cycle for every seed.
 - The extra rules of the kit's DRC deck are left out of the sign-off run
-  (`[decks] extra_rules = false`), as a release of this size does; they took
-  about two hours on the unrouted layout.
+  (`[decks] extra_rules = false`); they took about two hours on the unrouted
+  layout.
 - The phase picker holds 500 ppm as specified and recovers every bit up to
   about 1,000 ppm in the reference model; beyond about 1,100 ppm some pins
   slip. The wrap run therefore uses +-750 ppm.
-- The directed chip-level test of an overflow in each cycle between choice
-  and take runs only at random at the ports (`+test=backpressure`).
+- The repair sessions leave out the hold of the ports timed against
+  `out_fwd` and the setup of the output bus (`flow/forwarded_hold.tcl`),
+  because with both corners loaded the forwarded clock's latency mixes them;
+  sign-off and the flow's one-corner timing sessions judge them.
+- No release run has been made.
+- CI from a clean clone has not been run on this state; see the table of
+  verification for the last pass.
 
-Mutants that survive, with the reason no port shows them (listed as
-weaknesses of the testbench, not answered by design changes):
+Mutants that survive, with the reason no port shows them (run of `make ci`
+at commit a7cbdea, `mutants.csv`): of the 30 drawn over all modules, the
+comparator in lane 0's picker whose mutated bit only chooses between two equal
+sums (proved equivalent by `make ci-proof`, which the sign-off tool's own
+proof did not finish), the scan tap's tie cell stuck at 0, which it drives
+anyway, and the frame clock gate's test enable stuck at 1, which changes only
+clock gating. Of the 20 in control logic, the flush request without reset,
+visible only if a reset hits the few-cycle flush window with the clock
+stopped, the output-side `armed` synchronizer stuck at 0, and the FIFO read
+side's `running` flag stuck at 1, which matters only if the serial clock runs
+during an output reset.
 
-- a comparator in lane 0's picker whose mutated input changes which of two
-  equal values is taken, so the result never changes (the tool's proof runs
-  out of time; `+test=threshold` covers the step rule's boundary around it);
-- the epoch store's read register without reset, read only after a real read;
-- the scan tap's tie cell stuck at 0, which it drives anyway;
-- the frame clock gate's test enable stuck at 1, and the output-side `armed`
-  synchronizer stuck at 0: both change only clock gating, and no check of the
-  bench sees the gated clocks;
-- lane 1's epoch-store collar ending the March one read element early, and
-  the upper FIFO collar's end-of-row test inverted: both still pass on a
-  fault-free memory model, and the bench cannot inject memory faults from the
-  ports (a fault bound into the memory model was refused by the sign-off
-  design check as reaching inside the design);
-- the flush request without reset, visible only if a reset hits the few-cycle
-  flush window with the clock stopped;
-- the FIFO read side's `running` flag stuck at 1, which matters only if the
-  serial clock runs during an output reset.
+## Hand-off
 
-Not covered by any run: a disarm during the 256-cycle clear pass, and the
-`test_mode` arms of the scan-out multiplexer and the reset bypass. A core
-reset may release up to three records already fetched by the output side;
-the runs saw at most two.
+`make views` writes the hand-off views from the final database into
+`$(FLOW_DIR)/views/` and reads each back with its consumer; `make signoff`
+calls it. The views are the GDS that sign-off judged, a LEF abstract, Liberty
+models at slow, typical and fast (each written in a session with only that
+corner loaded, from the functional constraints without a driving cell), the
+netlist with and without supply pins, SPEF at each corner, the constraints of
+each mode as the timer holds them after the tree, and SDF at slow and fast.
+On route-n's database all 15 read back. `doc/pads.rst` is the pad list,
+generated by `scripts/pad_list.py` (`make pad-list`, checked by `make
+check-pads`), and `doc/integration.rst` holds the integration notes. The
+gate-level simulations run on the final netlist at zero delay in
+`gate-checks`; the SDF runs are the targets `scan-sim-sdf-slow`,
+`scan-sim-sdf-fast`, `memtest-sim-sdf-slow` and `memtest-sim-sdf-fast`, or
+`make gate-checks GATE_SDF=1` (about 75 minutes).
 
 ## Layout of the repository
 
@@ -212,7 +242,7 @@ the runs saw at most two.
 | `rtl/` | SystemVerilog, one module per file; chip top `niihau_cdr`, core `cdr_core` |
 | `tb/` | self-checking top-level testbench `niihau_cdr_tb` |
 | `model/` | Python reference model and its tests |
-| `doc/` | specification, interface, design review tables |
+| `doc/` | specification, interface, design review tables, integration notes, pad list |
 | `constraints/` | SDC for the modes `func`, `shift` and `memtest` |
 | `flow/` | flow stages (Yosys, OpenROAD Tcl, Python on OpenDB) and settings |
 | `scripts/` | own checks on the placed, routed and final databases and netlists |
@@ -231,16 +261,18 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off checks lock, design, bench, coverage and mutants, the
-model tests, the flow from synthesis through detailed placement with the
-floorplan check, and the early sign-off on the placed database, and ends with
-a line `ci: N passed, N failed`.
+model tests, the picker mutant's equivalence proof, the flow from synthesis
+through detailed placement with the floorplan check, and the early sign-off on
+the placed database, and ends with a line `ci: N passed, N failed`.
 
     make signoff
 
 builds the chip from the checkout to the final GDS (clock trees, global and
 detailed routing, the ECO stage, seal ring and fill) and then runs `signoff
-run signoff/niihau_cdr.toml` and the project's own checks, each even when an
-earlier one fails. Each stage reruns only when the content of its inputs
+run signoff/niihau_cdr.toml`, the floorplan check, the project's own checks,
+the gate-level checks and the hand-off views, each even when an earlier one
+fails. Every extracted stage is also timed in each mode and corner as sign-off
+times it (`$(FLOW_DIR)/reports/*_timing_signoff_view.txt`). Each stage reruns only when the content of its inputs
 changes; `FLOW_DIR` picks the stage folder (default `build/flow`), and the
 back-end stages keep to eight threads, at which runs repeat exactly.
 `make signoff SIGNOFF_RECORD=--record` also writes the run's figures to
