@@ -119,3 +119,33 @@ core, 1,269 ps of slew at the typical corner. After the tree,
 
 On route-w this joined 20 SRAM clock pins, and added 32 buffers for the edge
 rows and 49 for 38 leaves reached across a macro or far.
+
+Global routing of route-w
+-------------------------
+
+route-w placed at 0.84 of the free area and met setup at placement, but after
+the tree setup read -3.757 ns (one session with both corners): lane 1's
+window sums read both state banks' read registers, which stand along the full
+784 um of each bank, through ``nand2_1`` and ``xor2_1`` gates with 0.4 to
+0.7 ns of slew. Global routing then overflowed::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          209961        128613           61.26%             2 /  7 / 12894
+   Metal3          373986        236346           63.20%             6 /  2 / 11178
+   Metal4          514388        164334           31.95%             1 /  7 / 11311
+   Metal5          639095        196549           30.75%             6 /  2 / 2941
+   Total          1737430        725842           41.78%            15 / 18 / 38324
+   [INFO GRT-0018] Total wirelength: 6989205 um
+
+against 60 overflows, 25.6% usage and 4.3 m of wire on route-n. The
+congestion map (``route-w-congestion.png``, the first 20,000 boxes of the
+report) shows the overflow over the south macro rows, at their pin edges with
+the 12 um halo, and in the pad ring, where the router pushed nets through
+cells of no capacity. Setup on the global routes read -31.237 ns and the run
+was stopped before its repair. ``route-w-groups.png`` shows its placement,
+each logic group in its own colour (cells without a module name take their
+neighbours' group).
+
+Not yet measured: how much of the added wire comes from the register rows
+along the macros' full widths, how much from the narrower halo, and how much
+from the split clock leaves.

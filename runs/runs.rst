@@ -254,3 +254,48 @@ floorplan without synthesis buffers.
      - 110 at the 13th iteration (108 on Metal4, mostly shorts to supply over the south band)
      - 805,401 with spares
      - Routing the chip
+   * - route-s
+     - new RTL (SRAM wrapper registers), registers fixed at the SRAM pins, halo 20 um; stopped in the tree stage (DPL-0036 after 2,135 hold cells)
+     - placement 0.000
+     - 0.000
+     - -0.978 slow, 968 endpoints, before hold repair
+     -
+     -
+     - 629,446
+     - Closure of the routed chip
+   * - route-t
+     - as route-s with the wrappers' other registers fixed too and room left beside the pin registers; legalisation without padding after the repair
+     - -5.609 after the tree (cells moved by the legaliser)
+     - -2,728.95
+     - 0 after repair (2,109 hold cells)
+     -
+     -
+     - 629,446
+     - Closure of the routed chip
+   * - route-u
+     - two delay cells a pin placed beside each pin register; placer at 0.92 of its free area; stopped in the tree stage
+     - placement -5.065
+     - -41.77
+     -
+     -
+     -
+     - 629,446
+     - Closure of the routed chip
+   * - route-v
+     - as route-u with a target density of 0.76 (the placer raised it to 0.92 again); tree stage stopped (DPL-0036 on the tree's buffers)
+     - placement -5.065
+     - -41.77
+     -
+     -
+     -
+     - 629,446
+     - Closure of the routed chip
+   * - route-w
+     - halo 12 um; placer at 0.84; tree, split leaves, repair in three modes; global route (stopped before its repair)
+     - placement 0.000; after the tree -3.757 (one session, both corners); global route -31.237
+     - -194.19 after the tree
+     - 0 after the tree (359 hold cells on top of 1,960 placed)
+     - 38,324
+     -
+     - 634,614 (57.7% of the core at the floorplan)
+     - Closure of the routed chip

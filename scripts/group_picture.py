@@ -6,6 +6,9 @@ import sys
 #   openroad -python scripts/group_picture.py dump DB BOXES    cell boxes by group (a cell
 #                                                              without a module name takes its
 #                                                              neighbours' group)
+#   openroad -python scripts/group_picture.py congestion DB RPT BOXES
+#                                                              macros and the global router's
+#                                                              congestion report instead
 #   $PYTHON_EXE scripts/group_picture.py draw BOXES PNG SIZE   the picture (KLayout)
 GROUPS = [
     ("macro", None, "#404040"),
@@ -18,6 +21,7 @@ GROUPS = [
     ("ring and control", r"^u_core\.", "#9467bd"),
     ("clock tree", r"^(clkbuf|clkload|clksplit|clkedge|clksram|delaybuf)", "#e377c2"),
     ("other", r"", "#c7c7c7"),
+    ("overflow", None, "#ff0000"),
 ]
 
 
@@ -30,7 +34,24 @@ def group_of(name, is_macro):
     return "other"
 
 
-if sys.argv[1] == "dump":
+if sys.argv[1] == "congestion":
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, sys.argv[2])
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    with open(sys.argv[4], "w") as out:
+        die = block.getDieArea()
+        out.write(f"die\t{die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()}\n")
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock():
+                box = inst.getBBox()
+                out.write(f"macro\t{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+        for match in re.finditer(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(sys.argv[3]).read()):
+            x0, y0, x1, y1 = (int(float(value) * dbu) for value in match.groups())
+            out.write(f"overflow\t{x0} {y0} {x1} {y1}\n")
+elif sys.argv[1] == "dump":
     import odb
 
     db = odb.dbDatabase.create()
