@@ -541,20 +541,20 @@ tape-out. The limits that matter for integration are:
        windows over the core
    * - chip ports
      - the 52 signal ports sit on the bond pads' TopMetal2, above the Metal5
-       top layer of the locked limits
+       top layer of the locked limits (the flow at HEAD puts them on the pad
+       cells' Metal5 pad pin, not yet in a routed chip)
    * - core supply
      - the north and south core supply pads reach the core ring only through
-       the pad ring's bus
+       the pad ring's bus (joined directly at HEAD, not yet in a routed chip)
    * - decap
      - 17 row stretches over 20 um hold fill cells only
-   * - testbench
-     - 25 of 30 mutants caught against a bar of 26
 
 The sign-off's DRC run leaves out the extra rules of the kit's deck. The phase
 pickers hold the specified 500 ppm and recover every bit up to about
 1,000 ppm in the reference model, but beyond about 1,100 ppm some pins slip.
-The testbench covers neither a disarm during the 256-cycle clear pass nor the
-``test_mode`` inputs of the scan-out multiplexer and the reset bypass. A core
-reset can release up to three records already fetched by the output side, and
-the runs saw at most two. An overflow in each cycle between the framer's
-choice and take is exercised only at random at the ports.
+Since route-n the RTL drives every SRAM input from a register in its wrapper
+(specification, section "SRAM wrappers"), and no chip of that RTL has been
+routed yet. Its testbench covers a disarm during the 256-cycle clear pass,
+the ``test_mode`` inputs of the scan-out multiplexer and the reset bypass, a
+core reset releasing up to three fetched records, and an overflow directed at
+each cycle between the framer's choice and take; 27 of 30 mutants are caught.
