@@ -41,11 +41,13 @@ Figures below are route-n's unless a row says otherwise.
 | target (specification) | measured | run | commit |
 |---|---|---|---|
 | core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -6.137 ns at slow (340 endpoints in func), -0.359 ns at typical; recovery -0.780 ns (46 endpoints); the flow's extraction with both corners loaded: -5.008 ns, TNS -210.3 ns, 253 endpoints. Worst path: `armed_reg` to the SRAMs' `A_MEN` through an `inv_1` into 1.234 pF of wire that detours round the macro rows | route-n | 6705ec2 |
-| the same, flow at HEAD, global route | -1.945 ns, TNS -23.7 ns, 39 endpoints after driver buffers and setup repair (from -3.873 ns, 193 endpoints) | route-q | 63ebf7a |
+| the same, current RTL and flow at HEAD | placement met (0.000 ns); after the tree -3.757 ns, TNS -194.2 ns (flow session, both corners); global route -31.237 ns with 38,324 overflows, not routed further | route-w | 1de86de |
 | hold | sign-off -0.874 ns slow, -0.812 ns fast (BIST scan inputs across clock branches, up to 421 endpoints) | route-n | 6705ec2 |
 | output clock 100 MHz, forwarded clock, ring 20 MHz | sign-off: output setup +0.570 ns at slow (`out_data[0]`), output hold +1.024 ns at fast; `out_clk` port skew 0.352 ns in func, 0.501 ns against 0.5 in memtest; `out_ready` read -0.842 ns after the tree on route-l, one corner at a time | route-n, route-l | 6705ec2, 0722969 |
 | about 33,000 standard cells | 33,349 logic cells at sign-off, 43,109 synthesized with synthesis buffers; 47,278 placed cells with tree, spares, diodes and decap | route-n | 6705ec2 |
+| the same, current RTL | 34,873 logic cells at synthesis (634,614 um2), 1,105 more flops than route-n's RTL for the SRAM wrapper registers | route-w | 1de86de |
 | starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 66.5% after the tree, spares, diodes and decap | route-n | 6705ec2 |
+| the same, current RTL in the frozen outline | 57.7% at the floorplan, 68.5% after placement (with 1,960 hold cells at the SRAM pins) | route-w | 1de86de |
 | throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | 0e536d3 |
 | insertion delay at most 3.5 ns | own check passes in every mode and corner; latest sink 3.057 ns from the `out_clk` pad at slow, 1.912 ns for `core_clk` | route-n | 6705ec2 |
 | static IR drop at most 1.6% (sign-off limit) | 0.54% (6.5 mV), fed at the ring-to-pad stubs beside the east and west supply pads | route-n | 6705ec2 |
