@@ -149,3 +149,25 @@ neighbours' group).
 Not yet measured: how much of the added wire comes from the register rows
 along the macros' full widths, how much from the narrower halo, and how much
 from the split clock leaves.
+
+Halo and register anchors
+-------------------------
+
+Two further runs separated the halo from the anchors:
+
+- route-x put the 20 um halo back with the anchored registers and hold cells.
+  The placer ran at 0.94 of its free area, filled the rows behind the band
+  macros again (736 nets through the band gaps) and missed setup at placement
+  by 3.160 ns, with 2.98 m of half-perimeter wire against 2.20 m on route-w.
+  It was stopped in the tree stage.
+- route-y kept the 12 um halo and left every register to the placer, with no
+  hold cells ahead of placement (``MACRO_REGISTER_MASTERS`` set to match no
+  cell). It placed at 0.83 with 2.10 m of wire and 91 nets round a macro
+  row's end. After the tree the hold repair inserted 2,115 cells, and setup
+  went from -1.025 ns before the repair to -4.185 ns after it, on the same
+  window-sum paths of lane 1's histogram as route-w
+  (``row_odd_select_reg`` to ``window[*]_reg``). The anchors therefore cost
+  about 5% of wire and 13 crossings, but do not cause the setup miss; the
+  repair session itself loses about 3 ns on those paths, and why (the hold
+  cells on endpoints that also end long paths, or the legalisation after
+  them) has not been found.
