@@ -170,4 +170,7 @@ Two further runs separated the halo from the anchors:
   about 5% of wire and 13 crossings, but do not cause the setup miss; the
   repair session itself loses about 3 ns on those paths, and why (the hold
   cells on endpoints that also end long paths, or the legalisation after
-  them) has not been found.
+  them) has not been found. Its global routing overflowed 63,585 times
+  (Metal2 20,699, Metal3 18,776, Metal4 19,519, Metal5 4,591) with 8.07 m of
+  wire, worse than route-w's 38,324 and 6.99 m, so the anchors relieve the
+  congestion rather than cause it. The run was stopped there.

@@ -299,3 +299,21 @@ floorplan without synthesis buffers.
      -
      - 634,614 (57.7% of the core at the floorplan)
      - Closure of the routed chip
+   * - route-x
+     - as route-w with the 20 um halo back; placer at 0.94; stopped in the tree stage
+     - placement -3.160
+     - -115.64
+     -
+     -
+     -
+     - 634,614
+     - Closure of the routed chip
+   * - route-y
+     - as route-w with no registers or hold cells fixed at the SRAM pins; tree, repair (2,115 hold cells), global route
+     - placement -0.050; after the tree -1.025 before the repair and -4.185 after it (flow session)
+     - -171.57 after the repair
+     - 0 after the repair
+     - 63,585
+     -
+     - 634,614
+     - Closure of the routed chip

@@ -33,8 +33,9 @@ all three modes, and routes antennas again after detailed routing. Run route-w
 took the new RTL through global routing: placement met timing, but global
 routing ended with 38,324 overflows and 7.0 m of wire against route-n's 60
 and 4.3 m, so no chip of the new RTL has been routed in detail yet (records
-"Closure of the routed chip" and the runs table). A run with the 20 um halo
-back (route-x) went further as recorded in the runs table.
+"Closure of the routed chip" and the runs table). With the 20 um halo back
+(route-x) the placer ran out of room, and without the registers fixed at the
+pins (route-y) global routing overflowed more (63,585).
 
 Figures below are route-n's unless a row says otherwise.
 
@@ -68,6 +69,7 @@ Figures below are route-n's unless a row says otherwise.
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass at HEAD (104 nets round a macro row's end, 110 allowed); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-n's database; fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 5 passed, 0 failed`, exit 0, at commit 30a9752 (later commits change only `README.md` and `runs/`) | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
@@ -205,8 +207,11 @@ The project's own checks on the same database:
   because with both corners loaded the forwarded clock's latency mixes them;
   sign-off and the flow's one-corner timing sessions judge them.
 - No release run has been made.
-- CI from a clean clone has not been run on this state; see the table of
-  verification for the last pass.
+- Global routing of the current RTL overflows with or without the registers
+  fixed at the SRAM pins (route-y, 63,585 overflows without them), so the
+  added registers and hold cells, the narrower halo or both exhaust the
+  routing near the macros; which of them, and by how much, is the next
+  question for the floorplan.
 
 Mutants that survive, with the reason no port shows them (run of `make ci`
 at commit a7cbdea, `mutants.csv`): of the 30 drawn over all modules, the
