@@ -135,7 +135,7 @@ Every miss has a row in `signoff/pending` with its figure.
 | slack | 17 of 57 items miss: setup -6.137 ns at slow in func and memtest, -2.751 ns in shift, -1.408 ns at typical in memtest; hold -0.874 ns slow, -0.868 ns typical, -0.812 ns fast; recovery -0.780 ns (46 endpoints) |
 | electrical | 18 of 28 items miss: 786 pins over slew at slow (worst 8.91 ns against 2.51), 115 over capacitance (worst 1,381 fF against 300; SRAM `B_DOUT` 582 fF against 64) |
 | clocks | 4 of 27 items miss: clock-pin slew at typical up to 1,269 ps against 150 (194 pins, leaves of the lane clock at the probe capture flops), `out_clk` port skew 0.501 ns against 0.5 in memtest |
-| routing | 3 of 6 items miss: 14 checker markers, all Metal4 shorts to `VSS` over lane 1's odd bank; 4 shorts in the trace; the 52 chip ports on the bond pads' TopMetal2 above the Metal5 top layer (a misfit of the locked limit for a chip with pads, see `signoff/pending`) |
+| routing | 3 of 6 items miss: 14 checker markers, all Metal4 shorts to `VSS` over lane 1's odd bank; 4 shorts in the trace; the 52 chip ports on the bond pads' TopMetal2 above the Metal5 top layer (listed then as a misfit of the locked limit; the flow at HEAD puts the ports on the pad cells' Metal5 pad pin, which passes on a copy of route-n, and the row is gone) |
 | antenna | 11 nets over the ratio of 200 (worst 381.6 on Metal3) |
 | drc | 5 of 8 items miss, all metal density: global Metal2 below 35%, and Metal2 to Metal5 coverage below 25% in 800 um windows over the core; no width, spacing or via marker |
 | lvs | 23 of 24 items pass; 1 short of `VSS` with two signals at the Metal4 shorts |
