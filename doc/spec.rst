@@ -1077,20 +1077,31 @@ definition, and the model's figures above are the ones the runs check.
    * - ``+test=wrap``
      - 16 pins at +750 ppm and 16 at -750 ppm, inserts and drops seen in the
        stamp steps, data exact across every wrap
-   * - ``+test=disarm``
-     - disarm with records queued and the serializer at each byte position
-   * - ``+test=rearm``
-     - re-arm while full records wait, each record delivered once
-   * - ``+test=backpressure``
-     - ``out_ready`` low past the FIFO depth, loss bits and stamps, then a
-       phase with ``out_ready`` high 5% of the time so that choices meet
-       overflows at random
-   * - ``+test=reset_core``, ``+test=reset_out``, ``+test=reset_all``
+   * - ``+test=arming``
+     - disarm with records queued and the serializer at each byte position,
+       re-arm while full records wait (each record delivered once), and a
+       disarm during the 256-cycle clear pass followed by a new session
+       checked against the lane model
+   * - ``+test=overflow``
+     - ``out_ready`` low past the FIFO depth, loss bits and stamps, a phase
+       with ``out_ready`` high 5% of the time so that choices meet overflows
+       at random, then single records released at 33 consecutive core-cycle
+       offsets so that an overflow falls in each cycle between the framer's
+       choice and its take
+   * - ``+test=resets``
      - each reset alone and together at its minimum length, in mid-traffic,
        at random clock offsets, with an access in the first cycle after it
+   * - ``+test=reset_fetch``
+     - a core reset loaded before each byte of a streaming record, at most
+       three fetched records released
    * - ``+test=memtest``
      - March C- on every macro, start refused while armed or while records
        wait
+   * - ``+test=memory_fault``
+     - the memory test against the testbench's macro models with one coupling
+       fault, each faulty macro's fail bit set
+   * - ``+test=test_mode``
+     - the reset bypass and the scan-out multiplexer with ``test_mode`` high
    * - ``+test=ring``
      - ring shift and load during traffic, the 96-bit frame returned as
        specified, margin changes, a new capture at margin 2
@@ -1101,12 +1112,12 @@ definition, and the model's figures above are the ones the runs check.
        to 7 with an insert, while the odd pins stay at the threshold; every
        record's stamp against the selector table and the lane model
 
-RTL freeze
-==========
+RTL changes
+===========
 
-The RTL is frozen at the commit that declares it in the README. The last
-change before the freeze kept each lane's control registers apart, because
-flat synthesis had merged them across the lanes and the shared register
-missed setup after the clock tree by 0.818 ns. A later change to ``rtl/``
-needs a reason from a timing or layout report, a review finding or a failing
-test, given in its commit and in the runs record that shows it.
+The RTL was frozen until the first routed chip was judged. A change to
+``rtl/`` needs a reason from a timing or layout report, a review finding or a
+failing test, given in its commit and in the runs record that shows it. The
+SRAM wrapper registers (section "SRAM wrappers") came from the routed chip's
+worst path, and the extra lane clock edge after a clear pass from a failing
+testbench run and the third design review.
