@@ -81,15 +81,19 @@ set_routing_layers -signal $::env(PLACE_ROUTING_LAYERS) -clock $::env(CTS_ROUTIN
 foreach bterm [[ord::get_db_block] getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
+# the tree's new buffers (flow/clock_split.py, the late root chain) take their places before the
+# repair, so that the repair sees them where they stay
+legalise
 estimate_parasitics -placement
 report_timing_summary cts_tree
 
 # electrical and timing repair at both corners
+set snapshot [placement_snapshot]
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 global_connect
-legalise
+legalise_repaired $snapshot
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

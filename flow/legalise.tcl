@@ -97,3 +97,30 @@ proc legalise {} {
     detailed_placement -max_displacement {1000 200}
   }
 }
+
+# Legalisation after a repair session that moves only the cells the repair added or resized,
+# with the others locked. Legalising every cell after the tree's repair on run route-w moved
+# cells by up to 193 um and took setup from -0.499 ns in the repair's estimate to -3.757 ns.
+# Where the changed cells find no room, every cell may move (legalise).
+proc legalise_repaired {snapshot} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $snapshot $name] &&
+        [dict get $snapshot $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  set failed [catch {detailed_placement} message]
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "legalise: $message with [llength $kept] cells locked, again with every cell free"
+    legalise
+  } else {
+    puts "legalise: [llength $kept] cells kept in place"
+  }
+}

@@ -174,3 +174,23 @@ Two further runs separated the halo from the anchors:
   (Metal2 20,699, Metal3 18,776, Metal4 19,519, Metal5 4,591) with 8.07 m of
   wire, worse than route-w's 38,324 and 6.99 m, so the anchors relieve the
   congestion rather than cause it. The run was stopped there.
+
+Legalisation after the tree's repair
+------------------------------------
+
+On route-w the tree stage's repair reached -0.499 ns in its own estimate,
+and the legalisation after it, which let every cell move, took setup to
+-3.757 ns (average displacement 5.3 um, at most 193 um). The stage now
+legalises the tree's new buffers before the repair and, after it, first tries
+with every unchanged cell locked. Rerun on route-w's database after the tree
+(run route-z)::
+
+   legalisation of the tree's buffers:  average displacement 1.0 um, at most 124.7 um
+   before the repair                    slow setup WNS -2.091 ns, TNS  -94.4 ns, 112 endpoints
+   legalise: DPL-0036 with 42144 cells locked, again with every cell free
+   after the repair                     average displacement 0.2 um, at most 114.2 um
+                                        slow setup WNS -2.667 ns, TNS  -68.8 ns,  92 endpoints
+
+The locked legalisation found no room for the 353 hold cells and 66 buffers,
+so every cell moved again, but by far less once the tree's buffers had their
+places: -2.667 ns against -3.757 ns.

@@ -317,3 +317,12 @@ floorplan without synthesis buffers.
      -
      - 634,614
      - Closure of the routed chip
+   * - route-z
+     - route-w's database after the tree, repair rerun with the tree's buffers legalised first and the unchanged cells locked after the repair
+     - after the tree -2.667 (flow session; -3.757 on route-w)
+     - -68.84
+     - 0 after the repair (353 hold cells)
+     -
+     -
+     - 634,614
+     - Closure of the routed chip
