@@ -167,7 +167,9 @@ The project's own checks on the same database:
 - After the tree, route-w still missed setup by 3.757 ns at slow: the
   window sums of lane 1's histogram read the two state banks' registers,
   which now stand along the full 784 um width of each bank, through weak
-  gates with long wires.
+  gates with long wires. Most of that came from legalising every cell after
+  the repair; with the tree's buffers legalised first and the unchanged cells
+  locked, the same database reads -2.667 ns (route-z).
 - Signal nets that go round a macro row's end: 104 on route-w (the check
   allows 110). Region groups for the global placer and a script that moves
   cells across were tried and did not help (record "Closure of the routed
