@@ -194,3 +194,9 @@ with every unchanged cell locked. Rerun on route-w's database after the tree
 The locked legalisation found no room for the 353 hold cells and 66 buffers,
 so every cell moved again, but by far less once the tree's buffers had their
 places: -2.667 ns against -3.757 ns.
+
+Its global routing then overflowed 34,213 times (Metal2 10,776, Metal3
+10,794, Metal4 10,144, Metal5 2,499) with 6.74 m of wire; setup read
+-23.622 ns on the global routes and -5.891 ns after the driver buffers, and
+the run was stopped there. The legalisation helps timing but not the
+routing demand.

@@ -322,7 +322,7 @@ floorplan without synthesis buffers.
      - after the tree -2.667 (flow session; -3.757 on route-w)
      - -68.84
      - 0 after the repair (353 hold cells)
-     -
+     - 34,213
      -
      - 634,614
      - Closure of the routed chip
