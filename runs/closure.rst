@@ -200,3 +200,27 @@ Its global routing then overflowed 34,213 times (Metal2 10,776, Metal3
 -23.622 ns on the global routes and -5.891 ns after the driver buffers, and
 the run was stopped there. The legalisation helps timing but not the
 routing demand.
+
+Where the wire went
+-------------------
+
+Half-perimeter wire of the signal nets after the tree, by the cells they
+join (a throw-away script over the two stage databases; nets with a macro pin
+counted as macro pin, then nets with a cell of an SRAM wrapper):
+
+=================  ======================  ======================
+nets                route-n                 route-w
+=================  ======================  ======================
+SRAM wrapper        1,703 nets, 0.17 m      4,672 nets, 0.46 m
+macro pin           2,109 nets, 0.61 m      2,538 nets, 0.69 m
+clock               1,460 nets, 0.19 m      1,740 nets, 0.21 m
+other               37,961 nets, 1.89 m     38,278 nets, 2.27 m
+total               2.86 m                  3.63 m
+=================  ======================  ======================
+
+The wrapper's own nets nearly tripled: one collar register now feeds a row of
+test-data registers along the macro's width, and the logic reaches registers
+spread along 600 to 784 um of pin edge instead of a cluster. The other nets
+grew by 0.38 m, which fits the logic that feeds and reads those rows. Sharing
+the test-data registers among neighbouring pins, and registering the address
+and enables once per macro beside their pins, are the next candidates.
