@@ -222,5 +222,5 @@ The wrapper's own nets nearly tripled: one collar register now feeds a row of
 test-data registers along the macro's width, and the logic reaches registers
 spread along 600 to 784 um of pin edge instead of a cluster. The other nets
 grew by 0.38 m, which fits the logic that feeds and reads those rows. Sharing
-the test-data registers among neighbouring pins, and registering the address
-and enables once per macro beside their pins, are the next candidates.
+each test-data register among neighbouring pins (about 360 flops fewer), and
+a halo between 12 and 20 um, are the next candidates; neither has been run.
