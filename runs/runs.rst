@@ -326,3 +326,12 @@ floorplan without synthesis buffers.
      -
      - 634,614
      - Closure of the routed chip
+   * - route-aa
+     - as route-w with a 16 um halo and the tree stage's new legalisation; stopped after global routing
+     - placement -0.278; after the tree -4.162; global route -37.499
+     - -1,132.76 after the tree
+     - 0 after the repair (267 hold cells)
+     - 109,790
+     -
+     - 634,614
+     - Closure of the routed chip
