@@ -29,6 +29,11 @@ CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
 CTS_LATE_ROOT        := u_core.u_gate_serial.u_gate_root
 CTS_LATE_BUFFERS     := 7
 CTS_SETUP_MARGIN     := 0.0
+# series rebuffer chains of this length or more are removed after setup repair (flow/legalise.tcl)
+CTS_CHAIN_LENGTH     := 4
+# rows between a macro and the core's north or south edge closer than this (um) are fenced
+# for the cells that stood there after placement and for the tree's cells (flow/legalise.tcl)
+CTS_STRIP_LIMIT      := 100
 # 0.03 ns left no hold slack at sign-off on this kit
 CTS_HOLD_MARGIN      := 0.08
 
@@ -107,7 +112,7 @@ export $(filter CTS_% ROUTE_% ECO_% GDS_% BACKEND_THREADS,$(.VARIABLES))
 cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.record: $(FLOW_DIR)/placed.odb FORCE
-	$(call record,CTS_% PLACE_DONT_USE PLACE_ROUTING_LAYERS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
+	$(call record,CTS_% MACRO_HALO PLACE_DONT_USE PLACE_ROUTING_LAYERS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
 	  flow/cts.tcl flow/clock_split.py flow/cts_repair.tcl flow/shift_repair.tcl flow/memtest_repair.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
 	  $(FLOW_DIR)/placed.odb)
 
@@ -122,7 +127,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
 global_route: $(FLOW_DIR)/global_route.odb
 
 $(FLOW_DIR)/global_route.record: $(FLOW_DIR)/cts.odb FORCE
-	$(call record,ROUTE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
+	$(call record,ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
 	  flow/global_route.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/cts.odb)
 
@@ -133,7 +138,7 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.record
 route: $(FLOW_DIR)/routed.odb
 
 $(FLOW_DIR)/route.record: $(FLOW_DIR)/global_route.odb FORCE
-	$(call record,ROUTE_% BACKEND_THREADS,flow/route.tcl flow/legalise.tcl flow/libs.tcl $(FLOW_DIR)/global_route.odb)
+	$(call record,ROUTE_% CTS_STRIP_LIMIT MACRO_HALO BACKEND_THREADS,flow/route.tcl flow/legalise.tcl flow/libs.tcl $(FLOW_DIR)/global_route.odb)
 
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.record
 	$(call step,route,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
@@ -142,7 +147,7 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.record
 eco: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
-	$(call record,ECO_% ROUTE_% PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
+	$(call record,ECO_% ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
 	  flow/eco.tcl flow/extract.tcl flow/stage_timing.sh flow/corner_timing.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/routed.odb)
 

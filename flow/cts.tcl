@@ -39,7 +39,7 @@ foreach inst $gates {
 }
 global_connect
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+fenced_placement
 estimate_parasitics -placement
 
 # The tree is built from the pads' core side. From the ports, the builder would take the pad

@@ -91,6 +91,9 @@ report_timing_summary cts_tree
 set snapshot [placement_snapshot]
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+if {[remove_rebuffer_chains $::env(CTS_CHAIN_LENGTH)]} {
+  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_buffering
+}
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 global_connect
 legalise_repaired $snapshot

@@ -49,7 +49,8 @@ global_connect
 # empty edge rows, whose nets then overflowed the macros' blocked layers.
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $::env(ROUTE_DIODE) -left 0 -right 0
-detailed_placement
+source flow/legalise.tcl
+fenced_placement
 check_placement -verbose
 
 # The board nets join each chip pin, its bond pad and its pad cell by abutment, inside the
@@ -120,6 +121,11 @@ if {$::env(ROUTE_REPAIR)} {
   report_timing_summary global_route_driven
   if {[catch {repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap} message]} {
     puts "global_route: setup repair stopped: $message"
+  }
+  if {[remove_rebuffer_chains $::env(CTS_CHAIN_LENGTH)]} {
+    if {[catch {repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap -skip_buffering} message]} {
+      puts "global_route: setup repair stopped: $message"
+    }
   }
   report_timing_summary global_route_estimated
   legalise_changed $snapshot

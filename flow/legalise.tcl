@@ -18,7 +18,7 @@ proc legalise_changed {snapshot} {
       lappend kept $inst
     }
   }
-  detailed_placement
+  fenced_placement
   foreach inst $kept {
     $inst setPlacementStatus PLACED
   }
@@ -86,15 +86,168 @@ proc restore_fillers {fillers snapshot} {
   puts "fillers: $restored put back, $dropped left out where the round placed cells"
 }
 
+# The rows between a band macro and the core's north or south edge hold the probe and reset
+# synchronizers at the pads and their clock branches. With no wall there, the legalisation
+# after the tree's repair on run route-z put 450 repair, hold and lane cells into them, across
+# the macro from their nets, and global routing overflowed over the macros (capacity 0 in the
+# vertical direction) and then through the pad ring. A fence region over those rows keeps
+# every later legalisation out of them: its group holds the cells that stood there after
+# placement, and clock-tree cells (clk*) that the tree puts there.
+proc strip_boxes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set limit [expr {int($::env(CTS_STRIP_LIMIT) * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [expr {int($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+    if {[$box yMin] - [$core yMin] < $limit} {
+      lappend boxes [list [$box xMin] [$core yMin] [$box xMax] [expr {[$box yMin] - $halo}]]
+    }
+    if {[$core yMax] - [$box yMax] < $limit} {
+      lappend boxes [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [$core yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The detailed placer crashed (signal 11 in checkPadding) on its second call in a session
+# with a fence region, so the rows are kept by fill instead: a legalisation runs as usual, and
+# the cells that it moved into the rows from outside go back to where they stood, the rows'
+# free sites get temporary fixed fill cells, and the placer runs again. Cells that stood in the
+# rows before (the synchronizers, the tree's branches, a repair's buffers at their drivers)
+# stay.
+proc inside_any {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc fill_strips {boxes} {
+  set block [ord::get_db_block]
+  set masters [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} \
+    [lmap name $::env(ROUTE_FILL_CELLS) {[ord::get_db] findMaster $name}]]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set placed 0
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$rbox yMin] < $y0 || [$rbox yMax] > $y1} {
+        continue
+      }
+      set lo [expr {max($x0, [$rbox xMin])}]
+      set hi [expr {min($x1, [$rbox xMax])}]
+      set spans {}
+      if {[dict exists $taken [$rbox yMin]]} {
+        set spans [lsort -integer -index 0 [dict get $taken [$rbox yMin]]]
+      }
+      lappend spans [list $hi $hi]
+      set x [expr {$origin + (($lo - $origin + $site - 1) / $site) * $site}]
+      foreach span $spans {
+        lassign $span sx0 sx1
+        if {$sx1 <= $x} {
+          continue
+        }
+        set end [expr {min($sx0, $hi)}]
+        while {$x < $end} {
+          set filled 0
+          foreach master $masters {
+            if {$x + [$master getWidth] <= $end} {
+              set inst [odb::dbInst_create $block $master "STRIPFILL_[incr placed]"]
+              $inst setOrient [$row getOrient]
+              $inst setLocation $x [$rbox yMin]
+              $inst setPlacementStatus FIRM
+              set x [expr {$x + [$master getWidth]}]
+              set filled 1
+              break
+            }
+          }
+          if {!$filled} {
+            break
+          }
+        }
+        set x [expr {max($x, $origin + (($sx1 - $origin + $site - 1) / $site) * $site)}]
+        if {$x >= $hi} {
+          break
+        }
+      }
+    }
+  }
+  return $placed
+}
+
+proc fenced_placement {args} {
+  set block [ord::get_db_block]
+  set boxes [strip_boxes]
+  if {![llength $boxes]} {
+    detailed_placement {*}$args
+    return
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [$inst getLocation]
+    }
+  }
+  detailed_placement {*}$args
+  set intruders {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [dict get $before $name] bx by
+    if {[inside_any $x $y $boxes] && ![inside_any $bx $by $boxes]} {
+      lappend intruders $inst
+    }
+  }
+  puts "strip rows: [llength $intruders] cells moved into them"
+  if {![llength $intruders]} {
+    return
+  }
+  foreach inst $intruders {
+    $inst setLocation {*}[dict get $before [$inst getName]]
+  }
+  set fills [fill_strips $boxes]
+  set failed [catch {detailed_placement {*}$args} message]
+  foreach inst [$block getInsts] {
+    if {[string match STRIPFILL_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "strip rows: $fills fill cells held them while [llength $intruders] cells were legalised outside"
+  if {$failed} {
+    error $message
+  }
+}
+
 # Legalisation after a repair. Padded by a site on each side, as the detailed router likes, the
 # rows round the SRAM pin registers had no room for the 2,100 hold cells of run route-t
 # (DPL-0036 on 107 cells); the padding then goes where it does not fit.
 proc legalise {} {
   set_placement_padding -global -left 1 -right 1
-  if {[catch {detailed_placement} message]} {
+  if {[catch {fenced_placement} message]} {
     puts "legalise: $message, again without padding"
     set_placement_padding -global -left 0 -right 0
-    detailed_placement -max_displacement {1000 200}
+    fenced_placement -max_displacement {1000 200}
   }
 }
 
@@ -113,7 +266,13 @@ proc legalise_repaired {snapshot} {
     }
   }
   set_placement_padding -global -left 1 -right 1
-  set failed [catch {detailed_placement} message]
+  set failed [catch {fenced_placement} message]
+  if {$failed} {
+    # the changed cells without padding, the others still locked
+    puts "legalise: $message with [llength $kept] cells locked, again without padding"
+    set_placement_padding -global -left 0 -right 0
+    set failed [catch {fenced_placement -max_displacement {1000 40}} message]
+  }
   foreach inst $kept {
     $inst setPlacementStatus PLACED
   }
@@ -123,4 +282,57 @@ proc legalise_repaired {snapshot} {
   } else {
     puts "legalise: [llength $kept] cells kept in place"
   }
+}
+
+# Setup repair can string buffers in series on a side path and then fail on it: after the
+# tree's repair of run route-z, the worst path (lane 1's window sum) ran through 22 rebuffer
+# buf_1 cells in a row, 3.8 ns of its 8.9. Chains of at least `min` such buffers, each driving
+# only the next, are taken out again; the caller repairs once more without buffering.
+proc remove_rebuffer_chains {min} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_prev [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [llength [$out getBTerms]] == 0 &&
+        [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set has_prev [[lindex $loads 0] getName] 1
+    }
+  }
+  set names {}
+  set chains 0
+  foreach start [dict keys $next] {
+    if {[dict exists $has_prev $start]} {
+      continue
+    }
+    set chain [list $start]
+    set name $start
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] >= $min} {
+      lappend names {*}$chain
+      incr chains
+    }
+  }
+  puts "rebuffer chains: $chains of $min or more buffers, [llength $names] buffers removed"
+  # remove_buffers with no argument strips every buffer, the clock tree too
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
 }
