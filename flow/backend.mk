@@ -42,6 +42,8 @@ ROUTE_SIGNAL_LAYERS := Metal2-Metal5
 ROUTE_MACRO_OBS_LAYERS :=
 ROUTE_ADJUSTMENTS   := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 ROUTE_DIODE         := sg13g2_antennanp
+# SRAM pin nets shorter than this (half perimeter, um) get no diode (flow/global_route.tcl)
+ROUTE_DIODE_MIN_WIRE := 50
 ROUTE_DECAP_CELLS   := sg13g2_decap_8 sg13g2_decap_4
 ROUTE_FILL_CELLS    := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ROUTE_CONGESTION_ITERATIONS := 30

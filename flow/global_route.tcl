@@ -18,7 +18,26 @@ proc add_diode {net x y} {
   $diode setPlacementStatus PLACED
 }
 
+# A net shorter than ROUTE_DIODE_MIN_WIRE (half perimeter, um) gets none: each SRAM input is
+# driven by a register and its hold cells at the pin edge, and each read by a register there,
+# and the 2,644 diodes of run route-z's pin edges moved 628 cells out of the lane channels.
+proc net_span {net} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [expr {($x1 - $x0 + $y1 - $y0) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 set ::sram_diodes 0
+set short_nets 0
 foreach macro [[ord::get_db_block] getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -26,6 +45,10 @@ foreach macro [[ord::get_db_block] getInsts] {
   foreach pin [$macro getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$pin getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[net_span $net] < $::env(ROUTE_DIODE_MIN_WIRE)} {
+      incr short_nets
       continue
     }
     if {[$pin getIoType] eq "INPUT"} {
@@ -41,7 +64,7 @@ foreach macro [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts "SRAM pin diodes: $::sram_diodes"
+puts "SRAM pin diodes: $::sram_diodes, none on $short_nets nets under $::env(ROUTE_DIODE_MIN_WIRE) um"
 global_connect
 
 # The SRAM pin diodes go in unpadded. Padded like the logic, they found no room in the full lane

@@ -130,22 +130,35 @@ proc inside_any {x y boxes} {
   return 0
 }
 
+# The detailed placer does not count spacer cells (fill, decap) as taken (DPL-0037), so the
+# rows are held by plain core cells of every width, unconnected and removed again after it.
 proc fill_strips {boxes} {
   set block [ord::get_db_block]
-  set masters [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} \
-    [lmap name $::env(ROUTE_FILL_CELLS) {[ord::get_db] findMaster $name}]]
+  set height [[lindex [$block getRows] 0] getBBox]
+  set height [expr {[$height yMax] - [$height yMin]}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set by_width [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "CORE" && [$master getHeight] == $height &&
+          [$master getWidth] % $site == 0 && ![dict exists $by_width [expr {[$master getWidth] / $site}]]} {
+        dict set by_width [expr {[$master getWidth] / $site}] $master
+      }
+    }
+  }
+  set widths [lsort -integer -decreasing [dict keys $by_width]]
   set taken [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
+    # a site clear on each side, for the placement padding of the cells that stay
     set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend taken [$box yMin] [list [expr {[$box xMin] - $site}] [expr {[$box xMax] + $site}]]
   }
   set placed 0
   foreach row [$block getRows] {
     set rbox [$row getBBox]
-    set site [[$row getSite] getWidth]
     set origin [lindex [$row getOrigin] 0]
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
@@ -165,23 +178,24 @@ proc fill_strips {boxes} {
         if {$sx1 <= $x} {
           continue
         }
-        set end [expr {min($sx0, $hi)}]
-        while {$x < $end} {
-          set filled 0
-          foreach master $masters {
-            if {$x + [$master getWidth] <= $end} {
-              set inst [odb::dbInst_create $block $master "STRIPFILL_[incr placed]"]
-              $inst setOrient [$row getOrient]
-              $inst setLocation $x [$rbox yMin]
-              $inst setPlacementStatus FIRM
-              set x [expr {$x + [$master getWidth]}]
-              set filled 1
+        set free [expr {(min($sx0, $hi) - $x) / $site}]
+        while {$free > 0} {
+          set chosen 0
+          foreach width $widths {
+            if {$width <= $free && ($free - $width == 0 || $free - $width >= [lindex $widths end])} {
+              set chosen $width
               break
             }
           }
-          if {!$filled} {
+          if {!$chosen} {
             break
           }
+          set inst [odb::dbInst_create $block [dict get $by_width $chosen] "STRIPFILL_[incr placed]"]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x [$rbox yMin]
+          $inst setPlacementStatus FIRM
+          set x [expr {$x + $chosen * $site}]
+          set free [expr {$free - $chosen}]
         }
         set x [expr {max($x, $origin + (($sx1 - $origin + $site - 1) / $site) * $site)}]
         if {$x >= $hi} {
@@ -191,6 +205,22 @@ proc fill_strips {boxes} {
     }
   }
   return $placed
+}
+
+proc strip_intruders {before boxes} {
+  set intruders {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [dict get $before $name] bx by
+    if {[inside_any $x $y $boxes] && ![inside_any $bx $by $boxes]} {
+      lappend intruders $inst
+    }
+  }
+  return $intruders
 }
 
 proc fenced_placement {args} {
@@ -207,18 +237,7 @@ proc fenced_placement {args} {
     }
   }
   detailed_placement {*}$args
-  set intruders {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lassign [dict get $before $name] bx by
-    if {[inside_any $x $y $boxes] && ![inside_any $bx $by $boxes]} {
-      lappend intruders $inst
-    }
-  }
+  set intruders [strip_intruders $before $boxes]
   puts "strip rows: [llength $intruders] cells moved into them"
   if {![llength $intruders]} {
     return
@@ -227,16 +246,25 @@ proc fenced_placement {args} {
     $inst setLocation {*}[dict get $before [$inst getName]]
   }
   set fills [fill_strips $boxes]
+  # the cells may go further along the rows than the caller allows, since a lane channel can be
+  # full within reach, but not much further across them, which would cross the macros again
   set failed [catch {detailed_placement {*}$args} message]
+  if {$failed} {
+    puts "strip rows: $message, again with a wider reach"
+    set failed [catch {detailed_placement -max_displacement {2000 40}} message]
+  }
   foreach inst [$block getInsts] {
     if {[string match STRIPFILL_* [$inst getName]]} {
       odb::dbInst_destroy $inst
     }
   }
-  puts "strip rows: $fills fill cells held them while [llength $intruders] cells were legalised outside"
   if {$failed} {
-    error $message
+    # no room outside the rows: the legalisation without them stands, and says so
+    puts "strip rows: $message with the rows held, legalised again without them"
+    detailed_placement {*}$args
   }
+  puts "strip rows: $fills cells held them while [llength $intruders] cells were legalised,\
+    [llength [strip_intruders $before $boxes]] of them still inside"
 }
 
 # Legalisation after a repair. Padded by a site on each side, as the detailed router likes, the

@@ -229,3 +229,66 @@ the tree stage's new legalisation) placed at 0.88 of the free area but read
 and overflowed 109,790 times in global routing with 10.35 m of wire, so the
 halo between 12 and 20 um does not help. Sharing the test-data registers has
 not been run.
+
+Where the overflow was
+----------------------
+
+The congestion report of route-z (the first 20,000 of its boxes, read by a
+throw-away script) puts nearly all of the overflow in global-routing cells of
+no capacity, not in crowded free ones:
+
+==========================================  ==========  ===========
+boxes                                        count       overflow
+==========================================  ==========  ===========
+core, capacity 0 (over macros and halos)     6,695       13,255
+core, capacity above 0                       883         1,762
+pad ring, capacity 0                         12,223      14,456
+pad ring, capacity above 0                   199         458
+==========================================  ==========  ===========
+
+Over the macros the overflow is vertical (Metal2 and Metal4 are blocked
+there), and the nets that cross are two-pin nets between the lane channels
+and the rows behind the band macros: hold cells at y = 378 um driving
+``bist_din_q`` and ``macro_din_q`` registers at the pin edge of lane 1's odd
+bank (y = 586 to 612 um), the serializer's ``rest`` registers, and lane
+logic. The pad-ring boxes are the same kind of nets later in the run: the
+router's history cost grew over the macros, and the extra iterations pushed
+nets round through the pad ring, where nothing may be routed.
+
+The rows between a band macro and the core's north or south edge are meant
+for the probe and reset synchronizers at the pads. After placement they held
+only those and a few buffers (80 cells); after the tree stage of route-z they
+held 527 cells (139 hold cells, 137 lane cells, 34 rebuffer cells and the
+tree's edge branches). The legalisation after the tree (in ``cts.tcl``, once
+the tree's buffers went in) and after the repair found no room in the lane
+channels and moved cells into the nearest free rows, across the macros.
+
+Lower global-route adjustments on route-z's database did not help, since the
+overflow is where there is no capacity at all:
+
+=====================================  ==========  ==============
+adjustments (Metal2 / 3 / 4 / 5)        overflow    wire
+=====================================  ==========  ==============
+0.65 / 0.5 / 0.15 / 0.15 (route-z)      34,213      6.74 m
+0.3 / 0.3 / 0.15 / 0.15 (route-ab)      29,869      6.82 m
+0.45 / 0.35 / 0.1 / 0.1 (route-ac)      30,758      6.77 m
+=====================================  ==========  ==============
+
+Each legalisation from the tree stage on now keeps those rows for the cells
+that stood there before it (``fenced_placement`` in ``flow/legalise.tcl``):
+cells that it moves into them from outside go back, the rows' free sites get
+temporary fixed fill cells, and the placer runs again. A fence region for the
+same rows crashed the detailed placer on its second call in one session
+(signal 11 in ``checkPadding``), so the fill stands in for it.
+
+Rebuffer chains
+---------------
+
+Route-z's worst path after the tree ran through 22 ``rebuffer`` cells
+(``buf_1``) in series between an ``xnor2_1`` and the ``xor2_1`` before
+``window[1]_reg``, 3.8 ns of the path's 8.9 ns. Setup repair now removes
+chains of four or more such cells and repairs again without buffering. On
+route-z's database (run route-ad) one chain of 23 cells went, and setup after
+the tree's repair read -1.781 ns against -2.667 ns. The worst path is then
+lane 1's window sum itself: ``row_odd_select_reg`` through 20 gates to
+``window[19]_reg``, launched 0.37 ns later in the tree than it is captured.
