@@ -16,7 +16,9 @@ proc add_diode {net x y} {
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  dict set ::diode_targets [$diode getName] [list $x $y]
 }
+set ::diode_targets [dict create]
 
 # A net shorter than ROUTE_DIODE_MIN_WIRE (half perimeter, um) gets none: each SRAM input is
 # driven by a register and its hold cells at the pin edge, and each read by a register there,
@@ -36,6 +38,8 @@ proc net_span {net} {
   return [expr {($x1 - $x0 + $y1 - $y0) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+source flow/legalise.tcl
+set before_diodes [placement_snapshot]
 set ::sram_diodes 0
 set short_nets 0
 foreach macro [[ord::get_db_block] getInsts] {
@@ -70,10 +74,33 @@ global_connect
 # The SRAM pin diodes go in unpadded. Padded like the logic, they found no room in the full lane
 # channels, and the legaliser threw them and their neighbours across the macro rows into the
 # empty edge rows, whose nets then overflowed the macros' blocked layers.
+# Legalised around the other cells, which keep their places: on route-z's database a free
+# legalisation after them moved 628 cells out of the full lane channels. Where a diode finds
+# no free site within reach, every cell may move.
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $::env(ROUTE_DIODE) -left 0 -right 0
-source flow/legalise.tcl
-fenced_placement
+if {[catch {legalise_changed $before_diodes} message]} {
+  puts "SRAM pin diodes: $message with the other cells locked, legalised with every cell free"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  fenced_placement
+}
+# A diode that found its site further from its pin than ROUTE_DIODE_MIN_WIRE guards nothing
+# there and only adds wire: it goes again, and the count is printed.
+set far 0
+set reach [expr {$::env(ROUTE_DIODE_MIN_WIRE) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+dict for {name target} $::diode_targets {
+  set diode [[ord::get_db_block] findInst $name]
+  lassign [$diode getLocation] x y
+  if {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]) > $reach} {
+    odb::dbInst_destroy $diode
+    incr far
+  }
+}
+puts "SRAM pin diodes: $far found no site within $::env(ROUTE_DIODE_MIN_WIRE) um of their pin and were taken out"
 check_placement -verbose
 
 # The board nets join each chip pin, its bond pad and its pad cell by abutment, inside the
