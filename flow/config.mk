@@ -55,7 +55,10 @@ FLOORPLAN_SEAL        := 70
 FLOORPLAN_BONDPAD     := 70
 FLOORPLAN_PAD_DEPTH   := 180
 FLOORPLAN_RING_SPACE  := 20
-FLOORPLAN_EDGE_ROWS   := 50
+# rows between the band macros and the north and south core edges (and the west column beside
+# the odd banks and FIFO macros) for the pad cells: 50 um held about 40 cells on each side and
+# left the lane channels full (run route-ae), 20 um gives each lane channel 30 um more
+FLOORPLAN_EDGE_ROWS   := 20
 # narrowest core: west rows, a 256x48 and a FIFO macro side by side, three halos
 FLOORPLAN_SITE        := CoreSite
 FLOORPLAN_IO_FILLERS  := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 \
@@ -77,7 +80,7 @@ FLOORPLAN_PADS_EAST  := out_data[7] out_data[6] out_data[5] out_data[4] IOVSS VS
 # A halo of 20 um left the placer 8% of the core short once the SRAM wrapper registers came
 # (a target density of 0.92, and the tree's buffers found no room, run route-v)
 MACRO_HALO         := 12
-MACRO_LANE_CHANNEL := 170
+MACRO_LANE_CHANNEL := 200
 MACRO_LANE_PATTERN := lane\D*(\d)
 MACRO_EVEN_PATTERN := even
 # registers at the SRAM pins (flow/macro_registers.py): masters, the rows they may take from

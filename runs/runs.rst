@@ -335,3 +335,30 @@ floorplan without synthesis buffers.
      -
      - 634,614
      - Closure of the routed chip
+   * - route-ab
+     - route-z's database after the tree, global route only, adjustments 0.3 / 0.3 / 0.15 / 0.15
+     -
+     -
+     -
+     - 29,869
+     -
+     - 634,614
+     - Closure of the routed chip
+   * - route-ac
+     - as route-ab with adjustments 0.45 / 0.35 / 0.1 / 0.1
+     -
+     -
+     -
+     - 30,758
+     -
+     - 634,614
+     - Closure of the routed chip
+   * - route-ad
+     - route-z's database after the split leaves, tree repair rerun with rebuffer chains removed
+     - after the tree -1.781 (flow session; -2.667 on route-z)
+     - -63.10
+     - 0 after the repair (353 hold cells)
+     -
+     -
+     - 634,614
+     - Closure of the routed chip
