@@ -160,7 +160,7 @@ CHECK_DETOUR_UM    := 50
 # Signal nets that go round a macro row's end, beyond the band gaps that the plan routes
 # through: 104 on run route-w after three placement attempts (register anchors at the SRAM
 # pins, region groups for the global placer, cells moved across by script), 218 on route-n.
-# 134 on run route-ae, whose 20 um edge rows move the band macros 30 um outwards and whose
+# 134 on run route-af, whose 20 um edge rows move the band macros 30 um outwards and whose
 # global routing had no overflow; route-w, at 104, overflowed 38,324 times, since its lane
 # channels were too full to legalise the tree's repair without moving cells across the macros
 CHECK_CROSSING_NETS := 140
