@@ -292,3 +292,43 @@ route-z's database (run route-ad) one chain of 23 cells went, and setup after
 the tree's repair read -1.781 ns against -2.667 ns. The worst path is then
 lane 1's window sum itself: ``row_odd_select_reg`` through 20 gates to
 ``window[19]_reg``, launched 0.37 ns later in the tree than it is captured.
+
+Rows held, and the edge rows narrowed
+-------------------------------------
+
+Run route-ae built the chip from the checkout of commit f3c867a with those
+changes and the 50 um edge rows: the held rows kept 212 cells out after the
+tree's own legalisation, but after the repair the lane channels had no free
+site within reach for 117 cells, even with a wider reach along the rows, and
+the legalisation without the rows stood (44 cells left in them, 61 after the
+shift-mode repair). Of the 1,816 SRAM pin diodes, legalised with every
+other cell locked, 404 first landed in the rows and 1,699 found no site
+within 50 um of their pins and were taken out. Setup after the tree's repair read -2.233 ns, and
+global routing overflowed 21,511 times with 6.44 m of wire. The run was
+stopped there.
+
+The rows behind the band macros held about 40 pad cells a side in 50 um, and
+the lane channels were full. Run route-af moved the band macros to 20 um from
+the north and south core edges (``FLOORPLAN_EDGE_ROWS``) and gave each lane
+channel the 30 um (``MACRO_LANE_CHANNEL`` 200 um); the odd banks and the FIFO
+macros stand where they stood, and the west column beside them narrows from
+50 to 20 um. With the same RTL and flow:
+
+==========================================  ==============  ==============
+route-ae / route-af                          50 um rows      20 um rows
+==========================================  ==============  ==============
+cells moved into the rows, tree stage        212             1
+cells moved in after the tree's repair       117 (44 stay)   20 (0 stay)
+locked legalisation after the repair         failed          passed
+setup after the tree, before the repair      -6.601 ns       -0.845 ns
+setup after the tree's repair                -2.233 ns       -0.377 ns
+SRAM pin diodes kept                         117 of 1,816    702 of 1,337
+global-route overflow                        21,511          0
+global-route wire                            6.44 m          4.39 m
+==========================================  ==============  ==============
+
+route-af's floorplan check counts 134 nets round a macro row's end (the
+band macros stand 30 um further out), against 104 on route-w; its limit is
+now 140. Its placement, each logic group in its own colour, is
+``route-af-groups.png``. With no overflow the global router wrote no
+congestion report, so no congestion map was drawn for it.
