@@ -26,12 +26,13 @@ proc legalise_changed {snapshot} {
 }
 
 # Decap takes every free stretch that one fits, fill cells the rest. Given together, the filler
-# placer took fill_8 for some stretches over 20 um (17 on run route-n). The decap pass carries
-# the narrowest fill cell for what is left over: with decap alone the placer stopped on a free
-# row of 2,908 sites (DPL-0002, run route-af), which it filled greedily up to 3 sites short.
+# placer took fill_8 for some stretches over 20 um (17 on run route-n). With decap alone it
+# stopped on a free row of 2,908 sites (DPL-0002, run route-af), which decap of 7 and 4 sites
+# filled greedily up to 3 sites short; and a second pass of fill cells after a first that held
+# fill_1 overlapped the first pass's cells. One pass of decap and the narrowest fill cell fills
+# every gap, decap first.
 proc place_fillers {} {
   filler_placement -prefix DECAP_ [concat $::env(ROUTE_DECAP_CELLS) [lindex $::env(ROUTE_FILL_CELLS) end]]
-  filler_placement -prefix FILL_ $::env(ROUTE_FILL_CELLS)
   global_connect
 }
 
