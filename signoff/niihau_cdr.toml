@@ -128,7 +128,7 @@ reason = "chip reset and the ring's soft resets, asserted asynchronously and rel
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_fifo_*.u_bist.*", "u_core.u_fifo_*.bist_*_q*", "u_core.u_fifo_*.b_dout_q*"]
+from = ["u_core.u_fifo_*.bist_*_q*", "u_core.u_fifo_*.b_dout_q*"]
 to = ["u_core.u_fifo_*.u_macro.B_BIST_*", "u_core.u_fifo_*.u_bist.test_fail*"]
 modes = ["func", "shift"]
 reason = "FIFO port B runs on out_clk outside the memory test, while its collar on core_clk idles with its test pins still and its read check masked"
@@ -136,7 +136,7 @@ reason = "FIFO port B runs on out_clk outside the memory test, while its collar 
 [[crossing]]
 scheme = "static"
 from = ["u_core.u_fifo_rd.*", "u_core.u_fifo_*.b_dout_q*", "u_core.u_fifo_reset.out_*", "u_core.u_reset_sync_out.*"]
-to = ["u_core.u_fifo_*.u_macro.B_*", "u_core.u_fifo_*.macro_b_*_q*", "u_core.u_fifo_*.b_dout_q*", "u_core.u_serializer.next_record*"]
+to = ["u_core.u_fifo_*.macro_b_*_q*", "u_core.u_fifo_*.b_dout_q*", "u_core.u_serializer.next_record*"]
 modes = ["memtest"]
 reason = "FIFO port B runs on core_clk during the memory test, while the read logic and serializer on out_clk are stopped behind the serial gate and the output reset is released"
 
