@@ -332,3 +332,36 @@ band macros stand 30 um further out), against 104 on route-w; its limit is
 now 140. Its placement, each logic group in its own colour, is
 ``route-af-groups.png``. With no overflow the global router wrote no
 congestion report, so no congestion map was drawn for it.
+
+Route-af to the end
+-------------------
+
+Route-af went on from its global routing through the repair there, antenna
+repair, decap and fill, detailed routing, the final views and the GDS, all
+from ``make signoff`` in a clean clone of the repository, fast-forwarded
+between stages to commit 526e243 (the last two fixes were the decap pass and
+the filler overlaps; the stage records match that commit's files).
+
+=====================================  ==============================
+step                                    route-af
+=====================================  ==============================
+global route, before its repair         -1.779 ns, 13 endpoints
+driver buffers and setup repair         -0.549 ns, 5 endpoints (``out_ready`` to the serializer; core_clk -0.126 ns)
+hold at global route                    -0.084 ns slow, -0.256 ns fast
+antenna repair                          114 diodes, 0 nets left
+detailed routing                        0 violations after 5 iterations (33 min); antenna round 1: 9 nets, repaired, 0 violations; round 2: 0 nets
+final, flow's one-corner sessions       func setup -0.893 ns slow, hold -0.274 ns fast; memtest setup -1.492 ns slow; shift hold -0.806 ns slow
+=====================================  ==============================
+
+Sign-off read the same figures as the flow's sessions to the picosecond
+(func setup -0.89264 ns, fast hold -0.27359 ns, memtest setup -1.4921 ns),
+so the flow and sign-off now agree on the routed chip.
+
+The worst core path (``route-af-worst-setup.txt``) runs from the framer's
+``take_pin`` register through ``buf_1`` buffers that the placement's
+electrical repair inserted, one of them driving 361 fF with 2.27 ns of
+slew: under the slew limit, so the driver buffers at global route left it,
+and setup repair there did not reach it. The worst hold path
+(``route-af-worst-hold.txt``) is a scan path into an SRAM read register at a
+macro edge, whose clock branch arrives late; the routed database had no hold
+repair, since the ECO round is off.

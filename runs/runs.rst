@@ -362,3 +362,12 @@ floorplan without synthesis buffers.
      -
      - 634,614
      - Closure of the routed chip
+   * - route-ae
+     - ``make signoff`` in a clean clone of f3c867a (held rows, SRAM pin diodes legalised around locked cells, 50 um edge rows); stopped after global routing
+     - after the tree -2.233 (flow session)
+     - -113.98 after the tree
+     - 0 after the repair
+     - 21,511
+     -
+     - 634,614
+     - Closure of the routed chip
