@@ -12,10 +12,11 @@ the memory test, and several parts can share one ring on a board.
 
 The place and cell of every pad are given in the pad list, and what is seen
 at the ports and in the ring registers in the interface specification. The
-measured figures below come from run route-n, the routed chip that the
-sign-off command judged (runs record "Routing the chip"), and each names the
-check that read it. Figures marked as from the specification are targets and
-were not measured. The chip is not signed off (see `Known limits`_).
+measured figures below come from run route-af, the newest routed chip, which
+the sign-off command judged (runs record "Closure of the routed chip", section
+"Rows held, and the edge rows narrowed"), and each names the check that read
+it. Figures marked as from the specification are targets and were not
+measured. The chip is not signed off (see `Known limits`_).
 
 Supplies
 ========
@@ -54,14 +55,16 @@ timed at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and
 Every pad cell connects to all four supplies through the pad ring's buses,
 so the signal pads on the west and south sides take their I/O supply along
 the ring from the north and east pads. Each supply pad has an I/O filler on
-both sides. The grid's TopMetal1 and TopMetal2 straps end on a core ring,
-which is joined directly to the east and west core supply pads. The north and
-south core supply pads reach it only through the pad ring's bus.
+both sides. The grid's TopMetal1 and TopMetal2 straps end on a core ring. On
+the east and west sides the ring joins the pad ring's supply bus beside each
+core supply pad, and the north and south core supply pads are joined to it
+by stubs of their own.
 
-Static IR drop at the peak workload is 0.54% (6.5 mV) on ``VDD`` and 0.48%
-(5.8 mV) on ``VSS``, against the specification's 1.6% (2% at 1.25 times
+Static IR drop at the peak workload is 0.51% (6.2 mV) on ``VDD`` and 0.36%
+(4.4 mV) on ``VSS``, against the specification's 1.6% (2% at 1.25 times
 peak). The analysis feeds the core ring at the stubs beside the east and west
-supply pads (run route-n, sign-off IR check).
+supply pads and at the stubs of the north and south pads, six points on
+``VDD`` and seven on ``VSS`` (run route-af, sign-off IR check).
 
 Clocks
 ======
@@ -160,10 +163,10 @@ tables still cover it (interface specification, section "Ports").
      - tied low in ``func`` and ``memtest``
      -
 
-The sign-off timing of run route-n read these margins at the ports, the same
+The sign-off timing of run route-af read these margins at the ports, the same
 in ``func`` and ``memtest``:
 
-.. list-table:: Port slack on run route-n
+.. list-table:: Port slack on run route-af
    :header-rows: 1
    :widths: 34 33 33
 
@@ -171,24 +174,24 @@ in ``func`` and ``memtest``:
      - Setup, slow corner
      - Hold, fast corner
    * - ``out_data``, ``out_valid`` against ``out_fwd``
-     - +0.570 ns (``out_data[0]``)
-     - +1.024 ns (``out_valid``)
+     - -0.564 ns (``out_data[6]``), below 0 at 8 of the 9 ports
+     - +1.266 ns (``out_valid``)
    * - ``out_ready`` into the serializer
-     - -0.472 ns (``out_data[5]`` register)
-     - +0.640 ns
+     - -0.473 ns (``rest[41]`` register)
+     - +0.398 ns
    * - ``ring_in``, ``ring_load`` into the ring
-     - +24.33 ns
-     - +0.222 ns
+     - +24.02 ns
+     - +0.196 ns
    * - ``ring_out``
-     - +19.13 ns (``ring_out`` at its pin 7.37 ns after ``ring_clk``)
-     - +2.003 ns
+     - +18.65 ns (``ring_out`` at its pin 7.85 ns after ``ring_clk``)
+     - +2.111 ns
 
 In a chain of parts, ``ring_out`` of one part drives ``ring_in`` of the next.
-Its 7.37 ns at the slow corner, plus the trace and any lead of the next
+Its 7.85 ns at the slow corner, plus the trace and any lead of the next
 part's ``ring_clk``, must stay within that part's 20 ns input budget. At the
-fast corner ``ring_out`` changes no sooner than 2.0 ns after ``ring_clk`` at
+fast corner ``ring_out`` changes no sooner than 2.1 ns after ``ring_clk`` at
 its pin, so ``ring_clk`` must not reach the next part later than this part by
-more than 2.0 ns plus the ``ring_out`` trace delay.
+more than 2.1 ns plus the ``ring_out`` trace delay.
 
 Resets
 ======
@@ -238,7 +241,11 @@ until the core clock runs again. While a domain is in reset its ports accept
 nothing and ``out_valid`` stays low. A core reset alone lets the output side
 deliver the records it has already taken from the FIFO, at most three, and
 discards the rest. The full behaviour at the ports is given in the interface
-specification, section "Reset behaviour".
+specification, section "Reset behaviour". In a four-state simulation of the
+final netlist of run route-af, ``ring_out``, ``out_valid`` and ``out_data``
+held 0 during a 200 ns reset, and from 400 ns to 5.4 us none of them nor
+``out_fwd`` was unknown and ``out_valid`` stayed low (gate-level four-state
+check).
 
 Register ring
 =============
@@ -336,11 +343,12 @@ follow each other without a gap when they are ready. The record fields and
 the handshake rules are given in the interface specification, section
 "Output port".
 
-On run route-n the receiver gets at least 4.5 + 0.570 ns of setup and 1.024 ns
-of hold at the chip's pins, before any skew between ``out_fwd`` and the data
-lines on the board. ``out_ready`` misses its 5.0 ns budget by 0.472 ns at the
-slow corner on that chip, so it must reach the pin within 4.5 ns of the
-``out_fwd`` edge until this is repaired.
+On run route-af the data lines miss their 4.5 ns output delay by up to
+0.564 ns at the slow corner, so the receiver gets at least 3.93 ns of setup
+and 1.266 ns of hold at the chip's pins, before any skew between ``out_fwd``
+and the data lines on the board. ``out_ready`` misses its 5.0 ns budget by
+0.473 ns at the slow corner on that chip, so it must reach the pin within
+4.5 ns of the ``out_fwd`` edge until this is repaired.
 
 The port carries 12.5 million records per second against 11.46 million at
 full probe rate. With ``out_ready`` low, the 256-record FIFO fills in 3,072
@@ -397,10 +405,10 @@ waits. Otherwise it is refused and ``test_refused`` (status bit 68) is set.
      - F1
      - FIFO lower half, two-port 256x32
 
-The test through the ring passed on the final netlist of run route-n, and with
-one macro output bit held at 0 it set that macro's fail bit alone (run
-route-n, gate-level memory-test check). That simulation uses the kit's
-behavioural SRAM models without delays.
+The test through the ring passed on the final netlist of run route-af, and
+with one macro output bit held at 0 (``B_DOUT[5]`` of F1) it set that macro's
+fail bit alone (run route-af, gate-level memory-test check). That simulation
+uses the kit's behavioural SRAM models without delays.
 
 Scan test
 =========
@@ -408,9 +416,9 @@ Scan test
 Scan has eight chains. Each chain is clocked by one clock only, so no chain
 crosses a clock domain. Chain i enters at ``probe[i]`` and leaves at
 ``out_data[i]`` through a ``test_mode`` multiplexer ahead of the pad. The
-chain lengths come from the scan stitch of run route-n.
+chain lengths come from the scan stitch of run route-af.
 
-.. list-table:: Scan chains on run route-n
+.. list-table:: Scan chains on run route-af
    :header-rows: 1
    :widths: 12 18 20 22 28
 
@@ -423,17 +431,17 @@ chain lengths come from the scan stitch of run route-n.
      - ``core_clk``
      - ``probe[0]`` to ``probe[4]``
      - ``out_data[0]`` to ``out_data[4]``
-     - 1,093 each
+     - 1,273 each
    * - 5
      - ``core_clk``
      - ``probe[5]``
      - ``out_data[5]``
-     - 1,088
+     - 1,271
    * - 6
      - ``out_clk``
      - ``probe[6]``
      - ``out_data[6]``
-     - 244
+     - 266
    * - 7
      - ``ring_clk``
      - ``probe[7]``
@@ -443,7 +451,7 @@ chain lengths come from the scan stitch of run route-n.
      -
      -
      -
-     - 6,987
+     - 8,092
 
 In shift, ``test_mode`` and ``scan_en`` are held at 1 and ``rst_n`` at 1.
 ``test_mode`` bypasses the reset synchronizers, enables the root clock gates
@@ -451,10 +459,10 @@ and keeps the FIFO port B clock on ``out_clk``. ``core_clk``, ``out_clk`` and
 ``ring_clk`` all run at 50 ns (20 MHz), and the constraints give them the
 same waveform, rising together. Scan inputs have an input delay of 20 ns and
 scan outputs an output delay of 22 ns, both with a minimum of 0, against the
-clock of their chain. Loading the longest chain takes 1,093 shift cycles.
+clock of their chain. Loading the longest chain takes 1,273 shift cycles.
 
 The shift simulation through all eight chains passed on the final database of
-run route-n (gate-level scan-shift check). The constraints define shift only,
+run route-af (gate-level scan-shift check). The constraints define shift only,
 so a capture cycle with ``scan_en`` low and ``test_mode`` high is not timed by
 any mode.
 
@@ -462,13 +470,13 @@ Power
 =====
 
 The project's idle-power check takes the activity of the testbench's
-sustained workload, simulated on the final netlist of run route-n, and sums
+sustained workload, simulated on the final netlist of run route-af, and sums
 the power at the typical corner (1.2 V, 25 C) with parasitics extracted from
 the routed layout. The peak window has every pin toggling random data at full
 rate with the output streaming. The disarmed window follows the disarm, with
 all three clocks and the probes still running.
 
-.. list-table:: Power on run route-n (mW, typical corner)
+.. list-table:: Power on run route-af (mW, typical corner)
    :header-rows: 1
    :widths: 22 20 18 18 22
 
@@ -478,83 +486,123 @@ all three clocks and the probes still running.
      - Pads
      - Total
    * - peak (30.32 to 50.32 us)
-     - 67.060
+     - 82.688
      - 31.256
-     - 31.894
-     - 130.209
-   * - disarmed (128.91 to 148.91 us)
-     - 3.463
+     - 31.892
+     - 145.835
+   * - disarmed (128.92 to 148.92 us)
+     - 3.855
      - 0.001
      - 11.155
-     - 14.619
+     - 15.011
 
-Disarmed standard-cell power is 5.2% of peak, within the specification's 15%.
-The sign-off command's power check reads 93.3 mW for the workload on the same
-chip (run route-n). The two totals come from different tools and have not
+Disarmed standard-cell power is 4.7% of peak, within the specification's 15%.
+The sign-off command's power check reads 110.4 mW for the workload on the same
+chip (run route-af). The two totals come from different tools and have not
 been reconciled.
 
 Known limits
 ============
 
-The chip is not signed off. The sign-off of run route-n ended with::
+The chip is not signed off. The sign-off of run route-af ended with::
 
-   SIGNOFF OPEN niihau_cdr (not signed off): 21 passed; open: mutants, routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL niihau_cdr (not signed off): 20 passed; failed: crossings, routing, antenna, drc, lvs, record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
-Every open check stands in the sign-off's list of open items with its figure.
-The GDS of route-n holds metal shorts and an LVS short, so it is not fit for
-tape-out. The limits that matter for integration are:
+``make signoff`` on route-af ended with ``signoff: 3 passed, 2 failed``. The
+sign-off command and the project's own checks failed, and the floorplan
+check, the gate-level checks and the hand-off views passed.
 
-.. list-table:: Open items on run route-n
+The routing, antenna, DRC and LVS checks found no fault on route-af's layout.
+The router's check shows no violation, open or short, no net breaks an
+antenna rule, the DRC deck counts no marker outside the kit's own cells
+(metal density included), and LVS compares clean. These four checks fail
+only because the sign-off's list of open items still holds route-n's rows for
+them, and a row that no miss matches fails. The slack, clocks and electrical
+checks are open because that list still covers them with route-n's figures.
+The record check fails because six figures recorded from route-n differ from
+route-af's beyond their tolerance. The misses of route-af, each with its
+figure, are:
+
+.. list-table:: Misses of run route-af
    :header-rows: 1
    :widths: 24 76
 
-   * - Item
+   * - Class
      - Figure
    * - setup
-     - -6.137 ns at the slow corner in ``func`` and ``memtest`` (340 endpoints,
-       ``armed_reg`` to the SRAMs' ``A_MEN`` over a detoured wire), -0.359 ns
-       at typical in ``func`` and -1.408 ns in ``memtest``, -2.751 ns in
-       ``shift``, so the core clock does not reach 137.5 MHz at the slow
-       corner
-   * - hold and recovery
-     - hold -0.874 ns at slow and -0.812 ns at fast, mostly BIST scan inputs
-       fed across clock branches, recovery -0.780 ns (46 endpoints)
+     - -0.893 ns at the slow corner in ``func`` (12 endpoints, among them
+       ``take_pin`` to ``fetch_buffer`` in the framer, the lanes' window and
+       closed-histogram registers and four ``out_ready`` paths), so the core
+       clock does not reach 137.5 MHz at the slow corner. ``func`` meets
+       setup at typical and fast. In ``memtest`` -1.492 ns at slow, -0.973 ns
+       at typical and -0.643 ns at fast (27, 14 and 12 endpoints), mostly
+       scan-data paths between the serializer and the FIFO macros' port B
+       read registers, which ``memtest`` clocks from ``core_clk``. ``shift``
+       meets setup at every corner.
+   * - output setup
+     - -0.564 ns at the slow corner against the 4.5 ns output delay of
+       ``out_data`` (``out_data[6]``, 8 of the 9 data and valid outputs), in
+       ``func`` and ``memtest``
    * - ``out_ready``
-     - setup -0.472 ns at the slow corner against its 5.0 ns budget
+     - setup -0.473 ns at the slow corner against its 5.0 ns budget (4 of 69
+       serializer registers)
+   * - hold
+     - -0.248 ns at slow, -0.276 ns at typical and -0.274 ns at fast in
+       ``func`` (24, 53 and 94 endpoints), the same in ``memtest`` (40, 53 and
+       93 endpoints): scan-data inputs fed from the elastic buffers into the
+       lanes, the registers at the SRAM data and BIST data pins (state banks,
+       and in ``memtest`` the FIFO macros), and the probe synchronizers into
+       capture
    * - scan inputs in ``shift``
-     - hold -0.226 ns at the fast corner from ``probe[0]`` and -0.084 ns from
-       ``probe[5]``, so the tester must hold the scan inputs for at least
-       0.23 ns after the clock edge at the pins until this is repaired
+     - hold -0.806 ns at slow, -0.735 ns at typical and -0.680 ns at fast
+       from ``probe[6]``, so the tester must hold that scan input for at
+       least 0.81 ns after the clock edge at the pins until this is repaired.
+       The other seven scan inputs meet hold. ``shift`` also keeps the
+       internal hold misses above (25, 54 and 95 endpoints).
+   * - recovery
+     - -0.004 ns at slow in ``memtest`` (4 endpoints, the output domain's
+       reset synchronizer to FIFO port B read registers)
    * - slew and capacitance
-     - 786 pins over the slew limit at slow (worst 8.91 ns against 2.51 ns),
-       115 over capacitance
+     - 184 pins over the slew limit at slow (worst 3.97 ns against
+       2.507 ns), 68 pins over capacitance at slow, 59 at typical and 48 at
+       fast (worst 547.3 fF against 300 fF)
    * - clocks
-     - clock-pin slew up to 1,269 ps against 150 ps at typical (194 pins),
-       ``out_clk`` port skew 0.501 ns against 0.5 ns in ``memtest``
-   * - routing and LVS
-     - 12 Metal4 shorts to ``VSS`` over lane 1's odd bank (14 checker markers)
-       and one LVS short of ``VSS`` with two signals at the same place
-   * - antennas
-     - 11 nets over the ratio of 200 (worst 381.6 on Metal3)
-   * - metal density
-     - global Metal2 below 35%, and Metal2 to Metal5 below 25% in some 800 um
-       windows over the core
-   * - chip ports
-     - the 52 signal ports sit on the bond pads' TopMetal2, above the Metal5
-       top layer of the locked limits (the flow at HEAD puts them on the pad
-       cells' Metal5 pad pin, not yet in a routed chip)
-   * - core supply
-     - the north and south core supply pads reach the core ring only through
-       the pad ring's bus (joined directly at HEAD, not yet in a routed chip)
-   * - decap
-     - 17 row stretches over 20 um hold fill cells only
+     - ``out_clk`` port skew 0.718 ns in ``func`` and 0.774 ns in ``memtest``
+       against 0.5 ns at slow (13 of 69 port registers), 0.579 and 0.596 ns
+       at typical; clock-pin slew 284 ps against 150 ps at typical (4 of
+       8,367 pins, worst at a serializer register)
+   * - insertion delay
+     - 4.300 ns from the ``out_clk`` pad at slow against 3.5 ns (171 of 281
+       sinks in ``func`` and ``shift``, 85 of 195 in ``memtest``), and
+       3.621 ns for ``core_clk`` at 4 of 7,826 sinks, the latest a spare
+       flop. The fast corner passes (project's insertion-delay check).
+   * - spare cells
+     - 2.41% of the cell area in 134 groups on an 86.9 um grid, but four grid
+       points at x = 749 um have no spare group within one step (project's
+       layout-targets check)
+   * - crossings
+     - two listed crossings, the FIFO macros' BIST logic and their port B
+       pins, match no crossing that the check found
+   * - record
+     - figures recorded from route-n: cell area 934,100 against
+       820,327 um², workload power 110.4 against 93.3 mW, setup slack -1.492
+       against -6.137 ns, 44,649 against 43,109 synthesized cells, 68,745
+       against 59,895 timed endpoints and 1,902 against 1,852 excepted
+       endpoints
+   * - open items
+     - the rows of route-n for routing, antennas, DRC and LVS match no miss
+       of route-af
 
-The sign-off's DRC run leaves out the extra rules of the kit's deck. The phase
-pickers hold the specified 500 ppm and recover every bit up to about
-1,000 ppm in the reference model, but beyond about 1,100 ppm some pins slip.
+On route-af decap fills every row stretch longer than 20 um, no net runs
+above Metal5, the chip's ports included, and the north and south core supply
+pads are joined to the core ring directly. The sign-off's DRC run leaves out
+the extra rules of the kit's deck. The phase pickers hold the specified
+500 ppm and recover every bit up to about 1,000 ppm in the reference model,
+but beyond about 1,100 ppm some pins slip.
 Since route-n the RTL drives every SRAM input from a register in its wrapper
-(specification, section "SRAM wrappers"), and no chip of that RTL has been
-routed yet. Its testbench covers a disarm during the 256-cycle clear pass,
-the ``test_mode`` inputs of the scan-out multiplexer and the reset bypass, a
-core reset releasing up to three fetched records, and an overflow directed at
-each cycle between the framer's choice and take; 27 of 30 mutants are caught.
+(specification, section "SRAM wrappers"), and route-af is the first routed
+chip of that RTL. Its testbench covers a disarm during the 256-cycle clear
+pass, the ``test_mode`` inputs of the scan-out multiplexer and the reset
+bypass, a core reset releasing up to three fetched records, and an overflow
+directed at each cycle between the framer's choice and take; 27 of 30
+mutants are caught (run route-af, sign-off mutants check).
