@@ -512,16 +512,19 @@ The chip is not signed off. The sign-off of run route-af ended with::
 sign-off command and the project's own checks failed, and the floorplan
 check, the gate-level checks and the hand-off views passed.
 
-The routing, antenna, DRC and LVS checks found no fault on route-af's layout.
-The router's check shows no violation, open or short, no net breaks an
-antenna rule, the DRC deck counts no marker outside the kit's own cells
-(metal density included), and LVS compares clean. These four checks fail
-only because the sign-off's list of open items still holds route-n's rows for
-them, and a row that no miss matches fails. The slack, clocks and electrical
-checks are open because that list still covers them with route-n's figures.
-The record check fails because six figures recorded from route-n differ from
-route-af's beyond their tolerance. The misses of route-af, each with its
-figure, are:
+The routing, antenna, DRC and LVS checks found no fault on route-af's layout:
+no router violation, open or short, no net over an antenna ratio, no DRC
+marker outside the kit's own cells (metal density included), and a clean LVS
+comparison. They failed in that run only because the list of open items
+still held route-n's rows for them. Crossings failed on two patterns of the
+FIFO entries that no longer match anything, and the record check compared
+route-af with route-n's figures. With the rows and patterns updated, a second
+run on the same database, which also wrote route-af's figures as the record,
+ended with::
+
+   SIGNOFF OPEN niihau_cdr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The misses of route-af, each with its figure, are:
 
 .. list-table:: Misses of run route-af
    :header-rows: 1
@@ -580,18 +583,6 @@ figure, are:
      - 2.41% of the cell area in 134 groups on an 86.9 um grid, but four grid
        points at x = 749 um have no spare group within one step (project's
        layout-targets check)
-   * - crossings
-     - two listed crossings, the FIFO macros' BIST logic and their port B
-       pins, match no crossing that the check found
-   * - record
-     - figures recorded from route-n: cell area 934,100 against
-       820,327 um², workload power 110.4 against 93.3 mW, setup slack -1.492
-       against -6.137 ns, 44,649 against 43,109 synthesized cells, 68,745
-       against 59,895 timed endpoints and 1,902 against 1,852 excepted
-       endpoints
-   * - open items
-     - the rows of route-n for routing, antennas, DRC and LVS match no miss
-       of route-af
 
 On route-af decap fills every row stretch longer than 20 um, no net runs
 above Metal5, the chip's ports included, and the north and south core supply
@@ -599,6 +590,7 @@ pads are joined to the core ring directly. The sign-off's DRC run leaves out
 the extra rules of the kit's deck. The phase pickers hold the specified
 500 ppm and recover every bit up to about 1,000 ppm in the reference model,
 but beyond about 1,100 ppm some pins slip.
+
 Since route-n the RTL drives every SRAM input from a register in its wrapper
 (specification, section "SRAM wrappers"), and route-af is the first routed
 chip of that RTL. Its testbench covers a disarm during the 256-cycle clear

@@ -857,53 +857,58 @@ it:
      - Pins face
    * - E0, lane 0 even bank
      - R0
-     - 340.32, 1632.96
+     - 340.32, 1670.76
      - down, the lane 0 channel
    * - H0, lane 0 epoch store
      - R0
-     - 1164.48, 1580.04
+     - 1148.64, 1617.84
      - down, the lane 0 channel's open east end
    * - O0, lane 0 odd bank
      - MX
-     - 410.40, 1398.60
+     - 372.48, 1406.16
      - up, the lane 0 channel
    * - F0, FIFO upper half
      - R0
-     - 410.40, 1220.94
+     - 372.48, 1243.62
      - down, the middle of the core
    * - F1, FIFO lower half
      - MX
-     - 410.40, 752.22
+     - 372.48, 725.76
      - up, the middle of the core
    * - O1, lane 1 odd bank
      - R0
-     - 410.40, 646.38
+     - 372.48, 638.82
      - down, the lane 1 channel
    * - H1, lane 1 epoch store
      - MX
-     - 1164.48, 412.02
+     - 1148.64, 374.22
      - up, the lane 1 channel's open east end
    * - E1, lane 1 even bank
      - MX
-     - 340.32, 412.02
+     - 340.32, 374.22
      - up, the lane 1 channel
 
 Each lane's even bank and epoch store share the band along the north or south
-edge rows, and the odd bank faces them across a lane channel of 170 um, so one
+edge rows, and the odd bank faces them across a lane channel of 200 um, so one
 region holds the lane's histogram logic and opens to the east. Each FIFO macro
-stands back to back with an odd bank, 24 um away, and the FIFO pair faces
-across the 332 um middle of the core, where the elastic buffers, the framer and
+stands back to back with an odd bank, 23 um away, and the FIFO pair faces
+across the 381 um middle of the core, where the elastic buffers, the framer and
 the FIFO logic sit. The middle opens to the east pads and the serializer.
 
 Placement
 ---------
 
-Rows of standard cells about 50 um deep run along the north, south and west
+Rows of standard cells 20 um deep run along the north, south and west
 core edges and hold the probe synchronizers, the clock root gates and the
 reset synchronizers next to their pads (design review, finding R7). Behind the
 north and south bands only those pad cells stand, under soft placement
 blockages, and their wires reach the core through the 24 um between the even
 bank and the epoch store of each band.
+The rows were 50 um deep until the SRAM wrapper registers came. The lane
+channels then had no room to legalise the clock tree's repair, cells were
+moved across the band macros, and global routing overflowed (runs route-w to
+route-ae). At 20 um, with the channels 30 um taller, the chip routes with no
+overflow (run route-af).
 
 Macros keep a halo of at least 12 um, and channels with pins on both sides are
 at least 100 um wide. Macros are placed in R0 or MX only, so their Metal4

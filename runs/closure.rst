@@ -365,3 +365,32 @@ and setup repair there did not reach it. The worst hold path
 (``route-af-worst-hold.txt``) is a scan path into an SRAM read register at a
 macro edge, whose clock branch arrives late; the routed database had no hold
 repair, since the ECO round is off.
+
+ECO round on route-af's routed database
+---------------------------------------
+
+One timing round of ``flow/eco.tcl`` (``ECO_REPAIR=1``) on a copy of
+route-af's routed database and its extracted parasitics (run route-ag): setup
+repair stopped early (RSZ-0074, as on route-l), hold repair inserted 5
+buffers on top of the resized cells, 343 nets lost their wires and were
+routed again incrementally, and the detailed router ended with no violation
+after 4 iterations. The round took 20 minutes, 15 of them in the router.
+The filler placer overlapped the decap pass's cells when it filled the
+round's gaps (DPL-0033), so the gaps are now filled by the flow's own row
+walk (``fill_gaps`` in ``flow/legalise.tcl``). Extracted and timed one mode
+and corner at a time:
+
+=================================  ==============  ==============
+slow corner unless stated           route-af        route-ag (ECO)
+=================================  ==============  ==============
+func setup                          -0.893 ns       -0.573 ns
+func hold, fast                     -0.274 ns       0.000 ns
+shift hold                          -0.806 ns       -0.799 ns (1 endpoint)
+memtest setup                       -1.492 ns       -1.492 ns
+memtest hold                        -0.248 ns       -0.159 ns (15 endpoints)
+antenna nets after the round        0               5
+=================================  ==============  ==============
+
+The round repairs in the functional mode only, and it has no antenna pass,
+so it stays off in ``make signoff`` until it runs the antenna rounds of the
+routing stage and a repair for the shift and memory-test modes.

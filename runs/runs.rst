@@ -371,3 +371,21 @@ floorplan without synthesis buffers.
      -
      - 634,614
      - Closure of the routed chip
+   * - route-af
+     - ``make signoff`` in a clean clone, commit 526e243: edge rows 20 um, lane channels 200 um; routed, final views, GDS, sign-off and own checks
+     - after the tree -0.377; global route -0.549 after its repair; flow final -0.893 (one corner a session); sign-off -0.893 (func), -1.492 (memtest)
+     - -4.08 after the tree; -4.53 final
+     - sign-off -0.248 slow, -0.274 fast (func), -0.806 (shift)
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 634,614 (72.0% of the core at sign-off)
+     - Closure of the routed chip
+   * - route-ag
+     - route-af's routed database, one ECO round (timing) with the gaps filled by the flow's own row walk
+     - -0.573 (func, one corner a session); -1.492 (memtest)
+     - -3.21
+     - 0 (func), -0.799 (shift, 1 endpoint), -0.159 (memtest)
+     -
+     - 0 (router), 5 antenna nets
+     - 634,614
+     - Closure of the routed chip

@@ -10,52 +10,55 @@ A register ring on its own 20 MHz clock configures the part, reads its status
 and starts a March C- test of the eight SRAM macros. The chip is one flat
 level, `niihau_cdr`, with 64 pads.
 
-<img src="runs/routing/routed.png" width="360" alt="routed chip">
+<img src="runs/closure/route-af-routed.png" width="360" alt="routed chip">
 
-The routed chip of run route-n, with seal ring space, pad ring and the eight
-SRAM macros in their bands (records "Routing the chip" and "Macro bands against
-global-route overflow").
+The routed chip of run route-af, with seal ring space, pad ring and the eight
+SRAM macros in their bands (record "Closure of the routed chip").
 
 ## Status
 
-The chip is **not signed off**. Run route-n (commit 6705ec2) is still the
-only chip that `make signoff` has built and judged, with **SIGNOFF OPEN** and
-every miss in `signoff/pending` (section "Sign-off of run route-n").
+The chip is **not signed off**. Run route-af is the chip: `make signoff`
+built it in a clean clone of the repository from synthesis to the final GDS
+and judged it (commit 526e243 for every stage; the clone was fast-forwarded
+between stages, and each stage's record matches that commit's files). It
+routes with no router violation, and sign-off finds no DRC, LVS, antenna or
+routing error. What stays open is timing (setup up to -1.492 ns in the
+memory-test mode and -0.893 ns in the functional mode, hold up to -0.806 ns in
+shift), 184 pins over the slew limit, and the `out_clk` port skew and a few
+clock pins' slew, each in `signoff/pending` with its figure. The own checks
+miss the 3.5 ns insertion delay (4.300 ns for `out_clk`, 3.621 ns for
+`core_clk` at 4 sinks) and four spare-grid points in the lane channels.
 
-Since then the RTL drives every SRAM input from a register in the macro's
+Since route-n the RTL drives every SRAM input from a register in the macro's
 wrapper and takes every read straight into one (specification, section "SRAM
-wrappers"), because route-n's worst path ran from logic into an SRAM pin over
-a detoured wire. The flow at HEAD times every extracted stage as sign-off
-does, places those registers and the delay cells for the macros' late input
-hold at each macro's pin edge, clocks each SRAM on its own registers' leaf,
-splits clock leaves that reach across a macro row, repairs after the tree in
-all three modes, and routes antennas again after detailed routing. Run route-w
-took the new RTL through global routing: placement met timing, but global
-routing ended with 38,324 overflows and 7.0 m of wire against route-n's 60
-and 4.3 m, so no chip of the new RTL has been routed in detail yet (records
-"Closure of the routed chip" and the runs table). With the 20 um halo back
-(route-x) the placer ran out of room, and without the registers fixed at the
-pins (route-y) global routing overflowed more (63,585).
+wrappers"). The flow times every extracted stage as sign-off does, places
+those registers and the delay cells for the macros' late input hold at each
+macro's pin edge, clocks each SRAM on its own registers' leaf, splits clock
+leaves that reach across a macro row, repairs after the tree in all three
+modes, and routes antennas again after detailed routing. What made the new
+RTL routable was room: with 50 um rows behind the band macros the lane
+channels were too full to legalise the tree's repair, cells went across the
+macros, and global routing overflowed 21,511 to 109,790 times (runs route-w
+to route-ae). Route-af stands the band macros 20 um from the core edges and
+gives the lane channels the 30 um, and routes globally with no overflow
+(record "Closure of the routed chip", and the runs table).
 
-Figures below are route-n's unless a row says otherwise.
+Figures are route-af's (commit 526e243) unless a row says otherwise.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -6.137 ns at slow (340 endpoints in func), -0.359 ns at typical; recovery -0.780 ns (46 endpoints); the flow's extraction with both corners loaded: -5.008 ns, TNS -210.3 ns, 253 endpoints. Worst path: `armed_reg` to the SRAMs' `A_MEN` through an `inv_1` into 1.234 pF of wire that detours round the macro rows | route-n | 6705ec2 |
-| the same, current RTL and flow at HEAD | placement met (0.000 ns); after the tree -3.757 ns, TNS -194.2 ns (flow session, both corners); global route -31.237 ns with 38,324 overflows, not routed further | route-w | 1de86de |
-| hold | sign-off -0.874 ns slow, -0.812 ns fast (BIST scan inputs across clock branches, up to 421 endpoints) | route-n | 6705ec2 |
-| output clock 100 MHz, forwarded clock, ring 20 MHz | sign-off: output setup +0.570 ns at slow (`out_data[0]`), output hold +1.024 ns at fast; `out_clk` port skew 0.352 ns in func, 0.501 ns against 0.5 in memtest; `out_ready` read -0.842 ns after the tree on route-l, one corner at a time | route-n, route-l | 6705ec2, 0722969 |
-| about 33,000 standard cells | 33,349 logic cells at sign-off, 43,109 synthesized with synthesis buffers; 47,278 placed cells with tree, spares, diodes and decap | route-n | 6705ec2 |
-| the same, current RTL | 34,873 logic cells at synthesis (634,614 um2), 1,105 more flops than route-n's RTL for the SRAM wrapper registers | route-w | 1de86de |
-| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 66.5% after the tree, spares, diodes and decap | route-n | 6705ec2 |
-| the same, current RTL in the frozen outline | 57.7% at the floorplan, 68.5% after placement (with 1,960 hold cells at the SRAM pins) | route-w | 1de86de |
-| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | 0e536d3 |
-| insertion delay at most 3.5 ns | own check passes in every mode and corner; latest sink 3.057 ns from the `out_clk` pad at slow, 1.912 ns for `core_clk` | route-n | 6705ec2 |
-| static IR drop at most 1.6% (sign-off limit) | 0.54% (6.5 mV), fed at the ring-to-pad stubs beside the east and west supply pads | route-n | 6705ec2 |
-| disarmed power at most 15% of peak | 5.2%: standard cells 3.463 mW idle against 67.060 mW peak; sign-off power 93.3 mW on the workload | route-n | 6705ec2 |
-| spare cells 2% of cell area on a regular grid | 2.20% (17,694 um2), 106 groups on a 98.2 x 98.3 um grid, every grid point served | route-n | 6705ec2 |
-| decap in the free rows | 9,117 decap cells (72,776 um2); 17 row stretches over 20 um hold only fill cells (longest 38.4 um), so the own check fails | route-n | 6705ec2 |
-| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5; 12 router violations at the end, all Metal4 shorts to `VSS` over lane 1's odd bank; 11 antenna nets; DRC: metal density only; LVS: one short at those wires | route-n | 6705ec2 |
+| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -0.893 ns at slow in func (12 endpoints, the framer's `take_pin` through placement buffers), -1.492 ns at slow in memtest (27 endpoints, FIFO port B into the serializer's scan inputs); +1.512 ns at typical in func; recovery -0.004 ns in memtest (4 endpoints). The flow's one-corner sessions read the same figures | route-af | 526e243 |
+| hold | -0.248 ns slow, -0.274 ns fast in func (up to 94 endpoints, scan inputs of SRAM edge registers), -0.806 ns slow in shift (`probe[6]` to the serializer); the routed database gets no hold repair while the ECO round is off | route-af | 526e243 |
+| output clock 100 MHz, forwarded clock, ring 20 MHz | output setup -0.564 ns at slow (8 of 10 output ports); `out_clk` port skew 0.718 ns at slow against 0.5; ring clock meets | route-af | 526e243 |
+| about 33,000 standard cells | 34,855 logic cells at sign-off, 44,649 synthesized with synthesis buffers; 49,983 placed cells with tree, spares, diodes and repair | route-af | 526e243 |
+| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 57.7% at the floorplan, 68.7% after placement, 72.0% at sign-off | route-af | 526e243 |
+| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | 526e243 |
+| insertion delay at most 3.5 ns | own check fails at slow: `out_clk` 4.300 ns at 171 of 281 sinks (the serial tree starts seven buffers late for `out_ready`), `core_clk` 3.621 ns at 4 of 7,826 sinks; fast corner passes | route-af | 526e243 |
+| static IR drop at most 1.6% (sign-off limit) | 0.514% (6.2 mV), fed at the ring-to-pad stubs of all four supply pairs | route-af | 526e243 |
+| disarmed power at most 15% of peak | 4.7%: standard cells 3.855 mW idle against 82.688 mW peak (145.8 mW with macros and pads); sign-off power 110.4 mW on the workload | route-af | 526e243 |
+| spare cells 2% of cell area on a regular grid | 2.41% (22,368 um2), 134 groups on an 86.9 um grid; 4 of 160 grid points in the lane channels have no group within one step, so the own check fails | route-af | 526e243 |
+| decap in the free rows | 21,661 decap cells (224,833 um2); no row stretch over 20 um without logic or decap | route-af | 526e243 |
+| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.24 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass | route-af | 526e243 |
 
 ## Verification
 
@@ -67,7 +70,7 @@ Figures below are route-n's unless a row says otherwise.
 | mutants (`signoff run --only mutants`) | pass: 27 of 30 caught overall (bar 26), 17 of 20 in control logic (bar 14) | `make ci-function` |
 | equivalence of the surviving picker mutant (`tb/picker_tie_proof.sh`, Yosys) | proved; the control mutation on the other comparator input does not prove, as it must not | `make ci-proof` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
-| floorplan and scan check on the placed database | pass at HEAD (104 nets round a macro row's end, 110 allowed); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
+| floorplan and scan check on the placed database | pass on route-af (134 nets round a macro row's end, 140 allowed); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-n's database; fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
 | CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 5 passed, 0 failed`, exit 0, at commit 8312e49 (later commits change only `README.md` and `runs/`) | `make ci` |
 
@@ -110,93 +113,86 @@ repair session in that mode), the utilization inside the frozen outline
 (57.7% at the floorplan), and a core reset racing a FIFO write's hold window
 (open, analysis only).
 
-## Sign-off of run route-n
+## Sign-off of run route-af
 
-`make signoff` on route-n ran `signoff run signoff/niihau_cdr.toml -D
-flow=build/flow -j 6`, then the floorplan check, the own checks and the
-gate-level checks, each even when an earlier one failed. The sign-off ended:
+`make signoff` on route-af ran `signoff run signoff/niihau_cdr.toml -D
+flow=build/flow -j 8`, then the floorplan check, the own checks, the
+gate-level checks and the hand-off views, each even when an earlier one
+failed. The sign-off ended:
 
-    SIGNOFF OPEN niihau_cdr (not signed off): 21 passed; open: mutants, routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL niihau_cdr (not signed off): 20 passed; failed: crossings, routing, antenna, drc, lvs, record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
-A second run on the same chip at commit 7f722fc, with the pending rows of
-route-n's figures and `--record` (`signoff run signoff/niihau_cdr.toml -D
-flow=<route-n stage folder> -j 7 --record`), wrote the 19 figures of
-`runs/signoff.csv` (generated by that command, not edited) and ended with the
-same checks open:
+Routing, antenna, DRC and LVS failed only because their pending rows, which
+held route-n's misses, no longer matched anything ("nothing fails under the
+pending row"); the rows are gone. Crossings failed on two patterns of the FIFO
+entries that match no crossing since every SRAM input is registered; they are
+gone too (commit 113f455), and the crossings check passes without them. The
+record check compared the run with route-n's figures in `runs/signoff.csv`.
+A second run on the same database with the new pending rows and `--record`
+wrote route-af's figures (section "Release 1.0").
 
-    SIGNOFF OPEN niihau_cdr (not signed off): 21 passed; open: mutants, routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
-
-Every miss has a row in `signoff/pending` with its figure.
-
-| check | result on route-n |
+| check | result on route-af |
 |---|---|
-| lock, design, size, structure, crossings, equiv, rtl, bench, coverage, gatesim, placement, macros, grid, ir, power, parasitics, corners, sdc, constrained, exceptions, goals | pass (21); coverage 99.47% lines, 98.73% branches; gatesim 24 of 24; grid and IR with the pads' feed points, drop 0.54%; power 93.3 mW on the workload |
-| mutants | open: 25 of 30 (bar 26), 16 of 20 in control logic |
-| slack | 17 of 57 items miss: setup -6.137 ns at slow in func and memtest, -2.751 ns in shift, -1.408 ns at typical in memtest; hold -0.874 ns slow, -0.868 ns typical, -0.812 ns fast; recovery -0.780 ns (46 endpoints) |
-| electrical | 18 of 28 items miss: 786 pins over slew at slow (worst 8.91 ns against 2.51), 115 over capacitance (worst 1,381 fF against 300; SRAM `B_DOUT` 582 fF against 64) |
-| clocks | 4 of 27 items miss: clock-pin slew at typical up to 1,269 ps against 150 (194 pins, leaves of the lane clock at the probe capture flops), `out_clk` port skew 0.501 ns against 0.5 in memtest |
-| routing | 3 of 6 items miss: 14 checker markers, all Metal4 shorts to `VSS` over lane 1's odd bank; 4 shorts in the trace; the 52 chip ports on the bond pads' TopMetal2 above the Metal5 top layer (listed then as a misfit of the locked limit; the flow at HEAD puts the ports on the pad cells' Metal5 pad pin, which passes on a copy of route-n, and the row is gone) |
-| antenna | 11 nets over the ratio of 200 (worst 381.6 on Metal3) |
-| drc | 5 of 8 items miss, all metal density: global Metal2 below 35%, and Metal2 to Metal5 coverage below 25% in 800 um windows over the core; no width, spacing or via marker |
-| lvs | 23 of 24 items pass; 1 short of `VSS` with two signals at the Metal4 shorts |
-| record | open in the first run (no `runs/signoff.csv` yet); written, and not compared, in the second |
+| design, size, structure, placement, equiv, grid, bench, parasitics, corners, constrained, exceptions, sdc, coverage, power, macros, ir, gatesim, rtl, mutants, goals | pass (20); coverage 100% of lines and branches; mutants 90% overall, 85% in control logic; IR drop 0.514%; power 110.4 mW on the workload |
+| routing | 6 of 7 items pass, 0 router violations; the failing item was the stale pending row |
+| antenna | no net over the ratio; the failing item was the stale pending row |
+| drc | no marker; the kit's extra rules are not run for a design of this size; the failing item was the stale pending row |
+| lvs | 24 of 25 items pass, no short or open; the failing item was the stale pending row |
+| crossings | 12 of 14 items pass; two stale patterns, removed since |
+| slack | open, 16 of 57 items miss: setup -0.893 ns at slow in func, -1.492 ns at slow and -0.973 ns at typical in memtest; output setup -0.564 ns at slow; hold -0.248 ns slow, -0.276 ns typical, -0.274 ns fast in func and memtest, -0.806 ns slow in shift; recovery -0.004 ns in memtest |
+| electrical | open, 12 of 28 items miss: 184 pins over slew at slow (worst 3.97 ns against 2.507), 68 over capacitance (worst 547 fF against 300) |
+| clocks | open, 7 of 27 items miss: `out_clk` port skew 0.718 ns at slow and 0.579 ns at typical in func (0.774 and 0.596 ns in memtest) against 0.5; clock-pin slew at typical 284 ps against 150 at 4 pins |
+| record | compared with route-n's figures; rewritten from route-af by the second run |
 
 The project's own checks on the same database:
 
 | own check | result |
 |---|---|
-| insertion delay from each clock pad, every mode and corner | pass; latest slow-corner sinks 1.912 ns (`core_clk`), 3.057 ns (`out_clk`, the late serial tree), 0.623 ns (`ring_clk`) |
+| floorplan and scan check | pass (134 nets round a macro row's end, 140 allowed) |
+| insertion delay from each clock pad, every mode and corner | fail at slow: `out_clk` 4.300 ns, `core_clk` 3.621 ns at 4 sinks, against 3.5 ns; pass at fast |
 | clock-pin slew | nothing to judge: no SDC of any mode sets a clock-path transition limit (the sign-off clocks check judges 150 ps at the typical corner, above) |
-| spares, decap (`layout-targets`) | spares pass (2.20%, 106 groups, 98.2 um grid); decap fails: 17 row stretches over 20 um hold only fill cells (with the check as at HEAD, which counts the SRAM pin diodes as taken row space; the run itself, with the older check, read 20) |
-| floorplan and scan check | pass |
+| spares, decap (`layout-targets`) | spares fail: 4 of 160 grid points in the lane channels have no group within one step (2.41%, 134 groups, 86.9 um grid); decap passes |
 | memory test through the ring on the final netlist | pass; one macro output bit held at 0 sets that macro's fail bit alone |
-| scan shift through all chains on the final database | pass, 8 of 8 chains, 6,987 flops |
+| scan shift through all chains on the final database | pass, 8 of 8 chains, 8,092 flops |
 | four-state reset check (Icarus) on the final netlist | pass, no control output unknown after reset |
-| standard-cell power disarmed against peak | pass, 5.2% (3.463 mW against 67.060 mW), activity on 100% of 158,908 pins |
+| standard-cell power disarmed against peak | pass, 4.7% (3.855 mW against 82.688 mW at the typical corner), activity on 100% of 171,511 pins |
 
 ## Open items
 
-- No chip of the current RTL has been routed in detail. With the registers
-  and hold cells at the SRAM pin edges and a 12 um halo, global routing of
-  route-w overflowed 38,324 times with 63% more wire than route-n, and
-  setup read -31 ns on the global routes; the placer there ran at 0.84 of
-  its free area. With the 20 um halo the placer ran at 0.92 and the tree
-  stage's legaliser found no room (route-v). Where the extra wire comes from
-  (the register rows along each macro's full width, the crowded pin edges,
-  or the clock splits) has not been measured.
-- After the tree, route-w still missed setup by 3.757 ns at slow: the
-  window sums of lane 1's histogram read the two state banks' registers,
-  which now stand along the full 784 um width of each bank, through weak
-  gates with long wires. Most of that came from legalising every cell after
-  the repair; with the tree's buffers legalised first and the unchanged cells
-  locked, the same database reads -2.667 ns (route-z).
-- Signal nets that go round a macro row's end: 104 on route-w (the check
-  allows 110). Region groups for the global placer and a script that moves
-  cells across were tried and did not help (record "Closure of the routed
-  chip"); the FIFO read side and the serializer still spill into the lane
-  channels.
-- route-n's sign-off misses (slack, electrical, clocks, routing, antenna, drc,
-  lvs) stand in `signoff/pending` with their figures. Fixes at HEAD that have
-  not yet been judged on a routed chip of `make signoff`: the clock leaf
-  splits (route-n's 1,269 ps leaves), antenna repair after detailed routing,
-  decap ahead of fill, the fill that meets every density rule (0 DRC
-  violations on a copy of route-n's GDS), the chip ports on the pads'
-  Metal5 pad pin (routing top layer and LVS ports pass on a copy of
-  route-n), and the north and south supply pads joined to the core ring
-  (drop 0.41% on that copy).
-- Metal4 is left open over the SRAMs (closing it made routing worse on
-  route-q); route-n's 14 Metal4 shorts were over lane 1's odd bank.
-- The routed-database ECO round keeps unchanged fillers in place now, but has
-  not run since; `ECO_REPAIR` is 0.
+- Timing at sign-off (route-af). Setup misses by 0.893 ns in func, where
+  `buf_1` buffers from the placement's electrical repair drive long nets
+  under the slew limit, so neither the driver buffers nor the setup repair at
+  global route reached them, and by 1.492 ns in memtest, from FIFO port B's
+  registered macro enable into the serializer's scan inputs. Global routing
+  read -0.549 ns after its repair, short of the 0.3 ns the flow aims at
+  before detailed routing.
+- Hold misses by up to 0.274 ns in func (scan inputs of SRAM edge registers
+  fed across clock branches) and 0.806 ns in shift. One ECO round on a copy
+  of route-af's routed database (run route-ag) rerouted 343 nets in 20
+  minutes with no router violation, met func hold and took func setup to
+  -0.573 ns, but left shift hold at -0.799 ns (1 endpoint), memtest hold at
+  -0.159 ns and 5 antenna nets, since it repairs the functional mode only
+  and has no antenna pass (record "Closure of the routed chip"). It is off
+  in `make signoff` (`ECO_REPAIR` 0) until it does both.
+- Output setup -0.564 ns and `out_clk` port skew 0.718 ns, from the late
+  serial tree (seven root buffers for `out_ready`), which also puts `out_clk`
+  at 4.300 ns of insertion against 3.5.
+- 184 pins over the slew limit and 68 over capacitance: no electrical repair
+  runs on routed parasitics.
+- Spares: four grid points in the lane channels lie in the register rows at
+  the SRAM pin edges, where no spare group fits.
+- 1,307 SRAM pin nets under 50 um and 635 longer ones carry no diode: the
+  pin edges have no free site within 50 um of the pin. The sign-off antenna
+  check does not see the SRAMs' inputs, and the stricter copy of the kit's
+  antenna deck has not been run on route-af's GDS.
 - A core reset just after a FIFO write's macro edge can change port A's
   inputs inside the macro's hold window while the read side still reads that
   row (design review, case W5). Port A's wrapper registers still take the
   core reset; no simulation shows the race.
-- The SDF simulations on route-n's netlist fail: the scan shift on 7 of 8
-  chains, matching shift-mode hold misses that static timing also reports,
-  and the memory test, consistent with memtest-mode hold misses. Icarus
-  applies the kit's delays but none of its timing checks; Verilator ignores
-  SDF. The zero-delay runs pass.
+- The SDF simulations run only with `GATE_SDF=1` and were not run on
+  route-af. On route-n they failed on the scan shift and memory test, matching
+  the hold misses that static timing reports; Icarus applies the kit's delays
+  but none of its timing checks, and Verilator ignores SDF.
 - The arming run's clear-pass disarm lands at the same cycle for every seed.
 - The extra rules of the kit's DRC deck are left out of the sign-off run
   (`[decks] extra_rules = false`); they took about two hours on the unrouted
@@ -208,12 +204,6 @@ The project's own checks on the same database:
   `out_fwd` and the setup of the output bus (`flow/forwarded_hold.tcl`),
   because with both corners loaded the forwarded clock's latency mixes them;
   sign-off and the flow's one-corner timing sessions judge them.
-- No release run has been made.
-- Global routing of the current RTL overflows with or without the registers
-  fixed at the SRAM pins (route-y, 63,585 overflows without them), so the
-  added registers and hold cells, the narrower halo or both exhaust the
-  routing near the macros; which of them, and by how much, is the next
-  question for the floorplan.
 
 Mutants that survive, with the reason no port shows them (run of `make ci`
 at commit a7cbdea, `mutants.csv`): of the 30 drawn over all modules, the
@@ -236,11 +226,11 @@ models at slow, typical and fast (each written in a session with only that
 corner loaded, from the functional constraints without a driving cell), the
 netlist with and without supply pins, SPEF at each corner, the constraints of
 each mode as the timer holds them after the tree, and SDF at slow and fast.
-On route-n's database all 15 read back. `doc/pads.rst` is the pad list,
+On route-af's database all 15 read back (`read-back: 15 passed, 0 failed`). `doc/pads.rst` is the pad list,
 generated by `scripts/pad_list.py` (`make pad-list`, checked by `make
 check-pads`), and `doc/integration.rst` holds the integration notes. The
 gate-level simulations run on the final netlist at zero delay in
-`gate-checks`; the SDF runs are the targets `scan-sim-sdf-slow`,
+`gate-checks` (4 of 4 pass on route-af); the SDF runs are the targets `scan-sim-sdf-slow`,
 `scan-sim-sdf-fast`, `memtest-sim-sdf-slow` and `memtest-sim-sdf-fast`, or
 `make gate-checks GATE_SDF=1` (about 75 minutes).
 
