@@ -49,6 +49,82 @@ proc filler_snapshot {} {
   return $fillers
 }
 
+proc fill_gaps {prefix} {
+  set block [ord::get_db_block]
+  set masters [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} \
+    [lmap name $::env(ROUTE_FILL_CELLS) {[ord::get_db] findMaster $name}]]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  # macros with their halos and hard placement blockages
+  set walls {}
+  set halo [expr {int($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend walls [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend walls [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set placed 0
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set origin [lindex [$row getOrigin] 0]
+    set site [[$row getSite] getWidth]
+    set spans {}
+    if {[dict exists $taken [$rbox yMin]]} {
+      set spans [dict get $taken [$rbox yMin]]
+    }
+    foreach wall $walls {
+      lassign $wall wx0 wy0 wx1 wy1
+      if {$wy0 < [$rbox yMax] && [$rbox yMin] < $wy1} {
+        lappend spans [list $wx0 $wx1]
+      }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    lappend spans [list [$rbox xMax] [$rbox xMax]]
+    set x [$rbox xMin]
+    foreach span $spans {
+      lassign $span sx0 sx1
+      set sx0 [expr {min($sx0, [$rbox xMax])}]
+      while {$x < $sx0} {
+        set filled 0
+        foreach master $masters {
+          if {$x + [$master getWidth] <= $sx0} {
+            set inst [odb::dbInst_create $block $master "$prefix[incr placed]"]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$rbox yMin]
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + [$master getWidth]}]
+            set filled 1
+            break
+          }
+        }
+        if {!$filled} {
+          break
+        }
+      }
+      set x [expr {max($x, $sx1)}]
+      set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+      if {$x >= [$rbox xMax]} {
+        break
+      }
+    }
+  }
+  return $placed
+}
+
 proc restore_fillers {fillers snapshot} {
   set block [ord::get_db_block]
   # cells that the round added, resized or moved, by row
@@ -84,9 +160,11 @@ proc restore_fillers {fillers snapshot} {
     $inst setPlacementStatus PLACED
     incr restored
   }
-  filler_placement -prefix FILL_ECO_ $::env(ROUTE_FILL_CELLS)
+  # The filler placer overlapped the decap pass's cells in the gaps (DPL-0033, an ECO round on
+  # route-af), so the gaps get plain fill cells here, widest first.
+  set refilled [fill_gaps FILL_ECO_]
   global_connect
-  puts "fillers: $restored put back, $dropped left out where the round placed cells"
+  puts "fillers: $restored put back, $dropped left out where the round placed cells, $refilled fill cells in the gaps"
 }
 
 # The rows between a band macro and the core's north or south edge hold the probe and reset
