@@ -250,8 +250,8 @@ The release was made in a clean clone of the repository. `make signoff`
 built route-af there from synthesis on; the clone was fast-forwarded between
 stages and stood at commit 526e243 for the last of them, and every stage's
 record matches that commit's files. Its own checks, gate-level checks and
-views ran after a fast-forward to commit d078049, which changed only the open
-items and records. It ended with `signoff: 3 passed, 2 failed` (the sign-off
+views ran while the clone was fast-forwarded to commit d078049, which changed
+only the open items and records. It ended with `signoff: 3 passed, 2 failed` (the sign-off
 run and the own checks failed; the floorplan check, the gate-level checks and
 the views passed). Its sign-off run, with route-n's open items still listed,
 ended:
