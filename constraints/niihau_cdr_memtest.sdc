@@ -36,8 +36,12 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_ports {probe[*]}]
 set_false_path -hold -from [get_ports {probe[*]}]
 
 # FIFO port B
-set port_b_inputs [get_pins -hierarchical {*u_fifo_*.macro_b_*_q*/D *u_fifo_*.macro_b_*_q*/RESET_B *u_fifo_*.b_dout_q*/RESET_B}]
-set port_b_data [get_cells -hierarchical {*u_fifo_*.b_dout_q*}]
+# The scan chains also pass between port B's registers and the out_clk
+# registers, through the scan inputs (SCD). With scan_en held low these
+# capture nothing in this mode, and the library's checks on them carry no
+# condition, so the hops are bounded with the other port B crossings below.
+set port_b_inputs [get_pins -hierarchical {*u_fifo_*.macro_b_*_q*/D *u_fifo_*.macro_b_*_q*/RESET_B *u_fifo_*.b_dout_q*/RESET_B *u_fifo_*.macro_b_*_q*/SCD *u_fifo_*.b_dout_q*/SCD}]
+set port_b_data [get_cells -hierarchical {*u_fifo_*.b_dout_q* *u_fifo_*.macro_b_*_q*}]
 
 # Port B runs on core_clk during the test. The read logic and the
 # serializer that it leaves on out_clk stop behind the serial gate for the

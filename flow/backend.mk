@@ -25,9 +25,9 @@ CTS_SPLIT_REACH      := 250
 CTS_EDGE_ZONE_SPAN   := 700
 CTS_EDGE_LEVELS_UP   := 2
 CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
-# about 0.1 ns a buffer at the slow corner; the serial tree's insertion stays under 3.5 ns
+# about 0.1 ns a buffer at the slow corner; none since run route-ah (flow/cts_repair.tcl)
 CTS_LATE_ROOT        := u_core.u_gate_serial.u_gate_root
-CTS_LATE_BUFFERS     := 7
+CTS_LATE_BUFFERS     := 0
 CTS_SETUP_MARGIN     := 0.0
 # series rebuffer chains of this length or more are removed after setup repair (flow/legalise.tcl)
 CTS_CHAIN_LENGTH     := 4
@@ -74,6 +74,9 @@ ECO_REPAIR       := 0
 ECO_ROUND        := timing
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
+# the resizer's electrical repair after the driver buffers, in percent of each limit
+ECO_SLEW_MARGIN  := 10
+ECO_CAP_MARGIN   := 10
 ECO_DRIVE_BUFFER := sg13g2_buf_8
 
 # final layout
@@ -150,7 +153,7 @@ eco: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
 	$(call record,ECO_% ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/eco.tcl flow/extract.tcl flow/stage_timing.sh flow/corner_timing.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
+	  flow/eco.tcl flow/scenes.tcl flow/extract.tcl flow/stage_timing.sh flow/corner_timing.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/routed.odb)
 
 # Extraction runs in sessions of its own, since it drops the router's patches from the

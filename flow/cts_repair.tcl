@@ -39,10 +39,12 @@ if {[llength $early_buffers]} {
   remove_buffers {*}$early_buffers
 }
 
-# out_ready arrives from the board after the forwarded clock has crossed two pads, and its
-# fanout to the serializer misses setup by about 0.7 ns at the slow corner. The serial gate's
-# tree starts that much later, from a chain of root buffers; the serializer's own outputs
-# have more than 4 ns to spare.
+# out_ready arrives from the board after the forwarded clock has crossed two pads. The serial
+# gate's tree can start later, from a chain of CTS_LATE_BUFFERS root buffers, to give its
+# fanout to the serializer more time. The serializer's outputs lose that time: read one corner
+# at a time, as sign-off reads them, they missed setup by 0.564 ns at the slow corner behind 7
+# such buffers (run route-af), while most of out_ready's own miss (-0.473 ns) lay in a gate
+# driving 343 fF at 2.3 ns of slew, which the repair of the routed database now buffers.
 set late_root [[ord::get_db_block] findInst $::env(CTS_LATE_ROOT)]
 set late_net [[$late_root findITerm X] getNet]
 set late_loads {}

@@ -14,7 +14,9 @@ proc electrical_nets {file} {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet $name]
+    # a bus index in the name is no pattern: unescaped, [30] matched nothing, and 105 of the
+    # 300 violating pins of run route-af were skipped
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {$pin eq ""} {
       continue
     }
@@ -48,9 +50,14 @@ proc drive_nets {nets buffer prefix} {
     if {[[$inst getMaster] isPad] || [string match spare* [$inst getName]]} {
       continue
     }
-    if {[regexp {^sg13g2_buf_\d+$} $master]} {
-      if {$master ne $buffer} {
+    # a buffer driver takes the strong buffer's master, or the strongest if it has that already
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength]} {
+      regexp {_(\d+)$} $buffer -> target
+      if {$strength < $target} {
         $inst swapMaster [[ord::get_db] findMaster $buffer]
+        incr resized
+      } elseif {$strength < 16} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
         incr resized
       }
       continue

@@ -1,29 +1,25 @@
 # One round of repair on a routed database (ECO_INPUT), written as ECO_OUTPUT. Each round reads
 # the parasitics that flow/extract.tcl wrote for its input in a session of its own, since
 # extraction drops the router's patches from the database that it reads.
-#   drive:  a buffer beside the driver of every signal net over its slew or capacitance limit
-#   timing: setup repair, then hold repair with the setup margin kept
+#   drive:  a buffer beside the driver of every signal net over its slew or capacitance limit,
+#           then the resizer's electrical repair with a margin
+#   timing: the same, then setup repair, then hold repair with the setup margin kept
 # A net that a round changes loses its wires and is routed again, incrementally; the others keep
 # theirs. ECO_REPAIR 0 writes the input as it is.
-source flow/libs.tcl
-source flow/timing_summary.tcl
+source flow/scenes.tcl
 source flow/legalise.tcl
 source flow/drive.tcl
 set round $::env(ECO_ROUND)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
-read_stage $input
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-source flow/forwarded_hold.tcl
-set_propagated_clock [all_clocks]
+# Every mode at both corners at once (flow/scenes.tcl), so that one round repairs hold in scan
+# shift and in the memory test as well as in func. With one mode a session (run route-ag), the
+# round met func hold and left shift hold at -0.799 ns.
+read_scenes $input $::env(FLOW_DIR)/${input}_CORNER.spef
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR)/${input}_$corner.spef
-}
-report_timing_summary eco_${round}_start
+report_scenes eco_${round}_start
 
 # pins of every net, to find the nets that the round touches
 proc net_pins {} {
@@ -50,21 +46,25 @@ if {$::env(ECO_REPAIR)} {
   }
   set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
   global_route -start_incremental {*}$congestion
+  # The nets that the round changes are estimated from their placement, the others keep the
+  # extracted parasitics. Left to the global routes, the resizer stopped on a net whose route
+  # it could not rebuild from the guides (RSZ-0074, run route-ag's setup repair).
+  est::set_parasitics_src placement
   set snapshot [placement_snapshot]
 
-  if {$round eq "drive"} {
-    drive_nets [electrical_nets $reports/eco_${round}_violators.txt] $::env(ECO_DRIVE_BUFFER) eco_drive
-  } else {
-    # The resizer may still stop on a net whose global route it cannot rebuild (RSZ-0074, run
-    # route-l); the round then keeps what it has changed and goes on to hold.
-    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap} message]} {
-      puts "eco: setup repair stopped: $message"
+  # electrical first: a strong buffer beside the driver of each net over its slew or
+  # capacitance limit in any scene, then the resizer's own repair with a margin
+  drive_nets [electrical_nets $reports/eco_${round}_violators.txt] $::env(ECO_DRIVE_BUFFER) eco_${round}_drive
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  report_scenes eco_${round}_driven
+  if {$round eq "timing"} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+    if {[remove_rebuffer_chains $::env(CTS_CHAIN_LENGTH)]} {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering
     }
-    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)} message]} {
-      puts "eco: hold repair stopped: $message"
-    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
   }
-  report_timing_summary eco_${round}_estimated
+  report_scenes eco_${round}_estimated
 
   legalise_changed $snapshot
   restore_fillers $fillers $snapshot
@@ -85,7 +85,26 @@ if {$::env(ECO_REPAIR)} {
   }
   puts "eco: $touched nets rerouted"
   global_route -end_incremental {*}$congestion -congestion_report_file $reports/eco_${round}_congestion.rpt
-  detailed_route -output_drc $reports/eco_${round}_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  set options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
+  detailed_route -output_drc $reports/eco_${round}_drc.rpt {*}$options
+
+  # Rerouted nets can break the antenna rule again (5 nets after run route-ag's round): diodes
+  # and another detailed route, up to ROUTE_DRT_ANTENNA_ROUNDS times, with the fillers put
+  # back round the diodes.
+  for {set pass 1} {$pass <= $::env(ROUTE_DRT_ANTENNA_ROUNDS)} {incr pass} {
+    set violations [check_antennas -report_file $reports/eco_${round}_antennas_$pass.txt]
+    puts "eco: antenna pass $pass, $violations nets over the ratio"
+    if {$violations == 0} {
+      break
+    }
+    set fillers [filler_snapshot]
+    set snapshot [placement_snapshot]
+    remove_fillers
+    repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+    restore_fillers $fillers $snapshot FILL_ECO_A${pass}_
+    check_placement -verbose
+    detailed_route -output_drc $reports/eco_${round}_drc_antenna_$pass.rpt {*}$options
+  }
 }
 
 check_placement -verbose

@@ -125,7 +125,7 @@ proc fill_gaps {prefix} {
   return $placed
 }
 
-proc restore_fillers {fillers snapshot} {
+proc restore_fillers {fillers snapshot {prefix FILL_ECO_}} {
   set block [ord::get_db_block]
   # cells that the round added, resized or moved, by row
   set changed [dict create]
@@ -162,7 +162,7 @@ proc restore_fillers {fillers snapshot} {
   }
   # The filler placer overlapped the decap pass's cells in the gaps (DPL-0033, an ECO round on
   # route-af), so the gaps get plain fill cells here, widest first.
-  set refilled [fill_gaps FILL_ECO_]
+  set refilled [fill_gaps $prefix]
   global_connect
   puts "fillers: $restored put back, $dropped left out where the round placed cells, $refilled fill cells in the gaps"
 }
