@@ -25,9 +25,15 @@ CTS_SPLIT_REACH      := 250
 CTS_EDGE_ZONE_SPAN   := 700
 CTS_EDGE_LEVELS_UP   := 2
 CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
-# about 0.1 ns a buffer at the slow corner; none since run route-ah (flow/cts_repair.tcl)
+# about 0.1 ns a buffer at the slow corner (flow/cts_repair.tcl)
 CTS_LATE_ROOT        := u_core.u_gate_serial.u_gate_root
-CTS_LATE_BUFFERS     := 0
+CTS_LATE_BUFFERS     := 7
+# the output bus's registers on a branch of their own, clocked this much (ns) before the mean
+# of the registers that take out_ready (flow/cts_repair.tcl). They take out_ready too: 0.2 ns
+# early, out_ready's path to out_data[4] missed setup by 0.479 ns after the tree.
+CTS_PORT_REGISTERS   := u_core.u_serializer.out_data*_reg
+CTS_PORT_REFERENCE   := u_core.u_serializer.rest*_reg
+CTS_PORT_EARLY       := 0.0
 CTS_SETUP_MARGIN     := 0.0
 # series rebuffer chains of this length or more are removed after setup repair (flow/legalise.tcl)
 CTS_CHAIN_LENGTH     := 4

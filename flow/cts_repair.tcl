@@ -87,6 +87,140 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # repair, so that the repair sees them where they stay
 legalise
 estimate_parasitics -placement
+
+# The output bus's registers stand at the core's east edge beside their pads, across the die
+# from the serial tree's leaves. Split off from a far leaf (flow/clock_split.py), they were
+# clocked 0.9 ns after the mean of the port registers on run route-af, and the bus missed setup
+# by 0.564 ns at the slow corner. They get a branch of their own from the end of the late root
+# chain, at the serial gate beside them: a chain of CTS_ROOT_BUFFER cells there, grown until
+# their clock arrives CTS_PORT_EARLY before the mean arrival of the registers that take
+# out_ready (CTS_PORT_REFERENCE), and a leaf buffer amid each half of them. Arrivals are read
+# at the slow corner with placement parasitics.
+proc clock_arrival {patterns} {
+  # one pattern a call: given a list, get_pins matched none of the escaped bus indices
+  set pins [concat {*}[lmap pattern $patterns {get_pins $pattern}]]
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+      puts "cts: no clock arrival at [get_full_name $pin] ($arrival)"
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    flush stdout
+    error "no clock arrival at $patterns ([llength $pins] pins)"
+  }
+  return [expr {$sum / $count}]
+}
+proc port_branch {source registers} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+  set chain_net [[$source findITerm X] getNet]
+  set location [$source getLocation]
+  # the registers, split into two leaves at the source's height
+  set sources_y [lindex $location 1]
+  set halves [dict create low {} high {}]
+  foreach register $registers {
+    set side [expr {[lindex [$register getLocation] 1] < $sources_y ? "low" : "high"}]
+    dict lappend halves $side $register
+  }
+  set leaf_input [odb::dbNet_create $block "port_branch_net"]
+  $leaf_input setSigType CLOCK
+  dict for {side members} $halves {
+    if {![llength $members]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach register $members {
+      lassign [$register getLocation] rx ry
+      incr x $rx
+      incr y $ry
+    }
+    set leaf [odb::dbInst_create $block $master "port_branch_leaf_$side"]
+    set net [odb::dbNet_create $block "port_branch_leaf_${side}_net"]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $leaf_input
+    [$leaf findITerm X] connect $net
+    $leaf setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $leaf setPlacementStatus PLACED
+    foreach register $members {
+      set clock [$register findITerm CLK]
+      $clock disconnect
+      $clock connect $net
+    }
+  }
+  # the chain starts with one buffer from the source's net
+  set first [odb::dbInst_create $block $master "port_branch_delay_0"]
+  [$first findITerm A] connect $chain_net
+  [$first findITerm X] connect $leaf_input
+  $first setLocation {*}$location
+  $first setPlacementStatus PLACED
+  return $leaf_input
+}
+proc port_branch_grow {leaf_input count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+  set stages [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] port_branch_delay_*]]
+  for {set stage $stages} {$stage < $stages + $count} {incr stage} {
+    # each new buffer goes right behind the leaves' input net
+    set last [[$leaf_input getFirstOutput] getInst]
+    set input [[$last findITerm A] getNet]
+    set net [odb::dbNet_create $block "port_branch_delay_${stage}_net"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master "port_branch_delay_$stage"]
+    [$last findITerm A] disconnect
+    [$last findITerm A] connect $net
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+}
+set port_registers {}
+foreach pattern $::env(CTS_PORT_REGISTERS) {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend port_registers $inst
+    }
+  }
+}
+if {[llength $port_registers]} {
+  set reference [lmap pattern $::env(CTS_PORT_REFERENCE) {string cat $pattern /CLK}]
+  # the database's names carry their bus indices escaped already
+  set targets [lmap inst $port_registers {string cat [$inst getName] /CLK}]
+  set chain_end [[ord::get_db_block] findInst [expr {$::env(CTS_LATE_BUFFERS) > 0 ?
+    "[$late_root getName]_late[expr {$::env(CTS_LATE_BUFFERS) - 1}]" : [$late_root getName]}]]
+  set leaf_input [port_branch $chain_end $port_registers]
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set goal [expr {[clock_arrival $reference] - $::env(CTS_PORT_EARLY)}]
+  set first [clock_arrival $targets]
+  port_branch_grow $leaf_input 1
+  estimate_parasitics -placement
+  set step [expr {max(0.02, [clock_arrival $targets] - $first)}]
+  set stages 2
+  # grow towards the goal, then one buffer at a time until it is reached, but not past it
+  for {set pass 0} {$pass < 40} {incr pass} {
+    set now [clock_arrival $targets]
+    puts [format "cts: port branch of %d buffers, registers at %.3f ns, goal %.3f ns" $stages $now $goal]
+    if {$now + $step > $goal} {
+      break
+    }
+    set count [expr {max(1, int(($goal - $now) / $step) - 1)}]
+    port_branch_grow $leaf_input $count
+    incr stages $count
+    estimate_parasitics -placement
+  }
+  legalise
+  estimate_parasitics -placement
+  puts [format "cts: %d port registers on a branch of %d buffers at %.3f ns, the out_ready registers at %.3f ns" \
+    [llength $port_registers] $stages [clock_arrival $targets] [clock_arrival $reference]]
+}
 report_timing_summary cts_tree
 
 # electrical and timing repair at both corners

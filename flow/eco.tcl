@@ -66,7 +66,11 @@ if {$::env(ECO_REPAIR)} {
   }
   report_scenes eco_${round}_estimated
 
-  legalise_changed $snapshot
+  # The round's cells are legalised around the others without holding the rows behind the
+  # band macros: held, they sent 25 of run route-ag's cells up to 772 um away, and a hold cell
+  # on probe[6] then drove 263 fF and broke that pin's 7 ns bound by 1.288 ns (run route-ah's
+  # ECO test). A few new cells there add little wire over the macros.
+  legalise_changed $snapshot 0
   restore_fillers $fillers $snapshot
   check_placement -verbose
 

@@ -8,7 +8,7 @@ proc placement_snapshot {} {
   return $masters
 }
 
-proc legalise_changed {snapshot} {
+proc legalise_changed {snapshot {fence 1}} {
   set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -18,7 +18,11 @@ proc legalise_changed {snapshot} {
       lappend kept $inst
     }
   }
-  fenced_placement
+  if {$fence} {
+    fenced_placement
+  } else {
+    detailed_placement
+  }
   foreach inst $kept {
     $inst setPlacementStatus PLACED
   }
