@@ -22,7 +22,8 @@ proc electrical_nets {file} {
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
-      lappend nets [get_full_name $net]
+      # the name as the database and the pattern matchers take it, bus indices escaped
+      lappend nets [string map {[ \\[ ] \\]} [get_full_name $net]]
     }
   }
   return [lsort -unique $nets]
