@@ -66,17 +66,16 @@ ROUTE_ANTENNA_MARGIN     := 30
 ROUTE_END_ITERATION      := 20
 ROUTE_DRT_ANTENNA_ROUNDS := 3
 
-# routed-database repair (flow/eco.tcl), one round of ECO_ROUND: timing (setup, then hold with
-# the setup margin kept) or drive (driver buffers on the nets over their slew or capacitance
-# limit); 0 writes the routed database as it is. With the routed parasitics read from a file,
-# the resizer estimates its changes at once, where at global route each change waits for its
-# own incremental route. On run route-l, repair_timing alone stopped once with RSZ-0074 (a
-# global route that reached one pin of two); the round then keeps what it changed. Off by
-# default: on route-n's database the round fixed hold in its estimate (43 hold buffers, -0.934
-# to -0.088 ns at the fast corner) but its incremental global route took 10 minutes and its
-# detailed route began as a whole new one (7,435 violations at 40% of the first pass after
-# 6 minutes), about 45 minutes in all, which this release could not yet afford.
-ECO_REPAIR       := 0
+# routed-database repair (flow/eco.tcl), one round of ECO_ROUND: timing (driver buffers and
+# electrical repair, setup, then hold with the setup margin kept) or drive (the electrical part
+# only); 0 writes the routed database as it is. The round times every mode at both corners
+# with the routed parasitics (flow/scenes.tcl); the nets that it changes are estimated from
+# their placement, since the resizer stopped on routes it rebuilt from the guides (RSZ-0074,
+# runs route-l and route-ag). On route-af's routed database one round took every mode's setup
+# and hold to zero in its estimate (56 driver buffers, 154 hold cells), rerouted 590 nets, and
+# the detailed router ended with no violation after four passes, with 44 nets left for the
+# antenna passes (run route-ah, second trial).
+ECO_REPAIR       := 1
 ECO_ROUND        := timing
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
