@@ -83,6 +83,11 @@ ECO_HOLD_MARGIN  := 0.05
 ECO_SLEW_MARGIN  := 10
 ECO_CAP_MARGIN   := 10
 ECO_DRIVE_BUFFER := sg13g2_buf_8
+# register clock pins over this slew (ns) at the slow corner get a leaf buffer amid them; slow
+# reads about 1.23 times the typical corner's slew there (route-af), and sign-off's limit is
+# 150 ps at typical
+ECO_CLOCK_SLEW   := 0.16
+ECO_CLOCK_BUFFER := sg13g2_buf_8
 
 # final layout
 GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \

@@ -52,6 +52,33 @@ if {$::env(ECO_REPAIR)} {
   est::set_parasitics_src placement
   set snapshot [placement_snapshot]
 
+  # Sign-off holds every register clock pin to 150 ps of slew at the typical corner. On run
+  # route-af four serializer registers read 284 ps there (348 ps at slow), behind a leaf wire
+  # that runs round the FIFO macro. Pins over ECO_CLOCK_SLEW at the slow corner get a strong
+  # buffer amid them on their leaf net, which takes them over.
+  set clock_buffers 0
+  set slow_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $::env(ECO_CLOCK_SLEW)} {
+      dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {net pins} $slow_pins {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location \
+      -buffer_name eco_${round}_clock_[incr clock_buffers]
+    puts "eco: [llength $pins] clock pins of $net over $::env(ECO_CLOCK_SLEW) ns at the slow corner, buffered at $location"
+  }
+  puts "eco: $clock_buffers clock leaf buffers"
+
   # electrical first: a strong buffer beside the driver of each net over its slew or
   # capacitance limit in any scene, then the resizer's own repair with a margin
   drive_nets [electrical_nets $reports/eco_${round}_violators.txt] $::env(ECO_DRIVE_BUFFER) eco_${round}_drive
