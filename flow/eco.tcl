@@ -98,7 +98,8 @@ if {$::env(ECO_REPAIR)} {
   # on probe[6] then drove 263 fF and broke that pin's 7 ns bound by 1.288 ns (run route-ah's
   # ECO test). A few new cells there add little wire over the macros.
   legalise_changed $snapshot 0
-  restore_fillers $fillers $snapshot
+  # fill names of this round's own, since a later round's input holds the earlier ones
+  restore_fillers $fillers $snapshot FILL_ECO_${output}_
   check_placement -verbose
 
   # nets whose pins changed or moved lose their wires and are routed again
@@ -132,7 +133,7 @@ if {$::env(ECO_REPAIR)} {
     set snapshot [placement_snapshot]
     remove_fillers
     repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
-    restore_fillers $fillers $snapshot FILL_ECO_A${pass}_
+    restore_fillers $fillers $snapshot FILL_ECO_${output}_A${pass}_
     check_placement -verbose
     detailed_route -output_drc $reports/eco_${round}_drc_antenna_$pass.rpt {*}$options
   }
