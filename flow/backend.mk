@@ -171,10 +171,16 @@ $(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
 # extracted stage is timed as sign-off times it (flow/stage_timing.sh).
 eco_round = env THREADS=$(BACKEND_THREADS) ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) flow/eco.tcl
 extract_stage = env THREADS=$(BACKEND_THREADS) EXTRACT_STAGE=$(1) $(OPENROAD) flow/extract.tcl
+# Two rounds: the second reads the first's extracted parasitics, where the first estimated its
+# changed nets from their placement (run route-ai: after one round, 21 setup endpoints and 5
+# electrical pins were left; a second round on its database left none but out_ready's paths).
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.record
 	$(call step,extract_routed,$(call extract_stage,routed))
 	$(call step,timing_routed,flow/stage_timing.sh routed)
-	$(call step,eco,$(call eco_round,$(ECO_ROUND),routed,final))
+	$(call step,eco,$(call eco_round,$(ECO_ROUND),routed,eco1))
+	$(call step,extract_eco1,$(call extract_stage,eco1))
+	$(call step,timing_eco1,flow/stage_timing.sh eco1)
+	$(call step,eco2,$(call eco_round,$(ECO_ROUND),eco1,final))
 	$(call step,extract_final,$(call extract_stage,final))
 	$(call step,timing_final,flow/stage_timing.sh final)
 

@@ -19,7 +19,7 @@ read_scenes $input $::env(FLOW_DIR)/${input}_CORNER.spef
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
-report_scenes eco_${round}_start
+report_scenes eco_${output}_start
 
 # pins of every net, to find the nets that the round touches
 proc net_pins {} {
@@ -74,16 +74,16 @@ if {$::env(ECO_REPAIR)} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
     insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location \
-      -buffer_name eco_${round}_clock_[incr clock_buffers]
+      -buffer_name eco_${output}_clock_[incr clock_buffers]
     puts "eco: [llength $pins] clock pins of $net over $::env(ECO_CLOCK_SLEW) ns at the slow corner, buffered at $location"
   }
   puts "eco: $clock_buffers clock leaf buffers"
 
   # electrical first: a strong buffer beside the driver of each net over its slew or
   # capacitance limit in any scene, then the resizer's own repair with a margin
-  drive_nets [electrical_nets $reports/eco_${round}_violators.txt] $::env(ECO_DRIVE_BUFFER) eco_${round}_drive
+  drive_nets [electrical_nets $reports/eco_${output}_violators.txt] $::env(ECO_DRIVE_BUFFER) eco_${output}_drive
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  report_scenes eco_${round}_driven
+  report_scenes eco_${output}_driven
   if {$round eq "timing"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
     if {[remove_rebuffer_chains $::env(CTS_CHAIN_LENGTH)]} {
@@ -91,7 +91,7 @@ if {$::env(ECO_REPAIR)} {
     }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
   }
-  report_scenes eco_${round}_estimated
+  report_scenes eco_${output}_estimated
 
   # The round's cells are legalised around the others without holding the rows behind the
   # band macros: held, they sent 25 of run route-ag's cells up to 772 um away, and a hold cell
@@ -116,15 +116,15 @@ if {$::env(ECO_REPAIR)} {
     }
   }
   puts "eco: $touched nets rerouted"
-  global_route -end_incremental {*}$congestion -congestion_report_file $reports/eco_${round}_congestion.rpt
+  global_route -end_incremental {*}$congestion -congestion_report_file $reports/eco_${output}_congestion.rpt
   set options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
-  detailed_route -output_drc $reports/eco_${round}_drc.rpt {*}$options
+  detailed_route -output_drc $reports/eco_${output}_drc.rpt {*}$options
 
   # Rerouted nets can break the antenna rule again (5 nets after run route-ag's round): diodes
   # and another detailed route, up to ROUTE_DRT_ANTENNA_ROUNDS times, with the fillers put
   # back round the diodes.
   for {set pass 1} {$pass <= $::env(ROUTE_DRT_ANTENNA_ROUNDS)} {incr pass} {
-    set violations [check_antennas -report_file $reports/eco_${round}_antennas_$pass.txt]
+    set violations [check_antennas -report_file $reports/eco_${output}_antennas_$pass.txt]
     puts "eco: antenna pass $pass, $violations nets over the ratio"
     if {$violations == 0} {
       break
@@ -135,7 +135,7 @@ if {$::env(ECO_REPAIR)} {
     repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
     restore_fillers $fillers $snapshot FILL_ECO_${output}_A${pass}_
     check_placement -verbose
-    detailed_route -output_drc $reports/eco_${round}_drc_antenna_$pass.rpt {*}$options
+    detailed_route -output_drc $reports/eco_${output}_drc_antenna_$pass.rpt {*}$options
   }
 }
 
