@@ -12,10 +12,9 @@ the memory test, and several parts can share one ring on a board.
 
 The place and cell of every pad are given in the pad list, and what is seen
 at the ports and in the ring registers in the interface specification. The
-measured figures below come from run route-af, the newest routed chip, which
+measured figures below come from run route-ai, the newest routed chip, which
 the sign-off command judged (runs record "Closure of the routed chip", section
-"Rows held, and the edge rows narrowed"), and each names the check that read
-it. Figures marked as from the specification are targets and were not
+"Route-ai"), and each names the check that read it. Figures marked as from the specification are targets and were not
 measured. The chip is not signed off (see `Known limits`_).
 
 Supplies
@@ -64,7 +63,7 @@ Static IR drop at the peak workload is 0.51% (6.2 mV) on ``VDD`` and 0.36%
 (4.4 mV) on ``VSS``, against the specification's 1.6% (2% at 1.25 times
 peak). The analysis feeds the core ring at the stubs beside the east and west
 supply pads and at the stubs of the north and south pads, six points on
-``VDD`` and seven on ``VSS`` (run route-af, sign-off IR check).
+``VDD`` and seven on ``VSS`` (run route-ai, sign-off IR check).
 
 Clocks
 ======
@@ -163,10 +162,10 @@ tables still cover it (interface specification, section "Ports").
      - tied low in ``func`` and ``memtest``
      -
 
-The sign-off timing of run route-af read these margins at the ports, the same
-in ``func`` and ``memtest``:
+The timing of run route-ai, one mode and corner a session as sign-off reads
+it, gave these margins at the ports, the same in ``func`` and ``memtest``:
 
-.. list-table:: Port slack on run route-af
+.. list-table:: Port slack on run route-ai
    :header-rows: 1
    :widths: 34 33 33
 
@@ -174,20 +173,20 @@ in ``func`` and ``memtest``:
      - Setup, slow corner
      - Hold, fast corner
    * - ``out_data``, ``out_valid`` against ``out_fwd``
-     - -0.564 ns (``out_data[6]``), below 0 at 8 of the 9 ports
-     - +1.266 ns (``out_valid``)
+     - +0.169 ns (``out_valid``)
+     - +1.009 ns (``out_data[5]``)
    * - ``out_ready`` into the serializer
-     - -0.473 ns (``rest[41]`` register)
-     - +0.398 ns
+     - -1.015 ns (``rest[41]`` register, 21 endpoints below 0)
+     - +0.409 ns
    * - ``ring_in``, ``ring_load`` into the ring
-     - +24.02 ns
-     - +0.196 ns
+     - +23.83 ns
+     - +0.266 ns
    * - ``ring_out``
-     - +18.65 ns (``ring_out`` at its pin 7.85 ns after ``ring_clk``)
-     - +2.111 ns
+     - +18.39 ns (``ring_out`` at its pin 8.11 ns after ``ring_clk``)
+     - +2.145 ns
 
 In a chain of parts, ``ring_out`` of one part drives ``ring_in`` of the next.
-Its 7.85 ns at the slow corner, plus the trace and any lead of the next
+Its 8.11 ns at the slow corner, plus the trace and any lead of the next
 part's ``ring_clk``, must stay within that part's 20 ns input budget. At the
 fast corner ``ring_out`` changes no sooner than 2.1 ns after ``ring_clk`` at
 its pin, so ``ring_clk`` must not reach the next part later than this part by
@@ -242,7 +241,7 @@ nothing and ``out_valid`` stays low. A core reset alone lets the output side
 deliver the records it has already taken from the FIFO, at most three, and
 discards the rest. The full behaviour at the ports is given in the interface
 specification, section "Reset behaviour". In a four-state simulation of the
-final netlist of run route-af, ``ring_out``, ``out_valid`` and ``out_data``
+final netlist of run route-ai, ``ring_out``, ``out_valid`` and ``out_data``
 held 0 during a 200 ns reset, and from 400 ns to 5.4 us none of them nor
 ``out_fwd`` was unknown and ``out_valid`` stayed low (gate-level four-state
 check).
@@ -343,12 +342,12 @@ follow each other without a gap when they are ready. The record fields and
 the handshake rules are given in the interface specification, section
 "Output port".
 
-On run route-af the data lines miss their 4.5 ns output delay by up to
-0.564 ns at the slow corner, so the receiver gets at least 3.93 ns of setup
-and 1.266 ns of hold at the chip's pins, before any skew between ``out_fwd``
+On run route-ai the data lines meet their 4.5 ns output delay with 0.169 ns
+to spare at the slow corner, so the receiver gets at least 4.67 ns of setup
+and 1.009 ns of hold at the chip's pins, before any skew between ``out_fwd``
 and the data lines on the board. ``out_ready`` misses its 5.0 ns budget by
-0.473 ns at the slow corner on that chip, so it must reach the pin within
-4.5 ns of the ``out_fwd`` edge until this is repaired.
+1.015 ns at the slow corner on that chip, so it must reach the pin within
+3.98 ns of the ``out_fwd`` edge until this is repaired.
 
 The port carries 12.5 million records per second against 11.46 million at
 full probe rate. With ``out_ready`` low, the 256-record FIFO fills in 3,072
@@ -405,9 +404,9 @@ waits. Otherwise it is refused and ``test_refused`` (status bit 68) is set.
      - F1
      - FIFO lower half, two-port 256x32
 
-The test through the ring passed on the final netlist of run route-af, and
+The test through the ring passed on the final netlist of run route-ai, and
 with one macro output bit held at 0 (``B_DOUT[5]`` of F1) it set that macro's
-fail bit alone (run route-af, gate-level memory-test check). That simulation
+fail bit alone (run route-ai, gate-level memory-test check). That simulation
 uses the kit's behavioural SRAM models without delays.
 
 Scan test
@@ -416,7 +415,8 @@ Scan test
 Scan has eight chains. Each chain is clocked by one clock only, so no chain
 crosses a clock domain. Chain i enters at ``probe[i]`` and leaves at
 ``out_data[i]`` through a ``test_mode`` multiplexer ahead of the pad. The
-chain lengths come from the scan stitch of run route-af.
+chain lengths come from the scan stitch of run route-af, whose placement and
+stitch run route-ai keeps unchanged.
 
 .. list-table:: Scan chains on run route-af
    :header-rows: 1
@@ -462,7 +462,7 @@ scan outputs an output delay of 22 ns, both with a minimum of 0, against the
 clock of their chain. Loading the longest chain takes 1,273 shift cycles.
 
 The shift simulation through all eight chains passed on the final database of
-run route-af (gate-level scan-shift check). The constraints define shift only,
+run route-ai (gate-level scan-shift check). The constraints define shift only,
 so a capture cycle with ``scan_en`` low and ``test_mode`` high is not timed by
 any mode.
 
@@ -470,13 +470,13 @@ Power
 =====
 
 The project's idle-power check takes the activity of the testbench's
-sustained workload, simulated on the final netlist of run route-af, and sums
+sustained workload, simulated on the final netlist of run route-ai, and sums
 the power at the typical corner (1.2 V, 25 C) with parasitics extracted from
 the routed layout. The peak window has every pin toggling random data at full
 rate with the output streaming. The disarmed window follows the disarm, with
 all three clocks and the probes still running.
 
-.. list-table:: Power on run route-af (mW, typical corner)
+.. list-table:: Power on run route-ai (mW, typical corner)
    :header-rows: 1
    :widths: 22 20 18 18 22
 
@@ -486,105 +486,73 @@ all three clocks and the probes still running.
      - Pads
      - Total
    * - peak (30.32 to 50.32 us)
-     - 82.688
-     - 31.256
-     - 31.892
-     - 145.835
+     - 83.063
+     - 31.3
+     - 31.9
+     - 146
    * - disarmed (128.92 to 148.92 us)
-     - 3.855
+     - 3.871
      - 0.001
-     - 11.155
-     - 15.011
+     - 11.2
+     - 15.0
 
 Disarmed standard-cell power is 4.7% of peak, within the specification's 15%.
-The sign-off command's power check reads 110.4 mW for the workload on the same
-chip (run route-af). The two totals come from different tools and have not
+The sign-off command's power check reads 110.7 mW for the workload on the same
+chip (run route-ai). The macro, pad and total figures of the project's check
+are printed to three figures. The two totals come from different tools and have not
 been reconciled.
 
 Known limits
 ============
 
-The chip is not signed off. The sign-off of run route-af ended with::
+The chip is not signed off. ``make signoff`` on run route-ai ended with
+``signoff: 3 passed, 2 failed``: the floorplan check, the gate-level checks
+and the hand-off views passed, and the sign-off command and the project's
+own checks failed. The sign-off run ended with::
 
-   SIGNOFF FAIL niihau_cdr (not signed off): 20 passed; failed: crossings, routing, antenna, drc, lvs, record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL niihau_cdr (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
-``make signoff`` on route-af ended with ``signoff: 3 passed, 2 failed``. The
-sign-off command and the project's own checks failed, and the floorplan
-check, the gate-level checks and the hand-off views passed.
+The record check failed because the figures moved beyond its tolerances
+from route-af's record (setup -1.492 to -1.015 ns, hold -0.806 to +0.033 ns)
+and the memory-test bounds on the scan hops except 1,934 endpoints against
+1,902. Routing, antenna, DRC and LVS found no fault: no router violation,
+open or short, no net over an antenna ratio, no DRC marker outside the
+kit's own cells (metal density included), and a clean LVS comparison.
 
-The routing, antenna, DRC and LVS checks found no fault on route-af's layout:
-no router violation, open or short, no net over an antenna ratio, no DRC
-marker outside the kit's own cells (metal density included), and a clean LVS
-comparison. They failed in that run only because the list of open items
-still held route-n's rows for them. Crossings failed on two patterns of the
-FIFO entries that no longer match anything, and the record check compared
-route-af with route-n's figures. With the rows and patterns updated, a second
-run on the same database, which also wrote route-af's figures as the record,
-ended with::
+The misses of route-ai, each with its figure, are:
 
-   SIGNOFF OPEN niihau_cdr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-The misses of route-af, each with its figure, are:
-
-.. list-table:: Misses of run route-af
+.. list-table:: Misses of run route-ai
    :header-rows: 1
    :widths: 24 76
 
    * - Class
      - Figure
-   * - setup
-     - -0.893 ns at the slow corner in ``func`` (12 endpoints, among them
-       ``take_pin`` to ``fetch_buffer`` in the framer, the lanes' window and
-       closed-histogram registers and four ``out_ready`` paths), so the core
-       clock does not reach 137.5 MHz at the slow corner. ``func`` meets
-       setup at typical and fast. In ``memtest`` -1.492 ns at slow, -0.973 ns
-       at typical and -0.643 ns at fast (27, 14 and 12 endpoints), mostly
-       scan-data paths between the serializer and the FIFO macros' port B
-       read registers, which ``memtest`` clocks from ``core_clk``. ``shift``
-       meets setup at every corner.
-   * - output setup
-     - -0.564 ns at the slow corner against the 4.5 ns output delay of
-       ``out_data`` (``out_data[6]``, 8 of the 9 data and valid outputs), in
-       ``func`` and ``memtest``
    * - ``out_ready``
-     - setup -0.473 ns at the slow corner against its 5.0 ns budget (4 of 69
-       serializer registers)
-   * - hold
-     - -0.248 ns at slow, -0.276 ns at typical and -0.274 ns at fast in
-       ``func`` (24, 53 and 94 endpoints), the same in ``memtest`` (40, 53 and
-       93 endpoints): scan-data inputs fed from the elastic buffers into the
-       lanes, the registers at the SRAM data and BIST data pins (state banks,
-       and in ``memtest`` the FIFO macros), and the probe synchronizers into
-       capture
-   * - scan inputs in ``shift``
-     - hold -0.806 ns at slow, -0.735 ns at typical and -0.680 ns at fast
-       from ``probe[6]``, so the tester must hold that scan input for at
-       least 0.81 ns after the clock edge at the pins until this is repaired.
-       The other seven scan inputs meet hold. ``shift`` also keeps the
-       internal hold misses above (25, 54 and 95 endpoints).
-   * - recovery
-     - -0.004 ns at slow in ``memtest`` (4 endpoints, the output domain's
-       reset synchronizer to FIFO port B read registers)
+     - setup -1.015 ns at the slow corner in ``func`` and ``memtest``
+       against its 5.0 ns budget (21 of the serializer's registers, the
+       worst ``rest[41]``). ``out_ready``'s pad stands at the east edge and
+       its loads near the FIFO macros at the west. Every other setup path,
+       every hold path in every mode and corner, and the output bus meet
+       their limits.
    * - slew and capacitance
-     - 184 pins over the slew limit at slow (worst 3.97 ns against
-       2.507 ns), 68 pins over capacitance at slow, 59 at typical and 48 at
-       fast (worst 547.3 fF against 300 fF)
+     - 4 pins over the slew limit at slow (worst 2.772 ns against
+       2.507 ns) and 1 pin over capacitance at every corner (the serializer's
+       ``rest[17]`` register output, 425.7 fF at slow against 300 fF)
    * - clocks
-     - ``out_clk`` port skew 0.718 ns in ``func`` and 0.774 ns in ``memtest``
-       against 0.5 ns at slow (13 of 69 port registers), 0.579 and 0.596 ns
-       at typical; clock-pin slew 284 ps against 150 ps at typical (4 of
-       8,367 pins, worst at a serializer register)
+     - ``out_clk`` port skew 0.562 ns in ``memtest`` against 0.5 ns at slow
+       (7 of 69 port registers); ``func`` reads 0.494 ns. Clock-pin slew is
+       100 ps at most at typical.
    * - insertion delay
-     - 4.300 ns from the ``out_clk`` pad at slow against 3.5 ns (171 of 281
-       sinks in ``func`` and ``shift``, 85 of 195 in ``memtest``), and
-       3.621 ns for ``core_clk`` at 4 of 7,826 sinks, the latest a spare
-       flop. The fast corner passes (project's insertion-delay check).
+     - 4.052 ns from the ``out_clk`` pad at slow against 3.5 ns (171 of 281
+       sinks, the serial tree starts seven buffers late for ``out_ready``),
+       and 3.641 ns for ``core_clk`` at 94 of 7,826 sinks. The fast corner
+       passes (project's insertion-delay check).
    * - spare cells
-     - 2.41% of the cell area in 134 groups on an 86.9 um grid, but four grid
+     - 2.39% of the cell area in 134 groups on an 86.9 um grid, but four grid
        points at x = 749 um have no spare group within one step (project's
        layout-targets check)
 
-On route-af decap fills every row stretch longer than 20 um, no net runs
+On route-ai decap fills every row stretch longer than 20 um, no net runs
 above Metal5, the chip's ports included, and the north and south core supply
 pads are joined to the core ring directly. The sign-off's DRC run leaves out
 the extra rules of the kit's deck. The phase pickers hold the specified
@@ -592,9 +560,9 @@ the extra rules of the kit's deck. The phase pickers hold the specified
 but beyond about 1,100 ppm some pins slip.
 
 Since route-n the RTL drives every SRAM input from a register in its wrapper
-(specification, section "SRAM wrappers"), and route-af is the first routed
-chip of that RTL. Its testbench covers a disarm during the 256-cycle clear
-pass, the ``test_mode`` inputs of the scan-out multiplexer and the reset
-bypass, a core reset releasing up to three fetched records, and an overflow
-directed at each cycle between the framer's choice and take; 27 of 30
-mutants are caught (run route-af, sign-off mutants check).
+(specification, section "SRAM wrappers"). Its testbench covers a disarm
+during the 256-cycle clear pass, the ``test_mode`` inputs of the scan-out
+multiplexer and the reset bypass, a core reset releasing up to three fetched
+records, and an overflow directed at each cycle between the framer's choice
+and take; 27 of 30 mutants are caught (run route-ai, sign-off mutants
+check).

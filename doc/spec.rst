@@ -941,8 +941,13 @@ after its root buffer. ``out_ready`` is launched by ``out_fwd``, which leaves
 the chip through two pads after ``out_clk``, and reaches 69 serializer
 registers. Clocked at the same time as the rest of ``out_clk``, those
 registers missed setup by about 0.7 ns after placement. The serializer's own
-paths start and end in the late tree, and its outputs keep more than 4 ns of
-slack.
+paths start and end in the late tree. The eight ``out_data`` registers stand
+beside their pads at the east edge, away from the serial tree's leaves, and
+take a branch of their own from the end of that chain, delayed by a chain of
+buffers to the mean clock arrival of the registers that take ``out_ready``,
+since they take ``out_ready`` too. On run route-ai the output bus then met its
+4.5 ns output delay with 0.169 ns to spare at the slow corner, while the late
+tree left the ``out_clk`` insertion delay at 4.05 ns, over the 3.5 ns above.
 
 Power
 =====

@@ -391,6 +391,159 @@ memtest hold                        -0.248 ns       -0.159 ns (15 endpoints)
 antenna nets after the round        0               5
 =================================  ==============  ==============
 
-The round repairs in the functional mode only, and it has no antenna pass,
-so it stays off in ``make signoff`` until it runs the antenna rounds of the
-routing stage and a repair for the shift and memory-test modes.
+The round repaired in the functional mode only and had no antenna pass, so it
+stayed off in ``make signoff`` until it did both (next section).
+
+ECO round in every mode
+-----------------------
+
+The ECO round of route-ag repaired in the functional mode only, with the
+functional constraints loaded. OpenROAD's timer here takes several modes in
+one session as scenes (``define_scene``, ``read_sdc -mode``): each scene
+pairs one mode's constraints with one corner's views and extracted
+parasitics. ``flow/scenes.tcl`` loads ``func``, ``shift`` and ``memtest`` at
+the slow and fast corners. On route-af's routed database its twelve figures
+equal sign-off's (func setup -0.893 ns, fast hold -0.274 ns, shift hold
+-0.806 ns), so one round now repairs hold in scan shift and in the memory
+test with the same view as the functional mode.
+
+Two more causes came out of the first trials on route-af's routed database
+(run route-ah):
+
+- Left to the global routes, the resizer's estimate of a changed net stopped
+  on a route that it rebuilt from the guides (RSZ-0074, as on route-l and
+  route-ag). With ``est::set_parasitics_src placement`` after the incremental
+  global route starts, the nets that the round changes are estimated from
+  their placement and the others keep their extracted parasitics.
+- The driver buffers (``flow/drive.tcl``) skipped every pin and net with a
+  bus index in its name: the name was read as a pattern, and ``[30]``
+  matched nothing. On route-af's routed database 105 of the 300 violating
+  pins were skipped; with the names escaped, 56 driver buffers went in and
+  the estimate kept only the 10 pad pins that sign-off does not judge. The
+  same procedure served the global-route stage, where it also skipped them.
+- Legalised with the rows behind the band macros held, 25 of the round's
+  cells went up to 772 um away, and a hold cell on ``probe[6]`` then drove
+  263 fF and broke that pin's 7 ns bound by 1.288 ns. The round's cells are
+  now legalised around the others without holding those rows.
+
+Each round now runs, in this order: a leaf buffer for register clock pins
+over 0.16 ns of slew at the slow corner, the driver buffers, the resizer's
+electrical repair with a 10% margin, setup repair (rebuffer chains removed
+and repaired again without buffering), hold repair in every scene with the
+setup margin kept, legalisation, incremental global and detailed routing of
+the touched nets, and up to three antenna passes (diodes, fill put back
+round them, detailed routing again).
+
+Memory-test scan hops
+---------------------
+
+In the memory test FIFO port B runs on ``core_clk``, and the scan chains pass
+between its registers and the serializer's ``out_clk`` registers through the
+scan inputs. The library's checks on ``SCD`` carry no condition, so these
+hops were timed as crossings with a window of 0.3 ps between the two clocks'
+edges: 13 of route-af's 27 memory-test setup misses, the worst -1.492 ns.
+``scan_en`` is held low in that mode, so the scan inputs capture nothing.
+The memory-test constraints now bound these hops like port B's other
+crossings (``set_max_delay`` 7 ns without clock latency, no hold check), with
+the reason beside them. Sign-off's exceptions and constrained checks pass
+with them, and the record check counts 1,934 excepted endpoints against
+1,902 on route-af.
+
+The output bus's clock branch
+-----------------------------
+
+On route-af the output bus's registers, which stand at the east edge beside
+their pads, hung on a split leaf 1 mm from the serial tree: 4.54 ns of clock
+at the slow corner against a mean of 3.63 ns over the 69 port registers, and
+the bus missed its 4.5 ns output delay by 0.564 ns. Without the late serial
+tree (``CTS_LATE_BUFFERS`` 0) the bus would have met it, but ``out_ready``'s
+paths to the serializer then missed by 1.633 ns after the tree, so the late
+tree stays. The bus's registers take ``out_ready`` too: clocked 0.2 ns before
+the ``rest`` registers' mean, ``out_ready``'s path to ``out_data[4]`` missed by
+0.479 ns after the tree.
+
+``flow/cts_repair.tcl`` now gives the eight ``out_data`` registers a branch
+of their own from the end of the late chain, at the serial gate beside them:
+a chain of ``buf_16`` grown one buffer at a time until their clock meets the
+mean arrival of the ``rest`` registers at the slow corner with placement
+parasitics (``CTS_PORT_REFERENCE``, ``CTS_PORT_EARLY`` 0), and a leaf buffer
+amid each half of them. On route-ai's placement the chain took 14 buffers,
+3.720 ns against 3.791 ns. At sign-off the output setup passes at every
+corner (+0.169 ns at slow, ``out_valid``), and the ``out_clk`` port skew
+in ``func`` is 0.494 ns against 0.5.
+
+Route-ai
+--------
+
+Route-ai is ``make signoff`` in a clean clone at commit ec6115c (stages from
+the clock tree on; the placement is route-af's, to the byte), with the
+driver buffers' names fixed at global route, the output bus branch, the
+memory-test bounds and one ECO round in every mode.
+
+=====================================  ==============================
+step                                    route-ai
+=====================================  ==============================
+after the tree                          -0.672 ns (``out_ready``), hold met
+global route                            0 overflow, 4.34 m of wire; -1.775 ns after its repair (``out_ready``)
+detailed routing                        0 violations (23 min); antenna round 1: 8 nets, round 2: none
+routed, one-corner sessions             func setup -3.676 ns (103 endpoints), hold -0.202 ns; 427 electrical lines at slow
+ECO round                               52 driver buffers, 2 clock leaf buffers, 72 hold cells; estimate 0 in every scene; 551 nets rerouted; 0 violations; antenna passes 31, 1, 0 nets (25 min)
+final, one-corner sessions              func and memtest setup -1.015 ns (21 endpoints), every hold met
+=====================================  ==============================
+
+The routed database's worst setup path (-3.676 ns) ran through ``buf_1``
+cells of the placement's repair, one driving 754 fF at 4.7 ns of slew; after
+the ECO round the framer's worst path read -0.338 ns.
+
+Sign-off of route-ai, against route-af:
+
+=================================  ======================  ======================
+item                                route-af                route-ai
+=================================  ======================  ======================
+setup, func and memtest, slow       -0.893 / -1.492 ns      -1.015 ns (21 endpoints, all from ``out_ready``)
+output setup, slow                  -0.564 ns               +0.169 ns
+hold, worst of all modes            -0.806 ns (shift)       +0.033 ns (memtest)
+recovery, memtest                   -0.004 ns               met
+pins over slew / capacitance        184 / 68                4 / 1
+``out_clk`` port skew, slow         0.718 ns (func)         0.494 ns (func), 0.562 ns (memtest)
+clock-pin slew, typical             284 ps                  100 ps
+DRC, LVS, antenna, routing          pass                    pass
+=================================  ======================  ======================
+
+What is left is ``out_ready``. Its pad stands at the east edge, and its 56
+loads, the serializer's ``rest`` registers, lie near the FIFO macros at the
+west, 1.2 mm away, behind a buffer tree and a gate pair that the router put
+500 fF apart. The ECO round saw these paths at about -0.25 ns instead of
+-1.015 ns: its scenes read the forwarded clock's latency, which sets
+``out_ready``'s arrival, as 3.54 ns where a session with the slow corner
+alone reads 4.30 ns, since the output pads' delay into their board load comes
+out 1.14 ns there against 3.42 ns (the same gap read the output bus 1.9 ns
+short, which is why the flow leaves the bus's setup to the one-corner
+sessions). Neither a source latency on ``out_fwd`` nor a second input delay
+on ``out_ready`` changed the scenes' figure in the trials.
+
+A second round
+--------------
+
+A second round on route-ai's final database (run route-ak), with its
+extracted parasitics, inserted one driver buffer, 9 repair buffers and 11
+hold cells and rerouted 51 nets. Timed one mode and corner at a time, it
+left every hold met, no electrical pin over a limit (the pads aside, which
+sign-off does not judge), and five setup endpoints, all from ``out_ready``:
+-0.590 ns at ``rest[41]``. The ECO stage now runs two rounds (``routed`` to
+``eco1`` to ``final``), and each round names its fill cells, reports and new
+cells after its output, since the second round's input holds the first's.
+
+Route-aj
+--------
+
+Run route-aj took route-ai's flow with two changes at placement: spare groups
+moved off taken grid points (the own check's four missing points) and
+``buf_1`` left out of repair. Its first placement broke the padding check
+(a moved spare group abutted two lane BIST registers standing FIRM; on that
+run's branch the spare script then kept clear of them by a site), and its
+second read -2.573 ns after the tree, and at global route 44 overflows with
+4.67 m of wire and -4.838 ns before its repair (``out_ready`` and the
+framer's ``take_pin``), against -0.672 ns, no overflow, 4.34 m and -1.533 ns
+on route-ai. It was stopped there, and neither change is in the
+flow: they stay for a later run.

@@ -389,3 +389,39 @@ floorplan without synthesis buffers.
      - 0 (router), 5 antenna nets
      - 634,614
      - Closure of the routed chip
+   * - route-ah
+     - route-af's routed database, ECO rounds with every mode at both corners as scenes (two trials: the first with the driver buffers skipping bus-indexed names and the round's cells held out of the edge rows; the second stopped during its antenna passes)
+     - first trial: estimate 0 in every scene; extracted -1.288 (func, ``probe[6]``'s 7 ns bound through a hold cell moved 772 um); second trial: estimate 0, not extracted
+     - -3.27 (first trial)
+     - first trial: -0.031 fast (1 endpoint), every other mode and corner met
+     -
+     - 0 (router) after both trials' routing; 44 antenna nets before the second trial's passes
+     - 634,614
+     - Closure of the routed chip
+   * - route-ai
+     - ``make signoff`` in a clean clone, commit ec6115c (stages from the clock tree on; route-af's placement): output bus clock branch, memory-test scan-hop bounds, one ECO round in every mode; routed, final views, GDS, sign-off and own checks
+     - after the tree -0.672; global route -1.775 after its repair; routed -3.676 (one corner a session); final -1.015 (flow and sign-off alike, ``out_ready``)
+     - -9.97 after the tree; -4.76 final
+     - sign-off +0.033 (memtest), every mode and corner met
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 634,614 (72.3% of the core at sign-off)
+     - Closure of the routed chip
+   * - route-aj
+     - route-ai's flow with spare groups moved off taken grid points and ``buf_1`` kept out of repair; first placement failed its padding check, second stopped at global route
+     - after the tree -2.573; global route -4.838 before its repair
+     - -76.40 after the tree
+     - 0 after the tree's repair
+     - 44 (4.67 m of wire)
+     -
+     - 634,614
+     - Closure of the routed chip
+   * - route-ak
+     - route-ai's final database, a second ECO round on its extracted parasitics
+     - -0.590 (func and memtest, 5 endpoints, ``out_ready``; one mode and corner a session)
+     - -3.83
+     - every mode and corner met
+     -
+     - 0 (router), 0 antenna nets after one pass
+     - 634,614
+     - Closure of the routed chip
