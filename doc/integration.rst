@@ -529,11 +529,13 @@ The misses of route-ai, each with its figure, are:
      - Figure
    * - ``out_ready``
      - setup -1.015 ns at the slow corner in ``func`` and ``memtest``
-       against its 5.0 ns budget (21 of the serializer's registers, the
+       against its 5.0 ns budget (18 of the serializer's registers, the
        worst ``rest[41]``). ``out_ready``'s pad stands at the east edge and
-       its loads near the FIFO macros at the west. Every other setup path,
-       every hold path in every mode and corner, and the output bus meet
-       their limits.
+       its loads near the FIFO macros at the west. Three paths in the
+       framer miss too, by up to 0.338 ns, so the core clock does not reach
+       137.5 MHz at the slow corner; it meets at typical and fast. Every
+       hold path in every mode and corner, and the output bus, meet their
+       limits.
    * - slew and capacitance
      - 4 pins over the slew limit at slow (worst 2.772 ns against
        2.507 ns) and 1 pin over capacitance at every corner (the serializer's

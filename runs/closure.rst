@@ -500,7 +500,7 @@ Sign-off of route-ai, against route-af:
 =================================  ======================  ======================
 item                                route-af                route-ai
 =================================  ======================  ======================
-setup, func and memtest, slow       -0.893 / -1.492 ns      -1.015 ns (21 endpoints, all from ``out_ready``)
+setup, func and memtest, slow       -0.893 / -1.492 ns      -1.015 ns (21 endpoints: 18 from ``out_ready``, 3 in the framer)
 output setup, slow                  -0.564 ns               +0.169 ns
 hold, worst of all modes            -0.806 ns (shift)       +0.033 ns (memtest)
 recovery, memtest                   -0.004 ns               met
@@ -510,7 +510,9 @@ clock-pin slew, typical             284 ps                  100 ps
 DRC, LVS, antenna, routing          pass                    pass
 =================================  ======================  ======================
 
-What is left is ``out_ready``. Its pad stands at the east edge, and its 56
+What is left is mostly ``out_ready`` (18 of the 21 endpoints; three framer
+paths from the ``take_pin`` fanout miss by up to 0.338 ns). Its pad stands at
+the east edge, and its 56
 loads, the serializer's ``rest`` registers, lie near the FIFO macros at the
 west, 1.2 mm away, behind a buffer tree and a gate pair that the router put
 500 fF apart. The ECO round saw these paths at about -0.25 ns instead of

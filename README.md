@@ -10,55 +10,75 @@ A register ring on its own 20 MHz clock configures the part, reads its status
 and starts a March C- test of the eight SRAM macros. The chip is one flat
 level, `niihau_cdr`, with 64 pads.
 
-<img src="runs/closure/route-af-routed.png" width="360" alt="routed chip">
+<img src="runs/closure/route-ai-routed.png" width="360" alt="routed chip">
 
-The routed chip of run route-af, with seal ring space, pad ring and the eight
+The routed chip of run route-ai, with seal ring space, pad ring and the eight
 SRAM macros in their bands (record "Closure of the routed chip").
 
 ## Status
 
-The chip is **not signed off**. Run route-af is the chip: `make signoff`
-built it in a clean clone of the repository from synthesis to the final GDS
-and judged it (commit 526e243 for every stage; the clone was fast-forwarded
-between stages, and each stage's record matches that commit's files). It
-routes with no router violation, and sign-off finds no DRC, LVS, antenna or
-routing error. What stays open is timing (setup up to -1.492 ns in the
-memory-test mode and -0.893 ns in the functional mode, hold up to -0.806 ns in
-shift), 184 pins over the slew limit, and the `out_clk` port skew and a few
-clock pins' slew, each in `signoff/pending` with its figure. The own checks
-miss the 3.5 ns insertion delay (4.300 ns for `out_clk`, 3.621 ns for
-`core_clk` at 4 sinks) and four spare-grid points in the lane channels.
+The chip is **not signed off**. Run route-ai is the newest judged chip:
+`make signoff` in a clean clone of the repository at commit ec6115c, with
+the stages up to placement identical to route-af's (the placement database
+is the same to the byte) and everything from the clock tree on built anew.
+It routes with no router violation, and sign-off finds no DRC, LVS, antenna
+or routing error. Every hold check in every mode and corner now passes, and
+so do the output bus, recovery and removal. What stays open, each in
+`signoff/pending` with its figure:
 
-Since route-n the RTL drives every SRAM input from a register in the macro's
-wrapper and takes every read straight into one (specification, section "SRAM
-wrappers"). The flow times every extracted stage as sign-off does, places
-those registers and the delay cells for the macros' late input hold at each
-macro's pin edge, clocks each SRAM on its own registers' leaf, splits clock
-leaves that reach across a macro row, repairs after the tree in all three
-modes, and routes antennas again after detailed routing. What made the new
-RTL routable was room: with 50 um rows behind the band macros the lane
-channels were too full to legalise the tree's repair, cells went across the
-macros, and global routing overflowed 21,511 to 109,790 times (runs route-w
-to route-ae). Route-af stands the band macros 20 um from the core edges and
-gives the lane channels the 30 um, and routes globally with no overflow
-(record "Closure of the routed chip", and the runs table).
+- setup -1.015 ns at the slow corner in `func` and `memtest`, 21 endpoints:
+  18 on `out_ready`'s paths from its pad at the east edge to the
+  serializer's registers at the west, and 3 in the framer (-0.338 ns, the
+  `take_pin` fanout);
+- 4 pins over the slew limit and 1 over capacitance;
+- `out_clk` port skew 0.562 ns in `memtest` against 0.5 (0.494 ns in `func`).
 
-Figures are route-af's (commit 526e243) unless a row says otherwise.
+The own checks miss the 3.5 ns insertion delay (4.052 ns for `out_clk`,
+whose serial tree starts late for `out_ready`, and 3.641 ns for `core_clk`)
+and four spare-grid points in the lane channels.
+
+What changed since route-af (record "Closure of the routed chip", sections
+"ECO round in every mode" to "Route-aj"):
+
+- The ECO stage is on in `make signoff`. It times `func`, `shift` and
+  `memtest` at both corners at once as the timer's scenes, which read
+  route-af's figures exactly as sign-off does, and repairs electrical
+  limits, setup and hold in all of them, then routes the changed nets
+  incrementally and runs antenna passes.
+- The driver buffers at global route and in the ECO had skipped every pin
+  and net whose name holds a bus index (105 of 300 violating pins on
+  route-af).
+- The output bus's registers get a clock branch of their own, timed to the
+  mean of the registers that take `out_ready` (output setup -0.564 to
+  +0.169 ns).
+- The memory test bounds the scan hops between FIFO port B's registers and
+  the `out_clk` registers like port B's other crossings (13 of route-af's
+  memory-test setup misses).
+- Register clock pins over 0.16 ns of slew at slow get a leaf buffer in the
+  ECO (clock-pin slew 284 to 100 ps at typical).
+
+After route-ai the ECO stage was given a second round on the first's
+extracted parasitics (commit ff8692d): on route-ai's database it left only
+`out_ready`'s paths, at -0.590 ns, and no electrical pin over a limit (run
+route-ak, the flow's one-corner sessions, not sign-off). Run route-al is
+`make signoff` of that commit; its result is under "Run route-al" below.
+
+Figures are route-ai's (commit ec6115c) unless a row says otherwise.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -0.893 ns at slow in func (12 endpoints, the framer's `take_pin` through placement buffers), -1.492 ns at slow in memtest (27 endpoints, FIFO port B into the serializer's scan inputs); +1.512 ns at typical in func; recovery -0.004 ns in memtest (4 endpoints). The flow's one-corner sessions read the same figures | route-af | 526e243 |
-| hold | -0.248 ns slow, -0.274 ns fast in func (up to 94 endpoints, scan inputs of SRAM edge registers), -0.806 ns slow in shift (`probe[6]` to the serializer); the routed database gets no hold repair while the ECO round is off | route-af | 526e243 |
-| output clock 100 MHz, forwarded clock, ring 20 MHz | output setup -0.564 ns at slow (8 of 10 output ports); `out_clk` port skew 0.718 ns at slow against 0.5; ring clock meets | route-af | 526e243 |
-| about 33,000 standard cells | 34,855 logic cells at sign-off, 44,649 synthesized with synthesis buffers; 49,983 placed cells with tree, spares, diodes and repair | route-af | 526e243 |
-| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 57.7% at the floorplan, 68.7% after placement, 72.0% at sign-off | route-af | 526e243 |
-| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | 526e243 |
-| insertion delay at most 3.5 ns | own check fails at slow: `out_clk` 4.300 ns at 171 of 281 sinks (the serial tree starts seven buffers late for `out_ready`), `core_clk` 3.621 ns at 4 of 7,826 sinks; fast corner passes | route-af | 526e243 |
-| static IR drop at most 1.6% (sign-off limit) | 0.514% (6.2 mV), fed at the ring-to-pad stubs of all four supply pairs | route-af | 526e243 |
-| disarmed power at most 15% of peak | 4.7%: standard cells 3.855 mW idle against 82.688 mW peak (145.8 mW with macros and pads); sign-off power 110.4 mW on the workload | route-af | 526e243 |
-| spare cells 2% of cell area on a regular grid | 2.41% (22,368 um2), 134 groups on an 86.9 um grid; 4 of 160 grid points in the lane channels have no group within one step, so the own check fails | route-af | 526e243 |
-| decap in the free rows | 21,661 decap cells (224,833 um2); no row stretch over 20 um without logic or decap | route-af | 526e243 |
-| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.24 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass | route-af | 526e243 |
+| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -1.015 ns at slow in `func` and `memtest` (21 endpoints: 18 from `out_ready`, 3 in the framer at up to -0.338 ns); +1.010 ns at typical, +2.100 ns at fast. The flow's one-corner sessions read the same figures | route-ai | ec6115c |
+| hold | met in every mode and corner, worst +0.033 ns (memtest, slow) | route-ai | ec6115c |
+| output clock 100 MHz, forwarded clock, ring 20 MHz | output setup +0.169 ns at slow, output hold +1.009 ns at fast; `out_ready` setup -1.015 ns; `out_clk` port skew 0.494 ns in `func`, 0.562 ns in `memtest` against 0.5; ring clock meets | route-ai | ec6115c |
+| about 33,000 standard cells | 34,855 logic cells at sign-off, 44,649 synthesized with synthesis buffers; 50,272 placed cells with tree, spares, diodes and repair | route-ai | ec6115c |
+| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 57.7% at the floorplan, 68.7% after placement, 72.3% at sign-off | route-ai | ec6115c |
+| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | ec6115c |
+| insertion delay at most 3.5 ns | own check fails at slow: `out_clk` 4.052 ns at 171 of 281 sinks (the serial tree starts seven buffers late for `out_ready`), `core_clk` 3.641 ns at 94 of 7,826 sinks; fast corner passes | route-ai | ec6115c |
+| static IR drop at most 1.6% (sign-off limit) | 0.513% (6.2 mV), fed at the ring-to-pad stubs of all four supply pairs | route-ai | ec6115c |
+| disarmed power at most 15% of peak | 4.7%: standard cells 3.871 mW idle against 83.063 mW peak; sign-off power 110.7 mW on the workload | route-ai | ec6115c |
+| spare cells 2% of cell area on a regular grid | 2.39% (22,368 um2), 134 groups on an 86.9 um grid; 4 of 160 grid points in the lane channels have no group within one step, so the own check fails | route-ai | ec6115c |
+| decap in the free rows | 21,089 decap cells (218,162 um2); no row stretch over 20 um without logic or decap | route-ai | ec6115c |
+| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.29 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass | route-ai | ec6115c |
 
 ## Verification
 
@@ -113,86 +133,92 @@ repair session in that mode), the utilization inside the frozen outline
 (57.7% at the floorplan), and a core reset racing a FIFO write's hold window
 (open, analysis only).
 
-## Sign-off of run route-af
+## Sign-off of run route-ai
 
-`make signoff` on route-af ran `signoff run signoff/niihau_cdr.toml -D
+`make signoff` on route-ai ran `signoff run signoff/niihau_cdr.toml -D
 flow=build/flow -j 8`, then the floorplan check, the own checks, the
 gate-level checks and the hand-off views, each even when an earlier one
-failed. The sign-off ended:
+failed, and ended with `signoff: 3 passed, 2 failed` (the sign-off run and
+the own checks failed). The sign-off run ended:
 
-    SIGNOFF FAIL niihau_cdr (not signed off): 20 passed; failed: crossings, routing, antenna, drc, lvs, record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL niihau_cdr (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
-Routing, antenna, DRC and LVS failed only because their pending rows, which
-held route-n's misses, no longer matched anything ("nothing fails under the
-pending row"); the rows are gone. Crossings failed on two patterns of the FIFO
-entries that match no crossing since every SRAM input is registered; they are
-gone too (commit 113f455), and the crossings check passes without them. The
-record check compared the run with route-n's figures in `runs/signoff.csv`.
-A second run on the same database with the new pending rows and `--record`
-wrote route-af's figures (section "Release 1.0").
+The record check failed because the figures moved beyond its tolerances
+from route-af's record: setup -1.492 to -1.015 ns, hold -0.806 to
++0.033 ns, and 1,934 excepted endpoints against 1,902 (the memory-test scan
+hops, bounded since). `signoff run signoff/niihau_cdr.toml -D flow=build/flow
+--record --out build/signoff_record` on the same database, with route-ai's
+misses in `signoff/pending`, then wrote `runs/signoff.csv` and ended:
 
-| check | result on route-af |
+    SIGNOFF OPEN niihau_cdr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+| check | result on route-ai |
 |---|---|
-| design, size, structure, placement, equiv, grid, bench, parasitics, corners, constrained, exceptions, sdc, coverage, power, macros, ir, gatesim, rtl, mutants, goals | pass (20); coverage 100% of lines and branches; mutants 90% overall, 85% in control logic; IR drop 0.514%; power 110.4 mW on the workload |
-| routing | 6 of 7 items pass, 0 router violations; the failing item was the stale pending row |
-| antenna | no net over the ratio; the failing item was the stale pending row |
-| drc | no marker; the kit's extra rules are not run for a design of this size; the failing item was the stale pending row |
-| lvs | 24 of 25 items pass, no short or open; the failing item was the stale pending row |
-| crossings | 12 of 14 items pass; two stale patterns, removed since |
-| slack | open, 16 of 57 items miss: setup -0.893 ns at slow in func, -1.492 ns at slow and -0.973 ns at typical in memtest; output setup -0.564 ns at slow; hold -0.248 ns slow, -0.276 ns typical, -0.274 ns fast in func and memtest, -0.806 ns slow in shift; recovery -0.004 ns in memtest |
-| electrical | open, 12 of 28 items miss: 184 pins over slew at slow (worst 3.97 ns against 2.507), 68 over capacitance (worst 547 fF against 300) |
-| clocks | open, 7 of 27 items miss: `out_clk` port skew 0.718 ns at slow and 0.579 ns at typical in func (0.774 and 0.596 ns in memtest) against 0.5; clock-pin slew at typical 284 ps against 150 at 4 pins |
-| record | compared with route-n's figures; rewritten from route-af by the second run |
+| design, size, structure, placement, bench, antenna, equiv, grid, crossings, coverage, parasitics, corners, routing, power, constrained, sdc, exceptions, macros, ir, gatesim, rtl, drc, lvs, mutants, goals | pass (25); coverage 100% of lines and branches; mutants 90% overall, 85% in control logic; IR drop 0.513%; power 110.7 mW on the workload; 0 router violations, no DRC marker, LVS clean |
+| slack | open, 2 of 57 items miss: setup -1.015 ns at slow in func and memtest (21 endpoints, 18 from `out_ready`, 3 in the framer); every hold, output, recovery and removal item passes |
+| electrical | open, 12 of 28 items miss: 4 pins over slew at slow (worst 2.772 ns against 2.507) and 1 pin over capacitance at every corner (`rest[17]_reg/Q`, 425.7 fF at slow against 300) |
+| clocks | open, 1 of 27 items misses: `out_clk` port skew 0.562 ns at slow in memtest against 0.5 (0.494 ns in func); clock-pin slew 100 ps at typical |
+| record | failed against route-af's figures; rewritten from route-ai by the record run |
 
 The project's own checks on the same database:
 
 | own check | result |
 |---|---|
-| floorplan and scan check | pass (134 nets round a macro row's end, 140 allowed) |
-| insertion delay from each clock pad, every mode and corner | fail at slow: `out_clk` 4.300 ns, `core_clk` 3.621 ns at 4 sinks, against 3.5 ns; pass at fast |
+| floorplan and scan check | pass (the placement is route-af's: 134 nets round a macro row's end, 140 allowed) |
+| insertion delay from each clock pad, every mode and corner | fail at slow: `out_clk` 4.052 ns at 171 of 281 sinks, `core_clk` 3.641 ns at 94 of 7,826 sinks, against 3.5 ns; pass at fast |
 | clock-pin slew | nothing to judge: no SDC of any mode sets a clock-path transition limit (the sign-off clocks check judges 150 ps at the typical corner, above) |
-| spares, decap (`layout-targets`) | spares fail: 4 of 160 grid points in the lane channels have no group within one step (2.41%, 134 groups, 86.9 um grid); decap passes |
+| spares, decap (`layout-targets`) | spares fail: 4 of 160 grid points in the lane channels have no group within one step (2.39%, 134 groups, 86.9 um grid); decap passes |
 | memory test through the ring on the final netlist | pass; one macro output bit held at 0 sets that macro's fail bit alone |
 | scan shift through all chains on the final database | pass, 8 of 8 chains, 8,092 flops |
 | four-state reset check (Icarus) on the final netlist | pass, no control output unknown after reset |
-| standard-cell power disarmed against peak | pass, 4.7% (3.855 mW against 82.688 mW at the typical corner), activity on 100% of 171,511 pins |
+| standard-cell power disarmed against peak | pass, 4.7% (3.871 mW against 83.063 mW at the typical corner), activity on 100% of 172,070 pins |
+
+## Run route-al
+
+Run route-al is `make signoff SIGNOFF_RECORD=--record` in a clean clone at
+commit ff8692d, with route-ai's stages up to detailed routing reused (their
+records match), so that the ECO stage runs its two rounds. It has not
+finished at this commit; this section gives its result once it has.
 
 ## Open items
 
-- Timing at sign-off (route-af). Setup misses by 0.893 ns in func, where
-  `buf_1` buffers from the placement's electrical repair drive long nets
-  under the slew limit, so neither the driver buffers nor the setup repair at
-  global route reached them, and by 1.492 ns in memtest, from FIFO port B's
-  registered macro enable into the serializer's scan inputs. Global routing
-  read -0.549 ns after its repair, short of the 0.3 ns the flow aims at
-  before detailed routing.
-- Hold misses by up to 0.274 ns in func (scan inputs of SRAM edge registers
-  fed across clock branches) and 0.806 ns in shift. One ECO round on a copy
-  of route-af's routed database (run route-ag) rerouted 343 nets in 20
-  minutes with no router violation, met func hold and took func setup to
-  -0.573 ns, but left shift hold at -0.799 ns (1 endpoint), memtest hold at
-  -0.159 ns and 5 antenna nets, since it repairs the functional mode only
-  and has no antenna pass (record "Closure of the routed chip"). It is off
-  in `make signoff` (`ECO_REPAIR` 0) until it does both.
-- Output setup -0.564 ns and `out_clk` port skew 0.718 ns, from the late
-  serial tree (seven root buffers for `out_ready`), which also puts `out_clk`
-  at 4.300 ns of insertion against 3.5.
-- 184 pins over the slew limit and 68 over capacitance: no electrical repair
-  runs on routed parasitics.
+- `out_ready` setup (route-ai -1.015 ns, 18 endpoints). Its pad stands at the
+  east edge and its 56 loads, the serializer's `rest` registers, near the
+  FIFO macros at the west, 1.2 mm away. The ECO round's scenes read the
+  forwarded clock's latency 0.76 ns short of the one-corner sessions (the
+  output pads' delay into the board load comes out 1.14 ns there against
+  3.42 ns), so the round saw these paths at about -0.25 ns; a second round
+  on extracted parasitics reached -0.590 ns (run route-ak). Attempts so far:
+  the late serial tree (since route-n), the ECO's driver buffers and setup
+  repair (route-ai), a second round (route-ak). A serializer placed near the
+  east pads, or the scenes' port delays made to match sign-off's, are the
+  next ones.
+- Three framer paths from the `take_pin` fanout (-0.338 ns on route-ai),
+  through `buf_1` cells of the placement's repair; the second ECO round
+  cleared them on route-ak. Keeping `buf_1` out of repair (run route-aj)
+  gave a worse placement and was not taken.
+- 4 pins over slew and 1 over capacitance on route-ai, on nets the ECO round
+  rerouted after its placement estimate; the second round cleared them on
+  route-ak.
+- `out_clk` port skew 0.562 ns in memtest, and the insertion delay: the late
+  serial tree puts `out_clk` at 4.052 ns against 3.5, and `core_clk`'s
+  latest sinks, framer buffers of lane 1, at 3.641 ns.
 - Spares: four grid points in the lane channels lie in the register rows at
-  the SRAM pin edges, where no spare group fits.
-- 1,307 SRAM pin nets under 50 um and 635 longer ones carry no diode: the
-  pin edges have no free site within 50 um of the pin. The sign-off antenna
-  check does not see the SRAMs' inputs, and the stricter copy of the kit's
-  antenna deck has not been run on route-af's GDS.
+  the SRAM pin edges, where no spare group fits. Moving such groups to the
+  nearest free place within a quarter pitch passes the own check on
+  route-aj's floorplan, but needs a run from placement on (route-aj was
+  stopped for its timing).
+- 1,301 SRAM pin nets under 50 um and 653 longer ones carry no diode on
+  route-ai: the pin edges have no free site within 50 um of the pin. The
+  sign-off antenna check does not see the SRAMs' inputs, and the stricter
+  copy of the kit's antenna deck has not been run on route-ai's GDS.
 - A core reset just after a FIFO write's macro edge can change port A's
   inputs inside the macro's hold window while the read side still reads that
   row (design review, case W5). Port A's wrapper registers still take the
   core reset; no simulation shows the race.
 - The SDF simulations run only with `GATE_SDF=1` and were not run on
-  route-af. On route-n they failed on the scan shift and memory test, matching
-  the hold misses that static timing reports; Icarus applies the kit's delays
-  but none of its timing checks, and Verilator ignores SDF.
+  route-ai. Icarus applies the kit's delays but none of its timing checks,
+  and Verilator ignores SDF.
 - The arming run's clear-pass disarm lands at the same cycle for every seed.
 - The extra rules of the kit's DRC deck are left out of the sign-off run
   (`[decks] extra_rules = false`); they took about two hours on the unrouted
@@ -201,9 +227,10 @@ The project's own checks on the same database:
   about 1,000 ppm in the reference model; beyond about 1,100 ppm some pins
   slip. The wrap run therefore uses +-750 ppm.
 - The repair sessions leave out the hold of the ports timed against
-  `out_fwd` and the setup of the output bus (`flow/forwarded_hold.tcl`),
-  because with both corners loaded the forwarded clock's latency mixes them;
-  sign-off and the flow's one-corner timing sessions judge them.
+  `out_fwd` and the setup of the output bus (`flow/forwarded_hold.tcl`):
+  with both corners loaded, or as scenes, the forwarded clock's latency is
+  read wrongly; sign-off and the flow's one-corner timing sessions judge
+  them.
 
 Mutants that survive, with the reason no port shows them (run of `make ci`
 at commit a7cbdea, `mutants.csv`): of the 30 drawn over all modules, the
