@@ -92,7 +92,7 @@ Figures are route-ai's (commit ec6115c) unless a row says otherwise.
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass on route-af and route-ai, one placement (134 nets round a macro row's end, 140 allowed); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-ai's final database; fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 5 passed, 0 failed`, exit 0, at commit 24b9dec (later commits change only `README.md`) | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 5 passed, 0 failed`, exit 0, at commit fe9803b (later commits change only documents and records) | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
