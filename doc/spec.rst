@@ -945,8 +945,8 @@ paths start and end in the late tree. The eight ``out_data`` registers stand
 beside their pads at the east edge, away from the serial tree's leaves, and
 take a branch of their own from the end of that chain, delayed by a chain of
 buffers to the mean clock arrival of the registers that take ``out_ready``,
-since they take ``out_ready`` too. On run route-ai the output bus then met its
-4.5 ns output delay with 0.169 ns to spare at the slow corner, while the late
+since they take ``out_ready`` too. On run route-al the output bus then met its
+4.5 ns output delay with 0.170 ns to spare at the slow corner, while the late
 tree left the ``out_clk`` insertion delay at 4.05 ns, over the 3.5 ns above.
 
 Power

@@ -549,3 +549,50 @@ second read -2.573 ns after the tree, and at global route 44 overflows with
 framer's ``take_pin``), against -0.672 ns, no overflow, 4.34 m and -1.533 ns
 on route-ai. It was stopped there, and neither change is in the
 flow: they stay for a later run.
+
+Route-al
+--------
+
+Route-al is ``make signoff`` in a clean clone at commit ff8692d, the flow with
+two ECO rounds, with route-ai's stages up to detailed routing reused (their
+records match that commit's files). Its first round repeated route-ai's to
+the figure (-1.015 ns, 21 endpoints, one mode and corner a session), and its
+second, on the first's extracted parasitics, inserted one driver buffer, 9
+repair buffers and 11 hold cells, rerouted 51 nets in 12 minutes and needed
+no antenna pass. The final database, one mode and corner a session: setup
+-0.590 ns at slow in ``func`` and ``memtest`` at 19 endpoints, every one on
+``out_ready``'s paths; every other setup path, every hold path, the output
+bus and the ring ports met; no pin over a slew, capacitance or fanout limit
+apart from the pads that face the board.
+
+Its sign-off ran with ``--record`` after the pending rows were set to its
+expected misses (the electrical row gone), since the record check would
+otherwise compare it with route-ai's figures:
+
+=================================  ======================  ======================
+item                                route-ai                route-al
+=================================  ======================  ======================
+setup, func and memtest, slow       -1.015 ns (21)          -0.590 ns (19, all ``out_ready``)
+setup, typical / fast               +1.010 / +2.100 ns      +1.327 / +2.348 ns
+hold, worst of all modes            +0.033 ns               +0.050 ns
+output setup, slow                  +0.169 ns               +0.170 ns
+pins over slew / capacitance        4 / 1                   0 / 0
+``out_clk`` port skew, memtest      0.562 ns                0.563 ns
+DRC, LVS, antenna, routing          pass                    pass
+verdict                             FAIL (record only)      OPEN: slack, clocks
+=================================  ======================  ======================
+
+The sign-off run ended::
+
+   SIGNOFF OPEN niihau_cdr (not signed off): 26 passed; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The electrical check passes (28 of 28 items), and what stays open is
+``out_ready``'s setup and the memory-test port skew of the ``out_clk``
+registers, whose ``rest`` registers hang on split leaves of the late serial
+tree. The own checks read the same as on route-ai (the clock tree is
+route-ai's): insertion delay 4.052 ns for ``out_clk`` and 3.641 ns for
+``core_clk`` against 3.5 ns, and four spare-grid points without a group. The
+floorplan check, the gate-level checks (4 of 4, disarmed power 4.7%) and the
+15 hand-off views pass. The routed picture is ``route-al-routed.png`` and its
+worst setup and hold paths ``route-al-worst-setup.txt`` (-0.590 ns) and
+``route-al-worst-hold.txt`` (+0.050 ns).

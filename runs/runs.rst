@@ -425,3 +425,12 @@ floorplan without synthesis buffers.
      - 0 (router), 0 antenna nets after one pass
      - 634,614
      - Closure of the routed chip
+   * - route-al
+     - ``make signoff SIGNOFF_RECORD=--record`` in a clean clone, commit ff8692d (route-ai's stages to detailed routing reused): two ECO rounds; final views, GDS, sign-off, own checks, gate-level checks and views
+     - first round -1.015, second round -0.590 (flow and sign-off alike, 19 endpoints, all ``out_ready``)
+     - -3.83 final
+     - sign-off +0.050 (func, fast), every mode and corner met
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 634,614 (72.3% of the core at sign-off)
+     - Closure of the routed chip

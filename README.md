@@ -10,28 +10,33 @@ A register ring on its own 20 MHz clock configures the part, reads its status
 and starts a March C- test of the eight SRAM macros. The chip is one flat
 level, `niihau_cdr`, with 64 pads.
 
-<img src="runs/closure/route-ai-routed.png" width="360" alt="routed chip">
+<img src="runs/closure/route-al-routed.png" width="360" alt="routed chip">
 
-The routed chip of run route-ai, with seal ring space, pad ring and the eight
+The routed chip of run route-al, with seal ring space, pad ring and the eight
 SRAM macros in their bands (record "Closure of the routed chip").
 
 ## Status
 
-The chip is **not signed off**. Run route-ai is the newest judged chip:
-`make signoff` in a clean clone of the repository at commit ec6115c, with
-the stages up to placement identical to route-af's (the placement database
-is the same to the byte) and everything from the clock tree on built anew.
-It routes with no router violation, and sign-off finds no DRC, LVS, antenna
-or routing error. Every hold check in every mode and corner now passes, and
-so do the output bus, recovery and removal. What stays open, each in
-`signoff/pending` with its figure:
+The chip is **not signed off**. Run route-al is the newest judged chip:
+`make signoff SIGNOFF_RECORD=--record` in a clean clone of the repository at
+commit ff8692d, the flow at this commit. It reused the stages of run route-ai
+up to detailed routing (their records match; route-ai's placement is route-af's
+to the byte) and ran the ECO stage's two rounds, the final views, the GDS,
+the sign-off run, the own checks, the gate-level checks and the views. Its
+sign-off ended:
 
-- setup -1.015 ns at the slow corner in `func` and `memtest`, 21 endpoints:
-  18 on `out_ready`'s paths from its pad at the east edge to the
-  serializer's registers at the west, and 3 in the framer (-0.338 ns, the
-  `take_pin` fanout);
-- 4 pins over the slew limit and 1 over capacitance;
-- `out_clk` port skew 0.562 ns in `memtest` against 0.5 (0.494 ns in `func`).
+    SIGNOFF OPEN niihau_cdr (not signed off): 26 passed; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+It routes with no router violation, and sign-off finds no DRC, LVS, antenna
+or routing error and no pin over a slew, capacitance or fanout limit. Every
+hold check in every mode and corner passes, and so do the output bus,
+recovery and removal. What stays open, each in `signoff/pending` with its
+figure:
+
+- setup -0.590 ns at the slow corner in `func` and `memtest`, 19 endpoints,
+  all on `out_ready`'s paths from its pad at the east edge to the
+  serializer's registers at the west (+1.327 ns at typical);
+- `out_clk` port skew 0.563 ns in `memtest` against 0.5 (0.495 ns in `func`).
 
 The own checks miss the 3.5 ns insertion delay (4.052 ns for `out_clk`,
 whose serial tree starts late for `out_ready`, and 3.641 ns for `core_clk`)
@@ -57,28 +62,27 @@ What changed since route-af (record "Closure of the routed chip", sections
 - Register clock pins over 0.16 ns of slew at slow get a leaf buffer in the
   ECO (clock-pin slew 284 to 100 ps at typical).
 
-After route-ai the ECO stage was given a second round on the first's
-extracted parasitics (commit ff8692d): on route-ai's database it left only
-`out_ready`'s paths, at -0.590 ns, and no electrical pin over a limit (run
-route-ak, the flow's one-corner sessions, not sign-off). Run route-al is
-`make signoff` of that commit; its result is under "Run route-al" below.
+- The ECO stage runs two rounds, the second on the first's extracted
+  parasitics (commit ff8692d; route-ai, at ec6115c, ran one): it cleared
+  route-ai's five electrical pins and its three framer paths.
 
-Figures are route-ai's (commit ec6115c) unless a row says otherwise.
+Figures are route-al's (commit ff8692d) unless a row says otherwise.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -1.015 ns at slow in `func` and `memtest` (21 endpoints: 18 from `out_ready`, 3 in the framer at up to -0.338 ns); +1.010 ns at typical, +2.100 ns at fast. The flow's one-corner sessions read the same figures | route-ai | ec6115c |
-| hold | met in every mode and corner, worst +0.033 ns (memtest, slow) | route-ai | ec6115c |
-| output clock 100 MHz, forwarded clock, ring 20 MHz | output setup +0.169 ns at slow, output hold +1.009 ns at fast; `out_ready` setup -1.015 ns; `out_clk` port skew 0.494 ns in `func`, 0.562 ns in `memtest` against 0.5; ring clock meets | route-ai | ec6115c |
-| about 33,000 standard cells | 34,855 logic cells at sign-off, 44,649 synthesized with synthesis buffers; 50,272 placed cells with tree, spares, diodes and repair | route-ai | ec6115c |
-| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 57.7% at the floorplan, 68.7% after placement, 72.3% at sign-off | route-ai | ec6115c |
-| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | ec6115c |
-| insertion delay at most 3.5 ns | own check fails at slow: `out_clk` 4.052 ns at 171 of 281 sinks (the serial tree starts seven buffers late for `out_ready`), `core_clk` 3.641 ns at 94 of 7,826 sinks; fast corner passes | route-ai | ec6115c |
-| static IR drop at most 1.6% (sign-off limit) | 0.513% (6.2 mV), fed at the ring-to-pad stubs of all four supply pairs | route-ai | ec6115c |
-| disarmed power at most 15% of peak | 4.7%: standard cells 3.871 mW idle against 83.063 mW peak; sign-off power 110.7 mW on the workload | route-ai | ec6115c |
-| spare cells 2% of cell area on a regular grid | 2.39% (22,368 um2), 134 groups on an 86.9 um grid; 4 of 160 grid points in the lane channels have no group within one step, so the own check fails | route-ai | ec6115c |
-| decap in the free rows | 21,089 decap cells (218,162 um2); no row stretch over 20 um without logic or decap | route-ai | ec6115c |
-| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.29 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass | route-ai | ec6115c |
+| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -0.590 ns at slow in `func` and `memtest` (19 endpoints, all from `out_ready`); every path from register to register meets at every corner; +1.327 ns at typical, +2.348 ns at fast. The flow's one-corner sessions read the same figures | route-al | ff8692d |
+| hold | met in every mode and corner, worst +0.050 ns (func, fast) | route-al | ff8692d |
+| output clock 100 MHz, forwarded clock, ring 20 MHz | output setup +0.170 ns at slow, output hold +1.009 ns at fast; `out_ready` setup -0.590 ns; `out_clk` port skew 0.495 ns in `func`, 0.563 ns in `memtest` against 0.5; ring clock meets | route-al | ff8692d |
+| slew, capacitance, fanout | sign-off electrical 28 of 28 items pass | route-al | ff8692d |
+| about 33,000 standard cells | 34,855 logic cells at sign-off, 44,649 synthesized with synthesis buffers; 50,293 placed cells with tree, spares, diodes and repair | route-al | ff8692d |
+| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 57.7% at the floorplan, 68.7% after placement, 72.3% at sign-off | route-al | ff8692d |
+| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | ff8692d |
+| insertion delay at most 3.5 ns | own check fails at slow: `out_clk` 4.052 ns at 171 of 281 sinks (the serial tree starts seven buffers late for `out_ready`), `core_clk` 3.641 ns at 94 of 7,826 sinks; fast corner passes | route-al | ff8692d |
+| static IR drop at most 1.6% (sign-off limit) | 0.512% (6.1 mV), fed at the ring-to-pad stubs of all four supply pairs | route-al | ff8692d |
+| disarmed power at most 15% of peak | 4.7%: standard cells 3.871 mW idle against 83.070 mW peak; sign-off power 110.7 mW on the workload | route-al | ff8692d |
+| spare cells 2% of cell area on a regular grid | 2.39% (22,368 um2), 134 groups on an 86.9 um grid; 4 of 160 grid points in the lane channels have no group within one step, so the own check fails | route-al | ff8692d |
+| decap in the free rows | 21,055 decap cells (217,779 um2); no row stretch over 20 um without logic or decap | route-al | ff8692d |
+| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.29 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass | route-al | ff8692d |
 
 ## Verification
 
@@ -91,7 +95,7 @@ Figures are route-ai's (commit ec6115c) unless a row says otherwise.
 | equivalence of the surviving picker mutant (`tb/picker_tie_proof.sh`, Yosys) | proved; the control mutation on the other comparator input does not prove, as it must not | `make ci-proof` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass on route-af and route-ai, one placement (134 nets round a macro row's end, 140 allowed); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
-| pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-ai's final database; fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
+| pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-ai's and route-al's final databases; fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
 | CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 5 passed, 0 failed`, exit 0, at commit fe9803b (later commits change only documents and records) | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
@@ -175,14 +179,33 @@ The project's own checks on the same database:
 
 ## Run route-al
 
-Run route-al is `make signoff SIGNOFF_RECORD=--record` in a clean clone at
-commit ff8692d, with route-ai's stages up to detailed routing reused (their
-records match), so that the ECO stage runs its two rounds. It has not
-finished at this commit; this section gives its result once it has.
+Route-al's first ECO round repeated route-ai's to the figure (-1.015 ns, 21
+endpoints, in the flow's one-corner sessions); the second inserted one
+driver buffer, 9 repair buffers and 11 hold cells and rerouted 51 nets in
+12 minutes. Before its sign-off run the pending rows were set to its
+expected misses and the electrical row removed, and the run was given
+`--record`, since its figures had moved from route-ai's record; it wrote
+`runs/signoff.csv` and ended `SIGNOFF OPEN` (above). A `make signoff` of
+this commit with the record in place has not been run.
+
+| check | result on route-al |
+|---|---|
+| design, size, structure, placement, equiv, antenna, grid, bench, crossings, parasitics, electrical, corners, coverage, constrained, sdc, exceptions, power, routing, macros, rtl, gatesim, ir, mutants, drc, lvs, goals | pass (26); electrical 28 of 28 items; IR drop 0.512%; power 110.7 mW on the workload; mutants 90% overall, 85% in control logic; 0 router violations, no DRC marker, LVS clean |
+| slack | open, 2 of 57 items miss: setup -0.590 ns at slow in func and memtest (19 endpoints, all from `out_ready`) |
+| clocks | open, 1 of 27 items misses: `out_clk` port skew 0.563 ns at slow in memtest (0.495 ns in func); clock-pin slew 100 ps at typical |
+| record | not applicable: the run wrote the record |
+
+Own checks, gate-level checks and views on route-al's database: floorplan
+check pass; insertion delay fails at slow (`out_clk` 4.052 ns, `core_clk`
+3.641 ns); spares fail (4 of 160 grid points), decap passes; memory test
+through the ring, scan shift (8 of 8 chains), four-state reset check and
+disarmed power (4.7%) pass (`gate-checks: 4 passed, 0 failed`); 15 of 15
+views read back. The own checks were started by hand beside the sign-off
+run, with the same targets that `make signoff` calls.
 
 ## Open items
 
-- `out_ready` setup (route-ai -1.015 ns, 18 endpoints). Its pad stands at the
+- `out_ready` setup (route-al -0.590 ns, 19 endpoints; route-ai -1.015 ns). Its pad stands at the
   east edge and its 56 loads, the serializer's `rest` registers, near the
   FIFO macros at the west, 1.2 mm away. The ECO round's scenes read the
   forwarded clock's latency 0.76 ns short of the one-corner sessions (the
@@ -190,17 +213,14 @@ finished at this commit; this section gives its result once it has.
   3.42 ns), so the round saw these paths at about -0.25 ns; a second round
   on extracted parasitics reached -0.590 ns (run route-ak). Attempts so far:
   the late serial tree (since route-n), the ECO's driver buffers and setup
-  repair (route-ai), a second round (route-ak). A serializer placed near the
+  repair (route-ai), a second round (route-ak, then route-al in `make signoff`). A serializer placed near the
   east pads, or the scenes' port delays made to match sign-off's, are the
   next ones.
-- Three framer paths from the `take_pin` fanout (-0.338 ns on route-ai),
-  through `buf_1` cells of the placement's repair; the second ECO round
-  cleared them on route-ak. Keeping `buf_1` out of repair (run route-aj)
-  gave a worse placement and was not taken.
-- 4 pins over slew and 1 over capacitance on route-ai, on nets the ECO round
-  rerouted after its placement estimate; the second round cleared them on
-  route-ak.
-- `out_clk` port skew 0.562 ns in memtest, and the insertion delay: the late
+- The placement's repair still strings `buf_1` cells on long nets (the
+  framer's `take_pin` fanout read -0.338 ns on route-ai before the second
+  ECO round cleared it). Keeping `buf_1` out of repair (run route-aj) gave a
+  worse placement and was not taken.
+- `out_clk` port skew 0.563 ns in memtest, and the insertion delay: the late
   serial tree puts `out_clk` at 4.052 ns against 3.5, and `core_clk`'s
   latest sinks, framer buffers of lane 1, at 3.641 ns.
 - Spares: four grid points in the lane channels lie in the register rows at
@@ -209,15 +229,15 @@ finished at this commit; this section gives its result once it has.
   route-aj's floorplan, but needs a run from placement on (route-aj was
   stopped for its timing).
 - 1,301 SRAM pin nets under 50 um and 653 longer ones carry no diode on
-  route-ai: the pin edges have no free site within 50 um of the pin. The
+  route-ai and route-al: the pin edges have no free site within 50 um of the pin. The
   sign-off antenna check does not see the SRAMs' inputs, and the stricter
-  copy of the kit's antenna deck has not been run on route-ai's GDS.
+  copy of the kit's antenna deck has not been run on route-al's GDS.
 - A core reset just after a FIFO write's macro edge can change port A's
   inputs inside the macro's hold window while the read side still reads that
   row (design review, case W5). Port A's wrapper registers still take the
   core reset; no simulation shows the race.
 - The SDF simulations run only with `GATE_SDF=1` and were not run on
-  route-ai. Icarus applies the kit's delays but none of its timing checks,
+  route-ai or route-al. Icarus applies the kit's delays but none of its timing checks,
   and Verilator ignores SDF.
 - The arming run's clear-pass disarm lands at the same cycle for every seed.
 - The extra rules of the kit's DRC deck are left out of the sign-off run
@@ -253,20 +273,20 @@ models at slow, typical and fast (each written in a session with only that
 corner loaded, from the functional constraints without a driving cell), the
 netlist with and without supply pins, SPEF at each corner, the constraints of
 each mode as the timer holds them after the tree, and SDF at slow and fast.
-On route-ai's database all 15 read back (`read-back: 15 passed, 0 failed`).
+On route-ai's and route-al's databases all 15 read back (`read-back: 15 passed, 0 failed`).
 
 `doc/pads.rst` is the pad list, generated by `scripts/pad_list.py` (`make
-pad-list`, checked by `make check-pads`, which passes on route-ai's final
+pad-list`, checked by `make check-pads`, which passes on route-al's final
 database), and `doc/integration.rst` holds the integration notes with
-route-ai's figures.
+route-al's figures.
 
-The gate-level checks run on route-ai's final netlist, the one that sign-off
+The gate-level checks run on route-al's final netlist, the one that sign-off
 judged: the scan shift through all 8 chains, the memory test through the
 ring (clean and with a damaged macro output) and the four-state reset check
 pass at zero delay (`gate-checks`, 4 of 4). The SDF runs (targets
 `scan-sim-sdf-slow`, `scan-sim-sdf-fast`, `memtest-sim-sdf-slow` and
 `memtest-sim-sdf-fast`, or `make gate-checks GATE_SDF=1`, about 75 minutes)
-were not run on route-ai: Icarus applies the kit's delays but none of its
+were not run on route-al: Icarus applies the kit's delays but none of its
 timing checks, so these runs cannot judge hold, and Verilator ignores SDF.
 On route-n they failed in the scan shift and memory test, as its hold misses
 predicted.
@@ -303,7 +323,7 @@ electrical fail there; the record check passes against route-af's figures.
 Release 1.0 is therefore **not signed off**. At that release every miss
 stood in `signoff/pending` with its figure, and the table under "Status"
 gave route-af's figures (commit 526e243), as did the hand-off views, the pad
-list and the integration notes. All of these now follow route-ai.
+list and the integration notes. All of these now follow route-al.
 
 ## Layout of the repository
 
