@@ -17,13 +17,17 @@ SRAM macros in their bands (record "Closure of the routed chip").
 
 ## Status
 
-The chip is **not signed off**. Run route-al is the newest judged chip:
-`make signoff SIGNOFF_RECORD=--record` in a clean clone of the repository at
-commit ff8692d, the flow at this commit. It reused the stages of run route-ai
-up to detailed routing (their records match; route-ai's placement is route-af's
-to the byte) and ran the ECO stage's two rounds, the final views, the GDS,
-the sign-off run, the own checks, the gate-level checks and the views. Its
-sign-off ended:
+The chip is **not signed off**. Run route-al is the newest judged chip,
+built in a clean clone of the repository at commit ff8692d, the flow at this
+commit. `make signoff SIGNOFF_RECORD=--record` there reused the stages of run
+route-ai up to detailed routing (their records match; route-ai's placement is
+route-af's to the byte) and ran the ECO stage's two rounds, the final
+timing, and the GDS. Its sign-off run was stopped when it had begun, the
+pending rows were set to route-al's expected misses (commit a657479), and
+`make signoff-run SIGNOFF_RECORD=--record` ran it again; the floorplan
+check, the own checks, the gate-level checks and the views ran as their own
+`make` targets in the same clone, on the same database. The sign-off run
+ended:
 
     SIGNOFF OPEN niihau_cdr (not signed off): 26 passed; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
@@ -61,7 +65,6 @@ What changed since route-af (record "Closure of the routed chip", sections
   memory-test setup misses).
 - Register clock pins over 0.16 ns of slew at slow get a leaf buffer in the
   ECO (clock-pin slew 284 to 100 ps at typical).
-
 - The ECO stage runs two rounds, the second on the first's extracted
   parasitics (commit ff8692d; route-ai, at ec6115c, ran one): it cleared
   route-ai's five electrical pins and its three framer paths.
