@@ -31,6 +31,11 @@ ended:
 
     SIGNOFF OPEN niihau_cdr (not signed off): 26 passed; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+With route-al's figures committed as the record (commit 6dd835f), `make
+signoff-run` on the same database in the same clone then ended:
+
+    SIGNOFF OPEN niihau_cdr (not signed off): 27 passed; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults
+
 It routes with no router violation, and sign-off finds no DRC, LVS, antenna
 or routing error and no pin over a slew, capacitance or fanout limit. Every
 hold check in every mode and corner passes, and so do the output bus,
@@ -99,7 +104,7 @@ Figures are route-al's (commit ff8692d) unless a row says otherwise.
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass on route-af and route-ai, one placement (134 nets round a macro row's end, 140 allowed); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-ai's and route-al's final databases; fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 5 passed, 0 failed`, exit 0, at commit fe9803b (later commits change only documents and records) | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 5 passed, 0 failed`, exit 0, at commit 6dd835f (later commits change only `README.md`) | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
@@ -188,8 +193,10 @@ driver buffer, 9 repair buffers and 11 hold cells and rerouted 51 nets in
 12 minutes. Before its sign-off run the pending rows were set to its
 expected misses and the electrical row removed, and the run was given
 `--record`, since its figures had moved from route-ai's record; it wrote
-`runs/signoff.csv` and ended `SIGNOFF OPEN` (above). A `make signoff` of
-this commit with the record in place has not been run.
+`runs/signoff.csv` and ended `SIGNOFF OPEN` (above). With that record
+committed, `make signoff-run` on the same database passed the record check
+too (27 passed; open: slack, clocks). A whole `make signoff` of this commit
+with the record in place, from synthesis on, has not been run.
 
 | check | result on route-al |
 |---|---|
