@@ -121,13 +121,36 @@ def grid(pitch):
             for column in range(columns) for line in range(lines)]
 
 
+# A grid point whose group would cover a keep-out moves to the nearest free place within a
+# quarter of the pitch, so that every grid point over free core keeps a group within one step.
+# Without the move, four grid points in the lane channels of run route-af had none (the
+# rows beside the SRAM pin registers).
+def shifted(pitch, points):
+    placed = []
+    step = 5 * dbu
+    reach = pitch // 4
+    offsets = sorted(((dx, dy) for dx in range(-reach, reach + 1, step) for dy in range(-reach, reach + 1, row_height)),
+                     key=lambda offset: abs(offset[0]) + abs(offset[1]))
+    for column, line, box in points:
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        for dx, dy in offsets:
+            candidate = group_box(x + dx, y + dy)
+            if usable(candidate) and not any(candidate[0] < other[2] and other[0] < candidate[2]
+                                             and candidate[1] < other[3] and other[1] < candidate[3]
+                                             for _, _, other in placed):
+                placed.append((column, line, candidate))
+                break
+    return placed
+
+
 # the widest pitch, in whole rows, whose free grid points hold the groups needed
 row_area = sum(row.getBBox().dx() * row.getBBox().dy() for row in rows)
 pitch = int(math.sqrt(row_area / needed) // row_height) * row_height
-points = [point for point in grid(pitch) if usable(point[2])]
+points = shifted(pitch, grid(pitch))
 while len(points) < needed and pitch > row_height:
     pitch -= row_height
-    points = [point for point in grid(pitch) if usable(point[2])]
+    points = shifted(pitch, grid(pitch))
 if len(points) < needed:
     sys.exit(f"spares: room for {len(points)} of {needed} groups")
 
