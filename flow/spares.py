@@ -72,7 +72,8 @@ for cell in sorted(group, key=lambda cell: -cell.getWidth()):
 group_width = max(sum(cell.getWidth() + 2 * site_width for cell in line) for line in group_rows)
 group_height = len(group_rows) * row_height
 
-# keep-outs: macros with their halos, fixed cells and placement blockages
+# keep-outs: macros with their halos, cells already placed and placement blockages
+site_pad = rows[0].getSite().getWidth()
 keepouts = []
 for inst in block.getInsts():
     box = inst.getBBox()
@@ -81,8 +82,11 @@ for inst in block.getInsts():
         margins = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) if halo is not None else (0, 0, 0, 0)
         keepouts.append((box.xMin() - margins[0], box.yMin() - margins[1],
                          box.xMax() + margins[2], box.yMax() + margins[3]))
-    elif inst.getMaster().isCore() and inst.isFixed():
-        keepouts.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    elif inst.getMaster().isCore() and inst.getPlacementStatus() in ("FIRM", "FIXED", "LOCKED", "COVER"):
+        # the registers at the SRAM pins and the pad cells stand FIRM already; with a site of
+        # padding, as the legaliser keeps it (a moved group abutted two lane BIST registers and
+        # broke the padding check on run route-aj)
+        keepouts.append((box.xMin() - site_pad, box.yMin(), box.xMax() + site_pad, box.yMax()))
 for blockage in block.getBlockages():
     box = blockage.getBBox()
     keepouts.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
