@@ -9,7 +9,7 @@ PYTHON_DB := openroad -no_splash -python -exit
 
 export DESIGN KIT PLATFORM_DIR THREADS FLOW_DIR RTL_FILES
 export LEF_FILES SLOW_CELL_LIB SLOW_LIBS TYP_LIBS FAST_LIBS RC_CAP_SCALE SDC_FUNC SDC_SHIFT IMAGE_LAYERS
-export $(filter SYNTH_% FLOORPLAN_% MACRO_% SCAN_% SPARE_% PDN_% PLACE_% CHECK_%,$(.VARIABLES))
+export $(filter SYNTH_% FLOORPLAN_% MACRO_% PORT_% SCAN_% SPARE_% PDN_% PLACE_% CHECK_%,$(.VARIABLES))
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan scan macros pdn global place picture check-floorplan ci-flow clean-flow FORCE
@@ -64,7 +64,8 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.record
 macros: $(FLOW_DIR)/macros.odb
 
 $(FLOW_DIR)/macros.record: $(FLOW_DIR)/scan.odb FORCE
-	$(call record,MACRO_% FLOORPLAN_EDGE_ROWS,flow/macro_place.py flow/macros.tcl flow/pad_cells.py flow/macro_registers.py \
+	$(call record,MACRO_% PORT_% FLOORPLAN_EDGE_ROWS,flow/macro_place.py flow/macros.tcl flow/pad_cells.py flow/macro_registers.py \
+	  flow/port_registers.py \
 	  $(FLOW_DIR)/scan.odb $(FLOW_DIR)/synth_scopes.txt)
 
 $(FLOW_DIR)/macros.odb: $(FLOW_DIR)/macros.record
@@ -72,6 +73,7 @@ $(FLOW_DIR)/macros.odb: $(FLOW_DIR)/macros.record
 	$(call step,macros,$(OPENROAD) flow/macros.tcl)
 	$(call step,pad_cells,$(PYTHON_DB) flow/pad_cells.py)
 	$(call step,macro_registers,$(PYTHON_DB) flow/macro_registers.py)
+	$(call step,port_registers,$(PYTHON_DB) flow/port_registers.py)
 
 # power grid
 pdn: $(FLOW_DIR)/pdn.odb
