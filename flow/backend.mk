@@ -25,6 +25,8 @@ CTS_SPLIT_REACH      := 250
 CTS_EDGE_ZONE_SPAN   := 700
 CTS_EDGE_LEVELS_UP   := 2
 CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
+# root gates that their pad drives without the builder's buffers between (flow/cts_repair.tcl)
+CTS_DIRECT_GATES     := u_core.u_gate_frame.u_gate u_core.u_gate_lane.u_gate
 # about 0.1 ns a buffer at the slow corner (flow/cts_repair.tcl)
 CTS_LATE_ROOT        := u_core.u_gate_serial.u_gate_root
 CTS_LATE_BUFFERS     := 7

@@ -39,6 +39,45 @@ if {[llength $early_buffers]} {
   remove_buffers {*}$early_buffers
 }
 
+# The root gates stand beside their clock pads (flow/pad_cells.py), yet the builder hangs them
+# on buffers of their own: on run route-al two buf_16 between the core_clk pad and each of the
+# frame and lane gates, 0.35 ns at the slow corner, and the frame tree's latest leaves came to
+# 3.641 ns against the insertion limit of 3.5. The buffers that lead only to the gates of
+# CTS_DIRECT_GATES go, so that the pad drives those gates itself.
+proc gate_only {inst gates} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set load [$iterm getInst]
+    if {[lsearch -exact $gates [$load getName]] >= 0} {
+      continue
+    }
+    if {[regexp {^clkbuf_} [$load getName]] && [gate_only $load $gates]} {
+      continue
+    }
+    return 0
+  }
+  return [expr {$loads > 0}]
+}
+set direct_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clkbuf_} [$inst getName]] && [gate_only $inst $::env(CTS_DIRECT_GATES)]} {
+    lappend direct_buffers [$inst getName]
+  }
+}
+puts "cts: [llength $direct_buffers] buffers removed between clock pads and the gates $::env(CTS_DIRECT_GATES):\
+  $direct_buffers"
+if {[llength $direct_buffers]} {
+  remove_buffers {*}$direct_buffers
+}
+
 # out_ready arrives from the board after the forwarded clock has crossed two pads. The serial
 # gate's tree can start later, from a chain of CTS_LATE_BUFFERS root buffers, to give its
 # fanout to the serializer more time. The serializer's outputs lose that time: read one corner
