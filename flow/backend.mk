@@ -24,6 +24,8 @@ CTS_SPLIT_REACH      := 250
 # the leaves that served the rows before
 CTS_EDGE_ZONE_SPAN   := 700
 CTS_EDGE_LEVELS_UP   := 2
+# a repeater on a row buffer's feed every this many um (flow/clock_split.py)
+CTS_EDGE_REPEAT      := 300
 CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
 # root gates that their pad drives without the builder's buffers between (flow/cts_repair.tcl)
 CTS_DIRECT_GATES     := u_core.u_gate_frame.u_gate u_core.u_gate_lane.u_gate

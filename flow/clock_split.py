@@ -210,6 +210,72 @@ for inst in block.getInsts():
     if len(drivers) != 1 or drivers[0].getInst().getMaster().getName() not in tree_masters:
         continue
     rows_groups.setdefault((where, root(leaf)), []).append(clock)
+# A row buffer fed from inside the core over one wire: on run route-am (the tree stage) seven
+# such wires ran 600 to 1,584 um, the longest from a buf_8 that drove four of them (0.52 pF),
+# and the probe synchronizers' clock arrived 1.07 ns after that buffer, at 3.68 ns against the
+# insertion limit of 3.5. Such a feed gets a CTS_ROOT_BUFFER every CTS_EDGE_REPEAT um along the
+# L-shaped path whose corner lies outside the macros, each repeater moved out of any macro's
+# halo that it falls into (the legalisation after places it).
+repeat_step = float(os.environ["CTS_EDGE_REPEAT"]) * dbu
+halo = float(os.environ["MACRO_HALO"]) * dbu
+repeaters = {"count": 0}
+
+
+def in_macro(p):
+    return any(wall.xMin() - halo < p[0] < wall.xMax() + halo and wall.yMin() - halo < p[1] < wall.yMax() + halo
+               for wall in walls)
+
+
+def outside_macros(p):
+    # the nearest point on a 5 um grid round p that no macro's halo covers
+    if not in_macro(p):
+        return p
+    step = 5 * dbu
+    for ring in range(1, 200):
+        found = [(p[0] + dx * step, p[1] + dy * step) for dx in range(-ring, ring + 1) for dy in range(-ring, ring + 1)
+                 if max(abs(dx), abs(dy)) == ring and not in_macro((p[0] + dx * step, p[1] + dy * step))]
+        if found:
+            return min(found, key=lambda q: abs(q[0] - p[0]) + abs(q[1] - p[1]))
+    return p
+
+
+def inside_count(points):
+    return sum(1 for p in points if outside_macros(p) != p)
+
+
+def feed(source, target):
+    drivers = [iterm for iterm in source.getITerms() if iterm.isOutputSignal()]
+    if not drivers:
+        return source
+    start = centre(drivers[0].getInst())
+    length = abs(target[0] - start[0]) + abs(target[1] - start[1])
+    stages = int(length // repeat_step)
+    if stages < 1:
+        return source
+    best = None
+    for corner in ((target[0], start[1]), (start[0], target[1])):
+        points = []
+        for index in range(1, stages + 1):
+            along = index * length / (stages + 1)
+            first = abs(corner[0] - start[0]) + abs(corner[1] - start[1])
+            if along <= first:
+                fraction = along / first
+                points.append((start[0] + (corner[0] - start[0]) * fraction, start[1] + (corner[1] - start[1]) * fraction))
+            else:
+                rest = length - first
+                fraction = (along - first) / rest
+                points.append((corner[0] + (target[0] - corner[0]) * fraction, corner[1] + (target[1] - corner[1]) * fraction))
+        if best is None or inside_count(points) < inside_count(best):
+            best = points
+    net = source
+    for p in best:
+        inst, out = new_buffer(zone_master, "clkrepeat", outside_macros(p))
+        inst.findITerm("A").connect(net)
+        net = out
+        repeaters["count"] += 1
+    return net
+
+
 edge_buffers = 0
 for (where, clock_root), sinks in sorted(rows_groups.items()):
     parents = {}
@@ -246,12 +312,12 @@ for (where, clock_root), sinks in sorted(rows_groups.items()):
     zones.append(zone_leaves)
     for zone_leaves in zones:
         zone, zone_net = new_buffer(zone_master, "clkedge", mean([centre(inst) for inst in zone_leaves]))
-        zone.findITerm("A").connect(source)
+        zone.findITerm("A").connect(feed(source, centre(zone)))
         for inst in zone_leaves:
             inst.findITerm("A").connect(zone_net)
     edge_buffers += len(leaves) + len(zones)
     print(f"clock split: {len(sinks)} edge-row registers on the {where} side ({clock_root}), {len(leaves)} leaves, {len(zones)} row buffers")
-print(f"clock split: {edge_buffers} buffers for the edge rows")
+print(f"clock split: {edge_buffers} buffers for the edge rows, {repeaters['count']} repeaters on their feeds")
 
 # leaf drivers left without loads go
 for inst in list(block.getInsts()):

@@ -91,10 +91,12 @@ MACRO_REGISTER_REACH   := 300
 MACRO_REGISTER_GAP     := 12
 MACRO_HOLD_CELL        := sg13g2_dlygate4sd3_1
 MACRO_HOLD_CELLS       := 2
-# registers that take out_ready, in a block beside its pad (flow/port_registers.py): names
+# registers that take out_ready, and the prefetch register that loads the byte shift register,
+# in a block beside its pad (flow/port_registers.py): names
 # without escapes, the pad, columns, column pitch (56 sites: a register and room for its
 # multiplexer) and the distance from the core's edge, clear of the 20 um edge rows
-PORT_REGISTERS        := u_core.u_serializer.rest[[]*]_reg u_core.u_serializer.rest_count[[]*]_reg \
+PORT_REGISTERS        := u_core.u_serializer.next_record[[]*]_reg u_core.u_serializer.rest[[]*]_reg \
+                         u_core.u_serializer.rest_count[[]*]_reg \
                          u_core.u_serializer.out_valid_reg u_core.u_serializer.next_valid_reg
 PORT_REGISTER_PAD     := u_pad_out_ready
 PORT_REGISTER_COLUMNS := 8

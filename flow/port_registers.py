@@ -5,7 +5,10 @@ The serializer's byte registers (rest) take out_ready through the advance enable
 placer, they stood beside the prefetch registers at the FIFO macros on the west side, and
 out_ready crossed the die from its pad on the east side to them: setup missed by 0.590 ns at
 the slow corner on run route-al, with a chain of seven root buffers on the serial tree to give
-the paths time, which took the output clock's insertion delay to 4.05 ns against 3.5.
+the paths time, which took the output clock's insertion delay to 4.05 ns against 3.5. The
+prefetch register (next_record) that loads them joins them: left to the placer, it stood between
+the FIFO and the block, and the serial tree's split leaves to it arrived 0.42 ns after the
+block's (3.59 ns on the tree stage of run route-am).
 Each register of PORT_REGISTERS (patterns on the names without their escapes) goes in a grid
 of PORT_REGISTER_COLUMNS columns beside the pad PORT_REGISTER_PAD: columns PORT_REGISTER_PITCH
 apart, a register row on every other cell row, so that the enable's buffers and the data
