@@ -29,16 +29,21 @@ CTS_EDGE_REPEAT      := 300
 CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
 # root gates that their pad drives without the builder's buffers between (flow/cts_repair.tcl)
 CTS_DIRECT_GATES     := u_core.u_gate_frame.u_gate u_core.u_gate_lane.u_gate
-# about 0.1 ns a buffer at the slow corner (flow/cts_repair.tcl)
+# about 0.1 ns a buffer at the slow corner (flow/cts_repair.tcl). None since the out_ready
+# registers stand beside its pad: on route-am's tree, three gave out_ready's paths no more slack
+# (+0.12 against +0.13 ns, the builder balanced them away) and took the serial tree to 3.87 ns.
 CTS_LATE_ROOT        := u_core.u_gate_serial.u_gate_root
-CTS_LATE_BUFFERS     := 7
+CTS_LATE_BUFFERS     := 0
 # the output bus's registers on a branch of their own, clocked this much (ns) before the mean
 # of the registers that take out_ready (flow/cts_repair.tcl). They take out_ready too: 0.2 ns
 # early, out_ready's path to out_data[4] missed setup by 0.479 ns after the tree.
 CTS_PORT_REGISTERS   := u_core.u_serializer.out_data*_reg
 CTS_PORT_REFERENCE   := u_core.u_serializer.rest*_reg
 CTS_PORT_EARLY       := 0.0
-CTS_SETUP_MARGIN     := 0.0
+# repair after the tree works every path within this margin (ns, both corners' estimates). At 0,
+# out_ready's paths were left at +0.07 ns in a one-corner slow reading of route-am's second tree,
+# behind buf_1 fanout chains; 0.2 took them and the worst path of the chip to +0.23 ns for 54 um2
+CTS_SETUP_MARGIN     := 0.2
 # series rebuffer chains of this length or more are removed after setup repair (flow/legalise.tcl)
 CTS_CHAIN_LENGTH     := 4
 # rows between a macro and the core's north or south edge closer than this (um) are fenced
