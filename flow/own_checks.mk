@@ -24,7 +24,14 @@ SPARE_PREFIX    ?= spare_
 SPARE_MIN_PCT   ?= 2
 DECAP_MAX_GAP   ?= 20
 
-.PHONY: insertion-delay clock-slew layout-targets own-checks
+# the strict antenna deck of the sign-off help on the final GDS (scripts/antenna_strict.sh); its
+# own target, since it took 26 minutes on route-al's GDS (15 threads; seconds, a run that takes
+# longer than ANTENNA_TIMEOUT fails)
+ANTENNA_GDS     ?= $(FLOW_DIR)/final.gds
+ANTENNA_THREADS ?= 8
+ANTENNA_TIMEOUT ?= 7200
+
+.PHONY: insertion-delay clock-slew layout-targets own-checks antenna-strict
 
 # Each mode and corner gets an openroad session of its own, because with two corners
 # loaded a forwarded clock's latency mixes them.
@@ -50,6 +57,10 @@ clock-slew:
 
 layout-targets:
 	@$(layout_targets)
+
+antenna-strict:
+	@env OWN_TIMEOUT=$(ANTENNA_TIMEOUT) sh scripts/own_check.sh antenna-strict $(OWN_REPORTS)/antenna-strict.log \
+	  sh scripts/antenna_strict.sh $(ANTENNA_GDS) $(DESIGN) $(OWN_REPORTS)/antenna-strict $(ANTENNA_THREADS)
 
 # every check runs, and the first miss does not stop the others
 own-checks:
