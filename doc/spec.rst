@@ -936,18 +936,20 @@ a 3.5 ns tree leaves 1.7 ns for the other two. The clock gates sit against the
 insertion cap because, with capture disarmed, the clock trees are the idle
 load.
 
-The serial gate's tree starts seven buffers (about 0.7 ns at the slow corner)
-after its root buffer. ``out_ready`` is launched by ``out_fwd``, which leaves
-the chip through two pads after ``out_clk``, and reaches 69 serializer
-registers. Clocked at the same time as the rest of ``out_clk``, those
-registers missed setup by about 0.7 ns after placement. The serializer's own
-paths start and end in the late tree. The eight ``out_data`` registers stand
-beside their pads at the east edge, away from the serial tree's leaves, and
-take a branch of their own from the end of that chain, delayed by a chain of
-buffers to the mean clock arrival of the registers that take ``out_ready``,
-since they take ``out_ready`` too. On run route-al the output bus then met its
-4.5 ns output delay with 0.170 ns to spare at the slow corner, while the late
-tree left the ``out_clk`` insertion delay at 4.05 ns, over the 3.5 ns above.
+The registers that take ``out_ready`` stand in a block beside its pad at the
+east edge, fixed before placement: the byte shift register ``rest``, its
+count, ``out_valid``, ``next_valid`` and the prefetch register
+``next_record`` that loads the shift register, 125 registers in eight columns
+by bit, with a free column pitch for their multiplexers. ``out_ready`` is
+launched by ``out_fwd``, which leaves the chip through two pads after
+``out_clk``, and crossed the die to these registers while the placer kept them
+at the FIFO macros; beside the pad the serial tree needs no late start. The
+eight ``out_data`` registers stand beside their own pads and take a branch of
+their own from the serial gate's root buffer, delayed by a chain of buffers to
+the mean clock arrival of the block's registers, since they take ``out_ready``
+too. The frame and lane gates stand beside the ``core_clk`` pad, which drives
+them with no buffer between, and the row buffers of the synchronizers along
+the core's edges are fed through a buffer every 300 um.
 
 Power
 =====
