@@ -12,10 +12,11 @@ the memory test, and several parts can share one ring on a board.
 
 The place and cell of every pad are given in the pad list, and what is seen
 at the ports and in the ring registers in the interface specification. The
-measured figures below come from run route-al, the newest routed chip, which
-the sign-off command judged (runs record "Closure of the routed chip", section
-"Route-al"), and each names the check that read it. Figures marked as from the specification are targets and were not
-measured. The chip is not signed off (see `Known limits`_).
+measured figures below come from run route-an, the newest routed chip, which
+the sign-off command judged and signed off (runs record "Closure of the
+routed chip", section "The out_ready registers at its pad"), and each names
+the check that read it. Figures marked as from the specification are targets
+and were not measured. What remains weak is listed under `Known limits`_.
 
 Supplies
 ========
@@ -59,11 +60,11 @@ the east and west sides the ring joins the pad ring's supply bus beside each
 core supply pad, and the north and south core supply pads are joined to it
 by stubs of their own.
 
-Static IR drop at the peak workload is 0.51% (6.1 mV) on ``VDD`` and 0.36%
-(4.4 mV) on ``VSS``, against the specification's 1.6% (2% at 1.25 times
+Static IR drop at the peak workload is 0.45% (5.4 mV) on ``VDD`` and 0.34%
+(4.0 mV) on ``VSS``, against the specification's 1.6% (2% at 1.25 times
 peak). The analysis feeds the core ring at the stubs beside the east and west
 supply pads and at the stubs of the north and south pads, six points on
-``VDD`` and seven on ``VSS`` (run route-al, sign-off IR check).
+``VDD`` and seven on ``VSS`` (run route-an, sign-off IR check).
 
 Clocks
 ======
@@ -162,10 +163,10 @@ tables still cover it (interface specification, section "Ports").
      - tied low in ``func`` and ``memtest``
      -
 
-The timing of run route-al, one mode and corner a session as sign-off reads
+The timing of run route-an, one mode and corner a session as sign-off reads
 it, gave these margins at the ports, the same in ``func`` and ``memtest``:
 
-.. list-table:: Port slack on run route-al
+.. list-table:: Port slack on run route-an
    :header-rows: 1
    :widths: 34 33 33
 
@@ -173,24 +174,24 @@ it, gave these margins at the ports, the same in ``func`` and ``memtest``:
      - Setup, slow corner
      - Hold, fast corner
    * - ``out_data``, ``out_valid`` against ``out_fwd``
-     - +0.170 ns (``out_valid``)
-     - +1.009 ns (``out_data[5]``)
+     - +1.124 ns (``out_data[4]``)
+     - +0.699 ns (``out_valid``)
    * - ``out_ready`` into the serializer
-     - -0.590 ns (``rest[41]`` register, 19 endpoints below 0)
-     - +0.409 ns
+     - +0.316 ns (``out_data[5]`` register)
+     - +0.773 ns
    * - ``ring_in``, ``ring_load`` into the ring
-     - +23.83 ns
-     - +0.267 ns
+     - +22.78 ns
+     - +0.46 ns
    * - ``ring_out``
-     - +18.40 ns (``ring_out`` at its pin 8.10 ns after ``ring_clk``)
-     - +2.143 ns
+     - +19.64 ns (``ring_out`` at its pin 6.86 ns after ``ring_clk``)
+     - +1.93 ns
 
 In a chain of parts, ``ring_out`` of one part drives ``ring_in`` of the next.
-Its 8.10 ns at the slow corner, plus the trace and any lead of the next
+Its 6.86 ns at the slow corner, plus the trace and any lead of the next
 part's ``ring_clk``, must stay within that part's 20 ns input budget. At the
-fast corner ``ring_out`` changes no sooner than 2.1 ns after ``ring_clk`` at
+fast corner ``ring_out`` changes no sooner than 1.98 ns after ``ring_clk`` at
 its pin, so ``ring_clk`` must not reach the next part later than this part by
-more than 2.1 ns plus the ``ring_out`` trace delay.
+more than 1.98 ns plus the ``ring_out`` trace delay.
 
 Resets
 ======
@@ -241,7 +242,7 @@ nothing and ``out_valid`` stays low. A core reset alone lets the output side
 deliver the records it has already taken from the FIFO, at most three, and
 discards the rest. The full behaviour at the ports is given in the interface
 specification, section "Reset behaviour". In a four-state simulation of the
-final netlist of run route-al, ``ring_out``, ``out_valid`` and ``out_data``
+final netlist of run route-an, ``ring_out``, ``out_valid`` and ``out_data``
 held 0 during a 200 ns reset, and from 400 ns to 5.4 us none of them nor
 ``out_fwd`` was unknown and ``out_valid`` stayed low (gate-level four-state
 check).
@@ -342,12 +343,11 @@ follow each other without a gap when they are ready. The record fields and
 the handshake rules are given in the interface specification, section
 "Output port".
 
-On run route-al the data lines meet their 4.5 ns output delay with 0.170 ns
-to spare at the slow corner, so the receiver gets at least 4.67 ns of setup
-and 1.009 ns of hold at the chip's pins, before any skew between ``out_fwd``
-and the data lines on the board. ``out_ready`` misses its 5.0 ns budget by
-0.590 ns at the slow corner on that chip, so it must reach the pin within
-4.41 ns of the ``out_fwd`` edge until this is repaired.
+On run route-an the data lines meet their 4.5 ns output delay with 1.124 ns
+to spare at the slow corner, so the receiver gets at least 5.62 ns of setup
+and 0.699 ns of hold at the chip's pins, before any skew between ``out_fwd``
+and the data lines on the board. ``out_ready`` meets its 5.0 ns budget with
+0.316 ns to spare at the slow corner.
 
 The port carries 12.5 million records per second against 11.46 million at
 full probe rate. With ``out_ready`` low, the 256-record FIFO fills in 3,072
@@ -404,9 +404,9 @@ waits. Otherwise it is refused and ``test_refused`` (status bit 68) is set.
      - F1
      - FIFO lower half, two-port 256x32
 
-The test through the ring passed on the final netlist of run route-al, and
+The test through the ring passed on the final netlist of run route-an, and
 with one macro output bit held at 0 (``B_DOUT[5]`` of F1) it set that macro's
-fail bit alone (run route-al, gate-level memory-test check). That simulation
+fail bit alone (run route-an, gate-level memory-test check). That simulation
 uses the kit's behavioural SRAM models without delays.
 
 Scan test
@@ -415,10 +415,9 @@ Scan test
 Scan has eight chains. Each chain is clocked by one clock only, so no chain
 crosses a clock domain. Chain i enters at ``probe[i]`` and leaves at
 ``out_data[i]`` through a ``test_mode`` multiplexer ahead of the pad. The
-chain lengths come from the scan stitch of run route-af, whose placement and
-stitch runs route-ai and route-al keep unchanged.
+chain lengths come from the scan stitch of run route-an, the same as route-af's.
 
-.. list-table:: Scan chains on run route-af
+.. list-table:: Scan chains on run route-an
    :header-rows: 1
    :widths: 12 18 20 22 28
 
@@ -462,7 +461,7 @@ scan outputs an output delay of 22 ns, both with a minimum of 0, against the
 clock of their chain. Loading the longest chain takes 1,273 shift cycles.
 
 The shift simulation through all eight chains passed on the final database of
-run route-al (gate-level scan-shift check). The constraints define shift only,
+run route-an (gate-level scan-shift check). The constraints define shift only,
 so a capture cycle with ``scan_en`` low and ``test_mode`` high is not timed by
 any mode.
 
@@ -470,13 +469,13 @@ Power
 =====
 
 The project's idle-power check takes the activity of the testbench's
-sustained workload, simulated on the final netlist of run route-al, and sums
+sustained workload, simulated on the final netlist of run route-an, and sums
 the power at the typical corner (1.2 V, 25 C) with parasitics extracted from
 the routed layout. The peak window has every pin toggling random data at full
 rate with the output streaming. The disarmed window follows the disarm, with
 all three clocks and the probes still running.
 
-.. list-table:: Power on run route-al (mW, typical corner)
+.. list-table:: Power on run route-an (mW, typical corner)
    :header-rows: 1
    :widths: 22 20 18 18 22
 
@@ -486,75 +485,58 @@ all three clocks and the probes still running.
      - Pads
      - Total
    * - peak (30.32 to 50.32 us)
-     - 83.070
+     - 81.279
      - 31.256
-     - 31.892
-     - 146.217
+     - 31.888
+     - 144.422
    * - disarmed (128.92 to 148.92 us)
-     - 3.871
+     - 4.189
      - 0.001
-     - 11.155
-     - 15.027
+     - 11.154
+     - 15.344
 
-Disarmed standard-cell power is 4.7% of peak, within the specification's 15%.
-The sign-off command's power check reads 110.7 mW for the workload on the same
-chip (run route-al). The two totals come from different tools and have not
+Disarmed standard-cell power is 5.2% of peak, within the specification's 15%.
+The sign-off command's power check reads 108.5 mW for the workload on the same
+chip (run route-an). The two totals come from different tools and have not
 been reconciled.
 
 Known limits
 ============
 
-The chip is not signed off. The sign-off run of route-al, which also wrote
-its figures as the record, ended with::
+The sign-off run of route-an, which also wrote its figures as the record,
+ended with::
 
-   SIGNOFF OPEN niihau_cdr (not signed off): 26 passed; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS niihau_cdr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Routing, antenna, DRC and LVS found no fault: no router violation, open or
 short, no net over an antenna ratio, no DRC marker outside the kit's own
 cells (metal density included), and a clean LVS comparison. No pin is over a
-slew, capacitance or fanout limit. The project's own checks miss two targets
-(below); its floorplan check, gate-level checks and hand-off views pass.
+slew, capacitance or fanout limit. Setup meets at every corner in every mode
+(worst +0.033 ns at slow, a lane 1 histogram path), hold too (worst
++0.049 ns at fast), and the ``out_clk`` port registers lie within 0.116 ns of
+their mean at slow. The project's own checks pass: insertion delay at slow
+3.274 ns for ``core_clk`` and 2.990 ns for ``out_clk`` from the pads' core
+side, spares (2.33% in 130 groups, every grid point covered), decap, the
+floorplan check, the gate-level checks and the hand-off views.
 
-The misses of route-al, each with its figure, are:
+What stays weak:
 
-.. list-table:: Misses of run route-al
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Class
-     - Figure
-   * - ``out_ready``
-     - setup -0.590 ns at the slow corner in ``func`` and ``memtest``
-       against its 5.0 ns budget (19 of the serializer's registers, the
-       worst ``rest[41]``). ``out_ready``'s pad stands at the east edge and
-       its loads near the FIFO macros at the west. Every path from register
-       to register, every hold path in every mode and corner, and the output
-       bus meet their limits.
-   * - clocks
-     - ``out_clk`` port skew 0.563 ns in ``memtest`` against 0.5 ns at slow
-       (7 of 69 port registers); ``func`` reads 0.495 ns. Clock-pin slew is
-       100 ps at most at typical.
-   * - insertion delay
-     - 4.052 ns from the ``out_clk`` pad at slow against 3.5 ns (171 of 281
-       sinks, the serial tree starts seven buffers late for ``out_ready``),
-       and 3.641 ns for ``core_clk`` at 94 of 7,826 sinks. The fast corner
-       passes (project's insertion-delay check).
-   * - spare cells
-     - 2.39% of the cell area in 134 groups on an 86.9 um grid, but four grid
-       points at x = 749 um have no spare group within one step (project's
-       layout-targets check)
-
-On route-al decap fills every row stretch longer than 20 um, no net runs
-above Metal5, the chip's ports included, and the north and south core supply
-pads are joined to the core ring directly. The sign-off's DRC run leaves out
-the extra rules of the kit's deck. The phase pickers hold the specified
-500 ppm and recover every bit up to about 1,000 ppm in the reference model,
-but beyond about 1,100 ppm some pins slip.
+- The worst setup path has 33 ps to spare at the slow corner; the chip has
+  no margin beyond the specification's 3% uncertainty and 5% derate.
+- The sign-off's DRC run leaves out the extra rules of the kit's deck.
+- The SRAM pin nets carry no antenna diode where the pin edge had no free
+  site; the sign-off antenna check does not see the SRAMs' inputs. The
+  stricter copy of the kit's antenna deck (project target
+  ``antenna-strict``) found no marker on route-al's GDS.
+- The SDF gate-level simulations were not run on route-an.
+- The phase pickers hold the specified 500 ppm and recover every bit up to
+  about 1,000 ppm in the reference model, but beyond about 1,100 ppm some
+  pins slip.
 
 Since route-n the RTL drives every SRAM input from a register in its wrapper
 (specification, section "SRAM wrappers"). Its testbench covers a disarm
 during the 256-cycle clear pass, the ``test_mode`` inputs of the scan-out
 multiplexer and the reset bypass, a core reset releasing up to three fetched
 records, and an overflow directed at each cycle between the framer's choice
-and take; 27 of 30 mutants are caught (run route-al, sign-off mutants
+and take; 27 of 30 mutants are caught (run route-an, sign-off mutants
 check).

@@ -949,7 +949,10 @@ their own from the serial gate's root buffer, delayed by a chain of buffers to
 the mean clock arrival of the block's registers, since they take ``out_ready``
 too. The frame and lane gates stand beside the ``core_clk`` pad, which drives
 them with no buffer between, and the row buffers of the synchronizers along
-the core's edges are fed through a buffer every 300 um.
+the core's edges are fed through a buffer every 300 um. On run route-an the
+insertion delay at the slow corner was at most 3.274 ns for ``core_clk`` and
+2.990 ns for ``out_clk``, ``out_ready`` met its budget with 0.316 ns and the
+output bus its 4.5 ns output delay with 1.124 ns to spare.
 
 Power
 =====

@@ -596,3 +596,98 @@ floorplan check, the gate-level checks (4 of 4, disarmed power 4.7%) and the
 15 hand-off views pass. The routed picture is ``route-al-routed.png`` and its
 worst setup and hold paths ``route-al-worst-setup.txt`` (-0.590 ns) and
 ``route-al-worst-hold.txt`` (+0.050 ns).
+
+The ``out_ready`` registers at its pad (runs route-am and route-an)
+-------------------------------------------------------------------
+
+Route-al's last misses had one cause. ``out_ready``'s pad stands at the east
+edge; the 61 registers that it enables (the serializer's byte shift register
+``rest``, its count, ``out_valid`` and ``next_valid``) stood beside the
+prefetch register ``next_record`` at the FIFO macros on the west side, where
+the placer put them for their 64 wires to ``next_record`` against the one
+``out_ready`` net. ``out_ready`` crossed 1.3 mm of core to them: 3.14 ns from
+the pad's core side to the worst register's data pin, against about 2.5 ns
+that its 5.0 ns input delay leaves. Seven root buffers of late start on the
+serial tree gave the paths 0.7 ns and put the ``out_clk`` insertion delay at
+4.05 ns, and the ``rest`` registers' split leaves made the memory-test port
+skew.
+
+Changes, each judged at the tree stage, one mode and corner a session at the
+slow corner with placement parasitics:
+
+- ``flow/port_registers.py`` fixes the registers that take ``out_ready`` in
+  a block beside its pad before global placement, eight columns by bit
+  (each register below the one it shifts from), a register row on every other
+  cell row, 24 um in from the core's edge, clear of the edge rows. Route-am
+  placed the 61; route-an adds ``next_record``, whose split leaves on
+  route-am's tree came 0.42 ns after the block's (3.59 ns), 125 registers in
+  (1539, 1134) to (1745, 1255) um.
+- No late chain (``CTS_LATE_BUFFERS`` 0). On route-am's tree, with the block
+  in place, ``out_ready``'s paths read +0.13 ns without it and +0.12 ns with
+  three buffers, which the tree builder balanced away while the serial tree
+  rose to 3.87 ns.
+- The core_clk pad drives the frame and lane gates beside it with the tree
+  builder's buffers between them removed (``CTS_DIRECT_GATES``), 0.34 ns at
+  the gates on route-al's tree; the frame tree's latest leaves were 3.641 ns
+  on route-al.
+- The row buffers of the synchronizers in the edge rows are fed through a
+  buf_16 every 300 um (``CTS_EDGE_REPEAT``, ``flow/clock_split.py``). On
+  route-am's tree seven such feeds ran 600 to 1,584 um of bare wire, four of
+  them from one buf_8 (0.52 pF), and the probe synchronizers' clock arrived at
+  3.68 ns; with the repeaters (18 on route-an), 3.44 ns at the tree stage.
+- Setup repair after the tree with a margin of 0.2 ns (``CTS_SETUP_MARGIN``).
+  At 0 it left ``out_ready``'s paths at +0.07 ns behind ``buf_1`` fanout
+  chains; at 0.2 the worst path of the chip read +0.23 ns and ``out_ready``
+  +0.23 ns, for 54 um2 more cell area (a trial at four threads, then
+  route-an's tree at eight, with the same figures).
+- The spare groups move off taken grid points within a quarter pitch and keep
+  a site clear of the cells fixed before placement (the two spare commits of
+  route-aj, without its ``buf_1`` change).
+
+================================  ===============  ===============  ===============
+tree stage, slow, one session     route-al         route-am         route-an
+================================  ===============  ===============  ===============
+``out_ready`` worst setup         -0.590 (final)   +0.13            +0.23
+output bus worst setup            +0.170 (final)   +0.80            +0.98
+latest ``core_clk`` sink          3.641 (final)    3.68 (probes)    3.44 (probes)
+latest ``out_clk`` sink           4.052 (final)    3.59             3.37
+================================  ===============  ===============  ===============
+
+Route-an then ran through global and detailed routing and the ECO stage at
+eight threads. Global routing had no overflow (4.28 m of wire). Its repair
+left the flow's two-corner view at -3.473 ns on two of the framer's
+``take_pin`` paths, where a gate north of the ``u_fifo_hi`` macro drives a
+buffer south of it (0.30 pF round the macro's end), the kind of net that
+the floorplan check counts (116 nets, 140 allowed). Detailed routing ended
+with 0 violations after 28 minutes and three antenna rounds with none left.
+The routed database, one mode and corner a session: setup -2.161 ns (26
+endpoints, framer and histogram paths), hold -0.304 ns at slow and
+-0.157 ns at fast at the SRAM data and BIST inputs of lane 1's odd bank, 5
+internal pins over slew.
+
+The ECO rounds:
+
+- Round 1 (21 minutes): one clock leaf buffer, driver buffers and repair,
+  setup and hold in all scenes, 541 nets rerouted, antenna passes with 55,
+  3 and 0 nets over the ratio. Every setup and hold check in every mode and
+  corner met; 5 internal pins over slew at slow.
+- Round 2 (15 minutes): one clock leaf buffer, 37 nets rerouted. Every timing
+  check met, but the electrical repair had hung four of a net's far loads on
+  a new ``buf_1`` (``fanout17495``) south of the ``u_fifo_lo`` macro and its
+  driver north of it: routed round the macro's end, 2.7 mm of wire, 0.47 pF
+  against 0.30 and 2.96 ns of slew at slow. A sign-off run on this database
+  (with route-al's pending rows) passed slack and clocks under their rows
+  and failed electrical on this one net.
+- Round 3 (8 minutes, commit d96b3f4), on round 2's extracted parasitics: 6
+  nets rerouted, no antenna pass needed. The flow's one-corner sessions read
+  every setup and hold check met in every mode and corner and no internal pin
+  over a limit.
+
+The make recipe has three rounds since d96b3f4. Its record does not hold the
+recipe, so route-an's build did not rerun them: rounds 2 and 3 were run by
+hand with the recipe's commands (round 2 again under its new output name,
+37 nets rerouted as before), then ``make`` built the GDS. The own checks on
+route-an's final database all pass: insertion delay at slow 3.274 ns for
+``core_clk`` and 2.990 ns for ``out_clk``, each from the pad's core side
+(fast 1.468 and 1.305 ns); the spares (130 groups, 2.33%, no free grid
+point without a group within one step); decap; the floorplan check.

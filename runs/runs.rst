@@ -434,3 +434,21 @@ floorplan without synthesis buffers.
      - 0 (router), 0 (sign-off DRC)
      - 634,614 (72.3% of the core at sign-off)
      - Closure of the routed chip
+   * - route-am
+     - registers that take ``out_ready`` fixed beside its pad, frame and lane gates on the pad directly (commit 73b34da); placement and two trees (no late chain at eight threads, three late buffers at four); stopped at the tree
+     - one-corner slow reading of the tree: -0.56 (one framer path after the memory-test repair's legalisation); ``out_ready`` +0.13 (three late buffers: +0.12)
+     -
+     - +0.23 (one-corner slow)
+     -
+     -
+     - 634,614
+     - Closure of the routed chip
+   * - route-an
+     - ``next_record`` joins the block, repeaters on the edge rows' clock feeds, no late chain, tree setup margin 0.2 (commits d9e906d to 9be5b83, eight threads); global route, detailed route, three ECO rounds (the third by hand with the recipe of d96b3f4), GDS, sign-off
+     - tree +0.23 (one-corner slow); global route -3.473 (flow's view, two framer paths round ``u_fifo_hi``); routed -2.161 (26); every ECO round met in the flow's one-corner sessions
+     - -11.06 routed, 0 final
+     - routed -0.304; met after round 1
+     - 0 (4.28 m of wire)
+     - 0 (router), 0 antenna nets after the ECO's passes
+     - 634,614
+     - Closure of the routed chip

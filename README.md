@@ -10,87 +10,69 @@ A register ring on its own 20 MHz clock configures the part, reads its status
 and starts a March C- test of the eight SRAM macros. The chip is one flat
 level, `niihau_cdr`, with 64 pads.
 
-<img src="runs/closure/route-al-routed.png" width="360" alt="routed chip">
+<img src="runs/closure/route-an-routed.png" width="360" alt="routed chip">
 
-The routed chip of run route-al, with seal ring space, pad ring and the eight
+The routed chip of run route-an, with seal ring space, pad ring and the eight
 SRAM macros in their bands (record "Closure of the routed chip").
 
 ## Status
 
-The chip is **not signed off**. Run route-al is the newest judged chip,
-built in a clean clone of the repository at commit ff8692d, the flow at this
-commit. `make signoff SIGNOFF_RECORD=--record` there reused the stages of run
-route-ai up to detailed routing (their records match; route-ai's placement is
-route-af's to the byte) and ran the ECO stage's two rounds, the final
-timing, and the GDS. Its sign-off run was stopped when it had begun, the
-pending rows were set to route-al's expected misses (commit a657479), and
-`make signoff-run SIGNOFF_RECORD=--record` ran it again; the floorplan
-check, the own checks, the gate-level checks and the views ran as their own
-`make` targets in the same clone, on the same database. The sign-off run
-ended:
+The chip is **signed off** on run route-an. Route-an was built in a clean
+clone of the repository: `make` from synthesis to the final GDS with the flow
+of commits d9e906d to 9be5b83 (the stages' records match those of the
+current flow), the ECO stage's second and third rounds run by hand with the
+recipe of commit d96b3f4 (the recipe is not in the stage's record, so `make`
+did not rerun them), and the GDS by `make`. With no pending row (commit
+9b8a382), `make signoff-run SIGNOFF_RECORD=--record` on its database wrote
+`runs/signoff.csv` (commit 6b8a620) and ended:
 
-    SIGNOFF OPEN niihau_cdr (not signed off): 26 passed; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS niihau_cdr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-With route-al's figures committed as the record (commit 6dd835f), `make
-signoff-run` on the same database in the same clone then ended:
+The floorplan check, the own checks, the gate-level checks, the pad list
+check and the hand-off views passed on the same database, each run as its own
+`make` target in the same clone. A `make signoff` from an empty build folder
+at commit 6b8a620 (run route-ao), which repeats route-an through `make`
+alone, had not ended when this README was written; it has no result here.
 
-    SIGNOFF OPEN niihau_cdr (not signed off): 27 passed; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults
+What closed the last misses of route-al (record "Closure of the routed chip",
+section "The out_ready registers at its pad"):
 
-It routes with no router violation, and sign-off finds no DRC, LVS, antenna
-or routing error and no pin over a slew, capacitance or fanout limit. Every
-hold check in every mode and corner passes, and so do the output bus,
-recovery and removal. What stays open, each in `signoff/pending` with its
-figure:
+- The registers that take `out_ready` (the serializer's byte shift register,
+  its count, `out_valid`, `next_valid` and the prefetch register) stand in a
+  block beside `out_ready`'s pad, fixed before placement
+  (`flow/port_registers.py`). On route-al they stood at the FIFO macros,
+  1.3 mm away, and `out_ready` missed setup by 0.590 ns; on route-an it meets
+  with 0.316 ns to spare. The serial tree needs no late start, and the
+  `out_clk` port registers lie within 0.116 ns of their mean (0.563 ns on
+  route-al).
+- The `core_clk` pad drives the frame and lane gates beside it without the
+  tree builder's buffers between, and the edge rows' clock feeds get a
+  repeater every 300 um: insertion delay 3.274 ns for `core_clk` and
+  2.990 ns for `out_clk` at slow, against 3.5.
+- Setup repair after the tree keeps a margin of 0.2 ns, and the ECO stage
+  runs a third round on the second's extracted parasitics (the second had
+  left one `buf_1` on 2.7 mm of routed wire).
+- Spare groups move off taken grid points within a quarter pitch: every grid
+  point has a group within one step.
 
-- setup -0.590 ns at the slow corner in `func` and `memtest`, 19 endpoints,
-  all on `out_ready`'s paths from its pad at the east edge to the
-  serializer's registers at the west (+1.327 ns at typical);
-- `out_clk` port skew 0.563 ns in `memtest` against 0.5 (0.495 ns in `func`).
-
-The own checks miss the 3.5 ns insertion delay (4.052 ns for `out_clk`,
-whose serial tree starts late for `out_ready`, and 3.641 ns for `core_clk`)
-and four spare-grid points in the lane channels.
-
-What changed since route-af (record "Closure of the routed chip", sections
-"ECO round in every mode" to "Route-aj"):
-
-- The ECO stage is on in `make signoff`. It times `func`, `shift` and
-  `memtest` at both corners at once as the timer's scenes, which read
-  route-af's figures exactly as sign-off does, and repairs electrical
-  limits, setup and hold in all of them, then routes the changed nets
-  incrementally and runs antenna passes.
-- The driver buffers at global route and in the ECO had skipped every pin
-  and net whose name holds a bus index (105 of 300 violating pins on
-  route-af).
-- The output bus's registers get a clock branch of their own, timed to the
-  mean of the registers that take `out_ready` (output setup -0.564 to
-  +0.169 ns).
-- The memory test bounds the scan hops between FIFO port B's registers and
-  the `out_clk` registers like port B's other crossings (13 of route-af's
-  memory-test setup misses).
-- Register clock pins over 0.16 ns of slew at slow get a leaf buffer in the
-  ECO (clock-pin slew 284 to 100 ps at typical).
-- The ECO stage runs two rounds, the second on the first's extracted
-  parasitics (commit ff8692d; route-ai, at ec6115c, ran one): it cleared
-  route-ai's five electrical pins and its three framer paths.
-
-Figures are route-al's (commit ff8692d) unless a row says otherwise.
+Figures are route-an's (sign-off run at commit 9b8a382 on the database built
+by 9be5b83 and d96b3f4's recipe) unless a row says otherwise.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup -0.590 ns at slow in `func` and `memtest` (19 endpoints, all from `out_ready`); every path from register to register meets at every corner; +1.327 ns at typical, +2.348 ns at fast. The flow's one-corner sessions read the same figures | route-al | ff8692d |
-| hold | met in every mode and corner, worst +0.050 ns (func, fast) | route-al | ff8692d |
-| output clock 100 MHz, forwarded clock, ring 20 MHz | output setup +0.170 ns at slow, output hold +1.009 ns at fast; `out_ready` setup -0.590 ns; `out_clk` port skew 0.495 ns in `func`, 0.563 ns in `memtest` against 0.5; ring clock meets | route-al | ff8692d |
-| slew, capacitance, fanout | sign-off electrical 28 of 28 items pass | route-al | ff8692d |
-| about 33,000 standard cells | 34,855 logic cells at sign-off, 44,649 synthesized with synthesis buffers; 50,293 placed cells with tree, spares, diodes and repair | route-al | ff8692d |
-| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 57.7% at the floorplan, 68.7% after placement, 72.3% at sign-off | route-al | ff8692d |
-| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | ff8692d |
-| insertion delay at most 3.5 ns | own check fails at slow: `out_clk` 4.052 ns at 171 of 281 sinks (the serial tree starts seven buffers late for `out_ready`), `core_clk` 3.641 ns at 94 of 7,826 sinks; fast corner passes | route-al | ff8692d |
-| static IR drop at most 1.6% (sign-off limit) | 0.512% (6.1 mV), fed at the ring-to-pad stubs of all four supply pairs | route-al | ff8692d |
-| disarmed power at most 15% of peak | 4.7%: standard cells 3.871 mW idle against 83.070 mW peak; sign-off power 110.7 mW on the workload | route-al | ff8692d |
-| spare cells 2% of cell area on a regular grid | 2.39% (22,368 um2), 134 groups on an 86.9 um grid; 4 of 160 grid points in the lane channels have no group within one step, so the own check fails | route-al | ff8692d |
-| decap in the free rows | 21,055 decap cells (217,779 um2); no row stretch over 20 um without logic or decap | route-al | ff8692d |
-| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.29 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass | route-al | ff8692d |
+| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup met in every mode and corner, worst +0.033 ns at slow (lane 1 histogram window), +2.083 ns at typical, +2.919 ns at fast | route-an | 9be5b83 |
+| hold | met in every mode and corner, worst +0.049 ns (fast) | route-an | 9be5b83 |
+| output clock 100 MHz, forwarded clock, ring 20 MHz | output setup +1.124 ns at slow, output hold +0.699 ns at fast; `out_ready` setup +0.316 ns; `out_clk` port skew 0.116 ns in `func`, 0.104 ns in `memtest` against 0.5; ring clock meets | route-an | 9be5b83 |
+| slew, capacitance, fanout | sign-off electrical 28 of 28 items pass | route-an | 9be5b83 |
+| about 33,000 standard cells | 44,649 synthesized with synthesis buffers; 936,770 um2 of cells at sign-off | route-an | 9be5b83 |
+| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 57.7% at the floorplan, 72.2% at sign-off | route-an | 9be5b83 |
+| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | 9b8a382 |
+| insertion delay at most 3.5 ns | own check passes: at slow `core_clk` 1.795 to 3.274 ns, `out_clk` 2.364 to 2.990 ns, `ring_clk` 0.902 to 1.255 ns from the pads' core side; fast passes | route-an | 9be5b83 |
+| static IR drop at most 1.6% (sign-off limit) | 0.448% (5.4 mV) on `VDD`, 0.336% on `VSS`, fed at the ring-to-pad stubs of all four supply pairs | route-an | 9be5b83 |
+| disarmed power at most 15% of peak | 5.2%: standard cells 4.189 mW idle against 81.279 mW peak; sign-off power 108.5 mW on the workload | route-an | 9be5b83 |
+| spare cells 2% of cell area on a regular grid | 2.33% (21,700 um2), 130 groups on a 93.9 um grid; every one of 131 grid points over free core has a group within one step | route-an | 9be5b83 |
+| decap in the free rows | 21,383 decap cells (221,792 um2); no row stretch over 20 um without logic or decap | route-an | 9be5b83 |
+| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.23 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass | route-an | 9be5b83 |
 
 ## Verification
 
@@ -102,8 +84,9 @@ Figures are route-al's (commit ff8692d) unless a row says otherwise.
 | mutants (`signoff run --only mutants`) | pass: 27 of 30 caught overall (bar 26), 17 of 20 in control logic (bar 14) | `make ci-function` |
 | equivalence of the surviving picker mutant (`tb/picker_tie_proof.sh`, Yosys) | proved; the control mutation on the other comparator input does not prove, as it must not | `make ci-proof` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
-| floorplan and scan check on the placed database | pass on route-af and route-ai, one placement (134 nets round a macro row's end, 140 allowed); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
-| pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-ai's and route-al's final databases; fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
+| floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed) and on route-af; fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
+| pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-an's final database (64 pads as planned); fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
+| strict antenna deck on the final GDS (`scripts/antenna_strict.sh`: the kit's antenna deck with the diode edits of the sign-off help, generated at run time) | no marker in 31 rules on route-al's GDS (run by hand with the same edits before the target existed); fails on `tests/antenna_bad.py`'s gate under a 100 um Metal1 plate (7 markers) | `make antenna-strict` |
 | CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 5 passed, 0 failed`, exit 0, at commit 6dd835f (later commits change only `README.md`) | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
@@ -145,109 +128,85 @@ repair session in that mode), the utilization inside the frozen outline
 (57.7% at the floorplan), and a core reset racing a FIFO write's hold window
 (open, analysis only).
 
-## Sign-off of run route-ai
+## Sign-off of run route-an
 
-`make signoff` on route-ai ran `signoff run signoff/niihau_cdr.toml -D
-flow=build/flow -j 8`, then the floorplan check, the own checks, the
-gate-level checks and the hand-off views, each even when an earlier one
-failed, and ended with `signoff: 3 passed, 2 failed` (the sign-off run and
-the own checks failed). The sign-off run ended:
+Route-an's sign-off ran in its clean clone as `make signoff-run
+SIGNOFF_RECORD=--record`, that is `signoff run signoff/niihau_cdr.toml -D
+flow=build/flow -j 8 --record`, with no pending row. It wrote
+`runs/signoff.csv` and ended `SIGNOFF PASS niihau_cdr: 28 passed` (above);
+the record check does not apply to the run that writes the record.
 
-    SIGNOFF FAIL niihau_cdr (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
-
-The record check failed because the figures moved beyond its tolerances
-from route-af's record: setup -1.492 to -1.015 ns, hold -0.806 to
-+0.033 ns, and 1,934 excepted endpoints against 1,902 (the memory-test scan
-hops, bounded since). `signoff run signoff/niihau_cdr.toml -D flow=build/flow
---record --out build/signoff_record` on the same database, with route-ai's
-misses in `signoff/pending`, then wrote `runs/signoff.csv` and ended:
-
-    SIGNOFF OPEN niihau_cdr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-| check | result on route-ai |
+| check | result on route-an |
 |---|---|
-| design, size, structure, placement, bench, antenna, equiv, grid, crossings, coverage, parasitics, corners, routing, power, constrained, sdc, exceptions, macros, ir, gatesim, rtl, drc, lvs, mutants, goals | pass (25); coverage 100% of lines and branches; mutants 90% overall, 85% in control logic; IR drop 0.513%; power 110.7 mW on the workload; 0 router violations, no DRC marker, LVS clean |
-| slack | open, 2 of 57 items miss: setup -1.015 ns at slow in func and memtest (21 endpoints, 18 from `out_ready`, 3 in the framer); every hold, output, recovery and removal item passes |
-| electrical | open, 12 of 28 items miss: 4 pins over slew at slow (worst 2.772 ns against 2.507) and 1 pin over capacitance at every corner (`rest[17]_reg/Q`, 425.7 fF at slow against 300) |
-| clocks | open, 1 of 27 items misses: `out_clk` port skew 0.562 ns at slow in memtest against 0.5 (0.494 ns in func); clock-pin slew 100 ps at typical |
-| record | failed against route-af's figures; rewritten from route-ai by the record run |
+| design, size, placement, structure, antenna, crossings, equiv, coverage, bench, grid, electrical, parasitics, slack, corners, constrained, clocks, sdc, exceptions, routing, macros, power, ir, rtl, gatesim, drc, mutants, lvs, goals | pass (28) |
+| slack | 57 of 57 items: setup +0.033 ns at slow (`func`, `memtest`), +2.311 ns in `shift`; hold +0.049 ns at fast; output setup +1.124 ns, output hold +0.699 ns; recovery +0.635 ns, removal +0.836 ns |
+| clocks | `out_clk` port skew 0.116 ns at slow (69 port registers, limit 0.5), ring 0.185 ns, `core_clk` scan ports 0.872 ns in `shift` (limit 1.5); clock-pin slew 105 ps at typical (limit 150) |
+| electrical | 28 of 28 items, no pin over slew, capacitance or fanout apart from the 11 pad pins that face the board |
+| ir, power | IR drop 0.448% on `VDD`, 0.336% on `VSS`; 108.5 mW on the workload |
+| mutants | 90% overall, 85% in control logic |
+| drc, lvs, routing, antenna | no DRC marker outside the kit's cells (the deck's extra rules not run), LVS clean, 0 router violations, no antenna violation |
 
-The project's own checks on the same database:
+The project's own checks on the same database, each as its own `make` target
+in the same clone:
 
-| own check | result |
+| own check | result on route-an |
 |---|---|
-| floorplan and scan check | pass (the placement is route-af's: 134 nets round a macro row's end, 140 allowed) |
-| insertion delay from each clock pad, every mode and corner | fail at slow: `out_clk` 4.052 ns at 171 of 281 sinks, `core_clk` 3.641 ns at 94 of 7,826 sinks, against 3.5 ns; pass at fast |
+| floorplan and scan check | pass (116 nets round a macro row's end, 140 allowed) |
+| insertion delay from each clock pad, every mode and corner | pass: at slow `core_clk` 3.274 ns, `out_clk` 2.990 ns, `ring_clk` 1.255 ns at most; at fast 1.468, 1.305 and 0.514 ns |
 | clock-pin slew | nothing to judge: no SDC of any mode sets a clock-path transition limit (the sign-off clocks check judges 150 ps at the typical corner, above) |
-| spares, decap (`layout-targets`) | spares fail: 4 of 160 grid points in the lane channels have no group within one step (2.39%, 134 groups, 86.9 um grid); decap passes |
+| spares, decap (`layout-targets`) | pass: 2.33%, 130 groups on a 93.9 um grid, 0 of 131 grid points without a group within one step; no row stretch over 20 um without logic or decap |
 | memory test through the ring on the final netlist | pass; one macro output bit held at 0 sets that macro's fail bit alone |
 | scan shift through all chains on the final database | pass, 8 of 8 chains, 8,092 flops |
 | four-state reset check (Icarus) on the final netlist | pass, no control output unknown after reset |
-| standard-cell power disarmed against peak | pass, 4.7% (3.871 mW against 83.063 mW at the typical corner), activity on 100% of 172,070 pins |
+| standard-cell power disarmed against peak | pass, 5.2% (4.189 mW against 81.279 mW at the typical corner), activity on 100% of 172,138 pins |
+| pad list | pass, 64 pads as planned |
+| hand-off views | 15 of 15 read back |
 
-## Run route-al
+The flow's own one-corner sessions read route-an's final database as
+sign-off does: every setup and hold check met in every mode and corner, and
+no internal pin over a limit.
 
-Route-al's first ECO round repeated route-ai's to the figure (-1.015 ns, 21
-endpoints, in the flow's one-corner sessions); the second inserted one
-driver buffer, 9 repair buffers and 11 hold cells and rerouted 51 nets in
-12 minutes. Before its sign-off run the pending rows were set to its
-expected misses and the electrical row removed, and the run was given
-`--record`, since its figures had moved from route-ai's record; it wrote
-`runs/signoff.csv` and ended `SIGNOFF OPEN` (above). With that record
-committed, `make signoff-run` on the same database passed the record check
-too (27 passed; open: slack, clocks). A whole `make signoff` of this commit
-with the record in place, from synthesis on, has not been run.
-
-| check | result on route-al |
-|---|---|
-| design, size, structure, placement, equiv, antenna, grid, bench, crossings, parasitics, electrical, corners, coverage, constrained, sdc, exceptions, power, routing, macros, rtl, gatesim, ir, mutants, drc, lvs, goals | pass (26); electrical 28 of 28 items; IR drop 0.512%; power 110.7 mW on the workload; mutants 90% overall, 85% in control logic; 0 router violations, no DRC marker, LVS clean |
-| slack | open, 2 of 57 items miss: setup -0.590 ns at slow in func and memtest (19 endpoints, all from `out_ready`) |
-| clocks | open, 1 of 27 items misses: `out_clk` port skew 0.563 ns at slow in memtest (0.495 ns in func); clock-pin slew 100 ps at typical |
-| record | not applicable: the run wrote the record |
-
-Own checks, gate-level checks and views on route-al's database: floorplan
-check pass; insertion delay fails at slow (`out_clk` 4.052 ns, `core_clk`
-3.641 ns); spares fail (4 of 160 grid points), decap passes; memory test
-through the ring, scan shift (8 of 8 chains), four-state reset check and
-disarmed power (4.7%) pass (`gate-checks: 4 passed, 0 failed`); 15 of 15
-views read back. The own checks were started by hand beside the sign-off
-run, with the same targets that `make signoff` calls.
+Before route-an, route-ai (commit ec6115c) and route-al (ff8692d) were judged
+`SIGNOFF OPEN` with `out_ready`'s setup (-1.015 and -0.590 ns) and the
+memory-test `out_clk` port skew (0.562 and 0.563 ns) open; their sign-off
+tables are in the record "Closure of the routed chip".
 
 ## Open items
 
-- `out_ready` setup (route-al -0.590 ns, 19 endpoints; route-ai -1.015 ns). Its pad stands at the
-  east edge and its 56 loads, the serializer's `rest` registers, near the
-  FIFO macros at the west, 1.2 mm away. The ECO round's scenes read the
-  forwarded clock's latency 0.76 ns short of the one-corner sessions (the
-  output pads' delay into the board load comes out 1.14 ns there against
-  3.42 ns), so the round saw these paths at about -0.25 ns; a second round
-  on extracted parasitics reached -0.590 ns (run route-ak). Attempts so far:
-  the late serial tree (since route-n), the ECO's driver buffers and setup
-  repair (route-ai), a second round (route-ak, then route-al in `make signoff`). A serializer placed near the
-  east pads, or the scenes' port delays made to match sign-off's, are the
-  next ones.
-- The placement's repair still strings `buf_1` cells on long nets (the
-  framer's `take_pin` fanout read -0.338 ns on route-ai before the second
-  ECO round cleared it). Keeping `buf_1` out of repair (run route-aj) gave a
-  worse placement and was not taken.
-- `out_clk` port skew 0.563 ns in memtest, and the insertion delay: the late
-  serial tree puts `out_clk` at 4.052 ns against 3.5, and `core_clk`'s
-  latest sinks, framer buffers of lane 1, at 3.641 ns.
-- Spares: four grid points in the lane channels lie in the register rows at
-  the SRAM pin edges, where no spare group fits. Moving such groups to the
-  nearest free place within a quarter pitch passes the own check on
-  route-aj's floorplan, but needs a run from placement on (route-aj was
-  stopped for its timing).
-- 1,301 SRAM pin nets under 50 um and 653 longer ones carry no diode on
-  route-ai and route-al: the pin edges have no free site within 50 um of the pin. The
-  sign-off antenna check does not see the SRAMs' inputs, and the stricter
-  copy of the kit's antenna deck has not been run on route-al's GDS.
+The chip passes sign-off and the project's own checks. What remains weak or
+unmeasured:
+
+- Setup margin: the worst path (a lane 1 histogram window register) has
+  33 ps at the slow corner beyond the specification's uncertainty and
+  derate. The ECO rounds stop at zero slack.
+- The ECO stage's record does not hold `flow/backend.mk`, where the number
+  of rounds is set: route-an's second and third rounds were run by hand with
+  the recipe's commands. A `make signoff` from an empty build folder (run
+  route-ao) repeats them through `make`; it has no result yet.
+- The global route's repair leaves nets that run round a macro row's end
+  (the framer's `take_pin` paths read -3.473 ns there on route-an); the ECO
+  rounds buffer them after detailed routing. The floorplan check allows 140
+  such nets and counts 116.
+- The repair sessions leave out the hold of the ports timed against
+  `out_fwd` and the setup of the output bus (`flow/forwarded_hold.tcl`):
+  with both corners loaded, or as scenes, the forwarded clock's latency is
+  read wrongly (the ECO's scenes read it 0.76 ns short); sign-off and the
+  flow's one-corner timing sessions judge them, and on route-an they meet
+  with 0.316 ns (`out_ready`) and 1.124 ns (output bus) to spare.
+- The placement's repair still strings `buf_1` cells on long nets. Keeping
+  `buf_1` out of repair (run route-aj) gave a worse placement and was not
+  taken.
+- 1,301 SRAM pin nets under 50 um and 653 longer ones carried no diode on
+  route-al (the pin edges have no free site within 50 um of the pin); the
+  sign-off antenna check does not see the SRAMs' inputs. The stricter deck
+  (`make antenna-strict`) found no marker on route-al's GDS; its run on
+  route-an's GDS is reported in the record "Closure of the routed chip".
 - A core reset just after a FIFO write's macro edge can change port A's
   inputs inside the macro's hold window while the read side still reads that
   row (design review, case W5). Port A's wrapper registers still take the
   core reset; no simulation shows the race.
 - The SDF simulations run only with `GATE_SDF=1` and were not run on
-  route-ai or route-al. Icarus applies the kit's delays but none of its timing checks,
+  route-an. Icarus applies the kit's delays but none of its timing checks,
   and Verilator ignores SDF.
 - The arming run's clear-pass disarm lands at the same cycle for every seed.
 - The extra rules of the kit's DRC deck are left out of the sign-off run
@@ -256,11 +215,6 @@ run, with the same targets that `make signoff` calls.
 - The phase picker holds 500 ppm as specified and recovers every bit up to
   about 1,000 ppm in the reference model; beyond about 1,100 ppm some pins
   slip. The wrap run therefore uses +-750 ppm.
-- The repair sessions leave out the hold of the ports timed against
-  `out_fwd` and the setup of the output bus (`flow/forwarded_hold.tcl`):
-  with both corners loaded, or as scenes, the forwarded clock's latency is
-  read wrongly; sign-off and the flow's one-corner timing sessions judge
-  them.
 
 Mutants that survive, with the reason no port shows them (run of `make ci`
 at commit a7cbdea, `mutants.csv`): of the 30 drawn over all modules, the
@@ -283,20 +237,20 @@ models at slow, typical and fast (each written in a session with only that
 corner loaded, from the functional constraints without a driving cell), the
 netlist with and without supply pins, SPEF at each corner, the constraints of
 each mode as the timer holds them after the tree, and SDF at slow and fast.
-On route-ai's and route-al's databases all 15 read back (`read-back: 15 passed, 0 failed`).
+On route-an's database all 15 read back (`read-back: 15 passed, 0 failed`), as on route-ai's and route-al's.
 
 `doc/pads.rst` is the pad list, generated by `scripts/pad_list.py` (`make
-pad-list`, checked by `make check-pads`, which passes on route-al's final
+pad-list`, checked by `make check-pads`, which passes on route-an's final
 database), and `doc/integration.rst` holds the integration notes with
-route-al's figures.
+route-an's figures.
 
-The gate-level checks run on route-al's final netlist, the one that sign-off
+The gate-level checks run on route-an's final netlist, the one that sign-off
 judged: the scan shift through all 8 chains, the memory test through the
 ring (clean and with a damaged macro output) and the four-state reset check
 pass at zero delay (`gate-checks`, 4 of 4). The SDF runs (targets
 `scan-sim-sdf-slow`, `scan-sim-sdf-fast`, `memtest-sim-sdf-slow` and
 `memtest-sim-sdf-fast`, or `make gate-checks GATE_SDF=1`, about 75 minutes)
-were not run on route-al: Icarus applies the kit's delays but none of its
+were not run on route-an: Icarus applies the kit's delays but none of its
 timing checks, so these runs cannot judge hold, and Verilator ignores SDF.
 On route-n they failed in the scan shift and memory test, as its hold misses
 predicted.
@@ -333,7 +287,7 @@ electrical fail there; the record check passes against route-af's figures.
 Release 1.0 is therefore **not signed off**. At that release every miss
 stood in `signoff/pending` with its figure, and the table under "Status"
 gave route-af's figures (commit 526e243), as did the hand-off views, the pad
-list and the integration notes. All of these now follow route-al.
+list and the integration notes. All of these now follow route-an.
 
 ## Layout of the repository
 
@@ -379,6 +333,15 @@ back-end stages keep to eight threads, at which runs repeat exactly.
 `runs/signoff.csv`, which later runs' record check compares against; commit
 it after a change that moves them. `make power-sources` prints the supply
 feed points for `signoff/niihau_cdr.toml` from the final database. The ECO
-stage on the routed database runs two rounds (`ECO_REPAIR=1`, the default;
-`ECO_ROUND` timing or drive, `ECO_REPAIR=0` writes the routed database as it
-is).
+stage on the routed database runs three rounds, each on the one before's
+extracted parasitics (`ECO_REPAIR=1`, the default; `ECO_ROUND` timing or
+drive, `ECO_REPAIR=0` writes the routed database as it is).
+
+    make antenna-strict
+
+runs the kit's antenna deck with the diode edits that the sign-off command's
+help gives (`scripts/antenna_strict.sh`; the deck is written into the stage
+folder from the installed kit at run time) on the final GDS and fails on any
+marker; it is not part of `make signoff`, since it takes about half an hour.
+Its negative test: `$PYTHON_EXE tests/antenna_bad.py /tmp/bad.gds; make
+antenna-strict ANTENNA_GDS=/tmp/bad.gds DESIGN=antenna_bad` must fail.
