@@ -691,3 +691,31 @@ route-an's final database all pass: insertion delay at slow 3.274 ns for
 ``core_clk`` and 2.990 ns for ``out_clk``, each from the pad's core side
 (fast 1.468 and 1.305 ns); the spares (130 groups, 2.33%, no free grid
 point without a group within one step); decap; the floorplan check.
+
+Route-an's sign-off, with no pending row (commit 9b8a382) and ``--record``,
+wrote ``runs/signoff.csv`` and ended::
+
+   SIGNOFF PASS niihau_cdr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+=================================  ======================  ======================
+item                                route-al                route-an
+=================================  ======================  ======================
+setup, func and memtest, slow       -0.590 ns (19)          +0.033 ns
+setup, typical / fast               +1.327 / +2.348 ns      +2.083 / +2.919 ns
+hold, worst of all modes            +0.050 ns               +0.049 ns
+``out_ready`` setup, slow           -0.590 ns               +0.316 ns
+output setup, slow                  +0.170 ns               +1.124 ns
+pins over slew / capacitance        0 / 0                   0 / 0
+``out_clk`` port skew, memtest      0.563 ns                0.104 ns
+IR drop, ``VDD``                    0.512%                  0.448%
+power on the workload               110.7 mW                108.5 mW
+DRC, LVS, antenna, routing          pass                    pass
+verdict                             OPEN: slack, clocks     PASS
+=================================  ======================  ======================
+
+The worst setup path (``route-an-worst-setup.txt``) runs from lane 1's
+``row_odd_select`` register to a histogram window register, +0.033 ns; the
+file also holds ``out_ready``'s worst path, +0.316 ns. The worst hold path
+(``route-an-worst-hold.txt``) is +0.049 ns at fast. The routed picture is
+``route-an-routed.png``, and ``route-an-groups.png`` shows the placement by
+logic group, the ``out_ready`` block in red beside the east edge.
