@@ -16,6 +16,9 @@ deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 test -f "$gds" || { echo "antenna-strict: FAIL, no GDS $gds"; exit 1; }
 test -f "$deck_dir/antenna.drc" || { echo "antenna-strict: FAIL, no kit deck in $deck_dir"; exit 1; }
 mkdir -p "$work"
+# absolute paths: the deck reads the report's path from the GDS's folder
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
+work=$(cd "$work" && pwd)
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$work/strict_antenna.drc"
 # the three edits must all have taken, or the deck is the kit's own
