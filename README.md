@@ -18,9 +18,11 @@ SRAM macros in their bands (record "Closure of the routed chip").
 ## Status
 
 The chip is **signed off** on run route-an. Route-an was built in a clean
-clone of the repository: `make` from synthesis to the final GDS with the flow
+clone of the repository with a copy of route-al's stage folder: synthesis,
+floorplan and scan insertion were reused since their records matched, and
+`make` ran from macro placement to the ECO stage's first round with the flow
 of commits d9e906d to 9be5b83 (the stages' records match those of the
-current flow), the ECO stage's second and third rounds run by hand with the
+current flow). The ECO stage's second and third rounds ran by hand with the
 recipe of commit d96b3f4 (the recipe is not in the stage's record, so `make`
 did not rerun them), and the GDS by `make`. With no pending row (commit
 9b8a382), `make signoff-run SIGNOFF_RECORD=--record` on its database wrote
