@@ -527,7 +527,7 @@ What stays weak:
 - The SRAM pin nets carry no antenna diode where the pin edge had no free
   site; the sign-off antenna check does not see the SRAMs' inputs. The
   stricter copy of the kit's antenna deck (project target
-  ``antenna-strict``) found no marker on route-al's GDS.
+  ``antenna-strict``) finds no marker on route-an's GDS.
 - The SDF gate-level simulations were not run on route-an.
 - The phase pickers hold the specified 500 ppm and recover every bit up to
   about 1,000 ppm in the reference model, but beyond about 1,100 ppm some

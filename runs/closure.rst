@@ -719,3 +719,11 @@ file also holds ``out_ready``'s worst path, +0.316 ns. The worst hold path
 (``route-an-worst-hold.txt``) is +0.049 ns at fast. The routed picture is
 ``route-an-routed.png``, and ``route-an-groups.png`` shows the placement by
 logic group, the ``out_ready`` block in red beside the east edge.
+
+The strict antenna deck (``make antenna-strict``, the kit's antenna deck with
+the diode edits of the sign-off help) passed on route-an's GDS: 31 rules, no
+marker, 26 minutes at four threads. Its first run there stopped when saving
+its report, since the deck read the report's relative path from the GDS's
+folder; the script passes absolute paths since commit 07003a9. The same
+edits, run by hand on route-al's GDS before the target existed, found no
+marker either.

@@ -88,7 +88,7 @@ by 9be5b83 and d96b3f4's recipe) unless a row says otherwise.
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed) and on route-af; fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-an's final database (64 pads as planned); fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
-| strict antenna deck on the final GDS (`scripts/antenna_strict.sh`: the kit's antenna deck with the diode edits of the sign-off help, generated at run time) | no marker in 31 rules on route-al's GDS (run by hand with the same edits before the target existed); fails on `tests/antenna_bad.py`'s gate under a 100 um Metal1 plate (7 markers) | `make antenna-strict` |
+| strict antenna deck on the final GDS (`scripts/antenna_strict.sh`: the kit's antenna deck with the diode edits of the sign-off help, generated at run time) | pass on route-an's GDS, no marker in 31 rules (26 minutes at four threads); no marker either on route-al's GDS (run by hand with the same edits before the target existed); fails on `tests/antenna_bad.py`'s gate under a 100 um Metal1 plate (7 markers) | `make antenna-strict` |
 | CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 5 passed, 0 failed`, exit 0, at commit 07003a9 (later commits change only `README.md` and records) | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
@@ -198,11 +198,11 @@ unmeasured:
 - The placement's repair still strings `buf_1` cells on long nets. Keeping
   `buf_1` out of repair (run route-aj) gave a worse placement and was not
   taken.
-- 1,301 SRAM pin nets under 50 um and 653 longer ones carried no diode on
-  route-al (the pin edges have no free site within 50 um of the pin); the
-  sign-off antenna check does not see the SRAMs' inputs. The stricter deck
-  (`make antenna-strict`) found no marker on route-al's GDS; its run on
-  route-an's GDS is reported in the record "Closure of the routed chip".
+- SRAM pin nets carry no diode where the pin edge has no free site within
+  50 um of the pin (1,954 nets on route-al); the sign-off antenna check does
+  not see the SRAMs' inputs. The stricter deck (`make antenna-strict`) finds
+  no marker on route-an's GDS, nor on route-al's; it is not part of `make
+  signoff`.
 - A core reset just after a FIFO write's macro edge can change port A's
   inputs inside the macro's hold window while the read side still reads that
   row (design review, case W5). Port A's wrapper registers still take the
