@@ -727,3 +727,19 @@ its report, since the deck read the report's relative path from the GDS's
 folder; the script passes absolute paths since commit 07003a9. The same
 edits, run by hand on route-al's GDS before the target existed, found no
 marker either.
+
+Run route-ao: ``make signoff`` in a fresh clone at commit 6b8a620 with an
+empty build folder, the whole chip through ``make`` from synthesis on, three
+ECO rounds by the recipe. Global routing, the routed stage and the final
+stage timed as route-an's did, to the figure, and its sign-off run, with
+route-an's record in place, ended::
+
+   SIGNOFF PASS niihau_cdr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with route-an's figures (setup +0.033 ns, hold +0.049 ns, 108.49 mW, 3.234 m of
+wire). The floorplan check, the own checks, the pad list check, the gate-level
+checks (4 of 4) and the 15 views passed on its database; they ran as their
+own ``make`` targets beside the sign-off run (a first start of the gate-level
+checks met the views' run rewriting a stage record at the same moment and was
+started again), and ``make signoff`` was stopped after its sign-off run,
+before it began the same checks again.

@@ -452,3 +452,12 @@ floorplan without synthesis buffers.
      - 0 (router), 0 antenna nets after the ECO's passes
      - 634,614
      - Closure of the routed chip
+   * - route-ao
+     - ``make signoff`` in a fresh clone at commit 6b8a620 with an empty build folder, synthesis to GDS through ``make`` alone; sign-off with route-an's record; own checks, gate-level checks and views as their own targets
+     - sign-off +0.033, the same as route-an at every stage from global routing on
+     - 0 final
+     - sign-off +0.049
+     - 0 (4.28 m of wire)
+     - 0 (router), 0 (sign-off DRC)
+     - 634,614 (72.2% of the core at sign-off)
+     - Closure of the routed chip

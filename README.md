@@ -32,9 +32,22 @@ did not rerun them), and the GDS by `make`. With no pending row (commit
 
 The floorplan check, the own checks, the gate-level checks, the pad list
 check and the hand-off views passed on the same database, each run as its own
-`make` target in the same clone. A `make signoff` from an empty build folder
-at commit 6b8a620 (run route-ao), which repeats route-an through `make`
-alone, had not ended when this README was written; it has no result here.
+`make` target in the same clone.
+
+Run route-ao repeated it from nothing: `make signoff` in a fresh clone at
+commit 6b8a620 with an empty build folder built the chip from synthesis to the
+GDS through `make` alone (three ECO rounds by the recipe) and ran the sign-off
+with route-an's record in place:
+
+    SIGNOFF PASS niihau_cdr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures equal route-an's (setup +0.033 ns, hold +0.049 ns, 108.49 mW,
+3.234 m of wire, 936,770 um2 of cells; the flow's stage reports from global
+routing on are the same), and the record check passes. The floorplan check,
+the own checks, the pad list check, the gate-level checks (4 of 4) and the
+views (15 of 15) passed on its database, run as their own `make` targets
+beside the sign-off run; `make signoff` was stopped once its sign-off run had
+ended, before it began the same checks again.
 
 What closed the last misses of route-al (record "Closure of the routed chip",
 section "The out_ready registers at its pad"):
@@ -182,9 +195,10 @@ unmeasured:
   33 ps at the slow corner beyond the specification's uncertainty and
   derate. The ECO rounds stop at zero slack.
 - The ECO stage's record does not hold `flow/backend.mk`, where the number
-  of rounds is set: route-an's second and third rounds were run by hand with
-  the recipe's commands. A `make signoff` from an empty build folder (run
-  route-ao) repeats them through `make`; it has no result yet.
+  of rounds is set, so a change of the recipe alone does not rerun the stage:
+  route-an's second and third rounds were run by hand with the recipe's
+  commands. Run route-ao, from an empty build folder, ran them through
+  `make` and gave the same chip.
 - The global route's repair leaves nets that run round a macro row's end
   (the framer's `take_pin` paths read -3.473 ns there on route-an); the ECO
   rounds buffer them after detailed routing. The floorplan check allows 140
