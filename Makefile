@@ -124,7 +124,7 @@ clean-flow:
 
 # continuous integration
 CI_DIR     := build/ci
-CI_STEPS   := ci-function ci-model ci-proof ci-flow ci-early
+CI_STEPS   := ci-function ci-arming ci-model ci-proof ci-flow ci-early
 SIGNOFF    := signoff run signoff/niihau_cdr.toml -D flow=$(FLOW_DIR)
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 
@@ -185,5 +185,6 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/xcheck.mk
 -include flow/own_checks.mk
 -include flow/gatesim.mk
+-include flow/arming.mk
 -include flow/docs.mk
 -include flow/handoff.mk

@@ -1947,17 +1947,80 @@ module niihau_cdr_tb;
   endtask
 
   // disarm in the clear pass. the pass starts late only behind a record that waits for FIFO room,
-  // so one record leaves before each disarm and the disarm follows its last byte by about 130 cycles
-  localparam int CLEAR_DISARM_DELAY = 128;
+  // so one record leaves before each disarm. the seed draws the pass cycle that the disarm cuts,
+  // over the whole pass: the bench places the ring's load edge from the release's out_clk edges,
+  // CLEAR_POINTER_EDGES after the record's last byte (the FIFO read that frees the slot), and
+  // CLEAR_CUT_OFFSET core cycles from that edge's core cycle to the ring load's for a cut in the
+  // pass's first cycle. both were read from the pass monitor below in RTL runs.
+  localparam int CLEAR_PASS_CYCLES = 256;
+  localparam int CLEAR_POINTER_EDGES = 3;
+  localparam int CLEAR_CUT_OFFSET = 8;
+
+  // the pass cycle of the cut: the top byte of the seed times 2654435761 (Fibonacci hashing),
+  // so that neighbouring seeds spread over the pass
+  function automatic int clear_cut_cycle(int unsigned s);
+    int unsigned product;
+    product = s * 32'd2654435761;
+    return int'(product >> 24) % CLEAR_PASS_CYCLES;
+  endfunction
+
+  // time of the first rising or falling out_clk edge after t
+  function automatic realtime out_rise_after(realtime t);
+    return out_first_rise + ($floor((t - out_first_rise) / out_period + 1e-6) + 1.0) * out_period;
+  endfunction
+
+  function automatic realtime out_fall_after(realtime t);
+    realtime high;
+    high = $floor(out_period * 500.0 + 0.5) / 1000.0;
+    return out_rise_after(t - high) + high;
+  endfunction
+
+  // middle of the high phase of core cycle index
+  function automatic realtime core_mid(longint index);
+    return core_first_rise + index * 2.0 * core_half + core_half / 2.0;
+  endfunction
+
+`ifdef NIIHAU_PASS_MONITOR
+  // RTL builds of 'make arming-seeds' only: the arm controller's state and word counter, read by
+  // name, give the pass cycle that a disarm cuts (256: the pass ended first). Netlists lack these
+  // names, so the sign-off bench and the gate-level runs are built without it.
+  int     monitor_cut = -1;
+  longint monitor_pass_start = -1;
+  longint monitor_cut_index = -1;
+  realtime monitor_read_time;
+  logic [8:0] monitor_gray;
+  always @(negedge out_clk) begin
+    if (dut.u_core.u_fifo_rd.read_gray !== monitor_gray) monitor_read_time = $realtime - out_period / 2.0;
+    monitor_gray = dut.u_core.u_fifo_rd.read_gray;
+  end
+  always @(posedge dut.u_core.u_arm_ctrl.clk) begin
+    if (dut.u_core.u_arm_ctrl.state != 3'd2 && dut.u_core.u_arm_ctrl.state_next == 3'd2)
+      monitor_pass_start = core_index($realtime) + 1;
+    if (dut.u_core.u_arm_ctrl.state == 3'd2 && dut.u_core.u_arm_ctrl.state_next == 3'd0) begin
+      monitor_cut = int'(dut.u_core.u_arm_ctrl.word_count[7:0]);
+      monitor_cut_index = core_index($realtime);
+    end
+    if (dut.u_core.u_arm_ctrl.state == 3'd2 && dut.u_core.u_arm_ctrl.state_next == 3'd3)
+      monitor_cut = CLEAR_PASS_CYCLES;
+  end
+`endif
 
   task automatic test_clear_disarm();
     logic [95:0] status;
     bit landed;
     int attempts;
-    realtime release_end;
+    int clear_cut;
+    int cut_error;
+    realtime release_at;
+    realtime first_transfer;
+    realtime pointer_edge;
     realtime disarm_at;
     loss_allowed = 1;
     ready_mode = READY_HIGH;
+    clear_cut = clear_cut_cycle(seed);
+    // a negative test of the pass monitor: the load edge this many core cycles off its place
+    if (!$value$plusargs("clear_cut_error=%d", cut_error)) cut_error = 0;
+    $display("clear pass cut aimed at cycle %0d of %0d (seed %0d)", clear_cut, CLEAR_PASS_CYCLES, seed);
     arm_capture();
     wait_records(1, ACQUISITION_CYCLES, "acquisition");
     wait_records(2, 1000, "acquisition");
@@ -1980,15 +2043,26 @@ module niihau_cdr_tb;
         end
       end
 
+      // out_ready rises on the first falling out_clk edge after release_at and the record's
+      // eight bytes leave on the next eight rising edges; the load edge falls mid core cycle
       value = control;
       value[ARM] = 0;
-      disarm_at = $realtime + 97 * RING_PERIOD + 200.0;
+      release_at = $realtime + 97 * RING_PERIOD;
+      first_transfer = out_rise_after(out_fall_after(release_at));
+      pointer_edge = first_transfer + (7 + CLEAR_POINTER_EDGES) * out_period;
+      disarm_at = core_mid(core_index(pointer_edge) + CLEAR_CUT_OFFSET + clear_cut + cut_error);
+`ifdef NIIHAU_PASS_MONITOR
+      monitor_cut = -1;
+      monitor_pass_start = -1;
+      monitor_cut_index = -1;
+`endif
       fork
         ring_access_at(value, disarm_at, status);
         begin
-          #(disarm_at - $realtime - CLEAR_DISARM_DELAY * 2.0 * core_half - 8 * out_period - 20.0);
+          #(release_at - $realtime);
           release_records(1);
-          release_end = last_transfer;
+          if (last_transfer != first_transfer + 7 * out_period)
+            fail($sformatf("clear pass: the record's last byte left at %0.3f ns, not at %0.3f ns", last_transfer, first_transfer + 7 * out_period));
         end
       join
       ring_status(status);
@@ -2000,10 +2074,16 @@ module niihau_cdr_tb;
       // a disarm in PENDING keeps every flag; the clear pass clears them as it starts
       if (status[31:0] == 0) begin
         landed = 1;
-        $display("t=%0.1f ns: disarm %0.0f core cycles after the last waiting record's slot was freed, clear pass cut (attempt %0d)",
-                 $realtime, (disarm_at - release_end) / (2.0 * core_half), attempts);
+        $display("t=%0.1f ns: disarm load %0d core cycles after the slot's pointer edge, clear pass cut (attempt %0d)",
+                 $realtime, core_index(disarm_at) - core_index(pointer_edge), attempts);
         if (status[63:32] != 0) fail($sformatf("lock status %h after a disarm in the clear pass", status[63:32]));
         if (status[ST_CORE_RESET] || status[ST_OUT_RESET]) fail($sformatf("status %h after a disarm in the clear pass", status[79:64]));
+`ifdef NIIHAU_PASS_MONITOR
+        $display("pass monitor: pass from core cycle %0d, cut at cycle %0d of the pass (core cycle %0d); pointer edge in core cycle %0d, load in %0d; FIFO read %0.3f ns after the last byte, core phase %0.3f",
+                 monitor_pass_start, monitor_cut, monitor_cut_index, core_index(pointer_edge), core_index(disarm_at),
+                 monitor_read_time - last_transfer, fraction((monitor_read_time - core_first_rise) / (2.0 * core_half)));
+        if (monitor_cut != clear_cut) fail($sformatf("pass monitor: the disarm cut the clear pass at cycle %0d, aimed at %0d", monitor_cut, clear_cut));
+`endif
       end
     end
     if (!landed) fail($sformatf("no disarm fell in the clear pass in %0d attempts", attempts));
