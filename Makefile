@@ -188,3 +188,4 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/arming.mk
 -include flow/docs.mk
 -include flow/handoff.mk
+-include flow/fifo_eco.mk

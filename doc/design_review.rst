@@ -207,7 +207,9 @@ new epoch-store schedule.
        slot for both banks and the epoch store.
      - ``+test=arming``, whose third part disarms during the clear pass and
        checks the next session against the testbench's lane model. It failed
-       on the change before the fix.
+       on the change before the fix. The pass cycle of the cut is drawn from
+       the seed, and ``make arming-seeds`` (in CI) cuts the pass at its
+       first, 128th and last cycle, each checked by name in an RTL build.
    * - W2
      - With each macro clocked from its own registers' leaf, every input pin
        misses hold: the macros need 0.36 to 0.43 ns at the fast corner and

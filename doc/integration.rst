@@ -535,7 +535,8 @@ What stays weak:
 
 Since route-n the RTL drives every SRAM input from a register in its wrapper
 (specification, section "SRAM wrappers"). Its testbench covers a disarm
-during the 256-cycle clear pass, the ``test_mode`` inputs of the scan-out
+during the 256-cycle clear pass (at a pass cycle drawn from the seed; CI cuts
+the pass at its first, 128th and last cycle), the ``test_mode`` inputs of the scan-out
 multiplexer and the reset bypass, a core reset releasing up to three fetched
 records, and an overflow directed at each cycle between the framer's choice
 and take; 27 of 30 mutants are caught (run route-an, sign-off mutants

@@ -97,6 +97,7 @@ by 9be5b83 and d96b3f4's recipe) unless a row says otherwise.
 | top-level testbench, 12 runs, `signoff run --only lock,design,bench` | bench 17 of 17 items, every run BENCH PASS | `make ci-function` |
 | coverage (`signoff run --only coverage`), held in CI | 3 of 3 items pass, 100% of lines and branches | `make ci-function` |
 | mutants (`signoff run --only mutants`) | pass: 27 of 30 caught overall (bar 26), 17 of 20 in control logic (bar 14) | `make ci-function` |
+| clear-pass disarm at pass cycles 0, 128 and 255 (`flow/arming.mk`: seeds 233, 161 and 144 of the arming run in an RTL build whose pass monitor reads the arm controller by name) | pass at db8ae1f: each cut lands on its drawn cycle and the run passes; the negative run (load edge one core cycle late at cycle 255, so the pass ends first) fails on the monitor as it must | `make arming-seeds` (CI step `ci-arming`) |
 | equivalence of the surviving picker mutant (`tb/picker_tie_proof.sh`, Yosys) | proved; the control mutation on the other comparator input does not prove, as it must not | `make ci-proof` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed) and on route-af; fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
@@ -106,7 +107,8 @@ by 9be5b83 and d96b3f4's recipe) unless a row says otherwise.
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
-pass), `overflow` (random backpressure, then an overflow directed at each of
+pass at a pass cycle drawn from the seed: cycle 158 for the sign-off bench's
+seed 1), `overflow` (random backpressure, then an overflow directed at each of
 33 consecutive core cycles around the framer's choice and take),
 `resets` (core, output and chip resets in mid-traffic), `reset_fetch` (a core
 reset loaded before each byte of a streaming record; at most three fetched
@@ -194,11 +196,6 @@ unmeasured:
 - Setup margin: the worst path (a lane 1 histogram window register) has
   33 ps at the slow corner beyond the specification's uncertainty and
   derate. The ECO rounds stop at zero slack.
-- The ECO stage's record does not hold `flow/backend.mk`, where the number
-  of rounds is set, so a change of the recipe alone does not rerun the stage:
-  route-an's second and third rounds were run by hand with the recipe's
-  commands. Run route-ao, from an empty build folder, ran them through
-  `make` and gave the same chip.
 - The global route's repair leaves nets that run round a macro row's end
   (the framer's `take_pin` paths read -3.473 ns there on route-an); the ECO
   rounds buffer them after detailed routing. The floorplan check allows 140
@@ -224,7 +221,6 @@ unmeasured:
 - The SDF simulations run only with `GATE_SDF=1` and were not run on
   route-an. Icarus applies the kit's delays but none of its timing checks,
   and Verilator ignores SDF.
-- The arming run's clear-pass disarm lands at the same cycle for every seed.
 - The extra rules of the kit's DRC deck are left out of the sign-off run
   (`[decks] extra_rules = false`); they took about two hours on the unrouted
   layout.
@@ -331,7 +327,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off checks lock, design, bench, coverage and mutants, the
-model tests, the picker mutant's equivalence proof, the flow from synthesis
+clear-pass disarms of `make arming-seeds`, the model tests, the picker mutant's equivalence proof, the flow from synthesis
 through detailed placement with the floorplan check, and the early sign-off on
 the placed database, and ends with a line `ci: N passed, N failed`.
 
@@ -351,7 +347,18 @@ it after a change that moves them. `make power-sources` prints the supply
 feed points for `signoff/niihau_cdr.toml` from the final database. The ECO
 stage on the routed database runs three rounds, each on the one before's
 extracted parasitics (`ECO_REPAIR=1`, the default; `ECO_ROUND` timing or
-drive, `ECO_REPAIR=0` writes the routed database as it is).
+drive, `ECO_REPAIR=0` writes the routed database as it is). The rounds and
+their commands are in `flow/eco.mk`, which the stage's record holds, so a
+change of the rounds alone reruns the stage.
+
+    make drc-extra
+
+runs the sign-off command's `drc` check with the kit's extra rules
+(`[decks] extra_rules = true`) on the final GDS, in a copy of the sign-off
+configuration written into `build/drc_extra/` at run time, so that `make
+signoff` and the release bars stay as they are (both leave the extra rules
+out on a design of over 10,000 cells). It is its own target, since it takes
+over an hour.
 
     make antenna-strict
 
