@@ -20,6 +20,7 @@ FIFO_ECO_BUFFERS      := sg13g2_buf_2 sg13g2_buf_4
 FIFO_ECO_TRUNK_BUFFER := sg13g2_buf_4
 FIFO_ECO_FANOUT       := 7
 FIFO_ECO_TAP_LOADS    := 7
+FIFO_ECO_NETS         := eco_reset_*
 export $(filter FIFO_ECO_%,$(.VARIABLES))
 
 .PHONY: fifo-eco fifo-eco-synth fifo-eco-sources
@@ -65,7 +66,7 @@ fifo-eco: $(FIFO_ECO_FLOW)/final.gds
 
 $(FIFO_ECO_FLOW)/layout.record: $(FLOW_DIR)/final.odb FORCE
 	$(call fifo_eco_record,FIFO_ECO_% ROUTE_% SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/fifo_reset_eco.tcl flow/libs.tcl flow/extract.tcl flow/stage_timing.sh flow/corner_timing.tcl flow/timing_summary.tcl \
+	  flow/fifo_reset_eco.tcl flow/eco_paths.tcl flow/libs.tcl flow/extract.tcl flow/stage_timing.sh flow/corner_timing.tcl flow/timing_summary.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/final.odb)
 
 $(FIFO_ECO_FLOW)/final.odb: $(FIFO_ECO_FLOW)/layout.record
@@ -74,6 +75,8 @@ $(FIFO_ECO_FLOW)/final.odb: $(FIFO_ECO_FLOW)/layout.record
 	  $(OPENROAD) flow/fifo_reset_eco.tcl)
 	$(call fifo_eco_step,extract,env FLOW_DIR=$(FIFO_ECO_FLOW) THREADS=$(BACKEND_THREADS) EXTRACT_STAGE=final $(OPENROAD) flow/extract.tcl)
 	$(call fifo_eco_step,timing,env FLOW_DIR=$(FIFO_ECO_FLOW) flow/stage_timing.sh final)
+	$(call fifo_eco_step,paths_slow,env FLOW_DIR=$(FIFO_ECO_FLOW) THREADS=4 TIMING_CORNER=slow $(OPENROAD) flow/eco_paths.tcl)
+	$(call fifo_eco_step,paths_fast,env FLOW_DIR=$(FIFO_ECO_FLOW) THREADS=4 TIMING_CORNER=fast $(OPENROAD) flow/eco_paths.tcl)
 
 $(FIFO_ECO_FLOW)/final.gds: $(FIFO_ECO_FLOW)/final.odb
 	$(call fifo_eco_step,gds,env FLOW_DIR=$(FIFO_ECO_FLOW) flow/gds.sh)
@@ -136,3 +139,9 @@ ci-eco-frozen:
 	else echo "ci-eco-frozen: the patched bench did not fail on the frozen RTL through the hold check (see $(FIFO_ECO_FROZEN)/run.log)"; exit 1; fi
 
 CI_STEPS += ci-eco ci-eco-frozen
+
+# the ECO's nets over the layout, for its run record
+.PHONY: eco-picture
+eco-picture: $(FIFO_ECO_FLOW)/final.odb
+	$(PYTHON_EXE) scripts/eco_picture.py $(FIFO_ECO_FLOW)/final.def $(FIFO_ECO_FLOW)/reports/fifo_reset_eco.txt \
+	  $(FIFO_ECO_FLOW)/reports/fifo_reset_eco.png 640

@@ -282,7 +282,19 @@ foreach net $touched {
   }
 }
 puts $record "nets rerouted: [expr {[llength $touched] + $created}] ([llength $touched] changed, $created new)"
+set groups {}
+set touched_groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> group]} {
+    dict set groups $group 1
+  }
+}
+foreach inst $used {
+  regexp {^(spare_\d+_\d+)_} [$inst getName] -> group
+  dict set touched_groups $group 1
+}
 puts $record "spare buffers used: [llength $used]"
+puts $record "spare groups drawn on: [dict size $touched_groups] of [dict size $groups]; groups left whole: [expr {[dict size $groups] - [dict size $touched_groups]}]"
 close $record
 
 global_route -end_incremental {*}$congestion -congestion_report_file $reports/fifo_reset_eco_congestion.rpt
