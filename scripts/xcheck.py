@@ -157,6 +157,26 @@ def sdf_build(netlist_text, sdf_path, delays, work, scope, inner=None):
             counts["timing checks"] += 1
         body = SDF_TRIPLE.sub(triple, body)
 
+        # Icarus reads no COND. An arc that also has a plain IOPATH keeps that one; an arc with
+        # conditional entries alone gets one plain IOPATH with the extreme of their values.
+        plain_arcs = set(re.findall(r"\(IOPATH (\S+) (\S+) \(", re.sub(r"\(COND[^\n]*\n\s*\(IOPATH[^\n]*\)\)", "", body)))
+        conditional = {}
+        while "(COND" in body:
+            start = body.index("(COND")
+            end = skip_group(body, start)
+            for source, sink, rise, fall in re.findall(r"\(IOPATH (\S+) (\S+) \(([-\d.]+):[^)]*\) \(([-\d.]+):[^)]*\)\)", body[start:end]):
+                if (source, sink) not in plain_arcs:
+                    rises, falls = conditional.setdefault((source, sink), ([], []))
+                    rises.append(float(rise))
+                    falls.append(float(fall))
+            body = body[:start] + body[end:]
+            counts["conditional paths"] = counts.get("conditional paths", 0) + 1
+        if conditional:
+            paths = "".join(f"    (IOPATH {source} {sink} {value(pick(rises))} {value(pick(falls))})\n"
+                            for (source, sink), (rises, falls) in conditional.items())
+            body = body.replace("(ABSOLUTE\n", "(ABSOLUTE\n" + paths, 1)
+        body = re.sub(r"\n\s*\n", "\n", body)
+
         if not instance.group(1).strip():
             for load, rise, fall in re.findall(r"\(INTERCONNECT \S+ (\S+) \(([\d.]+):[^)]*\) \(([\d.]+):[^)]*\)\)", body):
                 if "/" not in load:
