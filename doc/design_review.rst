@@ -245,6 +245,12 @@ new epoch-store schedule.
        the read side, still running, reads that row and sends a corrupt
        record.
      - low
-     - Port A's functional wrapper registers take the FIFO's core-side reset.
-     - Analysis only: no simulation shows a hold-window race.
+     - Port A's functional wrapper registers take the FIFO's core-side reset
+       (release 1.2, a metal-only ECO on release 1.1's layout).
+     - The resets run's 64 soft core resets loaded 0.02 to 0.3 ns after a
+       core clock edge while records stream, with the FIFO macro model's
+       port A hold check: it fails on release 1.1's RTL and passes on the
+       patched copy (``make ci-eco-frozen`` and ``make ci-eco``, in CI). The
+       path from the FIFO reset's register through the port A registers to
+       the macro pins meets hold at the fast corner (``flow/eco_paths.tcl``).
 

@@ -12,10 +12,13 @@ the memory test, and several parts can share one ring on a board.
 
 The place and cell of every pad are given in the pad list, and what is seen
 at the ports and in the ring registers in the interface specification. The
-measured figures below come from run route-an, the newest routed chip, which
+measured figures below come from run route-an, the first routed chip that
 the sign-off command judged and signed off (runs record "Closure of the
 routed chip", section "The out_ready registers at its pad"), and each names
-the check that read it. Figures marked as from the specification are targets
+the check that read it. Release 1.1's run route-ap rebuilt the same database
+from a clean checkout and gave every figure again; release 1.2 changes only
+the FIFO's write-port reset, by a metal-only ECO whose figures are in the
+runs record "Functional ECO: FIFO port A on the FIFO reset". Figures marked as from the specification are targets
 and were not measured. What remains weak is listed under `Known limits`_.
 
 Supplies
@@ -523,12 +526,17 @@ What stays weak:
 
 - The worst setup path has 33 ps to spare at the slow corner; the chip has
   no margin beyond the specification's 3% uncertainty and 5% derate.
-- The sign-off's DRC run leaves out the extra rules of the kit's deck.
+- The sign-off's DRC run leaves out the extra rules of the kit's deck. Run
+  once on release 1.1's GDS, they find four ``Slt.c`` markers (metal wider
+  than 30 um without a slit) on the 40 um ring-to-pad stubs of four supply
+  pads, two on TopMetal1 and two on TopMetal2.
 - The SRAM pin nets carry no antenna diode where the pin edge had no free
   site; the sign-off antenna check does not see the SRAMs' inputs. The
   stricter copy of the kit's antenna deck (project target
   ``antenna-strict``) finds no marker on route-an's GDS.
-- The SDF gate-level simulations were not run on route-an.
+- The SDF gate-level simulations (scan shift and memory test, slow and fast)
+  pass on release 1.1's database, with each cell's conditional arcs reduced
+  to its plain arc and none of the kit's timing checks applied.
 - The phase pickers hold the specified 500 ppm and recover every bit up to
   about 1,000 ppm in the reference model, but beyond about 1,100 ppm some
   pins slip.

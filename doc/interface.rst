@@ -355,6 +355,11 @@ in the output register, the prefetched record and a read still in flight, at
 most three records. The records still in the FIFO are discarded, and then
 ``out_valid`` stays 0 until new records arrive. Records discarded by a reset carry no ``loss`` mark in the records
 that follow, since the host caused the reset. A stamp step then shows the gap.
+A ``core_reset`` may be loaded at any point of the core clock cycle, also
+just after a FIFO write: every record delivered after it is whole, since the
+FIFO's write port keeps its inputs until the FIFO reset handshake clears them
+on a clock edge (release 1.2; see the specification, section "SRAM
+wrappers").
 
 ``rst_n`` acts without a clock, but the FIFO reset handshake that follows
 it needs both ``core_clk`` and ``out_clk``. With ``core_clk`` stopped,

@@ -440,7 +440,7 @@ that row again.
    * - ``cdr_sram_2p_256x32``
      - ``macro_a_men_q``, ``macro_a_wen_q``, ``macro_a_addr_q``,
        ``macro_a_din_q``
-     - ``a_clk`` (frame gate), core reset
+     - ``a_clk`` (frame gate), FIFO core-side reset (``core_fifo_rst_n``)
    * -
      - ``macro_b_men_q``, ``macro_b_ren_q``, ``macro_b_addr_q``
      - ``b_clk`` (port B multiplexer), output reset
@@ -449,6 +449,17 @@ that row again.
        ``bist_ren_q``, ``bist_addr_q``, ``bist_din_q``, each driving the pin
        of both ports
      - ``a_clk``, core reset
+
+Port A's functional registers take the FIFO's core-side reset and not the
+core reset (design review, case W5). A soft core reset asserts the core reset
+without regard to ``core_clk``, and had it reached these registers just after
+a write's macro edge, it would have changed port A's inputs inside the
+macro's hold window while port B, still running, read that row. The FIFO's
+core-side reset asserts on a ``core_clk`` edge once the reset handshake has
+begun, or with ``rst_n``, which resets port B as well. Release 1.1 has these
+registers on the core reset; release 1.2 moves them by a metal-only ECO on
+release 1.1's layout, with seven spare buffers a wrapper on the FIFO reset's
+tree.
 
 The wrappers are ``u_state_even``, ``u_state_odd`` and ``u_epoch_store`` in
 ``u_core.u_lane0.u_hist`` and ``u_core.u_lane1.u_hist``, and

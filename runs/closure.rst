@@ -743,3 +743,58 @@ own ``make`` targets beside the sign-off run (a first start of the gate-level
 checks met the views' run rewriting a stage record at the same moment and was
 started again), and ``make signoff`` was stopped after its sign-off run,
 before it began the same checks again.
+
+Release 1.1 (run route-ap)
+--------------------------
+
+Run route-ap made release 1.1 from commit db8ae1f: a clean clone of main
+placed beside the locked limits, so that the lock check is judged, an empty
+build folder and the pinned eight threads. ``make signoff`` ran every step,
+the chip from synthesis to the GDS in 97 minutes, then the sign-off run, the
+floorplan check, the own checks, the gate-level checks and the views::
+
+   SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: 5 passed, 0 failed
+
+The final DEF and netlist equal route-ao's byte for byte, and the sign-off
+figures equal route-an's record (the record check passes 21 of 21 items,
+each figure within 0% of its row). ``signoff run signoff/niihau_cdr.toml
+--release`` followed in the same clone; its verdict is in the README's
+section "Release 1.1".
+
+The first SDF runs on route-ap's database (``memtest-sim-sdf-*`` and
+``scan-sim-sdf-*``, the scripts of db8ae1f) failed all four with 3,855 SDF
+errors each, such as::
+
+   SDF ERROR: .../scan_sdf_slow/sdf/54.sdf:857: Invalid/malformed COND
+   scan shift: FAIL, 3855 SDF errors, see .../scan_sdf_slow/run.log
+
+The hand-off views' SDF gives a cell's conditional arcs as well as its plain
+ones (``(COND B1 == 1'b0 (IOPATH A2 X ...))``), and Icarus reads no
+``COND``. The conversion in ``scripts/xcheck.py`` now keeps each arc's plain
+``IOPATH`` and drops the conditional entries; an arc with conditional entries
+alone gets one plain entry with their largest (maximum delays) or smallest
+(minimum delays) value. With that change (commit bba920f) all four passed on
+route-ap's database and views: the scan shift through 8 chains and 8,092 flops
+and the memory test through the ring, with the slow SDF's maximum and the fast
+SDF's minimum delays. Icarus applies the delays but not the kit's timing
+checks of 8,374 cells, so a path that misses shows only as a wrong bit.
+
+The kit's DRC deck with its extra rules ran once on route-ap's GDS, through
+the ``drc-extra`` target's commands beside the release run (86 minutes at four
+jobs), and failed on four markers of one rule, ``Slt.c`` (no metal wider than
+30 um without a slit), two on TopMetal1 and two on TopMetal2; a run of the
+same configuration on route-ao's GDS, the same database, had found the same
+four::
+
+   fail rule/Slt.c.TM1: 2 of 'Max. TopMetal1 width without requiring a slit = 30.00' at (472.32, 317.85), (629.84, 1791.77)
+   fail rule/Slt.c.TM2: 2 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (372.00, 305.10), (556.00, 1804.52)
+
+Each lies on a ring-to-pad stub of a supply pad, which the grid draws 40 um
+wide (``PDN_PAD_STUB_WIDTH``) to keep a run of TopMetal2 under the 50 um of
+rule TM2.bR. The cause is the stub width. Two narrower stubs side by side,
+or a slit in each, would remove the markers, and either is a change to the
+frozen grid, so release 1.1 keeps them, listed under the open items; neither
+has been drawn or checked. The 725 markers
+where the kit's bond pads meet their I/O cells (``Pad.fR``) lie inside the
+kit's cells and are not counted by the sign-off command.

@@ -461,3 +461,30 @@ floorplan without synthesis buffers.
      - 0 (router), 0 (sign-off DRC)
      - 634,614 (72.2% of the core at sign-off)
      - Closure of the routed chip
+   * - route-ap
+     - release 1.1: ``make signoff`` in a clean clone of commit db8ae1f beside the locked limits, empty build folder, every step; then ``signoff run --release``; SDF runs, the deck's extra rules and the strict antenna deck beside it
+     - sign-off +0.033, equal to route-an at every figure (final DEF and netlist equal to route-ao's)
+     - 0 final
+     - sign-off +0.049
+     - 0 (4.28 m of wire)
+     - 0 (router), 0 (sign-off DRC); extra rules: 4 slit markers on the supply stubs
+     - 634,614 (72.2% of the core at sign-off)
+     - Closure of the routed chip
+   * - route-aq
+     - metal-only FIFO ECO (design review W5) on route-ao's final database with the scripts of commit 9fcfcfa; ECO sign-off with the unpatched bench
+     - sign-off +0.034; recovery +0.185 (0.635 frozen)
+     - 0
+     - sign-off +0.044
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 14 spare buffers taken into use, no cell added or moved
+     - Functional ECO: FIFO port A on the FIFO reset
+   * - route-ar
+     - release 1.2: clean clone of commit 8b81f72 with a copy of route-ap's stage folder (no frozen stage rebuilt); ``make signoff FIFO_ECO_RECORD=--record``: the frozen design's steps, then the metal-only FIFO ECO and its steps; ``signoff run signoff/niihau_cdr_eco.toml --release``
+     - sign-off +0.034; recovery +0.168 (0.635 in release 1.1)
+     - 0
+     - sign-off +0.044
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 14 spare buffers taken into use, no cell added or moved
+     - Functional ECO: FIFO port A on the FIFO reset

@@ -18,3 +18,22 @@ niihau_cdr,setup_slack_ns,0.033451
 niihau_cdr,synth_cells,44649
 niihau_cdr,timed_endpoints,68763
 niihau_cdr,wire_length_um,3.234e+06
+niihau_cdr_eco,bench_idle_end_ns,148916
+niihau_cdr_eco,bench_idle_start_ns,128922
+niihau_cdr_eco,bench_lost_bits,0
+niihau_cdr_eco,bench_peak_end_ns,111218
+niihau_cdr_eco,bench_peak_start_ns,30324.2
+niihau_cdr_eco,bench_throughput_pct,100
+niihau_cdr_eco,cell_area_um2,936773
+niihau_cdr_eco,core_area_um2,2.04107e+06
+niihau_cdr_eco,die_area_um2,4.4521e+06
+niihau_cdr_eco,excepted_endpoints,1922
+niihau_cdr_eco,exceptions,46
+niihau_cdr_eco,hold_slack_ns,0.043882
+niihau_cdr_eco,max_delays_ns,7
+niihau_cdr_eco,period_ns,7.2727
+niihau_cdr_eco,power_mw,108.49
+niihau_cdr_eco,setup_slack_ns,0.034492
+niihau_cdr_eco,synth_cells,44649
+niihau_cdr_eco,timed_endpoints,68763
+niihau_cdr_eco,wire_length_um,3.23645e+06
