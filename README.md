@@ -17,37 +17,32 @@ SRAM macros in their bands (record "Closure of the routed chip").
 
 ## Status
 
-The chip is **signed off** on run route-an. Route-an was built in a clean
-clone of the repository with a copy of route-al's stage folder: synthesis,
-floorplan and scan insertion were reused since their records matched, and
-`make` ran from macro placement to the ECO stage's first round with the flow
-of commits d9e906d to 9be5b83 (the stages' records match those of the
-current flow). The ECO stage's second and third rounds ran by hand with the
-recipe of commit d96b3f4 (the recipe is not in the stage's record, so `make`
-did not rerun them), and the GDS by `make`. With no pending row (commit
-9b8a382), `make signoff-run SIGNOFF_RECORD=--record` on its database wrote
-`runs/signoff.csv` (commit 6b8a620) and ended:
+Release 1.1 (commit db8ae1f) is **signed off**:
+`make signoff` in a clean clone beside the locked limits, with an empty build
+folder, built run route-ap from synthesis to the GDS and ended
 
-    SIGNOFF PASS niihau_cdr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 5 passed, 0 failed
 
-The floorplan check, the own checks, the gate-level checks, the pad list
-check and the hand-off views passed on the same database, each run as its own
-`make` target in the same clone.
+and the release bars pass on its database (section "Release 1.1"). Route-ap's
+final DEF and netlist are byte for byte those of runs route-ao and route-an,
+and every sign-off figure equals route-an's, which was the first run signed
+off: route-an was built in a clean clone with a copy of route-al's stage
+folder (synthesis, floorplan and scan insertion reused since their records
+matched), its ECO stage's second and third rounds ran by hand with the recipe
+of commit d96b3f4, and `make signoff-run SIGNOFF_RECORD=--record` on its
+database wrote `runs/signoff.csv` (commit 6b8a620) and ended `SIGNOFF PASS
+niihau_cdr: 28 passed`. Run route-ao repeated it from nothing with `make
+signoff` at 6b8a620 (`29 passed`, the lock check not applicable in a clone
+without the locked files beside it).
 
-Run route-ao repeated it from nothing: `make signoff` in a fresh clone at
-commit 6b8a620 with an empty build folder built the chip from synthesis to the
-GDS through `make` alone (three ECO rounds by the recipe) and ran the sign-off
-with route-an's record in place:
-
-    SIGNOFF PASS niihau_cdr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-
-Its figures equal route-an's (setup +0.033 ns, hold +0.049 ns, 108.49 mW,
-3.234 m of wire, 936,770 um2 of cells; the flow's stage reports from global
-routing on are the same), and the record check passes. The floorplan check,
-the own checks, the pad list check, the gate-level checks (4 of 4) and the
-views (15 of 15) passed on its database, run as their own `make` targets
-beside the sign-off run; `make signoff` was stopped once its sign-off run had
-ended, before it began the same checks again.
+Release 1.2 (commit 8b81f72) is release 1.1 with a metal-only ECO for design
+review case W5, and is signed off as well: run route-ar's `make signoff`
+ended `SIGNOFF PASS niihau_cdr_eco: 30 passed` with `frozen`, `equiv` and
+`rtl` passing, no cell added or moved, and `signoff: 10 passed, 0 failed`
+(section "Release 1.2"). Release 1.2 is the newest release and the chip to
+hand on; its hand-off views are written from the patched database
+(`build/eco/flow/views`).
 
 What closed the last misses of route-al (record "Closure of the routed chip",
 section "The out_ready registers at its pad"):
@@ -70,24 +65,25 @@ section "The out_ready registers at its pad"):
 - Spare groups move off taken grid points within a quarter pitch: every grid
   point has a group within one step.
 
-Figures are route-an's (sign-off run at commit 9b8a382 on the database built
-by 9be5b83 and d96b3f4's recipe) unless a row says otherwise.
+Figures are release 1.1's, run route-ap (`make signoff` at commit db8ae1f
+from an empty build folder), unless a row says otherwise. Each equals
+route-an's to the last digit.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup met in every mode and corner, worst +0.033 ns at slow (lane 1 histogram window), +2.083 ns at typical, +2.919 ns at fast | route-an | 9be5b83 |
-| hold | met in every mode and corner, worst +0.049 ns (fast) | route-an | 9be5b83 |
-| output clock 100 MHz, forwarded clock, ring 20 MHz | output setup +1.124 ns at slow, output hold +0.699 ns at fast; `out_ready` setup +0.316 ns; `out_clk` port skew 0.116 ns in `func`, 0.104 ns in `memtest` against 0.5; ring clock meets | route-an | 9be5b83 |
-| slew, capacitance, fanout | sign-off electrical 28 of 28 items pass | route-an | 9be5b83 |
-| about 33,000 standard cells | 44,649 synthesized with synthesis buffers; 936,770 um2 of cells at sign-off | route-an | 9be5b83 |
-| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 57.7% at the floorplan, 72.2% at sign-off | route-an | 9be5b83 |
-| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload | 9b8a382 |
-| insertion delay at most 3.5 ns | own check passes: at slow `core_clk` 1.795 to 3.274 ns, `out_clk` 2.364 to 2.990 ns, `ring_clk` 0.902 to 1.255 ns from the pads' core side; fast passes | route-an | 9be5b83 |
-| static IR drop at most 1.6% (sign-off limit) | 0.448% (5.4 mV) on `VDD`, 0.336% on `VSS`, fed at the ring-to-pad stubs of all four supply pairs | route-an | 9be5b83 |
-| disarmed power at most 15% of peak | 5.2%: standard cells 4.189 mW idle against 81.279 mW peak; sign-off power 108.5 mW on the workload | route-an | 9be5b83 |
-| spare cells 2% of cell area on a regular grid | 2.33% (21,700 um2), 130 groups on a 93.9 um grid; every one of 131 grid points over free core has a group within one step | route-an | 9be5b83 |
-| decap in the free rows | 21,383 decap cells (221,792 um2); no row stretch over 20 um without logic or decap | route-an | 9be5b83 |
-| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.23 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass | route-an | 9be5b83 |
+| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | sign-off: setup met in every mode and corner, worst +0.033 ns at slow (lane 1 histogram window), +2.083 ns at typical, +2.919 ns at fast | route-ap | db8ae1f |
+| hold | met in every mode and corner, worst +0.049 ns (fast) | route-ap | db8ae1f |
+| output clock 100 MHz, forwarded clock, ring 20 MHz | output setup +1.124 ns at slow, output hold +0.699 ns at fast; `out_ready` setup +0.316 ns; `out_clk` port skew 0.116 ns in `func`, 0.104 ns in `memtest` against 0.5; ring clock meets | route-ap | db8ae1f |
+| slew, capacitance, fanout | sign-off electrical 28 of 28 items pass | route-ap | db8ae1f |
+| about 33,000 standard cells | 44,649 synthesized with synthesis buffers; 936,770 um2 of cells at sign-off | route-ap | db8ae1f |
+| starting core utilization 55% | core 1,428.48 x 1,428.84 um (2.041 mm2), die 2,110 um square; 57.7% at the floorplan, 72.2% at sign-off | route-ap | db8ae1f |
+| throughput 100% of all 32 pins at full rate | `FIGURE throughput_pct` 100.000, 0 lost bits | bench, run test=workload (route-ap) | db8ae1f |
+| insertion delay at most 3.5 ns | own check passes: at slow `core_clk` 1.795 to 3.274 ns, `out_clk` 2.364 to 2.990 ns, `ring_clk` 0.902 to 1.255 ns from the pads' core side; fast passes | route-ap | db8ae1f |
+| static IR drop at most 1.6% (sign-off limit) | 0.448% (5.4 mV) on `VDD`, 0.336% on `VSS`, fed at the ring-to-pad stubs of all four supply pairs | route-ap | db8ae1f |
+| disarmed power at most 15% of peak | 5.2%: standard cells 4.189 mW idle against 81.279 mW peak; sign-off power 108.5 mW on the workload | route-ap | db8ae1f |
+| spare cells 2% of cell area on a regular grid | 2.33% (21,700 um2), 130 groups on a 93.9 um grid; every one of 131 grid points over free core has a group within one step | route-ap | db8ae1f |
+| decap in the free rows | 21,383 decap cells (221,792 um2); no row stretch over 20 um without logic or decap | route-ap | db8ae1f |
+| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.23 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass | route-ap | db8ae1f |
 
 ## Verification
 
@@ -97,13 +93,14 @@ by 9be5b83 and d96b3f4's recipe) unless a row says otherwise.
 | top-level testbench, 12 runs, `signoff run --only lock,design,bench` | bench 17 of 17 items, every run BENCH PASS | `make ci-function` |
 | coverage (`signoff run --only coverage`), held in CI | 3 of 3 items pass, 100% of lines and branches | `make ci-function` |
 | mutants (`signoff run --only mutants`) | pass: 27 of 30 caught overall (bar 26), 17 of 20 in control logic (bar 14) | `make ci-function` |
+| W5: core resets loaded just after core clock edges while records stream, with the FIFO macro model's port A hold check (`eco/fifo_port_a_reset_bench.patch`) | on the ECO's patched copy lock, design, bench 17 of 17 and coverage pass; on the frozen RTL the resets run fails through the check (`A_ADDR changed at 2315648.432 ns, inside the 1.381 ns hold window`), as it must | `make ci-eco`, `make ci-eco-frozen` (both in CI) |
 | clear-pass disarm at pass cycles 0, 128 and 255 (`flow/arming.mk`: seeds 233, 161 and 144 of the arming run in an RTL build whose pass monitor reads the arm controller by name) | pass at db8ae1f: each cut lands on its drawn cycle and the run passes; the negative run (load edge one core cycle late at cycle 255, so the pass ends first) fails on the monitor as it must | `make arming-seeds` (CI step `ci-arming`) |
 | equivalence of the surviving picker mutant (`tb/picker_tie_proof.sh`, Yosys) | proved; the control mutation on the other comparator input does not prove, as it must not | `make ci-proof` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed) and on route-af; fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-an's final database (64 pads as planned); fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
 | strict antenna deck on the final GDS (`scripts/antenna_strict.sh`: the kit's antenna deck with the diode edits of the sign-off help, generated at run time) | pass on route-an's GDS, no marker in 31 rules (26 minutes at four threads); no marker either on route-al's GDS (run by hand with the same edits before the target existed); fails on `tests/antenna_bad.py`'s gate under a 100 um Metal1 plate (7 markers) | `make antenna-strict` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 5 passed, 0 failed`, exit 0, at commit 8f53898 (the next commit changes only `README.md`); also at 07003a9 | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 8 passed, 0 failed` at commit 70d2b18 (27 minutes beside other runs; the later commits change only `README.md`); before the new steps, `ci: 5 passed, 0 failed` at 8f53898 and 07003a9 | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
@@ -143,7 +140,8 @@ edge past the clear pass, covered by `+test=arming`), the macros' late input
 hold (met by delay cells in the flow), the memory test's port B hold (a
 repair session in that mode), the utilization inside the frozen outline
 (57.7% at the floorplan), and a core reset racing a FIFO write's hold window
-(open, analysis only).
+(open in release 1.1, fixed in release 1.2 by a metal-only ECO with a test
+that fails on the frozen RTL).
 
 ## Sign-off of run route-an
 
@@ -212,18 +210,52 @@ unmeasured:
 - SRAM pin nets carry no diode where the pin edge has no free site within
   50 um of the pin (1,954 nets on route-al); the sign-off antenna check does
   not see the SRAMs' inputs. The stricter deck (`make antenna-strict`) finds
-  no marker on route-an's GDS, nor on route-al's; it is not part of `make
-  signoff`.
-- A core reset just after a FIFO write's macro edge can change port A's
-  inputs inside the macro's hold window while the read side still reads that
-  row (design review, case W5). Port A's wrapper registers still take the
-  core reset; no simulation shows the race.
-- The SDF simulations run only with `GATE_SDF=1` and were not run on
-  route-an. Icarus applies the kit's delays but none of its timing checks,
-  and Verilator ignores SDF.
-- The extra rules of the kit's DRC deck are left out of the sign-off run
-  (`[decks] extra_rules = false`); they took about two hours on the unrouted
-  layout.
+  no marker on route-an's GDS, nor on route-al's, route-ap's or the ECO's; it is not
+  part of `make signoff`.
+- Release 1.1 keeps design review case W5: a core reset just after a FIFO
+  write's macro edge can change port A's inputs inside the macro's hold
+  window while the read side still reads that row. Release 1.2 fixes it by
+  the ECO.
+- The ECO takes 0.47 ns of recovery margin at the slow corner (+0.168 ns
+  left, at the port A registers behind the FIFO reset's tree and the spare
+  buffers) and 5 ps of hold margin at the fast corner (+0.044 ns, a scan
+  connection in lane 1's odd state wrapper).
+- Through the port A registers' clear arcs, the FIFO reset reaches
+  `A_MEN` 2.676 ns after the next edge's setup time at the slow corner
+  (`flow/eco_paths.tcl` reports it and does not hold it to zero). That
+  happens only when the FIFO reset falls with the frame clock running (an
+  output reset), and the FIFO is empty after that reset, so a row written on
+  that edge is written again before it is read. Sign-off does not time clear
+  arcs.
+- The W5 test is a zero-delay check in the testbench's macro model: it
+  watches `A_MEN`, `A_WEN`, `A_ADDR` and `A_DIN` at access edges only, not
+  port B (which the output reset discards anyway) nor the BIST pins. On the
+  frozen RTL a run fails unless no reset of the 57 near an edge lands after
+  a write, a chance of about 0.7% per seed; CI runs seed 1, which fails.
+- Release 1.2 was built from a copy of release 1.1's stage folder, not an
+  empty one; the stage records of the frozen design matched and nothing of
+  it was rebuilt. The ECO's own steps all ran.
+- The own spare check counts spare cells by name, so the 14 buffers that the
+  ECO took into use still count towards its 2.33%.
+- The kit's extra DRC rules were run on release 1.1's GDS only; the ECO
+  changes signal wires on Metal2 to Metal5 and not the TopMetal stubs that
+  carry the four markers.
+- Release 1.1's testbench has two faults that the W5 sequence exposed and
+  that only release 1.2's patched bench mends: a core clock that the bench
+  stops comes back half a period off its grid of rising edges, so phase
+  placements after a stop count from falling edges, and the resets run plans
+  its ring load edges a ring period earlier than the ring host can place
+  them (18 of its loads came 0.9 to 22 ns late and printed the wrong phase).
+- The SDF runs reduce each cell's conditional arcs to its plain arc, since
+  Icarus reads no `COND`, and apply no timing check, so a path that misses
+  shows only as a wrong bit. They are not part of `make signoff`
+  (`GATE_SDF=1`, about 40 minutes in four jobs).
+- The kit's DRC deck with its extra rules finds four `Slt.c` markers (metal
+  wider than 30 um without a slit) on the 40 um ring-to-pad stubs of four
+  supply pads, two on TopMetal1 and two on TopMetal2. Fixing them means
+  narrower or slit stubs, a change to the frozen grid; it is not drawn. The
+  sign-off run and the release bars leave the extra rules out on a design of
+  this size, so neither sees them; `make drc-extra` does.
 - The phase picker holds 500 ppm as specified and recovers every bit up to
   about 1,000 ppm in the reference model; beyond about 1,100 ppm some pins
   slip. The wrap run therefore uses +-750 ppm.
@@ -249,23 +281,140 @@ models at slow, typical and fast (each written in a session with only that
 corner loaded, from the functional constraints without a driving cell), the
 netlist with and without supply pins, SPEF at each corner, the constraints of
 each mode as the timer holds them after the tree, and SDF at slow and fast.
-On route-an's database all 15 read back (`read-back: 15 passed, 0 failed`), as on route-ai's and route-al's.
+On route-ap's database all 15 read back (`read-back: 15 passed, 0 failed`), as on route-an's, route-ai's and route-al's.
 
 `doc/pads.rst` is the pad list, generated by `scripts/pad_list.py` (`make
-pad-list`, checked by `make check-pads`, which passes on route-an's final
+pad-list`, checked by `make check-pads`, which passes on route-ap's final
 database), and `doc/integration.rst` holds the integration notes with
-route-an's figures.
+route-an's figures, which route-ap gives again.
 
-The gate-level checks run on route-an's final netlist, the one that sign-off
+The gate-level checks run on the final netlist, the one that sign-off
 judged: the scan shift through all 8 chains, the memory test through the
 ring (clean and with a damaged macro output) and the four-state reset check
-pass at zero delay (`gate-checks`, 4 of 4). The SDF runs (targets
-`scan-sim-sdf-slow`, `scan-sim-sdf-fast`, `memtest-sim-sdf-slow` and
-`memtest-sim-sdf-fast`, or `make gate-checks GATE_SDF=1`, about 75 minutes)
-were not run on route-an: Icarus applies the kit's delays but none of its
-timing checks, so these runs cannot judge hold, and Verilator ignores SDF.
-On route-n they failed in the scan shift and memory test, as its hold misses
-predicted.
+pass at zero delay (`gate-checks`, 4 of 4, on route-ap). The SDF runs
+(targets `scan-sim-sdf-slow`, `scan-sim-sdf-fast`, `memtest-sim-sdf-slow` and
+`memtest-sim-sdf-fast`, or `make gate-checks GATE_SDF=1`) pass on route-ap's
+database and views since commit bba920f (section "Release 1.1"). Icarus
+applies the kit's delays but none of its timing checks, so these runs cannot
+judge hold, and Verilator ignores SDF. On route-n they failed in the scan
+shift and the memory test; the record of that run reads the failures as its
+hold misses, and whether the SDF errors found on route-ap also stood behind
+them was not checked.
+
+## Release 1.2
+
+Release 1.2 is release 1.1's chip with one late fix, made as a functional ECO
+on the signed block (design review case W5). Each FIFO wrapper's port A
+registers (`macro_a_men_q`, `macro_a_wen_q`, `macro_a_addr_q`,
+`macro_a_din_q`) took the core reset, which a soft core reset asserts at any
+point of the core cycle; just after a write's macro edge it changed port A's
+inputs inside the macro's hold window while port B still read that row. They
+now take the FIFO's core-side reset, which asserts on a core clock edge. The
+frozen design's RTL and scripts stay as release 1.1 has them. The RTL and
+bench change is a patch in `eco/`, which `make` applies to a copy of the
+sources (`build/eco/src`); the ECO synthesises that copy for `equiv`, and the
+layout change is `flow/fifo_reset_eco.tcl`, a metal-only script on the
+frozen final database that drives the 84 reset pins from 14 spare buffers of
+12 spare groups, untied from their tie cells, and reroutes only the nets it
+touches. `signoff/niihau_cdr_eco.toml` (generated from
+`signoff/niihau_cdr.toml` by `scripts/eco_config.py`) has the same locked
+limits and settings, the patched copy's design description, a `[frozen]`
+table on the frozen final database and the ECO's goals. The run record is
+"Functional ECO: FIFO port A on the FIFO reset".
+
+Run route-ar made the release in a clean clone of commit 8b81f72 beside the
+locked limits, with the pinned thread counts. Its build folder was a copy of
+release 1.1's (route-ap's) stage folder: every stage record of the frozen
+design matched, so `make` rebuilt none of the frozen design, and `make
+signoff FIFO_ECO_RECORD=--record` ran every step of both, the frozen
+design's and then the ECO's (the patched copy, the ECO's synthesis, the
+metal-only script, extraction, timing, GDS, the ECO's sign-off, own checks,
+views and gate-level checks). The ECO's sign-off run wrote the new
+configuration's rows of `runs/signoff.csv` (copied into the repository from
+that clone). It ended:
+
+    SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS niihau_cdr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 10 passed, 0 failed
+
+The first line is the frozen design's sign-off, the second the ECO's, whose
+`frozen`, `equiv`, `rtl` and `goals` checks pass. Then, in the same clone,
+`signoff run signoff/niihau_cdr_eco.toml -D flow=build/flow -D eco=build/eco
+--release` ended:
+
+    SIGNOFF PASS niihau_cdr_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+| ECO figure | route-ar |
+|---|---|
+| `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` | 0, 0, 0, 0 |
+| `nets_rerouted` (sign-off) | 79 (the script's count: 59 changed, 14 created) |
+| spare cells used | 14 buffers (8 `buf_4`, 6 `buf_2`), untied from their tie cells |
+| spare groups | 12 of 130 drawn on, 118 left whole |
+| `frozen` | 7 of 7: base layers, placement, ports, pins, pin order, outline and clock tree unchanged |
+
+The released chip, release 1.2 on route-ar's patched database (sign-off of
+`niihau_cdr_eco` unless a row says otherwise):
+
+| target (specification) | measured | where the ECO moved it |
+|---|---|---|
+| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | setup met in every mode and corner, worst +0.034 ns at slow (lane 1 histogram window) | +0.033 ns in release 1.1 |
+| hold | met in every mode and corner, worst +0.044 ns (fast, a scan connection in lane 1's odd state wrapper) | +0.049 ns in release 1.1: the reroute moved that connection's wire or clock leaf |
+| recovery and removal | recovery +0.168 ns at slow (core chip-reset synchronizer to `u_fifo_lo.macro_a_din_q[2]_reg`), removal +0.323 ns at fast | recovery +0.635 ns in release 1.1 |
+| the ECO's own paths (`flow/eco_paths.tcl`) | removal at the 84 reset pins +0.876 ns and hold through their clear arcs to the macro pins +1.007 ns at fast; recovery +0.168 ns at slow | new |
+| output clock 100 MHz, forwarded clock, ring 20 MHz | sign-off clocks 27 of 27 and slack 57 of 57 items pass | unchanged |
+| slew, capacitance, fanout | electrical 28 of 28 items pass | unchanged |
+| about 33,000 standard cells | 44,649 synthesized; 936,773 um2 of cells | unchanged |
+| static IR drop at most 1.6% | 0.448% on `VDD` | unchanged |
+| power | 108.49 mW on the workload; disarmed power 5.2% (4.189 mW against 81.279 mW) | unchanged |
+| insertion delay at most 3.5 ns | own check passes, as in release 1.1 | unchanged |
+| spares 2% of cell area on a grid | 2.33%, 130 groups, every grid point covered (the own check counts spare cells by name, the 14 in use among them) | 14 buffers in use |
+| routing, antennas, DRC, LVS | 0 router violations; sign-off routing, antenna, DRC and LVS pass; `make antenna-strict` on the patched GDS: 31 rules, 0 markers | 3.236 m of wire (3.234 m) |
+| gate-level checks | zero delay 4 of 4 on the patched netlist: scan shift through 8 chains (8,092 flops), memory test clean and with a damaged macro, four-state reset check, disarmed power; the SDF runs (scan shift and memory test, slow and fast) pass on the patched database and its views, run from the main checkout at commit bba920f, since route-ar's clone (8b81f72) predates the SDF conversion fix | |
+| hand-off views | 15 of 15 read back from the patched database (`build/eco/flow/views`) | the release's views |
+
+
+## Release 1.1
+
+Release 1.1 is commit db8ae1f, the signed-off chip with three changes to
+records, tests and reproducibility: the ECO stage's rounds and commands moved
+into `flow/eco.mk`, which the stage's record holds; the arming run's
+clear-pass disarm at a cycle drawn from the seed, with `make arming-seeds` in
+CI; and the `drc-extra` target. The chip itself did not change.
+
+Run route-ap made it in a clean clone of main at db8ae1f, placed beside the
+locked limits so that the lock check is judged (`signoff lock`: `LOCK
+PASS`), with an empty build folder and the pinned eight threads. `make
+signoff` built the chip from synthesis to the GDS in 97 minutes, ran every
+step and ended:
+
+    SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 5 passed, 0 failed
+
+The five steps were the sign-off run (lock and record judged and passing),
+the floorplan check, the own checks (insertion delay, clock-pin slew, spares
+and decap), the gate-level checks (4 of 4) and the hand-off views (15 of 15).
+Then `signoff run signoff/niihau_cdr.toml --release` in the same clone ended:
+
+    SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Route-ap's final DEF and netlist are byte for byte those of route-ao, and
+every figure of its sign-off run equals route-an's record: setup +0.033451 ns,
+hold +0.049177 ns, 108.49 mW, IR drop 0.448%, 3.234 m of wire, 936,773 um2 of
+cells, 44,649 synthesized cells. No figure moved, so the flow repeats.
+
+Beside `make signoff` and the release run, on route-ap's database:
+
+| run | result |
+|---|---|
+| `make gate-checks GATE_SDF=1`'s SDF runs (scan shift and memory test with the slow and the fast SDF of the hand-off views, Icarus) | pass after a fix of the project's SDF conversion: scan shift 8 of 8 chains (8,092 flops) and the memory test, each with the slow (maximum) and the fast (minimum) delays. The first attempt, with the scripts of db8ae1f, failed all four on 3,855 SDF errors: the views' SDF gives conditional arcs (`COND B1 == 1'b0`), which Icarus cannot read. `scripts/xcheck.py` now keeps each arc's plain `IOPATH` and drops its `COND` entries (an arc with only conditional entries gets one plain entry with their extreme value); the rerun ran from the main checkout at the fix (commit bba920f) on route-ap's database and views. Icarus applies the delays but not the kit's timing checks (8,374 cells' checks not evaluated), so a path that misses shows only as a wrong bit, and state-dependent delays are reduced to each arc's plain value |
+| the kit's DRC deck with its extra rules (`make drc-extra`'s commands) | `SIGNOFF FAIL niihau_cdr_drc_extra`, 3 of 5 items: four markers of rule `Slt.c` (no metal wider than 30 um without a slit), two on TopMetal1 and two on TopMetal2, each on a 40 um ring-to-pad stub of a supply pad; 86 minutes at four jobs. Listed under the open items, not fixed (a change to the frozen grid) |
+| `make antenna-strict` | pass: 31 rules, 0 markers |
+| a changed round count reruns the ECO stage (scratch clone of db8ae1f with a copy of route-ap's stage folder) | shown: with the checkout unchanged, `make final` ran no step and left the ECO stage's record and database as they were; with the third round's lines taken out of `flow/eco.mk`, the stage's record changed and `make final` ran the stage again from its first step (extraction and timing of the routed stage, then the first repair round, where it was stopped) |
+
+`make signoff` and the release bars leave the deck's extra rules out on a
+design of this size (over 10,000 cells), and `[decks] extra_rules` stays
+false in `signoff/niihau_cdr.toml`. Besides the run above, they ran once on
+route-ao's GDS, the same database, with the same four markers.
 
 ## Release 1.0
 
@@ -313,7 +462,8 @@ list and the integration notes. All of these now follow route-an.
 | `flow/` | flow stages (Yosys, OpenROAD Tcl, Python on OpenDB) and settings |
 | `scripts/` | own checks on the placed, routed and final databases and netlists |
 | `tests/` | benches of the own gate-level checks |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `signoff/` | sign-off configurations of the frozen design and of the ECO, the specification's locked limits, open items |
+| `eco/` | the functional ECO's RTL and testbench patches, applied to a copy of the sources |
 | `runs/` | run table, run records, report excerpts and layout pictures |
 
 ## Building and testing
@@ -327,7 +477,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off checks lock, design, bench, coverage and mutants, the
-clear-pass disarms of `make arming-seeds`, the model tests, the picker mutant's equivalence proof, the flow from synthesis
+clear-pass disarms of `make arming-seeds`, the ECO's patched copy through
+lock, design, bench and coverage (`ci-eco`) and its bench on the frozen RTL,
+which must fail (`ci-eco-frozen`), the model tests, the picker mutant's equivalence proof, the flow from synthesis
 through detailed placement with the floorplan check, and the early sign-off on
 the placed database, and ends with a line `ci: N passed, N failed`.
 
@@ -336,8 +488,14 @@ the placed database, and ends with a line `ci: N passed, N failed`.
 builds the chip from the checkout to the final GDS (clock trees, global and
 detailed routing, the ECO stage, seal ring and fill) and then runs `signoff
 run signoff/niihau_cdr.toml`, the floorplan check, the project's own checks,
-the gate-level checks and the hand-off views, each even when an earlier one
-fails. Every extracted stage is also timed in each mode and corner as sign-off
+the gate-level checks and the hand-off views, then the functional ECO on that
+database (`flow/fifo_eco.mk`: the patched copy in `build/eco/src`, its
+synthesis, `flow/fifo_reset_eco.tcl`, extraction, timing, the created paths,
+GDS) with its sign-off (`signoff/niihau_cdr_eco.toml`), own checks, views and
+gate-level checks, each step even when an earlier one fails.
+`FIFO_ECO_RECORD=--record` writes the ECO's record rows; `make eco-config`
+writes the ECO's sign-off configuration from the frozen design's and `make
+eco-config-check` holds the committed one to it. Every extracted stage is also timed in each mode and corner as sign-off
 times it (`$(FLOW_DIR)/reports/*_timing_signoff_view.txt`). Each stage reruns only when the content of its inputs
 changes; `FLOW_DIR` picks the stage folder (default `build/flow`), and the
 back-end stages keep to eight threads, at which runs repeat exactly.
