@@ -253,4 +253,5 @@ new epoch-store schedule.
        patched copy (``make ci-eco-frozen`` and ``make ci-eco``, in CI). The
        path from the FIFO reset's register through the port A registers to
        the macro pins meets hold at the fast corner (``flow/eco_paths.tcl``).
+       Run route-ar, release 1.2's sign-off.
 
