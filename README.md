@@ -100,7 +100,7 @@ route-an's to the last digit.
 | floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed) and on route-af; fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-an's final database (64 pads as planned); fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
 | strict antenna deck on the final GDS (`scripts/antenna_strict.sh`: the kit's antenna deck with the diode edits of the sign-off help, generated at run time) | pass on route-an's GDS, no marker in 31 rules (26 minutes at four threads); no marker either on route-al's GDS (run by hand with the same edits before the target existed); fails on `tests/antenna_bad.py`'s gate under a 100 um Metal1 plate (7 markers) | `make antenna-strict` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 8 passed, 0 failed` at commit 70d2b18 (27 minutes beside other runs; the later commits change only `README.md` and one line of the review table); before the new steps, `ci: 5 passed, 0 failed` at 8f53898 and 07003a9 | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 8 passed, 0 failed`, exit 0, at commit 1e2048e (the later commits change only `README.md`) and at 70d2b18; 27 minutes on an otherwise idle machine, above the 20 minutes that CI aims at, since the arming seeds and the ECO's bench and coverage joined it; before them, `ci: 5 passed, 0 failed` at 8f53898 and 07003a9 | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
