@@ -32,8 +32,9 @@ crashes, prints no verdict or runs longer than ``OWN_TIMEOUT`` (3600 s).
      - the SDC's own value
    * - ``layout-targets``
      - ``scripts/layout_targets.py``
-     - spare cells (``SPARE_PREFIX``, ``spare_``, their tie cells aside),
-       their grid, decap cells and free row space
+     - spare cells (``SPARE_PREFIX``, ``spare_``, their tie cells aside)
+       whose inputs are still tied off and whose outputs have no load, their
+       grid, decap cells and free row space
      - ``SPARE_MIN_PCT`` 2 %, ``DECAP_MAX_GAP`` 20 um
 
 Both clock checks open one openroad session for each mode (``func``,

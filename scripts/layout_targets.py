@@ -82,12 +82,46 @@ if not logic:
     report(f"cannot run, {arguments.database} holds no placed standard cell")
     sys.exit(1)
 
-# spare area against the standard-cell area, spares included
+
+def tied(net):
+    if net is None:
+        return False
+    if net.getSigType() in ("POWER", "GROUND"):
+        return True
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return (bool(drivers) and not net.getBTerms()
+            and all(tie_name.match(iterm.getInst().getMaster().getName()) for iterm in drivers))
+
+
+def unloaded(iterm):
+    net = iterm.getNet()
+    return net is None or (len(net.getITerms()) == 1 and not net.getBTerms())
+
+
+# A spare is free while every input is tied off and no output has a load. Clock pins are left
+# out, since flow/spares.py can put the spare flop's clock on the clock tree (SPARE_FLOP_CLOCK).
+def still_spare(inst):
+    for iterm in inst.getITerms():
+        term = iterm.getMTerm()
+        if term.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        if term.getIoType() == "INPUT":
+            if not tied(iterm.getNet()):
+                return False
+        elif not unloaded(iterm):
+            return False
+    return True
+
+
+used = [inst for inst in spares if not still_spare(inst)]
+spares = [inst for inst in spares if still_spare(inst)]
+
+# free spare area against the standard-cell area, spares included
 cell_area = sum(area(inst) for inst in logic)
 spare_area = sum(area(inst) for inst in spares)
 spare_pct = 100 * spare_area / cell_area
-report(f"{len(spares)} spare cells ({arguments.spare_prefix}*, ties aside), {spare_area:.0f} um2 of {cell_area:.0f} um2 "
-       f"standard-cell area, {spare_pct:.2f} %")
+report(f"{len(spares)} spare cells free ({arguments.spare_prefix}*, ties aside), {len(used)} taken into use, "
+       f"{spare_area:.0f} um2 of {cell_area:.0f} um2 standard-cell area, {spare_pct:.2f} %")
 if spare_pct < arguments.spare_min_pct:
     fail(f"spare area {spare_pct:.2f} % is under {arguments.spare_min_pct:g} %")
 
@@ -126,7 +160,8 @@ def free(x, y):
     return any(left <= x <= right for row in rows_under(y, y + 1) for left, right in row_spans[row])
 
 
-# spare groups: cells within the group distance of each other form one group
+# Spare groups are formed from the free cells alone, so a group whose cells are all in use
+# drops out of the grid.
 reach = arguments.spare_group_um * dbu
 groups = []
 for inst in sorted(spares, key=lambda inst: inst.getBBox().xMin()):

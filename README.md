@@ -235,8 +235,10 @@ unmeasured:
 - Release 1.2 was built from a copy of release 1.1's stage folder, not an
   empty one; the stage records of the frozen design matched and nothing of
   it was rebuilt. The ECO's own steps all ran.
-- The own spare check counts spare cells by name, so the 14 buffers that the
-  ECO took into use still count towards its 2.33%.
+- In the release run the own spare check counted spare cells by name, so the
+  14 buffers in use were among its 2.33%. The check now counts a spare only
+  while its inputs are tied off and its outputs have no load, and reads 2.31%
+  on the patched database.
 - The kit's extra DRC rules were run on release 1.1's GDS only; the ECO
   changes signal wires on Metal2 to Metal5 and not the TopMetal stubs that
   carry the four markers.
@@ -367,7 +369,7 @@ The released chip, release 1.2 on route-ar's patched database (sign-off of
 | static IR drop at most 1.6% | 0.448% on `VDD` | unchanged |
 | power | 108.49 mW on the workload; disarmed power 5.2% (4.189 mW against 81.279 mW) | unchanged |
 | insertion delay at most 3.5 ns | own check passes, as in release 1.1 | unchanged |
-| spares 2% of cell area on a grid | 2.33%, 130 groups, every grid point covered (the own check counts spare cells by name, the 14 in use among them) | 14 buffers in use |
+| spares 2% of cell area on a grid | 2.33% by name in the release run; 2.31% (1,676 free cells) once the own check leaves out the 14 in use; 130 groups, every grid point covered | 14 buffers in use |
 | routing, antennas, DRC, LVS | 0 router violations; sign-off routing, antenna, DRC and LVS pass; `make antenna-strict` on the patched GDS: 31 rules, 0 markers | 3.236 m of wire (3.234 m) |
 | gate-level checks | zero delay 4 of 4 on the patched netlist: scan shift through 8 chains (8,092 flops), memory test clean and with a damaged macro, four-state reset check, disarmed power; the SDF runs (scan shift and memory test, slow and fast) pass on the patched database and its views, run from the main checkout at commit bba920f, since route-ar's clone (8b81f72) predates the SDF conversion fix | |
 | hand-off views | 15 of 15 read back from the patched database (`build/eco/flow/views`) | the release's views |
