@@ -16,10 +16,12 @@ export $(filter SYNTH_% FLOORPLAN_% MACRO_% PORT_% SCAN_% SPARE_% PDN_% PLACE_% 
 
 # a stage's record holds its settings and the hashes of its input files. The record is
 # rewritten only when its content changes, so a stage reruns on content and not on dates.
+# Each make writes its own scratch copy, since make signoff and make ci read the records
+# from several makes at once.
 define record
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	@{ $(foreach v,$(sort $(filter $(1),$(.VARIABLES))),printf '%s=%s\n' '$(v)' '$($(v))';) sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(foreach v,$(sort $(filter $(1),$(.VARIABLES))),printf '%s=%s\n' '$(v)' '$($(v))';) sha256sum $(2); } > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # run a step with its log and wall time
@@ -122,25 +124,58 @@ ci-flow: check-floorplan
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# continuous integration
-CI_DIR     := build/ci
-CI_STEPS   := ci-function ci-arming ci-model ci-proof ci-flow ci-early
+# Run each step of a list in turn, also after one has failed, with its output in a log of
+# its own and a line for each step in the group's list. $(1) group, $(2) steps, $(3) folder,
+# $(4) settings for the steps' makes.
+define run_steps
+	@mkdir -p $(3); : > $(3)/$(1).steps; \
+	for step in $(2); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(4) $$step > $(3)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(3)/$(1).steps; \
+	done
+endef
+
+# the groups' logs in order, then the count of steps that passed and failed; $(4) is the
+# number of steps that must have run
+define sum_steps
+	@for group in $(2); do for step in $$(cut -d' ' -f1 $(3)/$$group.steps); do \
+	  echo "== $$step"; cat $(3)/$$step.log; done; done
+	@passed=$$(cat $(addprefix $(3)/,$(addsuffix .steps,$(2))) | grep -c ' passed '); \
+	failed=$$(cat $(addprefix $(3)/,$(addsuffix .steps,$(2))) | grep -c ' failed '); \
+	for group in $(2); do grep ' failed ' $(3)/$$group.steps | sed 's/^\([^ ]*\) .*/$(1): \1 failed/'; done; \
+	missing=$$(( $(4) - passed - failed )); \
+	if [ $$missing -ne 0 ]; then echo "$(1): $$missing steps did not run"; fi; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$missing -eq 0
+endef
+
+# continuous integration: three groups side by side, at thread counts that add up to the
+# machine's 15 cores (the flow keeps its own eight)
+CI_DIR      := build/ci
+CI_LOGS     := $(CI_DIR)/logs
+CI_GROUPS   := flow function other
+CI_STEPS_flow     := ci-flow ci-early
+CI_STEPS_function := ci-function
+CI_STEPS_other    := ci-model ci-proof ci-arming
+CI_STEPS     = $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
+CI_FUNCTION_JOBS := 5
+CI_OTHER_JOBS    := 2
 SIGNOFF    := signoff run signoff/niihau_cdr.toml -D flow=$(FLOW_DIR)
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(addprefix ci-group-,$(CI_GROUPS)) ci-function ci-model ci-proof ci-early
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) $(addprefix ci-group-,$(CI_GROUPS)) || true
+	$(call sum_steps,ci,$(CI_GROUPS),$(CI_LOGS),$(words $(CI_STEPS)))
+
+$(addprefix ci-group-,$(CI_GROUPS)): ci-group-%:
+	$(call run_steps,$*,$(CI_STEPS_$*),$(CI_LOGS))
 
 ci-function:
-	$(SIGNOFF) --only $(CI_CHECKS) -j 8 --out $(CI_DIR)/function
+	$(SIGNOFF) --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(CI_DIR)/function
 
 ci-model:
 	python3 -m pytest -q model
@@ -152,24 +187,35 @@ ci-proof:
 ci-early: $(FLOW_DIR)/placed.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/placed.odb -j 8 --out $(CI_DIR)/early
 
-# sign-off: the chip from the checkout to the final GDS, then the sign-off command and the
-# project's own checks, each run even when an earlier one fails
+# Sign-off: every level from the checkout to its final GDS (the design, the functional ECO on
+# it and the supply-stub ECO on that), then each level's sign-off run and own checks. The
+# levels' steps run side by side, each level's in turn, and every step runs even when an
+# earlier one fails. The logs are in build/signoff_steps.
+SIGNOFF_LOGS   := build/signoff_steps
+SIGNOFF_LEVELS := design fifo-eco pad-stub
+# sign-off jobs of each level; the supply-stub ECO's run holds the deck's extra rules
+SIGNOFF_JOBS_design   := 4
+SIGNOFF_JOBS_fifo-eco := 4
+SIGNOFF_JOBS_pad-stub := 6
 SIGNOFF_JOBS  ?= 8
 # --record writes the run's figures to runs/signoff.csv, which the record check compares later
 # runs against: give SIGNOFF_RECORD=--record once after a change that moves them, and commit it
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := signoff-run check-floorplan own-checks gate-checks
+SIGNOFF_STEPS_design    = $(SIGNOFF_STEPS)
+SIGNOFF_STEPS_fifo-eco  = $(FIFO_ECO_STEPS)
+SIGNOFF_STEPS_pad-stub  = $(PAD_STUB_STEPS)
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(SIGNOFF_STEPS)
 
-signoff: $(FLOW_DIR)/final.gds
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+signoff: $(FLOW_DIR)/final.gds $(FIFO_ECO_FLOW)/final.gds $(FIFO_ECO_SYNTH)/synth.v $(FIFO_ECO_DIR)/design.json \
+  $(PAD_STUB_FLOW)/final.gds
+	@rm -rf $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LEVELS)) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || true
+	$(call sum_steps,signoff,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS),$(words $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_STEPS_$(level)))))
+
+$(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
+	$(call run_steps,$*,$(SIGNOFF_STEPS_$*),$(SIGNOFF_LOGS),SIGNOFF_JOBS=$(SIGNOFF_JOBS_$*))
 
 signoff-run: $(FLOW_DIR)/final.gds
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
@@ -189,3 +235,4 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/docs.mk
 -include flow/handoff.mk
 -include flow/fifo_eco.mk
+-include flow/pad_stub_eco.mk

@@ -35,8 +35,8 @@ endef
 
 define fifo_eco_record
 	@mkdir -p $(dir $@)
-	@{ $(foreach v,$(sort $(filter $(1),$(.VARIABLES))),printf '%s=%s\n' '$(v)' '$($(v))';) sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(foreach v,$(sort $(filter $(1),$(.VARIABLES))),printf '%s=%s\n' '$(v)' '$($(v))';) sha256sum $(2); } > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # the patched copy of the sources, and its design description
@@ -94,7 +94,7 @@ eco-config-check:
 	python3 scripts/eco_config.py --check
 
 # the ECO's sign-off, own checks, hand-off views and gate-level checks on the patched database;
-# make signoff runs them after the frozen design's
+# make signoff runs them beside the frozen design's
 FIFO_ECO_RECORD ?=
 FIFO_ECO_VIEWS  := $(FIFO_ECO_FLOW)/views
 
@@ -112,7 +112,7 @@ eco-gate-checks: $(FIFO_ECO_FLOW)/final.odb
 	$(MAKE) --no-print-directory gate-checks FINAL_ODB=$(FIFO_ECO_FLOW)/final.odb FINAL_NETLIST=$(FIFO_ECO_FLOW)/final.v \
 	  GATESIM_DIR=$(FIFO_ECO_DIR)/gatesim SDF_VIEWS=$(FIFO_ECO_VIEWS)
 
-SIGNOFF_STEPS += eco-config-check eco-signoff-run eco-own-checks eco-views eco-gate-checks
+FIFO_ECO_STEPS := eco-config-check eco-signoff-run eco-own-checks eco-views eco-gate-checks
 
 # The W5 test in CI: the patched copy's bench passes on the patched RTL (lock, design, bench,
 # coverage), and the patched bench fails on the frozen RTL in the resets run, through the FIFO
@@ -123,7 +123,7 @@ FIFO_ECO_FROZEN := $(FIFO_ECO_DIR)/frozen
 
 ci-eco: $(FIFO_ECO_DIR)/design.json
 	signoff run signoff/niihau_cdr_eco.toml -D flow=$(FLOW_DIR) -D eco=$(FIFO_ECO_DIR) --only lock,design,bench,coverage \
-	  -j 8 --out $(CI_DIR)/eco_function
+	  -j $(CI_OTHER_JOBS) --out $(CI_DIR)/eco_function
 
 ci-eco-frozen:
 	rm -rf $(FIFO_ECO_FROZEN)
@@ -131,14 +131,14 @@ ci-eco-frozen:
 	cp -r rtl tb $(FIFO_ECO_FROZEN)/src/
 	patch -p1 --no-backup-if-mismatch -d $(FIFO_ECO_FROZEN)/src < eco/fifo_port_a_reset_bench.patch
 	python3 scripts/eco_design.py design.json $(FIFO_ECO_FROZEN)/src $(FIFO_ECO_FROZEN)/design.json
-	@status=0; signoff run signoff/niihau_cdr_eco.toml -D flow=$(FLOW_DIR) -D eco=$(FIFO_ECO_FROZEN) --only bench -j 8 \
+	@status=0; signoff run signoff/niihau_cdr_eco.toml -D flow=$(FLOW_DIR) -D eco=$(FIFO_ECO_FROZEN) --only bench -j $(CI_OTHER_JOBS) \
 	  --out $(FIFO_ECO_FROZEN)/run > $(FIFO_ECO_FROZEN)/run.log 2>&1 || status=$$?; \
 	log=$(FIFO_ECO_FROZEN)/run/bench/run.test=resets.log; \
 	if [ $$status -ne 0 ] && grep -q 'FAIL  bench' $(FIFO_ECO_FROZEN)/run.log && grep -q 'inside the .* hold window of the access' $$log; then \
 	  echo "ci-eco-frozen: the patched bench fails on the frozen RTL as it must: $$(grep -m1 'hold window' $$log | sed 's/.*Assertion failed in //')"; \
 	else echo "ci-eco-frozen: the patched bench did not fail on the frozen RTL through the hold check (see $(FIFO_ECO_FROZEN)/run.log)"; exit 1; fi
 
-CI_STEPS += ci-eco ci-eco-frozen
+CI_STEPS_other += ci-eco ci-eco-frozen
 
 # the ECO's nets over the layout, for its run record
 .PHONY: eco-picture
