@@ -120,7 +120,8 @@ print("\n".join(lines))
 # pictures: TopMetal1, TopVia2 and TopMetal2 around the south VDD and VSS stubs and the north
 # ones, before and after
 WINDOWS = {"south": (330.0, 270.0, 520.0, 345.0), "north": (515.0, 1765.0, 705.0, 1840.0)}
-LAYERS = [("126/0", 0x1f77b4, "TopMetal1"), ("133/0", 0x000000, "TopVia2"), ("134/0", 0xd62728, "TopMetal2")]
+LAYERS = [("126/0", 0x9ecae1, 0x1f77b4, 0, "TopMetal1"), ("134/0", 0xd62728, 0xd62728, 5, "TopMetal2"),
+          ("133/0", 0x000000, 0x000000, 0, "TopVia2")]
 for label, gds in (("before", arguments.before_gds), ("after", arguments.after_gds)):
     if not os.path.isfile(gds):
         fail(f"no {gds}")
@@ -130,12 +131,13 @@ for label, gds in (("before", arguments.before_gds), ("after", arguments.after_g
     view.set_config("text-visible", "false")
     view.load_layout(gds, True)
     view.clear_layers()
-    for source, colour, name in LAYERS:
+    for source, fill, frame, pattern, name in LAYERS:
         properties = lay.LayerProperties()
         properties.source = source
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.dither_pattern = 1 if name == "TopMetal1" else (0 if name == "TopVia2" else 2)
+        properties.name = name
+        properties.fill_color = fill
+        properties.frame_color = frame
+        properties.dither_pattern = pattern
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     for side, (x0, y0, x1, y1) in WINDOWS.items():
