@@ -20,8 +20,8 @@ export $(filter SYNTH_% FLOORPLAN_% MACRO_% PORT_% SCAN_% SPARE_% PDN_% PLACE_% 
 # from several makes at once.
 define record
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	@{ $(foreach v,$(sort $(filter $(1),$(.VARIABLES))),printf '%s=%s\n' '$(v)' '$($(v))';) sha256sum $(2); } > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@{ $(foreach v,$(sort $(filter $(1),$(.VARIABLES))),printf '%s=%s\n' '$(v)' '$($(v))';) sha256sum $(2); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # run a step with its log and wall time
