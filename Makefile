@@ -208,12 +208,6 @@ SIGNOFF_STEPS_pad-stub  = $(PAD_STUB_STEPS)
 
 .PHONY: signoff $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(SIGNOFF_STEPS)
 
-signoff: $(FLOW_DIR)/final.gds $(FIFO_ECO_FLOW)/final.gds $(FIFO_ECO_SYNTH)/synth.v $(FIFO_ECO_DIR)/design.json \
-  $(PAD_STUB_FLOW)/final.gds
-	@rm -rf $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LEVELS)) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || true
-	$(call sum_steps,signoff,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS),$(words $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_STEPS_$(level)))))
-
 $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 	$(call run_steps,$*,$(SIGNOFF_STEPS_$*),$(SIGNOFF_LOGS),SIGNOFF_JOBS=$(SIGNOFF_JOBS_$*))
 
@@ -236,3 +230,10 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/handoff.mk
 -include flow/fifo_eco.mk
 -include flow/pad_stub_eco.mk
+
+# every level's final GDS first, from the included stages
+signoff: $(FLOW_DIR)/final.gds $(FIFO_ECO_FLOW)/final.gds $(FIFO_ECO_SYNTH)/synth.v $(FIFO_ECO_DIR)/design.json \
+  $(PAD_STUB_FLOW)/final.gds
+	@rm -rf $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LEVELS)) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || true
+	$(call sum_steps,signoff,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS),$(words $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_STEPS_$(level)))))
