@@ -2,7 +2,8 @@
 # north or south supply pad that is wider than the deck's slit limit (Slt.c) is redrawn as
 # narrower stubs side by side over the same pin, the layer's spacing apart, so that no shape
 # needs a slit. Each piece keeps the old stub's ends and its cuts onto the ring. No other wire,
-# cell or net changes.
+# cell or net changes. The pieces stay inside the old stub's span, so the wide TopMetal2 that a
+# VDD stub makes of its ring still runs under the 50 um of rule TM2.bR beside the VSS ring.
 source flow/libs.tcl
 read_db $::env(PAD_STUB_START)
 set block [ord::get_db_block]

@@ -1,6 +1,7 @@
 """Figures and pictures of the supply-stub ECO for its run record: the current that each north
 and south feed point drives into the grid in the sign-off drop analyses before and after, the
-static drop of each net, and the stubs over one north and one south pad in both GDS files.
+static drop of each net, the layers on which the two GDS files differ, and the stubs over one
+north and one south pad in both.
 
     $PYTHON_EXE scripts/pad_stub_record.py --before-run DIR --after-run DIR
         --before-gds GDS --after-gds GDS --out DIR
@@ -116,6 +117,32 @@ for net in NETS:
                  f"after {after[net][0]:.5f} % ({after[net][1]:.2f} mV)")
 open(os.path.join(arguments.out, "pad_stub_currents.txt"), "w").write("\n".join(lines) + "\n")
 print("\n".join(lines))
+
+# every layer of both GDS files, drawn and fill: what differs, and where
+before_layout = kdb.Layout()
+before_layout.read(arguments.before_gds)
+after_layout = kdb.Layout()
+after_layout.read(arguments.after_gds)
+layers = {}
+for side, layout in enumerate((before_layout, after_layout)):
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        layers.setdefault((info.layer, info.datatype), [None, None])[side] = index
+store = kdb.DeepShapeStore()
+differences = ["layers of the two GDS files that differ (layer/datatype, polygons of the XOR, its area "
+               "and bounding box in um)"]
+for (number, datatype), (before_index, after_index) in sorted(layers.items()):
+    regions = []
+    for layout, index in ((before_layout, before_index), (after_layout, after_index)):
+        regions.append(kdb.Region(layout.top_cell().begin_shapes_rec(index), store) if index is not None else kdb.Region())
+    xor = regions[0] ^ regions[1]
+    if not xor.is_empty():
+        box = xor.bbox().to_dtype(before_layout.dbu)
+        differences.append(f"{number}/{datatype}: {xor.count()} polygons, {xor.area() * before_layout.dbu ** 2:.2f} um2, "
+                           f"({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, {box.top:.2f})")
+differences.append(f"{len(differences) - 1} of {len(layers)} layers differ")
+open(os.path.join(arguments.out, "pad_stub_gds_diff.txt"), "w").write("\n".join(differences) + "\n")
+print("\n".join(differences))
 
 # pictures: TopMetal1, TopVia2 and TopMetal2 around the south VDD and VSS stubs and the north
 # ones, before and after
