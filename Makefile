@@ -194,9 +194,9 @@ ci-early: $(FLOW_DIR)/placed.odb
 SIGNOFF_LOGS   := build/signoff_steps
 SIGNOFF_LEVELS := design fifo-eco pad-stub
 # sign-off jobs of each level; the supply-stub ECO's run holds the deck's extra rules
-SIGNOFF_JOBS_design   := 4
-SIGNOFF_JOBS_fifo-eco := 4
-SIGNOFF_JOBS_pad-stub := 6
+SIGNOFF_JOBS_design   := 3
+SIGNOFF_JOBS_fifo-eco := 3
+SIGNOFF_JOBS_pad-stub := 8
 SIGNOFF_JOBS  ?= 8
 # --record writes the run's figures to runs/signoff.csv, which the record check compares later
 # runs against: give SIGNOFF_RECORD=--record once after a change that moves them, and commit it
