@@ -203,8 +203,6 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := signoff-run check-floorplan own-checks gate-checks
 SIGNOFF_STEPS_design    = $(SIGNOFF_STEPS)
-SIGNOFF_STEPS_fifo-eco  = $(FIFO_ECO_STEPS)
-SIGNOFF_STEPS_pad-stub  = $(PAD_STUB_STEPS)
 
 .PHONY: signoff $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(SIGNOFF_STEPS)
 

@@ -112,7 +112,7 @@ eco-gate-checks: $(FIFO_ECO_FLOW)/final.odb
 	$(MAKE) --no-print-directory gate-checks FINAL_ODB=$(FIFO_ECO_FLOW)/final.odb FINAL_NETLIST=$(FIFO_ECO_FLOW)/final.v \
 	  GATESIM_DIR=$(FIFO_ECO_DIR)/gatesim SDF_VIEWS=$(FIFO_ECO_VIEWS)
 
-FIFO_ECO_STEPS := eco-config-check eco-signoff-run eco-own-checks eco-views eco-gate-checks
+SIGNOFF_STEPS_fifo-eco := eco-config-check eco-signoff-run eco-own-checks eco-views eco-gate-checks
 
 # The W5 test in CI: the patched copy's bench passes on the patched RTL (lock, design, bench,
 # coverage), and the patched bench fails on the frozen RTL in the resets run, through the FIFO

@@ -73,14 +73,14 @@ own-checks:
 
 # layout-targets on a copy of the database with spares taken into use until the free spare area
 # is under SPARE_MIN_PCT; it passes only when layout-targets fails there on the spare area
-SPARE_FAULT_DB  ?= $(LAYOUT_DB)
-SPARE_FAULT_DIR ?= build/spare_check_fault
+FAULT_SPARES_DB  ?= $(LAYOUT_DB)
+FAULT_SPARES_DIR ?= build/spare_check_fault
 
 .PHONY: spare-check-fault
 
 spare-check-fault:
-	@$(OWN_CHECK) spare-check-fault $(SPARE_FAULT_DIR)/spare-check-fault.log \
-	  $(PYTHON_DB) scripts/spare_check_fault.py $(SPARE_FAULT_DB) $(SPARE_FAULT_DIR) --python-db "$(PYTHON_DB)" \
+	@$(OWN_CHECK) spare-check-fault $(FAULT_SPARES_DIR)/spare-check-fault.log \
+	  $(PYTHON_DB) scripts/spare_check_fault.py $(FAULT_SPARES_DB) $(FAULT_SPARES_DIR) --python-db "$(PYTHON_DB)" \
 	  --spare-prefix $(SPARE_PREFIX) --spare-min-pct $(SPARE_MIN_PCT) --decap-max-gap-um $(DECAP_MAX_GAP)
 
 # The kit's DRC deck with its extra rules, through the sign-off command's drc check in a

@@ -66,8 +66,8 @@ pad-stub-gate-checks: $(PAD_STUB_FLOW)/final.odb
 
 # the spare check fails on a copy of the released database with spares taken into use
 pad-stub-spare-fault: $(PAD_STUB_FLOW)/final.odb
-	$(MAKE) --no-print-directory spare-check-fault SPARE_FAULT_DB=$(PAD_STUB_FLOW)/final.odb \
-	  SPARE_FAULT_DIR=$(PAD_STUB_DIR)/spare_check_fault
+	$(MAKE) --no-print-directory spare-check-fault FAULT_SPARES_DB=$(PAD_STUB_FLOW)/final.odb \
+	  FAULT_SPARES_DIR=$(PAD_STUB_DIR)/spare_check_fault
 
 # feed points of the new stubs, for the configuration's [power] sources (scripts/eco_config.py)
 pad-stub-power-sources: $(PAD_STUB_FLOW)/final.odb
@@ -79,5 +79,5 @@ pad-stub-record: $(PAD_STUB_FLOW)/final.gds
 	$(PYTHON_EXE) scripts/pad_stub_record.py --before-run build/signoff/niihau_cdr_eco --after-run build/signoff/niihau_cdr_pad_stub \
 	  --before-gds $(FIFO_ECO_FLOW)/final.gds --after-gds $(PAD_STUB_FLOW)/final.gds --out $(PAD_STUB_FLOW)/reports/record
 
-PAD_STUB_STEPS := pad-stub-config-check pad-stub-signoff-run pad-stub-own-checks pad-stub-views pad-stub-gate-checks \
+SIGNOFF_STEPS_pad-stub := pad-stub-config-check pad-stub-signoff-run pad-stub-own-checks pad-stub-views pad-stub-gate-checks \
   pad-stub-spare-fault
