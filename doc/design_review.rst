@@ -9,7 +9,8 @@ plan and the test or run that covers it. The numbers follow the design review
 (findings R1 to R8). A second review of the corrected plan and its module
 interfaces found four further cases (C1 to C4). A third review, of the change
 that drives every SRAM input from a register in its wrapper, found five (W1 to
-W5).
+W5). The last table holds a finding of the kit's whole DRC deck on the
+released layout (L1).
 
 First review
 ============
@@ -255,3 +256,31 @@ new epoch-store schedule.
        the macro pins meets hold at the fast corner (``flow/eco_paths.tcl``).
        Run route-ar, release 1.2's sign-off.
 
+Layout
+======
+
+The kit's DRC deck with its extra rules, which the sign-off run and the
+release bars leave out on a design of this size, was run on release 1.1's
+GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The ring-to-pad stubs of the north and south supply pads are 40 um
+       wide, and the deck allows no TopMetal1 or TopMetal2 wider than 30 um
+       without a slit (``Slt.c``): four markers, two on each layer.
+     - medium
+     - Each stub is redrawn as two stubs side by side over the same pin,
+       19.00 um (TopMetal2) or 19.18 um (TopMetal1) wide at the layer's
+       spacing, each with its own cuts onto the ring (release 1.3, a
+       metal-only ECO on release 1.2's layout).
+     - The ``drc`` check of the release's sign-off configuration
+       (``signoff/niihau_cdr_pad_stub.toml``), which runs the whole deck.
+       Run route-at, release 1.3's sign-off.

@@ -18,7 +18,10 @@ routed chip", section "The out_ready registers at its pad"), and each names
 the check that read it. Release 1.1's run route-ap rebuilt the same database
 from a clean checkout and gave every figure again; release 1.2 changes only
 the FIFO's write-port reset, by a metal-only ECO whose figures are in the
-runs record "Functional ECO: FIFO port A on the FIFO reset". Figures marked as from the specification are targets
+runs record "Functional ECO: FIFO port A on the FIFO reset", and release 1.3,
+the chip to integrate, only the supply stubs of the north and south pads, by
+a second metal-only ECO (runs record "Supply-stub ECO: the kit's whole deck
+on the final GDS"). Figures marked as from the specification are targets
 and were not measured. What remains weak is listed under `Known limits`_.
 
 Supplies
@@ -61,13 +64,22 @@ the ring from the north and east pads. Each supply pad has an I/O filler on
 both sides. The grid's TopMetal1 and TopMetal2 straps end on a core ring. On
 the east and west sides the ring joins the pad ring's supply bus beside each
 core supply pad, and the north and south core supply pads are joined to it
-by stubs of their own.
+by stubs of their own onto their pins: ``VDD`` on TopMetal2, ``VSS`` on
+TopMetal1 with TopVia2 cuts onto its ring. In release 1.3 each of these is two
+stubs side by side, 19.00 um wide on TopMetal2 and 19.18 um on TopMetal1, at
+the layer's spacing, since the kit's deck allows no top metal wider than
+30 um without a slit. Releases 1.1 and 1.2 have a single 40 um stub in their
+place, which the deck's extra rules mark (``Slt.c``).
 
 Static IR drop at the peak workload is 0.45% (5.4 mV) on ``VDD`` and 0.34%
 (4.0 mV) on ``VSS``, against the specification's 1.6% (2% at 1.25 times
 peak). The analysis feeds the core ring at the stubs beside the east and west
 supply pads and at the stubs of the north and south pads, six points on
-``VDD`` and seven on ``VSS`` (run route-an, sign-off IR check).
+``VDD`` and seven on ``VSS`` (run route-an, sign-off IR check). On release
+1.3, with both stubs of each north and south pad fed, eight and nine points,
+it reads 0.455% (5.45 mV) on ``VDD`` and 0.338% on ``VSS``, and the densest
+stub carries 0.59 mA per um of width at 1.25 times peak, against the kit's
+16 mA per um (run route-at).
 
 Clocks
 ======
@@ -526,10 +538,13 @@ What stays weak:
 
 - The worst setup path has 33 ps to spare at the slow corner; the chip has
   no margin beyond the specification's 3% uncertainty and 5% derate.
-- The sign-off's DRC run leaves out the extra rules of the kit's deck. Run
-  once on release 1.1's GDS, they find four ``Slt.c`` markers (metal wider
-  than 30 um without a slit) on the 40 um ring-to-pad stubs of four supply
-  pads, two on TopMetal1 and two on TopMetal2.
+- The chip's and the functional ECO's sign-off runs leave out the extra
+  rules of the kit's deck. On the GDS of releases 1.1 and 1.2 they find four
+  ``Slt.c`` markers (metal wider than 30 um without a slit) on the 40 um
+  ring-to-pad stubs of four supply pads. Release 1.3's sign-off runs the
+  whole deck and finds none (run route-at). Its GDS finish draws the fill of
+  the whole die again, so its fill on Metal2 to Metal5 differs from release
+  1.2's in a few hundred polygons away from the stubs.
 - The SRAM pin nets carry no antenna diode where the pin edge had no free
   site; the sign-off antenna check does not see the SRAMs' inputs. The
   stricter copy of the kit's antenna deck (project target

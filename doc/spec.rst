@@ -970,7 +970,15 @@ Power
 
 The grid uses Metal1 rails, Metal5 straps over the logic and across the
 macros, and TopMetal1 and TopMetal2 straps tied to a core ring that is fed by
-one core ``VDD`` and one ``VSS`` pad on each side.
+one core ``VDD`` and one ``VSS`` pad on each side. On the east and west sides
+the ring joins the pad ring's supply bus beside each pad. The north and south
+pads are joined to the ring by stubs onto their pins, ``VDD`` on TopMetal2
+and ``VSS`` on TopMetal1 with TopVia2 cuts onto its ring. No stub may be wider
+than 30 um, the kit's limit for top metal without a slit, so the chip as
+released has two stubs side by side over each of these pins, 19.00 um wide and
+2.00 um apart on TopMetal2 and 19.18 um wide and 1.64 um apart on TopMetal1,
+besides a narrower second stub of 17.04 um on the north ``VSS`` pad. Releases
+1.1 and 1.2 have one 40 um stub in their place.
 
 Static IR drop must stay within 2% per core rail at 1.25 times peak, where
 peak is every pin toggling random data at full rate with the output streaming.
@@ -989,8 +997,10 @@ once the output is idle, so the load is the ungated trunks, the ring, the
 synchronizers and the reset logic. The project's own script measures the
 ratio from a disarmed run of the testbench.
 
-Spare cells take at least 2% of the cell area on a regular grid. Decap fills
-the free rows before detailed routing.
+Spare cells take at least 2% of the cell area on a regular grid. A spare
+counts only while it is still a spare, with every input tied off and no load
+on its outputs, so the spares that an ECO takes into use no longer count.
+Decap fills the free rows before detailed routing.
 
 Verification
 ============

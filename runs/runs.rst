@@ -488,3 +488,21 @@ floorplan without synthesis buffers.
      - 0 (router), 0 (sign-off DRC)
      - 14 spare buffers taken into use, no cell added or moved
      - Functional ECO: FIFO port A on the FIFO reset
+   * - route-as
+     - supply-stub ECO on route-ar's patched database with the scripts of commit 117f042 (four threads); sign-off of ``signoff/niihau_cdr_pad_stub.toml`` with the kit's whole deck at six jobs
+     - sign-off +0.034, as route-ar
+     - 0
+     - sign-off +0.044
+     - 0
+     - 0 (sign-off DRC, whole deck: 863 rules); the four ``Slt.c`` markers gone
+     - no cell added or moved; ``VDD`` and ``VSS`` rerouted
+     - Supply-stub ECO: the kit's whole deck on the final GDS
+   * - route-at
+     - release 1.3: clean clone of commit 46cce88 beside the locked limits; its stage folder built from empty in the same clone at commit a0a61f4, whose stage inputs are the release's (no stage rebuilt after the pull); ``make signoff PAD_STUB_RECORD=--record``: the three levels side by side; ``signoff run signoff/niihau_cdr_pad_stub.toml --release``
+     - sign-off +0.034; recovery +0.185 (the functional ECO rebuilt)
+     - 0
+     - sign-off +0.044
+     - 0
+     - 0 (router), 0 (sign-off DRC, whole deck: 863 rules)
+     - no cell added or moved; ``VDD`` and ``VSS`` rerouted
+     - Supply-stub ECO: the kit's whole deck on the final GDS

@@ -17,7 +17,25 @@ SRAM macros in their bands (record "Closure of the routed chip").
 
 ## Status
 
-Release 1.1 (commit db8ae1f) is **signed off**:
+Release 1.3 (commit 46cce88) is **signed off** and is the chip to hand on.
+It is release 1.2's chip with the ring-to-pad stubs of the north and south
+supply pads redrawn by a metal-only ECO, so that the kit's whole DRC deck,
+its extra rules included, finds no marker on the final GDS. Run route-at's
+`make signoff`, in a clean clone beside the locked limits, rebuilt the three
+levels and ended:
+
+    SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS niihau_cdr_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS niihau_cdr_pad_stub: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 16 passed, 0 failed
+
+The third line is release 1.3's own sign-off, whose `drc` check ran the
+kit's whole deck (863 rules) with no marker (section "Release 1.3"). Its
+hand-off views are written from its database (`build/stub/flow/views`).
+Releases 1.1 and 1.2 stay signed off as they were, and their GDS files carry
+the deck's four `Slt.c` markers.
+
+Release 1.1 (commit db8ae1f) was the first release signed off:
 `make signoff` in a clean clone beside the locked limits, with an empty build
 folder, built run route-ap from synthesis to the GDS and ended
 
@@ -34,15 +52,13 @@ of commit d96b3f4, and `make signoff-run SIGNOFF_RECORD=--record` on its
 database wrote `runs/signoff.csv` (commit 6b8a620) and ended `SIGNOFF PASS
 niihau_cdr: 28 passed`. Run route-ao repeated it from nothing with `make
 signoff` at 6b8a620 (`29 passed`, the lock check not applicable in a clone
-without the locked files beside it).
+without the locked files beside it). Route-at's chip level is route-ap's
+again, with the same final DEF and the same figures.
 
 Release 1.2 (commit 8b81f72) is release 1.1 with a metal-only ECO for design
-review case W5, and is signed off as well: run route-ar's `make signoff`
-ended `SIGNOFF PASS niihau_cdr_eco: 30 passed` with `frozen`, `equiv` and
-`rtl` passing, no cell added or moved, and `signoff: 10 passed, 0 failed`
-(section "Release 1.2"). Release 1.2 is the newest release and the chip to
-hand on; its hand-off views are written from the patched database
-(`build/eco/flow/views`).
+review case W5: run route-ar's `make signoff` ended `SIGNOFF PASS
+niihau_cdr_eco: 30 passed` with `frozen`, `equiv` and `rtl` passing, no cell
+added or moved, and `signoff: 10 passed, 0 failed` (section "Release 1.2").
 
 What closed the last misses of route-al (record "Closure of the routed chip",
 section "The out_ready registers at its pad"):
@@ -67,7 +83,9 @@ section "The out_ready registers at its pad"):
 
 Figures are release 1.1's, run route-ap (`make signoff` at commit db8ae1f
 from an empty build folder), unless a row says otherwise. Each equals
-route-an's to the last digit.
+route-an's to the last digit. The released chip's figures are in the table
+of section "Release 1.3"; they differ from these only where the two ECOs
+moved them.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
@@ -83,7 +101,7 @@ route-an's to the last digit.
 | disarmed power at most 15% of peak | 5.2%: standard cells 4.189 mW idle against 81.279 mW peak; sign-off power 108.5 mW on the workload | route-ap | db8ae1f |
 | spare cells 2% of cell area on a regular grid | 2.33% (21,700 um2), 130 groups on a 93.9 um grid; every one of 131 grid points over free core has a group within one step | route-ap | db8ae1f |
 | decap in the free rows | 21,383 decap cells (221,792 um2); no row stretch over 20 um without logic or decap | route-ap | db8ae1f |
-| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.23 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass | route-ap | db8ae1f |
+| routing on Metal1 to Metal5, antennas, DRC and LVS clean with seal ring and fill | signal routing on Metal2 to Metal5, 3.23 m of wire; 0 router violations; sign-off routing, antenna, DRC and LVS pass; the deck's extra rules, which sign-off leaves out at this size, find four `Slt.c` markers on the supply stubs of this GDS (release 1.3 removes them) | route-ap | db8ae1f |
 
 ## Verification
 
@@ -100,7 +118,7 @@ route-an's to the last digit.
 | floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed) and on route-af; fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-an's final database (64 pads as planned); fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
 | strict antenna deck on the final GDS (`scripts/antenna_strict.sh`: the kit's antenna deck with the diode edits of the sign-off help, generated at run time) | pass on route-an's GDS, no marker in 31 rules (26 minutes at four threads); no marker either on route-al's GDS (run by hand with the same edits before the target existed); fails on `tests/antenna_bad.py`'s gate under a 100 um Metal1 plate (7 markers) | `make antenna-strict` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 8 passed, 0 failed`, exit 0, at commit 1e2048e (the later commits change only `README.md`) and at 70d2b18; 27 minutes on an otherwise idle machine, above the 20 minutes that CI aims at, since the arming seeds and the ECO's bench and coverage joined it; before them, `ci: 5 passed, 0 failed` at 8f53898 and 07003a9 | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 8 passed, 0 failed`, exit 0, in 781 s (13 minutes) at commit 46cce88 (the later commits change only documents and records), with its three groups side by side: the flow group took 676 s to the floorplan check and 99 s more for the early sign-off, the sign-off checks 606 s, the rest 724 s in turn; route-at's last steps ran beside it. Before the groups, CI ran its steps in turn and took 27 minutes (commit 1e2048e) | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
@@ -216,9 +234,9 @@ unmeasured:
   write's macro edge can change port A's inputs inside the macro's hold
   window while the read side still reads that row. Release 1.2 fixes it by
   the ECO.
-- The ECO takes 0.47 ns of recovery margin at the slow corner (+0.168 ns
-  left, at the port A registers behind the FIFO reset's tree and the spare
-  buffers) and 5 ps of hold margin at the fast corner (+0.044 ns, a scan
+- The functional ECO takes 0.47 ns of recovery margin at the slow corner
+  (+0.168 ns left on route-ar, +0.185 ns on route-at's rebuild, at the port
+  A registers behind the FIFO reset's tree and the spare buffers) and 5 ps of hold margin at the fast corner (+0.044 ns, a scan
   connection in lane 1's odd state wrapper).
 - Through the port A registers' clear arcs, the FIFO reset reaches
   `A_MEN` 2.676 ns after the next edge's setup time at the slow corner
@@ -234,14 +252,37 @@ unmeasured:
   a write, a chance of about 0.7% per seed; CI runs seed 1, which fails.
 - Release 1.2 was built from a copy of release 1.1's stage folder, not an
   empty one; the stage records of the frozen design matched and nothing of
-  it was rebuilt. The ECO's own steps all ran.
-- In the release run the own spare check counted spare cells by name, so the
-  14 buffers in use were among its 2.33%. The check now counts a spare only
-  while its inputs are tied off and its outputs have no load, and reads 2.31%
-  on the patched database.
-- The kit's extra DRC rules were run on release 1.1's GDS only; the ECO
-  changes signal wires on Metal2 to Metal5 and not the TopMetal stubs that
-  carry the four markers.
+  it was rebuilt. The ECO's own steps all ran. Release 1.3's stage folder was
+  built from empty, in its clone at commit a0a61f4 before the fast-forward to
+  the release commit, and one stage record was put back after a stopped
+  first start (section "Release 1.3").
+- Release 1.3's GDS finish draws the fill of the whole die again. Its fill
+  on Metal2 to Metal5 differs from release 1.2's in 348 polygons of the XOR,
+  away from the stubs, although the metal under it did not change, so the
+  ECO as made changes four fill masks more than it needs to. The cause was
+  not traced; the same finish of the same stream repeats exactly.
+- The feed currents of the stubs are the drop analysis's shares with ideal
+  sources on a square of each stub, not a measured split between the pads,
+  and the current through the `VSS` stubs' cut arrays was not read on its
+  own. Current density is no sign-off check; the record's table is the only
+  look at it.
+- In release 1.2's run the own spare check counted spare cells by name, so
+  the 14 buffers in use were among its 2.33%. Since release 1.3 the check
+  counts a spare only while its inputs are tied off and its outputs have no
+  load (2.31% on release 1.2's and release 1.3's databases). It does not look
+  at a spare's clock pin, so a spare flop whose clock alone was taken into
+  use would still count, and a spare whose input floats counts as used.
+- The GDS files of releases 1.1 and 1.2 carry four `Slt.c` markers of the
+  kit's extra DRC rules (no top metal wider than 30 um without a slit), on
+  the 40 um ring-to-pad stubs of the north and south supply pads. Release 1.3
+  redraws those stubs and its sign-off runs the whole deck.
+- The functional ECO's script (`flow/fifo_reset_eco.tcl`, release 1.2) does
+  not repeat exactly: it orders the port A registers by their x position,
+  and registers with the same x keep the order of their database handles,
+  which follow memory addresses. Rebuilt in release 1.3's run, it put other
+  registers into some runs of seven (the same 14 spare buffers and 73 nets),
+  so release 1.3 stands on a database that differs from route-ar's in a few
+  of the ECO's wires. The script is release 1.2's and stays as it is.
 - Release 1.1's testbench has two faults that the W5 sequence exposed and
   that only release 1.2's patched bench mends: a core clock that the bench
   stops comes back half a period off its grid of rising edges, so phase
@@ -252,12 +293,6 @@ unmeasured:
   Icarus reads no `COND`, and apply no timing check, so a path that misses
   shows only as a wrong bit. They are not part of `make signoff`
   (`GATE_SDF=1`, about 40 minutes in four jobs).
-- The kit's DRC deck with its extra rules finds four `Slt.c` markers (metal
-  wider than 30 um without a slit) on the 40 um ring-to-pad stubs of four
-  supply pads, two on TopMetal1 and two on TopMetal2. Fixing them means
-  narrower or slit stubs, a change to the frozen grid; it is not drawn. The
-  sign-off run and the release bars leave the extra rules out on a design of
-  this size, so neither sees them; `make drc-extra` does.
 - The phase picker holds 500 ppm as specified and recovers every bit up to
   about 1,000 ppm in the reference model; beyond about 1,100 ppm some pins
   slip. The wrap run therefore uses +-750 ppm.
@@ -284,6 +319,9 @@ corner loaded, from the functional constraints without a driving cell), the
 netlist with and without supply pins, SPEF at each corner, the constraints of
 each mode as the timer holds them after the tree, and SDF at slow and fast.
 On route-ap's database all 15 read back (`read-back: 15 passed, 0 failed`), as on route-an's, route-ai's and route-al's.
+The views to hand on are release 1.3's, written from its database into
+`build/stub/flow/views` by `make signoff` (`make pad-stub-views`) in run
+route-at, where all 15 read back.
 
 `doc/pads.rst` is the pad list, generated by `scripts/pad_list.py` (`make
 pad-list`, checked by `make check-pads`, which passes on route-ap's final
@@ -302,6 +340,125 @@ judge hold, and Verilator ignores SDF. On route-n they failed in the scan
 shift and the memory test; the record of that run reads the failures as its
 hold misses, and whether the SDF errors found on route-ap also stood behind
 them was not checked.
+
+## Release 1.3
+
+Release 1.3 is release 1.2's chip with a second late fix, made as a
+metal-only ECO on the signed block. The kit's DRC deck with its extra rules,
+which the sign-off run and the release bars leave out on a design of over
+10,000 cells, found four `Slt.c` markers (no TopMetal1 or TopMetal2 wider
+than 30 um without a slit) on release 1.1's GDS, one on each 40 um
+ring-to-pad stub of the north and south supply pads. Release 1.1's and 1.2's
+RTL and scripts stay as they are. `flow/pad_stub_eco.tcl` runs on release
+1.2's final database, finds by query the supply stubs over a supply pad's pin
+that are wider than 30 um, and redraws each as two stubs side by side over
+the same pin at the layer's spacing, each with its own TopVia2 array onto the
+ring where the stub had one. The GDS is streamed again with seal ring and
+fill. `signoff/niihau_cdr_pad_stub.toml` (generated by `scripts/eco_config.py`
+with the functional ECO's configuration) has the same locked limits, the
+functional ECO's sources and synthesis, the new stubs' feed points, `[decks]
+extra_rules = true`, a `[frozen]` table on release 1.2's final database that
+also keeps `netlist` and `logic`, and goals of no cell added, removed, moved
+or resized and at most two nets rerouted (`VDD` and `VSS`). The run record is
+"Supply-stub ECO: the kit's whole deck on the final GDS".
+
+Run route-at made the release in a clean clone beside the locked limits
+(`LOCK PASS`) with the pinned thread counts. Its build folder started empty:
+the clone was made at commit a0a61f4 and `make` built the chip and the
+functional ECO there from synthesis on (the chip's stage records and final
+DEF equal route-ap's). The clone was then fast-forwarded to the release
+commit, whose stage inputs are the same, and `make signoff
+PAD_STUB_RECORD=--record` built the chip's GDS and the supply-stub ECO and
+ran every step of the three levels side by side. A first start at commit
+2b7040d was stopped within a minute, in global placement, before it wrote any
+stage: two new settings named `SPARE_FAULT_*` had changed the global
+placement stage's record. They were renamed (46cce88), and the record file
+was put back with its old content and date. The run ended:
+
+    SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS niihau_cdr_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS niihau_cdr_pad_stub: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 16 passed, 0 failed
+
+The three levels ran side by side once the stages were built; `make
+signoff` took 8,479 s in all (2 hours 21 minutes), the chip's GDS finish and
+the supply-stub ECO's stages included:
+
+| level | steps (seconds) |
+|---|---|
+| chip | sign-off 4,179 (three jobs), floorplan check 10, own checks 215, gate-level checks 1,416, views 348 |
+| functional ECO | configuration check 1, sign-off 4,201 (three jobs), own checks 221, views 285, gate-level checks 1,464 |
+| supply-stub ECO | configuration check 1, sign-off 6,522 (eight jobs), own checks 278, views 169, gate-level checks 860, spare check's fault run 15 |
+
+The supply-stub ECO's sign-off wrote its rows of `runs/signoff.csv` (copied
+into the repository from that clone). Its `drc` check ran the kit's whole
+deck:
+
+    PASS  drc          3 of 3 items passed, 6504 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 863 KLayout rules, density
+
+that is the 591 rules of the sign-off run without the extra rules and 272
+more, with no marker outside the kit's cells. As in every run, the 725
+markers where the kit's bond pads meet their I/O cells (`Pad.fR`) lie inside
+the kit's cells and are not counted.
+
+The release bars leave the extra rules out above 10,000 cells, so the
+`--release` run in the same clone (`signoff run
+signoff/niihau_cdr_pad_stub.toml -D flow=build/flow -D eco=build/eco -D
+stub=build/stub --release`) ran the 591 rules without them, and the whole
+deck was judged by the `make signoff` run above. It ended (drc: `ran 591
+KLayout rules, density`, with the note `the kit's extra rules were not run:
+this is a release of over 10,000 cells`):
+
+    SIGNOFF PASS niihau_cdr_pad_stub: 31 passed; not applicable: rebuilt, levels, faults
+
+| ECO figure | route-at |
+|---|---|
+| stubs redrawn | 4: `VDD` on TopMetal2 (south, north), 40 um each as 2 x 19.00 um, 2.00 um apart; `VSS` on TopMetal1 (south, north), 40 um each as 2 x 19.18 um, 1.64 um apart, each piece with its own TopVia2 array onto the ring |
+| `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` | 0, 0, 0, 0 |
+| `nets_rerouted` (sign-off) | 2 (`VDD`, `VSS`) |
+| `frozen` | 9 of 9: base layers, placement, ports, pins, pin order, outline, clock tree, netlist and logic unchanged |
+| GDS against release 1.2's (XOR of every layer, same run) | TopMetal1, TopVia2 and TopMetal2 differ at the four stubs only; the fill of Metal2 to Metal5 differs in 348 polygons of the XOR, spread over the die, because the finish draws the fill of the whole die again (run record, section "The fill"); 48 of 55 layers are equal |
+| feed current at 1.25 times peak, densest stub | 11.17 mA, 0.59 mA per um (limit 16 on TopMetal2); 0.43 mA per um before |
+
+The own spare check (`layout-targets`) now counts a spare only while every
+input is tied off and no output has a load, so the 14 buffers that the
+functional ECO took into use no longer count. It reads 1,690 spares free and
+0 taken into use (2.33%) on the chip's database, and 1,676 free and 14 taken
+into use (2.31%) on release 1.2's (route-ar's, and route-at's rebuild) and on
+release 1.3's. The fault run of `make signoff` takes 60 more spares into use
+in a copy of release 1.3's database and passes only because the check then
+fails:
+
+    spare-check-fault: after: 1616 spare cells free (spare_*, ties aside), 74 taken into use, 18590 um2 of 931869 um2 standard-cell area, 1.99 %
+    spare-check-fault: after: FAIL spare area 1.99 % is under 2 %
+    spare-check-fault: layout-targets fails on the spare area of the edited copy as it must
+
+The released chip, release 1.3 on route-at's database (sign-off of
+`niihau_cdr_pad_stub` unless a row says otherwise):
+
+| target (specification) | measured | where the ECOs moved it |
+|---|---|---|
+| core clock 137.5 MHz, slow corner, 5% OCV, 3% uncertainty | setup met in every mode and corner, worst +0.034 ns at slow (lane 1 histogram window) | +0.033 ns in release 1.1 |
+| hold | met in every mode and corner, worst +0.044 ns (fast, a scan connection in lane 1's odd state wrapper) | +0.049 ns in release 1.1 |
+| recovery and removal | recovery +0.185 ns at slow (core chip-reset synchronizer to `u_fifo_lo.macro_a_din_q[2]_reg`), removal +0.323 ns at fast | recovery +0.635 ns in release 1.1, +0.168 ns in release 1.2 |
+| output clock 100 MHz, forwarded clock, ring 20 MHz | clocks 27 of 27 and slack 57 of 57 items pass; output setup +1.124 ns at slow, output hold +0.699 ns at fast | unchanged |
+| slew, capacitance, fanout | electrical 28 of 28 items pass | unchanged |
+| about 33,000 standard cells | 44,649 synthesized; 936,773 um2 of cells, 72.2% of the core | unchanged |
+| static IR drop at most 1.6% | 0.455% (5.45 mV) on `VDD`, 0.338% on `VSS`, fed at both stubs of each north and south pad | 0.448% and 0.336% with one stub a pad |
+| power | 108.49 mW on the workload | unchanged |
+| insertion delay at most 3.5 ns | own check passes, as in release 1.1 | unchanged |
+| spares 2% of cell area on a grid | 2.31%: 1,676 spare cells free, 14 taken into use by the functional ECO; 130 groups, every one of 131 grid points covered | 2.33% in release 1.1 |
+| routing, antennas, DRC, LVS clean with seal ring and fill | 0 router violations; sign-off routing, antenna and LVS pass; DRC passes on the kit's whole deck (863 rules, no marker); `make antenna-strict` on the GDS, run beside `make signoff`: 31 rules, 0 markers | the four `Slt.c` markers of releases 1.1 and 1.2 removed |
+| gate-level checks, hand-off views | zero delay 4 of 4 on the final netlist (scan shift through 8 chains, memory test clean and with a damaged macro, four-state reset check, disarmed power); views 15 of 15 read back from `build/stub/flow/views`; the SDF runs were not run on this database | |
+
+The functional ECO's level in route-at is a rebuild of release 1.2 by its
+own script, which does not repeat exactly (section "Open items"): the same
+14 spare buffers and 73 nets, with some registers in other runs of seven,
+setup +0.034476 ns and hold +0.043878 ns against route-ar's +0.034492 and
++0.043882 ns.
 
 ## Release 1.2
 
@@ -370,7 +527,7 @@ The released chip, release 1.2 on route-ar's patched database (sign-off of
 | power | 108.49 mW on the workload; disarmed power 5.2% (4.189 mW against 81.279 mW) | unchanged |
 | insertion delay at most 3.5 ns | own check passes, as in release 1.1 | unchanged |
 | spares 2% of cell area on a grid | 2.33% by name in the release run; 2.31% (1,676 free cells) once the own check leaves out the 14 in use; 130 groups, every grid point covered | 14 buffers in use |
-| routing, antennas, DRC, LVS | 0 router violations; sign-off routing, antenna, DRC and LVS pass; `make antenna-strict` on the patched GDS: 31 rules, 0 markers | 3.236 m of wire (3.234 m) |
+| routing, antennas, DRC, LVS | 0 router violations; sign-off routing, antenna, DRC and LVS pass; `make antenna-strict` on the patched GDS: 31 rules, 0 markers. The GDS carries release 1.1's four `Slt.c` markers of the deck's extra rules on the supply stubs, which the ECO did not touch (the kit's deck run by hand on windows round the stubs of route-ar's GDS) | 3.236 m of wire (3.234 m) |
 | gate-level checks | zero delay 4 of 4 on the patched netlist: scan shift through 8 chains (8,092 flops), memory test clean and with a damaged macro, four-state reset check, disarmed power; the SDF runs (scan shift and memory test, slow and fast) pass on the patched database and its views, run from the main checkout at commit bba920f, since route-ar's clone (8b81f72) predates the SDF conversion fix | |
 | hand-off views | 15 of 15 read back from the patched database (`build/eco/flow/views`) | the release's views |
 
@@ -409,7 +566,7 @@ Beside `make signoff` and the release run, on route-ap's database:
 | run | result |
 |---|---|
 | `make gate-checks GATE_SDF=1`'s SDF runs (scan shift and memory test with the slow and the fast SDF of the hand-off views, Icarus) | pass after a fix of the project's SDF conversion: scan shift 8 of 8 chains (8,092 flops) and the memory test, each with the slow (maximum) and the fast (minimum) delays. The first attempt, with the scripts of db8ae1f, failed all four on 3,855 SDF errors: the views' SDF gives conditional arcs (`COND B1 == 1'b0`), which Icarus cannot read. `scripts/xcheck.py` now keeps each arc's plain `IOPATH` and drops its `COND` entries (an arc with only conditional entries gets one plain entry with their extreme value); the rerun ran from the main checkout at the fix (commit bba920f) on route-ap's database and views. Icarus applies the delays but not the kit's timing checks (8,374 cells' checks not evaluated), so a path that misses shows only as a wrong bit, and state-dependent delays are reduced to each arc's plain value |
-| the kit's DRC deck with its extra rules (`make drc-extra`'s commands) | `SIGNOFF FAIL niihau_cdr_drc_extra`, 3 of 5 items: four markers of rule `Slt.c` (no metal wider than 30 um without a slit), two on TopMetal1 and two on TopMetal2, each on a 40 um ring-to-pad stub of a supply pad; 86 minutes at four jobs. Listed under the open items, not fixed (a change to the frozen grid) |
+| the kit's DRC deck with its extra rules (`make drc-extra`'s commands) | `SIGNOFF FAIL niihau_cdr_drc_extra`, 3 of 5 items: four markers of rule `Slt.c` (no metal wider than 30 um without a slit), two on TopMetal1 and two on TopMetal2, each on a 40 um ring-to-pad stub of a supply pad; 86 minutes at four jobs. Release 1.1's GDS keeps them, as does release 1.2's; release 1.3 removes them by a metal-only ECO |
 | `make antenna-strict` | pass: 31 rules, 0 markers |
 | a changed round count reruns the ECO stage (scratch clone of db8ae1f with a copy of route-ap's stage folder) | shown: with the checkout unchanged, `make final` ran no step and left the ECO stage's record and database as they were; with the third round's lines taken out of `flow/eco.mk`, the stage's record changed and `make final` ran the stage again from its first step (extraction and timing of the routed stage, then the first repair round, where it was stopped) |
 
@@ -464,7 +621,7 @@ list and the integration notes. All of these now follow route-an.
 | `flow/` | flow stages (Yosys, OpenROAD Tcl, Python on OpenDB) and settings |
 | `scripts/` | own checks on the placed, routed and final databases and netlists |
 | `tests/` | benches of the own gate-level checks |
-| `signoff/` | sign-off configurations of the frozen design and of the ECO, the specification's locked limits, open items |
+| `signoff/` | sign-off configurations of the frozen design and of the two ECOs, the specification's locked limits, open items |
 | `eco/` | the functional ECO's RTL and testbench patches, applied to a copy of the sources |
 | `runs/` | run table, run records, report excerpts and layout pictures |
 
@@ -478,38 +635,54 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off checks lock, design, bench, coverage and mutants, the
-clear-pass disarms of `make arming-seeds`, the ECO's patched copy through
-lock, design, bench and coverage (`ci-eco`) and its bench on the frozen RTL,
-which must fail (`ci-eco-frozen`), the model tests, the picker mutant's equivalence proof, the flow from synthesis
-through detailed placement with the floorplan check, and the early sign-off on
-the placed database, and ends with a line `ci: N passed, N failed`.
+It runs three groups side by side, at thread counts that add up to the
+machine's 15 cores: the flow from synthesis through detailed placement with
+the floorplan check and the early sign-off on the placed database (eight
+threads, the flow's own); the sign-off checks lock, design, bench, coverage
+and mutants (five jobs); and, in turn at two jobs, the model tests, the
+picker mutant's equivalence proof, the clear-pass disarms of `make
+arming-seeds`, the ECO's patched copy through lock, design, bench and
+coverage (`ci-eco`) and its bench on the frozen RTL, which must fail
+(`ci-eco-frozen`). Each step's output is in `build/ci/logs`, printed at the
+end, and the last line is `ci: N passed, N failed`; a step that did not run
+fails it.
 
     make signoff
 
-builds the chip from the checkout to the final GDS (clock trees, global and
-detailed routing, the ECO stage, seal ring and fill) and then runs `signoff
-run signoff/niihau_cdr.toml`, the floorplan check, the project's own checks,
-the gate-level checks and the hand-off views, then the functional ECO on that
-database (`flow/fifo_eco.mk`: the patched copy in `build/eco/src`, its
-synthesis, `flow/fifo_reset_eco.tcl`, extraction, timing, the created paths,
-GDS) with its sign-off (`signoff/niihau_cdr_eco.toml`), own checks, views and
-gate-level checks, each step even when an earlier one fails.
-`FIFO_ECO_RECORD=--record` writes the ECO's record rows; `make eco-config`
-writes the ECO's sign-off configuration from the frozen design's and `make
-eco-config-check` holds the committed one to it. Every extracted stage is also timed in each mode and corner as sign-off
-times it (`$(FLOW_DIR)/reports/*_timing_signoff_view.txt`). Each stage reruns only when the content of its inputs
-changes; `FLOW_DIR` picks the stage folder (default `build/flow`), and the
-back-end stages keep to eight threads, at which runs repeat exactly.
-`make signoff SIGNOFF_RECORD=--record` also writes the run's figures to
+builds every level from the checkout to its final GDS: the chip (clock trees,
+global and detailed routing, the ECO stage, seal ring and fill), the
+functional ECO on its database (`flow/fifo_eco.mk`: the patched copy in
+`build/eco/src`, its synthesis, `flow/fifo_reset_eco.tcl`, extraction,
+timing, the created paths, GDS) and the supply-stub ECO on that one
+(`flow/pad_stub_eco.mk`: `flow/pad_stub_eco.tcl`, extraction, timing, GDS).
+Then the three levels' steps run side by side, each level's in turn and
+each step even when an earlier one fails: the chip's `signoff run
+signoff/niihau_cdr.toml` (three jobs), floorplan check, own checks, gate-level
+checks and hand-off views; the functional ECO's configuration check, sign-off
+(`signoff/niihau_cdr_eco.toml`, three jobs), own checks, views and gate-level
+checks; the supply-stub ECO's configuration check, sign-off
+(`signoff/niihau_cdr_pad_stub.toml` with the kit's whole deck, eight jobs), own
+checks, views, gate-level checks and the spare check's fault run. The steps'
+logs are in `build/signoff_steps` and the last line is `signoff: N passed, N
+failed`. `FIFO_ECO_RECORD=--record` and `PAD_STUB_RECORD=--record` write the
+ECOs' record rows; `make eco-config` writes both ECOs' sign-off
+configurations from the chip's, and `make eco-config-check` holds the
+committed ones to it. Every extracted stage is also timed in each mode and
+corner as sign-off times it (`$(FLOW_DIR)/reports/*_timing_signoff_view.txt`).
+Each stage reruns only when the content of its inputs changes; `FLOW_DIR`
+picks the stage folder (default `build/flow`), and the back-end stages keep
+to eight threads, at which runs repeat exactly. `make signoff
+SIGNOFF_RECORD=--record` also writes the chip's figures to
 `runs/signoff.csv`, which later runs' record check compares against; commit
-it after a change that moves them. `make power-sources` prints the supply
-feed points for `signoff/niihau_cdr.toml` from the final database. The ECO
-stage on the routed database runs three rounds, each on the one before's
-extracted parasitics (`ECO_REPAIR=1`, the default; `ECO_ROUND` timing or
-drive, `ECO_REPAIR=0` writes the routed database as it is). The rounds and
-their commands are in `flow/eco.mk`, which the stage's record holds, so a
-change of the rounds alone reruns the stage.
+it after a change that moves them. `make power-sources` and `make
+pad-stub-power-sources` print the supply feed points for the configurations
+from the chip's and the supply-stub ECO's final database, and `make
+pad-stub-record` writes the supply-stub ECO's figures and pictures for its
+run record. The ECO stage on the routed database runs three rounds, each on
+the one before's extracted parasitics (`ECO_REPAIR=1`, the default;
+`ECO_ROUND` timing or drive, `ECO_REPAIR=0` writes the routed database as it
+is). The rounds and their commands are in `flow/eco.mk`, which the stage's
+record holds, so a change of the rounds alone reruns the stage.
 
     make drc-extra
 
@@ -528,3 +701,10 @@ folder from the installed kit at run time) on the final GDS and fails on any
 marker; it is not part of `make signoff`, since it takes about half an hour.
 Its negative test: `$PYTHON_EXE tests/antenna_bad.py /tmp/bad.gds; make
 antenna-strict ANTENNA_GDS=/tmp/bad.gds DESIGN=antenna_bad` must fail.
+
+    make spare-check-fault FAULT_SPARES_DB=DATABASE
+
+copies a database, takes spare cells into use in the copy until the free
+spare area is under 2%, and passes only if the own spare check
+(`layout-targets`) then fails on the spare area. `make signoff` runs it on
+the supply-stub ECO's database.
