@@ -348,8 +348,9 @@ module cdr_core #(
   );
 
   cdr_sram_2p_256x32 u_fifo_hi (
-    .a_clk     (frame_clk),
-    .rst_n_a   (core_rst_n),
+    .a_clk       (frame_clk),
+    .rst_n_a     (core_rst_n),
+    .rst_n_a_fifo(core_fifo_rst_n),
     .a_men     (write_men),
     .a_wen     (write_wen),
     .a_addr    (write_addr),
@@ -366,8 +367,9 @@ module cdr_core #(
   );
 
   cdr_sram_2p_256x32 u_fifo_lo (
-    .a_clk     (frame_clk),
-    .rst_n_a   (core_rst_n),
+    .a_clk       (frame_clk),
+    .rst_n_a     (core_rst_n),
+    .rst_n_a_fifo(core_fifo_rst_n),
     .a_men     (write_men),
     .a_wen     (write_wen),
     .a_addr    (write_addr),

@@ -1,6 +1,7 @@
 module cdr_sram_2p_256x32 (
   input  logic        a_clk,
   input  logic        rst_n_a,
+  input  logic        rst_n_a_fifo,
   input  logic        a_men,
   input  logic        a_wen,
   input  logic [7:0]  a_addr,
@@ -46,8 +47,8 @@ module cdr_sram_2p_256x32 (
   logic [7:0]  bist_addr_q;
   logic [31:0] bist_din_q;
 
-  (* keep *) always_ff @(posedge a_clk or negedge rst_n_a) begin
-    if (!rst_n_a) begin
+  (* keep *) always_ff @(posedge a_clk or negedge rst_n_a_fifo) begin
+    if (!rst_n_a_fifo) begin
       macro_a_men_q <= 1'b0;
       macro_a_wen_q <= 1'b0;
       macro_a_addr_q <= '0;

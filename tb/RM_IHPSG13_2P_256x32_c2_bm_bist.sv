@@ -172,4 +172,40 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   assign A_DOUT = {array_dout_a[31:1], array_dout_a[0] | victim_read_a};
   assign B_DOUT = {array_dout_b[31:1], array_dout_b[0] | victim_read_b};
 
+  // port A hold check
+  // the window is the largest hold of A_MEN, A_WEN, A_ADDR and A_DIN in the macro's Liberty over
+  // its three corners (A_ADDR, slow corner, slowest slews). runs have no delays, so the wrapper's
+  // registers move in the time step of the edge and only a later change is a violation
+  localparam realtime A_HOLD = 1.381;
+
+  bit      a_accessed = 1'b0;
+  realtime a_access_at = 0;
+
+  always @(posedge A_CLK) begin
+    if (A_MEN && !A_BIST_EN) begin
+      a_accessed = 1'b1;
+      a_access_at = $realtime;
+    end
+  end
+
+  function automatic bit in_a_hold();
+    return a_accessed && !A_BIST_EN && $realtime > a_access_at && $realtime < a_access_at + A_HOLD;
+  endfunction
+
+  always @(A_MEN) begin
+    if (in_a_hold()) $error("%m: A_MEN changed at %0.3f ns, inside the %0.3f ns hold window of the access at %0.3f ns", $realtime, A_HOLD, a_access_at);
+  end
+
+  always @(A_WEN) begin
+    if (in_a_hold()) $error("%m: A_WEN changed at %0.3f ns, inside the %0.3f ns hold window of the access at %0.3f ns", $realtime, A_HOLD, a_access_at);
+  end
+
+  always @(A_ADDR) begin
+    if (in_a_hold()) $error("%m: A_ADDR changed at %0.3f ns, inside the %0.3f ns hold window of the access at %0.3f ns", $realtime, A_HOLD, a_access_at);
+  end
+
+  always @(A_DIN) begin
+    if (in_a_hold()) $error("%m: A_DIN changed at %0.3f ns, inside the %0.3f ns hold window of the access at %0.3f ns", $realtime, A_HOLD, a_access_at);
+  end
+
 endmodule
