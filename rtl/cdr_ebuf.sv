@@ -3,6 +3,7 @@ module cdr_ebuf #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_enable,
   input  logic                clear,
   input  logic                disarm,
   input  logic                take,
@@ -57,9 +58,79 @@ module cdr_ebuf #(
   assign starts_record = write & (fill_kept == 6'd0);
   assign starts_second = write & (fill_kept <= 6'd48) & (fill_written > 7'd48);
 
+  // next state
   // Stamps and buffer bits are left alone by the clear pass because each one
   // is written again before a record can reach it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [5:0]          fill_next;
+  logic [5:0]          head_next;
+  logic [5:0]          write_pointer_hold;
+  logic [9:0]          stamp_next;
+  logic [9:0]          stamp_second_next;
+  logic                loss_next;
+  logic                overflow_next;
+  logic [EB_DEPTH-1:0] buffer_next;
+
+  always_comb begin
+    fill_next = fill;
+    head_next = head;
+    write_pointer_hold = write_pointer;
+    stamp_next = stamp;
+    stamp_second_next = stamp_second;
+    loss_next = loss;
+    overflow_next = overflow;
+    if (clear) begin
+      fill_next = '0;
+      head_next = '0;
+      write_pointer_hold = '0;
+      loss_next = 1'b0;
+      overflow_next = 1'b0;
+    end else begin
+      if (disarm) begin
+        fill_next = (fill_written >= 7'd48) ? 6'd48 : 6'd0;
+      end else begin
+        fill_next = fill_written[5:0];
+      end
+      if (discard) begin
+        head_next = head_advanced;
+      end
+      if (write) begin
+        write_pointer_hold = write_pointer_next;
+      end
+      if (starts_record) begin
+        stamp_next = write_stamp;
+      end else if (discard) begin
+        stamp_next = stamp_second;
+      end
+      if (starts_second) begin
+        stamp_second_next = write_stamp;
+      end
+      loss_next = overrun | (loss & ~took);
+      overflow_next = overflow | overrun;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < EB_DEPTH; i++) begin
+      buffer_next[i] = (write && write_enable[i]) ? write_data[i] : buffer[i];
+    end
+  end
+
+  // leaf clock gate
+  // Every flop below can load only in the pin's write slot, in its take, in the
+  // clear pass or at a disarm, so the gate is open in exactly those cycles.
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = write | take | clear | disarm;
+
+  cdr_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(scan_enable),
+    .gated_clk  (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= '0;
       head <= '0;
@@ -68,48 +139,33 @@ module cdr_ebuf #(
       stamp_second <= '0;
       loss <= 1'b0;
       overflow <= 1'b0;
-    end else if (clear) begin
-      fill <= '0;
-      head <= '0;
-      write_pointer <= '0;
-      loss <= 1'b0;
-      overflow <= 1'b0;
     end else begin
-      if (disarm) begin
-        fill <= (fill_written >= 7'd48) ? 6'd48 : 6'd0;
-      end else begin
-        fill <= fill_written[5:0];
-      end
-      if (discard) begin
-        head <= head_advanced;
-      end
-      if (write) begin
-        write_pointer <= write_pointer_next;
-      end
-      if (starts_record) begin
-        stamp <= write_stamp;
-      end else if (discard) begin
-        stamp <= stamp_second;
-      end
-      if (starts_second) begin
-        stamp_second <= write_stamp;
-      end
-      loss <= overrun | (loss & ~took);
-      overflow <= overflow | overrun;
+      fill <= fill_next;
+      head <= head_next;
+      write_pointer <= write_pointer_hold;
+      stamp <= stamp_next;
+      stamp_second <= stamp_second_next;
+      loss <= loss_next;
+      overflow <= overflow_next;
     end
   end
 
   // buffer bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer <= '0;
     end else begin
-      for (int i = 0; i < EB_DEPTH; i++) begin
-        if (write && write_enable[i]) begin
-          buffer[i] <= write_data[i];
-        end
-      end
+      buffer <= buffer_next;
     end
   end
+
+  // no flop under a closed gate would have changed
+  closed_gate_holds: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !gate_enable |-> (fill_next == fill) && (head_next == head)
+                     && (write_pointer_hold == write_pointer) && (stamp_next == stamp)
+                     && (stamp_second_next == stamp_second) && (loss_next == loss)
+                     && (overflow_next == overflow) && (buffer_next == buffer)
+  ) else $error("cdr_ebuf: a flop under the closed leaf gate would have changed");
 
 endmodule

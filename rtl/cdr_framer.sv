@@ -4,6 +4,7 @@ module cdr_framer #(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            fifo_rst_n,
+  input  logic            scan_enable,
   input  logic            armed,
   input  logic            clear,
   input  logic [1:0]      eb_valid,
@@ -141,6 +142,7 @@ module cdr_framer #(
       ) u_ebuf (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_enable       (scan_enable),
         .clear             (clear),
         .disarm            (disarm),
         .take              (take_select[PIN]),

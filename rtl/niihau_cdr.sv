@@ -24,6 +24,7 @@ module niihau_cdr #(
   logic        ring_in_p2c;
   logic        ring_load_p2c;
   logic        test_mode_p2c;
+  logic        scan_en_p2c;
   logic        out_clk_p2c;
   logic        out_ready_p2c;
   logic        ring_out_c2p;
@@ -81,8 +82,8 @@ module niihau_cdr #(
   sg13g2_IOPadOut16mA u_pad_ring_out (.pad(ring_out), .c2p(ring_out_c2p));
   sg13g2_IOPadIn u_pad_ring_load (.pad(ring_load), .p2c(ring_load_p2c));
   sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode), .p2c(test_mode_p2c));
-  // the scan enable net is connected when the chains are stitched
-  sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c());
+  // the scan flops' enables join this net when the chains are stitched
+  sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(scan_en_p2c));
   sg13g2_IOPadIn u_pad_probe_30 (.pad(probe[30]), .p2c(probe_p2c[30]));
   sg13g2_IOPadIn u_pad_probe_31 (.pad(probe[31]), .p2c(probe_p2c[31]));
 
@@ -112,6 +113,7 @@ module niihau_cdr #(
     .ring_clk (ring_clk_p2c),
     .rst_n    (rst_n_p2c),
     .test_mode(test_mode_p2c),
+    .scan_en  (scan_en_p2c),
     .probe    (probe_p2c),
     .ring_in  (ring_in_p2c),
     .ring_load(ring_load_p2c),
