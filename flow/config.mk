@@ -135,6 +135,8 @@ PDN_SRAM_OFFSET  := 2.0
 # (TM2.bR, 5 um along a run of more than 50 um) then applies to the VSS ring 2 um away. At
 # 40 um that run stays under 50 um.
 PDN_PAD_STUB_WIDTH := 40
+# the deck's slit limit (Slt.c, um): a stub wider than this is drawn in pieces
+PDN_PAD_STUB_SLIT  := 30
 
 # spare gates, in groups on a square grid, fixed ahead of global placement so that the
 # logic spreads round them; 2.5% of the cell area then leaves 2% after the tree and repairs

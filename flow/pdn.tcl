@@ -76,6 +76,33 @@ for {set index 0} {$index < [$via_rule getViaLayerRuleCount]} {incr index} {
   }
 }
 
+# TopVia2 cuts of a VSS stub onto the ring
+proc stub_via {width height} {
+  set block [ord::get_db_block]
+  set via_name "pad_stub_via_${width}_${height}"
+  set via [$block findVia $via_name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set via [odb::dbVia_create $block $via_name]
+  odb::dbBox_create $via $::stub_layer 0 0 $width $height
+  odb::dbBox_create $via $::ring_layer 0 0 $width $height
+  set columns [expr {($width - 2 * $::enclosure - $::cut) / $::cut_pitch + 1}]
+  set rows [expr {($height - 2 * $::enclosure - $::cut) / $::cut_pitch + 1}]
+  set left [expr {($width - ($columns - 1) * $::cut_pitch - $::cut) / 2 / $::grid * $::grid}]
+  set bottom [expr {($height - ($rows - 1) * $::cut_pitch - $::cut) / 2 / $::grid * $::grid}]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x [expr {$left + $column * $::cut_pitch}]
+      set y [expr {$bottom + $row * $::cut_pitch}]
+      odb::dbBox_create $via $::cut_layer $x $y [expr {$x + $::cut}] [expr {$y + $::cut}]
+    }
+  }
+  return $via
+}
+
+set slit_width [ord::microns_to_dbu $::env(PDN_PAD_STUB_SLIT)]
+set stub_layer [$tech findLayer TopMetal1]
 set stubs 0
 foreach {net_name pad_master pin_name layer_name} {VDD sg13g2_IOPadVdd vdd TopMetal2 VSS sg13g2_IOPadVss vss TopMetal1} {
   set net [$block findNet $net_name]
@@ -196,34 +223,35 @@ foreach {net_name pad_master pin_name layer_name} {VDD sg13g2_IOPadVdd vdd TopMe
         set x0 [expr {($x0 + $x1 - $max_width) / 2 / $grid * $grid}]
         set x1 [expr {$x0 + $max_width}]
       }
-      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
-      incr stubs
-      if {$layer eq $ring_layer} {
-        continue
-      }
 
-      # TopVia2 cuts onto the ring
+      # A stub wider than the deck's slit limit (Slt.c) is drawn as the fewest pieces side by
+      # side at the layer's spacing, inside the same span, so the wide run beside the other
+      # ring stays as it was.
       set width [expr {$x1 - $x0}]
-      set height [expr {[$ring yMax] - [$ring yMin]}]
-      set via_name "pad_stub_via_${width}_${height}"
-      set via [$block findVia $via_name]
-      if {$via eq "NULL"} {
-        set via [odb::dbVia_create $block $via_name]
-        odb::dbBox_create $via $layer 0 0 $width $height
-        odb::dbBox_create $via $ring_layer 0 0 $width $height
-        set columns [expr {($width - 2 * $enclosure - $cut) / $cut_pitch + 1}]
-        set rows [expr {($height - 2 * $enclosure - $cut) / $cut_pitch + 1}]
-        set left [expr {($width - ($columns - 1) * $cut_pitch - $cut) / 2 / $grid * $grid}]
-        set bottom [expr {($height - ($rows - 1) * $cut_pitch - $cut) / 2 / $grid * $grid}]
-        for {set column 0} {$column < $columns} {incr column} {
-          for {set row 0} {$row < $rows} {incr row} {
-            set x [expr {$left + $column * $cut_pitch}]
-            set y [expr {$bottom + $row * $cut_pitch}]
-            odb::dbBox_create $via $cut_layer $x $y [expr {$x + $cut}] [expr {$y + $cut}]
-          }
+      set pieces 1
+      set piece $width
+      set gap_width 0
+      if {$width > $slit_width} {
+        set space [expr {([$layer getSpacing] + $grid - 1) / $grid * $grid}]
+        set pieces 2
+        while {($width - ($pieces - 1) * $space) / $pieces > $slit_width} {
+          incr pieces
         }
+        set piece [expr {($width - ($pieces - 1) * $space) / $pieces / $grid * $grid}]
+        set gap_width [expr {($width - $pieces * $piece) / ($pieces - 1) / $grid * $grid}]
       }
-      odb::dbSBox_create $swire $via $x0 [$ring yMin] STRIPE
+      set last_gap [expr {$width - $pieces * $piece - max(0, $pieces - 2) * $gap_width}]
+
+      set left $x0
+      for {set index 0} {$index < $pieces} {incr index} {
+        set right [expr {$left + $piece}]
+        odb::dbSBox_create $swire $layer $left $y0 $right $y1 STRIPE
+        incr stubs
+        if {$layer ne $ring_layer} {
+          odb::dbSBox_create $swire [stub_via $piece [expr {[$ring yMax] - [$ring yMin]}]] $left [$ring yMin] STRIPE
+        }
+        set left [expr {$right + ($index == $pieces - 2 ? $last_gap : $gap_width)}]
+      }
     }
   }
 }
