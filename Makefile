@@ -187,27 +187,16 @@ ci-proof:
 ci-early: $(FLOW_DIR)/placed.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/placed.odb -j 8 --out $(CI_DIR)/early
 
-# Sign-off: every level from the checkout to its final GDS (the design, the functional ECO on
-# it and the supply-stub ECO on that), then each level's sign-off run and own checks. The
-# levels' steps run side by side, each level's in turn, and every step runs even when an
-# earlier one fails. The logs are in build/signoff_steps.
-SIGNOFF_LOGS   := build/signoff_steps
-SIGNOFF_LEVELS := design fifo-eco pad-stub
-# sign-off jobs of each level; the supply-stub ECO's run holds the deck's extra rules
-SIGNOFF_JOBS_design   := 3
-SIGNOFF_JOBS_fifo-eco := 3
-SIGNOFF_JOBS_pad-stub := 8
+# Sign-off: the chip from the checkout to its final GDS, then its sign-off run and own checks in
+# turn, each step even when an earlier one fails, with the logs in build/signoff_steps
+SIGNOFF_LOGS  := build/signoff_steps
 SIGNOFF_JOBS  ?= 8
 # --record writes the run's figures to runs/signoff.csv, which the record check compares later
 # runs against: give SIGNOFF_RECORD=--record once after a change that moves them, and commit it
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := signoff-run check-floorplan own-checks gate-checks
-SIGNOFF_STEPS_design    = $(SIGNOFF_STEPS)
 
-.PHONY: signoff $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(SIGNOFF_STEPS)
-
-$(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
-	$(call run_steps,$*,$(SIGNOFF_STEPS_$*),$(SIGNOFF_LOGS),SIGNOFF_JOBS=$(SIGNOFF_JOBS_$*))
+.PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff-run: $(FLOW_DIR)/final.gds
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
@@ -226,12 +215,11 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/arming.mk
 -include flow/docs.mk
 -include flow/handoff.mk
--include flow/fifo_eco.mk
--include flow/pad_stub_eco.mk
 
-# every level's final GDS first, from the included stages
-signoff: $(FLOW_DIR)/final.gds $(FIFO_ECO_FLOW)/final.gds $(FIFO_ECO_SYNTH)/synth.v $(FIFO_ECO_DIR)/design.json \
-  $(PAD_STUB_FLOW)/final.gds
+# the spare check's fault run on a copy of the final database
+SIGNOFF_STEPS += spare-check-fault
+
+signoff: $(FLOW_DIR)/final.gds
 	@rm -rf $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LEVELS)) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || true
-	$(call sum_steps,signoff,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS),$(words $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_STEPS_$(level)))))
+	$(call run_steps,chip,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS))
+	$(call sum_steps,signoff,chip,$(SIGNOFF_LOGS),$(words $(SIGNOFF_STEPS)))
