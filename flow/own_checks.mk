@@ -83,18 +83,11 @@ spare-check-fault:
 	  $(PYTHON_DB) scripts/spare_check_fault.py $(FAULT_SPARES_DB) $(FAULT_SPARES_DIR) --python-db "$(PYTHON_DB)" \
 	  --spare-prefix $(SPARE_PREFIX) --spare-min-pct $(SPARE_MIN_PCT) --decap-max-gap-um $(DECAP_MAX_GAP)
 
-# The kit's DRC deck with its extra rules, through the sign-off command's drc check in a
-# configuration of its own: the sign-off configuration with [decks] extra_rules set, written to
-# the run's folder, so that make signoff and the release bars are unchanged (over 10,000 cells
-# they leave the extra rules out). Its own target, since the sign-off help gives over an hour
-# for a die of this size.
+# the sign-off drc check alone on the final GDS, which takes over an hour with the whole deck
 DRC_EXTRA_DIR  ?= build/drc_extra
 DRC_EXTRA_JOBS ?= 4
 
 .PHONY: drc-extra
 
 drc-extra: $(FLOW_DIR)/final.gds
-	@mkdir -p $(DRC_EXTRA_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/niihau_cdr.toml > $(DRC_EXTRA_DIR)/niihau_cdr_drc_extra.toml
-	@grep -qx 'extra_rules = true' $(DRC_EXTRA_DIR)/niihau_cdr_drc_extra.toml || { echo "drc-extra: no extra_rules line to set"; exit 1; }
-	signoff run $(DRC_EXTRA_DIR)/niihau_cdr_drc_extra.toml -D flow=$(FLOW_DIR) --only drc -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA_DIR)/run
+	$(SIGNOFF) --only drc -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA_DIR)/run

@@ -157,7 +157,8 @@ sources.VSS = [["TopMetal2", 1791.65, 1199.65], ["TopMetal2", 1791.65, 1290.65],
 sources.IOVDD = [["TopMetal2", 1968.50, 738.00]]
 sources.IOVSS = [["TopMetal2", 1968.50, 1375.00]]
 
-# The extra rules of the kit's deck take over an hour on this die, and a release leaves
-# them out above 10,000 cells as well.
+# The kit's whole deck, extra rules included, since Slt.c among them judges the split supply
+# stubs. It takes over an hour on this die, and a --release run of over 10,000 cells leaves the
+# extra rules out, so the run of make signoff is the one that judges them.
 [decks]
-extra_rules = false
+extra_rules = true
