@@ -18,11 +18,20 @@ SRAM macros in their bands (record "Closure of the routed chip").
 ## Status
 
 Release 1.3 (commit 46cce88) is **signed off** and is the chip to hand on.
-It is release 1.2's chip with the ring-to-pad stubs of the north and south
-supply pads redrawn by a metal-only ECO, so that the kit's whole DRC deck,
-its extra rules included, finds no marker on the final GDS. Run route-at's
-`make signoff`, in a clean clone beside the locked limits, rebuilt the three
-levels and ended:
+Release 2.0 (power recovery) is under way on main, and its figures will be
+added here once it is built and signed off. It re-implements the same level
+`niihau_cdr` from its sources, with leaf clock gates below the root gates and
+a balanced `core_clk` tree, and its sources take in both late fixes of
+releases 1.2 and 1.3: the W5 fix is in the RTL, the testbench is release
+1.2's and is locked, and the grid script draws the split supply stubs. Main
+therefore builds the one level, and releases 1.1 to 1.3 are rebuilt from
+their own commits (section "Rebuilding releases 1.1 to 1.3").
+
+Release 1.3 is release 1.2's chip with the ring-to-pad stubs of the north
+and south supply pads redrawn by a metal-only ECO, so that the kit's whole
+DRC deck, its extra rules included, finds no marker on the final GDS. Run
+route-at's `make signoff`, in a clean clone beside the locked limits,
+rebuilt the three levels and ended:
 
     SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS niihau_cdr_eco: 31 passed; not applicable: rebuilt, levels, faults
@@ -31,7 +40,8 @@ levels and ended:
 
 The third line is release 1.3's own sign-off, whose `drc` check ran the
 kit's whole deck (863 rules) with no marker (section "Release 1.3"). Its
-hand-off views are written from its database (`build/stub/flow/views`).
+hand-off views were written from its database (`build/stub/flow/views` of
+its build folder).
 Releases 1.1 and 1.2 stay signed off as they were, and their GDS files carry
 the deck's four `Slt.c` markers.
 
@@ -111,14 +121,14 @@ moved them.
 | top-level testbench, 12 runs, `signoff run --only lock,design,bench` | bench 17 of 17 items, every run BENCH PASS | `make ci-function` |
 | coverage (`signoff run --only coverage`), held in CI | 3 of 3 items pass, 100% of lines and branches | `make ci-function` |
 | mutants (`signoff run --only mutants`) | pass: 27 of 30 caught overall (bar 26), 17 of 20 in control logic (bar 14) | `make ci-function` |
-| W5: core resets loaded just after core clock edges while records stream, with the FIFO macro model's port A hold check (`eco/fifo_port_a_reset_bench.patch`) | on the ECO's patched copy lock, design, bench 17 of 17 and coverage pass; on the frozen RTL the resets run fails through the check (`A_ADDR changed at 2315648.432 ns, inside the 1.381 ns hold window`), as it must | `make ci-eco`, `make ci-eco-frozen` (both in CI) |
+| W5: core resets loaded just after core clock edges while records stream, with the FIFO macro model's port A hold check (the testbench's resets run, locked since release 2.0) | release 1.2's CI passed lock, design, bench 17 of 17 and coverage on its patched copy of the sources, and the resets run failed on release 1.1's RTL through the check (`A_ADDR changed at 2315648.432 ns, inside the 1.381 ns hold window`), as it must. The RTL on main has the fix, and CI no longer runs the failing case | `make ci-function` |
 | clear-pass disarm at pass cycles 0, 128 and 255 (`flow/arming.mk`: seeds 233, 161 and 144 of the arming run in an RTL build whose pass monitor reads the arm controller by name) | pass at db8ae1f: each cut lands on its drawn cycle and the run passes; the negative run (load edge one core cycle late at cycle 255, so the pass ends first) fails on the monitor as it must | `make arming-seeds` (CI step `ci-arming`) |
 | equivalence of the surviving picker mutant (`tb/picker_tie_proof.sh`, Yosys) | proved; the control mutation on the other comparator input does not prove, as it must not | `make ci-proof` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed) and on route-af; fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-an's final database (64 pads as planned); fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
 | strict antenna deck on the final GDS (`scripts/antenna_strict.sh`: the kit's antenna deck with the diode edits of the sign-off help, generated at run time) | pass on route-an's GDS, no marker in 31 rules (26 minutes at four threads); no marker either on route-al's GDS (run by hand with the same edits before the target existed); fails on `tests/antenna_bad.py`'s gate under a 100 um Metal1 plate (7 markers) | `make antenna-strict` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 8 passed, 0 failed`, exit 0, in 781 s (13 minutes) at commit 46cce88 (the later commits change only documents and records), with its three groups side by side: the flow group took 676 s to the floorplan check and 99 s more for the early sign-off, the sign-off checks 606 s, the rest 724 s in turn; route-at's last steps ran beside it. At commit 72ec674, on an otherwise idle machine, it passed again in 607 s (10 minutes). Before the groups, CI ran its steps in turn and took 27 minutes (commit 1e2048e) | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`), release 1.3's with the two W5 steps | `ci: 8 passed, 0 failed`, exit 0, in 781 s (13 minutes) at commit 46cce88 (the later commits change only documents and records), with its three groups side by side: the flow group took 676 s to the floorplan check and 99 s more for the early sign-off, the sign-off checks 606 s, the rest 724 s in turn; route-at's last steps ran beside it. At commit 72ec674, on an otherwise idle machine, it passed again in 607 s (10 minutes). Before the groups, CI ran its steps in turn and took 27 minutes (commit 1e2048e) | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
@@ -240,16 +250,18 @@ unmeasured:
   connection in lane 1's odd state wrapper).
 - Through the port A registers' clear arcs, the FIFO reset reaches
   `A_MEN` 2.676 ns after the next edge's setup time at the slow corner
-  (`flow/eco_paths.tcl` reports it and does not hold it to zero). That
-  happens only when the FIFO reset falls with the frame clock running (an
-  output reset), and the FIFO is empty after that reset, so a row written on
-  that edge is written again before it is read. Sign-off does not time clear
+  (release 1.2's `flow/eco_paths.tcl` reports it and does not hold it to
+  zero). That happens only when the FIFO reset falls with the frame clock
+  running (an output reset), and the FIFO is empty after that reset, so a
+  row written on that edge is written again before it is read. Sign-off does not time clear
   arcs.
 - The W5 test is a zero-delay check in the testbench's macro model: it
   watches `A_MEN`, `A_WEN`, `A_ADDR` and `A_DIN` at access edges only, not
-  port B (which the output reset discards anyway) nor the BIST pins. On the
-  frozen RTL a run fails unless no reset of the 57 near an edge lands after
-  a write, a chance of about 0.7% per seed; CI runs seed 1, which fails.
+  port B (which the output reset discards anyway) nor the BIST pins. On
+  release 1.1's RTL a run fails unless no reset of the 57 near an edge lands
+  after a write, a chance of about 0.7% per seed. Release 1.2's CI ran seed
+  1 there, which fails. CI no longer runs the bench on RTL without the fix,
+  so the check is not seen to fail on main.
 - Release 1.2 was built from a copy of release 1.1's stage folder, not an
   empty one; the stage records of the frozen design matched and nothing of
   it was rebuilt. The ECO's own steps all ran. Release 1.3's stage folder was
@@ -282,7 +294,7 @@ unmeasured:
   which follow memory addresses. Rebuilt in release 1.3's run, it put other
   registers into some runs of seven (the same 14 spare buffers and 73 nets),
   so release 1.3 stands on a database that differs from route-ar's in a few
-  of the ECO's wires. The script is release 1.2's and stays as it is.
+  of the ECO's wires. The script stays as it is in release 1.2's commit.
 - Release 1.1's testbench has two faults that the W5 sequence exposed and
   that only release 1.2's patched bench mends: a core clock that the bench
   stops comes back half a period off its grid of rising edges, so phase
@@ -320,8 +332,8 @@ netlist with and without supply pins, SPEF at each corner, the constraints of
 each mode as the timer holds them after the tree, and SDF at slow and fast.
 On route-ap's database all 15 read back (`read-back: 15 passed, 0 failed`), as on route-an's, route-ai's and route-al's.
 The views to hand on are release 1.3's, written from its database into
-`build/stub/flow/views` by `make signoff` (`make pad-stub-views`) in run
-route-at, where all 15 read back.
+`build/stub/flow/views` by release 1.3's `make signoff` (`make
+pad-stub-views` at commit 46cce88) in run route-at, where all 15 read back.
 
 `doc/pads.rst` is the pad list, generated by `scripts/pad_list.py` (`make
 pad-list`, checked by `make check-pads`, which passes on route-ap's final
@@ -621,8 +633,7 @@ list and the integration notes. All of these now follow route-an.
 | `flow/` | flow stages (Yosys, OpenROAD Tcl, Python on OpenDB) and settings |
 | `scripts/` | own checks on the placed, routed and final databases and netlists |
 | `tests/` | benches of the own gate-level checks |
-| `signoff/` | sign-off configurations of the frozen design and of the two ECOs, the specification's locked limits, open items |
-| `eco/` | the functional ECO's RTL and testbench patches, applied to a copy of the sources |
+| `signoff/` | sign-off configuration of the chip, the specification's locked limits, open items |
 | `runs/` | run table, run records, report excerpts and layout pictures |
 
 ## Building and testing
@@ -636,62 +647,56 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs three groups side by side, at thread counts that add up to the
-machine's 15 cores: the flow from synthesis through detailed placement with
-the floorplan check and the early sign-off on the placed database (eight
-threads, the flow's own); the sign-off checks lock, design, bench, coverage
-and mutants (five jobs); and, in turn at two jobs, the model tests, the
-picker mutant's equivalence proof, the clear-pass disarms of `make
-arming-seeds`, the ECO's patched copy through lock, design, bench and
-coverage (`ci-eco`) and its bench on the frozen RTL, which must fail
-(`ci-eco-frozen`). Each step's output is in `build/ci/logs`, printed at the
-end, and the last line is `ci: N passed, N failed`; a step that did not run
-fails it.
+machine's 15 cores. The first runs the flow from synthesis through detailed
+placement with the floorplan check and the early sign-off on the placed
+database, at the flow's own eight threads. The second runs the sign-off
+checks lock, design, bench, coverage and mutants in five jobs. The third
+runs the model tests, the picker mutant's equivalence proof and the
+clear-pass disarms of `make arming-seeds` in turn, at two jobs. Each step's
+output is in `build/ci/logs` and is printed at the end. The last line is
+`ci: N passed, N failed`, and a step that did not run counts as failed.
 
     make signoff
 
-builds every level from the checkout to its final GDS: the chip (clock trees,
-global and detailed routing, the ECO stage, seal ring and fill), the
-functional ECO on its database (`flow/fifo_eco.mk`: the patched copy in
-`build/eco/src`, its synthesis, `flow/fifo_reset_eco.tcl`, extraction,
-timing, the created paths, GDS) and the supply-stub ECO on that one
-(`flow/pad_stub_eco.mk`: `flow/pad_stub_eco.tcl`, extraction, timing, GDS).
-Then the three levels' steps run side by side, each level's in turn and
-each step even when an earlier one fails: the chip's `signoff run
-signoff/niihau_cdr.toml` (three jobs), floorplan check, own checks, gate-level
-checks and hand-off views; the functional ECO's configuration check, sign-off
-(`signoff/niihau_cdr_eco.toml`, three jobs), own checks, views and gate-level
-checks; the supply-stub ECO's configuration check, sign-off
-(`signoff/niihau_cdr_pad_stub.toml` with the kit's whole deck, eight jobs), own
-checks, views, gate-level checks and the spare check's fault run. The steps'
-logs are in `build/signoff_steps` and the last line is `signoff: N passed, N
-failed`. `FIFO_ECO_RECORD=--record` and `PAD_STUB_RECORD=--record` write the
-ECOs' record rows; `make eco-config` writes both ECOs' sign-off
-configurations from the chip's, and `make eco-config-check` holds the
-committed ones to it. Every extracted stage is also timed in each mode and
-corner as sign-off times it (`$(FLOW_DIR)/reports/*_timing_signoff_view.txt`).
-Each stage reruns only when the content of its inputs changes; `FLOW_DIR`
-picks the stage folder (default `build/flow`), and the back-end stages keep
-to eight threads, at which runs repeat exactly. `make signoff
+builds the chip from the checkout to its final GDS (clock trees, global and
+detailed routing, the ECO stage, seal ring and fill) and then runs its steps
+in turn, each even when an earlier one fails: `signoff run
+signoff/niihau_cdr.toml` in eight jobs, the floorplan check, the own checks,
+the gate-level checks, the hand-off views and the spare check's fault run on
+the final database. The sign-off configuration runs the kit's whole DRC
+deck, extra rules included, which takes over an hour on this die. The steps'
+logs are in `build/signoff_steps`, and the last line is `signoff: N passed,
+N failed`. Every extracted stage is also timed in each mode and corner as
+sign-off times it (`$(FLOW_DIR)/reports/*_timing_signoff_view.txt`). Each
+stage reruns only when the content of its inputs changes. `FLOW_DIR` picks
+the stage folder (default `build/flow`), and the back-end stages keep to
+eight threads, at which runs repeat exactly. `make signoff
 SIGNOFF_RECORD=--record` also writes the chip's figures to
-`runs/signoff.csv`, which later runs' record check compares against; commit
-it after a change that moves them. `make power-sources` and `make
-pad-stub-power-sources` print the supply feed points for the configurations
-from the chip's and the supply-stub ECO's final database, and `make
-pad-stub-record` writes the supply-stub ECO's figures and pictures for its
-run record. The ECO stage on the routed database runs three rounds, each on
-the one before's extracted parasitics (`ECO_REPAIR=1`, the default;
-`ECO_ROUND` timing or drive, `ECO_REPAIR=0` writes the routed database as it
-is). The rounds and their commands are in `flow/eco.mk`, which the stage's
-record holds, so a change of the rounds alone reruns the stage.
+`runs/signoff.csv`, which later runs' record check compares against, and it
+is committed after a change that moves them. `make power-sources` prints the
+supply feed points for `signoff/niihau_cdr.toml` from the final database.
+The ECO stage on the routed database runs three rounds, each on the one
+before's extracted parasitics (`ECO_REPAIR=1`, the default; `ECO_ROUND`
+timing or drive, `ECO_REPAIR=0` writes the routed database as it is). The
+rounds and their commands are in `flow/eco.mk`, which the stage's record
+holds, so a change of the rounds alone reruns the stage.
+
+    python3 scripts/eco_config.py OUTPUT [--functional] [--nets-rerouted N] [--check]
+
+writes the sign-off configuration of a later ECO on the chip's final
+database from `signoff/niihau_cdr.toml`. It names the ECO's database and GDS
+in `build/eco/flow`, a `[frozen]` table on the chip's final database, and
+goals of no cell added, removed, moved or resized. A metal-only ECO also
+keeps the netlist and logic, and `--functional` reads the patched sources'
+design description and synthesis from `build/eco` instead. `--check` fails
+when OUTPUT differs from what the script would write.
 
     make drc-extra
 
-runs the sign-off command's `drc` check with the kit's extra rules
-(`[decks] extra_rules = true`) on the final GDS, in a copy of the sign-off
-configuration written into `build/drc_extra/` at run time, so that `make
-signoff` and the release bars stay as they are (both leave the extra rules
-out on a design of over 10,000 cells). It is its own target, since it takes
-over an hour.
+runs the sign-off `drc` check alone on the final GDS, with the kit's whole
+deck as the configuration sets it, into `build/drc_extra/run`. The release
+bars (`--release`) leave the extra rules out on a design of over 10,000
+cells, so the whole deck is judged by `make signoff`.
 
     make antenna-strict
 
@@ -707,4 +712,55 @@ antenna-strict ANTENNA_GDS=/tmp/bad.gds DESIGN=antenna_bad` must fail.
 copies a database, takes spare cells into use in the copy until the free
 spare area is under 2%, and passes only if the own spare check
 (`layout-targets`) then fails on the spare area. `make signoff` runs it on
-the supply-stub ECO's database.
+the chip's final database.
+
+## Rebuilding releases 1.1 to 1.3
+
+Main builds only the chip level and no longer holds the two ECOs, so each
+of releases 1.1 to 1.3 is rebuilt from its own release commit, whose
+Makefile builds its levels from the sources. The commands below start from a
+clean clone with an empty build folder, where REPOSITORY stands for the
+repository's address, and each commit's `make signoff` builds at the thread
+counts pinned in that commit. They are those of the releases' own runs
+without the `--record` settings, which would rewrite `runs/signoff.csv`, and
+they have not been run again since.
+
+Release 1.1 (commit db8ae1f, run route-ap) is the chip level `niihau_cdr`:
+
+    git clone REPOSITORY niihau-1.1
+    cd niihau-1.1
+    git checkout db8ae1f
+    make signoff
+    signoff run signoff/niihau_cdr.toml --release
+
+Release 1.2 (commit 8b81f72, run route-ar) adds the functional ECO
+`niihau_cdr_eco` on the chip's database, and its `make signoff` builds and
+signs off both levels:
+
+    git clone REPOSITORY niihau-1.2
+    cd niihau-1.2
+    git checkout 8b81f72
+    make signoff
+    signoff run signoff/niihau_cdr_eco.toml -D flow=build/flow -D eco=build/eco --release
+
+Release 1.3 (commit 46cce88, run route-at) adds the supply-stub ECO
+`niihau_cdr_pad_stub` on release 1.2's database, and its `make signoff`
+builds and signs off all three levels side by side:
+
+    git clone REPOSITORY niihau-1.3
+    cd niihau-1.3
+    git checkout 46cce88
+    make signoff
+    signoff run signoff/niihau_cdr_pad_stub.toml -D flow=build/flow -D eco=build/eco -D stub=build/stub --release
+
+The releases were signed off beside a lock that held only the
+specification's limits. Today's lock also holds the testbench with the W5
+checks, while all three commits carry release 1.1's bench, so in a clone
+placed beside today's locked limits and testbench the `lock` check of every
+level reports the two bench files in which release 1.1's bench lacks the W5
+changes:
+
+    fail files: 2 of 6 locked files are missing or changed: tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv, tb/niihau_cdr_tb.sv
+
+Their sign-off runs then end `SIGNOFF FAIL` on that check. In a clone with
+no lock beside it, the check is not applicable, as in run route-ao.
