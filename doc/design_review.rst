@@ -247,14 +247,16 @@ new epoch-store schedule.
        record.
      - low
      - Port A's functional wrapper registers take the FIFO's core-side reset
-       (release 1.2, a metal-only ECO on release 1.1's layout).
+       (release 1.2, a metal-only ECO on release 1.1's layout). Since
+       release 2.0 the fix is in the RTL.
      - The resets run's 64 soft core resets loaded 0.02 to 0.3 ns after a
        core clock edge while records stream, with the FIFO macro model's
        port A hold check: it fails on release 1.1's RTL and passes on the
-       patched copy (``make ci-eco-frozen`` and ``make ci-eco``, in CI). The
-       path from the FIFO reset's register through the port A registers to
-       the macro pins meets hold at the fast corner (``flow/eco_paths.tcl``).
-       Run route-ar, release 1.2's sign-off.
+       patched copy (release 1.2's CI). The path from the FIFO reset's
+       register through the port A registers to the macro pins meets hold
+       at the fast corner (release 1.2's timing of the ECO's paths). Run
+       route-ar, release 1.2's sign-off. Since release 2.0 the check is part
+       of the locked testbench, which the bench check in CI runs.
 
 Layout
 ======
@@ -280,7 +282,9 @@ GDS.
      - Each stub is redrawn as two stubs side by side over the same pin,
        19.00 um (TopMetal2) or 19.18 um (TopMetal1) wide at the layer's
        spacing, each with its own cuts onto the ring (release 1.3, a
-       metal-only ECO on release 1.2's layout).
-     - The ``drc`` check of the release's sign-off configuration
-       (``signoff/niihau_cdr_pad_stub.toml``), which runs the whole deck.
-       Run route-at, release 1.3's sign-off.
+       metal-only ECO on release 1.2's layout). Since release 2.0 the grid
+       script draws the stubs so.
+     - The ``drc`` check of release 1.3's sign-off configuration for the
+       ECO, which ran the whole deck. Run route-at, release 1.3's sign-off.
+       Since release 2.0 the chip's own sign-off configuration runs the
+       whole deck.
