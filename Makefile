@@ -187,16 +187,17 @@ ci-proof:
 ci-early: $(FLOW_DIR)/placed.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/placed.odb -j 8 --out $(CI_DIR)/early
 
-# Sign-off: the chip from the checkout to its final GDS, then its sign-off run and own checks in
-# turn, each step even when an earlier one fails, with the logs in build/signoff_steps
-SIGNOFF_LOGS  := build/signoff_steps
-SIGNOFF_JOBS  ?= 8
+# Sign-off: the chip from the checkout to its final GDS, then two groups side by side, the
+# sign-off run at its eight jobs and the own checks in turn at their own few threads, each step
+# even when an earlier one fails, with the logs in build/signoff_steps
+SIGNOFF_LOGS   := build/signoff_steps
+SIGNOFF_JOBS   ?= 8
 # --record writes the run's figures to runs/signoff.csv, which the record check compares later
 # runs against: give SIGNOFF_RECORD=--record once after a change that moves them, and commit it
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := signoff-run check-floorplan own-checks gate-checks
-
-.PHONY: signoff $(SIGNOFF_STEPS)
+SIGNOFF_GROUPS := run checks
+SIGNOFF_STEPS_run    := signoff-run
+SIGNOFF_STEPS   = $(foreach group,$(SIGNOFF_GROUPS),$(SIGNOFF_STEPS_$(group)))
 
 signoff-run: $(FLOW_DIR)/final.gds
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
@@ -216,10 +217,21 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/docs.mk
 -include flow/handoff.mk
 
-# the spare check's fault run on a copy of the final database
-SIGNOFF_STEPS += spare-check-fault
+# the own checks on the final database, the hand-off views ahead of the gate-level runs that
+# read their delays, the spare check's fault run on a copy of the database and the strict
+# antenna deck on the GDS
+SIGNOFF_STEPS_checks := check-floorplan own-checks views gate-checks spare-check-fault antenna-strict
+SIGNOFF_CHECK_SETTINGS := GATE_SDF=1 ANTENNA_THREADS=4
+
+.PHONY: signoff $(addprefix signoff-group-,$(SIGNOFF_GROUPS)) $(SIGNOFF_STEPS)
+
+signoff-group-run:
+	$(call run_steps,run,$(SIGNOFF_STEPS_run),$(SIGNOFF_LOGS))
+
+signoff-group-checks:
+	$(call run_steps,checks,$(SIGNOFF_STEPS_checks),$(SIGNOFF_LOGS),$(SIGNOFF_CHECK_SETTINGS))
 
 signoff: $(FLOW_DIR)/final.gds
 	@rm -rf $(SIGNOFF_LOGS)
-	$(call run_steps,chip,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS))
-	$(call sum_steps,signoff,chip,$(SIGNOFF_LOGS),$(words $(SIGNOFF_STEPS)))
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_GROUPS)) $(addprefix signoff-group-,$(SIGNOFF_GROUPS)) || true
+	$(call sum_steps,signoff,$(SIGNOFF_GROUPS),$(SIGNOFF_LOGS),$(words $(SIGNOFF_STEPS)))

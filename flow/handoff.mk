@@ -31,7 +31,6 @@ views_session = env VIEW=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_D
   HANDOFF_THREADS=$(HANDOFF_THREADS) $(3) $(OPENROAD) flow/views.tcl
 
 .PHONY: views
-SIGNOFF_STEPS += views
 
 views: $(VIEWS)
 	python3 flow/read_back.py --views $(VIEWS_DIR) --database $(HANDOFF_DB) \

@@ -238,8 +238,8 @@ unmeasured:
 - SRAM pin nets carry no diode where the pin edge has no free site within
   50 um of the pin (1,954 nets on route-al); the sign-off antenna check does
   not see the SRAMs' inputs. The stricter deck (`make antenna-strict`) finds
-  no marker on route-an's GDS, nor on route-al's, route-ap's or the ECO's; it is not
-  part of `make signoff`.
+  no marker on route-an's GDS, nor on route-al's, route-ap's or the ECO's.
+  Since release 2.0 it is part of `make signoff`.
 - Release 1.1 keeps design review case W5: a core reset just after a FIFO
   write's macro edge can change port A's inputs inside the macro's hold
   window while the read side still reads that row. Release 1.2 fixes it by
@@ -303,8 +303,8 @@ unmeasured:
   them (18 of its loads came 0.9 to 22 ns late and printed the wrong phase).
 - The SDF runs reduce each cell's conditional arcs to its plain arc, since
   Icarus reads no `COND`, and apply no timing check, so a path that misses
-  shows only as a wrong bit. They are not part of `make signoff`
-  (`GATE_SDF=1`, about 40 minutes in four jobs).
+  shows only as a wrong bit. `make signoff` runs them (`GATE_SDF=1`, about
+  40 minutes in four jobs).
 - The phase picker holds 500 ppm as specified and recovers every bit up to
   about 1,000 ppm in the reference model; beyond about 1,100 ppm some pins
   slip. The wrap run therefore uses +-750 ppm.
@@ -659,12 +659,14 @@ output is in `build/ci/logs` and is printed at the end. The last line is
     make signoff
 
 builds the chip from the checkout to its final GDS (clock trees, global and
-detailed routing, the ECO stage, seal ring and fill) and then runs its steps
-in turn, each even when an earlier one fails: `signoff run
-signoff/niihau_cdr.toml` in eight jobs, the floorplan check, the own checks,
-the gate-level checks, the hand-off views and the spare check's fault run on
-the final database. The sign-off configuration runs the kit's whole DRC
-deck, extra rules included, which takes over an hour on this die. The steps'
+detailed routing, the ECO stage, seal ring and fill) and then runs two groups
+side by side, each step even when an earlier one fails. One runs `signoff run
+signoff/niihau_cdr.toml` in eight jobs. The other runs, in turn, the
+floorplan check, the own checks, the hand-off views, the gate-level checks
+with the SDF runs (`GATE_SDF=1`), the spare check's fault run on the final
+database and the strict antenna deck on the GDS at four threads. The sign-off
+configuration runs the kit's whole DRC deck, extra rules included, which takes
+about two hours on this die, most of it in one thread. The steps'
 logs are in `build/signoff_steps`, and the last line is `signoff: N passed,
 N failed`. Every extracted stage is also timed in each mode and corner as
 sign-off times it (`$(FLOW_DIR)/reports/*_timing_signoff_view.txt`). Each
