@@ -224,6 +224,7 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/own_checks.mk
 -include flow/gatesim.mk
 -include flow/arming.mk
+-include flow/gating.mk
 -include flow/docs.mk
 -include flow/handoff.mk
 -include flow/fifo_eco.mk
