@@ -1,4 +1,4 @@
-# Own checks of the leaf clock gates in the pins' elastic buffers, on RTL builds of the locked
+# own checks of the leaf clock gates in the pins' elastic buffers, on RTL builds of the locked
 # bench made as the sign-off bench is made, with the duty monitor bound into cdr_ebuf.
 GATING_DIR     ?= build/gating
 GATING_PERIOD  := 7.2727
