@@ -700,6 +700,71 @@ the clocks exclusive behind it. Each macro port's ``BIST_CLK`` is tied to the
 net of its ``CLK``, because the macros' Liberty times ``DOUT`` only from the
 functional clock pin (design review, finding R3).
 
+Leaf clock gates
+----------------
+
+Each pin's elastic buffer has a leaf gate of its own below the frame gate, 32
+in all (``u_framer.g_lane[L].g_pin[p].u_ebuf.u_gate``, the kit's
+``sg13g2_slgcp_1`` behind ``cdr_clock_gate``). The gate, its enable and the 98
+flops under it sit in the buffer module: the 60 buffer bits, the write
+pointer, the fill, the head, both stamps, the loss flag and the overflow flag.
+A buffer is written in one cycle of 16 and taken about once per 256, yet it
+was clocked in every cycle of the frame branch, and its registers drew 16% of
+the chip's standard-cell power on the workload of release 1.3 (runs record
+"Release 1.3 power by unit and register group").
+
+The enable is an OR of four terms, each from a register clocked above the
+gate, and it covers every cycle in which a flop under the gate can load. The
+flops keep their own load conditions under the gate, so the selector's bit
+positions still pick the bits that a write changes.
+
+.. list-table:: Leaf gate enable
+   :header-rows: 1
+   :widths: 12 38 14 36
+
+   * - Term
+     - Register
+     - Clock
+     - Opens the gate for
+   * - write
+     - the lane's one-hot slot register ``write_select[p]`` in the framer,
+       set in the cycle before the pin's write
+     - frame branch
+     - the pin's write, at most one cycle in 16
+   * - take
+     - the framer's choice register ``take_select[16L + p]``
+     - frame branch
+     - the pin's take, one cycle after its choice
+   * - clear
+     - the arm control's ``clear``
+     - ``core_clk``
+     - every cycle of the clear pass, which zeroes fill, head, pointer and
+       flags
+   * - disarm
+     - the framer's ``armed_q`` high with ``armed`` low
+     - frame branch, ``core_clk``
+     - the disarm cycle, which cuts the fill back to 48 or 0
+
+The test enable is ``scan_en``, so shift clocks every flop under the gates,
+while scan capture (``test_mode`` high, ``scan_en`` low) exercises the
+enables. The asynchronous reset needs no clock. The assertion
+``closed_gate_holds`` in the buffer module checks in every cycle with the
+enable low that no flop under the gate would have changed.
+
+A record holds 48 bits and a write slot carries at most 3, so a pin is taken
+at most once per 16 of its slots. Over N cycles of the frame branch with F
+cycles of clear pass or disarm, a gate is therefore open in at most
+ceil(N / 16) + ceil(N / 256) + F cycles. On the workload the frame branch
+runs for 15,237 of the 21,811 core cycles, and the planned duty is 1,270
+cycles (8.33%). The duty measured from the simulation is 7.48% to 7.99% over
+the run and at most 6.52% over its peak window (runs record "Leaf clock gate
+checks").
+
+The other register groups load in most cycles in which they are clocked.
+Capture, edges, histogram, picker and selector take a word or a state bank
+row in every armed cycle, and the framer's take and record stages follow the
+FIFO writes, so they keep their root gates alone.
+
 Resets
 ------
 
@@ -977,8 +1042,9 @@ and ``VSS`` on TopMetal1 with TopVia2 cuts onto its ring. No stub may be wider
 than 30 um, the kit's limit for top metal without a slit, so the chip as
 released has two stubs side by side over each of these pins, 19.00 um wide and
 2.00 um apart on TopMetal2 and 19.18 um wide and 1.64 um apart on TopMetal1,
-besides a narrower second stub of 17.04 um on the north ``VSS`` pad. Releases
-1.1 and 1.2 have one 40 um stub in their place.
+besides a narrower second stub of 17.04 um on the north ``VSS`` pad. The grid
+script draws them so. Releases 1.1 and 1.2 have one 40 um stub in their place,
+and release 1.3 split them by a metal-only change.
 
 Static IR drop must stay within 2% per core rail at 1.25 times peak, where
 peak is every pin toggling random data at full rate with the output streaming.
