@@ -215,6 +215,7 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/gatesim.mk
 -include flow/arming.mk
 -include flow/gating.mk
+-include flow/w5.mk
 -include flow/docs.mk
 -include flow/handoff.mk
 

@@ -121,7 +121,7 @@ moved them.
 | top-level testbench, 12 runs, `signoff run --only lock,design,bench` | bench 17 of 17 items, every run BENCH PASS | `make ci-function` |
 | coverage (`signoff run --only coverage`), held in CI | 3 of 3 items pass, 100% of lines and branches | `make ci-function` |
 | mutants (`signoff run --only mutants`) | pass: 27 of 30 caught overall (bar 26), 17 of 20 in control logic (bar 14) | `make ci-function` |
-| W5: core resets loaded just after core clock edges while records stream, with the FIFO macro model's port A hold check (the testbench's resets run, locked since release 2.0) | release 1.2's CI passed lock, design, bench 17 of 17 and coverage on its patched copy of the sources, and the resets run failed on release 1.1's RTL through the check (`A_ADDR changed at 2315648.432 ns, inside the 1.381 ns hold window`), as it must. The RTL on main has the fix, and CI no longer runs the failing case | `make ci-function` |
+| W5: core resets loaded just after core clock edges while records stream, with the FIFO macro model's port A hold check (the testbench's resets run, locked since release 2.0) | release 1.2's CI passed lock, design, bench 17 of 17 and coverage on its patched copy of the sources, and the resets run failed on release 1.1's RTL through the check (`A_ADDR changed at 2315648.432 ns, inside the 1.381 ns hold window`), as it must. The RTL on main has the fix and passes the resets run, while a copy with the fix undone fails it through the check at the same edge as release 1.1's RTL (327 s from empty at two jobs, 176 s of it for the RTL's own build and run) | `make ci-function`, `make w5-fault` (CI step `ci-w5-fault`) |
 | clear-pass disarm at pass cycles 0, 128 and 255 (`flow/arming.mk`: seeds 233, 161 and 144 of the arming run in an RTL build whose pass monitor reads the arm controller by name) | pass at db8ae1f: each cut lands on its drawn cycle and the run passes; the negative run (load edge one core cycle late at cycle 255, so the pass ends first) fails on the monitor as it must | `make arming-seeds` (CI step `ci-arming`) |
 | equivalence of the surviving picker mutant (`tb/picker_tie_proof.sh`, Yosys) | proved; the control mutation on the other comparator input does not prove, as it must not | `make ci-proof` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
@@ -259,9 +259,11 @@ unmeasured:
   watches `A_MEN`, `A_WEN`, `A_ADDR` and `A_DIN` at access edges only, not
   port B (which the output reset discards anyway) nor the BIST pins. On
   release 1.1's RTL a run fails unless no reset of the 57 near an edge lands
-  after a write, a chance of about 0.7% per seed. Release 1.2's CI ran seed
-  1 there, which fails. CI no longer runs the bench on RTL without the fix,
-  so the check is not seen to fail on main.
+  after a write, a chance of about 0.7% per seed. `make w5-fault` (CI step
+  `ci-w5-fault`) runs seed 1 on a copy of the RTL with port A's registers
+  back on the core reset, which must stop on the check, and on the RTL,
+  which must pass. It runs that one seed only, so a change that moves the
+  resets off the writes makes the target fail, not pass unseen.
 - Release 1.2 was built from a copy of release 1.1's stage folder, not an
   empty one; the stage records of the frozen design matched and nothing of
   it was rebuilt. The ECO's own steps all ran. Release 1.3's stage folder was
