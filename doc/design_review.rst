@@ -256,7 +256,9 @@ new epoch-store schedule.
        register through the port A registers to the macro pins meets hold
        at the fast corner (release 1.2's timing of the ECO's paths). Run
        route-ar, release 1.2's sign-off. Since release 2.0 the check is part
-       of the locked testbench, which the bench check in CI runs.
+       of the locked testbench, which the bench check in CI runs, and
+       ``make w5-fault`` in CI shows the resets run failing through it on a
+       copy of the RTL with the fix undone.
 
 Layout
 ======
