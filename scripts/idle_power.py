@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shutil
@@ -64,6 +65,25 @@ if {{$wired > 0}} {{
   estimate_parasitics -placement
 }}
 
+# Register clock pins on a net with more loads than the kit's fanout limit have no tree above
+# them, as on a placed database. Their nets reach tens of ns of slew there, and the timer caps a
+# pin's toggle rate by its slew (to a tenth of core_clk on release 1.3's placed database), so
+# those nets take the slew of a built tree instead.
+set untreed 0
+foreach pin [all_registers -clock_pins] {{
+  set net [get_nets -of_objects $pin]
+  if {{[info exists clock_net($net)]}} {{
+    continue
+  }}
+  set clock_net($net) 1
+  set pins [get_pins -of_objects $net]
+  if {{[llength $pins] > {clock_fanout} + 1}} {{
+    set_assigned_transition {tree_slew} $pins
+    incr untreed [llength $pins]
+  }}
+}}
+puts "UNTREED $untreed"
+
 set scene [sta::cmd_scene]
 puts "PINS [expr {{[llength [get_pins *]] + [llength [get_ports *]]}}]"
 foreach {{scenario vcd}} {{{scenarios}}} {{
@@ -72,19 +92,25 @@ foreach {{scenario vcd}} {{{scenarios}}} {{
   report_power
   set cells 0.0
   set count 0
+  set table [open {work}/${{scenario}}_instances.tsv w]
+  puts $table "instance\\tcell\\tinternal_w\\tswitching_w\\tleakage_w\\ttotal_w"
   foreach inst [get_cells *] {{
     set master [get_property $inst ref_name]
     if {{![info exists block_master($master)]}} {{
       set lef [[ord::get_db] findMaster $master]
       set block_master($master) [expr {{$lef eq "NULL" || ![string match CORE* [$lef getType]] || [string match sg13g2_IOPad* $master]}}]
     }}
+    set values [sta::instance_power $inst $scene]
+    puts $table [join [list [string map {{\\\\ {{}}}} [get_full_name $inst]] $master {{*}}$values] \\t]
     if {{!$block_master($master)}} {{
-      set cells [expr {{$cells + [lindex [sta::instance_power $inst $scene] 3]}}]
+      set cells [expr {{$cells + [lindex $values 3]}}]
       incr count
     }}
   }}
+  close $table
   set groups [sta::design_power $scene]
   puts "POWER $scenario cells $cells count $count total [lindex $groups 3] macro [lindex $groups 19] pad [lindex $groups 23]"
+  puts "GROUPS $scenario sequential [lindex $groups 7] combinational [lindex $groups 11] clock [lindex $groups 15]"
 }}
 """
 
@@ -137,6 +163,10 @@ def main():
     parser.add_argument("--idle", default="idle_start_ns:idle_end_ns", help="FIGURE names that bound the idle window")
     parser.add_argument("--window-us", type=float, default=20.0, help="longest window dumped")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--clock-fanout", type=int, default=8, help="most loads of a clock net below a built tree")
+    # median at the register clock pins of release 1.3's clock-tree database, typical corner,
+    # parasitics from placement
+    parser.add_argument("--tree-slew", type=float, default=0.027, help="ns, clock slew on nets without a tree")
     args = parser.parse_args()
 
     # tools and inputs
@@ -161,7 +191,8 @@ def main():
     database = os.path.abspath(args.database)
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    for stale in ("netlist.v", "peak.vcd", "idle.vcd", "power.log"):
+    for stale in ("netlist.v", "peak.vcd", "idle.vcd", "power.log", "peak_instances.tsv", "idle_instances.tsv",
+                  "peak_figures.json", "idle_figures.json"):
         if os.path.exists(os.path.join(work, stale)):
             os.remove(os.path.join(work, stale))
     print(f"idle power: database {database}")
@@ -228,7 +259,8 @@ def main():
     start = time.time()
     with open(f"{work}/power.tcl", "w") as handle:
         handle.write(POWER.format(libraries=" ".join(libraries), database=database, sdc=SDC, rules=rules,
-                                  set_rc=set_rc, scope=SCOPE,
+                                  set_rc=set_rc, scope=SCOPE, work=work, clock_fanout=args.clock_fanout,
+                                  tree_slew=args.tree_slew,
                                   scenarios=" ".join(f"{name} {work}/{name}.vcd" for name in ("peak", "idle"))))
     if run(["openroad", "-no_init", "-no_splash", "-exit", f"{work}/power.tcl"], f"{work}/power.log") != 0:
         print(tail(f"{work}/power.log"))
@@ -237,15 +269,23 @@ def main():
     results = {}
     for match in re.finditer(r"^POWER (\w+) cells (\S+) count (\d+) total (\S+) macro (\S+) pad (\S+)", text, re.M):
         results[match.group(1)] = [float(value) for value in match.group(2, 3, 4, 5, 6)]
+    groups = {}
+    for match in re.finditer(r"^GROUPS (\w+) sequential (\S+) combinational (\S+) clock (\S+)", text, re.M):
+        groups[match.group(1)] = [float(value) for value in match.group(2, 3, 4)]
     annotated = [int(count) for count in re.findall(r"^Annotated (\d+) pin activities", text, re.M)]
     pins = re.search(r"^PINS (\d+)", text, re.M)
+    untreed = re.search(r"^UNTREED (\d+)", text, re.M)
     parasitics = re.search(r"^PARASITICS (.*)", text, re.M)
-    if set(results) != {"peak", "idle"} or len(annotated) != 2 or pins is None:
+    if set(results) != {"peak", "idle"} or set(groups) != {"peak", "idle"} or len(annotated) != 2 or pins is None \
+            or untreed is None:
         fail(f"no power figures for both windows, see {work}/power.log")
     shares = [min(100.0, 100.0 * count / int(pins.group(1))) for count in annotated]
     print(f"idle power: typical corner, parasitics {parasitics.group(1) if parasitics else 'unknown'}, "
           f"simulated activity on {shares[0]:.1f}% and {shares[1]:.1f}% of {pins.group(1)} pins "
           f"({time.time() - start:.0f} s)")
+    if int(untreed.group(1)):
+        print(f"idle power: {untreed.group(1)} pins on clock nets without a tree (over {args.clock_fanout} loads), "
+              f"slew set to {args.tree_slew:g} ns")
     # pins left to propagated activity would make the ratio an estimate
     if min(shares) < ANNOTATED_MIN:
         fail(f"simulated activity on {min(shares):.1f}% of the pins, below {ANNOTATED_MIN:g}%")
@@ -256,6 +296,23 @@ def main():
         begin, end = spans[name]
         print(f"{name:<7} {begin / 1000:8.2f} {end / 1000:8.2f} {cells * 1e3:9.3f} {macro * 1e3:10.3f} "
               f"{pad * 1e3:8.3f} {total * 1e3:9.3f}")
+
+    # standard cells by the timer's groups, and the figures of each window for the power table
+    print(f"{'window':<7} {'clock tree mW':>14} {'registers mW':>13} {'combinational mW':>17}")
+    for name in ("peak", "idle"):
+        cells = results[name][0]
+        sequential, combinational, clock = groups[name]
+        print(f"{name:<7} {clock * 1e3:8.3f} {100 * clock / cells:4.1f}% {sequential * 1e3:7.3f} "
+              f"{100 * sequential / cells:4.1f}% {combinational * 1e3:11.3f} {100 * combinational / cells:4.1f}%")
+        if abs(sequential + combinational + clock - cells) > 0.001 * cells:
+            fail(f"the {name} window's groups add up to {(sequential + combinational + clock) * 1e3:.3f} mW, "
+                 f"not its {cells * 1e3:.3f} mW of standard cells")
+        total, macro, pad = results[name][2:5]
+        with open(f"{work}/{name}_figures.json", "w") as handle:
+            json.dump({"database": database, "window_ns": list(spans[name]), "power_mw": total * 1e3,
+                       "macro_power_mw": macro * 1e3, "pad_power_mw": pad * 1e3, "clock_power_mw": clock * 1e3,
+                       "sequential_power_mw": sequential * 1e3, "combinational_power_mw": combinational * 1e3},
+                      handle, indent=1)
     peak = results["peak"][0]
     idle = results["idle"][0]
     if not peak > 0.0:
