@@ -223,6 +223,7 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/xcheck.mk
 -include flow/own_checks.mk
 -include flow/gatesim.mk
+-include flow/power.mk
 -include flow/arming.mk
 -include flow/docs.mk
 -include flow/handoff.mk
