@@ -65,19 +65,17 @@ if {{$wired > 0}} {{
   estimate_parasitics -placement
 }}
 
-# Register clock pins on a net with more loads than the kit's fanout limit have no tree above
-# them, as on a placed database. Their nets reach tens of ns of slew there, and the timer caps a
-# pin's toggle rate by its slew (to a tenth of core_clk on release 1.3's placed database), so
-# those nets take the slew of a built tree instead.
+# A net with more register clock pins than the kit's fanout limit has no tree above it, as on a
+# placed database. Such nets reach tens of ns of slew, and the timer caps a pin's toggle rate by
+# its slew (to a tenth of core_clk on release 1.3's placed database), so they take the slew of a
+# built tree instead. Antenna diodes on a leaf net are no clock pins and do not count.
 set untreed 0
 foreach pin [all_registers -clock_pins] {{
-  set net [get_nets -of_objects $pin]
-  if {{[info exists clock_net($net)]}} {{
-    continue
-  }}
-  set clock_net($net) 1
-  set pins [get_pins -of_objects $net]
-  if {{[llength $pins] > {clock_fanout} + 1}} {{
+  lappend clock_pins([get_nets -of_objects $pin]) $pin
+}}
+foreach net [array names clock_pins] {{
+  if {{[llength $clock_pins($net)] > {clock_fanout}}} {{
+    set pins [get_pins -of_objects $net]
     set_assigned_transition {tree_slew} $pins
     incr untreed [llength $pins]
   }}
@@ -163,7 +161,8 @@ def main():
     parser.add_argument("--idle", default="idle_start_ns:idle_end_ns", help="FIGURE names that bound the idle window")
     parser.add_argument("--window-us", type=float, default=20.0, help="longest window dumped")
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--clock-fanout", type=int, default=8, help="most loads of a clock net below a built tree")
+    parser.add_argument("--clock-fanout", type=int, default=8,
+                        help="most register clock pins on a net below a built tree")
     # median at the register clock pins of release 1.3's clock-tree database, typical corner,
     # parasitics from placement
     parser.add_argument("--tree-slew", type=float, default=0.027, help="ns, clock slew on nets without a tree")
@@ -284,8 +283,8 @@ def main():
           f"simulated activity on {shares[0]:.1f}% and {shares[1]:.1f}% of {pins.group(1)} pins "
           f"({time.time() - start:.0f} s)")
     if int(untreed.group(1)):
-        print(f"idle power: {untreed.group(1)} pins on clock nets without a tree (over {args.clock_fanout} loads), "
-              f"slew set to {args.tree_slew:g} ns")
+        print(f"idle power: {untreed.group(1)} pins on clock nets without a tree "
+              f"(over {args.clock_fanout} clock pins), slew set to {args.tree_slew:g} ns")
     # pins left to propagated activity would make the ratio an estimate
     if min(shares) < ANNOTATED_MIN:
         fail(f"simulated activity on {min(shares):.1f}% of the pins, below {ANNOTATED_MIN:g}%")
