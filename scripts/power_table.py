@@ -332,9 +332,11 @@ def main():
     parser = argparse.ArgumentParser(description="power by unit and register group from a power run's instance table")
     parser.add_argument("folder", help="sign-off output folder, or the folder of make power-estimate")
     parser.add_argument("--report", help="figures (default: FOLDER/report.json or FOLDER/figures.json)")
-    parser.add_argument("--instances", help="instance power (default: FOLDER/power/instances.tsv or FOLDER/instances.tsv)")
+    parser.add_argument("--instances",
+                        help="instance power (default: FOLDER/power/instances.tsv or FOLDER/instances.tsv)")
     parser.add_argument("--netlist", help="flat netlist (default: FOLDER/layout/final.v or FOLDER/netlist.v)")
-    parser.add_argument("--activity", help="sign-off's pin activity (default: FOLDER/activity/activity.tcl with report.json)")
+    parser.add_argument("--activity",
+                        help="sign-off's pin activity (default: FOLDER/activity/activity.tcl with report.json)")
     parser.add_argument("--lef", nargs="*", help="LEF files for pin directions (default: $LEF_FILES)")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--detail", nargs="*", default=[], help="rows whose registers are listed by name")
@@ -630,13 +632,13 @@ def main():
         internal, switching, leakage, row_total = [0.0 if abs(value) < 5e-5 else value for value in sums[key]]
         share = "" if key in ("pads", "macros") else f"{100.0 * row_total / standard:.2f}"
         toggle = f"{100.0 * toggles[key] / edges[key]:.2f}" if edges[key] > 0 else ""
+        per_unit = f"{row_total / units:.4f}" if units > 1 else ""
         lines.append([f"  {label}", str(units), str(cells[key]), str(registers[key]), f"{internal:.3f}",
-                      f"{switching:.3f}", f"{leakage:.4f}", f"{row_total:.3f}", f"{row_total / units:.4f}" if units > 1 else "", share,
-                      toggle])
-    lines.append(["total", "", str(sum(cells.values())), str(sum(registers[key] for key in registers
-                                                               if not key.startswith("clock:"))),
-                  f"{sum(values[0] for values in sums.values()):.3f}", f"{sum(values[1] for values in sums.values()):.3f}",
-                  f"{sum(values[2] for values in sums.values()):.4f}", f"{total:.3f}", "", "", ""])
+                      f"{switching:.3f}", f"{leakage:.4f}", f"{row_total:.3f}", per_unit, share, toggle])
+    parts = [sum(values[index] for values in sums.values()) for index in range(3)]
+    register_count = sum(count for key, count in registers.items() if not key.startswith("clock:"))
+    lines.append(["total", "", str(sum(cells.values())), str(register_count), f"{parts[0]:.3f}", f"{parts[1]:.3f}",
+                  f"{parts[2]:.4f}", f"{total:.3f}", "", "", ""])
     table = layout(header, lines)
     placed = collections.Counter(method[name] for name in candidates)
     deviation = 100.0 * (total - figures["power_mw"]) / figures["power_mw"]
@@ -675,8 +677,9 @@ def main():
                 if rates is not None:
                     entry[2] += rates[f"{name}.Q"]
                     entry[3] += rates[f"{name}.CLK"] / 2.0
+        ordered = sorted(names.items(), key=lambda item: -item[1][1])
         detail = [[bus, str(count), f"{milliwatts:.3f}", f"{100.0 * toggled / clocked:.2f}" if clocked else ""]
-                  for bus, (count, milliwatts, toggled, clocked) in sorted(names.items(), key=lambda item: -item[1][1])]
+                  for bus, (count, milliwatts, toggled, clocked) in ordered]
         detail.append([labels[key], str(sum(entry[0] for entry in names.values())),
                        f"{sum(entry[1] for entry in names.values()):.3f}", ""])
         table += [""] + layout(["registers", "count", "registers mW", "Q toggles %"], detail)
