@@ -506,3 +506,12 @@ floorplan without synthesis buffers.
      - 0 (router), 0 (sign-off DRC, whole deck: 863 rules)
      - no cell added or moved; ``VDD`` and ``VSS`` rerouted
      - Supply-stub ECO: the kit's whole deck on the final GDS
+   * - power-baseline
+     - route-at's sign-off power by unit and register group; own estimate on its placed and clock-tree databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.3 power by unit and register group

@@ -708,3 +708,15 @@ copies a database, takes spare cells into use in the copy until the free
 spare area is under 2%, and passes only if the own spare check
 (`layout-targets`) then fails on the spare area. `make signoff` runs it on
 the supply-stub ECO's database.
+
+    make power-table POWER_SIGNOFF=FOLDER
+    make power-estimate POWER_DB=DATABASE POWER_OUT=FOLDER
+
+The first writes a sign-off run's power by unit and register group
+(`scripts/power_table.py`, into `build/power_table`) and fails unless its
+rows add up to the run's `power_mw` within 0.1%. `make power-table-fault`
+must see it fail on a copy of the report with `power_mw` raised by 1%. The
+second runs the idle-power estimate on any placed, clock-tree or routed
+database, prints both windows' standard-cell power split into clock tree,
+registers and combinational cells, and writes the same table for the peak
+window (record "Release 1.3 power by unit and register group").
