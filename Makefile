@@ -213,6 +213,7 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/xcheck.mk
 -include flow/own_checks.mk
 -include flow/gatesim.mk
+-include flow/power.mk
 -include flow/arming.mk
 -include flow/gating.mk
 -include flow/w5.mk
