@@ -273,6 +273,7 @@ module cdr_core #(
   cdr_lane u_lane0 (
     .clk       (lane_clk),
     .rst_n     (core_rst_n),
+    .scan_enable(scan_en),
     .samples   (probe_sync[15:0]),
     .clear     (clear),
     .armed     (armed),
@@ -292,6 +293,7 @@ module cdr_core #(
   cdr_lane u_lane1 (
     .clk       (lane_clk),
     .rst_n     (core_rst_n),
+    .scan_enable(scan_en),
     .samples   (probe_sync[31:16]),
     .clear     (clear),
     .armed     (armed),
@@ -353,6 +355,7 @@ module cdr_core #(
     .a_clk       (frame_clk),
     .rst_n_a     (core_rst_n),
     .rst_n_a_fifo(core_fifo_rst_n),
+    .scan_enable (scan_en),
     .a_men     (write_men),
     .a_wen     (write_wen),
     .a_addr    (write_addr),
@@ -372,6 +375,7 @@ module cdr_core #(
     .a_clk       (frame_clk),
     .rst_n_a     (core_rst_n),
     .rst_n_a_fifo(core_fifo_rst_n),
+    .scan_enable (scan_en),
     .a_men     (write_men),
     .a_wen     (write_wen),
     .a_addr    (write_addr),

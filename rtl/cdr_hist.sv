@@ -1,6 +1,7 @@
 module cdr_hist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        clear,
   input  logic        armed,
   input  logic [7:0]  slot,
@@ -103,6 +104,7 @@ module cdr_hist (
   cdr_sram_64x64 u_state_even (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_enable(scan_enable),
     .men        (even_read | even_write),
     .wen        (even_write),
     .ren        (even_read),
@@ -117,6 +119,7 @@ module cdr_hist (
   cdr_sram_64x64 u_state_odd (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_enable(scan_enable),
     .men        (odd_read | odd_write),
     .wen        (odd_write),
     .ren        (odd_read),
@@ -190,6 +193,7 @@ module cdr_hist (
   cdr_sram_256x48 u_epoch_store (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_enable(scan_enable),
     .men        (store_read | store_write),
     .wen        (store_write),
     .ren        (store_read),

@@ -1,6 +1,7 @@
 module cdr_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic [15:0] samples,
   input  logic        clear,
   input  logic        armed,
@@ -50,6 +51,7 @@ module cdr_lane (
   cdr_hist u_hist (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_enable(scan_enable),
     .clear      (clear),
     .armed      (armed),
     .slot       (word_count[7:0]),

@@ -1,6 +1,7 @@
 module cdr_sram_256x48 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -14,6 +15,7 @@ module cdr_sram_256x48 (
 
   logic [47:0] macro_dout;
   logic [47:0] dout_q;
+  logic        bist_busy;
   logic        bist_en;
   logic        bist_men;
   logic        bist_wen;
@@ -53,7 +55,32 @@ module cdr_sram_256x48 (
     end
   end
 
-  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+  // memory test clock gate
+  // test_start opens the gate for the collar's first edge, and bist_active, which follows
+  // busy one edge late, holds it open to the edge after the collar returns to IDLE. The test
+  // registers take the collar's last output change (bist_en in DROP) two edges before that.
+  logic bist_active;
+  logic gate_enable;
+  logic gated_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_busy | test_start;
+    end
+  end
+
+  assign gate_enable = bist_active | test_start;
+
+  cdr_clock_gate u_gate_bist (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(scan_enable),
+    .gated_clk  (gated_clk)
+  );
+
+  (* keep *) always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en_q <= 1'b0;
       bist_men_q <= 1'b0;
@@ -72,7 +99,7 @@ module cdr_sram_256x48 (
   // The collar drives every data bit with one value. A register per bit keeps synthesis
   // from folding them into one register that would drive the whole row of pins.
   for (genvar i = 0; i < 48; i++) begin : g_bist_din
-    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         bist_din_q[i] <= 1'b0;
       end else begin
@@ -117,10 +144,12 @@ module cdr_sram_256x48 (
     .DATA_WIDTH(48),
     .PORTS(1)
   ) u_bist (
-    .clk(clk),
+    .clk(gated_clk),
+    .clk_free(clk),
     .rst_n(rst_n),
     .test_start(test_start),
     .read_data(dout_q),
+    .busy(bist_busy),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -143,6 +172,13 @@ module cdr_sram_256x48 (
     @(posedge clk) disable iff (!rst_n)
     !(($past(bist_en != bist_en_q) || $past(bist_en != bist_en_q, 2)) && (macro_men_q || bist_men_q))
   );
+
+  closed_gate_holds: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !gate_enable |-> !bist_busy && !test_start
+                     && (bist_en == bist_en_q) && (bist_men == bist_men_q) && (bist_wen == bist_wen_q)
+                     && (bist_ren == bist_ren_q) && (bist_addr == bist_addr_q) && (bist_din == bist_din_q)
+  ) else $error("cdr_sram_256x48: a test register under the closed leaf gate would have changed");
 
   functional_idle_in_test: assert property (
     @(posedge clk) disable iff (!rst_n)

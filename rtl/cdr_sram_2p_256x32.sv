@@ -2,6 +2,7 @@ module cdr_sram_2p_256x32 (
   input  logic        a_clk,
   input  logic        rst_n_a,
   input  logic        rst_n_a_fifo,
+  input  logic        scan_enable,
   input  logic        a_men,
   input  logic        a_wen,
   input  logic [7:0]  a_addr,
@@ -21,6 +22,7 @@ module cdr_sram_2p_256x32 (
   logic [31:0] macro_b_dout;
   logic [31:0] a_dout_q;
   logic [31:0] b_dout_q;
+  logic        bist_busy;
   logic        bist_en;
   logic [1:0]  bist_men;
   logic        bist_wen;
@@ -32,7 +34,8 @@ module cdr_sram_2p_256x32 (
   // Every input pin takes its value straight from one of these. The keep stops flat
   // synthesis from sharing them between the two FIFO macros, since each copy belongs at
   // its own macro's pins. Port A only writes and port B only reads, so A_REN, B_WEN and
-  // B_DIN are tied. The test registers run on a_clk and drive both ports.
+  // B_DIN are tied. The test registers run on a_clk behind the memory test gate and drive
+  // both ports.
   logic        macro_a_men_q;
   logic        macro_a_wen_q;
   logic [7:0]  macro_a_addr_q;
@@ -73,7 +76,32 @@ module cdr_sram_2p_256x32 (
     end
   end
 
-  (* keep *) always_ff @(posedge a_clk or negedge rst_n_a) begin
+  // memory test clock gate
+  // test_start opens the gate for the collar's first edge, and bist_active, which follows
+  // busy one edge late, holds it open to the edge after the collar returns to IDLE. The test
+  // registers take the collar's last output change (bist_en in DROP) two edges before that.
+  logic bist_active;
+  logic gate_enable;
+  logic gated_clk;
+
+  always_ff @(posedge a_clk or negedge rst_n_a) begin
+    if (!rst_n_a) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_busy | test_start;
+    end
+  end
+
+  assign gate_enable = bist_active | test_start;
+
+  cdr_clock_gate u_gate_bist (
+    .clk        (a_clk),
+    .enable     (gate_enable),
+    .test_enable(scan_enable),
+    .gated_clk  (gated_clk)
+  );
+
+  (* keep *) always_ff @(posedge gated_clk or negedge rst_n_a) begin
     if (!rst_n_a) begin
       bist_en_q <= 1'b0;
       bist_men_q <= '0;
@@ -92,7 +120,7 @@ module cdr_sram_2p_256x32 (
   // The collar drives every data bit with one value. A register per bit keeps synthesis
   // from folding them into one register that would drive the whole row of pins.
   for (genvar i = 0; i < 32; i++) begin : g_bist_din
-    (* keep *) always_ff @(posedge a_clk or negedge rst_n_a) begin
+    (* keep *) always_ff @(posedge gated_clk or negedge rst_n_a) begin
       if (!rst_n_a) begin
         bist_din_q[i] <= 1'b0;
       end else begin
@@ -163,10 +191,12 @@ module cdr_sram_2p_256x32 (
     .DATA_WIDTH(32),
     .PORTS(2)
   ) u_bist (
-    .clk(a_clk),
+    .clk(gated_clk),
+    .clk_free(a_clk),
     .rst_n(rst_n_a),
     .test_start(test_start),
     .read_data({b_dout_q, a_dout_q}),
+    .busy(bist_busy),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -189,6 +219,13 @@ module cdr_sram_2p_256x32 (
     @(posedge a_clk) disable iff (!rst_n_a)
     !(($past(bist_en != bist_en_q) || $past(bist_en != bist_en_q, 2)) && (macro_a_men_q || bist_men_q[0]))
   );
+
+  closed_gate_holds: assert property (
+    @(posedge a_clk) disable iff (!rst_n_a)
+    !gate_enable |-> !bist_busy && !test_start
+                     && (bist_en == bist_en_q) && (bist_men == bist_men_q) && (bist_wen == bist_wen_q)
+                     && (bist_ren == bist_ren_q) && (bist_addr == bist_addr_q) && (bist_din == bist_din_q)
+  ) else $error("cdr_sram_2p_256x32: a test register under the closed leaf gate would have changed");
 
   a_functional_idle_in_test: assert property (
     @(posedge a_clk) disable iff (!rst_n_a)
