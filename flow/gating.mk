@@ -1,5 +1,6 @@
-# own checks of the leaf clock gates in the pins' elastic buffers, on RTL builds of the locked
-# bench made as the sign-off bench is made, with the duty monitor bound into cdr_ebuf.
+# own checks of the leaf clock gates in the pins' elastic buffers and the SRAM wrappers, on RTL
+# builds of the locked bench made as the sign-off bench is made, with the duty monitors bound
+# into cdr_ebuf and the wrappers.
 GATING_DIR     ?= build/gating
 GATING_PERIOD  := 7.2727
 GATING_JOBS    ?= 4
@@ -10,14 +11,17 @@ GATING_MODELS  := tb/cell_models.sv \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 GATING_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-GATING_MONITOR := tests/gate_duty_monitor.sv
+GATING_MONITOR := tests/gate_duty_monitor.sv tests/bist_gate_monitor.sv
 GATING_MESSAGE := cdr_ebuf: a flop under the closed leaf gate would have changed
+BIST_WRAPPER_MESSAGE := a test register under the closed leaf gate would have changed
+BIST_COLLAR_MESSAGE  := cdr_bist_collar: a collar flop would change in IDLE without test_start
 
-# the copy with the gate faults, chosen by plusargs on pin lane * 16 + pin
+# the copy with the gate faults, chosen by plusargs (buffers on pin lane * 16 + pin)
 GATING_FAULT_DIR := $(GATING_DIR)/fault
 
 .PHONY: gate-assert gate-assert-fault gate-duty gate-duty-fault gate-duty-mutant gate-duty-bad-log \
-  ci-gate-assert ci-gate-assert-fault ci-gate-duty ci-gate-duty-fault
+  bist-gate-duty bist-gate-fault bist-gate-bad-log \
+  ci-gate-assert ci-gate-assert-fault ci-gate-duty ci-gate-duty-fault ci-bist-gate
 
 # verilate and compile a bench; $(1) folder, $(2) RTL files
 define gating_build
@@ -111,10 +115,71 @@ gate-duty-bad-log: gate-duty
 	  echo "gate-duty-bad-log: $$name log fails as it must ($$(tail -1 $$report | cut -c1-120))"; \
 	done
 
-ci-gate-assert ci-gate-assert-fault ci-gate-duty ci-gate-duty-fault: GATING_JOBS = $(CI_OTHER_JOBS)
+# memory test gates
+# one run; $(1) bench, $(2) log, $(3) plusargs
+define bist_gate_run
+	timeout $(GATING_TIMEOUT) $(1) +verilator+seed+1 $(3) +period_ns=$(GATING_PERIOD) \
+	  > $(2) 2>&1; echo $$? > $(2).exit
+endef
+
+# the workload with every gate closed, the memory test with each gate open while its collar runs
+bist-gate-duty: $(GATING_DIR)/rtl/obj/bench scripts/bist_gate_duty.py
+	@grep -rqF '$(BIST_WRAPPER_MESSAGE)' $(GATING_DIR)/rtl/obj && grep -rqF '$(BIST_COLLAR_MESSAGE)' $(GATING_DIR)/rtl/obj \
+	  || { echo "bist-gate-duty: FAIL the gate assertions are not in the build"; exit 1; }
+	@mkdir -p $(GATING_DIR)/bist/duty
+	@$(call bist_gate_run,$(GATING_DIR)/rtl/obj/bench,$(GATING_DIR)/bist/duty/workload.log,+test=workload)
+	@$(call bist_gate_run,$(GATING_DIR)/rtl/obj/bench,$(GATING_DIR)/bist/duty/memtest.log,+test=memtest)
+	@python3 scripts/bist_gate_duty.py --closed $(GATING_DIR)/bist/duty/workload.log > $(GATING_DIR)/bist/duty/workload.txt 2>&1; \
+	  status=$$?; echo "workload:"; cat $(GATING_DIR)/bist/duty/workload.txt; \
+	  python3 scripts/bist_gate_duty.py $(GATING_DIR)/bist/duty/memtest.log > $(GATING_DIR)/bist/duty/memtest.txt 2>&1 || status=1; \
+	  echo "memtest:"; cat $(GATING_DIR)/bist/duty/memtest.txt; exit $$status
+
+# the first error of a faulty run; $(1) log
+define bist_gate_first_error
+$$(grep -m1 '%Error\|BENCH FAIL\|Assertion failed' $(1))
+endef
+
+# each fault in every wrapper or collar: the enable without bist_active and a collar that moves in
+# IDLE must stop the memory test run on their assertions, an enable tied high must fail the duty check
+bist-gate-fault: $(GATING_FAULT_DIR)/obj/bench scripts/bist_gate_duty.py
+	@mkdir -p $(GATING_DIR)/bist/fault
+	@$(call bist_gate_run,$(GATING_FAULT_DIR)/obj/bench,$(GATING_DIR)/bist/fault/drop-active.log,+test=memtest +bist_fault=drop-active)
+	@log=$(GATING_DIR)/bist/fault/drop-active.log; first="$(call bist_gate_first_error,$$log)"; \
+	if [ $$(cat $$log.exit) -ne 0 ] && [ $$(grep -c '^bist fault drop-active at ' $$log) -eq 8 ] \
+	  && echo "$$first" | grep -q 'Assertion failed in .*\.closed_gate_holds: cdr_sram_[0-9a-z_]*: $(BIST_WRAPPER_MESSAGE)'; then \
+	  echo "bist-gate-fault: drop-active stops the memory test on the wrapper's assertion as it must ($$(echo "$$first" | sed 's/.*Assertion failed in //' | cut -c1-100))"; \
+	else echo "bist-gate-fault: FAIL drop-active did not stop the run on closed_gate_holds (see $$log)"; exit 1; fi
+	@$(call bist_gate_run,$(GATING_FAULT_DIR)/obj/bench,$(GATING_DIR)/bist/fault/idle-toggle.log,+test=memtest +bist_fault=idle-toggle)
+	@log=$(GATING_DIR)/bist/fault/idle-toggle.log; first="$(call bist_gate_first_error,$$log)"; \
+	if [ $$(cat $$log.exit) -ne 0 ] && [ $$(grep -c '^bist fault idle-toggle at ' $$log) -eq 8 ] \
+	  && echo "$$first" | grep -q 'Assertion failed in .*\.u_bist\.idle_holds: $(BIST_COLLAR_MESSAGE)'; then \
+	  echo "bist-gate-fault: idle-toggle stops the memory test on the collar's assertion as it must ($$(echo "$$first" | sed 's/.*Assertion failed in //' | cut -c1-100))"; \
+	else echo "bist-gate-fault: FAIL idle-toggle did not stop the run on idle_holds (see $$log)"; exit 1; fi
+	@$(call bist_gate_run,$(GATING_FAULT_DIR)/obj/bench,$(GATING_DIR)/bist/fault/hold-open.log,+test=workload +bist_fault=hold-open)
+	@log=$(GATING_DIR)/bist/fault/hold-open.log; report=$(GATING_DIR)/bist/fault/hold-open.txt; \
+	python3 scripts/bist_gate_duty.py --closed $$log > $$report 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && [ $$(grep -c '^bist fault hold-open at ' $$log) -eq 8 ] \
+	  && [ $$(grep -c 'open in [0-9]* cycles of a run without a memory test' $$report) -eq 8 ]; then \
+	  echo "bist-gate-fault: hold-open fails the duty check on all 8 gates as it must ($$(tail -1 $$report))"; \
+	else echo "bist-gate-fault: FAIL hold-open did not fail the duty check on all 8 gates (see $$report)"; exit 1; fi
+
+# the duty check on damaged copies of the workload log: one gate's line left out, one cut short
+bist-gate-bad-log: bist-gate-duty
+	@mkdir -p $(GATING_DIR)/bist/bad_log
+	@grep -v 'u_lane1\.u_hist\.u_epoch_store\.u_duty' $(GATING_DIR)/bist/duty/workload.log > $(GATING_DIR)/bist/bad_log/missing.log
+	@sed '/u_fifo_lo\.u_duty/s/ gated.*//' $(GATING_DIR)/bist/duty/workload.log > $(GATING_DIR)/bist/bad_log/cut.log
+	@for damage in missing:'7 gates reported' cut:'unparsed line'; do \
+	  name=$${damage%%:*}; reason=$${damage#*:}; report=$(GATING_DIR)/bist/bad_log/$$name.txt; \
+	  if python3 scripts/bist_gate_duty.py --closed $(GATING_DIR)/bist/bad_log/$$name.log > $$report 2>&1 || ! grep -q "FAIL $$reason" $$report; then \
+	    echo "bist-gate-bad-log: FAIL the duty check did not fail on the $$name log with '$$reason'"; exit 1; fi; \
+	  echo "bist-gate-bad-log: $$name log fails as it must ($$(tail -1 $$report | cut -c1-120))"; \
+	done
+
+ci-gate-assert ci-gate-assert-fault ci-gate-duty ci-gate-duty-fault ci-bist-gate: GATING_JOBS = $(CI_OTHER_JOBS)
 ci-gate-assert: gate-assert
 ci-gate-assert-fault: gate-assert-fault
 ci-gate-duty: gate-duty
 ci-gate-duty-fault: gate-duty-fault gate-duty-mutant gate-duty-bad-log
+ci-bist-gate: bist-gate-duty bist-gate-fault bist-gate-bad-log
 
-CI_STEPS_other += ci-gate-assert ci-gate-assert-fault ci-gate-duty ci-gate-duty-fault
+CI_STEPS_other += ci-gate-assert ci-gate-assert-fault ci-gate-duty ci-gate-duty-fault ci-bist-gate

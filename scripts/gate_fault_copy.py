@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Copy the RTL with a fault in one pin's leaf clock gate, chosen when the bench runs.
+"""Copy the RTL with faults in its leaf clock gates, chosen when the bench runs.
 
 The copy's buffers take +gate_fault=KIND and +gate_fault_pin=N (lane * 16 + pin). KIND is
 drop-take (the take left out of the enable), hold-open (the enable tied high) or test-open
-(the test enable inverted). With neither given, the copy behaves as the RTL.
+(the test enable inverted). The memory test gates take +bist_fault=KIND in every SRAM wrapper
+and collar: drop-active (bist_active left out of the enable), hold-open (the enable tied high)
+or idle-toggle (the collar's data register inverted in IDLE). With none given, the copy
+behaves as the RTL.
 """
 import json
 import pathlib
@@ -28,6 +31,37 @@ FAULT_DECODE = """
     test_open_fault = fault_pin == PIN && fault == "test-open";
     if (fault_pin == PIN) $display("gate fault %s on pin %0d at %m", fault, PIN);
   end
+"""
+
+WRAPPERS = ["rtl/cdr_sram_64x64.sv", "rtl/cdr_sram_256x48.sv", "rtl/cdr_sram_2p_256x32.sv"]
+COLLAR = "rtl/cdr_bist_collar.sv"
+
+WRAPPER_FAULT = """  // fault of the copy, chosen by plusarg
+  bit drop_active_fault;
+  bit hold_open_fault;
+
+  initial begin
+    string fault;
+    fault = "none";
+    void'($value$plusargs("bist_fault=%s", fault));
+    drop_active_fault = fault == "drop-active";
+    hold_open_fault = fault == "hold-open";
+    if (drop_active_fault || hold_open_fault) $display("bist fault %s at %m", fault);
+  end
+
+  assign gate_enable = hold_open_fault | (bist_active & ~drop_active_fault) | test_start;"""
+
+COLLAR_FAULT = """  // fault of the copy, chosen by plusarg
+  bit idle_toggle_fault;
+
+  initial begin
+    string fault;
+    fault = "none";
+    void'($value$plusargs("bist_fault=%s", fault));
+    idle_toggle_fault = fault == "idle-toggle";
+    if (idle_toggle_fault) $display("bist fault %s at %m", fault);
+  end
+
 """
 
 
@@ -68,7 +102,22 @@ def main():
                         "        .EB_DEPTH(EB_DEPTH),\n        .PIN(PIN)\n      ) u_ebuf (", framer.name)
     framer.write_text(text)
 
-    print(f"gate_fault_copy: {len(files)} files in {out}, cdr_ebuf.sv and cdr_framer.sv with the gate faults")
+    for name in WRAPPERS:
+        wrapper = out / name
+        text = replace_once(wrapper.read_text(), "  assign gate_enable = bist_active | test_start;",
+                            WRAPPER_FAULT, wrapper.name)
+        wrapper.write_text(text)
+
+    collar = out / COLLAR
+    text = collar.read_text()
+    text = replace_once(text, "  // test pins, registered once more at the macro\n",
+                        COLLAR_FAULT + "  // test pins, registered once more at the macro\n", collar.name)
+    text = replace_once(text, "    data_q_next = data_q;\n",
+                        "    data_q_next = data_q ^ (idle_toggle_fault && state == IDLE);\n", collar.name)
+    collar.write_text(text)
+
+    print(f"gate_fault_copy: {len(files)} files in {out}, cdr_ebuf.sv and cdr_framer.sv with the buffer gate faults,"
+          " the SRAM wrappers and the collar with the memory test gate faults")
 
 
 if __name__ == "__main__":
