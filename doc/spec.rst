@@ -436,7 +436,7 @@ that row again.
    * -
      - ``bist_en_q``, ``bist_men_q``, ``bist_wen_q``, ``bist_ren_q``,
        ``bist_addr_q``, ``bist_din_q``
-     - lane clock, core reset
+     - lane clock behind the memory test gate, core reset
    * - ``cdr_sram_2p_256x32``
      - ``macro_a_men_q``, ``macro_a_wen_q``, ``macro_a_addr_q``,
        ``macro_a_din_q``
@@ -448,7 +448,7 @@ that row again.
      - ``bist_en_q``, ``bist_men_q[1:0]`` (port A, port B), ``bist_wen_q``,
        ``bist_ren_q``, ``bist_addr_q``, ``bist_din_q``, each driving the pin
        of both ports
-     - ``a_clk``, core reset
+     - ``a_clk`` behind the memory test gate, core reset
 
 Port A's functional registers take the FIFO's core-side reset and not the
 core reset (design review, case W5). A soft core reset asserts the core reset
@@ -759,6 +759,55 @@ runs for 15,237 of the 21,811 core cycles, and the planned duty is 1,270
 cycles (8.33%). The duty measured from the simulation is 7.48% to 7.99% over
 the run and at most 6.52% over its peak window (runs record "Leaf clock gate
 checks").
+
+Each SRAM wrapper has one more leaf gate, ``u_gate_bist``, on the clock of its
+memory test registers. That is the lane branch in the state banks and epoch
+stores and ``a_clk`` (frame branch) in the FIFO wrappers, whose collar drives
+both ports from port A's clock, so no test register runs on ``b_clk``. The
+collar ``u_bist`` and the wrapper's ``bist_en_q``, ``bist_men_q``,
+``bist_wen_q``, ``bist_ren_q``, ``bist_addr_q`` and ``bist_din_q`` sit under
+the gate, 105 flops in a state bank, 95 in an epoch store and 85 in a FIFO
+wrapper, 780 in all after synthesis. The macro input registers of the
+functional ports, the read data registers and the sequencer stay on their
+clocks. The test registers load only in a memory test, yet on the workload
+of release 1.3 they drew 3.47 mW (5.3% of the standard-cell power) and their
+leaf buffers 0.80 mW more (runs record "Release 1.3 power by unit and register
+group").
+
+.. list-table:: Memory test gate enable
+   :header-rows: 1
+   :widths: 12 38 14 36
+
+   * - Term
+     - Register
+     - Clock
+     - Opens the gate for
+   * - test_start
+     - the sequencer's ``test_start``, high for one cycle
+     - ``core_clk``
+     - the edge at which the collar leaves IDLE
+   * - bist_active
+     - the wrapper's ``bist_active``, loaded in every cycle with the
+       collar's ``busy`` (state not IDLE) or ``test_start``, reset with the
+       collar
+     - the wrapper's clock
+     - every later edge of the test, up to the edge after the collar returns
+       to IDLE
+
+The enable is never high on the workload, so the gates' duty there is 0. In a
+memory test a gate is open for the collar's busy cycles and two more in each
+test. That covers every edge at which the collar or a test register can load,
+because the test registers take the collar's last output change (``bist_en``
+in DROP) two edges before the collar returns to IDLE. In the testbench's
+memory test run a state bank's gate is open in 1,296 of 17,319 lane cycles,
+two tests of 646 busy cycles each (runs record "Leaf clock gate checks"). A
+core reset clears ``bist_active`` with the collar, so a cut test leaves the
+gate closed. In scan the test enable ``scan_en`` opens the gate for shift, as
+in the buffers. The assertion ``idle_holds`` in the collar checks on the
+wrapper's ungated clock that IDLE without ``test_start`` changes no collar
+flop, and ``closed_gate_holds`` in the wrapper checks that with the enable low
+the collar is in IDLE without ``test_start`` and every test register's input
+equals its output.
 
 The other register groups load in most cycles in which they are clocked.
 Capture, edges, histogram, picker and selector take a word or a state bank
