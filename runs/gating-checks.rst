@@ -149,6 +149,74 @@ equivalent and replaced. The duty check catches the same change in the copy
 (``gate-duty-mutant``). Mutant 104 (``write | take`` stuck at 0 in lane 0
 pin 4's enable) was caught by the threshold run.
 
+Memory test gates
+-----------------
+
+Each SRAM wrapper holds a second kind of leaf gate, ``u_gate_bist``, over its
+collar and test registers, with the enable ``bist_active | test_start``
+(specification, section "Leaf clock gates"). ``make bist-gate-duty
+bist-gate-fault bist-gate-bad-log`` uses the same two builds, with
+``tests/bist_gate_monitor.sv`` bound into the three wrapper modules beside
+the buffers' monitor, and the copy's wrappers and collars take
+``+bist_fault``. Each fault is applied in all eight wrappers or collars at
+once. From an empty ``build/gating`` at three jobs the three targets and
+``gate-assert-fault`` took 269 s, nearly all of it the two builds. On the
+built benches ``make ci-bist-gate`` takes 10 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it runs
+     - result
+     - negative run
+     - result of the negative run
+   * - ``bist-gate-duty``
+     - workload and memtest on the RTL, ``scripts/bist_gate_duty.py`` on
+       each
+     - pass; workload 0 enabled cycles and 0 gated edges at all 8 gates;
+       memtest 1,296 of 17,319 lane cycles at a state bank (busy 1,292),
+       4,560 at an epoch store (busy 4,557), 7,120 of 17,325 at a FIFO
+       macro (busy 7,117); gated edges equal enabled cycles everywhere
+     - ``bist-gate-fault``: every enable tied high (``hold-open``), workload
+     - fails as it must, at all 8 gates
+   * - ``closed_gate_holds`` in the wrappers
+     - memtest (and the locked bench's 12 runs)
+     - no failure
+     - ``bist-gate-fault``: ``bist_active`` left out of every enable
+       (``drop-active``), memtest
+     - fails as it must, first at ``u_lane0.u_hist.u_epoch_store`` at
+       104,742 ns, the edge after the first test's start
+   * - ``idle_holds`` in the collar
+     - memtest (and the locked bench's 12 runs)
+     - no failure
+     - ``bist-gate-fault``: every collar's data register inverted in IDLE
+       (``idle-toggle``), memtest
+     - fails as it must, first at ``u_lane0.u_hist.u_epoch_store.u_bist``
+       at 14,999 ns, the first lane edge after reset
+   * -
+     -
+     -
+     - ``bist-gate-bad-log``: one gate's line left out, one cut short
+     - fails as it must, on the count of gates and on the unparsed line
+
+A state bank's test takes 646 busy cycles (640 March operations and the six
+cycles of ENTER, LEAD, EXIT, DROP, TRAIL and FINISH), and its gate is open
+for two more, the start and the edge after IDLE. The memtest run makes two
+tests, and its core reset cuts the second one of the epoch stores and FIFO
+macros, whose gates then see the start but no edge after IDLE. The locked
+bench passed 17 of 17 items and coverage reached 912 of 912 lines and 338
+of 338 branches on the same RTL (``signoff run signoff/niihau_cdr.toml
+--only lock,design,bench -j 3`` and ``--only coverage -j 3``).
+
+Synthesis (``make synth``) gives 43 clock gates: 32 in the buffers, 8 in the
+wrappers and the 3 root gates. It keeps 780 flops under the eight wrapper
+gates and 8,201 flops in all, 32 fewer than at the commit before the change.
+Yosys's FSM pass no longer re-encodes the collar's state one-hot (its log
+reads "Users of register don't seem to benefit from recoding"), so each
+collar has 3 state flops in place of 8, and the 8 ``bist_active`` registers
+are added.
+
 Not checked
 -----------
 
@@ -162,3 +230,11 @@ Not checked
   mostly the two Verilator builds). They run in CI's ``other`` group, which
   took 724 s at commit 46cce88, so that group should now take about
   1,000 s. A whole ``make ci`` was not run here.
+- The memory test gates were checked in RTL only. The enable path from the
+  sequencer's ``test_start`` to each gate, timed against the gate's early
+  clock, and scan shift through the gated test registers are left to the
+  flow and the scan checks on the netlist, and the mutants check was not
+  run on this RTL.
+- Port A's read data register ``a_dout_q`` in each FIFO wrapper (32 flops)
+  loads only in a memory test, because port A only writes outside it, but
+  it stays on ``a_clk`` with the other read data registers.

@@ -654,9 +654,10 @@ placement with the floorplan check and the early sign-off on the placed
 database, at the flow's own eight threads. The second runs the sign-off
 checks lock, design, bench, coverage and mutants in five jobs. The third
 runs the model tests, the picker mutant's equivalence proof, the
-clear-pass disarms of `make arming-seeds`, the leaf clock gates' assertion
-and duty checks with their fault runs (`flow/gating.mk`) and the W5
-negative run (`make w5-fault`) in turn, at two jobs. Each step's
+clear-pass disarms of `make arming-seeds`, the assertion and duty checks
+of the leaf clock gates in the elastic buffers and the SRAM wrappers with
+their fault runs (`flow/gating.mk`) and the W5 negative run (`make
+w5-fault`) in turn, at two jobs. Each step's
 output is in `build/ci/logs` and is printed at the end. The last line is
 `ci: N passed, N failed`, and a step that did not run counts as failed.
 
