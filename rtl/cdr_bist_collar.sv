@@ -246,7 +246,7 @@ module cdr_bist_collar #(
   end
 
   // idle holds every flop
-  // clk stops behind the wrapper's leaf gate, so the check runs on the ungated clock.
+  // The collar's clk stops behind the wrapper's leaf gate, so the check runs on clk_free.
   idle_holds: assert property (
     @(posedge clk_free) disable iff (!rst_n)
     (state == IDLE) && !test_start |-> (state_next == state) && (bist_en_next == bist_en)
