@@ -9,8 +9,10 @@ plan and the test or run that covers it. The numbers follow the design review
 (findings R1 to R8). A second review of the corrected plan and its module
 interfaces found four further cases (C1 to C4). A third review, of the change
 that drives every SRAM input from a register in its wrapper, found five (W1 to
-W5). The last table holds a finding of the kit's whole DRC deck on the
-released layout (L1).
+W5). A further table holds a finding of the kit's whole DRC deck on the
+released layout (L1). The plan for release 2.0, leaf clock gates and a
+balanced ``core_clk`` tree, was read against the requirements and release
+1.3's design in one pass, which found three cases (P1 to P3).
 
 First review
 ============
@@ -290,3 +292,64 @@ GDS.
        ECO, which ran the whole deck. Run route-at, release 1.3's sign-off.
        Since release 2.0 the chip's own sign-off configuration runs the
        whole deck.
+
+Release 2.0
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Pin 5 of lane 0 is written when the word counter's low bits are 9 and
+       its fill reaches 48. The framer grants it the next cycle and its
+       registered take acts one cycle later, when the pin's slot register is
+       low. Under a gate opened by the slot alone the take is lost, the fill
+       stays at 48 and every record is sent again and again, and after a
+       disarm the framer never drains, so the memory test is refused and the
+       frame branch never stops.
+     - high
+     - A leaf gate's enable is an OR of registers that covers every cycle in
+       which a flop under it can load: the slot register, the pin's take
+       register, the clear pass and a disarm. The flops keep their own load
+       conditions, and the assertion ``closed_gate_holds`` in the buffer
+       module checks that no flop under a closed gate would have changed.
+     - The locked testbench's runs with the assertion active (sign-off
+       ``bench``, and ``make gate-assert`` for the workload, overflow,
+       arming and memory-test runs), and ``make gate-assert-fault``, in which
+       the assertion fires on a copy with the take term left out of lane 0
+       pin 5's enable. Runs record "Leaf clock gate checks".
+   * - P2
+     - The frame branch's latest flops arrived at 3.274 ns at the slow corner
+       on release 1.1, 0.226 ns under the 3.5 ns cap. The kit's fanout limit
+       of 8 holds on clock nets, so a leaf gate cannot drive its pin's flops
+       alone and adds a stage of 0.26 to 0.47 ns unless one is taken out.
+     - medium
+     - The insertion delay is budgeted stage by stage at the slow corner.
+       Each leaf gate takes the place of one buffer level of the frame
+       branch, and the latest arrivals are brought in by clock nets on
+       Metal4 and Metal5 above the leaves, not by padding the earliest sinks.
+     - ``make clock-stages``, the own clock report: insertion delay per
+       stage and per clock pad at slow and fast, the arrival spread and
+       ``report_clock_skew`` for ``core_clk``, after the tree and on the
+       release's database.
+   * - P3
+     - A leaf gate's enable stuck at 1 changes only power and cannot show at
+       a port, and the testbench is locked. With the gate in a parent module
+       and its flops in a child, the mutants check's proof sees a changed
+       clock at the cut instance and the mutant stays a survivor.
+     - medium
+     - The buffer gates, their enables and their flops sit in the buffer
+       module, where a held-open enable is proved harmless. The memory-test
+       gates sit in the SRAM wrappers over their collars, so a held-open
+       enable there can survive the proof. An own check reads every leaf
+       gate's enable duty on the workload against its planned value.
+     - The sign-off mutants check on the release 2.0 RTL, and ``make
+       gate-duty`` and ``make bist-gate-duty`` with their fault runs, which
+       fail on a copy with one enable tied high. Runs record "Leaf clock
+       gate checks".
