@@ -238,3 +238,44 @@ Not checked
 - Port A's read data register ``a_dout_q`` in each FIFO wrapper (32 flops)
   loads only in a memory test, because port A only writes outside it, but
   it stays on ``a_clk`` with the other read data registers.
+
+Mutants on the RTL with both kinds of gate
+------------------------------------------
+
+The sign-off mutants check ran again at commit 8bfa3b4, the RTL with all 40
+leaf gates (run so-func, ``signoff run --only
+lock,design,bench,coverage,mutants -j 4``). It passed, 27 of 30 caught
+overall (bar 26) and 17 of 20 in control logic (bar 14), with coverage at 912
+of 912 lines and 338 of 338 branches. The draw changed with the wrapper
+edits, and six mutants survived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place and change
+     - why no port shows it, and what catches it
+   * - 18 (all)
+     - ``rtl/cdr_sram_2p_256x32.sv:95``, ``u_fifo_lo.bist_active`` stuck at
+       1 in the memory test gate's enable
+     - holds the gate open, which changes only power; the collar is a child
+       of the wrapper, so the proof sees a changed clock at the cut instance
+       (design review case P3). The duty check catches the class:
+       ``bist-gate-fault`` with every enable tied high fails at all 8 gates.
+   * - 24 (all)
+     - ``rtl/cdr_scan_tap.sv:14``, ``u_scan_out_5.tie_low`` stuck at 0
+     - the tie cell drives 0 anyway
+   * - 26 (all)
+     - ``rtl/cdr_ebuf.sv:81``, lane 0 pin 10's ``stamp[2]`` forced to 0 in
+       the clear pass
+     - the first write after the pass loads the stamp before a record can
+       carry it; no own check catches it (mutant 27 of the run above)
+   * - 94 (control)
+     - ``rtl/cdr_arm_ctrl.sv:247``, ``fifo_flush`` never reset
+     - as in the run above
+   * - 101 (control)
+     - ``rtl/cdr_sync2.sv:13``, ``u_armed_sync.stage2`` stuck at 0
+     - as mutant 102 of the run above
+   * - 110 (control)
+     - ``rtl/cdr_fifo_rd.sv:39``, ``u_fifo_rd.running`` stuck at 1
+     - as mutant 111 of the run above
