@@ -18,14 +18,16 @@ SRAM macros in their bands (record "Closure of the routed chip").
 ## Status
 
 Release 1.3 (commit 46cce88) is **signed off** and is the chip to hand on.
-Release 2.0 (power recovery) is under way on main, and its figures will be
-added here once it is built and signed off. It re-implements the same level
-`niihau_cdr` from its sources, with leaf clock gates below the root gates and
-a balanced `core_clk` tree, and its sources take in both late fixes of
-releases 1.2 and 1.3: the W5 fix is in the RTL, the testbench is release
-1.2's and is locked, and the grid script draws the split supply stubs. Main
-therefore builds the one level, and releases 1.1 to 1.3 are rebuilt from
-their own commits (section "Rebuilding releases 1.1 to 1.3").
+Release 2.0 (power recovery) is under way on main and is **not** signed off:
+its sources are complete and pass the function checks, but no release 2.0
+chip has been routed to sign-off yet (section "Release 2.0, under way"). It
+re-implements the same level `niihau_cdr` from its sources, with leaf clock
+gates below the root gates and a balanced `core_clk` tree, and its sources
+take in both late fixes of releases 1.2 and 1.3: the W5 fix is in the RTL,
+the testbench is release 1.2's and is locked, and the grid script draws the
+split supply stubs. Main therefore builds the one level, and releases 1.1 to
+1.3 are rebuilt from their own commits (section "Rebuilding releases 1.1 to
+1.3").
 
 Release 1.3 is release 1.2's chip with the ring-to-pad stubs of the north
 and south supply pads redrawn by a metal-only ECO, so that the kit's whole
@@ -354,6 +356,41 @@ judge hold, and Verilator ignores SDF. On route-n they failed in the scan
 shift and the memory test; the record of that run reads the failures as its
 hold misses, and whether the SDF errors found on route-ap also stood behind
 them was not checked.
+
+## Release 2.0, under way
+
+Release 2.0 recovers power: every register under a root gate of release 1.3
+is clocked in every cycle, while most of them load far less often. The
+reason for each change is the power table of release 1.3's sign-off run
+(record "Release 1.3 power by unit and register group"): of 65.581 mW of
+standard-cell power on the workload, 44.2% is clock tree and 50.1% registers,
+the pins' elastic buffers are the largest group (10.90 mW, plus 6.23 mW in
+their leaf clock buffers) and are written in one cycle of 16, and the 834
+memory-test registers (3.55 mW) never toggle on the workload.
+
+What is on main (specification, section "Leaf clock gates"):
+
+| change | result | run |
+|---|---|---|
+| a leaf gate in each pin's elastic buffer (32), enable `write \| take \| clear \| disarm`, test enable `scan_en`, assertion `closed_gate_holds` | locked bench 12 of 12 runs, throughput 100%, 0 lost bits; duty 7.48% to 7.99% against 8.33% planned on the workload; the assertion fires on a copy without the take term (review case P1) | gating-checks |
+| a leaf gate over each SRAM wrapper's memory-test registers (8), enable `bist_active \| test_start` | closed over the whole workload, open in the memory test while its collar is busy plus two edges; assertions `closed_gate_holds` and `idle_holds` fire on their fault copies | gating-checks |
+| W5 fix in the RTL, locked testbench in `tb/` | the resets run passes on the RTL and stops on the hold check on a copy without the fix (`make w5-fault`) | w5-fault |
+| split supply stubs drawn by `flow/pdn.tcl` | on release 1.3's macro database the stubs and their cut arrays equal release 1.3's released ones shape for shape | |
+| sign-off runs the kit's whole DRC deck (`extra_rules = true`) | not yet run on a release 2.0 GDS | |
+| coverage, mutants | 912 of 912 lines, 338 of 338 branches; mutants 27 of 30 and 17 of 20, six survivors with their reasons (record "Leaf clock gate checks") | so-func at 8bfa3b4 |
+
+The own power estimate on the tree-stage database, taken the same way as
+release 1.3's (`make power-estimate`, peak window, placement parasitics),
+reads 53.193 mW of standard cells (19.812 clock tree, 27.781 registers,
+5.600 combinational) against 84.267 mW on release 1.3's, 36.9% less, and the
+disarmed power 8.2% of peak. Sign-off's workload figure, the target's
+measure, needs a routed chip.
+
+The clock tree steps that take the leaf gates as sinks (a tree below each
+gate, the gates on a branch of their own above them, clock nets above the
+leaves on Metal4 and Metal5) are on branches, not on main, since no trial
+has yet reached the targets at global route; section "Open items" gives
+their figures.
 
 ## Release 1.3
 
