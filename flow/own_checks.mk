@@ -31,7 +31,7 @@ ANTENNA_GDS     ?= $(FLOW_DIR)/final.gds
 ANTENNA_THREADS ?= 8
 ANTENNA_TIMEOUT ?= 7200
 
-.PHONY: insertion-delay clock-slew layout-targets own-checks antenna-strict
+.PHONY: insertion-delay clock-stages clock-slew layout-targets own-checks antenna-strict
 
 # Each mode and corner gets an openroad session of its own, because with two corners
 # loaded a forwarded clock's latency mixes them.
@@ -51,6 +51,27 @@ layout_targets = $(OWN_CHECK) layout-targets $(OWN_REPORTS)/layout-targets.log \
 
 insertion-delay:
 	@$(insertion_delay)
+
+# The clock trees stage by stage on a database after the tree: for each branch (the gates and
+# muxes above its sinks) the delay at every cell of its earliest and latest sink's path, the
+# arrival spread over each clock's register clock pins and report_clock_skew, with the
+# specification's skew target judged for the clocks named. Unrouted, the placement estimate is
+# scaled per corner as the flow's own.
+CLOCK_STAGES_DB    ?= $(FLOW_DIR)/cts.odb
+CLOCK_STAGES_MODES ?= func
+CLOCK_SKEW_LIMIT   ?= 0.5
+CLOCK_SKEW_CLOCKS  ?= core_clk
+CLOCK_STAGES_SPEF_slow ?=
+CLOCK_STAGES_SPEF_fast ?=
+
+clock-stages:
+	@status=0; \
+	$(foreach mode,$(CLOCK_STAGES_MODES),$(foreach corner,$(OWN_CORNERS),\
+	env CLOCK_CHECK=clock-stages CLOCK_DB=$(CLOCK_STAGES_DB) CLOCK_MODE=$(mode) CLOCK_CORNER=$(corner) \
+	CLOCK_SDC=$(OWN_SDC_DIR)/$(DESIGN)_$(mode).sdc CLOCK_SPEF=$(CLOCK_STAGES_SPEF_$(corner)) \
+	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SKEW_CLOCKS="$(CLOCK_SKEW_CLOCKS)" CLOCK_THREADS=$(OWN_THREADS) \
+	CLOCK_WORK=$(OWN_REPORTS) $(OWN_CHECK) clock-stages $(OWN_REPORTS)/clock-stages_$(mode)_$(corner).log \
+	$(OPENROAD) scripts/clock_report.tcl || status=1;)) exit $$status
 
 clock-slew:
 	@$(clock_slew)

@@ -71,8 +71,28 @@ proc set_parasitics {} {
     }
     return "parasitics extracted from the routing (nominal rules)"
   }
+  # the flow's estimate: the platform's wire values, capacitance scaled as sign-off reads the corner
+  set scale 1.0
+  foreach {name value} $::env(RC_CAP_SCALE) {
+    if {$name eq $::corner} {
+      set scale $value
+    }
+  }
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head value tail]} {
+      eval "$head[expr {$value * $scale}]$tail"
+    }
+  }
+  close $file
+  # clock wires as the flow estimates them (flow/clock_wires.tcl)
+  set layers ""
+  if {[info exists ::env(CTS_ROUTING_LAYERS)]} {
+    set layers [split $::env(CTS_ROUTING_LAYERS) -]
+    set_wire_rc -clock -layers $layers
+  }
   estimate_parasitics -placement
-  return "parasitics estimated from placement, the database is not routed"
+  return "parasitics estimated from placement with capacitance times $scale, clock wires on [expr {$layers eq "" ? "the default layers" : [join $layers " and "]}], the database is not routed"
 }
 
 # arrival rows of report_arrival: clock, its edge, then rise and fall as min:max
@@ -349,8 +369,235 @@ proc clock_slew {limits} {
   return $checked
 }
 
+# The clock path of a sink, from its pad down: each driver's output pin with its instance. The
+# path goes back through each driver's input that carries the clock, and ends at the pad cell.
+# Paths are kept by net, since every sink of a leaf shares its path.
+proc clock_path {pin clock} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    stop "clock pin [get_full_name $pin] is not connected"
+  }
+  return [net_path $net $clock 0]
+}
+
+proc net_path {net clock depth} {
+  set key "$clock [$net getName]"
+  if {[info exists ::net_paths($key)]} {
+    return $::net_paths($key)
+  }
+  if {$depth > 100} {
+    stop "clock path to net [$net getName] is deeper than 100 cells"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    stop "clock net [$net getName] has no driver"
+  }
+  set inst [$driver getInst]
+  set stage [list [$inst getName] [[$inst getMaster] getName] [$driver getName]]
+  if {[string match PAD* [[$inst getMaster] getType]]} {
+    set ::net_paths($key) [list $stage]
+    return $::net_paths($key)
+  }
+  if {![info exists ::clock_nets]} {
+    foreach clock_net [sta::find_all_clk_nets] {
+      set ::clock_nets([$clock_net getName]) 1
+    }
+  }
+  set inputs {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [info exists ::clock_nets([[$input getNet] getName])] &&
+        [dict exists [rise_arrivals [get_pins [$input getName]]] $clock]} {
+      lappend inputs $input
+    }
+  }
+  if {[llength $inputs] == 0} {
+    stop "no input of [$inst getName] carries $clock"
+  }
+  set ::net_paths($key) [concat [net_path [[lindex $inputs 0] getNet] $clock [expr {$depth + 1}]] [list $stage]]
+  return $::net_paths($key)
+}
+
+# the cells of a path that are not buffers, indices of a generate loop replaced by [*]
+proc branch_of {stages} {
+  set cells {}
+  foreach stage [lrange $stages 1 end] {
+    lassign $stage name master
+    if {![regexp {^sg13g2_buf_} $master]} {
+      lappend cells [regsub -all {\\\[[0-9]+\\\]} $name {[*]}]
+    }
+  }
+  return [expr {[llength $cells] ? [join $cells " > "] : "ungated"}]
+}
+
+proc rise_arrival {pin clock edge} {
+  set found [rise_arrivals $pin]
+  if {![dict exists $found $clock]} {
+    stop "no arrival of $clock at [get_full_name $pin]"
+  }
+  return [lindex [dict get $found $clock] 2]
+}
+
+# each stage of a path: kind, instance, master, arrival from the pad pin and its increment
+proc report_path {clock sink pad_late} {
+  set stages [clock_path $sink $clock]
+  set edge [lindex [dict get [rise_arrivals $sink] $clock] 0]
+  set previous 0.0
+  set gates 0
+  set level 0
+  set rows {}
+  foreach stage $stages {
+    lassign $stage name master output
+    if {[string match PAD* [[[ord::get_db] findMaster $master] getType]]} {
+      set kind pad
+    } elseif {[regexp {lgcp} $master]} {
+      set kind [expr {[incr gates] == 1 ? "root gate" : "leaf gate"}]
+      set level 0
+    } elseif {![regexp {^sg13g2_buf_} $master]} {
+      set kind "clock cell"
+      set level 0
+    } else {
+      set kind "buffer [incr level]"
+    }
+    lappend rows [list $kind $name $master [expr {[rise_arrival [get_pins $output] $clock $edge] - $pad_late}]]
+  }
+  if {[lindex $rows end 0] ne "pad" && [string match "buffer*" [lindex $rows end 0]]} {
+    lset rows end 0 "leaf buffer"
+  }
+  lappend rows [list "sink" [get_full_name $sink] "" [expr {[rise_arrival $sink $clock $edge] - $pad_late}]]
+  foreach row $rows {
+    lassign $row kind name master arrival
+    puts [format "%s:     %-12s %7.3f %7.3f  %s %s" $::label $kind $arrival [expr {$arrival - $previous}] $name $master]
+    set previous $arrival
+  }
+}
+
+# report_clock_skew's worst skew of a clock in its text, setup or hold, with the pins of its
+# source and target latency
+proc clock_skew {clock kind} {
+  sta::redirect_string_begin
+  report_clock_skew -$kind -digits 4
+  set text [sta::redirect_string_end]
+  set current ""
+  set result {}
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^Clock (\S+)$} $line -> current]} {
+      continue
+    }
+    if {$current ne $clock} {
+      continue
+    }
+    if {[regexp {^\S+ (source|target) latency (\S+) \S$} $line -> which pin]} {
+      dict set pins $which $pin
+    } elseif {[regexp "^(\\S+) $kind skew\$" $line -> value]} {
+      set result [list $value [dict get $pins source] [dict get $pins target]]
+    } elseif {$line ne "" && ![regexp {^(\S+ (clock uncertainty|CRPR)|-+|No launch/capture paths found\.)$} $line]} {
+      stop "report_clock_skew printed an unknown line: $line"
+    }
+  }
+  return $result
+}
+
+# insertion delay of every sink by branch, the path of each branch's earliest and latest sink,
+# and the skew of each clock on timed paths and over its register clock pins
+proc clock_stages {} {
+  set limit $::env(CLOCK_SKEW_LIMIT)
+  set judged $::env(CLOCK_SKEW_CLOCKS)
+  set block [ord::get_db_block]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set clock_object [get_clocks $clock]
+    if {[get_property $clock_object is_generated]} {
+      continue
+    }
+    set pad [pad_arrivals $clock_object]
+    set pad_late [lindex [dict get $pad ^] 1]
+    set branches [dict create]
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+      set found [rise_arrivals $pin]
+      if {![dict exists $found $clock]} {
+        continue
+      }
+      lassign [dict get $found $clock] edge early late
+      if {$edge ne "^"} {
+        continue
+      }
+      set late [expr {$late - $pad_late}]
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set key [branch_of [clock_path $pin $clock]]
+      if {[[$inst getMaster] isBlock]} {
+        set key "$key (macro pins)"
+      } else {
+        lappend registers [list $late [get_full_name $pin]]
+      }
+      dict lappend branches $key [list $late $pin]
+    }
+    if {[dict size $branches] == 0} {
+      puts "$::label: $clock reaches no register"
+      continue
+    }
+    foreach key [lsort [dict keys $branches]] {
+      set sinks [lsort -real -index 0 [dict get $branches $key]]
+      set earliest [lindex $sinks 0]
+      set latest [lindex $sinks end]
+      puts [format "%s: %s branch %s: %d sinks, %.3f to %.3f ns" $::label $clock $key [llength $sinks] \
+        [lindex $earliest 0] [lindex $latest 0]]
+      puts "$::label:   latest [get_full_name [lindex $latest 1]]"
+      report_path $clock [lindex $latest 1] $pad_late
+      puts "$::label:   earliest [get_full_name [lindex $earliest 1]]"
+      report_path $clock [lindex $earliest 1] $pad_late
+    }
+    if {[llength $registers]} {
+      set registers [lsort -real -index 0 $registers]
+      set spread [expr {[lindex $registers end 0] - [lindex $registers 0 0]}]
+      puts [format "%s: %s arrival spread %.3f ns over %d register clock pins, %.3f ns at %s to %.3f ns at %s" \
+        $::label $clock $spread [llength $registers] [lindex $registers 0 0] [lindex $registers 0 1] \
+        [lindex $registers end 0] [lindex $registers end 1]]
+      if {$clock in $judged && $spread > $limit} {
+        fail "$clock arrival spread [format %.3f $spread] ns over $limit ns"
+      }
+    }
+    foreach kind {setup hold} {
+      set found [clock_skew $clock $kind]
+      if {$found eq ""} {
+        puts "$::label: $clock has no $kind path for report_clock_skew"
+        continue
+      }
+      lassign $found skew source target
+      puts "$::label: $clock $kind skew $skew ns on timed paths (report_clock_skew), from $source to $target"
+      if {$clock in $judged && $skew > $limit} {
+        fail "$clock $kind skew $skew ns over $limit ns"
+      }
+    }
+  }
+
+}
+
+# setup and hold of the mode at this corner alone, as sign-off reads them
+proc slack_summary {} {
+  foreach {check delay} {setup max hold min} {
+    set failing [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    set wns 0.0
+    set tns 0.0
+    foreach path $failing {
+      set slack [get_property $path slack]
+      set wns [expr {min($wns, $slack)}]
+      set tns [expr {$tns + $slack}]
+    }
+    set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    puts [format "%s: %s WNS %.3f ns, TNS %.3f ns, %d failing endpoints; worst %.3f ns from %s to %s" $::label $check \
+      $wns $tns [llength $failing] [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+      [get_full_name [get_property $worst endpoint]]]
+  }
+}
+
 set ::failures 0
-if {$check eq "insertion-delay"} {
+if {$check eq "clock-stages"} {
+  puts "$label: [set_parasitics]"
+  clock_stages
+  slack_summary
+} elseif {$check eq "insertion-delay"} {
   puts "$label: [set_parasitics]"
   insertion_delay
 } elseif {$check eq "clock-slew"} {
