@@ -11,10 +11,16 @@ CTS_FORWARD_SOURCE   := u_pad_out_clk/p2c
 CTS_BUFFERS          := sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER      := sg13g2_buf_16
 CTS_ROOT_GATES       := u_core.u_gate_*.u_gate
+# leaf gates, each with a tree of its own below it and a branch of their own above them
+# (flow/clock_split.py); their trees' root and branch buffers and that branch's buffers
+CTS_LEAF_GATES       := *.u_ebuf.u_gate.u_gate
+CTS_GATE_BUFFER      := sg13g2_buf_16
 CTS_CLUSTER_SIZE     := 8
 CTS_CLUSTER_DIAMETER := 60
 CTS_BUF_DISTANCE     := 200
-CTS_ROUTING_LAYERS   := Metal2-Metal5
+# clock nets above the leaves (flow/clock_wires.tcl). Metal4 and Metal5 have a quarter of
+# Metal2's resistance per um, and the tree's long wires set most of its delay.
+CTS_ROUTING_LAYERS   := Metal4-Metal5
 # leaves split after the tree (flow/clock_split.py): sinks across a macro or beyond the reach
 # from their driver get their own buffers, each over at most the span
 CTS_SPLIT_BUFFER     := sg13g2_buf_8
@@ -23,7 +29,7 @@ CTS_SPLIT_REACH      := 250
 # the edge rows' branches: row buffers over at most the zone span, fed this many levels above
 # the leaves that served the rows before
 CTS_EDGE_ZONE_SPAN   := 700
-CTS_EDGE_LEVELS_UP   := 2
+CTS_EDGE_LEVELS_UP   := 5
 # a repeater on a row buffer's feed every this many um (flow/clock_split.py)
 CTS_EDGE_REPEAT      := 300
 CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
@@ -137,7 +143,7 @@ cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.record: $(FLOW_DIR)/placed.odb FORCE
 	$(call record,CTS_% MACRO_HALO PLACE_DONT_USE PLACE_ROUTING_LAYERS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/cts.tcl flow/clock_split.py flow/cts_repair.tcl flow/shift_repair.tcl flow/memtest_repair.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
+	  flow/cts.tcl flow/clock_wires.tcl flow/clock_split.py flow/cts_repair.tcl flow/shift_repair.tcl flow/memtest_repair.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
 	  $(FLOW_DIR)/placed.odb)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
@@ -151,8 +157,8 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
 global_route: $(FLOW_DIR)/global_route.odb
 
 $(FLOW_DIR)/global_route.record: $(FLOW_DIR)/cts.odb FORCE
-	$(call record,ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/global_route.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
+	$(call record,ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT CTS_ROUTING_LAYERS MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
+	  flow/global_route.tcl flow/clock_wires.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/cts.odb)
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.record
@@ -162,7 +168,7 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.record
 route: $(FLOW_DIR)/routed.odb
 
 $(FLOW_DIR)/route.record: $(FLOW_DIR)/global_route.odb FORCE
-	$(call record,ROUTE_% CTS_STRIP_LIMIT MACRO_HALO BACKEND_THREADS,flow/route.tcl flow/legalise.tcl flow/libs.tcl $(FLOW_DIR)/global_route.odb)
+	$(call record,ROUTE_% CTS_STRIP_LIMIT CTS_ROUTING_LAYERS MACRO_HALO BACKEND_THREADS,flow/route.tcl flow/clock_wires.tcl flow/legalise.tcl flow/libs.tcl $(FLOW_DIR)/global_route.odb)
 
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.record
 	$(call step,route,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
@@ -171,7 +177,7 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.record
 eco: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
-	$(call record,ECO_% ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
+	$(call record,ECO_% ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT CTS_ROUTING_LAYERS MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
 	  flow/eco.mk flow/eco.tcl flow/scenes.tcl flow/extract.tcl flow/stage_timing.sh flow/corner_timing.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/routed.odb)
 

@@ -67,13 +67,21 @@ def mean(points):
     return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
 
 
+def iterm_name(iterm):
+    return iterm.getInst().getName() + "/" + iterm.getMTerm().getName()
+
+
+def inst_name(inst):
+    return inst.getName()
+
+
 # chunks of at most max_fanout sinks along the longer side of their spread, each within max_span
 def chunks(sinks):
     points = [point(iterm) for iterm in sinks]
     xs = [p[0] for p in points]
     ys = [p[1] for p in points]
     axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
-    ordered = sorted(zip(points, sinks), key=lambda pair: pair[0][axis])
+    ordered = sorted(zip(points, sinks), key=lambda pair: (pair[0][axis], pair[0][1 - axis], iterm_name(pair[1])))
     groups, group = [], []
     for p, iterm in ordered:
         if group and (len(group) == max_fanout or abs(p[axis] - group[0][0][axis]) > max_span):
@@ -134,7 +142,7 @@ for (macro_name, _), entry in pins.items():
     iterms = [macro.findITerm(pin) for pin in entry["pins"]]
     target = mean([point(iterm) for iterm in iterms])
     leaves = {}
-    for name in entry["registers"]:
+    for name in sorted(entry["registers"]):
         register = block.findInst(name)
         if register is not None and register.findITerm("CLK").getNet() is not None:
             leaf = register.findITerm("CLK").getNet()
@@ -147,7 +155,7 @@ for (macro_name, _), entry in pins.items():
         x, y = centre(drivers[0].getInst()) if drivers else target
         return abs(x - target[0]) + abs(y - target[1])
 
-    ranked = sorted(leaves.values(), key=distance)
+    ranked = sorted(leaves.values(), key=lambda net: (distance(net), net.getName()))
     roomy = [net for net in ranked if input_count(net) + len(iterms) <= max_fanout]
     if roomy:
         for iterm in iterms:
@@ -276,14 +284,93 @@ def feed(source, target):
     return net
 
 
+# Groups of at most max_fanout points, each at most span wide, by halving along the longer side
+# of their spread, each half sorted by place and then by name, so that the same placement gives
+# the same groups.
+def halves(items, where, name, span=None):
+    xs = [where(item)[0] for item in items]
+    ys = [where(item)[1] for item in items]
+    wide = span is not None and max(max(xs) - min(xs), max(ys) - min(ys)) > span
+    if len(items) <= max_fanout and not wide:
+        return [items]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    ordered = sorted(items, key=lambda item: (where(item)[axis], where(item)[1 - axis], name(item)))
+    middle = len(ordered) // 2
+    return halves(ordered[:middle], where, name, span) + halves(ordered[middle:], where, name, span)
+
+
+# A tree below each leaf gate: the gate and a root buffer at the middle of its registers,
+# branch buffers, and leaf buffers over at most max_fanout registers each. The gates then hang
+# on a branch of their own from the net that fed them: a trunk buffer amid the branch buffers,
+# fed through repeaters, and a branch buffer over at most max_fanout gates.
+gate_master = db.findMaster(os.environ["CTS_GATE_BUFFER"])
+gate_lines = [line.split() for line in open(f"{flow_dir}/cts_leaf_gates.txt")]
+gate_sources = {}
+for gate_name, source_name in gate_lines:
+    gate = block.findInst(gate_name)
+    output = gate.findITerm("GCLK").getNet()
+    sinks = sorted((iterm for iterm in output.getITerms() if iterm.isInputSignal()), key=iterm_name)
+    if not sinks:
+        raise SystemExit(f"clock split: leaf gate {gate_name} drives no register")
+    # leaves no wider than the split's reach, so that the split below leaves them as they are
+    leaves = []
+    for group in halves(sinks, point, iterm_name, max_reach):
+        inst, net = new_buffer(leaf_master, "clkgated", mean([point(iterm) for iterm in group]))
+        for iterm in group:
+            iterm.disconnect()
+            iterm.connect(net)
+        leaves.append(inst)
+    while len(leaves) > max_fanout:
+        branches = []
+        for group in halves(leaves, centre, inst_name):
+            inst, net = new_buffer(gate_master, "clkgated", mean([centre(leaf) for leaf in group]))
+            for leaf in group:
+                leaf.findITerm("A").connect(net)
+            branches.append(inst)
+        leaves = branches
+    middle = mean([point(iterm) for iterm in sinks])
+    gate.setLocation(int(middle[0]), int(middle[1]))
+    root, root_net = new_buffer(gate_master, "clkgated", middle)
+    root.findITerm("A").connect(output)
+    for inst in leaves:
+        inst.findITerm("A").connect(root_net)
+    gate_sources.setdefault(source_name, []).append(gate)
+
+for source_name, gates in sorted(gate_sources.items()):
+    source = block.findNet(source_name)
+    if source is None:
+        raise SystemExit(f"clock split: no net {source_name} to feed the leaf gates")
+    branches = []
+    for group in halves(gates, centre, inst_name):
+        inst, net = new_buffer(gate_master, "clkgatetrunk", mean([centre(gate) for gate in group]))
+        for gate in group:
+            gate.findITerm("CLK").connect(net)
+        branches.append(inst)
+    while len(branches) > max_fanout:
+        upper = []
+        for group in halves(branches, centre, inst_name):
+            inst, net = new_buffer(gate_master, "clkgatetrunk", mean([centre(member) for member in group]))
+            for member in group:
+                member.findITerm("A").connect(net)
+            upper.append(inst)
+        branches = upper
+    trunk, trunk_net = new_buffer(gate_master, "clkgatetrunk", mean([centre(member) for member in branches]))
+    for member in branches:
+        member.findITerm("A").connect(trunk_net)
+    trunk.findITerm("A").connect(feed(source, centre(trunk)))
+    print(f"clock split: {len(gates)} leaf gates on {source_name}, {len(branches)} branch buffers under one trunk buffer")
+gated = sum(1 for inst in block.getInsts() if inst.getName().startswith("clkgated_"))
+print(f"clock split: {len(gate_lines)} leaf gates, {gated} buffers in the trees below them")
+
 edge_buffers = 0
 for (where, clock_root), sinks in sorted(rows_groups.items()):
+    sinks.sort(key=iterm_name)
     parents = {}
     for iterm in sinks:
         driver = [other for other in iterm.getNet().getITerms() if other.isOutputSignal()][0].getInst()
         parent = driver.findITerm("A").getNet()
         parents[parent.getName()] = parents.get(parent.getName(), 0) + 1
-    source = block.findNet(max(parents, key=parents.get))
+    source = block.findNet(max(sorted(parents), key=parents.get))
     # fed from higher up the tree, so that the longer wire along the row costs no latency
     for level in range(edge_levels):
         drivers = [iterm for iterm in source.getITerms() if iterm.isOutputSignal()]
@@ -301,7 +388,7 @@ for (where, clock_root), sinks in sorted(rows_groups.items()):
             iterm.connect(net)
         leaves.append(inst)
     axis = 0 if where in ("north", "south") else 1
-    leaves.sort(key=lambda inst: centre(inst)[axis])
+    leaves.sort(key=lambda inst: (centre(inst)[axis], inst.getName()))
     zones, zone_leaves = [], []
     for inst in leaves:
         if zone_leaves and (len(zone_leaves) == max_fanout
@@ -332,7 +419,7 @@ for inst in list(block.getInsts()):
 # ring round the macro rows, over 3 mm of wire, with 1.27 ns of slew at the typical corner.
 split_nets = 0
 split_buffers = 0
-for net in list(block.getNets()):
+for net in sorted(block.getNets(), key=lambda net: net.getName()):
     if net.getSigType() != "CLOCK":
         continue
     drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
@@ -340,8 +427,8 @@ for net in list(block.getNets()):
         continue
     driver = drivers[0].getInst()
     origin = centre(driver)
-    sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
-             and iterm.getInst().getMaster().getName() not in tree_masters]
+    sinks = sorted((iterm for iterm in net.getITerms() if iterm.isInputSignal()
+                    and iterm.getInst().getMaster().getName() not in tree_masters), key=iterm_name)
     far = [iterm for iterm in sinks if apart(origin, point(iterm))
            or abs(point(iterm)[0] - origin[0]) + abs(point(iterm)[1] - origin[1]) > max_reach]
     if not far:

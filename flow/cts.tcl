@@ -1,10 +1,11 @@
 source flow/libs.tcl
+source flow/clock_wires.tcl
 source flow/legalise.tcl
 read_stage placed
 read_sdc $::env(SDC_FUNC)
 
 set_dont_use $::env(PLACE_DONT_USE)
-set_routing_layers -signal $::env(PLACE_ROUTING_LAYERS) -clock $::env(CTS_ROUTING_LAYERS)
+set_stage_layers $::env(PLACE_ROUTING_LAYERS)
 foreach bterm [[ord::get_db_block] getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
@@ -92,6 +93,26 @@ foreach inst [$block getInsts] {
   }
 }
 close $macro_clocks
+
+# The leaf clock gates leave the frame branch while the tree is built, and flow/clock_split.py
+# gives them a branch of their own and a tree below each gate. Left on the branch (run
+# route-au), the builder clustered them on a macro tree, built a tree of five levels below each
+# gate across its buffer's 1.3 mm of flops, and balanced every other branch to that with 91
+# delay buffers, so that core_clk reached its registers at 3.7 to 4.5 ns.
+set names {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(CTS_LEAF_GATES) [$inst getName]]} {
+    lappend names [$inst getName]
+  }
+}
+set leaf_gates [open $::env(FLOW_DIR)/cts_leaf_gates.txt w]
+foreach name [lsort $names] {
+  set inst [$block findInst $name]
+  set clock [$inst findITerm CLK]
+  puts $leaf_gates "[$inst getName] [[$clock getNet] getName]"
+  $clock disconnect
+}
+close $leaf_gates
 
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters stay at 8 sinks
 # and the trunk is buffered every CTS_BUF_DISTANCE. Without a non-default rule on the

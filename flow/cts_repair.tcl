@@ -1,4 +1,5 @@
 source flow/libs.tcl
+source flow/clock_wires.tcl
 source flow/legalise.tcl
 source flow/timing_summary.tcl
 read_stage cts_split
@@ -59,7 +60,7 @@ proc gate_only {inst gates} {
     if {[lsearch -exact $gates [$load getName]] >= 0} {
       continue
     }
-    if {[regexp {^clkbuf_} [$load getName]] && [gate_only $load $gates]} {
+    if {[regexp {^(clkbuf|clksplit)_} [$load getName]] && [gate_only $load $gates]} {
       continue
     }
     return 0
@@ -68,7 +69,7 @@ proc gate_only {inst gates} {
 }
 set direct_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^clkbuf_} [$inst getName]] && [gate_only $inst $::env(CTS_DIRECT_GATES)]} {
+  if {[regexp {^(clkbuf|clksplit)_} [$inst getName]] && [gate_only $inst $::env(CTS_DIRECT_GATES)]} {
     lappend direct_buffers [$inst getName]
   }
 }
@@ -118,7 +119,7 @@ source flow/forwarded_hold.tcl
 set_propagated_clock [all_clocks]
 
 set_dont_use $::env(PLACE_DONT_USE)
-set_routing_layers -signal $::env(PLACE_ROUTING_LAYERS) -clock $::env(CTS_ROUTING_LAYERS)
+set_stage_layers $::env(PLACE_ROUTING_LAYERS)
 foreach bterm [[ord::get_db_block] getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }

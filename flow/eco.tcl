@@ -39,7 +39,7 @@ if {$::env(ECO_REPAIR)} {
   set before [net_pins]
   set fillers [filler_snapshot]
   remove_fillers
-  set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
+  set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(CTS_ROUTING_LAYERS)
   foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
     lassign [split $adjustment :] layer value
     set_global_routing_layer_adjustment $layer $value

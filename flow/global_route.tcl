@@ -1,4 +1,5 @@
 source flow/libs.tcl
+source flow/clock_wires.tcl
 source flow/timing_summary.tcl
 read_stage cts
 set ::clock_tree_built 1
@@ -133,7 +134,7 @@ foreach macro [[ord::get_db_block] getInsts] {
 }
 
 # Crowding Metal2 slows the detailed router most, so the lower layers keep more room free.
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
+set_stage_layers $::env(ROUTE_SIGNAL_LAYERS)
 foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
   lassign [split $adjustment :] layer value
   set_global_routing_layer_adjustment $layer $value

@@ -1,9 +1,10 @@
 source flow/libs.tcl
+source flow/clock_wires.tcl
 source flow/legalise.tcl
 read_stage global_route
 
 set reports $::env(FLOW_DIR)/reports
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
+set_stage_layers $::env(ROUTE_SIGNAL_LAYERS)
 set options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
 detailed_route -output_drc $reports/route_drc.rpt {*}$options
 

@@ -1,4 +1,5 @@
 source flow/libs.tcl
+source flow/clock_wires.tcl
 source flow/legalise.tcl
 read_stage cts
 
@@ -9,7 +10,7 @@ read_sdc $::env(SDC_SHIFT)
 source flow/forwarded_hold.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
-set_routing_layers -signal $::env(PLACE_ROUTING_LAYERS) -clock $::env(CTS_ROUTING_LAYERS)
+set_stage_layers $::env(PLACE_ROUTING_LAYERS)
 foreach bterm [[ord::get_db_block] getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
