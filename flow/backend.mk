@@ -27,9 +27,11 @@ CTS_SPLIT_BUFFER     := sg13g2_buf_8
 CTS_SPLIT_SPAN       := 150
 CTS_SPLIT_REACH      := 250
 # the edge rows' branches: row buffers over at most the zone span, fed this many levels above
-# the leaves that served the rows before
+# the leaves that served the rows before. With the tree's upper nets on Metal4 and Metal5, five
+# levels brought the probe synchronizers in to 1.778 ns against 2.325 ns for the latest gated
+# flop, and three to 1.925 ns (run route-au)
 CTS_EDGE_ZONE_SPAN   := 700
-CTS_EDGE_LEVELS_UP   := 5
+CTS_EDGE_LEVELS_UP   := 3
 # a repeater on a row buffer's feed every this many um (flow/clock_split.py)
 CTS_EDGE_REPEAT      := 300
 CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux

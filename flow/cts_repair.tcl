@@ -37,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [llength $early_buffers] delay buffers removed ahead of SRAM clocks and the port B multiplexer"
 if {[llength $early_buffers]} {
-  remove_buffers {*}$early_buffers
+  remove_buffers {*}[lsort $early_buffers]
 }
 
 # The root gates stand beside their clock pads (flow/pad_cells.py), yet the builder hangs them
@@ -76,7 +76,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "cts: [llength $direct_buffers] buffers removed between clock pads and the gates $::env(CTS_DIRECT_GATES):\
   $direct_buffers"
 if {[llength $direct_buffers]} {
-  remove_buffers {*}$direct_buffers
+  remove_buffers {*}[lsort $direct_buffers]
 }
 
 # out_ready arrives from the board after the forwarded clock has crossed two pads. The serial
@@ -93,6 +93,7 @@ foreach iterm [$late_net getITerms] {
     lappend late_loads $iterm
   }
 }
+set late_loads [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $late_loads]
 set driver $late_net
 for {set stage 0} {$stage < $::env(CTS_LATE_BUFFERS)} {incr stage} {
   set net [odb::dbNet_create [ord::get_db_block] "[$late_net getName]_late$stage"]
@@ -229,6 +230,7 @@ foreach pattern $::env(CTS_PORT_REGISTERS) {
     }
   }
 }
+set port_registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $port_registers]
 if {[llength $port_registers]} {
   set reference [lmap pattern $::env(CTS_PORT_REFERENCE) {string cat $pattern /CLK}]
   # the database's names carry their bus indices escaped already

@@ -585,10 +585,11 @@ proc slack_summary {} {
       set wns [expr {min($wns, $slack)}]
       set tns [expr {$tns + $slack}]
     }
-    set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
-    puts [format "%s: %s WNS %.3f ns, TNS %.3f ns, %d failing endpoints; worst %.3f ns from %s to %s" $::label $check \
-      $wns $tns [llength $failing] [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
-      [get_full_name [get_property $worst endpoint]]]
+    puts [format "%s: %s WNS %.3f ns, TNS %.3f ns, %d failing endpoints" $::label $check $wns $tns [llength $failing]]
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+      puts [format "%s:   %s worst %.3f ns from %s to %s" $::label $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
   }
 }
 
