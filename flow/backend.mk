@@ -32,16 +32,21 @@ CTS_SPLIT_REACH      := 250
 # flop, and three to 1.925 ns (run route-au)
 CTS_EDGE_ZONE_SPAN   := 700
 CTS_EDGE_LEVELS_UP   := 3
+# registers on a leaf of their own, fed this many levels above their former leaf (flow/clock_split.py)
+CTS_EARLY_REGISTERS  := u_core.u_framer.take_pin*_reg
+CTS_EARLY_LEVELS     := 3
 # a repeater on a row buffer's feed every this many um (flow/clock_split.py)
 CTS_EDGE_REPEAT      := 300
 CTS_EARLY_MUX        := u_core.u_fifo_clock_mux.u_mux
 # root gates that their pad drives without the builder's buffers between (flow/cts_repair.tcl)
 CTS_DIRECT_GATES     := u_core.u_gate_frame.u_gate u_core.u_gate_lane.u_gate
-# about 0.1 ns a buffer at the slow corner (flow/cts_repair.tcl). None since the out_ready
-# registers stand beside its pad: on route-am's tree, three gave out_ready's paths no more slack
-# (+0.12 against +0.13 ns, the builder balanced them away) and took the serial tree to 3.87 ns.
+# about 0.1 ns a buffer at the slow corner (flow/cts_repair.tcl). On route-am's tree, three gave
+# out_ready's paths no more slack (+0.12 against +0.13 ns) and took the serial tree to 3.87 ns.
+# With the tree's upper nets on Metal4 and Metal5 the serial registers came 0.4 ns earlier, and
+# out_ready missed setup by 0.287 ns at the slow corner; behind three buffers it meets with
+# +0.209 ns, the output bus keeps +1.019 ns, and the serial tree ends at 2.98 ns (run route-au).
 CTS_LATE_ROOT        := u_core.u_gate_serial.u_gate_root
-CTS_LATE_BUFFERS     := 0
+CTS_LATE_BUFFERS     := 3
 # the output bus's registers on a branch of their own, clocked this much (ns) before the mean
 # of the registers that take out_ready (flow/cts_repair.tcl). They take out_ready too: 0.2 ns
 # early, out_ready's path to out_data[4] missed setup by 0.479 ns after the tree.
@@ -59,6 +64,10 @@ CTS_CHAIN_LENGTH     := 4
 CTS_STRIP_LIMIT      := 100
 # 0.03 ns left no hold slack at sign-off on this kit
 CTS_HOLD_MARGIN      := 0.08
+# a resized cell that the legalisation after a repair moves further than this (um) keeps its old
+# cell and place (flow/legalise.tcl). At 40 um the out_ready block's upsized buffers went back too,
+# and out_ready missed setup by 0.628 ns; at 100 only the framer's two far nor3 gates do.
+CTS_LEGALISE_REACH   := 100
 
 # routing
 ROUTE_SIGNAL_LAYERS := Metal2-Metal5

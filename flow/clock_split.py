@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import re
 
@@ -405,6 +406,40 @@ for (where, clock_root), sinks in sorted(rows_groups.items()):
     edge_buffers += len(leaves) + len(zones)
     print(f"clock split: {len(sinks)} edge-row registers on the {where} side ({clock_root}), {len(leaves)} leaves, {len(zones)} row buffers")
 print(f"clock split: {edge_buffers} buffers for the edge rows, {repeaters['count']} repeaters on their feeds")
+
+# Registers that launch the latest paths of the chip get a leaf of their own, fed CTS_EARLY_LEVELS
+# above their former leaf, so that they are clocked with the tree's earlier registers. On run
+# route-au the framer's take_pin registers sat on a leaf 0.2 ns after most of the frame branch
+# and their paths to fetch_buffer missed setup by 0.249 ns; their own inputs had 0.75 ns.
+early_levels = int(os.environ["CTS_EARLY_LEVELS"])
+early = sorted((inst for inst in block.getInsts()
+                if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in os.environ["CTS_EARLY_REGISTERS"].split())),
+               key=inst_name)
+early_groups = {}
+for inst in early:
+    clock = inst.findITerm("CLK")
+    drivers = [iterm for iterm in clock.getNet().getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or drivers[0].getInst().getMaster().getName() not in tree_masters:
+        raise SystemExit(f"clock split: {inst.getName()} is not on a buffered leaf")
+    source = drivers[0].getInst().findITerm("A").getNet()
+    for level in range(early_levels - 1):
+        above = [iterm for iterm in source.getITerms() if iterm.isOutputSignal()]
+        if len(above) != 1 or above[0].getInst().getMaster().getName() not in tree_masters:
+            break
+        source = above[0].getInst().findITerm("A").getNet()
+    early_groups.setdefault(source.getName(), []).append(clock)
+for source_name, clocks in sorted(early_groups.items()):
+    source = block.findNet(source_name)
+    for group in halves(clocks, point, iterm_name):
+        if input_count(source) >= max_fanout:
+            raise SystemExit(f"clock split: no room on {source_name} for a leaf of early registers")
+        inst, net = new_buffer(leaf_master, "clkearly", mean([point(iterm) for iterm in group]))
+        inst.findITerm("A").connect(source)
+        for iterm in group:
+            iterm.disconnect()
+            iterm.connect(net)
+print(f"clock split: {len(early)} registers on leaves of their own, fed from "
+      f"{', '.join(sorted(early_groups))}")
 
 # leaf drivers left without loads go
 for inst in list(block.getInsts()):

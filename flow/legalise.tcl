@@ -367,33 +367,69 @@ proc legalise {} {
 # Legalisation after a repair session that moves only the cells the repair added or resized,
 # with the others locked. Legalising every cell after the tree's repair on run route-w moved
 # cells by up to 193 um and took setup from -0.499 ns in the repair's estimate to -3.757 ns.
-# Where the changed cells find no room, every cell may move (legalise).
+# Where the changed cells find no room, every cell may move (legalise). A resized cell that
+# the locked legalisation puts further than CTS_LEGALISE_REACH from its place gets its old cell
+# and place back, and the rest is legalised again: on run route-au three nor3 gates of the
+# framer's fetch path, upsized, found room only 434 to 465 um away, and the take_pin path fell
+# from +0.151 ns in the repair's estimate to -1.727 ns. Legalising every cell instead moved
+# others by up to 625 um and broke the core reset's recovery by 0.684 ns.
 proc legalise_repaired {snapshot} {
-  set kept {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $snapshot $name] &&
-        [dict get $snapshot $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set changed [$inst getName] [$inst getLocation]
     }
   }
-  set_placement_padding -global -left 1 -right 1
-  set failed [catch {fenced_placement} message]
-  if {$failed} {
-    # the changed cells without padding, the others still locked
-    puts "legalise: $message with [llength $kept] cells locked, again without padding"
-    set_placement_padding -global -left 0 -right 0
-    set failed [catch {fenced_placement -max_displacement {1000 40}} message]
-  }
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
-  }
-  if {$failed} {
-    puts "legalise: $message with [llength $kept] cells locked, again with every cell free"
-    legalise
-  } else {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set kept {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $snapshot $name] &&
+          [dict get $snapshot $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+      }
+    }
+    set_placement_padding -global -left 1 -right 1
+    set failed [catch {fenced_placement} message]
+    if {$failed} {
+      # the changed cells without padding, the others still locked
+      puts "legalise: $message with [llength $kept] cells locked, again without padding"
+      set_placement_padding -global -left 0 -right 0
+      set failed [catch {fenced_placement -max_displacement {1000 40}} message]
+    }
+    foreach inst $kept {
+      $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+      puts "legalise: $message with [llength $kept] cells locked, again with every cell free"
+      legalise
+      return
+    }
     puts "legalise: [llength $kept] cells kept in place"
+    if {$pass > 0} {
+      return
+    }
+    set reach [expr {$::env(CTS_LEGALISE_REACH) * [$block getDbUnitsPerMicron]}]
+    set far {}
+    foreach name [lsort [dict keys $snapshot]] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [dict get $snapshot $name] eq [[$inst getMaster] getName] || ![dict exists $changed $name]} {
+        continue
+      }
+      lassign [dict get $changed $name] x y
+      lassign [$inst getLocation] nx ny
+      if {abs($nx - $x) + abs($ny - $y) > $reach} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $snapshot $name]]
+        $inst setLocation $x $y
+        lappend far $name
+      }
+    }
+    if {![llength $far]} {
+      return
+    }
+    puts "legalise: [llength $far] resized cells went over $::env(CTS_LEGALISE_REACH) um and keep their old cells: $far"
   }
 }
 
