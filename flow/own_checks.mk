@@ -24,6 +24,32 @@ SPARE_PREFIX    ?= spare_
 SPARE_MIN_PCT   ?= 2
 DECAP_MAX_GAP   ?= 20
 
+# The clock report on a copy of its database with one register's clock delayed by a chain of
+# buffers: it passes only if the report then fails on the arrival spread at that register.
+CLOCK_FAULT_DIR     ?= build/clock_stages_fault
+CLOCK_FAULT_BUFFERS ?= 12
+
+.PHONY: clock-stages-fault
+
+clock-stages-fault:
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	@$(PYTHON_DB) scripts/clock_stages_fault.py $(CLOCK_STAGES_DB) $(CLOCK_FAULT_DIR)/fault.odb $(CTS_ROOT_BUFFER) \
+	  $(CLOCK_FAULT_BUFFERS) > $(CLOCK_FAULT_DIR)/edit.log 2>&1 || { cat $(CLOCK_FAULT_DIR)/edit.log; exit 1; }
+	@register=$$(sed -n 's/^clock-stages-fault: delayed \([^ ]*\) .*/\1/p' $(CLOCK_FAULT_DIR)/edit.log); \
+	test -n "$$register" || { echo "clock-stages-fault: cannot run, no register delayed"; exit 1; }; \
+	echo "clock-stages-fault: $$register behind $(CLOCK_FAULT_BUFFERS) $(CTS_ROOT_BUFFER)"; \
+	if env CLOCK_CHECK=clock-stages CLOCK_DB=$(CLOCK_FAULT_DIR)/fault.odb CLOCK_MODE=func CLOCK_CORNER=slow \
+	  CLOCK_SDC=$(OWN_SDC_DIR)/$(DESIGN)_func.sdc CLOCK_SPEF= CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  CLOCK_SKEW_CLOCKS="$(CLOCK_SKEW_CLOCKS)" CLOCK_THREADS=$(OWN_THREADS) CLOCK_WORK=$(CLOCK_FAULT_DIR) \
+	  $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_FAULT_DIR)/clock-stages.log 2>&1; then \
+	  echo "clock-stages-fault: FAIL the report passed on the delayed copy"; exit 1; fi; \
+	grep -q "arrival spread .* at $$register/CLK$$" $(CLOCK_FAULT_DIR)/clock-stages.log && \
+	grep -q "FAIL core_clk arrival spread" $(CLOCK_FAULT_DIR)/clock-stages.log || \
+	  { echo "clock-stages-fault: FAIL the report did not fail on the spread at $$register"; \
+	    tail -5 $(CLOCK_FAULT_DIR)/clock-stages.log; exit 1; }; \
+	grep "arrival spread" $(CLOCK_FAULT_DIR)/clock-stages.log | grep core_clk | sed 's/^/clock-stages-fault: /'; \
+	echo "clock-stages-fault: the report fails on the delayed register as it must"
+
 # the strict antenna deck of the sign-off help on the final GDS (scripts/antenna_strict.sh); its
 # own target, since it took 26 minutes on route-al's GDS (15 threads; seconds, a run that takes
 # longer than ANTENNA_TIMEOUT fails)

@@ -708,3 +708,16 @@ copies a database, takes spare cells into use in the copy until the free
 spare area is under 2%, and passes only if the own spare check
 (`layout-targets`) then fails on the spare area. `make signoff` runs it on
 the supply-stub ECO's database.
+
+    make clock-stages [CLOCK_STAGES_DB=DATABASE] [CLOCK_STAGES_MODES="func shift memtest"]
+
+reports the clock trees of a database after the tree (by default
+`$(FLOW_DIR)/cts.odb`, estimated from placement as the flow estimates it),
+one mode and corner a session at slow and fast: for each branch, named by
+the gates and multiplexers above its sinks, the earliest and latest sink's
+path cell by cell from the clock pad, then each clock's arrival spread over
+its register clock pins, `report_clock_skew` with the pins it reads, and
+setup and hold per path group. It fails where `core_clk`'s spread or skew
+is over 0.5 ns. `make clock-stages-fault` delays one register's clock in a
+copy of that database by a chain of buffers and passes only if the report
+then fails on the spread at that register.
