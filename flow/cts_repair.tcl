@@ -1,4 +1,5 @@
 source flow/libs.tcl
+source flow/clock_wires.tcl
 source flow/legalise.tcl
 source flow/timing_summary.tcl
 read_stage cts_split
@@ -36,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [llength $early_buffers] delay buffers removed ahead of SRAM clocks and the port B multiplexer"
 if {[llength $early_buffers]} {
-  remove_buffers {*}$early_buffers
+  remove_buffers {*}[lsort $early_buffers]
 }
 
 # The root gates stand beside their clock pads (flow/pad_cells.py), yet the builder hangs them
@@ -59,7 +60,7 @@ proc gate_only {inst gates} {
     if {[lsearch -exact $gates [$load getName]] >= 0} {
       continue
     }
-    if {[regexp {^clkbuf_} [$load getName]] && [gate_only $load $gates]} {
+    if {[regexp {^(clkbuf|clksplit)_} [$load getName]] && [gate_only $load $gates]} {
       continue
     }
     return 0
@@ -68,14 +69,14 @@ proc gate_only {inst gates} {
 }
 set direct_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^clkbuf_} [$inst getName]] && [gate_only $inst $::env(CTS_DIRECT_GATES)]} {
+  if {[regexp {^(clkbuf|clksplit)_} [$inst getName]] && [gate_only $inst $::env(CTS_DIRECT_GATES)]} {
     lappend direct_buffers [$inst getName]
   }
 }
 puts "cts: [llength $direct_buffers] buffers removed between clock pads and the gates $::env(CTS_DIRECT_GATES):\
   $direct_buffers"
 if {[llength $direct_buffers]} {
-  remove_buffers {*}$direct_buffers
+  remove_buffers {*}[lsort $direct_buffers]
 }
 
 # out_ready arrives from the board after the forwarded clock has crossed two pads. The serial
@@ -92,6 +93,7 @@ foreach iterm [$late_net getITerms] {
     lappend late_loads $iterm
   }
 }
+set late_loads [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $late_loads]
 set driver $late_net
 for {set stage 0} {$stage < $::env(CTS_LATE_BUFFERS)} {incr stage} {
   set net [odb::dbNet_create [ord::get_db_block] "[$late_net getName]_late$stage"]
@@ -118,7 +120,7 @@ source flow/forwarded_hold.tcl
 set_propagated_clock [all_clocks]
 
 set_dont_use $::env(PLACE_DONT_USE)
-set_routing_layers -signal $::env(PLACE_ROUTING_LAYERS) -clock $::env(CTS_ROUTING_LAYERS)
+set_stage_layers $::env(PLACE_ROUTING_LAYERS)
 foreach bterm [[ord::get_db_block] getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
@@ -228,6 +230,7 @@ foreach pattern $::env(CTS_PORT_REGISTERS) {
     }
   }
 }
+set port_registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $port_registers]
 if {[llength $port_registers]} {
   set reference [lmap pattern $::env(CTS_PORT_REFERENCE) {string cat $pattern /CLK}]
   # the database's names carry their bus indices escaped already
