@@ -101,8 +101,10 @@ close $macro_clocks
 # delay buffers, so that core_clk reached its registers at 3.7 to 4.5 ns.
 set names {}
 foreach inst [$block getInsts] {
-  if {[string match $::env(CTS_LEAF_GATES) [$inst getName]]} {
-    lappend names [$inst getName]
+  foreach pattern $::env(CTS_LEAF_GATES) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
   }
 }
 set leaf_gates [open $::env(FLOW_DIR)/cts_leaf_gates.txt w]
