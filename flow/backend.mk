@@ -11,8 +11,9 @@ CTS_FORWARD_SOURCE   := u_pad_out_clk/p2c
 CTS_BUFFERS          := sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER      := sg13g2_buf_16
 CTS_ROOT_GATES       := u_core.u_gate_*.u_gate
-# leaf gates (the pins' buffers and the memory test registers), each with a tree of its own below it and a branch of their own above them
-# (flow/clock_split.py); their trees' root and branch buffers and that branch's buffers
+# leaf gates (the pins' buffers and the memory test registers), each with a tree of its own
+# below it and a branch of their own above them (flow/clock_split.py); their trees' root and
+# branch buffers and that branch's buffers
 CTS_LEAF_GATES       := *.u_ebuf.u_gate.u_gate *.u_gate_bist.u_gate
 CTS_GATE_BUFFER      := sg13g2_buf_16
 CTS_CLUSTER_SIZE     := 8
