@@ -116,6 +116,104 @@ foreach name [lsort $names] {
 }
 close $leaf_gates
 
+# The macro rows (macros closer than CTS_BAND_GAP in y count as one row) split the core into
+# bands at their middle lines. Each clock net's registers in a band get a buffer of their own
+# there, so that the builder grows a tree inside each band, and flow/clock_split.py feeds the
+# band buffers round the rows' ends. Built over the whole core, the tree's level-4 and level-7
+# nets reached lane 1 from the FIFO channel round the east end of the FIFO row, up to 3.2 mm of
+# wire on one buf_8, and core_clk arrived at 4.427 ns at global route.
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {$::env(MACRO_HALO) * $dbu}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend rows [list [$box yMin] [$box yMax]]
+  }
+}
+set merged {}
+foreach row [lsort -integer -index 0 $rows] {
+  lassign $row low high
+  if {[llength $merged] && $low - [lindex $merged end 1] < $::env(CTS_BAND_GAP) * $dbu} {
+    lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+  } else {
+    lappend merged [list $low $high]
+  }
+}
+set band_edges [lmap row $merged {expr {([lindex $row 0] + [lindex $row 1]) / 2}}]
+proc band_of {y} {
+  set band 0
+  foreach edge $::band_edges {
+    if {$y >= $edge} {
+      incr band
+    }
+  }
+  return $band
+}
+# a point inside a macro's halo goes to the nearer of the macro's lower and upper side
+proc off_macros {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $::halo && $x < [$box xMax] + $::halo && $y > [$box yMin] - $::halo && $y < [$box yMax] + $::halo} {
+      set below [expr {[$box yMin] - $::halo - 2 * $::dbu}]
+      set above [expr {[$box yMax] + $::halo + 2 * $::dbu}]
+      set y [expr {$y - $below < $above - $y ? $below : $above}]
+    }
+  }
+  return [list $x $y]
+}
+
+set band_buffers [open $::env(FLOW_DIR)/cts_bands.txt w]
+set band_count 0
+foreach name [lsort $::env(CTS_BAND_NETS)] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no clock net $name to split into bands"
+  }
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        [regexp $::env(MACRO_REGISTER_MASTERS) [[$inst getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend groups [band_of $y] [list $iterm $x $y]
+    }
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+  foreach band [lsort -integer [dict keys $groups]] {
+    set members [dict get $groups $band]
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    set place [off_macros [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    set buffer_name "clkband_[incr band_count]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $buffer_name]
+    set band_net [odb::dbNet_create $block "${buffer_name}_net"]
+    $band_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $band_net
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $band_net
+    }
+    puts $band_buffers "$buffer_name $name $band [llength $members]"
+  }
+}
+close $band_buffers
+puts "cts: $band_count band buffers, band edges at [lmap edge $band_edges {expr {$edge / $dbu}}] um"
+puts [exec cat $::env(FLOW_DIR)/cts_bands.txt]
+
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters stay at 8 sinks
 # and the trunk is buffered every CTS_BUF_DISTANCE. Without a non-default rule on the
 # trunk, repair_timing after the tree does not stop on ODB-0445.
