@@ -107,23 +107,23 @@ def branch(sinks, driver, leaf_net, prefix):
     source = source_net(driver, leaf_net)
     if len(groups) == 1:
         group = groups[0]
-        inst, net = new_buffer(leaf_master, prefix, mean([p for p, _ in group]))
-        inst.findITerm("A").connect(source)
+        inst, net = new_buffer(leaf_master, prefix, outside_macros(mean([p for p, _ in group])))
+        inst.findITerm("A").connect(feed(source, centre(inst)))
         for _, iterm in group:
             iterm.disconnect()
             iterm.connect(net)
         return 1
     leaves = []
     for group in groups:
-        inst, net = new_buffer(leaf_master, prefix, mean([p for p, _ in group]))
+        inst, net = new_buffer(leaf_master, prefix, outside_macros(mean([p for p, _ in group])))
         for _, iterm in group:
             iterm.disconnect()
             iterm.connect(net)
         leaves.append(inst)
-    zone, zone_net = new_buffer(zone_master, prefix, mean([centre(inst) for inst in leaves]))
-    zone.findITerm("A").connect(source)
+    zone, zone_net = new_buffer(zone_master, prefix, outside_macros(mean([centre(inst) for inst in leaves])))
+    zone.findITerm("A").connect(feed(source, centre(zone)))
     for inst in leaves:
-        inst.findITerm("A").connect(zone_net)
+        inst.findITerm("A").connect(feed(zone_net, centre(inst)))
     return len(leaves) + 1
 
 
