@@ -24,6 +24,32 @@ SPARE_PREFIX    ?= spare_
 SPARE_MIN_PCT   ?= 2
 DECAP_MAX_GAP   ?= 20
 
+# The clock report on a copy of its database with one register's clock delayed by a chain of
+# buffers: it passes only if the report then fails on the arrival spread at that register.
+CLOCK_FAULT_DIR     ?= build/clock_stages_fault
+CLOCK_FAULT_BUFFERS ?= 12
+
+.PHONY: clock-stages-fault
+
+clock-stages-fault:
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	@$(PYTHON_DB) scripts/clock_stages_fault.py $(CLOCK_STAGES_DB) $(CLOCK_FAULT_DIR)/fault.odb $(CTS_ROOT_BUFFER) \
+	  $(CLOCK_FAULT_BUFFERS) > $(CLOCK_FAULT_DIR)/edit.log 2>&1 || { cat $(CLOCK_FAULT_DIR)/edit.log; exit 1; }
+	@register=$$(sed -n 's/^clock-stages-fault: delayed \([^ ]*\) .*/\1/p' $(CLOCK_FAULT_DIR)/edit.log); \
+	test -n "$$register" || { echo "clock-stages-fault: cannot run, no register delayed"; exit 1; }; \
+	echo "clock-stages-fault: $$register behind $(CLOCK_FAULT_BUFFERS) $(CTS_ROOT_BUFFER)"; \
+	if env CLOCK_CHECK=clock-stages CLOCK_DB=$(CLOCK_FAULT_DIR)/fault.odb CLOCK_MODE=func CLOCK_CORNER=slow \
+	  CLOCK_SDC=$(OWN_SDC_DIR)/$(DESIGN)_func.sdc CLOCK_SPEF= CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  CLOCK_SKEW_CLOCKS="$(CLOCK_SKEW_CLOCKS)" CLOCK_THREADS=$(OWN_THREADS) CLOCK_WORK=$(CLOCK_FAULT_DIR) \
+	  $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_FAULT_DIR)/clock-stages.log 2>&1; then \
+	  echo "clock-stages-fault: FAIL the report passed on the delayed copy"; exit 1; fi; \
+	grep -q "arrival spread .* at $$register/CLK$$" $(CLOCK_FAULT_DIR)/clock-stages.log && \
+	grep -q "FAIL core_clk arrival spread" $(CLOCK_FAULT_DIR)/clock-stages.log || \
+	  { echo "clock-stages-fault: FAIL the report did not fail on the spread at $$register"; \
+	    tail -5 $(CLOCK_FAULT_DIR)/clock-stages.log; exit 1; }; \
+	grep "arrival spread" $(CLOCK_FAULT_DIR)/clock-stages.log | grep core_clk | sed 's/^/clock-stages-fault: /'; \
+	echo "clock-stages-fault: the report fails on the delayed register as it must"
+
 # the strict antenna deck of the sign-off help on the final GDS (scripts/antenna_strict.sh); its
 # own target, since it took 26 minutes on route-al's GDS (15 threads; seconds, a run that takes
 # longer than ANTENNA_TIMEOUT fails)
@@ -31,7 +57,7 @@ ANTENNA_GDS     ?= $(FLOW_DIR)/final.gds
 ANTENNA_THREADS ?= 8
 ANTENNA_TIMEOUT ?= 7200
 
-.PHONY: insertion-delay clock-slew layout-targets own-checks antenna-strict
+.PHONY: insertion-delay clock-stages clock-slew layout-targets own-checks antenna-strict
 
 # Each mode and corner gets an openroad session of its own, because with two corners
 # loaded a forwarded clock's latency mixes them.
@@ -51,6 +77,27 @@ layout_targets = $(OWN_CHECK) layout-targets $(OWN_REPORTS)/layout-targets.log \
 
 insertion-delay:
 	@$(insertion_delay)
+
+# The clock trees stage by stage on a database after the tree: for each branch (the gates and
+# muxes above its sinks) the delay at every cell of its earliest and latest sink's path, the
+# arrival spread over each clock's register clock pins and report_clock_skew, with the
+# specification's skew target judged for the clocks named. Unrouted, the placement estimate is
+# scaled per corner as the flow's own.
+CLOCK_STAGES_DB    ?= $(FLOW_DIR)/cts.odb
+CLOCK_STAGES_MODES ?= func
+CLOCK_SKEW_LIMIT   ?= 0.5
+CLOCK_SKEW_CLOCKS  ?= core_clk
+CLOCK_STAGES_SPEF_slow ?=
+CLOCK_STAGES_SPEF_fast ?=
+
+clock-stages:
+	@status=0; \
+	$(foreach mode,$(CLOCK_STAGES_MODES),$(foreach corner,$(OWN_CORNERS),\
+	env CLOCK_CHECK=clock-stages CLOCK_DB=$(CLOCK_STAGES_DB) CLOCK_MODE=$(mode) CLOCK_CORNER=$(corner) \
+	CLOCK_SDC=$(OWN_SDC_DIR)/$(DESIGN)_$(mode).sdc CLOCK_SPEF=$(CLOCK_STAGES_SPEF_$(corner)) \
+	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SKEW_CLOCKS="$(CLOCK_SKEW_CLOCKS)" CLOCK_THREADS=$(OWN_THREADS) \
+	CLOCK_WORK=$(OWN_REPORTS) $(OWN_CHECK) clock-stages $(OWN_REPORTS)/clock-stages_$(mode)_$(corner).log \
+	$(OPENROAD) scripts/clock_report.tcl || status=1;)) exit $$status
 
 clock-slew:
 	@$(clock_slew)

@@ -770,6 +770,19 @@ database, prints both windows' standard-cell power split into clock tree,
 registers and combinational cells, and writes the same table for the peak
 window (record "Release 1.3 power by unit and register group").
 
+    make clock-stages [CLOCK_STAGES_DB=DATABASE] [CLOCK_STAGES_MODES="func shift memtest"]
+
+reports the clock trees of a database after the tree (by default
+`$(FLOW_DIR)/cts.odb`, estimated from placement as the flow estimates it),
+one mode and corner a session at slow and fast: for each branch, named by
+the gates and multiplexers above its sinks, the earliest and latest sink's
+path cell by cell from the clock pad, then each clock's arrival spread over
+its register clock pins, `report_clock_skew` with the pins it reads, and
+setup and hold per path group. It fails where `core_clk`'s spread or skew
+is over 0.5 ns. `make clock-stages-fault` delays one register's clock in a
+copy of that database by a chain of buffers and passes only if the report
+then fails on the spread at that register.
+
 ## Rebuilding releases 1.1 to 1.3
 
 Main builds only the chip level and no longer holds the two ECOs, so each
