@@ -1079,19 +1079,6 @@ insertion delay at the slow corner was at most 3.274 ns for ``core_clk`` and
 2.990 ns for ``out_clk``, ``out_ready`` met its budget with 0.316 ns and the
 output bus its 4.5 ns output delay with 1.124 ns to spare.
 
-The macros block Metal1 to Metal4, so a clock wire between two channels of
-the macro rows runs round a row's end. The ``core_clk`` trees are therefore
-built by band: the macro rows (rows closer than 60 um count as one) divide the
-core at their middle lines, and the registers of the pad's own net, of the
-frame gate and of the lane gate get one buffer in each band, below which the
-tree builder grows a tree inside the band. A hub buffer amid each net's band
-buffers feeds them along paths that pass the rows' ends, with a repeater every
-300 um. The trees below the leaf gates are built the same way, a band buffer
-for each band that holds a gate's registers. Built over the whole core, the
-lane tree's buffers in the FIFO channel drove leaves in lane 1's channel
-through 3.2 mm of wire round the rows, and ``core_clk`` arrived at 4.427 ns at
-global route.
-
 Power
 =====
 

@@ -22,12 +22,6 @@ CTS_BUF_DISTANCE     := 200
 # clock nets above the leaves (flow/clock_wires.tcl). Metal4 and Metal5 have a quarter of
 # Metal2's resistance per um, and the tree's long wires set most of its delay.
 CTS_ROUTING_LAYERS   := Metal4-Metal5
-# the registers of each of these clock nets in each band between the macro rows (rows closer
-# than CTS_BAND_GAP um count as one) get a tree of their own, fed round the rows along a grid of
-# CTS_FEED_GRID um. The serial tree stays whole, since out_ready's margin rests on its timing.
-CTS_BAND_NETS        := core_clk_p2c u_core.frame_clk_root u_core.lane_clk_root
-CTS_BAND_GAP         := 60
-CTS_FEED_GRID        := 10
 # leaves split after the tree (flow/clock_split.py): sinks across a macro or beyond the reach
 # from their driver get their own buffers, each over at most the span
 CTS_SPLIT_BUFFER     := sg13g2_buf_8

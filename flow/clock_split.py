@@ -1,5 +1,4 @@
 import fnmatch
-import heapq
 import os
 import re
 
@@ -107,23 +106,23 @@ def branch(sinks, driver, leaf_net, prefix):
     source = source_net(driver, leaf_net)
     if len(groups) == 1:
         group = groups[0]
-        inst, net = new_buffer(leaf_master, prefix, outside_macros(mean([p for p, _ in group])))
-        inst.findITerm("A").connect(feed(source, centre(inst)))
+        inst, net = new_buffer(leaf_master, prefix, mean([p for p, _ in group]))
+        inst.findITerm("A").connect(source)
         for _, iterm in group:
             iterm.disconnect()
             iterm.connect(net)
         return 1
     leaves = []
     for group in groups:
-        inst, net = new_buffer(leaf_master, prefix, outside_macros(mean([p for p, _ in group])))
+        inst, net = new_buffer(leaf_master, prefix, mean([p for p, _ in group]))
         for _, iterm in group:
             iterm.disconnect()
             iterm.connect(net)
         leaves.append(inst)
-    zone, zone_net = new_buffer(zone_master, prefix, outside_macros(mean([centre(inst) for inst in leaves])))
-    zone.findITerm("A").connect(feed(source, centre(zone)))
+    zone, zone_net = new_buffer(zone_master, prefix, mean([centre(inst) for inst in leaves]))
+    zone.findITerm("A").connect(source)
     for inst in leaves:
-        inst.findITerm("A").connect(feed(zone_net, centre(inst)))
+        inst.findITerm("A").connect(zone_net)
     return len(leaves) + 1
 
 
@@ -223,8 +222,9 @@ for inst in block.getInsts():
 # A row buffer fed from inside the core over one wire: on run route-am (the tree stage) seven
 # such wires ran 600 to 1,584 um, the longest from a buf_8 that drove four of them (0.52 pF),
 # and the probe synchronizers' clock arrived 1.07 ns after that buffer, at 3.68 ns against the
-# insertion limit of 3.5. Such a feed gets a CTS_ROOT_BUFFER every CTS_EDGE_REPEAT um along its
-# path outside the macros.
+# insertion limit of 3.5. Such a feed gets a CTS_ROOT_BUFFER every CTS_EDGE_REPEAT um along the
+# L-shaped path whose corner lies outside the macros, each repeater moved out of any macro's
+# halo that it falls into (the legalisation after places it).
 repeat_step = float(os.environ["CTS_EDGE_REPEAT"]) * dbu
 halo = float(os.environ["MACRO_HALO"]) * dbu
 repeaters = {"count": 0}
@@ -248,130 +248,41 @@ def outside_macros(p):
     return p
 
 
-# Feed paths run over a grid of CTS_FEED_GRID um in which every point over a macro is closed,
-# by the shortest way with few turns, so that a feed never crosses a macro row. The halos stay
-# open, since they keep out cells but not wires: with them closed, the feed from the frame
-# gate's root buffer at the north edge missed the 23 um gap between the lane 0 even state
-# macro and its epoch store and ran round the epoch store's far end, seven repeaters long.
-grid_step = float(os.environ["CTS_FEED_GRID"]) * dbu
-grid_columns = int((core.xMax() - core.xMin()) // grid_step) + 1
-grid_rows = int((core.yMax() - core.yMin()) // grid_step) + 1
-closed = set()
-for column in range(grid_columns):
-    for row in range(grid_rows):
-        x, y = core.xMin() + column * grid_step, core.yMin() + row * grid_step
-        if any(wall.xMin() <= x <= wall.xMax() and wall.yMin() <= y <= wall.yMax() for wall in walls):
-            closed.add((column, row))
-
-
-def cell_of(p):
-    column = min(max(int(round((p[0] - core.xMin()) / grid_step)), 0), grid_columns - 1)
-    row = min(max(int(round((p[1] - core.yMin()) / grid_step)), 0), grid_rows - 1)
-    return column, row
-
-
-def path(start, target):
-    first, last = cell_of(start), cell_of(target)
-    turn = 5
-    steps = ((1, 0), (-1, 0), (0, 1), (0, -1))
-    queue = [(0, first, -1)]
-    cost = {(first, -1): 0}
-    before = {}
-    found = None
-    while queue:
-        here_cost, here, way = heapq.heappop(queue)
-        if here == last:
-            found = (here, way)
-            break
-        if cost.get((here, way), None) != here_cost:
-            continue
-        for index, (dx, dy) in enumerate(steps):
-            there = (here[0] + dx, here[1] + dy)
-            if not (0 <= there[0] < grid_columns and 0 <= there[1] < grid_rows):
-                continue
-            if there in closed and there != last:
-                continue
-            there_cost = here_cost + 1 + (turn if way not in (-1, index) else 0)
-            if there_cost < cost.get((there, index), there_cost + 1):
-                cost[(there, index)] = there_cost
-                before[(there, index)] = (here, way)
-                heapq.heappush(queue, (there_cost, there, index))
-    if found is None:
-        raise SystemExit(f"clock split: no feed path from {start} to {target} outside the macros")
-    cells = [found[0]]
-    state = found
-    while state in before:
-        state = before[state]
-        cells.append(state[0])
-    cells.reverse()
-    points = [start] + [(core.xMin() + c * grid_step, core.yMin() + r * grid_step) for c, r in cells[1:-1]] + [target]
-    return points
-
-
-def path_length(points):
-    return sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:]))
-
-
-def along_path(points, distance):
-    for a, b in zip(points, points[1:]):
-        piece = abs(b[0] - a[0]) + abs(b[1] - a[1])
-        if distance <= piece and piece > 0:
-            fraction = distance / piece
-            return a[0] + (b[0] - a[0]) * fraction, a[1] + (b[1] - a[1]) * fraction
-        distance -= piece
-    return points[-1]
+def inside_count(points):
+    return sum(1 for p in points if outside_macros(p) != p)
 
 
 def feed(source, target):
     drivers = [iterm for iterm in source.getITerms() if iterm.isOutputSignal()]
     if not drivers:
         return source
-    points = path(centre(drivers[0].getInst()), target)
-    length = path_length(points)
+    start = centre(drivers[0].getInst())
+    length = abs(target[0] - start[0]) + abs(target[1] - start[1])
     stages = int(length // repeat_step)
+    if stages < 1:
+        return source
+    best = None
+    for corner in ((target[0], start[1]), (start[0], target[1])):
+        points = []
+        for index in range(1, stages + 1):
+            along = index * length / (stages + 1)
+            first = abs(corner[0] - start[0]) + abs(corner[1] - start[1])
+            if along <= first:
+                fraction = along / first
+                points.append((start[0] + (corner[0] - start[0]) * fraction, start[1] + (corner[1] - start[1]) * fraction))
+            else:
+                rest = length - first
+                fraction = (along - first) / rest
+                points.append((corner[0] + (target[0] - corner[0]) * fraction, corner[1] + (target[1] - corner[1]) * fraction))
+        if best is None or inside_count(points) < inside_count(best):
+            best = points
     net = source
-    for index in range(1, stages + 1):
-        inst, out = new_buffer(zone_master, "clkrepeat", outside_macros(along_path(points, index * length / (stages + 1))))
+    for p in best:
+        inst, out = new_buffer(zone_master, "clkrepeat", outside_macros(p))
         inst.findITerm("A").connect(net)
         net = out
         repeaters["count"] += 1
     return net
-
-
-# The bands between the macro rows, as flow/cts.tcl draws them
-rows = []
-for low, high in sorted((wall.yMin(), wall.yMax()) for wall in walls):
-    if rows and low - rows[-1][1] < float(os.environ["CTS_BAND_GAP"]) * dbu:
-        rows[-1][1] = max(rows[-1][1], high)
-    else:
-        rows.append([low, high])
-band_edges = [(low + high) // 2 for low, high in rows]
-
-
-def band(p):
-    return sum(1 for edge in band_edges if p[1] >= edge)
-
-
-# Each clock net's band buffers (flow/cts.tcl) hang on a hub buffer amid them, and each is fed
-# from the hub along its own path round the macro rows, with repeaters. The builder's buffers
-# between the net and its band buffers are left without loads and go below.
-band_sources = {}
-for line in open(f"{flow_dir}/cts_bands.txt"):
-    name, source_name, _, _ = line.split()
-    band_sources.setdefault(source_name, []).append(block.findInst(name))
-for source_name, buffers in sorted(band_sources.items()):
-    source = block.findNet(source_name)
-    if source is None or any(buffer is None for buffer in buffers):
-        raise SystemExit(f"clock split: band buffers of {source_name} missing")
-    buffers.sort(key=lambda inst: (centre(inst), inst.getName()))
-    hub, hub_net = new_buffer(zone_master, "clkhub", outside_macros(mean([centre(inst) for inst in buffers])))
-    hub.findITerm("A").connect(feed(source, centre(hub)))
-    for buffer in buffers:
-        buffer.findITerm("A").disconnect()
-        buffer.findITerm("A").connect(feed(hub_net, centre(buffer)))
-print(f"clock split: {sum(len(buffers) for buffers in band_sources.values())} band buffers of "
-      f"{len(band_sources)} clock nets fed from hubs, {repeaters['count']} repeaters, band edges at "
-      f"{', '.join(f'{edge / dbu:.0f}' for edge in band_edges)} um")
 
 
 # Groups of at most max_fanout points, each at most span wide, by halving along the longer side
@@ -390,67 +301,40 @@ def halves(items, where, name, span=None):
 
 
 # A tree below each leaf gate: the gate and a root buffer at the middle of its registers,
-# branch buffers, and leaf buffers over at most max_fanout registers each. Registers in more
-# than one band get a tree in each band under a band buffer, and the gate stands in the band
-# that holds most of them. The gates then hang on a branch of their own from the net that fed
-# them: a trunk buffer amid the branch buffers, fed through repeaters, and a branch buffer over
-# at most max_fanout gates of one band. A wire that leaves its band is fed round the rows.
+# branch buffers, and leaf buffers over at most max_fanout registers each. The gates then hang
+# on a branch of their own from the net that fed them: a trunk buffer amid the branch buffers,
+# fed through repeaters, and a branch buffer over at most max_fanout gates.
 gate_master = db.findMaster(os.environ["CTS_GATE_BUFFER"])
 gate_lines = [line.split() for line in open(f"{flow_dir}/cts_leaf_gates.txt")]
 gate_sources = {}
-
-
-def by_band(items, where):
-    groups = {}
-    for item in items:
-        groups.setdefault(band(where(item)), []).append(item)
-    return [groups[key] for key in sorted(groups)]
-
-
-def narrow(leaves, prefix):
-    while len(leaves) > max_fanout:
-        branches = []
-        for group in halves(leaves, centre, inst_name):
-            inst, net = new_buffer(gate_master, prefix, outside_macros(mean([centre(leaf) for leaf in group])))
-            for leaf in group:
-                leaf.findITerm("A").connect(feed(net, centre(leaf)))
-            branches.append(inst)
-        leaves = branches
-    return leaves
-
-
 for gate_name, source_name in gate_lines:
     gate = block.findInst(gate_name)
     output = gate.findITerm("GCLK").getNet()
     sinks = sorted((iterm for iterm in output.getITerms() if iterm.isInputSignal()), key=iterm_name)
     if not sinks:
         raise SystemExit(f"clock split: leaf gate {gate_name} drives no register")
-    bands = by_band(sinks, point)
-    main = max(bands, key=len)
-    tops = []
-    for members in bands:
-        # leaves no wider than the split's reach, so that the split below leaves them as they are
-        leaves = []
-        for group in halves(members, point, iterm_name, max_reach):
-            inst, net = new_buffer(leaf_master, "clkgated", mean([point(iterm) for iterm in group]))
-            for iterm in group:
-                iterm.disconnect()
-                iterm.connect(net)
-            leaves.append(inst)
-        leaves = narrow(leaves, "clkgated")
-        if len(bands) > 1:
-            inst, net = new_buffer(gate_master, "clkgated", outside_macros(mean([centre(leaf) for leaf in leaves])))
-            for leaf in leaves:
-                leaf.findITerm("A").connect(feed(net, centre(leaf)))
-            leaves = [inst]
-        tops.append(leaves)
-    middle = outside_macros(mean([point(iterm) for iterm in main]))
+    # leaves no wider than the split's reach, so that the split below leaves them as they are
+    leaves = []
+    for group in halves(sinks, point, iterm_name, max_reach):
+        inst, net = new_buffer(leaf_master, "clkgated", mean([point(iterm) for iterm in group]))
+        for iterm in group:
+            iterm.disconnect()
+            iterm.connect(net)
+        leaves.append(inst)
+    while len(leaves) > max_fanout:
+        branches = []
+        for group in halves(leaves, centre, inst_name):
+            inst, net = new_buffer(gate_master, "clkgated", mean([centre(leaf) for leaf in group]))
+            for leaf in group:
+                leaf.findITerm("A").connect(net)
+            branches.append(inst)
+        leaves = branches
+    middle = mean([point(iterm) for iterm in sinks])
     gate.setLocation(int(middle[0]), int(middle[1]))
     root, root_net = new_buffer(gate_master, "clkgated", middle)
     root.findITerm("A").connect(output)
-    for leaves in tops:
-        for inst in leaves:
-            inst.findITerm("A").connect(feed(root_net, centre(inst)))
+    for inst in leaves:
+        inst.findITerm("A").connect(root_net)
     gate_sources.setdefault(source_name, []).append(gate)
 
 for source_name, gates in sorted(gate_sources.items()):
@@ -458,16 +342,22 @@ for source_name, gates in sorted(gate_sources.items()):
     if source is None:
         raise SystemExit(f"clock split: no net {source_name} to feed the leaf gates")
     branches = []
-    for members in by_band(gates, centre):
-        for group in halves(members, centre, inst_name, max_reach):
-            inst, net = new_buffer(gate_master, "clkgatetrunk", outside_macros(mean([centre(gate) for gate in group])))
-            for gate in group:
-                gate.findITerm("CLK").connect(net)
-            branches.append(inst)
-    branches = narrow(branches, "clkgatetrunk")
-    trunk, trunk_net = new_buffer(gate_master, "clkgatetrunk", outside_macros(mean([centre(member) for member in branches])))
+    for group in halves(gates, centre, inst_name):
+        inst, net = new_buffer(gate_master, "clkgatetrunk", mean([centre(gate) for gate in group]))
+        for gate in group:
+            gate.findITerm("CLK").connect(net)
+        branches.append(inst)
+    while len(branches) > max_fanout:
+        upper = []
+        for group in halves(branches, centre, inst_name):
+            inst, net = new_buffer(gate_master, "clkgatetrunk", mean([centre(member) for member in group]))
+            for member in group:
+                member.findITerm("A").connect(net)
+            upper.append(inst)
+        branches = upper
+    trunk, trunk_net = new_buffer(gate_master, "clkgatetrunk", mean([centre(member) for member in branches]))
     for member in branches:
-        member.findITerm("A").connect(feed(trunk_net, centre(member)))
+        member.findITerm("A").connect(trunk_net)
     trunk.findITerm("A").connect(feed(source, centre(trunk)))
     print(f"clock split: {len(gates)} leaf gates on {source_name}, {len(branches)} branch buffers under one trunk buffer")
 gated = sum(1 for inst in block.getInsts() if inst.getName().startswith("clkgated_"))
@@ -551,53 +441,13 @@ for source_name, clocks in sorted(early_groups.items()):
 print(f"clock split: {len(early)} registers on leaves of their own, fed from "
       f"{', '.join(sorted(early_groups))}")
 
-# Tree buffers left without loads go, and then the buffers that fed only them. The builder's
-# dummy loads (clkload) count as none.
-def real_loads(net):
-    return [iterm for iterm in net.getITerms() if iterm.isInputSignal() and not iterm.getInst().getName().startswith("clkload")]
-
-
-def remove_idle():
-    removed = 0
-    while True:
-        idle = [inst for inst in sorted(block.getInsts(), key=inst_name)
-                if inst.getMaster().getName() in tree_masters and not inst.isDoNotTouch()
-                and inst.findITerm("A").getNet() is not None and inst.findITerm("A").getNet().getSigType() == "CLOCK"
-                and (inst.findITerm("X").getNet() is None or not real_loads(inst.findITerm("X").getNet()))]
-        if not idle:
-            return removed
-        for inst in idle:
-            net = inst.findITerm("X").getNet()
+# leaf drivers left without loads go
+for inst in list(block.getInsts()):
+    if inst.getMaster().getName() in tree_masters and inst.findITerm("X") is not None:
+        net = inst.findITerm("X").getNet()
+        if net is not None and input_count(net) == 0:
             odb.dbInst_destroy(inst)
-            if net is not None:
-                for iterm in sorted(net.getITerms(), key=iterm_name):
-                    if iterm.isInputSignal():
-                        odb.dbInst_destroy(iterm.getInst())
-                odb.dbNet_destroy(net)
-        removed += len(idle)
-
-
-removed = remove_idle()
-print(f"clock split: {removed} tree buffers without loads removed")
-
-# Tree buffers across a macro row from their driver, at any level, are fed round the row's end
-# with repeaters.
-refed = 0
-for net in sorted(block.getNets(), key=lambda net: net.getName()):
-    if net.getSigType() != "CLOCK":
-        continue
-    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    if len(drivers) != 1 or drivers[0].getInst().getMaster().getName() not in tree_masters:
-        continue
-    origin = centre(drivers[0].getInst())
-    loads = sorted((iterm for iterm in net.getITerms() if iterm.isInputSignal()
-                    and iterm.getInst().getMaster().getName() in tree_masters), key=iterm_name)
-    for iterm in loads:
-        if apart(origin, centre(iterm.getInst())):
-            iterm.disconnect()
-            iterm.connect(feed(net, centre(iterm.getInst())))
-            refed += 1
-print(f"clock split: {refed} tree buffers across a macro row from their driver fed round it")
+            odb.dbNet_destroy(net)
 
 # Leaf nets whose registers lie across a macro from their driver, or far from it, get a branch
 # of their own there. On run route-n such leaves reached the probe capture flops at the pad
@@ -625,6 +475,5 @@ for net in sorted(block.getNets(), key=lambda net: net.getName()):
         far = [iterm for iterm in far if iterm not in group]
         split_buffers += branch(group, driver, net, "clksplit")
 print(f"clock split: {split_nets} leaf nets reached across a macro or far, {split_buffers} buffers added there")
-print(f"clock split: {remove_idle()} tree buffers left without loads by the split removed")
 
 odb.write_db(db, f"{flow_dir}/cts_split.odb")

@@ -60,7 +60,7 @@ proc gate_only {inst gates} {
     if {[lsearch -exact $gates [$load getName]] >= 0} {
       continue
     }
-    if {[regexp {^(clkbuf|clksplit|clkrepeat|delaybuf)_} [$load getName]] && [gate_only $load $gates]} {
+    if {[regexp {^(clkbuf|clksplit)_} [$load getName]] && [gate_only $load $gates]} {
       continue
     }
     return 0
@@ -69,7 +69,7 @@ proc gate_only {inst gates} {
 }
 set direct_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(clkbuf|clksplit|clkrepeat|delaybuf)_} [$inst getName]] && [gate_only $inst $::env(CTS_DIRECT_GATES)]} {
+  if {[regexp {^(clkbuf|clksplit)_} [$inst getName]] && [gate_only $inst $::env(CTS_DIRECT_GATES)]} {
     lappend direct_buffers [$inst getName]
   }
 }
