@@ -386,11 +386,10 @@ reads 53.193 mW of standard cells (19.812 clock tree, 27.781 registers,
 disarmed power 8.2% of peak. Sign-off's workload figure, the target's
 measure, needs a routed chip.
 
-The clock tree steps that take the leaf gates as sinks (a tree below each
-gate, the gates on a branch of their own above them, clock nets above the
-leaves on Metal4 and Metal5) are on branches, not on main, since no trial
-has yet reached the targets at global route; section "Open items" gives
-their figures.
+The clock tree steps take the leaf gates as sinks: a tree below each gate,
+the gates on a branch of their own above them, and clock nets above the
+leaves on Metal4 and Metal5. No trial has yet reached the targets at global
+route, and none has been routed to sign-off (record "Release 2.0 trials").
 
 ## Release 1.3
 
