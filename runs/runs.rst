@@ -515,3 +515,39 @@ floorplan without synthesis buffers.
      -
      -
      - Release 1.3 power by unit and register group
+   * - route-au
+     - global route, 32 buffer gates, leaf-gate tree steps (detailed routing without the ECO)
+     - -3.898
+     -
+     - -0.600
+     - 0
+     -
+     -
+     - Release 2.0 trials
+   * - route-av
+     - global route, all 40 gates, the same steps
+     - -6.665
+     -
+     - -1.382
+     - 0
+     -
+     -
+     - Release 2.0 trials
+   * - route-aw
+     - global route, band trees
+     - -4.939
+     -
+     - -0.117
+     - 412
+     -
+     -
+     - Release 2.0 trials
+   * - route-ax
+     - global route, band trees, leaf splits fed round the macros
+     - -5.216
+     -
+     - 0.000
+     - 867
+     -
+     -
+     - Release 2.0 trials

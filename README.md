@@ -221,6 +221,23 @@ tables are in the record "Closure of the routed chip".
 The chip passes sign-off and the project's own checks. What remains weak or
 unmeasured:
 
+- Release 2.0 is not built to sign-off. No trial has met the clock targets
+  at global route: the tree builder's upper nets cross the macro rows and go
+  round their ends on Metal4 and Metal5, so the latest `core_clk` register
+  arrived at 4.427 ns on route-av (3.5 allowed), with hold misses of
+  -1.382 ns. Trees grown per band between the rows (route-aw, route-ax)
+  brought it to 3.256 ns but overflowed the global route and were taken out
+  again (record "Release 2.0 trials"). `out_clk` reached 3.8 to 4.2 ns.
+- `report_clock_skew` for `core_clk` reads about 2.2 ns on every release 2.0
+  tree, from the root gates' enable registers to the root gates' clock pins
+  beside the pad. A clock gate's enable check is timed against the gate's own
+  clock, so while the root gates stand beside the pad this figure stays near
+  the root branches' insertion delay, and the 0.5 ns skew target of release
+  2.0 cannot be met as `report_clock_skew` reads it. The register arrival
+  spread was 0.629 ns at the tree stage of route-av.
+- The memory-test gates' own checks were written with their RTL, not apart
+  from it as the buffer gates' were.
+
 - Setup margin: the worst path (a lane 1 histogram window register) has
   33 ps at the slow corner beyond the specification's uncertainty and
   derate. The ECO rounds stop at zero slack.
