@@ -130,7 +130,7 @@ moved them.
 | floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed) and on route-af; fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-an's final database (64 pads as planned); fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
 | strict antenna deck on the final GDS (`scripts/antenna_strict.sh`: the kit's antenna deck with the diode edits of the sign-off help, generated at run time) | pass on route-an's GDS, no marker in 31 rules (26 minutes at four threads); no marker either on route-al's GDS (run by hand with the same edits before the target existed); fails on `tests/antenna_bad.py`'s gate under a 100 um Metal1 plate (7 markers) | `make antenna-strict` |
-| CI from a clean clone with an empty HOME (`.ci/run`), release 1.3's with the two W5 steps | `ci: 8 passed, 0 failed`, exit 0, in 781 s (13 minutes) at commit 46cce88 (the later commits change only documents and records), with its three groups side by side: the flow group took 676 s to the floorplan check and 99 s more for the early sign-off, the sign-off checks 606 s, the rest 724 s in turn; route-at's last steps ran beside it. At commit 72ec674, on an otherwise idle machine, it passed again in 607 s (10 minutes). Before the groups, CI ran its steps in turn and took 27 minutes (commit 1e2048e) | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 12 passed, 0 failed`, exit 0, in 880 s (15 minutes) at commit d23e079, with its three groups side by side and a trial flow run of eight threads beside it: flow group 652 s and the early sign-off after it, sign-off checks 603 s, the third group (model, proof, arming seeds, leaf gate checks, W5 negative run) in turn. At commit 77ffb0a it passed in 776 s. Release 1.3's CI (46cce88) took 781 s | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
