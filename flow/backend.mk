@@ -22,6 +22,29 @@ CTS_BUF_DISTANCE     := 200
 # clock nets above the leaves (flow/clock_wires.tcl). Metal4 and Metal5 have a quarter of
 # Metal2's resistance per um, and the tree's long wires set most of its delay.
 CTS_ROUTING_LAYERS   := Metal4-Metal5
+# the core's regions between and beside the macro rows (name:x0:y0:x1:y1 in um, clear of the
+# macros of flow/macro_place.py): the east column beside the rows, the three channels between
+# them and the strips along the north and south edges. The slits inside the two double rows lie
+# under the macros' halos and hold no cells; the registers beside the rows' east ends go to the
+# nearest box, the east column or a channel, both open to them.
+# Each net of CTS_REGION_NETS gets a tree in each region (flow/cts.tcl), fed from a hub in
+# CTS_HUB_REGION along paths on a CTS_FEED_GRID um grid that keep CTS_FEED_MARGIN um off the
+# macros (flow/clock_split.py)
+CTS_REGIONS          := east:1158:494:1769:1616 south:340:340:1769:374 lane1:340:439:1147:638 \
+                        centre:340:863:1157:1243 lane0:340:1471:1147:1670 north:340:1737:1769:1769
+CTS_REGION_NETS      := core_clk_p2c u_core.frame_clk_root u_core.lane_clk_root out_clk_p2c \
+                        u_core.serial_clk_root u_core.fifo_read_clk ring_clk_p2c
+CTS_HUB_REGION       := east
+CTS_FEED_GRID        := 10
+CTS_FEED_MARGIN      := 5
+# the edge rows (registers fixed beside their pads) get branches of their own, fed from their hub
+CTS_EDGE_ROWS        := 1
+# groups of each set (clock nets joined by commas) balanced on their mean arrival by a chain of
+# buffers ahead of the earlier groups (flow/clock_balance.tcl)
+CTS_BALANCE_SETS     := core_clk_p2c,u_core.frame_clk_root,u_core.lane_clk_root out_clk_p2c \
+                        u_core.serial_clk_root u_core.fifo_read_clk ring_clk_p2c
+CTS_BALANCE_BUFFER   := sg13g2_buf_4
+CTS_BALANCE_TOLERANCE := 0.05
 # leaves split after the tree (flow/clock_split.py): sinks across a macro or beyond the reach
 # from their driver get their own buffers, each over at most the span
 CTS_SPLIT_BUFFER     := sg13g2_buf_8
@@ -46,8 +69,11 @@ CTS_DIRECT_GATES     := u_core.u_gate_frame.u_gate u_core.u_gate_lane.u_gate
 # With the tree's upper nets on Metal4 and Metal5 the serial registers came 0.4 ns earlier, and
 # out_ready missed setup by 0.287 ns at the slow corner; behind three buffers it meets with
 # +0.209 ns, the output bus keeps +1.019 ns, and the serial tree ends at 2.98 ns (run route-au).
+# With the trees grown per region and fed from hubs, the serial registers came at 2.36 ns behind
+# three, and out_ready missed setup by 1.5 ns at the tree stage; behind nine they come at about
+# 3.0 ns and it meets (run route-ba). The FIFO's clock multiplexer is fed ahead of the chain.
 CTS_LATE_ROOT        := u_core.u_gate_serial.u_gate_root
-CTS_LATE_BUFFERS     := 3
+CTS_LATE_BUFFERS     := 9
 # the output bus's registers on a branch of their own, clocked this much (ns) before the mean
 # of the registers that take out_ready (flow/cts_repair.tcl). They take out_ready too: 0.2 ns
 # early, out_ready's path to out_data[4] missed setup by 0.479 ns after the tree.
@@ -73,7 +99,10 @@ CTS_LEGALISE_REACH   := 100
 # routing
 ROUTE_SIGNAL_LAYERS := Metal2-Metal5
 ROUTE_MACRO_OBS_LAYERS :=
-ROUTE_ADJUSTMENTS   := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+# Metal3 at 0.3: lane 1's channel meets the rest of the chip only at its east mouth and along
+# the core's west edge, and at 0.5 its global routes overflowed 417 to 465 times there and over
+# lane 1's odd state macro (runs route-ba, route-bb); at 0.3, 18 times (run route-bb, second try)
+ROUTE_ADJUSTMENTS   := Metal2:0.65 Metal3:0.3 Metal4:0.15 Metal5:0.15
 ROUTE_DIODE         := sg13g2_antennanp
 # SRAM pin nets shorter than this (half perimeter, um) get no diode (flow/global_route.tcl)
 ROUTE_DIODE_MIN_WIRE := 50
@@ -155,12 +184,13 @@ cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.record: $(FLOW_DIR)/placed.odb FORCE
 	$(call record,CTS_% MACRO_HALO PLACE_DONT_USE PLACE_ROUTING_LAYERS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
-	  flow/cts.tcl flow/clock_wires.tcl flow/clock_split.py flow/cts_repair.tcl flow/shift_repair.tcl flow/memtest_repair.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
+	  flow/cts.tcl flow/clock_wires.tcl flow/clock_split.py flow/clock_balance.tcl flow/cts_repair.tcl flow/shift_repair.tcl flow/memtest_repair.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) \
 	  $(FLOW_DIR)/placed.odb)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
 	$(call step,cts,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts.tcl)
 	$(call step,clock_split,$(PYTHON_DB) flow/clock_split.py)
+	$(call step,clock_balance,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/clock_balance.tcl)
 	$(call step,cts_repair,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts_repair.tcl)
 	$(call step,shift_repair,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/shift_repair.tcl)
 	$(call step,memtest_repair,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/memtest_repair.tcl)

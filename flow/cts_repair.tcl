@@ -2,7 +2,7 @@ source flow/libs.tcl
 source flow/clock_wires.tcl
 source flow/legalise.tcl
 source flow/timing_summary.tcl
-read_stage cts_split
+read_stage cts_balanced
 
 # The builder delays each SRAM clock to the registers' latency with a chain of delay buffers,
 # and the memory-test input of the port B multiplexer too. An SRAM input then needs about
@@ -87,9 +87,29 @@ if {[llength $direct_buffers]} {
 # driving 343 fF at 2.3 ns of slew, which the repair of the routed database now buffers.
 set late_root [[ord::get_db_block] findInst $::env(CTS_LATE_ROOT)]
 set late_net [[$late_root findITerm X] getNet]
+# The feed of the FIFO's clock multiplexer (CTS_EARLY_MUX) stays ahead of the chain, so that
+# the FIFO's read side keeps within the insertion limit.
+proc leads_to_mux {iterm} {
+  set inst [$iterm getInst]
+  for {set level 0} {$level < 64} {incr level} {
+    if {[$inst getName] eq $::env(CTS_EARLY_MUX)} {
+      return 1
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      return 0
+    }
+    set loads [lsearch -all -inline -not [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : ""}}] {}]
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set inst [[lindex $loads 0] getInst]
+  }
+  return 0
+}
 set late_loads {}
 foreach iterm [$late_net getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && ![leads_to_mux $iterm]} {
     lappend late_loads $iterm
   }
 }

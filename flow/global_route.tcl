@@ -192,6 +192,10 @@ check_antennas -report_file $reports/global_route_antennas.txt
 
 # Decap and fill go in before detailed routing, so that the router sees their Metal1. Decap
 # placed after it breaks the Metal1 spacing rule next to the wires.
+# The padding of one site a side is a wish of the legalisations for routability, not a rule:
+# the fillers take every free site, and a diode that the antenna repair put beside a fixed
+# register failed the padding check here (run route-ba, u_probe_sync.stage1_reg).
+set_placement_padding -global -left 0 -right 0
 place_fillers
 check_placement -verbose
 

@@ -332,11 +332,15 @@ proc fenced_placement {args} {
   }
   set fills [fill_strips $boxes]
   # the cells may go further along the rows than the caller allows, since a lane channel can be
-  # full within reach, but not much further across them, which would cross the macros again
+  # full within reach, but not much further across them, which would cross the macros again.
+  # Up to 2,000 sites along, the driver buffers of the global route's repair that stood beside
+  # drivers in the strips went up to 1.3 mm away (run route-bb), and setup fell from -2.7 to
+  # -5.9 ns; 400 sites (192 um) is the most that a repair's cell may move, and beyond it the
+  # strips take it.
   set failed [catch {detailed_placement {*}$args} message]
   if {$failed} {
     puts "strip rows: $message, again with a wider reach"
-    set failed [catch {detailed_placement -max_displacement {2000 40}} message]
+    set failed [catch {detailed_placement -max_displacement {400 20}} message]
   }
   foreach inst [$block getInsts] {
     if {[string match STRIPFILL_* [$inst getName]]} {
