@@ -334,6 +334,10 @@ Release 2.0
        Each leaf gate takes the place of one buffer level of the frame
        branch, and the latest arrivals are brought in by clock nets on
        Metal4 and Metal5 above the leaves, not by padding the earliest sinks.
+       The trees grow per region between and beside the macro rows, so that
+       no clock wire goes round a row's end, and the groups are balanced on
+       their mean arrival (run route-bb: 2.142 to 2.852 ns at the tree stage,
+       latest 3.366 ns at global route).
      - ``make clock-stages``, the own clock report: insertion delay per
        stage and per clock pad at slow and fast, the arrival spread and
        ``report_clock_skew`` for ``core_clk``, after the tree and on the

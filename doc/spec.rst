@@ -1079,6 +1079,37 @@ insertion delay at the slow corner was at most 3.274 ns for ``core_clk`` and
 2.990 ns for ``out_clk``, ``out_ready`` met its budget with 0.316 ns and the
 output bus its 4.5 ns output delay with 1.124 ns to spare.
 
+Release 2.0 grows the trees by region. The macro rows leave the core in
+regions that a wire can cross without going round a row's end: the column
+east of the rows, the three channels between them and the strips along the
+north and south edges (``CTS_REGIONS``). Lane 1's channel, for one, meets the
+rest of the chip only at its east mouth and along the core's west edge. Each
+clock net above the registers (the pads' nets, the root gates' branches and
+the FIFO's read clock) gets a buffer in each region that holds its registers,
+and the tree builder grows a tree below each of them, inside its region. A
+hub buffer in the east column, one for each of those nets, feeds the region
+buffers along paths that keep 5 um off every macro, with a repeater every
+300 um on a point of the path outside the macros' halos. Grown over the whole
+core, the builder's upper nets had crossed the macro rows, and the global
+router took them round the rows' ends (run route-av: 4.427 ns at the latest
+register).
+
+Below each leaf gate the flow builds a tree of its own, one part in each
+region that holds the gate's registers, with the gate amid the parts' top
+buffers. The leaf gates hang on a trunk of their own, fed from their branch's
+hub. The registers in the edge rows beside the pads get row buffers fed from
+their hub. The flow then times every group (a region buffer, a leaf gates'
+trunk or a row buffer) at the slow corner with placement parasitics, and
+gives each group of a clock net whose registers arrive on average more than
+50 ps before the clock's latest group a chain of ``sg13g2_buf_4`` ahead of
+it (``flow/clock_balance.tcl``). The latest group gets none, so the chains
+never delay a clock's latest registers.
+
+The serial gate's branch starts behind a chain of nine buffers, which brings
+the registers that take ``out_ready`` to about 3.0 ns; the FIFO's clock
+multiplexer is fed ahead of that chain, so that the FIFO's read side stays
+within the insertion limit.
+
 Power
 =====
 

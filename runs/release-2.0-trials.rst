@@ -97,3 +97,106 @@ route-av and 3.799 ns on route-ax, over its 3.5 ns limit.
 Not run on any release 2.0 database: detailed routing with the ECO rounds to
 a GDS, the sign-off run, the whole DRC deck, the gate-level runs on the
 final netlist and the SDF runs.
+
+Trees per region (runs route-ba to route-bd)
+--------------------------------------------
+
+The macro rows leave the core in regions that a wire can cross without going
+round a row's end: the east column beside the rows, the three channels
+between them and the strips along the north and south edges. From run
+route-ba the clock steps grow one tree per region for each clock net above
+the registers, feed the region buffers from a hub in the east column along
+paths that keep 5 um off the macros, build each leaf gate's tree per region
+with the gate amid its parts, and balance the groups' mean arrivals with
+chains of ``sg13g2_buf_4`` ahead of the earlier groups (specification,
+section "Clock trees"). All runs at eight threads, slow corner; the tree-stage
+spread is ``make clock-stages`` (``func``), the global-route figures are the
+flow's reports: before any repair, after the driver buffers, and after the
+setup repair with its legalisation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sources and steps
+     - tree stage
+     - global route: latest core_clk arrival (ns)
+     - setup WNS before / driven / repaired (ns, endpoints)
+     - hold WNS slow / fast (ns)
+     - overflow
+   * - route-ba
+     - trees per region, Metal3 adjustment 0.5, nine late buffers on the serial branch
+     - 2.106 to 2.817 ns, spread 0.710 ns; setup -0.187 ns (6), hold met
+     - 3.344
+     - -6.037 (120) / -2.451 (54) / -4.482 (58)
+     - 0.000 / 0.000 (after the repair)
+     - 465
+   * - route-bb
+     - FIFO clock multiplexer fed ahead of the serial chain, Metal3 adjustment 0.3, the strips' wider reach 400 sites (commit 3ac990e)
+     - 2.142 to 2.852 ns, spread 0.710 ns; setup -0.187 ns (8), hold met
+     - 3.366
+     - -8.516 (100) / -2.447 (48) / -6.153 (31)
+     - -0.050 / -0.099
+     - 66
+   * - route-bc
+     - route-bb with the pins' buffer registers moved out of the lane channels after global placement (not kept)
+     - setup -1.346 ns (78)
+     - not read
+     - -19.447 (4,460) / -5.634 (3,996) / not run
+     - -0.188 / not read
+     - 21,816
+   * - route-bd
+     - route-bb with the repair's new buffers that the legalisation moved over 100 um removed again (not kept)
+     - as route-bb
+     - not read
+     - -8.753 (126) / -3.564 (57) / stopped
+     - -0.091 / -0.124
+     - 7
+
+On route-ba's tree the latest ``core_clk`` register arrives at 3.344 ns at
+global route, against 4.427 ns on route-av with the builder's tree over the
+whole core, and the hold misses at global route fall from -1.382 ns to none.
+The own power estimate on route-ba's tree-stage database reads 53.547 mW of
+standard cells (20.103 mW clock tree, 27.802 mW registers, 5.642 mW
+combinational) against 84.267 mW on release 1.3's, 36.5% less, and the
+disarmed power 9.0% of peak.
+
+Route-ba's global route overflowed 465 times: 441 on cells over lane 1's odd
+state macro, where the router has no room, and 62 in lane 1's east mouth.
+Lane 1's channel meets the rest of the chip only at that mouth and along the
+core's west edge, and the Metal3 adjustment of 0.5 took half of the only
+layer that runs along it. At 0.3 the overflow fell to 66 (route-bb).
+
+``out_clk`` reached 4.433 ns at the tree stage of route-ba, over its 3.5 ns
+limit: the FIFO's clock multiplexer hung on the serial branch's hub, behind
+the nine-buffer chain that the registers taking ``out_ready`` need. Fed from
+the serial gate's root buffer ahead of the chain, the FIFO's read side came
+to 3.086 ns (route-bb). With three buffers in the chain, as on main before,
+``out_ready`` missed setup by 1.5 ns at the tree stage, since the serial
+registers came at 2.36 ns.
+
+The worst paths after the global route's repair are the lane write stage's
+``write_count`` and ``write_select`` to the pins' buffer bits and the
+framer's ``take_pin`` to ``fetch_buffer``. The placer puts a few bit
+positions of every pin's buffer into the lane channels beyond the macro rows
+(148 registers in lane 0's channel and 64 in lane 1's on route-bb), so that
+their write and read nets and their gates' leaf clocks go round the rows'
+ends; on route-bb a ``nand2_1`` drives 0.375 pF to one of them. The repair's
+legalisation makes it worse: with no room beside their drivers in lane 1's
+full channel, the driver buffers were moved up to 329 um, 42 of them into
+the south strip across lane 1's even state macro, and setup fell from
+-2.447 ns after the driver buffers to -6.153 ns. Moving the buffer registers
+into the FIFO channel and the east column after global placement (route-bc)
+was far worse, 21,816 overflows, and was not kept.
+``release-2.0-trials/route-bb-global-route.png`` shows route-bb's placement
+by logic group after the global route's repair, with the global router's
+overflow in red (its congestion report, drawn by ``scripts/group_picture.py``):
+the wires from lane 1's channel down to the repair buffers in the south strip
+cross lane 1's even state macro, and the 24 um gap between that macro and the
+epoch store beside it is full.
+
+Removing the driver buffers that the legalisation moved over 100 um
+(route-bd) took 62 of them, nearly all, and the incremental global route
+then stopped on a pin without a route segment (GRT-0703); it was not kept.
+Lane 1's channel has no room for the repair's cells beside their drivers.
+

@@ -551,3 +551,39 @@ floorplan without synthesis buffers.
      -
      -
      - Release 2.0 trials
+   * - route-ba
+     - global route, clock trees per region, Metal3 adjustment 0.5
+     - -4.482
+     -
+     - 0.000
+     - 465
+     -
+     -
+     - Release 2.0 trials
+   * - route-bb
+     - detailed routing (not finished), the same with Metal3 adjustment 0.3 and the FIFO multiplexer fed ahead of the serial chain
+     - -6.153
+     -
+     - -0.050
+     - 66
+     - 100 to 500 router violations
+     -
+     - Release 2.0 trials
+   * - route-bc
+     - global route, pins' buffer registers moved out of the lane channels (not kept)
+     - -19.447
+     -
+     - -0.188
+     - 21,816
+     -
+     -
+     - Release 2.0 trials
+   * - route-bd
+     - global route, far-moved repair buffers removed (not kept; stopped on GRT-0703)
+     - -3.564
+     -
+     - -0.091
+     - 7
+     -
+     -
+     - Release 2.0 trials

@@ -19,8 +19,9 @@ SRAM macros in their bands (record "Closure of the routed chip").
 
 Release 1.3 (commit 46cce88) is **signed off** and is the chip to hand on.
 Release 2.0 (power recovery) is under way on main and is **not** signed off:
-its sources are complete and pass the function checks, but no release 2.0
-chip has been routed to sign-off yet (section "Release 2.0, under way"). It
+its sources are complete and pass the function checks, and its clock trees
+now hold at global route, but no release 2.0 chip has been routed to
+sign-off yet (section "Release 2.0, under way"). It
 re-implements the same level `niihau_cdr` from its sources, with leaf clock
 gates below the root gates and a balanced `core_clk` tree, and its sources
 take in both late fixes of releases 1.2 and 1.3: the W5 fix is in the RTL,
@@ -221,20 +222,33 @@ tables are in the record "Closure of the routed chip".
 The chip passes sign-off and the project's own checks. What remains weak or
 unmeasured:
 
-- Release 2.0 is not built to sign-off. No trial has met the clock targets
-  at global route: the tree builder's upper nets cross the macro rows and go
-  round their ends on Metal4 and Metal5, so the latest `core_clk` register
-  arrived at 4.427 ns on route-av (3.5 allowed), with hold misses of
-  -1.382 ns. Trees grown per band between the rows (route-aw, route-ax)
-  brought it to 3.256 ns but overflowed the global route and were taken out
-  again (record "Release 2.0 trials"). `out_clk` reached 3.8 to 4.2 ns.
+- Release 2.0 is not built to sign-off. The clock steps now grow a tree per
+  region between and beside the macro rows and balance the groups (record
+  "Release 2.0 trials", section "Trees per region"): at global route the
+  latest `core_clk` register arrives at 3.366 ns on route-bb (4.427 ns with
+  the builder's tree over the whole core, route-av), `out_clk` at about
+  3.1 ns at the tree stage, and the hold misses are -0.050 / -0.099 ns. What
+  keeps the chip from routing to sign-off is data, not clock: lane 1's
+  channel is full, so the global route's repair finds no room beside its
+  drivers and its legalisation moves the new buffers up to 329 um, 42 of
+  them across lane 1's even state macro, and setup falls from -2.447 ns
+  after the driver buffers to -6.153 ns after the repair; the detailed
+  router then leaves about 100 to 280 violations, most of them wires over
+  that macro shorting its supply pins (route-bb). A few bit positions of
+  every pin's buffer are placed in the lane channels beyond the macro rows,
+  and their write and read paths are the worst. Moving them after global
+  placement (route-bc) and dropping the far-moved buffers (route-bd) were
+  both worse and were not kept.
 - `report_clock_skew` for `core_clk` reads about 2.2 ns on every release 2.0
   tree, from the root gates' enable registers to the root gates' clock pins
   beside the pad. A clock gate's enable check is timed against the gate's own
   clock, so while the root gates stand beside the pad this figure stays near
   the root branches' insertion delay, and the 0.5 ns skew target of release
-  2.0 cannot be met as `report_clock_skew` reads it. The register arrival
-  spread was 0.629 ns at the tree stage of route-av.
+  2.0 cannot be met as `report_clock_skew` reads it: 2.514 ns at the tree
+  stage of route-bb, where the balanced groups put the enable registers at
+  about 2.5 ns. The register arrival spread was 0.710 ns there (0.629 ns on
+  route-av), from the framer's `take_pin` registers, which are clocked early
+  on purpose, to the latest buffer bits.
 - The memory-test gates' own checks were written with their RTL, not apart
   from it as the buffer gates' were.
 
@@ -403,10 +417,27 @@ reads 53.193 mW of standard cells (19.812 clock tree, 27.781 registers,
 disarmed power 8.2% of peak. Sign-off's workload figure, the target's
 measure, needs a routed chip.
 
-The clock tree steps take the leaf gates as sinks: a tree below each gate,
-the gates on a branch of their own above them, and clock nets above the
-leaves on Metal4 and Metal5. No trial has yet reached the targets at global
-route, and none has been routed to sign-off (record "Release 2.0 trials").
+The clock tree steps take the leaf gates as sinks and grow the trees per
+region between and beside the macro rows (specification, section "Clock
+trees"): each clock net gets a tree in each region, fed from a hub in the
+east column along paths that keep off the macros; each leaf gate gets a tree
+in each region that holds its registers, with the gates on a trunk of their
+own from the hub; and chains of `sg13g2_buf_4` balance the groups' mean
+arrivals. On route-bb (commit 3ac990e, eight threads, slow corner):
+
+| figure | tree stage | global route |
+|---|---|---|
+| `core_clk` register arrivals (`make clock-stages`, `func`) | 2.142 to 2.852 ns, spread 0.710 ns | latest 3.366 ns (flow report) |
+| `out_clk` latest | 3.086 ns (flow report) | |
+| setup WNS | -0.187 ns (8 endpoints) | -2.447 ns after the driver buffers, -6.153 ns after the repair |
+| hold WNS slow / fast | met / met | -0.050 / -0.099 ns |
+| global-route overflow | | 66 |
+
+The own power estimate on route-ba's tree-stage database (the same steps,
+the FIFO's clock multiplexer on the serial hub) reads 53.547 mW of standard
+cells against 84.267 mW on release 1.3's, 36.5% less, and the disarmed power
+9.0% of peak. No trial has been routed to sign-off (record "Release 2.0
+trials").
 
 ## Release 1.3
 
