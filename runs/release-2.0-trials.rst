@@ -188,6 +188,21 @@ the south strip across lane 1's even state macro, and setup fell from
 -2.447 ns after the driver buffers to -6.153 ns. Moving the buffer registers
 into the FIFO channel and the east column after global placement (route-bc)
 was far worse, 21,816 overflows, and was not kept.
+Route-bb was routed in detail (84 minutes at eight threads, twenty passes
+and two antenna rounds) and extracted, and the flow's timing of the routed
+database at each corner read it as sign-off does (``flow/stage_timing.sh``);
+no ECO round and no sign-off run read it. The trees hold after routing:
+``core_clk`` reaches its registers at 2.434 to 3.437 ns at the slow corner
+(``make clock-stages`` with the extracted parasitics, ``func``; spread
+1.002 ns, the latest a probe synchronizer in the south edge row), within the
+3.5 ns limit, and ``out_clk`` at 1.380 to 2.981 ns. Setup misses by
+-6.934 ns at slow (139 endpoints, the framer's ``take_pin`` to
+``fetch_buffer`` and the lane write stage to the pins' buffer bits) and
+-1.054 ns at typical, hold by -0.279 ns at slow and -0.217 ns at fast (8 to
+15 endpoints). The detailed router left 302 violations (243 shorts, 57
+spacing, 2 cut spacing), all on Metal4 over and beside lane 1's even state
+macro, where the wires to the repair buffers in the south strip cross it.
+
 ``release-2.0-trials/route-bb-global-route.png`` shows route-bb's placement
 by logic group after the global route's repair, with the global router's
 overflow in red (its congestion report, drawn by ``scripts/group_picture.py``):
@@ -199,4 +214,11 @@ Removing the driver buffers that the legalisation moved over 100 um
 (route-bd) took 62 of them, nearly all, and the incremental global route
 then stopped on a pin without a route segment (GRT-0703); it was not kept.
 Lane 1's channel has no room for the repair's cells beside their drivers.
+
+A lower placement density (run route-be, ``PLACE_DENSITY`` 0.68 against
+0.76) gave the same placement: the global placer found the target too low
+for the free area and placed at a uniform 0.77 (GPL-0302), so its global
+route read route-bb's figures to the last digit. The core is as full as the
+placer's target allows; room for the repair in lane 1's channel has to come
+from fewer cells or a larger share of the core there, not from the target.
 

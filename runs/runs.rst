@@ -561,12 +561,12 @@ floorplan without synthesis buffers.
      -
      - Release 2.0 trials
    * - route-bb
-     - detailed routing (not finished), the same with Metal3 adjustment 0.3 and the FIFO multiplexer fed ahead of the serial chain
-     - -6.153
-     -
-     - -0.050
+     - detailed routing and extraction (no ECO round), the same with Metal3 adjustment 0.3 and the FIFO multiplexer fed ahead of the serial chain
+     - -6.934
+     - -112.885
+     - -0.279
      - 66
-     - 100 to 500 router violations
+     - 302 router violations
      -
      - Release 2.0 trials
    * - route-bc

@@ -233,8 +233,9 @@ unmeasured:
   drivers and its legalisation moves the new buffers up to 329 um, 42 of
   them across lane 1's even state macro, and setup falls from -2.447 ns
   after the driver buffers to -6.153 ns after the repair; the detailed
-  router then leaves about 100 to 280 violations, most of them wires over
-  that macro shorting its supply pins (route-bb). A few bit positions of
+  router then left 302 violations, wires over that macro shorting its
+  supply pins, and the routed database misses setup by -6.934 ns and hold
+  by -0.279 ns (route-bb). A few bit positions of
   every pin's buffer are placed in the lane channels beyond the macro rows,
   and their write and read paths are the worst. Moving them after global
   placement (route-bc) and dropping the far-moved buffers (route-bd) were
@@ -432,6 +433,12 @@ arrivals. On route-bb (commit 3ac990e, eight threads, slow corner):
 | setup WNS | -0.187 ns (8 endpoints) | -2.447 ns after the driver buffers, -6.153 ns after the repair |
 | hold WNS slow / fast | met / met | -0.050 / -0.099 ns |
 | global-route overflow | | 66 |
+
+Routed in detail and extracted, without an ECO round, route-bb's `core_clk`
+reaches its registers at 2.434 to 3.437 ns at the slow corner and `out_clk`
+at up to 2.981 ns, within the 3.5 ns limit; setup misses by -6.934 ns at slow,
+hold by -0.279 ns, and the detailed router left 302 violations over lane 1's
+even state macro (record "Release 2.0 trials").
 
 The own power estimate on route-ba's tree-stage database (the same steps,
 the FIFO's clock multiplexer on the serial hub) reads 53.547 mW of standard
