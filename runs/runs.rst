@@ -587,3 +587,12 @@ floorplan without synthesis buffers.
      -
      -
      - Release 2.0 trials
+   * - route-be
+     - global route, placement density 0.68 (placed at 0.77, the same placement as route-bb)
+     - -6.153
+     -
+     - -0.050
+     - 66
+     -
+     -
+     - Release 2.0 trials
