@@ -73,4 +73,6 @@ w5-fault-negative: w5-fault
 ci-w5-fault: W5_JOBS = $(CI_OTHER_JOBS)
 ci-w5-fault: w5-fault-negative
 
-CI_STEPS_other += ci-w5-fault
+# in the function group, after the sign-off checks: in the other group it made that group the
+# longest, 1,161 s of the whole run's 1,168 s on one run
+CI_STEPS_function += ci-w5-fault
