@@ -203,6 +203,14 @@ no ECO round and no sign-off run read it. The trees hold after routing:
 spacing, 2 cut spacing), all on Metal4 over and beside lane 1's even state
 macro, where the wires to the repair buffers in the south strip cross it.
 
+One ECO round of the flow (``flow/eco.tcl``, round ``timing``) was run on
+route-bb's routed database. In its own estimate it took every mode's setup
+and hold to zero at both corners (99 driver buffers, 24 buffers resized, 17
+setup buffers, 79 hold cells) and gave 512 nets to the router again, but the
+detailed router then stood at 720 violations after its fifth pass, more than
+the 302 it started from, and the round was stopped there: the new cells also
+found no room in lane 1's channel. Its database was not extracted or timed.
+
 ``release-2.0-trials/route-bb-global-route.png`` shows route-bb's placement
 by logic group after the global route's repair, with the global router's
 overflow in red (its congestion report, drawn by ``scripts/group_picture.py``):

@@ -438,7 +438,9 @@ Routed in detail and extracted, without an ECO round, route-bb's `core_clk`
 reaches its registers at 2.434 to 3.437 ns at the slow corner and `out_clk`
 at up to 2.981 ns, within the 3.5 ns limit; setup misses by -6.934 ns at slow,
 hold by -0.279 ns, and the detailed router left 302 violations over lane 1's
-even state macro (record "Release 2.0 trials").
+even state macro. One ECO round met setup and hold in its own estimate, but
+its routing stood at 720 violations after five passes and was stopped
+(record "Release 2.0 trials").
 
 The own power estimate on route-ba's tree-stage database (the same steps,
 the FIFO's clock multiplexer on the serial hub) reads 53.547 mW of standard
