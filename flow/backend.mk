@@ -95,6 +95,11 @@ CTS_HOLD_MARGIN      := 0.08
 # cell and place (flow/legalise.tcl). At 40 um the out_ready block's upsized buffers went back too,
 # and out_ready missed setup by 0.628 ns; at 100 only the framer's two far nor3 gates do.
 CTS_LEGALISE_REACH   := 100
+# cells that a legalisation cannot place near their places, or moves further than CTS_LEGAL_FAR
+# (um), are legalised again with the cells within CTS_LEGAL_WINDOW (um across, um up and down)
+# free to move that far (flow/legalise.tcl)
+CTS_LEGAL_WINDOW     := 30 12
+CTS_LEGAL_FAR        := 40
 
 # routing
 ROUTE_SIGNAL_LAYERS := Metal2-Metal5
@@ -199,7 +204,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.record
 global_route: $(FLOW_DIR)/global_route.odb
 
 $(FLOW_DIR)/global_route.record: $(FLOW_DIR)/cts.odb FORCE
-	$(call record,ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT CTS_ROUTING_LAYERS MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
+	$(call record,ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT CTS_LEGAL_WINDOW CTS_LEGAL_FAR CTS_ROUTING_LAYERS MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
 	  flow/global_route.tcl flow/clock_wires.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/cts.odb)
 
@@ -210,7 +215,7 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.record
 route: $(FLOW_DIR)/routed.odb
 
 $(FLOW_DIR)/route.record: $(FLOW_DIR)/global_route.odb FORCE
-	$(call record,ROUTE_% CTS_STRIP_LIMIT CTS_ROUTING_LAYERS MACRO_HALO BACKEND_THREADS,flow/route.tcl flow/clock_wires.tcl flow/legalise.tcl flow/libs.tcl $(FLOW_DIR)/global_route.odb)
+	$(call record,ROUTE_% CTS_STRIP_LIMIT CTS_LEGAL_WINDOW CTS_LEGAL_FAR CTS_ROUTING_LAYERS MACRO_HALO BACKEND_THREADS,flow/route.tcl flow/clock_wires.tcl flow/legalise.tcl flow/libs.tcl $(FLOW_DIR)/global_route.odb)
 
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.record
 	$(call step,route,env THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl)
@@ -219,7 +224,7 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.record
 eco: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/eco.record: $(FLOW_DIR)/routed.odb FORCE
-	$(call record,ECO_% ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT CTS_ROUTING_LAYERS MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
+	$(call record,ECO_% ROUTE_% CTS_CHAIN_LENGTH CTS_STRIP_LIMIT CTS_LEGAL_WINDOW CTS_LEGAL_FAR CTS_ROUTING_LAYERS MACRO_HALO PLACE_DONT_USE SLOW_LIBS FAST_LIBS BACKEND_THREADS,\
 	  flow/eco.mk flow/eco.tcl flow/scenes.tcl flow/extract.tcl flow/stage_timing.sh flow/corner_timing.tcl flow/drive.tcl flow/legalise.tcl flow/forwarded_hold.tcl flow/timing_summary.tcl flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/routed.odb)
 

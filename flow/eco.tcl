@@ -8,6 +8,7 @@
 # theirs. ECO_REPAIR 0 writes the input as it is.
 source flow/scenes.tcl
 source flow/legalise.tcl
+set ::window_unpadded 1
 source flow/drive.tcl
 set round $::env(ECO_ROUND)
 set input $::env(ECO_INPUT)

@@ -80,6 +80,8 @@ global_connect
 # no free site within reach, every cell may move.
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $::env(ROUTE_DIODE) -left 0 -right 0
+# a diode's place is its pin on the macro's edge, where no window reaches a row (flow/legalise.tcl)
+set ::window_legalise 0
 if {[catch {legalise_changed $before_diodes} message]} {
   puts "SRAM pin diodes: $message with the other cells locked, legalised with every cell free"
   foreach inst [[ord::get_db_block] getInsts] {
@@ -102,6 +104,8 @@ dict for {name target} $::diode_targets {
   }
 }
 puts "SRAM pin diodes: $far found no site within $::env(ROUTE_DIODE_MIN_WIRE) um of their pin and were taken out"
+set ::window_legalise 1
+set ::window_unpadded 1
 check_placement -verbose
 
 # The board nets join each chip pin, its bond pad and its pad cell by abutment, inside the

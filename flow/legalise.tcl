@@ -21,7 +21,14 @@ proc legalise_changed {snapshot {fence 1}} {
   if {$fence} {
     fenced_placement
   } else {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set before [$inst getName] [$inst getLocation]
+      }
+    }
     detailed_placement
+    window_retry $before {}
   }
   foreach inst $kept {
     $inst setPlacementStatus PLACED
@@ -308,23 +315,276 @@ proc strip_intruders {before boxes} {
   return $intruders
 }
 
+# Cells that the legaliser could not place near their places, or placed far from them, get a
+# second chance in windows: the placed cells within CTS_LEGAL_WINDOW (um across, um up and down)
+# of each such cell may move too, and no cell further than the window. With every other cell
+# locked, the lane channels had no free stretch for a driver buffer within reach (padded by a
+# site a side, their cells leave gaps of a few sites), and the global route's repair moved its
+# buffers up to 336 um, 42 of them across lane 1's even state macro into the south strip (run
+# route-bb); the tree's balancing moved its buffers up to 226 um. A cell that finds no site in
+# its window (where a chain of the tree's buffers went in at one point, say) is named by the
+# placer (DPL-0035) and left out of the next try, up to eight; set ::window_legalise to 0 to
+# skip the windows (the SRAM pin diodes, whose places are the macros' pins).
+if {![info exists ::window_legalise]} {
+  set ::window_legalise 1
+}
+# Where ::window_unpadded is 1, a window that fails padded is tried again with its cells unpadded.
+# Only where no later step of the stage legalises the cells again with padding: the global
+# route's repair and the routed database's repair (flow/global_route.tcl, flow/eco.tcl). On run
+# route-bf, padded windows after the global route's repair left 39 of 74 cells without a site
+# and 94 of 112 far from their places, and setup fell from 0 in the repair's estimate to
+# -5.825 ns.
+if {![info exists ::window_unpadded]} {
+  set ::window_unpadded 0
+}
+
+proc window_placement {cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $::env(CTS_LEGAL_WINDOW) wx wy
+  set wx [expr {int($wx * $dbu)}]
+  set wy [expr {int($wy * $dbu)}]
+  # the windows, binned by their centre on a grid of window size
+  set bins [dict create]
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    dict lappend bins [expr {$x / $wx}],[expr {$y / $wy}] [list $x $y]
+  }
+  set status [dict create]
+  set freed 0
+  foreach inst [$block getInsts] {
+    set state [$inst getPlacementStatus]
+    if {$state ni {PLACED LOCKED}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict set status [$inst getName] [list $state $x $y]
+    set inside 0
+    set bx [expr {$x / $wx}]
+    set by [expr {$y / $wy}]
+    foreach key [list $bx,$by [expr {$bx-1}],$by [expr {$bx+1}],$by $bx,[expr {$by-1}] $bx,[expr {$by+1}] \
+        [expr {$bx-1}],[expr {$by-1}] [expr {$bx+1}],[expr {$by-1}] [expr {$bx-1}],[expr {$by+1}] [expr {$bx+1}],[expr {$by+1}]] {
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach centre [dict get $bins $key] {
+        lassign $centre cx cy
+        if {abs($x - $cx) <= $wx && abs($y - $cy) <= $wy} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        break
+      }
+    }
+    if {$inside} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set reach [list [expr {$wx / $dbu}] [expr {$wy / $dbu}]]
+  utl::teeStringBegin
+  set failed [catch {detailed_placement -max_displacement $reach} message]
+  set log [utl::teeStringEnd]
+  set unpadded 0
+  if {$failed && $::window_unpadded} {
+    # again with the windows' cells unpadded, which they stay for the rest of the step
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dpl::set_padding_inst $inst 0 0
+        incr unpadded
+      }
+    }
+    utl::teeStringBegin
+    set failed [catch {detailed_placement -max_displacement $reach} message]
+    set log [utl::teeStringEnd]
+  }
+  set ::window_unplaced {}
+  foreach {match name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log] {
+    lappend ::window_unplaced $name
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+      lassign [dict get $status $name] state x y
+      if {$failed} {
+        $inst setLocation $x $y
+      }
+      $inst setPlacementStatus $state
+    }
+  }
+  puts "window legalisation: [llength $cells] cells, $freed cells free in their windows:\
+    [expr {$failed ? "[llength $::window_unplaced] found no site, places kept" : "placed"}],\
+    $unpadded cells unpadded"
+  return [expr {!$failed}]
+}
+
+# Up to eight tries; the cells that found no site go to `fallback` (name -> place) and are left
+# out of the next. Returns the cells that were placed in their windows.
+proc window_tries {cells fallback} {
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 8 && [llength $cells]} {incr pass} {
+    if {[window_placement $cells]} {
+      return $cells
+    }
+    # a cell named by the placer, or the one whose window holds a neighbour that it named
+    set unplaced [dict create]
+    set names [dict create]
+    foreach inst $cells {
+      dict set names [$inst getName] 1
+    }
+    foreach name $::window_unplaced {
+      if {[dict exists $names $name]} {
+        dict set unplaced $name 1
+        continue
+      }
+      set neighbour [$block findInst $name]
+      if {$neighbour eq "NULL"} {
+        continue
+      }
+      lassign [$neighbour getLocation] nx ny
+      set nearest ""
+      foreach inst $cells {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $nx) + abs($y - $ny)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest [$inst getName]
+          set best $distance
+        }
+      }
+      dict set unplaced $nearest 1
+    }
+    set kept {}
+    foreach inst $cells {
+      if {[dict exists $unplaced [$inst getName]]} {
+        $inst setLocation {*}[dict get $fallback [$inst getName]]
+      } else {
+        lappend kept $inst
+      }
+    }
+    if {[llength $kept] == [llength $cells]} {
+      break
+    }
+    set cells $kept
+  }
+  return {}
+}
+
+# Cells that a legalisation moved further than CTS_LEGAL_FAR (um) from where they stood before
+# it, if they stood on the rows: a tree's buffer that its builder put over a macro, or within a
+# macro's halo, has no row within a window of its place. On run route-bf's first try, 126 such
+# cells after the tree and 974 after its balancing found no site in their windows.
+proc far_moved {before} {
+  set block [ord::get_db_block]
+  set far [expr {$::env(CTS_LEGAL_FAR) * [$block getDbUnitsPerMicron]}]
+  set halo [expr {int($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set walls {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend walls [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set core [$block getCoreArea]
+  set moved {}
+  set ::far_off_rows 0
+  foreach name [lsort [dict keys $before]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [dict get $before $name] bx by
+    lassign [$inst getLocation] x y
+    if {abs($x - $bx) + abs($y - $by) <= $far} {
+      continue
+    }
+    set box [$inst getBBox]
+    set bx1 [expr {$bx + [$box getDX]}]
+    set by1 [expr {$by + [$box getDY]}]
+    set on_rows [expr {$bx >= [$core xMin] && $bx1 <= [$core xMax] && $by >= [$core yMin] && $by1 <= [$core yMax]}]
+    foreach wall $walls {
+      lassign $wall wx0 wy0 wx1 wy1
+      if {$bx < $wx1 && $wx0 < $bx1 && $by < $wy1 && $wy0 < $by1} {
+        set on_rows 0
+        break
+      }
+    }
+    if {$on_rows} {
+      lappend moved $inst
+    } else {
+      incr ::far_off_rows
+    }
+  }
+  return $moved
+}
+
+# After a legalisation, the far-moved cells go back to where they stood and are legalised in
+# their windows; those that find no site keep the legalisation's place. The strip rows are held
+# by fill cells meanwhile.
+proc window_retry {before boxes} {
+  if {!$::window_legalise} {
+    return
+  }
+  set block [ord::get_db_block]
+  set moved [far_moved $before]
+  if {![llength $moved]} {
+    if {$::far_off_rows} {
+      puts "window legalisation: $::far_off_rows cells moved over $::env(CTS_LEGAL_FAR) um from places off the rows"
+    }
+    return
+  }
+  set off $::far_off_rows
+  set legal [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+      dict set legal [$inst getName] [$inst getLocation]
+    }
+  }
+  foreach inst $moved {
+    $inst setLocation {*}[dict get $before [$inst getName]]
+  }
+  if {[llength $boxes]} {
+    fill_strips $boxes
+  }
+  set placed [window_tries $moved $legal]
+  foreach inst [$block getInsts] {
+    if {[string match STRIPFILL_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {![llength $placed]} {
+    dict for {name location} $legal {
+      [$block findInst $name] setLocation {*}$location
+    }
+  }
+  puts "window legalisation: [llength $moved] cells had moved over $::env(CTS_LEGAL_FAR) um from\
+    places on the rows ($off from places off them), [llength $placed] placed in their windows,\
+    [llength [far_moved $before]] still over"
+}
+
 proc fenced_placement {args} {
   set block [ord::get_db_block]
   set boxes [strip_boxes]
-  if {![llength $boxes]} {
-    detailed_placement {*}$args
-    return
-  }
   set before [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       dict set before [$inst getName] [$inst getLocation]
     }
   }
+  if {![llength $boxes]} {
+    detailed_placement {*}$args
+    window_retry $before {}
+    return
+  }
   detailed_placement {*}$args
   set intruders [strip_intruders $before $boxes]
   puts "strip rows: [llength $intruders] cells moved into them"
   if {![llength $intruders]} {
+    window_retry $before $boxes
     return
   }
   foreach inst $intruders {
@@ -336,8 +596,22 @@ proc fenced_placement {args} {
   # Up to 2,000 sites along, the driver buffers of the global route's repair that stood beside
   # drivers in the strips went up to 1.3 mm away (run route-bb), and setup fell from -2.7 to
   # -5.9 ns; 400 sites (192 um) is the most that a repair's cell may move, and beyond it the
-  # strips take it.
+  # strips take it. Before that, the cells get their windows; those that find no site there
+  # stand where they stood and are legalised with the strips open.
   set failed [catch {detailed_placement {*}$args} message]
+  set open {}
+  if {$failed && $::window_legalise} {
+    puts "strip rows: $message, again in windows"
+    set placed [window_tries $intruders $before]
+    if {[llength $placed]} {
+      set failed 0
+      foreach inst $intruders {
+        if {$inst ni $placed} {
+          lappend open $inst
+        }
+      }
+    }
+  }
   if {$failed} {
     puts "strip rows: $message, again with a wider reach"
     set failed [catch {detailed_placement -max_displacement {400 20}} message]
@@ -347,6 +621,10 @@ proc fenced_placement {args} {
       odb::dbInst_destroy $inst
     }
   }
+  if {[llength $open]} {
+    puts "strip rows: [llength $open] cells found no site in their windows, legalised with the rows open"
+    detailed_placement {*}$args
+  }
   if {$failed} {
     # no room outside the rows: the legalisation without them stands, and says so
     puts "strip rows: $message with the rows held, legalised again without them"
@@ -354,6 +632,7 @@ proc fenced_placement {args} {
   }
   puts "strip rows: $fills cells held them while [llength $intruders] cells were legalised,\
     [llength [strip_intruders $before $boxes]] of them still inside"
+  window_retry $before $boxes
 }
 
 # Legalisation after a repair. Padded by a site on each side, as the detailed router likes, the
