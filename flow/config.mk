@@ -80,6 +80,9 @@ FLOORPLAN_PADS_EAST  := out_data[7] out_data[6] out_data[5] out_data[4] IOVSS VS
 # A halo of 20 um left the placer 8% of the core short once the SRAM wrapper registers came
 # (a target density of 0.92, and the tree's buffers found no room, run route-v)
 MACRO_HALO         := 12
+# rows between a macro and the core's west or east edge narrower than this (um, halo included)
+# take no logic (flow/macro_place.py)
+MACRO_PASSAGE_LIMIT := 100
 MACRO_LANE_CHANNEL := 200
 MACRO_LANE_PATTERN := lane\D*(\d)
 MACRO_EVEN_PATTERN := even

@@ -130,4 +130,19 @@ for key in ("E0", "H0", "E1", "H1"):
     blockage.setSoft()
     print(f"macros: soft blockage behind {key} from ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
 
+# The rows between a macro and the core's west or east edge, where that gap is narrower than
+# MACRO_PASSAGE_LIMIT, take no logic either. West of the odd banks and the FIFO macros they are
+# 20 um wide beside the halo, the only way from a lane channel to the FIFO channel on that side;
+# on run route-bf the placer put gates of lane 1's write stage there, their nets overflowed the
+# passage and went round by the east column (0.37 pF on a nand2_2), and setup after the global
+# route's repair missed by 4.695 ns on them.
+passage_limit = float(os.environ["MACRO_PASSAGE_LIMIT"])
+for key, (x0, y0, x1, y1) in sorted(boxes.items()):
+    for lo, hi in ((core_x0, x0 - halo), (x1 + halo, core_x1)):
+        if 1e-3 < hi - lo and (hi - lo) + halo < passage_limit:
+            by0, by1 = max(y0 - halo, core_y0), min(y1 + halo, core_y1)
+            blockage = odb.dbBlockage_create(block, *(int(round(value * dbu)) for value in (lo, by0, hi, by1)))
+            blockage.setSoft()
+            print(f"macros: soft blockage in the passage beside {key} from ({lo:.2f}, {by0:.2f}) to ({hi:.2f}, {by1:.2f})")
+
 odb.write_db(db, f"{flow_dir}/macros_placed.odb")
