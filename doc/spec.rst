@@ -1035,6 +1035,15 @@ moved across the band macros, and global routing overflowed (runs route-w to
 route-ae). At 20 um, with the channels 30 um taller, the chip routes with no
 overflow (run route-af).
 
+The 20 um of rows between the core's west edge and the odd banks and FIFO
+macros, the only way on that side from a lane channel to the FIFO channel,
+take no logic either (soft placement blockages, release 2.0): with gates of
+lane 1's write stage placed there, their nets overflowed the passage and went
+round by the east column (run route-bf). Later legalisations place a cell
+that they cannot place near its place, or move far, once more in a window
+round it, with its neighbours free to move a little (record "Release 2.0
+trials").
+
 Macros keep a halo of at least 12 um, and channels with pins on both sides are
 at least 100 um wide. Macros are placed in R0 or MX only, so their Metal4
 supply pins run upright and cross the Metal5 straps, and every macro's pin

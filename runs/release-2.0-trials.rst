@@ -230,3 +230,70 @@ route read route-bb's figures to the last digit. The core is as full as the
 placer's target allows; room for the repair in lane 1's channel has to come
 from fewer cells or a larger share of the core there, not from the target.
 
+
+Legalisation in windows and the west passages
+---------------------------------------------
+
+Route-bb's repair cells went far because the legalisation after each repair
+holds every other cell where it stands, padded by a site a side: in lane 1's
+channel the padded cells leave gaps of a few sites, and a driver buffer
+(``buf_8``, 13 sites) finds none within reach. From commit a58b1c2 the flow
+legalises such cells once more in windows (``flow/legalise.tcl``): a cell
+that the legaliser places more than 40 um from where it stood, or that finds
+no site outside the strip rows, goes back to its place, and the cells within
+30 um across and 12 um up and down of it may move too, no further than that.
+A cell that finds no site in its window is named by the placer and left out
+of the next try (up to eight). At the global route's repair and on the
+routed database, where no later step legalises with padding again, a window
+that fails padded is tried again unpadded. The SRAM pin diodes keep the old
+legalisation, since their places are the macros' pins.
+
+On route-bf (commit a58b1c2, eight threads) the repair's legalisation placed
+71 of the 74 cells that had gone into the strip rows in their windows, and
+76 of the 82 that had moved over 40 um; 2 cells were left in the strips
+(route-bb: 42). In the tree steps, where the windows stay padded, they did
+little: after the tree's own legalisation 124 cells had moved over 40 um and
+after the balancing 969, and none of them found a site in its window, since
+the cells there fill the rows when padded; those legalisations stand as
+before. With padded windows only at the global route as well, 39 of 74 cells
+found no site and setup after the repair read -5.825 ns.
+
+Route-bf's worst paths after the repair were lane 1's write stage to the
+pins' buffer bits through gates that the placer had put in the 20 um of rows
+west of lane 1's odd bank and the FIFO macro, the only way on that side from
+lane 1's channel to the FIFO channel: a ``nand2_2`` there drove 0.366 pF,
+its net round by the east column. From commit f60c081 those rows, and the
+12 um east of the epoch stores, take no logic (soft placement blockages,
+``MACRO_PASSAGE_LIMIT``), as the strips behind the bands already did
+(route-bg).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - tree stage setup (ns)
+     - global route setup before / driven / repaired (ns, endpoints)
+     - hold slow / fast after the repair (ns)
+     - overflow
+   * - route-bf
+     - windows (commit a58b1c2)
+     - -0.187 (as route-bb)
+     - -7.736 (163) / -1.175 (69) / -4.695 (43)
+     - -0.142 / -0.154
+     - not read
+   * - route-bg
+     - passages closed to logic (commit f60c081)
+     - -0.195 (2)
+     - -5.329 (120) / -1.320 (58) / -3.833 (27)
+     - met / -0.037
+     - 0
+
+Route-bg's global route is 4.907 m long and has no overflow; the latest
+``core_clk`` register arrives at 3.500 ns in its report, the earliest, the
+framer's ``take_pin`` registers that the tree clocks early on purpose, at
+0.998 ns. The worst paths after its repair are single nets that the
+incremental global route took round a detour after the repair had judged
+them by their placement: lane 1's ``row_odd_select`` to its window registers
+through an ``o21ai_1`` driving 0.385 pF, and the framer's ``record_valid`` to
+``room``.
