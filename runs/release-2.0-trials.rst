@@ -278,10 +278,10 @@ its net round by the east column. From commit f60c081 those rows, and the
      - overflow
    * - route-bf
      - windows (commit a58b1c2)
-     - -0.187 (as route-bb)
+     - not kept (its folder was later rebuilt at seven threads)
      - -7.736 (163) / -1.175 (69) / -4.695 (43)
      - -0.142 / -0.154
-     - not read
+     - not kept
    * - route-bg
      - passages closed to logic (commit f60c081)
      - -0.195 (2)
