@@ -138,7 +138,9 @@ ROUTE_DRT_ANTENNA_ROUNDS := 3
 # antenna passes (run route-ah, second trial).
 ECO_REPAIR       := 1
 ECO_ROUND        := timing
-ECO_SETUP_MARGIN := 0.05
+# release 2.0 asks for +0.100 ns of setup at sign-off; release 1.3's rounds at 0.05 ended at
+# +0.034 ns in sign-off
+ECO_SETUP_MARGIN := 0.15
 ECO_HOLD_MARGIN  := 0.05
 # the resizer's electrical repair after the driver buffers, in percent of each limit
 ECO_SLEW_MARGIN  := 10

@@ -178,5 +178,8 @@ CHECK_DETOUR_UM    := 50
 # pins, region groups for the global placer, cells moved across by script), 218 on route-n.
 # 134 on run route-af, whose 20 um edge rows move the band macros 30 um outwards and whose
 # global routing had no overflow; route-w, at 104, overflowed 38,324 times, since its lane
-# channels were too full to legalise the tree's repair without moving cells across the macros
-CHECK_CROSSING_NETS := 140
+# channels were too full to legalise the tree's repair without moving cells across the macros.
+# 146 on route-bg, whose west passages beside the odd banks and FIFO macros take no logic
+# (MACRO_PASSAGE_LIMIT; 131 on route-bb with logic there): its global route had no overflow,
+# and its first detailed route ended with no violation
+CHECK_CROSSING_NETS := 150
