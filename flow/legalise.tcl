@@ -1,9 +1,13 @@
 # Cells that a repair adds or resizes are legalised around the others, which keep their
 # places. A full legalisation after a repair moved cells by up to 186 um.
+# The places are kept too (::snapshot_places), so that restore_fillers also sees the cells that a
+# window legalisation moved aside.
 proc placement_snapshot {} {
   set masters [dict create]
+  set ::snapshot_places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set ::snapshot_places [$inst getName] [$inst getLocation]
   }
   return $masters
 }
@@ -138,11 +142,14 @@ proc fill_gaps {prefix} {
 
 proc restore_fillers {fillers snapshot {prefix FILL_ECO_}} {
   set block [ord::get_db_block]
-  # cells that the round added, resized or moved, by row
+  # cells that the round added, resized or moved, by row; the places are those of the last
+  # snapshot, which the caller took with `snapshot`
   set changed [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [[$inst getMaster] getName] ||
+        ([info exists ::snapshot_places] && [dict exists $::snapshot_places $name] &&
+         [dict get $::snapshot_places $name] ne [$inst getLocation])} {
       set box [$inst getBBox]
       dict lappend changed [$box yMin] [list [$box xMin] [$box xMax]]
     }
