@@ -123,7 +123,9 @@ if {$::env(ECO_REPAIR)} {
 
   # Rerouted nets can break the antenna rule again (5 nets after run route-ag's round): diodes
   # and another detailed route, up to ROUTE_DRT_ANTENNA_ROUNDS times, with the fillers put
-  # back round the diodes.
+  # back round the diodes. The diodes' incremental routes take the round's -allow_congestion too:
+  # without it, the route guides after the diodes of route-bg's first round were marked congested
+  # and the detailed router refused them (DRT-0352).
   for {set pass 1} {$pass <= $::env(ROUTE_DRT_ANTENNA_ROUNDS)} {incr pass} {
     set violations [check_antennas -report_file $reports/eco_${output}_antennas_$pass.txt]
     puts "eco: antenna pass $pass, $violations nets over the ratio"
@@ -133,7 +135,7 @@ if {$::env(ECO_REPAIR)} {
     set fillers [filler_snapshot]
     set snapshot [placement_snapshot]
     remove_fillers
-    repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+    repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN) {*}$congestion
     restore_fillers $fillers $snapshot FILL_ECO_${output}_A${pass}_
     check_placement -verbose
     detailed_route -output_drc $reports/eco_${output}_drc_antenna_$pass.rpt {*}$options
