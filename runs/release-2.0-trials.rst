@@ -297,3 +297,34 @@ incremental global route took round a detour after the repair had judged
 them by their placement: lane 1's ``row_odd_select`` to its window registers
 through an ``o21ai_1`` driving 0.385 pF, and the framer's ``record_valid`` to
 ``room``.
+
+Route-bg was routed in detail in 2,733 s at eight threads: the first pass
+ended with no violation, and the antenna rounds found 14, 3 and 0 nets.
+Extracted and timed as sign-off times it, it missed setup by -4.713 ns at
+slow in ``func`` (85 endpoints, the path through the 0.385 pF net above)
+and hold by -0.152 ns at slow and -0.085 ns at fast (-0.163 ns in
+``shift``). ``make clock-stages`` on the routed database with its extracted
+parasitics read the ``core_clk`` registers at 2.655 to 3.575 ns at slow
+(spread 0.920 ns; the latest a memory-test register of lane 1's odd bank)
+and 1.082 to 1.510 ns at fast, and ``report_clock_skew`` 3.037 ns for
+setup at slow, again from ``u_arm_ctrl.lane_enable_reg`` to the lane root
+gate's clock pin.
+
+The first ECO round on it stopped twice on flow faults, both fixed: the
+fillers put back after the round's window legalisation overlapped 28 cells
+that the windows had moved aside (DPL-0033; commit c3e48ce puts fillers
+back only where no added, resized or moved cell stands), and the
+incremental routes of the antenna pass's diodes, made without the round's
+``-allow_congestion``, left guides marked congested, which the detailed
+router refused (DRT-0352; fixed in the next commit). Before the second
+fault the round's own detailed route had come from 730 violations to none.
+
+The tree stage does not repeat exactly. Route-bg's folder was built a second
+time from the same placement after a change to ``flow/legalise.tcl`` that
+only keeps the cells' places in each snapshot for the ECO's fillers
+(route-bh, eight threads): the tree stage's setup read -0.196 ns against
+-0.195 ns, but the global route before its repair -3.231 ns (126) against
+-5.329 ns (120), after the driver buffers -1.579 ns (63) against -1.320 ns,
+and after the repair -0.124 ns (3 endpoints) against -3.833 ns; hold after
+the repair -0.049 ns at slow. The cause of the difference was not found;
+it is listed in the README's open items.
