@@ -19,8 +19,10 @@ SRAM macros in their bands (record "Closure of the routed chip").
 
 Release 1.3 (commit 46cce88) is **signed off** and is the chip to hand on.
 Release 2.0 (power recovery) is under way on main and is **not** signed off:
-its sources are complete and pass the function checks, and its clock trees
-now hold at global route, but no release 2.0 chip has been routed to
+its sources are complete and pass the function checks, its clock trees hold
+at global route, and since the legalisation in windows and the closed west
+passages its chip routes with no router violation (runs route-bg and
+route-bh), but no release 2.0 chip has been through the ECO rounds to
 sign-off yet (section "Release 2.0, under way"). It
 re-implements the same level `niihau_cdr` from its sources, with leaf clock
 gates below the root gates and a balanced `core_clk` tree, and its sources
@@ -128,10 +130,10 @@ moved them.
 | clear-pass disarm at pass cycles 0, 128 and 255 (`flow/arming.mk`: seeds 233, 161 and 144 of the arming run in an RTL build whose pass monitor reads the arm controller by name) | pass at db8ae1f: each cut lands on its drawn cycle and the run passes; the negative run (load edge one core cycle late at cycle 255, so the pass ends first) fails on the monitor as it must | `make arming-seeds` (CI step `ci-arming`) |
 | equivalence of the surviving picker mutant (`tb/picker_tie_proof.sh`, Yosys) | proved; the control mutation on the other comparator input does not prove, as it must not | `make ci-proof` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
-| floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed) and on route-af; fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
+| floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed then) and on route-af; on release 2.0's route-bg 146 nets, 150 allowed since commit bb7ec0a (its west passages take no logic, and it routed with no overflow and no router violation); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-an's final database (64 pads as planned); fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
 | strict antenna deck on the final GDS (`scripts/antenna_strict.sh`: the kit's antenna deck with the diode edits of the sign-off help, generated at run time) | pass on route-an's GDS, no marker in 31 rules (26 minutes at four threads); no marker either on route-al's GDS (run by hand with the same edits before the target existed); fails on `tests/antenna_bad.py`'s gate under a 100 um Metal1 plate (7 markers) | `make antenna-strict` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 12 passed, 0 failed`, exit 0, in 1,052 s (17.5 minutes) at commit 69424fc, alone on the machine, with its three groups side by side: flow group 722 s and the early sign-off after it (104 s), sign-off checks 722 s and the W5 negative run after them (322 s), the third group (model, proof, arming seeds, leaf gate checks) 918 s in turn. At 5b5ffd4, with the W5 run in the third group, it passed in 1,168 s, and the same steps took about a third longer than at d23e079 (880 s) and 77ffb0a (776 s); the flow's steps that CI runs did not change between them. Release 1.3's CI (46cce88) took 781 s | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 12 passed, 0 failed`, exit 0, in 1,037 s at commit 45e7df3 (with an ECO round of eight threads running beside it); before, in 1,052 s (17.5 minutes) at commit 69424fc, alone on the machine, with its three groups side by side: flow group 722 s and the early sign-off after it (104 s), sign-off checks 722 s and the W5 negative run after them (322 s), the third group (model, proof, arming seeds, leaf gate checks) 918 s in turn. At 5b5ffd4, with the W5 run in the third group, it passed in 1,168 s, and the same steps took about a third longer than at d23e079 (880 s) and 77ffb0a (776 s); the flow's steps that CI runs did not change between them. Release 1.3's CI (46cce88) took 781 s | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
@@ -222,24 +224,22 @@ tables are in the record "Closure of the routed chip".
 The chip passes sign-off and the project's own checks. What remains weak or
 unmeasured:
 
-- Release 2.0 is not built to sign-off. The clock steps now grow a tree per
-  region between and beside the macro rows and balance the groups (record
-  "Release 2.0 trials", section "Trees per region"): at global route the
-  latest `core_clk` register arrives at 3.366 ns on route-bb (4.427 ns with
-  the builder's tree over the whole core, route-av), `out_clk` at about
-  3.1 ns at the tree stage, and the hold misses are -0.050 / -0.099 ns. What
-  keeps the chip from routing to sign-off is data, not clock: lane 1's
-  channel is full, so the global route's repair finds no room beside its
-  drivers and its legalisation moves the new buffers up to 329 um, 42 of
-  them across lane 1's even state macro, and setup falls from -2.447 ns
-  after the driver buffers to -6.153 ns after the repair; the detailed
-  router then left 302 violations, wires over that macro shorting its
-  supply pins, and the routed database misses setup by -6.934 ns and hold
-  by -0.279 ns (route-bb). A few bit positions of
-  every pin's buffer are placed in the lane channels beyond the macro rows,
-  and their write and read paths are the worst. Moving them after global
-  placement (route-bc) and dropping the far-moved buffers (route-bd) were
-  both worse and were not kept.
+- Release 2.0 is not built to sign-off. Its chip now routes with no router
+  violation (routes route-bg and route-bh: the legalisation in windows keeps
+  the repairs' cells beside their drivers, and the west passages take no
+  logic), but the ECO rounds have not yet been run to their end on it, and
+  no sign-off run has read a release 2.0 database (record "Release 2.0
+  trials", section "Legalisation in windows and the west passages").
+- The tree stage does not repeat exactly at eight threads: built twice from
+  the same placement (route-bg, route-bh), its setup read -0.195 and
+  -0.196 ns, and the global route after it read -5.329 and -3.231 ns before
+  the repair and -3.833 and -0.124 ns after it. The cause was not found; a
+  release figure is therefore one build's, and the release run builds from
+  nothing.
+- Insertion delay: on route-bg's routed database the latest `core_clk`
+  register arrives at 3.575 ns at slow (`make clock-stages` with the
+  extracted parasitics), over the 3.5 ns limit, a memory-test register of
+  lane 1's odd bank; route-bb read 3.437 ns. Not yet measured on route-bh.
 - `report_clock_skew` for `core_clk` reads about 2.2 ns on every release 2.0
   tree, from the root gates' enable registers to the root gates' clock pins
   beside the pad. A clock gate's enable check is timed against the gate's own
@@ -247,7 +247,14 @@ unmeasured:
   the root branches' insertion delay, and the 0.5 ns skew target of release
   2.0 cannot be met as `report_clock_skew` reads it: 2.514 ns at the tree
   stage of route-bb, where the balanced groups put the enable registers at
-  about 2.5 ns. The register arrival spread was 0.710 ns there (0.629 ns on
+  about 2.5 ns, and 3.037 ns (setup, slow) on route-bg's routed database,
+  from `u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin. Three
+  tree structures (the builder's tree below the leaf gates, trees per band,
+  trees per region) brought the register spread down but not this hop. What
+  would meet it is a copy of each root gate at the foot of its tree, next to
+  the registers it gates, with the same enable (gate cloning), so that the
+  gate's clock pin arrives within a leaf stage of its enable register; that
+  changes the netlist below the root gates and has not been tried. The register arrival spread was 0.710 ns there (0.629 ns on
   route-av), from the framer's `take_pin` registers, which are clocked early
   on purpose, to the latest buffer bits.
 - The memory-test gates' own checks were written with their RTL, not apart
@@ -445,8 +452,35 @@ its routing stood at 720 violations after five passes and was stopped
 The own power estimate on route-ba's tree-stage database (the same steps,
 the FIFO's clock multiplexer on the serial hub) reads 53.547 mW of standard
 cells against 84.267 mW on release 1.3's, 36.5% less, and the disarmed power
-9.0% of peak. No trial has been routed to sign-off (record "Release 2.0
-trials").
+9.0% of peak.
+
+Route-bb's repair cells went far because each legalisation after a repair
+held every other cell, padded, where it stood. Two changes took that away
+(record "Release 2.0 trials", section "Legalisation in windows and the west
+passages"): a cell that a legalisation cannot place near its place, or moves
+over 40 um, is placed again in a window of 30 um across and 12 um up and
+down with its neighbours free to move within it, unpadded at the global
+route's and the routed database's repair (commit a58b1c2); and the 20 um
+passages west of the odd banks and the FIFO macros take no logic (commit
+f60c081). Figures at eight threads, slow corner:
+
+| figure | route-bg (commit f60c081) | route-bh (route-bg's placement, tree stage built again) |
+|---|---|---|
+| tree stage setup WNS | -0.195 ns (2) | -0.196 ns (2) |
+| own power estimate at the tree stage | 53.749 mW of standard cells (20.301 clock tree, 27.799 registers, 5.650 combinational), disarmed 9.2% of peak | not run |
+| global route setup before / after driver buffers / after repair | -5.329 / -1.320 / -3.833 ns | -3.231 / -1.579 / -0.124 ns |
+| global-route overflow, repair cells left in the strip rows | 0, 0 | 0, 0 |
+| detailed route | 2,733 s, no violation after the first pass | 2,958 s, no violation after the first pass |
+| routed and extracted: setup / hold slow / hold fast (`func`) | -4.713 / -0.152 / -0.085 ns | -1.515 / -0.488 / -0.284 ns |
+| `core_clk` registers at slow, routed (`make clock-stages`) | 2.655 to 3.575 ns, spread 0.920 ns | not run |
+
+The two rows differ only in that route-bh's tree stage was built a second
+time from the same placement, and they show that the tree stage does not
+repeat exactly (open items). Route-bh's first ECO round met setup and hold
+in every mode and corner in its own estimate (73 driver buffers, one clock
+leaf buffer, hold cells; 2,716 nets given to the router again); its
+routing and the later rounds are in the record. No release 2.0 chip has been
+through sign-off.
 
 ## Release 1.3
 
