@@ -596,3 +596,30 @@ floorplan without synthesis buffers.
      -
      -
      - Release 2.0 trials
+   * - route-bf
+     - global route, legalisation in windows (commit a58b1c2)
+     - -4.695
+     -
+     - -0.142
+     - not kept
+     -
+     -
+     - Release 2.0 trials
+   * - route-bg
+     - detailed routing and extraction, west passages closed to logic (commit f60c081); first ECO round stopped on DPL-0033 and DRT-0352
+     - -4.713
+     - -105.954
+     - -0.152
+     - 0
+     - 0 router violations
+     -
+     - Release 2.0 trials
+   * - route-bh
+     - detailed routing and extraction, route-bg's placement with the tree stage built again (commit c3e48ce); ECO rounds
+     - -1.515
+     - -37.240
+     - -0.488
+     - 0
+     - 0 router violations
+     -
+     - Release 2.0 trials
