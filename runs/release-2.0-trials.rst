@@ -328,3 +328,8 @@ only keeps the cells' places in each snapshot for the ECO's fillers
 and after the repair -0.124 ns (3 endpoints) against -3.833 ns; hold after
 the repair -0.049 ns at slow. The cause of the difference was not found;
 it is listed in the README's open items.
+
+``release-2.0-trials/route-bh-routed.png`` is route-bh's routed database
+before the ECO rounds (``make picture`` on its DEF): the lane channels
+between the macro rows carry most of the wire, and the west passages beside
+the odd banks and FIFO macros hold no cells.
