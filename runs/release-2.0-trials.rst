@@ -333,3 +333,19 @@ it is listed in the README's open items.
 before the ECO rounds (``make picture`` on its DEF): the lane channels
 between the macro rows carry most of the wire, and the west passages beside
 the odd banks and FIFO macros hold no cells.
+
+Route-bh's extracted database read -1.515 ns of setup at slow in ``func``
+(70 endpoints) and -0.488 ns of hold at slow, -0.284 ns at fast (118
+endpoints at fast). Its first ECO round (``timing``, eight threads, setup
+margin 0.15 ns) met setup and hold in every mode and corner in its own
+estimate, with one clock leaf buffer (four edge-row pins over 0.16 ns of
+slew), 73 driver buffers, 15 buffers resized and its setup and hold cells;
+its legalisation placed 329 of the 353 cells that had moved over 40 um in
+their windows, unpadded, and 2,716 nets went to the router again. The
+detailed router did not converge: 11,690 violations after its first pass,
+322 after the second, 195 at the eighteenth and 342 at the twentieth, and the
+round was stopped there, before its antenna passes, with no report of where
+the violations lie. Its database was not written; no later round, no
+extraction and no sign-off run read it. The windows unpadded some 2,900
+cells around the round's cells, and whether their pins then lack access
+was not checked.
