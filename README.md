@@ -227,9 +227,13 @@ unmeasured:
 - Release 2.0 is not built to sign-off. Its chip now routes with no router
   violation (routes route-bg and route-bh: the legalisation in windows keeps
   the repairs' cells beside their drivers, and the west passages take no
-  logic), but the ECO rounds have not yet been run to their end on it, and
-  no sign-off run has read a release 2.0 database (record "Release 2.0
-  trials", section "Legalisation in windows and the west passages").
+  logic), but the first ECO round on route-bh, which met timing in its own
+  estimate, left the detailed router between 195 and 423 violations over its
+  last passes and was stopped; its window legalisation had unpadded some
+  2,900 cells round the round's 2,716 changed nets, and whether that cost pin
+  access was not checked. No sign-off run has read a release 2.0 database
+  (record "Release 2.0 trials", section "Legalisation in windows and the
+  west passages").
 - The tree stage does not repeat exactly at eight threads: built twice from
   the same placement (route-bg, route-bh), its setup read -0.195 and
   -0.196 ns, and the global route after it read -5.329 and -3.231 ns before
@@ -478,9 +482,10 @@ The two rows differ only in that route-bh's tree stage was built a second
 time from the same placement, and they show that the tree stage does not
 repeat exactly (open items). Route-bh's first ECO round met setup and hold
 in every mode and corner in its own estimate (73 driver buffers, one clock
-leaf buffer, hold cells; 2,716 nets given to the router again); its
-routing and the later rounds are in the record. No release 2.0 chip has been
-through sign-off.
+leaf buffer, hold cells; 2,716 nets given to the router again), but its
+detailed route did not converge (195 to 423 violations over its last
+passes) and was stopped after twenty passes, so no ECO round has ended on a
+release 2.0 database and no release 2.0 chip has been through sign-off.
 
 ## Release 1.3
 
