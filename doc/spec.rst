@@ -1039,10 +1039,15 @@ The 20 um of rows between the core's west edge and the odd banks and FIFO
 macros, the only way on that side from a lane channel to the FIFO channel,
 take no logic either (soft placement blockages, release 2.0): with gates of
 lane 1's write stage placed there, their nets overflowed the passage and went
-round by the east column (run route-bf). Later legalisations place a cell
-that they cannot place near its place, or move far, once more in a window
-round it, with its neighbours free to move a little (record "Release 2.0
-trials").
+round by the east column (run route-bf). The legalisations after the tree,
+its repairs, the global route's repair and the ECO rounds keep cells out of
+the strips and these passages alike, since the detailed placer does not read
+soft blockages. A cell that they cannot place near its place, or move far,
+goes once more to the nearest place within a window round it (30 um along the
+rows each way, 12 um up and down) where its row neighbours, shifted along the
+row, make room; the windows are worked in the order of the cells' names by
+the flow's own script, so that a stage repeats exactly from the same input
+(record "Release 2.0 trials").
 
 Macros keep a halo of at least 12 um, and channels with pins on both sides are
 at least 100 um wide. Macros are placed in R0 or MX only, so their Metal4

@@ -191,7 +191,11 @@ proc restore_fillers {fillers snapshot {prefix FILL_ECO_}} {
 # the macro from their nets, and global routing overflowed over the macros (capacity 0 in the
 # vertical direction) and then through the pad ring. A fence region over those rows keeps
 # every later legalisation out of them: its group holds the cells that stood there after
-# placement, and clock-tree cells (clk*) that the tree puts there.
+# placement, and clock-tree cells (clk*) that the tree puts there. The rows under the floorplan's
+# soft blockages (flow/macro_place.py: behind the band macros and in the passages west of the odd
+# banks and the FIFO macros) are held the same way, since the detailed placer does not read soft
+# blockages: the first ECO round on route-bh's routed database put hold cells of lane 1's channel
+# into the passages beside F1 and O1 and into the south strip, up to 206 um from their places.
 proc strip_boxes {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -208,6 +212,12 @@ proc strip_boxes {} {
     }
     if {[$core yMax] - [$box yMax] < $limit} {
       lappend boxes [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [$core yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   return $boxes
@@ -323,161 +333,368 @@ proc strip_intruders {before boxes} {
 }
 
 # Cells that the legaliser could not place near their places, or placed far from them, get a
-# second chance in windows: the placed cells within CTS_LEGAL_WINDOW (um across, um up and down)
-# of each such cell may move too, and no cell further than the window. With every other cell
-# locked, the lane channels had no free stretch for a driver buffer within reach (padded by a
-# site a side, their cells leave gaps of a few sites), and the global route's repair moved its
-# buffers up to 336 um, 42 of them across lane 1's even state macro into the south strip (run
-# route-bb); the tree's balancing moved its buffers up to 226 um. A cell that finds no site in
-# its window (where a chain of the tree's buffers went in at one point, say) is named by the
-# placer (DPL-0035) and left out of the next try, up to eight; set ::window_legalise to 0 to
-# skip the windows (the SRAM pin diodes, whose places are the macros' pins).
+# second chance in windows (window_tries): each goes to the nearest place within CTS_LEGAL_WINDOW
+# (um along the rows each way, um up and down) where its row neighbours, shifted along the row,
+# make room, and no cell moves further than the window. With every other cell locked, the lane
+# channels had no free stretch for a driver buffer within reach (padded by a site a side, their
+# cells leave gaps of a few sites), and the global route's repair moved its buffers up to 336 um,
+# 42 of them across lane 1's even state macro into the south strip (run route-bb); the tree's
+# balancing moved its buffers up to 226 um. Set ::window_legalise to 0 to skip the windows (the
+# SRAM pin diodes, whose places are the macros' pins).
 if {![info exists ::window_legalise]} {
   set ::window_legalise 1
 }
-# Where ::window_unpadded is 1, a window that fails padded is tried again with its cells unpadded.
-# Only where no later step of the stage legalises the cells again with padding: the global
-# route's repair and the routed database's repair (flow/global_route.tcl, flow/eco.tcl). On run
-# route-bf, padded windows after the global route's repair left 39 of 74 cells without a site
-# and 94 of 112 far from their places, and setup fell from 0 in the repair's estimate to
-# -5.825 ns.
+# Where ::window_unpadded is 1, a cell that fits in no window padded by a site a side is tried
+# again without padding. Only where no later step of the stage legalises the cells again with
+# padding: the global route's repair and the routed database's repair (flow/global_route.tcl,
+# flow/eco.tcl). On run route-bf, padded windows after the global route's repair left 39 of 74
+# cells without a site and 94 of 112 far from their places, and setup fell from 0 in the
+# repair's estimate to -5.825 ns.
 if {![info exists ::window_unpadded]} {
   set ::window_unpadded 0
 }
+# What a shifted neighbour costs in a window, in um of the cell's own displacement. On a routed
+# database every shifted cell's nets are routed again (flow/eco.tcl).
+if {![info exists ::window_shift_cost]} {
+  set ::window_shift_cost 0
+}
 
-proc window_placement {cells} {
+# The rows' cells, for the window legalisation: per row (by index in the block's rows) a list of
+# {x0 x1 name movable} sorted by x0, in database units. Cells that the caller places (`skip`) are
+# left out. Fixed, firm and macro cells, and cells that cross a row's end, stand as walls.
+proc window_rows {skip} {
+  set block [ord::get_db_block]
+  set rows {}
+  set by_y [dict create]
+  set index 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] \
+      [lindex [$row getOrigin] 0] [$row getOrient]]
+    dict lappend by_y [$box yMin] $index
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+    incr index
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $skip $name]} {
+      continue
+    }
+    set state [$inst getPlacementStatus]
+    if {$state ni {PLACED LOCKED FIRM FIXED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set movable [expr {$state in {PLACED LOCKED} && ![[$inst getMaster] isBlock]}]
+    # a cell on one row, or a wall over every row that its box crosses
+    if {[dict exists $by_y [$box yMin]] && [$box yMax] - [$box yMin] == $row_height} {
+      set candidates [dict get $by_y [$box yMin]]
+    } else {
+      set candidates {}
+      dict for {y indices} $by_y {
+        if {$y < [$box yMax] && $y + $row_height > [$box yMin]} {
+          lappend candidates {*}$indices
+        }
+      }
+    }
+    foreach i $candidates {
+      lassign [lindex $rows $i] rx0 ry0 rx1 ry1
+      if {[$box yMin] >= $ry1 || [$box yMax] <= $ry0 || $x0 >= $rx1 || $x1 <= $rx0} {
+        continue
+      }
+      set keep [expr {$movable && [$box yMin] == $ry0 && [$box yMax] == $ry1 && $x0 >= $rx0 && $x1 <= $rx1}]
+      dict lappend cells $i [list $x0 $x1 $name $keep]
+    }
+  }
+  set lists {}
+  for {set i 0} {$i < [llength $rows]} {incr i} {
+    if {[dict exists $cells $i]} {
+      lappend lists [lsort -integer -index 0 [dict get $cells $i]]
+    } else {
+      lappend lists {}
+    }
+  }
+  return [list $rows $lists]
+}
+
+# One cell into one row between xlo and xhi (database units), its neighbours shifted along the row
+# as far as needed and never past a wall or the window. Cells keep `gap` between them where they
+# stood at least that far apart. Returns {cost x shifts} or {} where the cell does not fit; shifts
+# is a list of {index x0} for the row's cells that move.
+proc window_fit {row cells width want xlo xhi gap} {
+  lassign $row rx0 ry0 rx1 ry1 site origin
+  set lo [expr {max($xlo, $rx0)}]
+  set hi [expr {min($xhi, $rx1)}]
+  # the free stretch between walls round the wanted place: cells partly outside the window are
+  # walls too
+  set left {}
+  set right {}
+  set start $lo
+  set end $hi
+  set index 0
+  foreach cell $cells {
+    lassign $cell x0 x1 name movable
+    # cells just outside the window keep the gap too
+    if {$x1 <= $lo} {
+      set start [expr {max($start, $x1 + $gap)}]
+      incr index
+      continue
+    }
+    if {$x0 >= $hi} {
+      set end [expr {min($end, $x0 - $gap)}]
+      break
+    }
+    if {!$movable || $x0 < $lo || $x1 > $hi} {
+      if {$x1 <= $want} {
+        set start [expr {max($start, $x1 + $gap)}]
+        set left {}
+        set right {}
+      } elseif {$x0 >= $want + $width} {
+        set end [expr {min($end, $x0 - $gap)}]
+        break
+      } else {
+        # a wall over the wanted place: the side with more room
+        if {$x0 - $lo >= $hi - $x1} {
+          set end [expr {min($end, $x0 - $gap)}]
+          break
+        } else {
+          set start [expr {max($start, $x1 + $gap)}]
+          set left {}
+          set right {}
+        }
+      }
+    } elseif {($x0 + $x1) / 2 < $want + $width / 2} {
+      lappend left [list $index $x0 $x1]
+    } else {
+      lappend right [list $index $x0 $x1]
+    }
+    incr index
+  }
+  set start [expr {$origin + (($start - $origin + $site - 1) / $site) * $site}]
+  set end [expr {$origin + (($end - $origin) / $site) * $site}]
+  # the latest place of each right cell and the earliest of each left cell, packed against the
+  # stretch's ends with `gap` (or their old distance, if less) between them
+  set latest $end
+  set next_x0 ""
+  for {set i [expr {[llength $right] - 1}]} {$i >= 0} {incr i -1} {
+    lassign [lindex $right $i] idx x0 x1
+    set g [expr {$next_x0 eq "" ? 0 : min($gap, $next_x0 - $x1)}]
+    set latest [expr {$latest - $g - ($x1 - $x0)}]
+    if {$latest < $x0} {
+      set latest $x0
+    }
+    set next_x0 $x0
+  }
+  if {[llength $right]} {
+    lassign [lindex $right 0] idx x0 x1
+    set max_x [expr {$latest - $gap - $width}]
+  } else {
+    set max_x [expr {$end - $width}]
+  }
+  set earliest $start
+  set last_x1 ""
+  foreach item $left {
+    lassign $item idx x0 x1
+    set g [expr {$last_x1 eq "" ? 0 : min($gap, $x0 - $last_x1)}]
+    set earliest [expr {$earliest + $g}]
+    if {$earliest > $x0} {
+      set earliest $x0
+    }
+    set earliest [expr {$earliest + ($x1 - $x0)}]
+    set last_x1 $x1
+  }
+  set min_x [expr {[llength $left] ? $earliest + $gap : $start}]
+  set min_x [expr {$origin + (($min_x - $origin + $site - 1) / $site) * $site}]
+  set max_x [expr {$origin + (($max_x - $origin) / $site) * $site}]
+  if {$min_x > $max_x} {
+    return {}
+  }
+  set x [expr {$origin + round(double($want - $origin) / $site) * $site}]
+  set x [expr {min(max($x, $min_x), $max_x)}]
+  # push the neighbours
+  set shifts {}
+  set cost [expr {abs($x - $want)}]
+  set edge [expr {$x + $width}]
+  set g $gap
+  set before ""
+  foreach item $right {
+    lassign $item idx x0 x1
+    if {$before ne ""} {
+      set g [expr {min($gap, $x0 - $before)}]
+    }
+    set before $x1
+    set need [expr {$edge + $g}]
+    if {$x0 < $need} {
+      lappend shifts [list $idx $need]
+      incr cost [expr {$need - $x0}]
+      set edge [expr {$need + $x1 - $x0}]
+    } else {
+      set edge $x1
+    }
+  }
+  set edge $x
+  set g $gap
+  set after ""
+  for {set i [expr {[llength $left] - 1}]} {$i >= 0} {incr i -1} {
+    lassign [lindex $left $i] idx x0 x1
+    if {$after ne ""} {
+      set g [expr {min($gap, $after - $x1)}]
+    }
+    set after $x0
+    set need [expr {$edge - $g}]
+    if {$x1 > $need} {
+      set nx [expr {$need - ($x1 - $x0)}]
+      lappend shifts [list $idx $nx]
+      incr cost [expr {$x0 - $nx}]
+      set edge $nx
+    } else {
+      set edge $x0
+    }
+  }
+  return [list $cost $x $shifts]
+}
+
+# Cells that a legalisation placed far from their places, or could not place near them, are
+# placed again each in its window (CTS_LEGAL_WINDOW: um along the rows each way, um up and down),
+# in the order of their names: on the nearest row and place where the cell fits with its row
+# neighbours shifted along the row within the window, padded by a site where it fits so and
+# without padding otherwise. Cells that fit nowhere in their windows take their places from
+# `fallback` (name -> place), which are held for them meanwhile. Returns the cells that were
+# placed in their windows.
+# This replaces a detailed placement of the windows' cells: where its search for a site failed,
+# its rip-up pass (ordered by memory address in the placer) made two runs of the tree stage from
+# one placement differ (routes route-bg and route-bh).
+proc window_tries {cells fallback} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign $::env(CTS_LEGAL_WINDOW) wx wy
   set wx [expr {int($wx * $dbu)}]
   set wy [expr {int($wy * $dbu)}]
-  # the windows, binned by their centre on a grid of window size
-  set bins [dict create]
+  set skip [dict create]
   foreach inst $cells {
-    lassign [$inst getLocation] x y
-    dict lappend bins [expr {$x / $wx}],[expr {$y / $wy}] [list $x $y]
+    dict set skip [$inst getName] 1
   }
-  set status [dict create]
-  set freed 0
-  foreach inst [$block getInsts] {
-    set state [$inst getPlacementStatus]
-    if {$state ni {PLACED LOCKED}} {
+  lassign [window_rows $skip] rows lists
+  # each cell's fallback place is held for it (as a wall) until it finds a place in its window,
+  # so that a cell that finds none can go there
+  set row_of [dict create]
+  set index 0
+  foreach row $rows {
+    dict lappend row_of [lindex $row 1] $index
+    incr index
+  }
+  foreach inst $cells {
+    set name [$inst getName]
+    lassign [dict get $fallback $name] fx fy
+    set box [$inst getBBox]
+    set fx1 [expr {$fx + [$box xMax] - [$box xMin]}]
+    if {![dict exists $row_of $fy]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    dict set status [$inst getName] [list $state $x $y]
-    set inside 0
-    set bx [expr {$x / $wx}]
-    set by [expr {$y / $wy}]
-    foreach key [list $bx,$by [expr {$bx-1}],$by [expr {$bx+1}],$by $bx,[expr {$by-1}] $bx,[expr {$by+1}] \
-        [expr {$bx-1}],[expr {$by-1}] [expr {$bx+1}],[expr {$by-1}] [expr {$bx-1}],[expr {$by+1}] [expr {$bx+1}],[expr {$by+1}]] {
-      if {![dict exists $bins $key]} {
-        continue
+    foreach i [dict get $row_of $fy] {
+      lassign [lindex $rows $i] rx0 ry0 rx1
+      if {$fx < $rx1 && $fx1 > $rx0} {
+        lset lists $i [lsort -integer -index 0 [concat [lindex $lists $i] [list [list $fx $fx1 $name 0]]]]
       }
-      foreach centre [dict get $bins $key] {
-        lassign $centre cx cy
-        if {abs($x - $cx) <= $wx && abs($y - $cy) <= $wy} {
-          set inside 1
-          break
+    }
+  }
+  set placed {}
+  set failed {}
+  set shifted [dict create]
+  set pads [expr {$::window_unpadded ? {1 0} : {1}}]
+  set shift_cost [expr {int($::window_shift_cost * $dbu)}]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+    lassign [$inst getLocation] cx cy
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    # its own fallback place is open to it
+    set name [$inst getName]
+    set held {}
+    lassign [dict get $fallback $name] fx fy
+    if {[dict exists $row_of $fy]} {
+      foreach j [dict get $row_of $fy] {
+        set list [lindex $lists $j]
+        set k [lsearch -exact -index 2 $list $name]
+        if {$k >= 0} {
+          lappend held $j [lindex $list $k]
+          lset lists $j [lreplace $list $k $k]
         }
       }
-      if {$inside} {
+    }
+    set best {}
+    foreach pad $pads {
+      for {set i 0} {$i < [llength $rows]} {incr i} {
+        set row [lindex $rows $i]
+        lassign $row rx0 ry0 rx1 ry1 site
+        if {$ry1 - $ry0 != $height || abs($ry0 - $cy) > $wy || $rx1 <= $cx - $wx || $rx0 >= $cx + $wx + $width} {
+          continue
+        }
+        set fit [window_fit $row [lindex $lists $i] $width $cx [expr {$cx - $wx}] [expr {$cx + $wx + $width}] [expr {2 * $pad * $site}]]
+        if {![llength $fit]} {
+          continue
+        }
+        set cost [expr {[lindex $fit 0] + abs($ry0 - $cy) + $shift_cost * [llength [lindex $fit 2]]}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $i {*}[lrange $fit 1 end]]
+        }
+      }
+      if {[llength $best]} {
         break
       }
     }
-    if {$inside} {
-      $inst setPlacementStatus PLACED
-      incr freed
-    } else {
-      $inst setPlacementStatus LOCKED
+    if {![llength $best]} {
+      foreach {j entry} $held {
+        lset lists $j [lsort -integer -index 0 [concat [lindex $lists $j] [list $entry]]]
+      }
+      lappend failed $inst
+      continue
     }
+    lassign $best cost i x shifts
+    set row [lindex $rows $i]
+    set cells_in_row [lindex $lists $i]
+    foreach shift $shifts {
+      lassign $shift idx nx
+      set cell [lindex $cells_in_row $idx]
+      lassign $cell x0 x1 name movable
+      set other [$block findInst $name]
+      lassign [$other getLocation] ox oy
+      # a locked cell (the others of a locked legalisation) moves all the same
+      set state [$other getPlacementStatus]
+      $other setPlacementStatus PLACED
+      $other setLocation [expr {$ox + $nx - $x0}] $oy
+      $other setPlacementStatus $state
+      dict set shifted $name 1
+      lset cells_in_row $idx [list $nx [expr {$nx + $x1 - $x0}] $name $movable]
+    }
+    # the row's orientation, mirrored about y as the cell was
+    set orient [lindex $row 6]
+    if {[$inst getOrient] in {MY R180}} {
+      set orient [dict get {R0 MY MX R180 MY R0 R180 MX} $orient]
+    }
+    set state [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    lassign [$inst getLocation] ox oy
+    set b0 [[$inst getBBox] xMin]
+    $inst setLocation [expr {$ox + $x - $b0}] [expr {$oy + [lindex $row 1] - [[$inst getBBox] yMin]}]
+    $inst setPlacementStatus $state
+    lappend cells_in_row [list $x [expr {$x + $width}] [$inst getName] 1]
+    lset lists $i [lsort -integer -index 0 $cells_in_row]
+    lappend placed $inst
   }
-  set reach [list [expr {$wx / $dbu}] [expr {$wy / $dbu}]]
-  utl::teeStringBegin
-  set failed [catch {detailed_placement -max_displacement $reach} message]
-  set log [utl::teeStringEnd]
-  set unpadded 0
-  if {$failed && $::window_unpadded} {
-    # again with the windows' cells unpadded, which they stay for the rest of the step
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        dpl::set_padding_inst $inst 0 0
-        incr unpadded
-      }
-    }
-    utl::teeStringBegin
-    set failed [catch {detailed_placement -max_displacement $reach} message]
-    set log [utl::teeStringEnd]
+  foreach inst $failed {
+    set state [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}[dict get $fallback [$inst getName]]
+    $inst setPlacementStatus $state
   }
-  set ::window_unplaced {}
-  foreach {match name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log] {
-    lappend ::window_unplaced $name
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-      lassign [dict get $status $name] state x y
-      if {$failed} {
-        $inst setLocation $x $y
-      }
-      $inst setPlacementStatus $state
-    }
-  }
-  puts "window legalisation: [llength $cells] cells, $freed cells free in their windows:\
-    [expr {$failed ? "[llength $::window_unplaced] found no site, places kept" : "placed"}],\
-    $unpadded cells unpadded"
-  return [expr {!$failed}]
-}
-
-# Up to eight tries; the cells that found no site go to `fallback` (name -> place) and are left
-# out of the next. Returns the cells that were placed in their windows.
-proc window_tries {cells fallback} {
-  set block [ord::get_db_block]
-  for {set pass 0} {$pass < 8 && [llength $cells]} {incr pass} {
-    if {[window_placement $cells]} {
-      return $cells
-    }
-    # a cell named by the placer, or the one whose window holds a neighbour that it named
-    set unplaced [dict create]
-    set names [dict create]
-    foreach inst $cells {
-      dict set names [$inst getName] 1
-    }
-    foreach name $::window_unplaced {
-      if {[dict exists $names $name]} {
-        dict set unplaced $name 1
-        continue
-      }
-      set neighbour [$block findInst $name]
-      if {$neighbour eq "NULL"} {
-        continue
-      }
-      lassign [$neighbour getLocation] nx ny
-      set nearest ""
-      foreach inst $cells {
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $nx) + abs($y - $ny)}]
-        if {$nearest eq "" || $distance < $best} {
-          set nearest [$inst getName]
-          set best $distance
-        }
-      }
-      dict set unplaced $nearest 1
-    }
-    set kept {}
-    foreach inst $cells {
-      if {[dict exists $unplaced [$inst getName]]} {
-        $inst setLocation {*}[dict get $fallback [$inst getName]]
-      } else {
-        lappend kept $inst
-      }
-    }
-    if {[llength $kept] == [llength $cells]} {
-      break
-    }
-    set cells $kept
-  }
-  return {}
+  puts "window legalisation: [llength $cells] cells, [llength $placed] placed in their windows,\
+    [dict size $shifted] neighbours shifted, [llength $failed] at the legaliser's places"
+  return $placed
 }
 
 # Cells that a legalisation moved further than CTS_LEGAL_FAR (um) from where they stood before
@@ -573,6 +790,31 @@ proc window_retry {before boxes} {
     [llength [far_moved $before]] still over"
 }
 
+# A detailed placement of `cells` alone, every other placed cell locked meanwhile; returns
+# {failed message}. The placer's rip-up pass, which runs where its search for a site fails,
+# orders cells by memory address; with the others locked it has no cell to rip up, and the
+# legalisation repeats exactly. With every cell free, the legalisation after the strips were
+# filled differed between two runs of the tree stage from one placement (14 against 20 failed
+# searches in the first balancing step).
+proc placement_of {cells args} {
+  set names [dict create]
+  foreach inst $cells {
+    dict set names [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement {*}$args} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [list $failed $message]
+}
+
 proc fenced_placement {args} {
   set block [ord::get_db_block]
   set boxes [strip_boxes]
@@ -605,7 +847,7 @@ proc fenced_placement {args} {
   # -5.9 ns; 400 sites (192 um) is the most that a repair's cell may move, and beyond it the
   # strips take it. Before that, the cells get their windows; those that find no site there
   # stand where they stood and are legalised with the strips open.
-  set failed [catch {detailed_placement {*}$args} message]
+  lassign [placement_of $intruders {*}$args] failed message
   set open {}
   if {$failed && $::window_legalise} {
     puts "strip rows: $message, again in windows"
@@ -621,7 +863,7 @@ proc fenced_placement {args} {
   }
   if {$failed} {
     puts "strip rows: $message, again with a wider reach"
-    set failed [catch {detailed_placement -max_displacement {400 20}} message]
+    lassign [placement_of $intruders -max_displacement {400 20}] failed message
   }
   foreach inst [$block getInsts] {
     if {[string match STRIPFILL_* [$inst getName]]} {
@@ -630,12 +872,18 @@ proc fenced_placement {args} {
   }
   if {[llength $open]} {
     puts "strip rows: [llength $open] cells found no site in their windows, legalised with the rows open"
-    detailed_placement {*}$args
+    lassign [placement_of $open {*}$args] open_failed message
+    if {$open_failed} {
+      error $message
+    }
   }
   if {$failed} {
     # no room outside the rows: the legalisation without them stands, and says so
     puts "strip rows: $message with the rows held, legalised again without them"
-    detailed_placement {*}$args
+    lassign [placement_of $intruders {*}$args] failed message
+    if {$failed} {
+      error $message
+    }
   }
   puts "strip rows: $fills cells held them while [llength $intruders] cells were legalised,\
     [llength [strip_intruders $before $boxes]] of them still inside"
