@@ -149,6 +149,8 @@ ECO_DRIVE_BUFFER := sg13g2_buf_8
 # register clock pins over this slew (ns) at the slow corner get a leaf buffer amid them; slow
 # reads about 1.23 times the typical corner's slew there (route-af), and sign-off's limit is
 # 150 ps at typical
+# a round that changes more nets than this is routed again whole (flow/eco.tcl)
+ECO_FULL_ROUTE_NETS := 1000
 ECO_CLOCK_SLEW   := 0.16
 ECO_CLOCK_BUFFER := sg13g2_buf_8
 

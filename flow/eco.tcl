@@ -9,6 +9,9 @@
 source flow/scenes.tcl
 source flow/legalise.tcl
 set ::window_unpadded 1
+# a shifted neighbour's nets are routed again: a cell goes up to a window further rather than
+# shift one
+set ::window_shift_cost [lindex $::env(CTS_LEGAL_WINDOW) 0]
 source flow/drive.tcl
 set round $::env(ECO_ROUND)
 set input $::env(ECO_INPUT)
@@ -21,6 +24,41 @@ set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 report_scenes eco_${output}_start
+
+# the pad cells' pins on signal nets, each side's outermost one (database units): west, south,
+# east, north
+proc pad_pin_edges {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set west [$core xMin]
+  set south [$core yMin]
+  set east [$core xMax]
+  set north [$core yMax]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] || [$master isBlock]} {
+      continue
+    }
+    set ibox [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {[$ibox xMax] <= [$core xMin]} {
+        set west [expr {min($west, [$box xMin])}]
+      } elseif {[$ibox xMin] >= [$core xMax]} {
+        set east [expr {max($east, [$box xMax])}]
+      } elseif {[$ibox yMax] <= [$core yMin]} {
+        set south [expr {min($south, [$box yMin])}]
+      } elseif {[$ibox yMin] >= [$core yMax]} {
+        set north [expr {max($north, [$box yMax])}]
+      }
+    }
+  }
+  return [list $west $south $east $north]
+}
 
 # pins of every net, to find the nets that the round touches
 proc net_pins {} {
@@ -45,6 +83,38 @@ if {$::env(ECO_REPAIR)} {
     lassign [split $adjustment :] layer value
     set_global_routing_layer_adjustment $layer $value
   }
+  # The pad ring takes no global route: from each side's outermost pad pin toward the core,
+  # less 10 um, out to the die's edge. In the first ECO round on route-bh's routed database the
+  # incremental routes of a few changed nets (a probe synchronizer's output, a FIFO pointer
+  # synchronizer) went over the west pads and bond pads on Metal3, where the detailed router
+  # shorted them to the pads' metal and the I/O supply ring on every pass (half the violations
+  # after its fifth pass).
+  lassign [pad_pin_edges] west south east north
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {10 * $dbu}]
+  set regions [list \
+    [list [$die xMin] [$die yMin] [expr {$west - $margin}] [$die yMax]] \
+    [list [expr {$east + $margin}] [$die yMin] [$die xMax] [$die yMax]] \
+    [list [$die xMin] [$die yMin] [$die xMax] [expr {$south - $margin}]] \
+    [list [$die xMin] [expr {$north + $margin}] [$die xMax] [$die yMax]]]
+  lassign [split $::env(ROUTE_SIGNAL_LAYERS) -] bottom top
+  set routing 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getName] eq $bottom} {
+      set routing 1
+    }
+    if {$routing && [$layer getType] eq "ROUTING"} {
+      foreach region $regions {
+        set_global_routing_region_adjustment [lmap value $region {expr {double($value) / $dbu}}] \
+          -layer [$layer getName] -adjustment 1.0
+      }
+    }
+    if {[$layer getName] eq $top} {
+      set routing 0
+    }
+  }
+  puts "eco: no global route beyond [format {%.2f %.2f %.2f %.2f} {*}[lmap value [list $west $south $east $north] {expr {double($value) / $dbu}}]] um less 10 um"
   set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
   global_route -start_incremental {*}$congestion
   # The nets that the round changes are estimated from their placement, the others keep the
@@ -94,11 +164,14 @@ if {$::env(ECO_REPAIR)} {
   }
   report_scenes eco_${output}_estimated
 
-  # The round's cells are legalised around the others without holding the rows behind the
-  # band macros: held, they sent 25 of run route-ag's cells up to 772 um away, and a hold cell
-  # on probe[6] then drove 263 fF and broke that pin's 7 ns bound by 1.288 ns (run route-ah's
-  # ECO test). A few new cells there add little wire over the macros.
-  legalise_changed $snapshot 0
+  # The round's cells are legalised around the others with the strips behind the band macros and
+  # the passages held (flow/legalise.tcl), and a cell that finds no site near its place gets its
+  # window first. Without the strips held (and before the windows), the first ECO round on
+  # route-bh's routed database moved 37 cells over 40 um, hold cells of lane 1's channel up to
+  # 206 um into the south strip and the west passages, and its detailed route ended each pass
+  # with 195 to 423 violations. Held, before the windows, they had sent 25 of run route-ag's
+  # cells up to 772 um away.
+  legalise_changed $snapshot
   # fill names of this round's own, since a later round's input holds the earlier ones
   restore_fillers $fillers $snapshot FILL_ECO_${output}_
   check_placement -verbose
@@ -116,9 +189,29 @@ if {$::env(ECO_REPAIR)} {
       incr touched
     }
   }
-  puts "eco: $touched nets rerouted"
+  # A round that changes more than ECO_FULL_ROUTE_NETS nets is routed again whole, as the route
+  # stage routes the chip: every signal net's wires go, the global route runs from the start,
+  # and the detailed router from its first pass. Incrementally, route-bh's first round (2,716
+  # and, in trials, up to 3,760 nets) stood at 195 to 947 violations after its fifth to twentieth
+  # passes, on Metal4 over the macros' supply pins and on the pads, where the incremental routes
+  # of changed nets had gone; the whole route of the same chip ended its first pass with none.
   global_route -end_incremental {*}$congestion -congestion_report_file $reports/eco_${output}_congestion.rpt
-  set options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
+  if {$touched > $::env(ECO_FULL_ROUTE_NETS)} {
+    set cleared 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco: $touched nets changed, over $::env(ECO_FULL_ROUTE_NETS): all $cleared routed nets routed again"
+    global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+      -congestion_report_file $reports/eco_${output}_full_congestion.rpt -verbose {*}$congestion
+  } else {
+    puts "eco: $touched nets rerouted"
+  }
+  set options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
   detailed_route -output_drc $reports/eco_${output}_drc.rpt {*}$options
 
   # Rerouted nets can break the antenna rule again (5 nets after run route-ag's round): diodes
