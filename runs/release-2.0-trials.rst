@@ -349,3 +349,190 @@ the violations lie. Its database was not written; no later round, no
 extraction and no sign-off run read it. The windows unpadded some 2,900
 cells around the round's cells, and whether their pins then lack access
 was not checked.
+
+Repeatable legalisation, held passages and the ECO's routes (runs route-bi and later)
+-------------------------------------------------------------------------------------
+
+Why the tree stage did not repeat. Route-bh's placement was taken through the
+tree stage twice more at eight threads with the same code: the two logs agree
+line for line up to the first window try after the tree's own legalisation,
+where the detailed placer's rip-up pass (``Rip-up and replace Success``)
+placed 10 cells in one run and 6 in the other, and from there the lists of
+cells without a site, the windows' results and everything after differ. The
+placer runs that pass only for a cell whose search for a site failed, and
+orders the candidates it may rip up by their memory address (its own source
+says so beside the call). Two runs at one thread, and two with the process's
+address randomisation turned off (``setarch -R``), differed in the same
+place. A legalisation repeats only where no search fails, or where no other
+cell may move.
+
+What the ECO round's far cells were. Route-bh's first ECO round was run again
+up to its legalisation with the databases written before and after it (its
+windows gave 2,715 nets to route against the first run's 2,716: the round did
+not repeat either). Of the 478 cells that the round added or resized, the
+legaliser, with every other cell locked, put 255 into the rows that the
+floorplan keeps free of logic; after the windows, 37 stood over 40 um from
+their places, hold cells of lane 1's channel up to 206 um away in the south
+strip and in the west passages beside lane 1's odd bank and FIFO macro,
+which the detailed placer does not see, since they are soft blockages. Lane 1's channel is
+full: measured as cell area over the free row area of each region (fill and
+decap left out), it holds 0.765 after placement, 0.833 after the tree stage,
+0.842 after the global route and 0.876 with the first round's cells, against
+0.72 in the east column and the centre channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - placed
+     - tree stage
+     - global route
+     - first ECO round, before legalisation
+   * - lane 1 channel
+     - 0.765
+     - 0.833
+     - 0.842
+     - 0.876
+   * - lane 0 channel
+     - 0.745
+     - 0.818
+     - 0.822
+     - 0.827
+   * - east column
+     - 0.668
+     - 0.721
+     - 0.722
+     - 0.724
+   * - centre channel
+     - 0.653
+     - 0.719
+     - 0.723
+     - 0.728
+
+Where the round's router stuck. The same round with the strips and passages
+held (route-bh, trial ECO, old windows) wrote its violations after the fifth
+pass: 742, of which about 300 were Metal3 shorts on the west side of the die
+beyond the core (x 100 to 300 um), where the incremental global route had
+taken a few changed nets (a probe synchronizer's output, a FIFO pointer
+synchronizer's input) over the pads, the bond pads and the I/O supply ring,
+and most of the rest Metal4 shorts at the edge of the macro row north of
+lane 1's channel (y 600 to 700 um).
+The main global route, which routes every net at once, had kept those nets
+in the core.
+
+The changes (commit c982ee9 and the next):
+
+- Windows by the flow's own script (``flow/legalise.tcl``): each far cell, in
+  name order, goes to the nearest place within the window (30 um along the row
+  each way, 12 um up and down) where its row neighbours, shifted along the row
+  and never out of the window, make room; padded by a site a side where that
+  fits, unpadded where the stage allows it; cells that fit nowhere take the
+  legaliser's place, which is held for them meanwhile. No placer search runs
+  in a window.
+- The legalisations round the strips move only the cells that went into them,
+  every other cell locked, so that the placer's rip-up pass has nothing to
+  move.
+- The rows under the floorplan's soft blockages (the west passages) are held
+  as the strips are.
+- ECO rounds (``flow/eco.tcl``): the round's cells are legalised with the
+  strips and passages held (before, the ECO left them open); the incremental
+  global route keeps 10 um inside each side's outermost pad pin; a shifted
+  neighbour costs as much as the window's reach, since its nets are routed
+  again; a round that changes more than 1,000 nets (``ECO_FULL_ROUTE_NETS``)
+  clears every routed net and routes the chip whole, as the route stage
+  does; the detailed router writes its violations every five passes.
+
+Repeatability. Route-bh's placement was built twice through the tree stage
+and the global route with these changes (route-bi and a second build of it,
+eight threads each, side by side): ``cts.odb`` and ``global_route.odb`` came
+out byte for byte the same, and every step's log agrees but for run times.
+
+Route-bi is that build (commit 60c3c46's flow, eight threads, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - tree stage
+     - setup and hold met at both corners; ``core_clk`` registers 2.055 to
+       2.731 ns at slow (spread 0.676 ns) and 0.855 to 1.143 ns at fast
+       (``make clock-stages``); ``report_clock_skew`` 2.500 ns for setup at
+       slow, from ``u_arm_ctrl.lane_enable_reg`` to the lane root gate's
+       clock pin
+   * - own power estimate on the tree stage's database
+     - 53.531 mW of standard cells (20.173 clock tree, 27.779 registers,
+       5.579 combinational) against 84.267 mW for release 1.3 taken the same
+       way, 36.5% less; disarmed 4.871 mW, 9.1% of peak
+   * - global route: setup before / after the driver buffers / after the repair
+     - -1.394 ns (43) / -0.889 ns (42) / -0.075 ns (2); hold met; no
+       overflow; 4.594 m of wire
+   * - detailed route
+     - 3,384 s (with another route of eight threads beside it for most of
+       it); 15,190 violations after the first pass, none after the fifth;
+       antenna rounds 25, 1 and 0 nets
+   * - routed and extracted (``func``)
+     - setup -1.709 ns (30 endpoints), hold met at slow and -0.001 ns at
+       fast (one endpoint); ``shift`` hold -0.130 ns at fast (one)
+   * - first ECO round
+     - 26 driver buffers, the resizer's electrical repair (20 buffers), 9
+       setup buffers and 21 cells upsized, 41 hold cells; every mode met in
+       its estimate; 485 nets routed again, no violation after the fourth
+       pass; 1,995 s. Extracted: setup -1.362 ns (4 endpoints), hold met
+   * - second ECO round
+     - 6 driver buffers, 83 nets routed again, no violation after its
+       passes; 1,627 s. Extracted: setup -1.396 ns (6 endpoints), hold met
+   * - third ECO round (the final database)
+     - 3 driver buffers, 54 nets routed again, no violation; extracted:
+       setup -0.189 ns at slow in ``func`` and ``memtest`` (2 endpoints),
+       hold met in every mode and corner
+
+The final database's worst path runs from the framer's ``take_pin[1]``
+register to ``fetch_buffer[13]`` through ``_47480_``, an ``o21ai_1`` in lane
+1's channel whose first round's driver buffer found no site in its window
+and stands where the legaliser put it, 216 um east and 121 um north of the
+gate at the east end of lane 1's macro row: the gate drives 0.159 pF with
+2.36 ns of slew. Lane 1's channel has no room left near its drivers (the
+table above); a reserve of free rows there from placement is the remedy
+that the figures point at, and it has not been tried.
+
+``make clock-stages`` on the final database with its extracted parasitics
+reads ``core_clk`` at 2.154 to 2.999 ns at slow (spread 0.845 ns) and 0.919
+to 1.299 ns at fast, ``out_clk`` up to 3.178 ns and ``ring_clk`` up to
+1.547 ns at slow, all within the 3.5 ns insertion limit;
+``report_clock_skew`` for ``core_clk`` reads 2.690 ns for setup at slow,
+now from ``u_arm_ctrl.frame_enable_reg`` to the frame root gate's clock pin.
+
+A working sign-off run on the final GDS (``signoff run ... --only
+logic,layout,timing,goals -j 8``, its own folder, 12 minutes) passed 18
+checks, among them ``equiv``, ``rtl``, ``structure``, ``crossings``,
+``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``power``,
+``corners``, ``parasitics``, ``electrical``, ``clocks``, ``sdc``,
+``constrained`` and ``exceptions``, and failed ``slack`` (setup -0.189 ns on
+2 of 17,408 endpoints at slow in ``func`` and ``memtest``), ``ir`` (the feed
+points of ``[power] sources`` were release 1.3's single supply stubs, which
+release 2.0's grid draws split; ``make power-sources`` printed the new ones,
+now in ``signoff/niihau_cdr.toml``) and ``goals`` (the bench's throughput,
+which a run without the function checks does not measure). Its power check
+read 85.852 mW on the workload: 18.381 mW in the macros, 24.530 mW in the
+pads and 42.942 mW in the standard cells (19.159 clock, 19.835 sequential,
+3.948 combinational), against 65.581 mW of standard cells for release 1.3 in
+the same check, 34.5% less (the target asks at least 20%). That figure is
+this working run's, not the release run's.
+
+``release-2.0-trials/route-bi-final.png`` is route-bi's final database.
+
+Two more trials of the ECO on route-bh's routed database, neither kept: with
+the windows of this section, the strips and passages held and no global
+route over the pads, its first round gave 3,726 nets to the router, which
+stood at 870 violations after five passes (Metal4 over the macros' supply
+pins at lane 1's odd bank and at the south-east bank, and still a few over
+the west pads just inside the new limit); routed whole instead (3,724 changed
+nets), the global route kept 274 overflows in lane 1's channel and its east
+mouth, and the detailed router stood between 41 and 146 violations from its
+fifth to its seventeenth pass and was stopped. Route-bh's routed database
+left more to repair than route-bi's (setup -1.515 ns on 70 endpoints
+against -1.709 ns on 30, hold -0.488 ns at slow against met), and route-bi's
+rounds changed 485, 83 and 54 nets, all under the 1,000 above which a round
+is routed whole; that whole route has therefore not yet ended on any
+database.

@@ -623,3 +623,12 @@ floorplan without synthesis buffers.
      - 0 router violations
      -
      - Release 2.0 trials
+   * - route-bi
+     - final database after three ECO rounds, route-bh's placement with the flow's own window legaliser, the strips' legalisations moving only their intruders and the passages held (commit 60c3c46); tree stage and global route repeated byte for byte by a second build
+     - -0.189
+     - -0.248
+     - 0.050
+     - 0
+     - 0 router violations; whole deck not run
+     - 945,489
+     - Release 2.0 trials

@@ -150,10 +150,11 @@ reason = "scan flops and chain stitching are added after synthesis, with scan-in
 workload = "test=workload"
 # Feed points for the drop analysis, printed by scripts/power_sources.py from the final
 # database (make power-sources). Each east and west supply pad is fed at the two ring-to-pad
-# stubs beside it, and each north and south supply pad at its own stubs. The IO supplies have
-# no wire outside the pads, so their point is one pad's pin.
-sources.VDD = [["TopMetal2", 1805.15, 718.00], ["TopMetal2", 1805.15, 900.00], ["TopMetal2", 556.00, 1809.25], ["TopMetal2", 372.00, 300.75], ["TopMetal2", 304.41, 991.00], ["TopMetal2", 304.41, 1172.99]]
-sources.VSS = [["TopMetal2", 1791.65, 1199.65], ["TopMetal2", 1791.65, 1290.65], ["TopMetal1", 678.48, 1800.00], ["TopMetal1", 629.84, 1800.00], ["TopMetal1", 472.32, 310.00], ["TopMetal2", 317.91, 926.65], ["TopMetal2", 317.91, 1017.65]]
+# stubs beside it, and each north and south supply pad at its own stubs, which flow/pdn.tcl draws
+# split in two (release 2.0; printed from route-bi's final database). The IO supplies have no
+# wire outside the pads, so their point is one pad's pin.
+sources.VDD = [["TopMetal2", 1805.15, 718.00], ["TopMetal2", 1805.15, 900.00], ["TopMetal2", 566.50, 1809.25], ["TopMetal2", 545.50, 1809.25], ["TopMetal2", 382.50, 300.75], ["TopMetal2", 361.50, 300.75], ["TopMetal2", 304.41, 991.00], ["TopMetal2", 304.41, 1172.99]]
+sources.VSS = [["TopMetal2", 1791.65, 1199.65], ["TopMetal2", 1791.65, 1290.65], ["TopMetal1", 678.48, 1800.00], ["TopMetal1", 640.25, 1800.00], ["TopMetal1", 619.43, 1800.00], ["TopMetal1", 482.73, 310.00], ["TopMetal1", 461.91, 310.00], ["TopMetal2", 317.91, 926.65], ["TopMetal2", 317.91, 1017.65]]
 sources.IOVDD = [["TopMetal2", 1968.50, 738.00]]
 sources.IOVSS = [["TopMetal2", 1968.50, 1375.00]]
 

@@ -19,11 +19,13 @@ SRAM macros in their bands (record "Closure of the routed chip").
 
 Release 1.3 (commit 46cce88) is **signed off** and is the chip to hand on.
 Release 2.0 (power recovery) is under way on main and is **not** signed off:
-its sources are complete and pass the function checks, its clock trees hold
-at global route, and since the legalisation in windows and the closed west
-passages its chip routes with no router violation (runs route-bg and
-route-bh), but no release 2.0 chip has been through the ECO rounds to
-sign-off yet (section "Release 2.0, under way"). It
+its sources are complete and pass the function checks, and since commit
+60c3c46 its chip goes through the whole flow: run route-bi's tree stage and
+global route repeat byte for byte from one placement, its detailed route and
+all three ECO rounds end with no router violation, and its final database
+misses setup by 0.189 ns on two endpoints at the slow corner, hold met
+(section "Release 2.0, under way"). No release 2.0 chip has passed sign-off,
+and the release run has not started. It
 re-implements the same level `niihau_cdr` from its sources, with leaf clock
 gates below the root gates and a balanced `core_clk` tree, and its sources
 take in both late fixes of releases 1.2 and 1.3: the W5 fix is in the RTL,
@@ -224,26 +226,35 @@ tables are in the record "Closure of the routed chip".
 The chip passes sign-off and the project's own checks. What remains weak or
 unmeasured:
 
-- Release 2.0 is not built to sign-off. Its chip now routes with no router
-  violation (routes route-bg and route-bh: the legalisation in windows keeps
-  the repairs' cells beside their drivers, and the west passages take no
-  logic), but the first ECO round on route-bh, which met timing in its own
-  estimate, left the detailed router between 195 and 423 violations over its
-  last passes and was stopped; its window legalisation had unpadded some
-  2,900 cells round the round's 2,716 changed nets, and whether that cost pin
-  access was not checked. No sign-off run has read a release 2.0 database
-  (record "Release 2.0 trials", section "Legalisation in windows and the
-  west passages").
-- The tree stage does not repeat exactly at eight threads: built twice from
-  the same placement (route-bg, route-bh), its setup read -0.195 and
-  -0.196 ns, and the global route after it read -5.329 and -3.231 ns before
-  the repair and -3.833 and -0.124 ns after it. The cause was not found; a
-  release figure is therefore one build's, and the release run builds from
-  nothing.
-- Insertion delay: on route-bg's routed database the latest `core_clk`
-  register arrives at 3.575 ns at slow (`make clock-stages` with the
-  extracted parasitics), over the 3.5 ns limit, a memory-test register of
-  lane 1's odd bank; route-bb read 3.437 ns. Not yet measured on route-bh.
+- Release 2.0 is not built to sign-off. Route-bi's final database, the
+  first through all three ECO rounds, misses setup by 0.189 ns on two
+  endpoints at slow (the framer's `take_pin` to `fetch_buffer` paths through
+  a gate whose driver buffer the first round could place only 216 um away),
+  and release 2.0 asks for +0.100 ns. The cause is room: lane 1's channel
+  holds 0.84 of its free rows after the global route and 0.88 with an ECO
+  round's cells, against 0.72 in the rest of the core, so a repair's cells
+  there find no site near their drivers. A reserve of free rows in the lane
+  channels from placement has not been tried. The whole deck, the function,
+  gate-level and SDF runs, antenna-strict, views and the pad list have not
+  been run on a release 2.0 database, and the release run has not started
+  (record "Release 2.0 trials", section "Repeatable legalisation, held
+  passages and the ECO's routes").
+- An ECO round of over 1,000 changed nets is routed whole
+  (`ECO_FULL_ROUTE_NETS`). No database has needed it yet; on a trial round
+  of route-bh (3,724 nets) that whole route stood at 41 to 146 violations
+  over its fifth to seventeenth passes and was stopped.
+- The ECO's electrical repair puts weak fanout buffers (`buf_1`) on routed
+  wire that its placement estimate reads short: on route-bi 0.475 pF after
+  the first round and 0.388 pF after the second, each mended by the next
+  round's driver buffers. A trial that bars `buf_1` and `buf_2` from the
+  rounds' repairs took a delay cell for the same buffer instead; a trial that
+  bars the delay cells too is not finished.
+- The tree stage and the global route repeat exactly since commit c982ee9
+  (two builds of route-bi); the detailed route and the ECO rounds were not
+  run twice.
+- Insertion delay: route-bi's final database, extracted, reads `core_clk`
+  at up to 2.999 ns and `out_clk` at up to 3.178 ns at slow, within the
+  3.5 ns limit; route-bg's had read 3.575 ns.
 - `report_clock_skew` for `core_clk` reads about 2.2 ns on every release 2.0
   tree, from the root gates' enable registers to the root gates' clock pins
   beside the pad. A clock gate's enable check is timed against the gate's own
@@ -251,8 +262,9 @@ unmeasured:
   the root branches' insertion delay, and the 0.5 ns skew target of release
   2.0 cannot be met as `report_clock_skew` reads it: 2.514 ns at the tree
   stage of route-bb, where the balanced groups put the enable registers at
-  about 2.5 ns, and 3.037 ns (setup, slow) on route-bg's routed database,
-  from `u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin. Three
+  about 2.5 ns, 3.037 ns (setup, slow) on route-bg's routed database, from
+  `u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin, and
+  2.690 ns on route-bi's final database (from `u_arm_ctrl.frame_enable_reg`). Three
   tree structures (the builder's tree below the leaf gates, trees per band,
   trees per region) brought the register spread down but not this hop. What
   would meet it is a copy of each root gate at the foot of its tree, next to
@@ -479,13 +491,45 @@ f60c081). Figures at eight threads, slow corner:
 | `core_clk` registers at slow, routed (`make clock-stages`) | 2.655 to 3.575 ns, spread 0.920 ns | not run |
 
 The two rows differ only in that route-bh's tree stage was built a second
-time from the same placement, and they show that the tree stage does not
-repeat exactly (open items). Route-bh's first ECO round met setup and hold
+time from the same placement, and they show that the tree stage did not
+repeat exactly at that commit (the cause and the fix are with route-bi
+below). Route-bh's first ECO round met setup and hold
 in every mode and corner in its own estimate (73 driver buffers, one clock
 leaf buffer, hold cells; 2,716 nets given to the router again), but its
 detailed route did not converge (195 to 423 violations over its last
 passes) and was stopped after twenty passes, so no ECO round has ended on a
 release 2.0 database and no release 2.0 chip has been through sign-off.
+
+Route-bi (commit 60c3c46, route-bh's placement, eight threads) is the first
+release 2.0 chip through the whole flow (record "Release 2.0 trials",
+section "Repeatable legalisation, held passages and the ECO's routes"). The
+tree stage had not repeated because the detailed placer's rip-up pass, which
+runs where its search for a site fails, orders cells by memory address; the
+windows are now placed by the flow's own script in name order, and the
+strips' legalisations move only the cells that went into them. Route-bi's
+tree stage and global route, built twice side by side, came out byte for
+byte the same. The ECO rounds now hold the strips and passages, keep their
+global routes off the pads, and route a round of over 1,000 changed nets
+whole. Figures at slow unless stated:
+
+| figure | route-bi |
+|---|---|
+| tree stage | setup and hold met; `core_clk` 2.055 to 2.731 ns, `report_clock_skew` 2.500 ns |
+| own power estimate at the tree stage | 53.531 mW of standard cells against 84.267 mW for release 1.3 taken the same way (36.5% less); disarmed 9.1% of peak |
+| global route after the repair | setup -0.075 ns (2 endpoints), hold met, no overflow |
+| detailed route | no violation after the fifth pass |
+| routed and extracted | setup -1.709 ns (30), hold met at slow, -0.001 ns at fast |
+| ECO rounds | 485, 83 and 54 nets routed again, each with no violation after its passes |
+| final database, working sign-off run (`--only logic,layout,timing,goals`) | 18 checks pass; `slack` fails: setup -0.189 ns on 2 of 17,408 endpoints in `func` and `memtest`, hold +0.050 ns; `ir` failed on the old supply feed points (updated since); `goals` lacks the bench figure in a run without the function checks |
+| sign-off power on the workload | 85.852 mW: standard cells 42.942 mW (19.159 clock, 19.835 sequential, 3.948 combinational) against 65.581 mW for release 1.3, 34.5% less; macros 18.381 mW, pads 24.530 mW |
+| insertion delay, extracted (`make clock-stages`) | `core_clk` 2.154 to 2.999 ns, `out_clk` up to 3.178 ns, `ring_clk` up to 1.547 ns, within 3.5 ns |
+| `report_clock_skew` for `core_clk`, extracted | 2.690 ns (setup), from `u_arm_ctrl.frame_enable_reg` to the frame root gate's clock pin |
+
+The worst path's gate, an `o21ai_1` in lane 1's channel, drives 0.159 pF
+because the first round's driver buffer for it found no site in its window
+and stands 216 um away at the east end of lane 1's macro row. Lane 1's
+channel holds 0.84 of its free rows after the global route and 0.88 with an
+ECO round's cells, against 0.72 elsewhere.
 
 ## Release 1.3
 
