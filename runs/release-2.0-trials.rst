@@ -512,8 +512,9 @@ checks, among them ``equiv``, ``rtl``, ``structure``, ``crossings``,
 2 of 17,408 endpoints at slow in ``func`` and ``memtest``), ``ir`` (the feed
 points of ``[power] sources`` were release 1.3's single supply stubs, which
 release 2.0's grid draws split; ``make power-sources`` printed the new ones,
-now in ``signoff/niihau_cdr.toml``) and ``goals`` (the bench's throughput,
-which a run without the function checks does not measure). Its power check
+now in ``signoff/niihau_cdr.toml``; ``--only ir`` with them passed, 0.303%
+of drop, 3.63 mV) and ``goals`` (the bench's throughput, which a run without
+the function checks does not measure). Its power check
 read 85.852 mW on the workload: 18.381 mW in the macros, 24.530 mW in the
 pads and 42.942 mW in the standard cells (19.159 clock, 19.835 sequential,
 3.948 combinational), against 65.581 mW of standard cells for release 1.3 in
