@@ -149,6 +149,10 @@ ECO_DRIVE_BUFFER := sg13g2_buf_8
 # register clock pins over this slew (ns) at the slow corner get a leaf buffer amid them; slow
 # reads about 1.23 times the typical corner's slew there (route-af), and sign-off's limit is
 # 150 ps at typical
+# cells the rounds' electrical and setup repairs do not use, since their buffers drive routed
+# wire, and the delay cells that the hold repair takes again (flow/eco.tcl)
+ECO_DONT_USE   := sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+ECO_HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # a round that changes more nets than this is routed again whole (flow/eco.tcl)
 ECO_FULL_ROUTE_NETS := 1000
 ECO_CLOCK_SLEW   := 0.16

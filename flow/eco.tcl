@@ -20,7 +20,13 @@ set output $::env(ECO_OUTPUT)
 # shift and in the memory test as well as in func. With one mode a session (run route-ag), the
 # round met func hold and left shift hold at -0.799 ns.
 read_scenes $input $::env(FLOW_DIR)/${input}_CORNER.spef
-set_dont_use $::env(PLACE_DONT_USE)
+# The rounds' buffers drive routed wire: on route-bi a fanout buffer (buf_1) that the first
+# round's electrical repair put on the framer's write-pointer net drove 0.475 pF with 2.99 ns of
+# slew in the extracted database, where the round's placement estimate had seen none, and the
+# second round did the same on record_valid (0.388 pF). The electrical and setup repairs use
+# none of ECO_DONT_USE; with only buf_1 and buf_2 barred, the electrical repair took a delay
+# cell (dlygate4sd1_1) for that fanout buffer. The hold repair may use ECO_HOLD_CELLS again.
+set_dont_use [concat $::env(PLACE_DONT_USE) $::env(ECO_DONT_USE)]
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 report_scenes eco_${output}_start
@@ -160,6 +166,7 @@ if {$::env(ECO_REPAIR)} {
     if {[remove_rebuffer_chains $::env(CTS_CHAIN_LENGTH)]} {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering
     }
+    unset_dont_use $::env(ECO_HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
   }
   report_scenes eco_${output}_estimated
