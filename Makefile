@@ -90,7 +90,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.record
 global: $(FLOW_DIR)/place_stitched.odb
 
 $(FLOW_DIR)/global.record: $(FLOW_DIR)/pdn.odb FORCE
-	$(call record,PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTING_LAYERS PLACE_DONT_USE SCAN_% SPARE_% SLOW_LIBS FAST_LIBS,\
+	$(call record,PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTING_LAYERS PLACE_DONT_USE PLACE_RESERVE PLACE_RESERVE_CELL SCAN_% SPARE_% SLOW_LIBS FAST_LIBS,\
 	  flow/spares.py flow/global_place.tcl flow/scan_stitch.py flow/libs.tcl \
 	  $(SDC_FUNC) $(wildcard constraints/*.sdc) $(FLOW_DIR)/pdn.odb)
 

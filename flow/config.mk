@@ -158,6 +158,12 @@ SPARE_FLOP_CLOCK  := u_core.u_gate_frame.u_gate/GCLK
 # spread the FIFO into the lane channels (run route-u): the target leaves it some room
 PLACE_DENSITY          := 0.76
 PLACE_TIMING_DRIVEN    := 1
+# rows held free in the lane channels during global placement (flow/global_place.tcl,
+# name:x0:y0:x1:y1:fraction in um): lane 1's channel held 0.765 of its free rows after placement,
+# 0.842 after the global route and 0.876 with an ECO round's cells, whose driver buffers then
+# found no site near their drivers (run route-bi)
+PLACE_RESERVE          := lane1:340:439:1147:638:0.08 lane0:340:1471:1147:1670:0.08
+PLACE_RESERVE_CELL     := sg13g2_buf_8
 PLACE_ROUTING_LAYERS   := Metal2-Metal5
 PLACE_DONT_USE         := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
                           sg13g2_sdf* sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr*
