@@ -1047,7 +1047,11 @@ goes once more to the nearest place within a window round it (30 um along the
 rows each way, 12 um up and down) where its row neighbours, shifted along the
 row, make room; the windows are worked in the order of the cells' names by
 the flow's own script, so that a stage repeats exactly from the same input
-(record "Release 2.0 trials").
+(record "Release 2.0 trials"). While the global placer spreads the logic, 8%
+of each lane channel's rows are held by temporary cells, so that the clock
+tree, the repairs and the ECO rounds find room beside their drivers there;
+lane 1's channel otherwise held 0.84 of its free rows after the global route,
+against 0.72 in the rest of the core.
 
 Macros keep a halo of at least 12 um, and channels with pins on both sides are
 at least 100 um wide. Macros are placed in R0 or MX only, so their Metal4

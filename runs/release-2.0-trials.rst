@@ -537,3 +537,49 @@ against -1.709 ns on 30, hold -0.488 ns at slow against met), and route-bi's
 rounds changed 485, 83 and 54 nets, all under the 1,000 above which a round
 is routed whole; that whole route has therefore not yet ended on any
 database.
+
+Two changes after route-bi (commits 66de307 and dd45c64):
+
+- The ECO rounds' electrical and setup repairs use no ``buf_1``, ``buf_2``
+  or delay cell (``ECO_DONT_USE``); the hold repair takes the delay cells
+  again (``ECO_HOLD_CELLS``). With ``buf_1`` and ``buf_2`` barred alone, a
+  first trial on route-bi's routed database took ``dlygate4sd1_1`` for the
+  same fanout buffer, and setup stood at -0.559 ns (7 endpoints) after the
+  first round. With the delay cells barred too (route-bi's routed database,
+  second trial, eight threads), the first round gave 563 nets to the router,
+  which ended with no violation, and the extracted database met setup in
+  every mode (+0.010 ns at slow in ``func``) and hold (+0.049 ns at fast);
+  its second and third rounds had not ended when this was written.
+- 8% of each lane channel's rows are held by firm, unconnected ``buf_8``
+  cells in a staggered grid while the global placer spreads the logic, and
+  are free again after it (``PLACE_RESERVE``). Route-bj is route-bi's
+  netlist and floorplan placed so (eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-bi
+     - route-bj
+   * - lane 1 / lane 0 channel after placement
+     - 0.765 / 0.745
+     - 0.725 / 0.707
+   * - east column / centre channel after placement
+     - 0.668 / 0.653
+     - 0.678 / 0.660
+   * - lane 1 / lane 0 channel after the tree stage
+     - 0.833 / 0.818
+     - 0.790 / 0.777
+   * - placement and tree stage setup
+     - met
+     - met
+   * - global route: setup before / after the repair
+     - -1.394 ns (43) / -0.075 ns (2)
+     - -0.647 ns (14) / -0.104 ns (1)
+   * - hold after the global route's repair, slow / fast (the ECO rounds repair hold)
+     - met / met
+     - -0.039 / -0.068 ns
+   * - global-route overflow, wire
+     - 0, 4.594 m
+     - 0, 4.325 m
+

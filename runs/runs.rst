@@ -632,3 +632,12 @@ floorplan without synthesis buffers.
      - 0 router violations; whole deck not run
      - 945,489
      - Release 2.0 trials
+   * - route-bj
+     - global route, 8% of the lane channels' rows held free during global placement (commit dd45c64)
+     - -0.104
+     - -0.104
+     - -0.068
+     - 0
+     -
+     -
+     - Release 2.0 trials

@@ -24,8 +24,12 @@ its sources are complete and pass the function checks, and since commit
 global route repeat byte for byte from one placement, its detailed route and
 all three ECO rounds end with no router violation, and its final database
 misses setup by 0.189 ns on two endpoints at the slow corner, hold met
-(section "Release 2.0, under way"). No release 2.0 chip has passed sign-off,
-and the release run has not started. It
+(section "Release 2.0, under way"). Two later changes point past that: the
+ECO rounds' repairs no longer use weak buffers or delay cells on routed wire
+(route-bi's routed database met setup and hold after one such round), and
+8% of the lane channels' rows are held free during global placement (route-bj,
+judged at the global route). No release 2.0 chip has passed sign-off, and the
+release run has not started. It
 re-implements the same level `niihau_cdr` from its sources, with leaf clock
 gates below the root gates and a balanced `core_clk` tree, and its sources
 take in both late fixes of releases 1.2 and 1.3: the W5 fix is in the RTL,
@@ -238,17 +242,20 @@ unmeasured:
   gate-level and SDF runs, antenna-strict, views and the pad list have not
   been run on a release 2.0 database, and the release run has not started
   (record "Release 2.0 trials", section "Repeatable legalisation, held
-  passages and the ECO's routes").
+  passages and the ECO's routes"). The free rows held during placement
+  (commit dd45c64) and the ECO repairs without weak buffers (commit 66de307)
+  answer the two causes seen on route-bi, but no database has yet been
+  through the whole flow with both.
 - An ECO round of over 1,000 changed nets is routed whole
   (`ECO_FULL_ROUTE_NETS`). No database has needed it yet; on a trial round
   of route-bh (3,724 nets) that whole route stood at 41 to 146 violations
   over its fifth to seventeenth passes and was stopped.
-- The ECO's electrical repair puts weak fanout buffers (`buf_1`) on routed
-  wire that its placement estimate reads short: on route-bi 0.475 pF after
-  the first round and 0.388 pF after the second, each mended by the next
-  round's driver buffers. A trial that bars `buf_1` and `buf_2` from the
-  rounds' repairs took a delay cell for the same buffer instead; a trial that
-  bars the delay cells too is not finished.
+- The ECO rounds estimate the nets that they change from placement, so a
+  repair's cell whose routed wire detours reads better than it is: on
+  route-bi the electrical repair's `buf_1` fanout buffers drove 0.475 and
+  0.388 pF after routing. The rounds' electrical and setup repairs now use
+  no `buf_1`, `buf_2` or delay cell (commit 66de307); the estimate itself is
+  unchanged.
 - The tree stage and the global route repeat exactly since commit c982ee9
   (two builds of route-bi); the detailed route and the ECO rounds were not
   run twice.
@@ -530,6 +537,20 @@ because the first round's driver buffer for it found no site in its window
 and stands 216 um away at the east end of lane 1's macro row. Lane 1's
 channel holds 0.84 of its free rows after the global route and 0.88 with an
 ECO round's cells, against 0.72 elsewhere.
+
+Two changes followed (commits 66de307 and dd45c64; record "Release 2.0
+trials", same section). The rounds' electrical and setup repairs use no
+`buf_1`, `buf_2` or delay cell, and the hold repair takes the delay cells
+again: route-bi's first round had put `buf_1` fanout buffers on routed wire
+(0.475 pF), and on its routed database the changed first round met setup in
+every mode (+0.010 ns at slow) and hold (+0.049 ns at fast), 563 nets routed
+again with no violation. And 8% of each lane channel's rows are held free
+while the global placer spreads the logic (`PLACE_RESERVE`): route-bj, the
+same netlist and floorplan placed so, has lane 1's channel at 0.725 after
+placement and 0.790 after the tree stage (route-bi 0.765 and 0.833), setup
+-0.104 ns on one endpoint after the global route's repair, no overflow and
+4.325 m of wire (route-bi 4.594 m). Route-bj's detailed route and ECO
+rounds had not ended when this was written.
 
 ## Release 1.3
 
