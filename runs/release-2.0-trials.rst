@@ -548,8 +548,8 @@ Two changes after route-bi (commits 66de307 and dd45c64):
   first round. With the delay cells barred too (route-bi's routed database,
   second trial, eight threads), the first round gave 563 nets to the router,
   which ended with no violation, and the extracted database met setup in
-  every mode (+0.010 ns at slow in ``func``) and hold (+0.049 ns at fast);
-  its second and third rounds had not ended when this was written.
+  every mode (+0.010 ns at slow in ``func``) and hold (+0.049 ns at fast).
+  This trial is run route-bk below.
 - 8% of each lane channel's rows are held by firm, unconnected ``buf_8``
   cells in a staggered grid while the global placer spreads the logic, and
   are free again after it (``PLACE_RESERVE``). Route-bj is route-bi's
@@ -582,4 +582,22 @@ Two changes after route-bi (commits 66de307 and dd45c64):
    * - global-route overflow, wire
      - 0, 4.594 m
      - 0, 4.325 m
+
+Route-bk is route-bi's routed database taken through the three ECO rounds
+of commit 66de307 (eight threads): the rounds gave 563, 115 and 16 nets to the
+router, each ending with no violation, and the extracted stages
+read setup +0.010, +0.097 and +0.192 ns at slow in ``func`` after the first,
+second and third rounds, hold met throughout. A working sign-off run on its
+final GDS (``--only logic,layout,timing,goals -j 6``, its own folder, about
+16 minutes) passed 20 checks, ``slack`` among them (57 of 57 items: setup
++0.192 ns, hold +0.051 ns) and ``ir`` (0.303%, 3.64 mV with the new feed
+points), and failed only ``goals``, for the bench's throughput, which a run
+without the function checks does not measure. Its power check read
+85.830 mW on the workload, 42.920 mW of it in the standard cells (19.153
+clock, 19.836 sequential, 3.931 combinational), against 65.581 mW for
+release 1.3, 34.6% less. ``make clock-stages`` on it: ``core_clk`` 2.154 to
+2.999 ns at slow, ``out_clk`` up to 3.179 ns, ``ring_clk`` up to 1.547 ns;
+``report_clock_skew`` 2.691 ns. The function checks, gate-level and SDF
+runs, the whole DRC deck, LVS, antenna-strict, views and the pad list were
+not run on it, and it is a trial database, not the release run's.
 

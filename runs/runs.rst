@@ -641,3 +641,13 @@ floorplan without synthesis buffers.
      -
      -
      - Release 2.0 trials
+   * - route-bk
+     - final database, route-bi's routed database through the three ECO rounds of commit 66de307 (no buf_1, buf_2 or delay cell in the electrical and setup repairs); working sign-off run: 20 checks pass, only goals (no bench in the run) fails
+     - 0.192
+     - 0
+     - 0.051
+     - 0
+     - 0 router violations; whole deck not run
+     - 945,486
+     - Release 2.0 trials
+

@@ -24,12 +24,15 @@ its sources are complete and pass the function checks, and since commit
 global route repeat byte for byte from one placement, its detailed route and
 all three ECO rounds end with no router violation, and its final database
 misses setup by 0.189 ns on two endpoints at the slow corner, hold met
-(section "Release 2.0, under way"). Two later changes point past that: the
-ECO rounds' repairs no longer use weak buffers or delay cells on routed wire
-(route-bi's routed database met setup and hold after one such round), and
-8% of the lane channels' rows are held free during global placement (route-bj,
-judged at the global route). No release 2.0 chip has passed sign-off, and the
-release run has not started. It
+(section "Release 2.0, under way"). Since commit 66de307 the ECO rounds'
+repairs use no weak buffers or delay cells on routed wire: route-bi's routed
+database taken through those rounds (run route-bk) ends with setup +0.192 ns
+and hold +0.051 ns at sign-off, and a working sign-off run on it passes every
+layout, logic and timing check it ran (20), with 42.920 mW of standard-cell
+power on the workload against release 1.3's 65.581 mW (34.6% less). And 8%
+of the lane channels' rows are held free during global placement (commit
+dd45c64, route-bj, judged at the global route). No release 2.0 chip has been
+through a whole sign-off run, and the release run has not started. It
 re-implements the same level `niihau_cdr` from its sources, with leaf clock
 gates below the root gates and a balanced `core_clk` tree, and its sources
 take in both late fixes of releases 1.2 and 1.3: the W5 fix is in the RTL,
@@ -230,8 +233,11 @@ tables are in the record "Closure of the routed chip".
 The chip passes sign-off and the project's own checks. What remains weak or
 unmeasured:
 
-- Release 2.0 is not built to sign-off. Route-bi's final database, the
-  first through all three ECO rounds, misses setup by 0.189 ns on two
+- Release 2.0 is not built to sign-off. Route-bk (route-bi's routed
+  database through the ECO rounds of commit 66de307) meets setup by
+  +0.192 ns and hold at sign-off, in a working run that left out the
+  function checks and the decks. Route-bi's own final database, the first
+  through all three ECO rounds, missed setup by 0.189 ns on two
   endpoints at slow (the framer's `take_pin` to `fetch_buffer` paths through
   a gate whose driver buffer the first round could place only 216 um away),
   and release 2.0 asks for +0.100 ns. The cause is room: lane 1's channel
@@ -551,6 +557,19 @@ placement and 0.790 after the tree stage (route-bi 0.765 and 0.833), setup
 -0.104 ns on one endpoint after the global route's repair, no overflow and
 4.325 m of wire (route-bi 4.594 m). Route-bj's detailed route and ECO
 rounds had not ended when this was written.
+
+Route-bk is route-bi's routed database taken through the three ECO rounds of
+commit 66de307 (563, 115 and 16 nets routed again, each with no violation):
+
+| figure | route-bk |
+|---|---|
+| working sign-off run (`--only logic,layout,timing,goals`) | 20 checks pass, among them `slack` (57 of 57), `ir`, `power`, `clocks`, `electrical`, `equiv`, `rtl`, `routing`, `antenna`; `goals` fails only for the bench's throughput, which the run did not measure |
+| setup / hold at sign-off | +0.192 ns (slow) / +0.051 ns (fast), every mode |
+| sign-off power on the workload | 85.830 mW: standard cells 42.920 mW (19.153 clock, 19.836 sequential, 3.931 combinational), 34.6% below release 1.3's 65.581 mW; macros 18.381 mW, pads 24.529 mW |
+| static drop | 0.303% (3.64 mV) |
+| insertion delay, extracted | `core_clk` 2.154 to 2.999 ns, `out_clk` up to 3.179 ns, `ring_clk` up to 1.547 ns |
+| `report_clock_skew` for `core_clk` | 2.691 ns (the root gates' enable hop, open items) |
+| not run on it | function, gate-level and SDF runs, the whole DRC deck, LVS, antenna-strict, views, pad list |
 
 ## Release 1.3
 
