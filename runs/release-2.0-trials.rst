@@ -601,3 +601,12 @@ release 1.3, 34.6% less. ``make clock-stages`` on it: ``core_clk`` 2.154 to
 runs, the whole DRC deck, LVS, antenna-strict, views and the pad list were
 not run on it, and it is a trial database, not the release run's.
 
+Route-bj's detailed route took 2,932 s at eight threads (14,570 violations
+after the first pass, none after the fifth; antenna rounds 16, 1 and 0 nets).
+Extracted, it read setup -0.898 ns at slow in ``func`` on 2 endpoints (route-bi:
+-1.709 ns on 30) and hold -0.028 ns at slow and -0.080 ns at fast. Its first
+ECO round (commit 66de307's rounds) inserted 7 driver buffers and its hold
+cells, gave 232 nets to the router, which ended with no violation, and the
+extracted database met setup by +0.112 ns at slow and hold by +0.047 ns at
+fast. Its later rounds were running when this was written.
+

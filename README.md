@@ -555,8 +555,11 @@ while the global placer spreads the logic (`PLACE_RESERVE`): route-bj, the
 same netlist and floorplan placed so, has lane 1's channel at 0.725 after
 placement and 0.790 after the tree stage (route-bi 0.765 and 0.833), setup
 -0.104 ns on one endpoint after the global route's repair, no overflow and
-4.325 m of wire (route-bi 4.594 m). Route-bj's detailed route and ECO
-rounds had not ended when this was written.
+4.325 m of wire (route-bi 4.594 m). Routed and extracted, route-bj missed
+setup by 0.898 ns on 2 endpoints (route-bi: 1.709 ns on 30), and after its
+first ECO round (232 nets routed again, no violation) it met setup by
++0.112 ns and hold by +0.047 ns; its later rounds had not ended when this was
+written.
 
 Route-bk is route-bi's routed database taken through the three ECO rounds of
 commit 66de307 (563, 115 and 16 nets routed again, each with no violation):
