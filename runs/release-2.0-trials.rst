@@ -608,5 +608,22 @@ Extracted, it read setup -0.898 ns at slow in ``func`` on 2 endpoints (route-bi:
 ECO round (commit 66de307's rounds) inserted 7 driver buffers and its hold
 cells, gave 232 nets to the router, which ended with no violation, and the
 extracted database met setup by +0.112 ns at slow and hold by +0.047 ns at
-fast. Its later rounds were running when this was written.
+fast; its second and third rounds (69 and 10 nets) ended at +0.137 and
++0.168 ns of setup, hold +0.049 and +0.050 ns. A working sign-off run on its
+final GDS (``--only logic,layout,timing,goals -j 8``, own folder, 16 minutes)
+passed 20 checks, ``slack`` (57 of 57: setup +0.168 ns, hold +0.050 ns),
+``power`` and ``ir`` (0.305%, 3.67 mV) among them, and failed only ``goals``
+for the bench figure that such a run does not measure. Its power check read
+85.155 mW on the workload, 42.246 mW of it in the standard cells (18.863
+clock, 19.744 sequential, 3.639 combinational), 35.6% below release 1.3's
+65.581 mW; 943,742 um2 of cells and 3.236 m of wire. ``make clock-stages``:
+``core_clk`` 2.177 to 2.875 ns at slow (spread 0.698 ns), ``out_clk`` up to
+3.121 ns, ``ring_clk`` up to 1.570 ns; ``report_clock_skew`` 2.671 ns, from
+``u_arm_ctrl.lane_enable_reg`` to the lane root gate's clock pin.
+``release-2.0-trials/route-bj-final.png`` is its final database. Route-bj
+reused route-bi's synthesis, floorplan, scan and grid stages (their records
+matched) and was built from placement on with main's flow at commit dd45c64;
+the function checks, gate-level and SDF runs, the whole deck, LVS,
+antenna-strict, views and the pad list were not run on it, and it is not the
+release run.
 

@@ -650,4 +650,13 @@ floorplan without synthesis buffers.
      - 0 router violations; whole deck not run
      - 945,486
      - Release 2.0 trials
+   * - route-bj final
+     - final database with commit dd45c64's flow from placement on (free rows in the lane channels, ECO repairs without weak buffers); working sign-off run: 20 checks pass, only goals (no bench in the run) fails
+     - 0.168
+     - 0
+     - 0.050
+     - 0
+     - 0 router violations; whole deck not run
+     - 943,742
+     - Release 2.0 trials
 

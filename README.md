@@ -31,8 +31,11 @@ and hold +0.051 ns at sign-off, and a working sign-off run on it passes every
 layout, logic and timing check it ran (20), with 42.920 mW of standard-cell
 power on the workload against release 1.3's 65.581 mW (34.6% less). And 8%
 of the lane channels' rows are held free during global placement (commit
-dd45c64, route-bj, judged at the global route). No release 2.0 chip has been
-through a whole sign-off run, and the release run has not started. It
+dd45c64): route-bj, built from placement on with main's flow, ends at setup
++0.168 ns and hold +0.050 ns, with 42.246 mW of standard-cell power (35.6%
+below release 1.3) in a working sign-off run that passes 20 checks. No
+release 2.0 chip has been through a whole sign-off run, and the release run
+has not started. It
 re-implements the same level `niihau_cdr` from its sources, with leaf clock
 gates below the root gates and a balanced `core_clk` tree, and its sources
 take in both late fixes of releases 1.2 and 1.3: the W5 fix is in the RTL,
@@ -233,10 +236,12 @@ tables are in the record "Closure of the routed chip".
 The chip passes sign-off and the project's own checks. What remains weak or
 unmeasured:
 
-- Release 2.0 is not built to sign-off. Route-bk (route-bi's routed
-  database through the ECO rounds of commit 66de307) meets setup by
-  +0.192 ns and hold at sign-off, in a working run that left out the
-  function checks and the decks. Route-bi's own final database, the first
+- Release 2.0 is not built to sign-off. Route-bj (main's flow at dd45c64
+  from placement on) meets setup by +0.168 ns and hold, and route-bk
+  (route-bi's routed database through the ECO rounds of commit 66de307) by
+  +0.192 ns, in working runs that left out the function checks and the
+  decks; the release run (whole sign-off with the whole deck, from an empty
+  build folder) has not started. Route-bi's own final database, the first
   through all three ECO rounds, missed setup by 0.189 ns on two
   endpoints at slow (the framer's `take_pin` to `fetch_buffer` paths through
   a gate whose driver buffer the first round could place only 216 um away),
@@ -556,10 +561,20 @@ same netlist and floorplan placed so, has lane 1's channel at 0.725 after
 placement and 0.790 after the tree stage (route-bi 0.765 and 0.833), setup
 -0.104 ns on one endpoint after the global route's repair, no overflow and
 4.325 m of wire (route-bi 4.594 m). Routed and extracted, route-bj missed
-setup by 0.898 ns on 2 endpoints (route-bi: 1.709 ns on 30), and after its
-first ECO round (232 nets routed again, no violation) it met setup by
-+0.112 ns and hold by +0.047 ns; its later rounds had not ended when this was
-written.
+setup by 0.898 ns on 2 endpoints (route-bi: 1.709 ns on 30); its three ECO
+rounds routed 232, 69 and 10 nets again, each with no violation, and its
+final database:
+
+| figure | route-bj (main's flow at dd45c64 from placement on) |
+|---|---|
+| working sign-off run (`--only logic,layout,timing,goals`) | 20 checks pass; `goals` fails only for the bench's throughput, which the run did not measure |
+| setup / hold at sign-off | +0.168 ns (slow) / +0.050 ns (fast), every mode |
+| sign-off power on the workload | 85.155 mW: standard cells 42.246 mW (18.863 clock, 19.744 sequential, 3.639 combinational), 35.6% below release 1.3's 65.581 mW |
+| static drop | 0.305% (3.67 mV) |
+| insertion delay, extracted | `core_clk` 2.177 to 2.875 ns (spread 0.698 ns), `out_clk` up to 3.121 ns, `ring_clk` up to 1.570 ns |
+| `report_clock_skew` for `core_clk` | 2.671 ns (the root gates' enable hop, open items) |
+| cells, wire | 943,742 um2, 3.236 m |
+| not run on it | function, gate-level and SDF runs, the whole DRC deck, LVS, antenna-strict, views, pad list; it reused route-bi's synthesis to grid stages |
 
 Route-bk is route-bi's routed database taken through the three ECO rounds of
 commit 66de307 (563, 115 and 16 nets routed again, each with no violation):
