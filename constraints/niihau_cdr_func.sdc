@@ -16,8 +16,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# FIFO port B reads on the output clock whenever no memory test runs
-set_case_analysis 0 [get_pins -hierarchical {*u_fifo_clock_mux.u_mux/S}]
+# FIFO port B reads on the output clock and takes the output reset whenever
+# no memory test runs
+set_case_analysis 0 [get_pins -hierarchical {*u_fifo_clock_mux.u_mux/S *u_port_b_reset/B}]
 
 source [file join [file dirname [info script]] niihau_cdr_common.sdc]
 

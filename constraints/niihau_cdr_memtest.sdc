@@ -45,8 +45,9 @@ set port_b_data [get_cells -hierarchical {*u_fifo_*.b_dout_q* *u_fifo_*.macro_b_
 
 # Port B runs on core_clk during the test. The read logic and the
 # serializer that it leaves on out_clk stop behind the serial gate for the
-# whole test, and the output reset moves only on a ring or chip reset, so
-# these crossings are bounded rather than timed.
+# whole test, and the select that holds port B on core_clk also masks the
+# output reset from its registers, so these crossings are bounded rather
+# than timed. The mask's release at the test start is timed on core_clk.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks out_clk] -to $port_b_inputs
 set_false_path -hold -from [get_clocks out_clk] -to $port_b_inputs
 set_max_delay 7.0 -ignore_clock_latency -from $port_b_data -to [get_clocks out_clk]

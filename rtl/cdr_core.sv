@@ -40,6 +40,7 @@ module cdr_core #(
   logic        serial_clk;
   logic        fifo_read_clk;
   logic        fifo_clock_select;
+  logic        port_b_rst_n;
 
   // ring and control
   logic [79:0] status;
@@ -202,6 +203,17 @@ module cdr_core #(
     .clk   (fifo_read_clk)
   );
 
+  // FIFO port B reset
+  // The output reset is masked while port B runs on core_clk, so that an out_reset in a
+  // memory test neither clears the registers that the test reads nor releases them off
+  // their clock. The select falls with a core reset, so one gate that passes out_rst_n or
+  // holds 1 gives no runt pulse, as a multiplexer to the core reset would.
+  sg13g2_or2_1 u_port_b_reset (
+    .A(out_rst_n),
+    .B(fifo_clock_select),
+    .X(port_b_rst_n)
+  );
+
   // probe synchronizers
   for (genvar n = 0; n < 32; n++) begin : g_probe
     cdr_sync2 u_probe_sync (
@@ -361,7 +373,7 @@ module cdr_core #(
     .a_addr    (write_addr),
     .a_din     (write_data_high),
     .b_clk     (fifo_read_clk),
-    .rst_n_b   (out_rst_n),
+    .rst_n_b   (port_b_rst_n),
     .b_men     (read_men),
     .b_ren     (read_ren),
     .b_addr    (read_addr),
@@ -381,7 +393,7 @@ module cdr_core #(
     .a_addr    (write_addr),
     .a_din     (write_data_low),
     .b_clk     (fifo_read_clk),
-    .rst_n_b   (out_rst_n),
+    .rst_n_b   (port_b_rst_n),
     .b_men     (read_men),
     .b_ren     (read_ren),
     .b_addr    (read_addr),

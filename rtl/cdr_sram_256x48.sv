@@ -168,9 +168,22 @@ module cdr_sram_256x48 (
     !((bist_en != bist_en_q) && (macro_men_q || bist_men_q))
   );
 
+  // The history is a register that rst_n clears, not $past, because the gated clock stops
+  // from rst_n to the first arm and $past would then return samples from before the reset.
+  // Nothing but the assertion reads it, so synthesis removes it.
+  logic [1:0] bist_en_changed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_changed <= '0;
+    end else begin
+      bist_en_changed <= {bist_en_changed[0], bist_en != bist_en_q};
+    end
+  end
+
   bist_enable_after: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(($past(bist_en != bist_en_q) || $past(bist_en != bist_en_q, 2)) && (macro_men_q || bist_men_q))
+    !((|bist_en_changed) && (macro_men_q || bist_men_q))
   );
 
   closed_gate_holds: assert property (

@@ -215,9 +215,31 @@ module cdr_sram_2p_256x32 (
     !((bist_en != bist_en_q) && (macro_a_men_q || bist_men_q[0]))
   );
 
+  // The histories are registers that the port's reset clears, not $past, because both
+  // clocks are gated and $past would return samples from before the reset at their first
+  // edges. Nothing but the assertions reads them, so synthesis removes them.
+  logic [1:0] a_bist_en_changed;
+  logic [1:0] b_bist_en_changed;
+
+  always_ff @(posedge a_clk or negedge rst_n_a) begin
+    if (!rst_n_a) begin
+      a_bist_en_changed <= '0;
+    end else begin
+      a_bist_en_changed <= {a_bist_en_changed[0], bist_en != bist_en_q};
+    end
+  end
+
+  always_ff @(posedge b_clk or negedge rst_n_b) begin
+    if (!rst_n_b) begin
+      b_bist_en_changed <= '0;
+    end else begin
+      b_bist_en_changed <= {b_bist_en_changed[0], bist_en != bist_en_q};
+    end
+  end
+
   a_bist_enable_after: assert property (
     @(posedge a_clk) disable iff (!rst_n_a)
-    !(($past(bist_en != bist_en_q) || $past(bist_en != bist_en_q, 2)) && (macro_a_men_q || bist_men_q[0]))
+    !((|a_bist_en_changed) && (macro_a_men_q || bist_men_q[0]))
   );
 
   closed_gate_holds: assert property (
@@ -239,7 +261,7 @@ module cdr_sram_2p_256x32 (
 
   b_bist_enable_after: assert property (
     @(posedge b_clk) disable iff (!rst_n_b)
-    !(($past(bist_en != bist_en_q) || $past(bist_en != bist_en_q, 2)) && (macro_b_men_q || bist_men_q[1]))
+    !((|b_bist_en_changed) && (macro_b_men_q || bist_men_q[1]))
   );
 
   b_functional_idle_in_test: assert property (
