@@ -156,9 +156,9 @@ Second review
        forwarding route and the output pad. The constrained path was
        optimistic by that lag.
      - high
-     - ``out_ready`` is also constrained 5.0 ns after the ``out_fwd`` port
-       edge at each corner. The check against the ``out_clk`` pad stays as
-       locked.
+     - ``out_ready`` is constrained 5.0 ns after the ``out_fwd`` port edge at
+       each corner, in place of the window from the ``out_clk`` pad, since no
+       layout meets both.
      - ``func`` and ``memtest`` constraints and the timing run at every
        corner.
    * - C3

@@ -385,7 +385,8 @@ waits. Otherwise it is refused and ``test_refused`` (status bit 68) is set.
 #. Read the status in later passes until ``test_done`` (67) is 1, with
    ``test_refused`` at 0. The fail bits are then valid.
 #. Load 0x080 before the next request or the next arm. After a test the FIFO
-   has been reset, and capture arms again only after ``arm`` has been seen at 0.
+   has been reset, and capture arms again only once ``arm`` has been seen 0
+   after the test has ended.
 
 .. list-table:: Fail bits (valid with ``test_done``)
    :header-rows: 1

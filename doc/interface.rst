@@ -103,8 +103,7 @@ Ports
      - ``sg13g2_IOPadIn``
      - east
      - ``out_clk``
-     - input delay 5.0 ns, minimum 0, against ``out_clk`` at its pad and
-       against the ``out_fwd`` port edge
+     - input delay 5.0 ns, minimum 0, against the ``out_fwd`` port edge
    * - ``out_fwd``
      - out
      - ``sg13g2_IOPadOut30mA``
@@ -159,10 +158,9 @@ rising ``out_clk`` edge at which ``out_valid`` and ``out_ready`` are both 1.
 * ``out_data`` carries no meaning while ``out_valid`` is 0.
 * A record is never ended early except by an output-domain reset.
 
-The receiver launches ``out_ready`` from ``out_fwd``. Its 5.0 ns budget is
-therefore checked both against ``out_clk`` at its pad and against the
-``out_fwd`` port edge at each corner, because ``out_fwd`` lags the pad by the
-pad and forwarding delays.
+The receiver launches ``out_ready`` from ``out_fwd``, so its 5.0 ns budget is
+checked against the ``out_fwd`` port edge at each corner. No window from
+``out_clk`` at its pad is timed.
 
 Record format
 -------------
@@ -196,8 +194,8 @@ byte.
 The word counter counts every cycle of capture from 0 at the first ARMED cycle,
 and a pin's words fall every 16 counts, so ``stamp[3:0]`` always equals the
 local pin (``pin[3:0]``). Between consecutive records of a pin without loss
-the stamp advances by 384 (24 words of two bits), or by 368 or 400 when an
-insert or a drop falls within the record. After ``n`` discarded records it
+the stamp advances by 384 (24 words of two bits), and by 368, 384 or 400 when
+an insert or a drop falls within the record. After ``n`` discarded records it
 advances by about ``384 (n + 1)`` mod 1024, which equals the normal step when
 ``n`` is a multiple of 8. The ``loss`` bit marks every loss, whatever its
 length.
@@ -275,10 +273,11 @@ Status
    * - 31:0
      - ``overflow``
      - per pin, set when the pin discards a record, cleared when a clear pass
-       starts
+       starts or by a core reset
    * - 63:32
      - ``lock``
-     - per pin, the lock flag of the phase picker
+     - per pin, the lock flag of the phase picker. A close of a word still in
+       the lane pipeline at a disarm may set it
    * - 64
      - ``armed``
      - clear pass done and capture running
@@ -288,13 +287,16 @@ Status
        pass
    * - 66
      - ``test_busy``
-     - memory test running
+     - memory test running, until the FIFO reset after it completes, which
+       needs ``out_clk``
    * - 67
      - ``test_done``
-     - set at the end of a test, cleared by the next accepted start
+     - set at the end of a test, cleared by the next accepted start or by a
+       core reset
    * - 68
      - ``test_refused``
-     - set when a start is refused, cleared by the next accepted start
+     - set when a start is refused, cleared by the next accepted start or by a
+       core reset
    * - 76:69
      - ``test_fail``
      - per macro, valid with ``test_done``: 0 E0, 1 O0, 2 H0, 3 E1, 4 O1,
@@ -307,7 +309,8 @@ Status
      - output domain in reset
    * - 79
      - ``fifo_empty``
-     - FIFO empty as seen by the output domain
+     - FIFO empty as seen by the output domain, 1 while the FIFO is held in
+       reset
    * - 95:80
      -
      - 0
@@ -340,12 +343,17 @@ ports behind it accept nothing.
    * - ``core_reset``
      - capture, buffers, framer, arm control and a running memory test
        cleared (a test ends without ``test_done``), FIFO records discarded,
-       ``core_in_reset`` 1
+       ``overflow``, ``lock``, ``test_done``, ``test_refused`` and
+       ``test_fail`` cleared, ``core_in_reset`` 1
      - with ``arm`` still 1 the part re-arms through PENDING and CLEARING
    * - ``out_reset``
      - ``out_valid`` 0 at once and a record in progress abandoned,
        ``out_ready`` ignored, records in the FIFO and in the framer pipeline
-       discarded, ``out_in_reset`` 1
+       discarded, ``out_in_reset`` 1. While the FIFO is held in reset the
+       framer takes nothing, so a buffer that fills discards its head record
+       with ``loss`` and ``overflow`` set, as when the FIFO is full. A running
+       memory test goes on unchanged, because FIFO port B's registers run on
+       ``core_clk`` during the test and the output reset is masked from them.
      - capture was never stopped, records still in the elastic buffers are
        delivered, ``out_valid`` rises with byte 0 of a whole record
 
@@ -416,7 +424,8 @@ resource, or states that the order is free.
        written to the FIFO, and the pin's next record carries the loss bit.
    * - two or more pins ready in one cycle
      - One choice per cycle, in round-robin order starting after the last
-       chosen pin.
+       chosen pin (from pin 0 after ``rst_n`` or a core reset; a clear pass
+       keeps the pointer).
    * - FIFO full
      - The framer makes no choice while the FIFO count plus records in flight
        reaches 256. Records wait in the buffers, and a buffer that would
@@ -439,6 +448,11 @@ resource, or states that the order is free.
    * - memory-test start with records in the FIFO, the serializer or a
        buffer
      - Refused, ``test_refused`` set, nothing else changes.
+   * - memory-test start in the load that disarms
+     - The order is free. The start is refused, or, with no record anywhere,
+       the test may run after the disarm.
+   * - memory-test start loaded while ``core_reset`` is 1
+     - Ignored. No test follows the release and ``test_refused`` stays 0.
    * - memory-test start and ``arm`` from one load while idle
      - The order is free. Either the test runs and capture stays disarmed
        until ``arm`` has been seen 0, or capture arms and the start is refused.

@@ -255,8 +255,8 @@ row when the word arrived, that is before the word's own close decision.
      - insert
      - ``prev``, ``word[s]``, ``word[s+8]``
 
-The wrap is cleared after the word that used it, unless that word's own close
-sets a new one. The write reaches the pin's elastic buffer with the word's
+The wrap is cleared after the next word, whatever its lock, unless that
+word's own close sets a new one. The write reaches the pin's elastic buffer with the word's
 ``word_count`` as its stamp. The write, with its pin and pointer decode, is one
 cycle because the framer reads every buffer's fill in every cycle.
 
@@ -443,7 +443,7 @@ that row again.
      - ``a_clk`` (frame gate), FIFO core-side reset (``core_fifo_rst_n``)
    * -
      - ``macro_b_men_q``, ``macro_b_ren_q``, ``macro_b_addr_q``
-     - ``b_clk`` (port B multiplexer), output reset
+     - ``b_clk`` (port B multiplexer), output reset masked in ``memtest``
    * -
      - ``bist_en_q``, ``bist_men_q[1:0]`` (port A, port B), ``bist_wen_q``,
        ``bist_ren_q``, ``bist_addr_q``, ``bist_din_q``, each driving the pin
@@ -460,6 +460,14 @@ begun, or with ``rst_n``, which resets port B as well. Release 1.1 has these
 registers on the core reset; release 1.2 moves them by a metal-only ECO on
 release 1.1's layout, with seven spare buffers a wrapper on the FIFO reset's
 tree.
+
+Port B's registers, the three above and the read data register ``b_dout_q``,
+take the output reset through an OR gate with the port B clock select
+(``u_core.u_port_b_reset``), which holds them out of reset while the select is
+1. In ``memtest`` they run on ``core_clk`` and the collar compares
+``b_dout_q``, so an ``out_reset`` during a test neither clears them nor
+releases them off their clock. The select falls with a core reset, so the OR
+gives no runt pulse where a multiplexer to the core reset would.
 
 The wrappers are ``u_state_even``, ``u_state_odd`` and ``u_epoch_store`` in
 ``u_core.u_lane0.u_hist`` and ``u_core.u_lane1.u_hist``, and
@@ -589,7 +597,8 @@ The arm control runs on the ungated core clock.
    * - DISARMED
      - capture and selector writes stopped, framer delivers kept records
      - PENDING when ``arm`` is 1 (after a memory test only once ``arm`` has
-       been seen 0), TESTING on an accepted test start
+       been seen 0 after the test has ended), TESTING on an accepted test
+       start
    * - PENDING
      - waits until no pin holds a full record and the framer pipeline is
        empty, so a re-arm never erases complete records
