@@ -135,8 +135,8 @@ reason = "FIFO port B runs on out_clk outside the memory test, while its collar 
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_fifo_rd.*", "u_core.u_fifo_*.b_dout_q*", "u_core.u_fifo_reset.out_*", "u_core.u_reset_sync_out.*"]
-to = ["u_core.u_fifo_*.macro_b_*_q*", "u_core.u_fifo_*.b_dout_q*", "u_core.u_serializer.next_record*"]
+from = ["u_core.u_fifo_rd.*", "u_core.u_fifo_*.b_dout_q*"]
+to = ["u_core.u_fifo_*.macro_b_*_q*", "u_core.u_serializer.next_record*"]
 modes = ["memtest"]
 reason = "FIFO port B runs on core_clk during the memory test, while the read logic and serializer on out_clk are stopped behind the serial gate and the select that holds port B on core_clk masks the output reset from its registers"
 
