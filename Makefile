@@ -157,7 +157,7 @@ CI_LOGS     := $(CI_DIR)/logs
 CI_GROUPS   := flow function other
 CI_STEPS_flow     := ci-flow ci-early
 CI_STEPS_function := ci-function
-CI_STEPS_other    := ci-model ci-proof ci-arming
+CI_STEPS_other    := ci-model ci-proof ci-arming ci-bist-history ci-port-b-reset
 CI_STEPS     = $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 CI_FUNCTION_JOBS := 5
 CI_OTHER_JOBS    := 2
@@ -217,6 +217,7 @@ power-sources: $(FLOW_DIR)/final.odb
 -include flow/arming.mk
 -include flow/gating.mk
 -include flow/w5.mk
+-include flow/rtl_mends.mk
 -include flow/docs.mk
 -include flow/handoff.mk
 

@@ -8,7 +8,7 @@ ARMING_DIR    ?= build/arming
 ARMING_SEEDS  ?= 233 161 144
 ARMING_BAD    := 144
 ARMING_PERIOD := 7.2727
-ARMING_MODELS := tb/cell_models.sv \
+ARMING_MODELS := tb/cell_models.sv tests/cell_model_or2.sv \
   $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v

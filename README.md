@@ -140,6 +140,8 @@ moved them.
 | mutants (`signoff run --only mutants`) | pass: 27 of 30 caught overall (bar 26), 17 of 20 in control logic (bar 14) | `make ci-function` |
 | W5: core resets loaded just after core clock edges while records stream, with the FIFO macro model's port A hold check (the testbench's resets run, locked since release 2.0) | release 1.2's CI passed lock, design, bench 17 of 17 and coverage on its patched copy of the sources, and the resets run failed on release 1.1's RTL through the check (`A_ADDR changed at 2315648.432 ns, inside the 1.381 ns hold window`), as it must. The RTL on main has the fix and passes the resets run, while a copy with the fix undone fails it through the check at the same edge as release 1.1's RTL (327 s from empty at two jobs, 176 s of it for the RTL's own build and run) | `make ci-function`, `make w5-fault` (CI step `ci-w5-fault`) |
 | clear-pass disarm at pass cycles 0, 128 and 255 (`flow/arming.mk`: seeds 233, 161 and 144 of the arming run in an RTL build whose pass monitor reads the arm controller by name) | pass at db8ae1f: each cut lands on its drawn cycle and the run passes; the negative run (load edge one core cycle late at cycle 255, so the pass ends first) fails on the monitor as it must | `make arming-seeds` (CI step `ci-arming`) |
+| SRAM wrappers' `bist_enable_after` after a power-up from random state: 64 power-ups with all three clocks running before `rst_n`, then 0x080 and 0x081 (`tests/bist_history_tb.sv`) | pass on the RTL: 52 power-ups pass with the clear pass done, 9 of them with a stale `bist_en` history, 12 left out (a reset net still low when `rst_n` falls, which a two-state model cannot clear); the copy with the old `$past` form fires in exactly the 9 stale power-ups, as it must; commit 5392f19's RTL failed 9 power-ups (record "RTL mends") | `make bist-history` (CI step `ci-bist-history`) |
+| `out_reset` during a memory test, in port B's half and in port A's half, status read through the ring (`tests/port_b_reset_tb.sv`) | pass on the RTL: `test_done` 1, every fail bit 0 in both runs; the copy with port B's registers back on the output reset ends with F0 and F1 set, as it must, as commit 5392f19's RTL did | `make port-b-reset` (CI step `ci-port-b-reset`) |
 | equivalence of the surviving picker mutant (`tb/picker_tie_proof.sh`, Yosys) | proved; the control mutation on the other comparator input does not prove, as it must not | `make ci-proof` |
 | early sign-off on the placed database (lock, sdc, constrained, exceptions in every mode and corner) | SIGNOFF PARTIAL, no failure | `make ci-early` |
 | floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed then) and on route-af; on release 2.0's route-bg 146 nets, 150 allowed since commit bb7ec0a (its west passages take no logic, and it routed with no overflow and no router violation); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
@@ -886,12 +888,13 @@ It runs three groups side by side, at thread counts that add up to the
 machine's 15 cores. The first runs the flow from synthesis through detailed
 placement with the floorplan check and the early sign-off on the placed
 database, at the flow's own eight threads. The second runs the sign-off
-checks lock, design, bench, coverage and mutants in five jobs. The third
-runs the model tests, the picker mutant's equivalence proof, the
-clear-pass disarms of `make arming-seeds`, the assertion and duty checks
-of the leaf clock gates in the elastic buffers and the SRAM wrappers with
-their fault runs (`flow/gating.mk`) and the W5 negative run (`make
-w5-fault`) in turn, at two jobs. Each step's
+checks lock, design, bench, coverage and mutants in five jobs, then the W5
+negative run (`make w5-fault`) at two. The third runs the model tests, the
+picker mutant's equivalence proof, the clear-pass disarms of `make
+arming-seeds`, the power-up and memory-test reset checks of
+`flow/rtl_mends.mk` with their fault copies, and the assertion and duty
+checks of the leaf clock gates in the elastic buffers and the SRAM wrappers
+with their fault runs (`flow/gating.mk`) in turn, at two jobs. Each step's
 output is in `build/ci/logs` and is printed at the end. The last line is
 `ci: N passed, N failed`, and a step that did not run counts as failed.
 
