@@ -155,6 +155,8 @@ ECO_DONT_USE   := sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4
 ECO_HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # a round that changes more nets than this is routed again whole (flow/eco.tcl)
 ECO_FULL_ROUTE_NETS := 1000
+# the last round's margin for diodes on nets that already pass (flow/eco.tcl)
+ECO_ANTENNA_MARGIN := 10
 ECO_CLOCK_SLEW   := 0.16
 ECO_CLOCK_BUFFER := sg13g2_buf_8
 

@@ -226,16 +226,25 @@ if {$::env(ECO_REPAIR)} {
   # back round the diodes. The diodes' incremental routes take the round's -allow_congestion too:
   # without it, the route guides after the diodes of route-bg's first round were marked congested
   # and the detailed router refused them (DRT-0352).
+  # The last round's first pass also gives a diode to every gate within ECO_ANTENNA_MARGIN
+  # percent of a ratio. The kit's deck with strict diodes (make antenna-strict) sums every
+  # layer's metal against a gate, and on route-bl's final database it failed a 410 um net
+  # that this check read at 199.48 of 200 on Metal3.
   for {set pass 1} {$pass <= $::env(ROUTE_DRT_ANTENNA_ROUNDS)} {incr pass} {
     set violations [check_antennas -report_file $reports/eco_${output}_antennas_$pass.txt]
     puts "eco: antenna pass $pass, $violations nets over the ratio"
+    set margin $::env(ROUTE_ANTENNA_MARGIN)
     if {$violations == 0} {
-      break
+      if {$output ne "final" || $pass > 1} {
+        break
+      }
+      set margin $::env(ECO_ANTENNA_MARGIN)
+      puts "eco: antenna pass $pass, diodes for gates within $margin% of a ratio"
     }
     set fillers [filler_snapshot]
     set snapshot [placement_snapshot]
     remove_fillers
-    repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN) {*}$congestion
+    repair_antennas $::env(ROUTE_DIODE) -ratio_margin $margin {*}$congestion
     restore_fillers $fillers $snapshot FILL_ECO_${output}_A${pass}_
     check_placement -verbose
     detailed_route -output_drc $reports/eco_${output}_drc_antenna_$pass.rpt {*}$options
