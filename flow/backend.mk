@@ -155,8 +155,9 @@ ECO_DONT_USE   := sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4
 ECO_HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # a round that changes more nets than this is routed again whole (flow/eco.tcl)
 ECO_FULL_ROUTE_NETS := 1000
-# the last round's margin for diodes on nets that already pass (flow/eco.tcl)
-ECO_ANTENNA_MARGIN := 10
+# the last round's diodes on nets that already pass the antenna check (flow/eco.tcl)
+ECO_ANTENNA_MARGIN   := 10
+ECO_ANTENNA_MIN_WIRE := 50
 ECO_CLOCK_SLEW   := 0.16
 ECO_CLOCK_BUFFER := sg13g2_buf_8
 

@@ -80,6 +80,49 @@ proc net_pins {} {
   return $pins
 }
 
+# gate pins whose cumulative metal ratio on some layer comes within ECO_ANTENNA_MARGIN percent of
+# that layer's required ratio, from the router's own check net by net
+proc antenna_near_pins {report} {
+  set limit [expr {1.0 - $::env(ECO_ANTENNA_MARGIN) / 100.0}]
+  set dbu [$::block getDbUnitsPerMicron]
+  set near {}
+  set out [open $report w]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$wire getLength] < $::env(ECO_ANTENNA_MIN_WIRE) * $dbu} {
+      continue
+    }
+    sta::redirect_string_begin
+    check_antennas -net [$net getName] -verbose
+    set text [sta::redirect_string_end]
+    set pin ""
+    set layer ""
+    set ratio ""
+    foreach line [split $text \n] {
+      if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+        set pin $name
+      } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> name]} {
+        set layer $name
+      } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+        set ratio $value
+      } elseif {$ratio ne "" && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+        if {$required > 0 && $ratio >= $limit * $required && [lsearch -exact $near [list [$net getName] $pin]] < 0} {
+          lappend near [list [$net getName] $pin]
+          puts $out [format "%s %s %s %.2f of %.2f" [$net getName] $pin $layer $ratio $required]
+        }
+        set ratio ""
+      } elseif {[regexp {Required ratio} $line]} {
+        set ratio ""
+      }
+    }
+  }
+  close $out
+  return $near
+}
+
 if {$::env(ECO_REPAIR)} {
   set before [net_pins]
   set fillers [filler_snapshot]
@@ -128,6 +171,25 @@ if {$::env(ECO_REPAIR)} {
   # it could not rebuild from the guides (RSZ-0074, run route-ag's setup repair).
   est::set_parasitics_src placement
   set snapshot [placement_snapshot]
+
+  # The last round puts a diode beside every gate pin within ECO_ANTENNA_MARGIN percent of an
+  # antenna ratio, on nets of ECO_ANTENNA_MIN_WIRE um or more. The kit's deck with strict diodes
+  # (make antenna-strict) reads the metal a little above this router's check: on route-bl's
+  # final database it failed a 410 um net that the check read at 199.48 of 200 on Metal3.
+  # repair_antennas with a margin judges the global routes and found nothing there.
+  if {$output eq "final" && $::env(ECO_ANTENNA_MARGIN) > 0} {
+    set diode_master [[ord::get_db] findMaster $::env(ROUTE_DIODE)]
+    set diodes 0
+    foreach item [antenna_near_pins $reports/eco_${output}_antenna_near.txt] {
+      lassign $item name pin
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set diode [odb::dbInst_create $block $diode_master eco_${output}_diode_[incr diodes]]
+      $diode setLocation {*}[$inst getLocation]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect [$block findNet $name]
+    }
+    puts "eco: $diodes diodes at gate pins within $::env(ECO_ANTENNA_MARGIN)% of an antenna ratio"
+  }
 
   # Sign-off holds every register clock pin to 150 ps of slew at the typical corner. On run
   # route-af four serializer registers read 284 ps there (348 ps at slow), behind a leaf wire
@@ -226,25 +288,16 @@ if {$::env(ECO_REPAIR)} {
   # back round the diodes. The diodes' incremental routes take the round's -allow_congestion too:
   # without it, the route guides after the diodes of route-bg's first round were marked congested
   # and the detailed router refused them (DRT-0352).
-  # The last round's first pass also gives a diode to every gate within ECO_ANTENNA_MARGIN
-  # percent of a ratio. The kit's deck with strict diodes (make antenna-strict) sums every
-  # layer's metal against a gate, and on route-bl's final database it failed a 410 um net
-  # that this check read at 199.48 of 200 on Metal3.
   for {set pass 1} {$pass <= $::env(ROUTE_DRT_ANTENNA_ROUNDS)} {incr pass} {
     set violations [check_antennas -report_file $reports/eco_${output}_antennas_$pass.txt]
     puts "eco: antenna pass $pass, $violations nets over the ratio"
-    set margin $::env(ROUTE_ANTENNA_MARGIN)
     if {$violations == 0} {
-      if {$output ne "final" || $pass > 1} {
-        break
-      }
-      set margin $::env(ECO_ANTENNA_MARGIN)
-      puts "eco: antenna pass $pass, diodes for gates within $margin% of a ratio"
+      break
     }
     set fillers [filler_snapshot]
     set snapshot [placement_snapshot]
     remove_fillers
-    repair_antennas $::env(ROUTE_DIODE) -ratio_margin $margin {*}$congestion
+    repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN) {*}$congestion
     restore_fillers $fillers $snapshot FILL_ECO_${output}_A${pass}_
     check_placement -verbose
     detailed_route -output_drc $reports/eco_${output}_drc_antenna_$pass.rpt {*}$options
