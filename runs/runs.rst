@@ -659,4 +659,12 @@ floorplan without synthesis buffers.
      - 0 router violations; whole deck not run
      - 943,742
      - Release 2.0 trials
-
+   * - route-bl
+     - release 2.0: final database and GDS built from an empty folder in a clean clone (commit a3013fe's sources, with both RTL mends), signed off by ``make signoff`` at commit 28192c3
+     - 0.198
+     - 0
+     - 0.050
+     - 0
+     - 0 router violations; whole deck with extra rules, no marker; strict antenna deck 10 markers
+     - 942,950
+     - Release 2.0: power recovery

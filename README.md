@@ -10,39 +10,66 @@ A register ring on its own 20 MHz clock configures the part, reads its status
 and starts a March C- test of the eight SRAM macros. The chip is one flat
 level, `niihau_cdr`, with 64 pads.
 
-<img src="runs/closure/route-an-routed.png" width="360" alt="routed chip">
+<img src="runs/release-2.0/route-bl-final.png" width="360" alt="routed chip">
 
-The routed chip of run route-an, with seal ring space, pad ring and the eight
-SRAM macros in their bands (record "Closure of the routed chip").
+Release 2.0's routed chip, run route-bl, with seal ring space, pad ring and
+the eight SRAM macros in their bands (record "Release 2.0: power recovery").
 
 ## Status
 
-Release 1.3 (commit 46cce88) is **signed off** and is the chip to hand on.
-Release 2.0 (power recovery) is under way on main and is **not** signed off:
-its sources are complete and pass the function checks, and since commit
-60c3c46 its chip goes through the whole flow: run route-bi's tree stage and
-global route repeat byte for byte from one placement, its detailed route and
-all three ECO rounds end with no router violation, and its final database
-misses setup by 0.189 ns on two endpoints at the slow corner, hold met
-(section "Release 2.0, under way"). Since commit 66de307 the ECO rounds'
-repairs use no weak buffers or delay cells on routed wire: route-bi's routed
-database taken through those rounds (run route-bk) ends with setup +0.192 ns
-and hold +0.051 ns at sign-off, and a working sign-off run on it passes every
-layout, logic and timing check it ran (20), with 42.920 mW of standard-cell
-power on the workload against release 1.3's 65.581 mW (34.6% less). And 8%
-of the lane channels' rows are held free during global placement (commit
-dd45c64): route-bj, built from placement on with main's flow, ends at setup
-+0.168 ns and hold +0.050 ns, with 42.246 mW of standard-cell power (35.6%
-below release 1.3) in a working sign-off run that passes 20 checks. No
-release 2.0 chip has been through a whole sign-off run, and the release run
-has not started. It
-re-implements the same level `niihau_cdr` from its sources, with leaf clock
-gates below the root gates and a balanced `core_clk` tree, and its sources
-take in both late fixes of releases 1.2 and 1.3: the W5 fix is in the RTL,
-the testbench is release 1.2's and is locked, and the grid script draws the
-split supply stubs. Main therefore builds the one level, and releases 1.1 to
-1.3 are rebuilt from their own commits (section "Rebuilding releases 1.1 to
-1.3").
+Release 2.0 (run route-bl, built at commit a3013fe, signed off at commit
+28192c3) is **signed off** by the sign-off command and is the chip to hand
+on. One own check of its `make signoff` failed: the strict antenna deck
+finds 10 markers at one gate (open items). It is `niihau_cdr`
+implemented again from its sources to recover power: 32 leaf clock gates in
+the pins' elastic buffers and 8 over the SRAM wrappers' memory-test
+registers sit below the root gates, and the `core_clk` tree is grown per
+region and balanced. Its sources take in the W5 fix, the locked testbench
+and the split supply stubs, and two RTL mends: the SRAM wrappers' `BIST_EN`
+spacing assertions keep their history in a register that `rst_n` clears,
+and FIFO port B masks the output reset while the memory test runs it on
+`core_clk` (section "RTL changes", record "RTL mends").
+
+`make signoff SIGNOFF_RECORD=--record` in a clean clone beside the locked
+limits, with an empty build folder, built the chip from synthesis to the GDS
+in 54 minutes and ended:
+
+    SIGNOFF PASS niihau_cdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff: antenna-strict failed
+    signoff: 6 passed, 1 failed
+
+Its `drc` check ran the kit's whole deck with the extra rules (`[decks]
+extra_rules = true`). Then `signoff run signoff/niihau_cdr.toml --release`
+in the same clone, whose bars leave the extra rules out above 10,000 cells,
+ended:
+
+    SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 2.0 meets every target of the plan but the `core_clk` skew that
+`report_clock_skew` reads, which stays at 2.581 ns against 0.5 ns (open
+items). The strict antenna deck's markers lie on one 410 um net
+(`net11536`, into `_45807_/B1`), which the router's own check reads at
+199.48 of 200 on Metal3 and the deck at 200.97; commit a65cbed makes the
+last ECO round put a diode beside every gate pin within 10% of a ratio, and
+the chip has not yet been built and signed off with it. Figures are route-bl's, at commit 28192c3 (record "Release 2.0:
+power recovery"):
+
+| release 2.0 target | required | release 2.0 (route-bl) | release 1.3 |
+|---|---|---|---|
+| standard-cell power on the workload (sign-off `power_mw` less `macro_power_mw` and `pad_power_mw`) | at least 20% below release 1.3 | 42.101 mW, 35.8% below (clock 18.720, sequential 19.714, combinational 3.667); `power_mw` 85.012 | 65.581 mW; `power_mw` 108.49 |
+| disarmed standard-cell power (own gate-level estimate, typical corner) | at most 15% of peak | 9.6%: 4.813 mW against 50.089 mW | 5.2%: 4.189 against 81.279 mW |
+| setup at slow, every mode | at least +0.100 ns | +0.198 ns (`func` and `memtest`, `u_arm_ctrl.clear_reg` to a leaf gate's enable); `shift` +1.167 ns | +0.034 ns |
+| hold, every corner | at least 0 | +0.050 ns (fast) | +0.044 ns |
+| `core_clk` skew on timed paths (`report_clock_skew`, `func`) | at most 0.5 ns | **missed**: 2.581 ns setup and 1.895 ns hold at slow, 1.244 and 0.804 ns at fast, each from `u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin; register arrival spread 0.713 ns at slow | about 1.0 ns; spread 1.48 ns |
+| insertion delay from each clock pad, slow | at most 3.5 ns | `core_clk` 1.924 to 2.840 ns, `out_clk` 1.362 to 3.073 ns, `ring_clk` 1.203 to 1.590 ns | 3.274 ns |
+| kit's whole DRC deck with its extra rules | no marker | no marker: 863 rules in `make signoff`'s `drc` check (2,968 s); the release run's 591 rules without the extra rules, no marker | no marker |
+| locked limits, locked testbench, scan and memory-test runs on the final netlist | pass | sign-off as above; gate-level checks pass (scan shift 8 of 8 chains, 8,060 flops; memory test clean and damaged; four-state reset check; SDF runs at slow and fast) | pass |
+
+Release 1.3 (commit 46cce88) stays signed off as it was (section "Release
+1.3"), and releases 1.1 to 1.3 are rebuilt from their own commits (section
+"Rebuilding releases 1.1 to 1.3").
+
+### Releases 1.1 to 1.3
 
 Release 1.3 is release 1.2's chip with the ring-to-pad stubs of the north
 and south supply pads redrawn by a metal-only ECO, so that the kit's whole
@@ -190,6 +217,17 @@ repair session in that mode), the utilization inside the frozen outline
 (open in release 1.1, fixed in release 1.2 by a metal-only ECO with a test
 that fails on the frozen RTL).
 
+Release 2.0's RTL adds the leaf clock gates (section "Release 2.0") and two
+mends (record "RTL mends"). The SRAM wrappers' `bist_enable_after`
+assertions took `$past` on their gated clocks, whose history `disable iff`
+does not clear, so after a power-up from random state they compared the first
+lane edges of the clear pass with samples from before `rst_n`; the history is
+now a register that the reset clears, which synthesis removes. And FIFO port
+B's registers took the output reset while the memory test runs them on
+`core_clk`, so an `out_reset` in port B's half of a test failed both FIFO
+macros; the output reset now reaches them through `u_core.u_port_b_reset`,
+an OR with the port B clock select, which masks it for the test.
+
 ## Sign-off of run route-an
 
 Route-an's sign-off ran in its clean clone as `make signoff-run
@@ -235,70 +273,60 @@ tables are in the record "Closure of the routed chip".
 
 ## Open items
 
-The chip passes sign-off and the project's own checks. What remains weak or
-unmeasured:
+Release 2.0 (route-bl) passes sign-off and every own check of `make
+signoff` but the strict antenna deck. What remains open, weak or unmeasured:
 
-- Release 2.0 is not built to sign-off. Route-bj (main's flow at dd45c64
-  from placement on) meets setup by +0.168 ns and hold, and route-bk
-  (route-bi's routed database through the ECO rounds of commit 66de307) by
-  +0.192 ns, in working runs that left out the function checks and the
-  decks; the release run (whole sign-off with the whole deck, from an empty
-  build folder) has not started. Route-bi's own final database, the first
-  through all three ECO rounds, missed setup by 0.189 ns on two
-  endpoints at slow (the framer's `take_pin` to `fetch_buffer` paths through
-  a gate whose driver buffer the first round could place only 216 um away),
-  and release 2.0 asks for +0.100 ns. The cause is room: lane 1's channel
-  holds 0.84 of its free rows after the global route and 0.88 with an ECO
-  round's cells, against 0.72 in the rest of the core, so a repair's cells
-  there find no site near their drivers. A reserve of free rows in the lane
-  channels from placement has not been tried. The whole deck, the function,
-  gate-level and SDF runs, antenna-strict, views and the pad list have not
-  been run on a release 2.0 database, and the release run has not started
-  (record "Release 2.0 trials", section "Repeatable legalisation, held
-  passages and the ECO's routes"). The free rows held during placement
-  (commit dd45c64) and the ECO repairs without weak buffers (commit 66de307)
-  answer the two causes seen on route-bi, but no database has yet been
-  through the whole flow with both.
+- The strict antenna deck (`make antenna-strict`) finds 10 markers on
+  route-bl's GDS, Ant.b on Metal3 to TopMetal2 at the gate `_45807_/B1`
+  (an `o21ai_1` in lane 0's channel), whose net `net11536` runs 410 um on
+  Metal2 to Metal4 from a `buf_1` of the placement's repair. The router's
+  own check, which the ECO rounds and the sign-off `antenna` check use,
+  reads its Metal3 cumulative ratio at 199.48 against 200, the deck at
+  200.97. Commit a65cbed makes the last ECO round put a diode beside every
+  gate pin within 10% of a ratio (21 pins on route-bl's final database);
+  a chip built with it has not been signed off.
+- `report_clock_skew` for `core_clk` is 2.581 ns (setup) and 1.895 ns (hold)
+  at slow on route-bl, against release 2.0's target of 0.5 ns, from
+  `u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin; `make
+  clock-stages` fails on it. A clock gate's enable check is timed against
+  the gate's own clock, so while the root gates stand beside the pad this
+  figure stays near the root branches' insertion delay (2.482 ns at the
+  tree stage). Three tree structures (the builder's tree below the leaf
+  gates, trees per band, trees per region) brought the register spread down
+  but not this hop. A copy of each root gate at the foot of its tree, next
+  to the registers it gates, with the same enable (gate cloning), would put
+  the gate's clock pin within a leaf stage of its enable register; that
+  changes the netlist below the root gates and has not been tried. The
+  register arrival spread is 0.713 ns at slow, from the framer's `take_pin`
+  registers, which are clocked early on purpose, to the latest buffer bits,
+  and the own check fails on it too against 0.5 ns.
+- The setup margin (+0.198 ns at slow) is set by a clock gate's enable,
+  `u_arm_ctrl.clear_reg` to lane 1's pin 6 leaf gate, which loses 1.2 ns to
+  the tree below the gate and passes `buf_1` repeaters of the placement's
+  repair. The ECO rounds stop at zero slack.
+- The power-up check (`make bist-history`) leaves out the power-ups in
+  which a reset net is still low when `rst_n` falls (12 of 64), since a
+  two-state model clears no flop behind a stopped clock there, and it
+  reaches a stale `bist_en` history only in power-ups with one lane edge
+  before `rst_n`. Neither check reaches the FIFO wrappers' histories. The
+  port A run of `make port-b-reset` passes on the unmended RTL too. A core
+  reset during a memory test with `out_reset` held was not simulated.
 - An ECO round of over 1,000 changed nets is routed whole
   (`ECO_FULL_ROUTE_NETS`). No database has needed it yet; on a trial round
   of route-bh (3,724 nets) that whole route stood at 41 to 146 violations
   over its fifth to seventeenth passes and was stopped.
 - The ECO rounds estimate the nets that they change from placement, so a
-  repair's cell whose routed wire detours reads better than it is: on
-  route-bi the electrical repair's `buf_1` fanout buffers drove 0.475 and
-  0.388 pF after routing. The rounds' electrical and setup repairs now use
-  no `buf_1`, `buf_2` or delay cell (commit 66de307); the estimate itself is
-  unchanged.
-- The tree stage and the global route repeat exactly since commit c982ee9
-  (two builds of route-bi); the detailed route and the ECO rounds were not
-  run twice.
-- Insertion delay: route-bi's final database, extracted, reads `core_clk`
-  at up to 2.999 ns and `out_clk` at up to 3.178 ns at slow, within the
-  3.5 ns limit; route-bg's had read 3.575 ns.
-- `report_clock_skew` for `core_clk` reads about 2.2 ns on every release 2.0
-  tree, from the root gates' enable registers to the root gates' clock pins
-  beside the pad. A clock gate's enable check is timed against the gate's own
-  clock, so while the root gates stand beside the pad this figure stays near
-  the root branches' insertion delay, and the 0.5 ns skew target of release
-  2.0 cannot be met as `report_clock_skew` reads it: 2.514 ns at the tree
-  stage of route-bb, where the balanced groups put the enable registers at
-  about 2.5 ns, 3.037 ns (setup, slow) on route-bg's routed database, from
-  `u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin, and
-  2.690 ns on route-bi's final database (from `u_arm_ctrl.frame_enable_reg`). Three
-  tree structures (the builder's tree below the leaf gates, trees per band,
-  trees per region) brought the register spread down but not this hop. What
-  would meet it is a copy of each root gate at the foot of its tree, next to
-  the registers it gates, with the same enable (gate cloning), so that the
-  gate's clock pin arrives within a leaf stage of its enable register; that
-  changes the netlist below the root gates and has not been tried. The register arrival spread was 0.710 ns there (0.629 ns on
-  route-av), from the framer's `take_pin` registers, which are clocked early
-  on purpose, to the latest buffer bits.
+  repair's cell whose routed wire detours reads better than it is. The
+  rounds' electrical and setup repairs use no `buf_1`, `buf_2` or delay
+  cell; the estimate itself is unchanged.
+- The tree stage and the global route repeat exactly (two builds of
+  route-bi); the detailed route and the ECO rounds were not built twice.
 - The memory-test gates' own checks were written with their RTL, not apart
   from it as the buffer gates' were.
 
-- Setup margin: the worst path (a lane 1 histogram window register) has
-  33 ps at the slow corner beyond the specification's uncertainty and
-  derate. The ECO rounds stop at zero slack.
+- Release 1.3's setup margin: its worst path (a lane 1 histogram window
+  register) has 33 ps at the slow corner beyond the specification's
+  uncertainty and derate.
 - The global route's repair leaves nets that run round a macro row's end
   (the framer's `take_pin` paths read -3.473 ns there on route-an); the ECO
   rounds buffer them after detailed routing. The floorplan check allows 140
@@ -409,30 +437,32 @@ models at slow, typical and fast (each written in a session with only that
 corner loaded, from the functional constraints without a driving cell), the
 netlist with and without supply pins, SPEF at each corner, the constraints of
 each mode as the timer holds them after the tree, and SDF at slow and fast.
-On route-ap's database all 15 read back (`read-back: 15 passed, 0 failed`), as on route-an's, route-ai's and route-al's.
-The views to hand on are release 1.3's, written from its database into
-`build/stub/flow/views` by release 1.3's `make signoff` (`make
-pad-stub-views` at commit 46cce88) in run route-at, where all 15 read back.
+The views to hand on are release 2.0's, written from route-bl's final
+database into `build/flow/views` by its `make signoff`, where all 15 read
+back (`read-back: 15 passed, 0 failed`), as on release 1.3's, route-ap's and
+route-an's.
 
 `doc/pads.rst` is the pad list, generated by `scripts/pad_list.py` (`make
-pad-list`, checked by `make check-pads`, which passes on route-ap's final
-database), and `doc/integration.rst` holds the integration notes with
-route-an's figures, which route-ap gives again.
+pad-list`, checked by `make check-pads`, which passes on route-bl's final
+database: 64 pads as planned), and `doc/integration.rst` holds the
+integration notes with route-an's figures, which route-ap gives again.
 
 The gate-level checks run on the final netlist, the one that sign-off
 judged: the scan shift through all 8 chains, the memory test through the
-ring (clean and with a damaged macro output) and the four-state reset check
-pass at zero delay (`gate-checks`, 4 of 4, on route-ap). The SDF runs
+ring (clean and with a damaged macro output), the four-state reset check and
+the disarmed power estimate pass at zero delay (`gate-checks`, on route-bl
+and, without the power estimate, on route-ap). The SDF runs
 (targets `scan-sim-sdf-slow`, `scan-sim-sdf-fast`, `memtest-sim-sdf-slow` and
-`memtest-sim-sdf-fast`, or `make gate-checks GATE_SDF=1`) pass on route-ap's
-database and views since commit bba920f (section "Release 1.1"). Icarus
+`memtest-sim-sdf-fast`, or `make gate-checks GATE_SDF=1`) pass on route-bl's
+database and views, and on route-ap's since commit bba920f (section "Release
+1.1"). Icarus
 applies the kit's delays but none of its timing checks, so these runs cannot
 judge hold, and Verilator ignores SDF. On route-n they failed in the scan
 shift and the memory test; the record of that run reads the failures as its
 hold misses, and whether the SDF errors found on route-ap also stood behind
 them was not checked.
 
-## Release 2.0, under way
+## Release 2.0
 
 Release 2.0 recovers power: every register under a root gate of release 1.3
 is clocked in every cycle, while most of them load far less often. The
@@ -443,153 +473,67 @@ the pins' elastic buffers are the largest group (10.90 mW, plus 6.23 mW in
 their leaf clock buffers) and are written in one cycle of 16, and the 834
 memory-test registers (3.55 mW) never toggle on the workload.
 
-What is on main (specification, section "Leaf clock gates"):
+What changed (specification, sections "Leaf clock gates" and "Clock trees"):
 
 | change | result | run |
 |---|---|---|
 | a leaf gate in each pin's elastic buffer (32), enable `write \| take \| clear \| disarm`, test enable `scan_en`, assertion `closed_gate_holds` | locked bench 12 of 12 runs, throughput 100%, 0 lost bits; duty 7.48% to 7.99% against 8.33% planned on the workload; the assertion fires on a copy without the take term (review case P1) | gating-checks |
 | a leaf gate over each SRAM wrapper's memory-test registers (8), enable `bist_active \| test_start` | closed over the whole workload, open in the memory test while its collar is busy plus two edges; assertions `closed_gate_holds` and `idle_holds` fire on their fault copies | gating-checks |
+| `core_clk` trees per region between and beside the macro rows, fed from hubs in the east column, balanced by `sg13g2_buf_4` chains; windows legalised by the flow's own row-shift legaliser | tree stage and global route repeat byte for byte (two builds of route-bi) | route-bi |
+| 8% of each lane channel's rows held free during global placement; ECO repairs without `buf_1`, `buf_2` or delay cells outside the hold repair | route-bj's and route-bl's ECO rounds converge with no router violation | route-bj, route-bl |
 | W5 fix in the RTL, locked testbench in `tb/` | the resets run passes on the RTL and stops on the hold check on a copy without the fix (`make w5-fault`) | w5-fault |
-| split supply stubs drawn by `flow/pdn.tcl` | on release 1.3's macro database the stubs and their cut arrays equal release 1.3's released ones shape for shape | |
-| sign-off runs the kit's whole DRC deck (`extra_rules = true`) | not yet run on a release 2.0 GDS | |
-| coverage, mutants | 912 of 912 lines, 338 of 338 branches; mutants 27 of 30 and 17 of 20, six survivors with their reasons (record "Leaf clock gate checks") | so-func at 8bfa3b4 |
+| split supply stubs drawn by `flow/pdn.tcl` | on release 1.3's macro database the stubs and their cut arrays equal release 1.3's released ones shape for shape; route-bl's whole-deck DRC below | route-bl |
+| the SRAM wrappers' `bist_en` history in a register, FIFO port B's output reset masked in the memory test | `make bist-history` and `make port-b-reset` pass, and fail on commit 5392f19's RTL and on the fault copies | record "RTL mends" |
 
-The own power estimate on the tree-stage database, taken the same way as
-release 1.3's (`make power-estimate`, peak window, placement parasitics),
-reads 53.193 mW of standard cells (19.812 clock tree, 27.781 registers,
-5.600 combinational) against 84.267 mW on release 1.3's, 36.9% less, and the
-disarmed power 8.2% of peak. Sign-off's workload figure, the target's
-measure, needs a routed chip.
+### The release run
 
-The clock tree steps take the leaf gates as sinks and grow the trees per
-region between and beside the macro rows (specification, section "Clock
-trees"): each clock net gets a tree in each region, fed from a hub in the
-east column along paths that keep off the macros; each leaf gate gets a tree
-in each region that holds its registers, with the gates on a trunk of their
-own from the hub; and chains of `sg13g2_buf_4` balance the groups' mean
-arrivals. On route-bb (commit 3ac990e, eight threads, slow corner):
+Route-bl's stages at the pinned eight threads, slow corner, `func` (record
+"Release 2.0: power recovery"):
 
-| figure | tree stage | global route |
-|---|---|---|
-| `core_clk` register arrivals (`make clock-stages`, `func`) | 2.142 to 2.852 ns, spread 0.710 ns | latest 3.366 ns (flow report) |
-| `out_clk` latest | 3.086 ns (flow report) | |
-| setup WNS | -0.187 ns (8 endpoints) | -2.447 ns after the driver buffers, -6.153 ns after the repair |
-| hold WNS slow / fast | met / met | -0.050 / -0.099 ns |
-| global-route overflow | | 66 |
-
-Routed in detail and extracted, without an ECO round, route-bb's `core_clk`
-reaches its registers at 2.434 to 3.437 ns at the slow corner and `out_clk`
-at up to 2.981 ns, within the 3.5 ns limit; setup misses by -6.934 ns at slow,
-hold by -0.279 ns, and the detailed router left 302 violations over lane 1's
-even state macro. One ECO round met setup and hold in its own estimate, but
-its routing stood at 720 violations after five passes and was stopped
-(record "Release 2.0 trials").
-
-The own power estimate on route-ba's tree-stage database (the same steps,
-the FIFO's clock multiplexer on the serial hub) reads 53.547 mW of standard
-cells against 84.267 mW on release 1.3's, 36.5% less, and the disarmed power
-9.0% of peak.
-
-Route-bb's repair cells went far because each legalisation after a repair
-held every other cell, padded, where it stood. Two changes took that away
-(record "Release 2.0 trials", section "Legalisation in windows and the west
-passages"): a cell that a legalisation cannot place near its place, or moves
-over 40 um, is placed again in a window of 30 um across and 12 um up and
-down with its neighbours free to move within it, unpadded at the global
-route's and the routed database's repair (commit a58b1c2); and the 20 um
-passages west of the odd banks and the FIFO macros take no logic (commit
-f60c081). Figures at eight threads, slow corner:
-
-| figure | route-bg (commit f60c081) | route-bh (route-bg's placement, tree stage built again) |
-|---|---|---|
-| tree stage setup WNS | -0.195 ns (2) | -0.196 ns (2) |
-| own power estimate at the tree stage | 53.749 mW of standard cells (20.301 clock tree, 27.799 registers, 5.650 combinational), disarmed 9.2% of peak | not run |
-| global route setup before / after driver buffers / after repair | -5.329 / -1.320 / -3.833 ns | -3.231 / -1.579 / -0.124 ns |
-| global-route overflow, repair cells left in the strip rows | 0, 0 | 0, 0 |
-| detailed route | 2,733 s, no violation after the first pass | 2,958 s, no violation after the first pass |
-| routed and extracted: setup / hold slow / hold fast (`func`) | -4.713 / -0.152 / -0.085 ns | -1.515 / -0.488 / -0.284 ns |
-| `core_clk` registers at slow, routed (`make clock-stages`) | 2.655 to 3.575 ns, spread 0.920 ns | not run |
-
-The two rows differ only in that route-bh's tree stage was built a second
-time from the same placement, and they show that the tree stage did not
-repeat exactly at that commit (the cause and the fix are with route-bi
-below). Route-bh's first ECO round met setup and hold
-in every mode and corner in its own estimate (73 driver buffers, one clock
-leaf buffer, hold cells; 2,716 nets given to the router again), but its
-detailed route did not converge (195 to 423 violations over its last
-passes) and was stopped after twenty passes, so no ECO round has ended on a
-release 2.0 database and no release 2.0 chip has been through sign-off.
-
-Route-bi (commit 60c3c46, route-bh's placement, eight threads) is the first
-release 2.0 chip through the whole flow (record "Release 2.0 trials",
-section "Repeatable legalisation, held passages and the ECO's routes"). The
-tree stage had not repeated because the detailed placer's rip-up pass, which
-runs where its search for a site fails, orders cells by memory address; the
-windows are now placed by the flow's own script in name order, and the
-strips' legalisations move only the cells that went into them. Route-bi's
-tree stage and global route, built twice side by side, came out byte for
-byte the same. The ECO rounds now hold the strips and passages, keep their
-global routes off the pads, and route a round of over 1,000 changed nets
-whole. Figures at slow unless stated:
-
-| figure | route-bi |
+| stage | result |
 |---|---|
-| tree stage | setup and hold met; `core_clk` 2.055 to 2.731 ns, `report_clock_skew` 2.500 ns |
-| own power estimate at the tree stage | 53.531 mW of standard cells against 84.267 mW for release 1.3 taken the same way (36.5% less); disarmed 9.1% of peak |
-| global route after the repair | setup -0.075 ns (2 endpoints), hold met, no overflow |
-| detailed route | no violation after the fifth pass |
-| routed and extracted | setup -1.709 ns (30), hold met at slow, -0.001 ns at fast |
-| ECO rounds | 485, 83 and 54 nets routed again, each with no violation after its passes |
-| final database, working sign-off run (`--only logic,layout,timing,goals`) | 18 checks pass; `slack` fails: setup -0.189 ns on 2 of 17,408 endpoints in `func` and `memtest`, hold +0.050 ns; `ir` failed on the old supply feed points, and passed with the new ones in a run of its own (0.303% drop, 3.63 mV); `goals` lacks the bench figure in a run without the function checks |
-| sign-off power on the workload | 85.852 mW: standard cells 42.942 mW (19.159 clock, 19.835 sequential, 3.948 combinational) against 65.581 mW for release 1.3, 34.5% less; macros 18.381 mW, pads 24.530 mW |
-| insertion delay, extracted (`make clock-stages`) | `core_clk` 2.154 to 2.999 ns, `out_clk` up to 3.178 ns, `ring_clk` up to 1.547 ns, within 3.5 ns |
-| `report_clock_skew` for `core_clk`, extracted | 2.690 ns (setup), from `u_arm_ctrl.frame_enable_reg` to the frame root gate's clock pin |
+| synthesis | 44,477 standard cells with synthesis buffers, 8,201 flip-flops |
+| placement, clock tree | setup and hold met |
+| global route | -0.185 ns on 13 endpoints after the driver buffers, met after the repair; no overflow; 4.269 m |
+| detailed route (1,335 s) | no violation; extracted, setup -0.362 ns on one endpoint, hold -0.093 ns in `shift` at fast |
+| ECO rounds (356, 337 and 228 s) | 99, 32 and 0 nets routed again, each with no violation; setup and hold met after the first |
 
-The worst path's gate, an `o21ai_1` in lane 1's channel, drives 0.159 pF
-because the first round's driver buffer for it found no site in its window
-and stands 216 um away at the east end of lane 1's macro row. Lane 1's
-channel holds 0.84 of its free rows after the global route and 0.88 with an
-ECO round's cells, against 0.72 elsewhere.
+Sign-off (`make signoff`) on the final database:
 
-Two changes followed (commits 66de307 and dd45c64; record "Release 2.0
-trials", same section). The rounds' electrical and setup repairs use no
-`buf_1`, `buf_2` or delay cell, and the hold repair takes the delay cells
-again: route-bi's first round had put `buf_1` fanout buffers on routed wire
-(0.475 pF), and on its routed database the changed first round met setup in
-every mode (+0.010 ns at slow) and hold (+0.049 ns at fast), 563 nets routed
-again with no violation. And 8% of each lane channel's rows are held free
-while the global placer spreads the logic (`PLACE_RESERVE`): route-bj, the
-same netlist and floorplan placed so, has lane 1's channel at 0.725 after
-placement and 0.790 after the tree stage (route-bi 0.765 and 0.833), setup
--0.104 ns on one endpoint after the global route's repair, no overflow and
-4.325 m of wire (route-bi 4.594 m). Routed and extracted, route-bj missed
-setup by 0.898 ns on 2 endpoints (route-bi: 1.709 ns on 30); its three ECO
-rounds routed 232, 69 and 10 nets again, each with no violation, and its
-final database:
-
-| figure | route-bj (main's flow at dd45c64 from placement on) |
+| check | result on route-bl |
 |---|---|
-| working sign-off run (`--only logic,layout,timing,goals`) | 20 checks pass; `goals` fails only for the bench's throughput, which the run did not measure |
-| setup / hold at sign-off | +0.168 ns (slow) / +0.050 ns (fast), every mode |
-| sign-off power on the workload | 85.155 mW: standard cells 42.246 mW (18.863 clock, 19.744 sequential, 3.639 combinational), 35.6% below release 1.3's 65.581 mW |
-| static drop | 0.305% (3.67 mV) |
-| insertion delay, extracted | `core_clk` 2.177 to 2.875 ns (spread 0.698 ns), `out_clk` up to 3.121 ns, `ring_clk` up to 1.570 ns |
-| `report_clock_skew` for `core_clk` | 2.671 ns (the root gates' enable hop, open items) |
-| cells, wire | 943,742 um2, 3.236 m |
-| not run on it | function, gate-level and SDF runs, the whole DRC deck, LVS, antenna-strict, views, pad list; it reused route-bi's synthesis to grid stages |
+| lock, design, size, structure, placement, bench, antenna, crossings, grid, equiv, coverage, parasitics, electrical, corners, slack, routing, macros, power, constrained, clocks, sdc, exceptions, ir, gatesim, rtl, lvs, mutants, drc, goals | pass (29); `record` wrote `runs/signoff.csv` |
+| slack | 57 of 57 items: setup +0.198 ns at slow (`func`, `memtest`), +1.167 ns in `shift`; hold +0.050 ns at fast |
+| clocks | 27 of 27 items; `out_clk` port skew 0.363 ns (limit 0.5); clock-pin slew 78 ps at typical (limit 150) |
+| power, ir | 85.012 mW on the workload, standard cells 42.101 mW; static drop 0.289% (3.47 mV) on `VDD`, 0.252% on `VSS` (limit 1.6%) |
+| crossings | 14 of 14 items; in `memtest` no crossing runs from the output domain's reset into port B's registers |
+| drc, lvs | the kit's whole deck, 863 rules with the extra rules, no marker outside the kit's cells (2,968 s); LVS clean |
+| cells, wire | 942,950 um2 of cells, 3.174 m of wire, 44,529 synthesized cells |
 
-Route-bk is route-bi's routed database taken through the three ECO rounds of
-commit 66de307 (563, 115 and 16 nets routed again, each with no violation):
+The project's own checks in the same `make signoff`:
 
-| figure | route-bk |
+| own check | result on route-bl |
 |---|---|
-| working sign-off run (`--only logic,layout,timing,goals`) | 20 checks pass, among them `slack` (57 of 57), `ir`, `power`, `clocks`, `electrical`, `equiv`, `rtl`, `routing`, `antenna`; `goals` fails only for the bench's throughput, which the run did not measure |
-| setup / hold at sign-off | +0.192 ns (slow) / +0.051 ns (fast), every mode |
-| sign-off power on the workload | 85.830 mW: standard cells 42.920 mW (19.153 clock, 19.836 sequential, 3.931 combinational), 34.6% below release 1.3's 65.581 mW; macros 18.381 mW, pads 24.529 mW |
-| static drop | 0.303% (3.64 mV) |
-| insertion delay, extracted | `core_clk` 2.154 to 2.999 ns, `out_clk` up to 3.179 ns, `ring_clk` up to 1.547 ns |
-| `report_clock_skew` for `core_clk` | 2.691 ns (the root gates' enable hop, open items) |
-| not run on it | function, gate-level and SDF runs, the whole DRC deck, LVS, antenna-strict, views, pad list |
+| floorplan and scan check | pass |
+| insertion delay from each clock pad, every mode and corner | pass: at slow `core_clk` 2.840 ns, `out_clk` 3.073 ns, `ring_clk` 1.590 ns at most; at fast 1.239, 1.342 and 0.679 ns |
+| clock-pin slew | nothing to judge: no SDC of any mode sets a clock-path transition limit (the sign-off clocks check judges 150 ps at the typical corner) |
+| spares, decap (`layout-targets`) | pass |
+| hand-off views | 15 of 15 read back |
+| gate-level checks (`GATE_SDF=1`) | pass: scan shift 8 of 8 chains (8,060 flops), memory test through the ring clean and with F1's `B_DOUT[5]` held at 0 (fail bit 7 alone), four-state reset check, disarmed power 9.6% of peak, and the scan and memory-test SDF runs at slow and fast |
+| spare check's fault run | fails on the copy as it must |
+| strict antenna deck on the GDS | **fails**: 10 markers (Ant.b on Metal3 to TopMetal2) at `_45807_/B1`, whose net `net11536` runs 410 um from a `buf_1` of the placement's repair; the router's check reads it at 199.48 of 200 on Metal3 |
+
+`make clock-stages` on the final database with its extracted parasitics
+(not part of `make signoff`) reads the register arrival spread and
+`report_clock_skew`, and fails on both against 0.5 ns: `core_clk` spreads
+0.713 ns at slow over 7,782 register clock pins (2.127 ns at
+`u_framer.take_pin[2]_reg` to 2.840 ns at a buffer bit of lane 0's pin 11),
+and `report_clock_skew` reads 2.581 ns (setup) from
+`u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin. At the tree
+stage, on the placement estimate, the same report reads 2.482 ns (setup) and 1.803 ns (hold) over a register spread of 0.564 ns.
+
+How the flow got there, run by run from route-av, is in the record "Release
+2.0 trials".
 
 ## Release 1.3
 
@@ -947,7 +891,7 @@ cells, so the whole deck is judged by `make signoff`.
 runs the kit's antenna deck with the diode edits that the sign-off command's
 help gives (`scripts/antenna_strict.sh`; the deck is written into the stage
 folder from the installed kit at run time) on the final GDS and fails on any
-marker; it is not part of `make signoff`, since it takes about half an hour.
+marker; `make signoff` runs it at four threads (1,010 s on route-bl).
 Its negative test: `$PYTHON_EXE tests/antenna_bad.py /tmp/bad.gds; make
 antenna-strict ANTENNA_GDS=/tmp/bad.gds DESIGN=antenna_bad` must fail.
 
