@@ -10,19 +10,21 @@ bits as 64-bit records on an 8-bit forwarded-clock port at 100 MHz. A register
 ring on its own 20 MHz clock configures the part, reads its status and starts
 the memory test, and several parts can share one ring on a board.
 
-The place and cell of every pad are given in the pad list, and what is seen
-at the ports and in the ring registers in the interface specification. The
-measured figures below come from run route-an, the first routed chip that
-the sign-off command judged and signed off (runs record "Closure of the
-routed chip", section "The out_ready registers at its pad"), and each names
-the check that read it. Release 1.1's run route-ap rebuilt the same database
-from a clean checkout and gave every figure again; release 1.2 changes only
-the FIFO's write-port reset, by a metal-only ECO whose figures are in the
-runs record "Functional ECO: FIFO port A on the FIFO reset", and release 1.3,
-the chip to integrate, only the supply stubs of the north and south pads, by
-a second metal-only ECO (runs record "Supply-stub ECO: the kit's whole deck
-on the final GDS"). Figures marked as from the specification are targets
-and were not measured. What remains weak is listed under `Known limits`_.
+The measured figures below come from run route-bl (release 2.0), the release
+run in a clean clone (runs record "Release 2.0: power recovery"), and each
+names the check that read it. Release 2.0 is the chip to integrate. It has the
+pads, outline, macros, clocks, modes and port budgets of release 1.3,
+implemented again from its sources with leaf clock gates below the root gates
+and a new ``core_clk`` tree. Its sources hold the FIFO write-port reset that
+release 1.2 changed by a metal-only ECO and the split supply stubs that
+release 1.3 drew by a second one. They also hold two RTL mends. FIFO port B
+masks the output reset while the memory test runs it on ``core_clk``, and the
+SRAM wrappers' ``BIST_EN`` spacing assertions keep their history in a register
+that ``rst_n`` clears. The place and cell of every pad are given in the pad
+list, which was checked against route-bl's final database, and what is seen at
+the ports and in the ring registers in the interface specification. Figures
+marked as from the specification are targets and were not measured. What
+remains weak is listed under `Known limits`_.
 
 Supplies
 ========
@@ -65,21 +67,21 @@ both sides. The grid's TopMetal1 and TopMetal2 straps end on a core ring. On
 the east and west sides the ring joins the pad ring's supply bus beside each
 core supply pad, and the north and south core supply pads are joined to it
 by stubs of their own onto their pins: ``VDD`` on TopMetal2, ``VSS`` on
-TopMetal1 with TopVia2 cuts onto its ring. In release 1.3 each of these is two
-stubs side by side, 19.00 um wide on TopMetal2 and 19.18 um on TopMetal1, at
-the layer's spacing, since the kit's deck allows no top metal wider than
-30 um without a slit. Releases 1.1 and 1.2 have a single 40 um stub in their
-place, which the deck's extra rules mark (``Slt.c``).
+TopMetal1 with TopVia2 cuts onto its ring. Each of these is two stubs side
+by side, 19.00 um wide on TopMetal2 and 19.18 um on TopMetal1, at the
+layer's spacing, since the kit's deck allows no top metal wider than 30 um
+without a slit. The grid script draws them, and they are the same shapes
+that release 1.3 drew by its ECO.
 
-Static IR drop at the peak workload is 0.45% (5.4 mV) on ``VDD`` and 0.34%
-(4.0 mV) on ``VSS``, against the specification's 1.6% (2% at 1.25 times
-peak). The analysis feeds the core ring at the stubs beside the east and west
-supply pads and at the stubs of the north and south pads, six points on
-``VDD`` and seven on ``VSS`` (run route-an, sign-off IR check). On release
-1.3, with both stubs of each north and south pad fed, eight and nine points,
-it reads 0.455% (5.45 mV) on ``VDD`` and 0.338% on ``VSS``, and the densest
-stub carries 0.59 mA per um of width at 1.25 times peak, against the kit's
-16 mA per um (run route-at).
+Static IR drop at the peak workload is 0.289% (3.47 mV) on ``VDD`` and
+0.252% (3.02 mV) on ``VSS``, against the specification's 1.6% (2% at 1.25
+times peak). The analysis feeds the core ring at the stubs beside the east
+and west supply pads and at both stubs of each north and south pad, eight
+points on ``VDD`` and nine on ``VSS`` (run route-bl, sign-off IR check). The
+current density in the stubs was measured on release 1.3 only (run
+route-at), where the densest stub carried 0.59 mA per um of width at 1.25
+times peak against the kit's 16 mA per um. It was not measured again on
+release 2.0.
 
 Clocks
 ======
@@ -178,10 +180,10 @@ tables still cover it (interface specification, section "Ports").
      - tied low in ``func`` and ``memtest``
      -
 
-The timing of run route-an, one mode and corner a session as sign-off reads
+The timing of run route-bl, one mode and corner a session as sign-off reads
 it, gave these margins at the ports, the same in ``func`` and ``memtest``:
 
-.. list-table:: Port slack on run route-an
+.. list-table:: Port slack on run route-bl
    :header-rows: 1
    :widths: 34 33 33
 
@@ -189,24 +191,30 @@ it, gave these margins at the ports, the same in ``func`` and ``memtest``:
      - Setup, slow corner
      - Hold, fast corner
    * - ``out_data``, ``out_valid`` against ``out_fwd``
-     - +1.124 ns (``out_data[4]``)
-     - +0.699 ns (``out_valid``)
+     - +0.799 ns (``out_data[1]``)
+     - +0.830 ns (``out_valid``)
    * - ``out_ready`` into the serializer
-     - +0.316 ns (``out_data[5]`` register)
-     - +0.773 ns
+     - +0.373 ns (``rest[40]`` register)
+     - not reported
    * - ``ring_in``, ``ring_load`` into the ring
-     - +22.78 ns
-     - +0.46 ns
+     - +22.51 ns (``ring_load``)
+     - +0.76 ns (``ring_in``)
    * - ``ring_out``
-     - +19.64 ns (``ring_out`` at its pin 6.86 ns after ``ring_clk``)
-     - +1.93 ns
+     - +19.47 ns (``ring_out`` at its pin 7.03 ns after ``ring_clk``)
+     - +2.05 ns
+
+The sign-off timing reports give the worst path of each register input only.
+At every register behind ``out_ready`` and ``ring_load`` another path has less
+hold margin, so the hold margins of these two inputs were not reported on
+release 2.0.
 
 In a chain of parts, ``ring_out`` of one part drives ``ring_in`` of the next.
-Its 6.86 ns at the slow corner, plus the trace and any lead of the next
+Its 7.03 ns at the slow corner, plus the trace and any lead of the next
 part's ``ring_clk``, must stay within that part's 20 ns input budget. At the
-fast corner ``ring_out`` changes no sooner than 1.98 ns after ``ring_clk`` at
-its pin, so ``ring_clk`` must not reach the next part later than this part by
-more than 1.98 ns plus the ``ring_out`` trace delay.
+fast corner ``ring_out`` meets its hold with 2.05 ns to spare, so it changes
+no sooner than 2.05 ns after ``ring_clk`` at its pin, and ``ring_clk`` must
+not reach the next part later than this part by more than 2.05 ns plus the
+``ring_out`` trace delay.
 
 Resets
 ======
@@ -250,14 +258,16 @@ The start-up sequence is:
 
 A domain leaves reset only when its own source is released and the FIFO reset
 handshake has completed, so ``core_in_reset`` (status bit 77) or
-``out_in_reset`` (bit 78) can stay 1 for a few cycles after the other
-domain's reset ends. With ``core_clk`` stopped, ``out_in_reset`` stays 1
-until the core clock runs again. While a domain is in reset its ports accept
-nothing and ``out_valid`` stays low. A core reset alone lets the output side
-deliver the records it has already taken from the FIFO, at most three, and
-discards the rest. The full behaviour at the ports is given in the interface
+``out_in_reset`` (bit 78) can stay 1 for a few cycles after the other domain's
+reset ends. With ``core_clk`` stopped, ``out_in_reset`` stays 1 until the core
+clock runs again. While a domain is in reset its ports accept nothing and
+``out_valid`` stays low. A core reset alone lets the output side deliver the
+records it has already taken from the FIFO, at most three, and discards the
+rest. An ``out_reset`` during a memory test leaves the test running, because
+FIFO port B's registers do not take the output reset while the test runs them
+on ``core_clk``. The full behaviour at the ports is given in the interface
 specification, section "Reset behaviour". In a four-state simulation of the
-final netlist of run route-an, ``ring_out``, ``out_valid`` and ``out_data``
+final netlist of run route-bl, ``ring_out``, ``out_valid`` and ``out_data``
 held 0 during a 200 ns reset, and from 400 ns to 5.4 us none of them nor
 ``out_fwd`` was unknown and ``out_valid`` stayed low (gate-level four-state
 check).
@@ -358,11 +368,11 @@ follow each other without a gap when they are ready. The record fields and
 the handshake rules are given in the interface specification, section
 "Output port".
 
-On run route-an the data lines meet their 4.5 ns output delay with 1.124 ns
-to spare at the slow corner, so the receiver gets at least 5.62 ns of setup
-and 0.699 ns of hold at the chip's pins, before any skew between ``out_fwd``
-and the data lines on the board. ``out_ready`` meets its 5.0 ns budget with
-0.316 ns to spare at the slow corner.
+On run route-bl the data lines meet their 4.5 ns output delay with 0.799 ns
+to spare at the slow corner and their hold with 0.830 ns to spare at the fast
+corner, at the chip's pins and before any skew between ``out_fwd`` and the
+data lines on the board. ``out_ready`` meets its 5.0 ns budget with 0.373 ns
+to spare at the slow corner.
 
 The port carries 12.5 million records per second against 11.46 million at
 full probe rate. With ``out_ready`` low, the 256-record FIFO fills in 3,072
@@ -387,6 +397,8 @@ waits. Otherwise it is refused and ``test_refused`` (status bit 68) is set.
 #. Load 0x080 before the next request or the next arm. After a test the FIFO
    has been reset, and capture arms again only once ``arm`` has been seen 0
    after the test has ended.
+
+An ``out_reset`` during the test leaves it running (see `Resets`_).
 
 .. list-table:: Fail bits (valid with ``test_done``)
    :header-rows: 1
@@ -420,9 +432,9 @@ waits. Otherwise it is refused and ``test_refused`` (status bit 68) is set.
      - F1
      - FIFO lower half, two-port 256x32
 
-The test through the ring passed on the final netlist of run route-an, and
+The test through the ring passed on the final netlist of run route-bl, and
 with one macro output bit held at 0 (``B_DOUT[5]`` of F1) it set that macro's
-fail bit alone (run route-an, gate-level memory-test check). That simulation
+fail bit alone (run route-bl, gate-level memory-test check). That simulation
 uses the kit's behavioural SRAM models without delays.
 
 Scan test
@@ -431,9 +443,9 @@ Scan test
 Scan has eight chains. Each chain is clocked by one clock only, so no chain
 crosses a clock domain. Chain i enters at ``probe[i]`` and leaves at
 ``out_data[i]`` through a ``test_mode`` multiplexer ahead of the pad. The
-chain lengths come from the scan stitch of run route-an, the same as route-af's.
+chain lengths come from the scan stitch of run route-bl.
 
-.. list-table:: Scan chains on run route-an
+.. list-table:: Scan chains on run route-bl
    :header-rows: 1
    :widths: 12 18 20 22 28
 
@@ -446,12 +458,12 @@ chain lengths come from the scan stitch of run route-an, the same as route-af's.
      - ``core_clk``
      - ``probe[0]`` to ``probe[4]``
      - ``out_data[0]`` to ``out_data[4]``
-     - 1,273 each
+     - 1,268 each
    * - 5
      - ``core_clk``
      - ``probe[5]``
      - ``out_data[5]``
-     - 1,271
+     - 1,264
    * - 6
      - ``out_clk``
      - ``probe[6]``
@@ -466,18 +478,20 @@ chain lengths come from the scan stitch of run route-an, the same as route-af's.
      -
      -
      -
-     - 8,092
+     - 8,060
 
 In shift, ``test_mode`` and ``scan_en`` are held at 1 and ``rst_n`` at 1.
 ``test_mode`` bypasses the reset synchronizers, enables the root clock gates
-and keeps the FIFO port B clock on ``out_clk``. ``core_clk``, ``out_clk`` and
-``ring_clk`` all run at 50 ns (20 MHz), and the constraints give them the
-same waveform, rising together. Scan inputs have an input delay of 20 ns and
-scan outputs an output delay of 22 ns, both with a minimum of 0, against the
-clock of their chain. Loading the longest chain takes 1,273 shift cycles.
+and keeps the FIFO port B clock on ``out_clk``. ``scan_en`` opens the leaf
+clock gates of the elastic buffers and of the SRAM wrappers' memory-test
+registers. ``core_clk``, ``out_clk`` and ``ring_clk`` all run at 50 ns
+(20 MHz), and the constraints give them the same waveform, rising together.
+Scan inputs have an input delay of 20 ns and scan outputs an output delay of
+22 ns, both with a minimum of 0, against the clock of their chain. Loading the
+longest chain takes 1,268 shift cycles.
 
 The shift simulation through all eight chains passed on the final database of
-run route-an (gate-level scan-shift check). The constraints define shift only,
+run route-bl (gate-level scan-shift check). The constraints define shift only,
 so a capture cycle with ``scan_en`` low and ``test_mode`` high is not timed by
 any mode.
 
@@ -485,13 +499,13 @@ Power
 =====
 
 The project's idle-power check takes the activity of the testbench's
-sustained workload, simulated on the final netlist of run route-an, and sums
+sustained workload, simulated on the final netlist of run route-bl, and sums
 the power at the typical corner (1.2 V, 25 C) with parasitics extracted from
 the routed layout. The peak window has every pin toggling random data at full
 rate with the output streaming. The disarmed window follows the disarm, with
 all three clocks and the probes still running.
 
-.. list-table:: Power on run route-an (mW, typical corner)
+.. list-table:: Power on run route-bl (mW, typical corner)
    :header-rows: 1
    :widths: 22 20 18 18 22
 
@@ -501,67 +515,71 @@ all three clocks and the probes still running.
      - Pads
      - Total
    * - peak (30.32 to 50.32 us)
-     - 81.279
+     - 50.089
      - 31.256
      - 31.888
-     - 144.422
+     - 113.234
    * - disarmed (128.92 to 148.92 us)
-     - 4.189
+     - 4.813
      - 0.001
-     - 11.154
-     - 15.344
+     - 11.152
+     - 15.966
 
-Disarmed standard-cell power is 5.2% of peak, within the specification's 15%.
-The sign-off command's power check reads 108.5 mW for the workload on the same
-chip (run route-an). The two totals come from different tools and have not
-been reconciled.
+Disarmed standard-cell power is 9.6% of peak, within the specification's 15%.
+The sign-off command's power check reads 85.012 mW over the whole workload on
+the same chip (run route-bl). Of this, 42.101 mW is in the standard cells
+(18.720 mW clock tree, 19.714 mW sequential and 3.667 mW combinational),
+18.380 mW in the macros and 24.531 mW in the pads. The two totals come from
+different tools and have not been reconciled.
 
 Known limits
 ============
 
-The sign-off run of route-an, which also wrote its figures as the record,
+The sign-off run of route-bl, which also wrote its figures as the record,
 ended with::
 
-   SIGNOFF PASS niihau_cdr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS niihau_cdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The sign-off command's release bars, run on the same database, leave the
+kit's extra DRC rules out at this size and ended with::
+
+   SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Routing, antenna, DRC and LVS found no fault: no router violation, open or
-short, no net over an antenna ratio, no DRC marker outside the kit's own
-cells (metal density included), and a clean LVS comparison. No pin is over a
-slew, capacitance or fanout limit. Setup meets at every corner in every mode
-(worst +0.033 ns at slow, a lane 1 histogram path), hold too (worst
-+0.049 ns at fast), and the ``out_clk`` port registers lie within 0.116 ns of
-their mean at slow. The project's own checks pass: insertion delay at slow
-3.274 ns for ``core_clk`` and 2.990 ns for ``out_clk`` from the pads' core
-side, spares (2.33% in 130 groups, every grid point covered), decap, the
-floorplan check, the gate-level checks and the hand-off views.
+short, no net over an antenna ratio, no marker of the kit's whole DRC deck
+(863 rules, extra rules and metal density included) outside the kit's own
+cells, and a clean LVS comparison. No pin is over a slew,
+capacitance or fanout limit. Setup meets at every corner in every mode
+(worst +0.198 ns at slow, from the arm controller's ``clear`` register to the
+enable of the leaf clock gate of lane 1's pin 6), hold too (worst +0.050 ns at fast),
+and the ``out_clk`` port registers lie within 0.363 ns of their mean at slow.
+The project's own checks pass but one: insertion delay at slow at most
+2.840 ns for ``core_clk``, 3.073 ns for ``out_clk`` and 1.590 ns for
+``ring_clk`` from the clock pads, spares (2.31% in 130 groups, every grid
+point covered), decap, the floorplan check, the gate-level checks and the
+hand-off views. The strict antenna deck fails, as described below.
 
 What stays weak:
 
-- The worst setup path has 33 ps to spare at the slow corner; the chip has
-  no margin beyond the specification's 3% uncertainty and 5% derate.
-- The chip's and the functional ECO's sign-off runs leave out the extra
-  rules of the kit's deck. On the GDS of releases 1.1 and 1.2 they find four
-  ``Slt.c`` markers (metal wider than 30 um without a slit) on the 40 um
-  ring-to-pad stubs of four supply pads. Release 1.3's sign-off runs the
-  whole deck and finds none (run route-at). Its GDS finish draws the fill of
-  the whole die again, so its fill on Metal2 to Metal5 differs from release
-  1.2's in a few hundred polygons away from the stubs.
+- The worst setup path has 0.198 ns to spare at the slow corner beyond the
+  specification's 3% uncertainty and 5% derate.
 - The SRAM pin nets carry no antenna diode where the pin edge had no free
-  site; the sign-off antenna check does not see the SRAMs' inputs. The
-  stricter copy of the kit's antenna deck (project target
-  ``antenna-strict``) finds no marker on route-an's GDS.
+  site. The sign-off antenna check leaves out only the inputs of the bond
+  pads and the output pads, whose LEF gives no gate area. The stricter copy
+  of the kit's antenna deck (project target ``antenna-strict``) finds 10
+  markers (``Ant.b``, Metal3 to TopMetal2) on route-bl's GDS, all at one cell
+  input, whose cumulative metal ratio it reads at 200.05 against 200.
 - The SDF gate-level simulations (scan shift and memory test, slow and fast)
-  pass on release 1.1's database, with each cell's conditional arcs reduced
-  to its plain arc and none of the kit's timing checks applied.
+  pass on route-bl's final database, with each cell's conditional arcs
+  reduced to its plain arc and none of the kit's timing checks applied.
 - The phase pickers hold the specified 500 ppm and recover every bit up to
   about 1,000 ppm in the reference model, but beyond about 1,100 ppm some
   pins slip.
 
-Since route-n the RTL drives every SRAM input from a register in its wrapper
-(specification, section "SRAM wrappers"). Its testbench covers a disarm
-during the 256-cycle clear pass (at a pass cycle drawn from the seed; CI cuts
-the pass at its first, 128th and last cycle), the ``test_mode`` inputs of the scan-out
+The RTL drives every SRAM input from a register in its wrapper (specification,
+section "SRAM wrappers"). Its testbench covers a disarm during the 256-cycle
+clear pass (at a pass cycle drawn from the seed; CI cuts the pass at its
+first, 128th and last cycle), the ``test_mode`` inputs of the scan-out
 multiplexer and the reset bypass, a core reset releasing up to three fetched
 records, and an overflow directed at each cycle between the framer's choice
-and take; 27 of 30 mutants are caught (run route-an, sign-off mutants
-check).
+and take; 27 of 30 mutants are caught (run route-bl, sign-off mutants check).

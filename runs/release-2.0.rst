@@ -86,7 +86,8 @@ lane 0's channel at (485, 1090) um. Its net ``net11536`` runs 410 um on
 Metal2 to Metal4 from ``place11537``, a ``buf_1`` of the placement's repair.
 The router's own check, which the ECO rounds and the sign-off ``antenna``
 check use, reads the cumulative ratio at 199.48 against 200 on Metal3, so
-no round repaired it, and the deck sums 200.97. A ``repair_antennas`` with a
+no round repaired it, while the deck sums Metal1 to Metal3 to 200.05
+(198.48 of it on Metal3). A ``repair_antennas`` with a
 10% margin in the last round (commit b1c359d) found nothing, since it judges
 the global routes. Commit a65cbed reads the router's check net by net in the
 last round instead and puts a diode beside every gate pin within 10% of a

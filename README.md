@@ -49,7 +49,7 @@ Release 2.0 meets every target of the plan but the `core_clk` skew that
 `report_clock_skew` reads, which stays at 2.581 ns against 0.5 ns (open
 items). The strict antenna deck's markers lie on one 410 um net
 (`net11536`, into `_45807_/B1`), which the router's own check reads at
-199.48 of 200 on Metal3 and the deck at 200.97; commit a65cbed makes the
+199.48 of 200 on Metal3 and the deck at 200.05; commit a65cbed makes the
 last ECO round put a diode beside every gate pin within 10% of a ratio, and
 the chip has not yet been built and signed off with it. Figures are route-bl's, at commit 28192c3 (record "Release 2.0:
 power recovery"):
@@ -282,7 +282,7 @@ signoff` but the strict antenna deck. What remains open, weak or unmeasured:
   Metal2 to Metal4 from a `buf_1` of the placement's repair. The router's
   own check, which the ECO rounds and the sign-off `antenna` check use,
   reads its Metal3 cumulative ratio at 199.48 against 200, the deck at
-  200.97. Commit a65cbed makes the last ECO round put a diode beside every
+  200.05. Commit a65cbed makes the last ECO round put a diode beside every
   gate pin within 10% of a ratio (21 pins on route-bl's final database);
   a chip built with it has not been signed off.
 - `report_clock_skew` for `core_clk` is 2.581 ns (setup) and 1.895 ns (hold)
