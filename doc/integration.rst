@@ -10,21 +10,26 @@ bits as 64-bit records on an 8-bit forwarded-clock port at 100 MHz. A register
 ring on its own 20 MHz clock configures the part, reads its status and starts
 the memory test, and several parts can share one ring on a board.
 
-The measured figures below come from run route-bl (release 2.0), the release
+The measured figures below come from run route-bm (release 2.0), the release
 run in a clean clone (runs record "Release 2.0: power recovery"), and each
-names the check that read it. Release 2.0 is the chip to integrate. It has the
-pads, outline, macros, clocks, modes and port budgets of release 1.3,
-implemented again from its sources with leaf clock gates below the root gates
-and a new ``core_clk`` tree. Its sources hold the FIFO write-port reset that
-release 1.2 changed by a metal-only ECO and the split supply stubs that
-release 1.3 drew by a second one. They also hold two RTL mends. FIFO port B
-masks the output reset while the memory test runs it on ``core_clk``, and the
-SRAM wrappers' ``BIST_EN`` spacing assertions keep their history in a register
-that ``rst_n`` clears. The place and cell of every pad are given in the pad
-list, which was checked against route-bl's final database, and what is seen at
-the ports and in the ring registers in the interface specification. Figures
-marked as from the specification are targets and were not measured. What
-remains weak is listed under `Known limits`_.
+names the check that read it. Route-bm was built from the stage folder of run
+route-bl, whose stages ran from an empty build folder in a clean clone, by
+running the ECO stage and every stage after it again, so its stages before
+the ECO stage are route-bl's. Its last ECO round puts a diode beside each gate
+pin within 10% of an antenna ratio (21 diodes, 25 nets routed again). Release
+2.0 is the chip to integrate. It has the pads, outline, macros, clocks, modes
+and port budgets of release 1.3, implemented again from its sources with leaf
+clock gates below the root gates and a new ``core_clk`` tree. Its sources
+hold the FIFO write-port reset that release 1.2 changed by a metal-only ECO
+and the split supply stubs that release 1.3 drew by a second one. They also
+hold two RTL mends. FIFO port B masks the output reset while the memory test
+runs it on ``core_clk``, and the SRAM wrappers' ``BIST_EN`` spacing
+assertions keep their history in a register that ``rst_n`` clears. The place
+and cell of every pad are given in the pad list, which was checked against
+route-bm's final database, and what is seen at the ports and in the ring
+registers in the interface specification. Figures marked as from the
+specification are targets and were not measured. What remains weak is listed
+under `Known limits`_.
 
 Supplies
 ========
@@ -77,7 +82,7 @@ Static IR drop at the peak workload is 0.289% (3.47 mV) on ``VDD`` and
 0.252% (3.02 mV) on ``VSS``, against the specification's 1.6% (2% at 1.25
 times peak). The analysis feeds the core ring at the stubs beside the east
 and west supply pads and at both stubs of each north and south pad, eight
-points on ``VDD`` and nine on ``VSS`` (run route-bl, sign-off IR check). The
+points on ``VDD`` and nine on ``VSS`` (run route-bm, sign-off IR check). The
 current density in the stubs was measured on release 1.3 only (run
 route-at), where the densest stub carried 0.59 mA per um of width at 1.25
 times peak against the kit's 16 mA per um. It was not measured again on
@@ -180,10 +185,10 @@ tables still cover it (interface specification, section "Ports").
      - tied low in ``func`` and ``memtest``
      -
 
-The timing of run route-bl, one mode and corner a session as sign-off reads
+The timing of run route-bm, one mode and corner a session as sign-off reads
 it, gave these margins at the ports, the same in ``func`` and ``memtest``:
 
-.. list-table:: Port slack on run route-bl
+.. list-table:: Port slack on run route-bm
    :header-rows: 1
    :widths: 34 33 33
 
@@ -194,11 +199,11 @@ it, gave these margins at the ports, the same in ``func`` and ``memtest``:
      - +0.799 ns (``out_data[1]``)
      - +0.830 ns (``out_valid``)
    * - ``out_ready`` into the serializer
-     - +0.373 ns (``rest[40]`` register)
+     - +0.374 ns (``rest[40]`` register)
      - not reported
    * - ``ring_in``, ``ring_load`` into the ring
-     - +22.51 ns (``ring_load``)
-     - +0.76 ns (``ring_in``)
+     - +22.55 ns (``ring_load``)
+     - +0.75 ns (``ring_in``)
    * - ``ring_out``
      - +19.47 ns (``ring_out`` at its pin 7.03 ns after ``ring_clk``)
      - +2.05 ns
@@ -267,7 +272,7 @@ rest. An ``out_reset`` during a memory test leaves the test running, because
 FIFO port B's registers do not take the output reset while the test runs them
 on ``core_clk``. The full behaviour at the ports is given in the interface
 specification, section "Reset behaviour". In a four-state simulation of the
-final netlist of run route-bl, ``ring_out``, ``out_valid`` and ``out_data``
+final netlist of run route-bm, ``ring_out``, ``out_valid`` and ``out_data``
 held 0 during a 200 ns reset, and from 400 ns to 5.4 us none of them nor
 ``out_fwd`` was unknown and ``out_valid`` stayed low (gate-level four-state
 check).
@@ -368,10 +373,10 @@ follow each other without a gap when they are ready. The record fields and
 the handshake rules are given in the interface specification, section
 "Output port".
 
-On run route-bl the data lines meet their 4.5 ns output delay with 0.799 ns
+On run route-bm the data lines meet their 4.5 ns output delay with 0.799 ns
 to spare at the slow corner and their hold with 0.830 ns to spare at the fast
 corner, at the chip's pins and before any skew between ``out_fwd`` and the
-data lines on the board. ``out_ready`` meets its 5.0 ns budget with 0.373 ns
+data lines on the board. ``out_ready`` meets its 5.0 ns budget with 0.374 ns
 to spare at the slow corner.
 
 The port carries 12.5 million records per second against 11.46 million at
@@ -432,9 +437,9 @@ An ``out_reset`` during the test leaves it running (see `Resets`_).
      - F1
      - FIFO lower half, two-port 256x32
 
-The test through the ring passed on the final netlist of run route-bl, and
+The test through the ring passed on the final netlist of run route-bm, and
 with one macro output bit held at 0 (``B_DOUT[5]`` of F1) it set that macro's
-fail bit alone (run route-bl, gate-level memory-test check). That simulation
+fail bit alone (run route-bm, gate-level memory-test check). That simulation
 uses the kit's behavioural SRAM models without delays.
 
 Scan test
@@ -443,9 +448,9 @@ Scan test
 Scan has eight chains. Each chain is clocked by one clock only, so no chain
 crosses a clock domain. Chain i enters at ``probe[i]`` and leaves at
 ``out_data[i]`` through a ``test_mode`` multiplexer ahead of the pad. The
-chain lengths come from the scan stitch of run route-bl.
+chain lengths come from the scan stitch of run route-bm.
 
-.. list-table:: Scan chains on run route-bl
+.. list-table:: Scan chains on run route-bm
    :header-rows: 1
    :widths: 12 18 20 22 28
 
@@ -491,7 +496,7 @@ Scan inputs have an input delay of 20 ns and scan outputs an output delay of
 longest chain takes 1,268 shift cycles.
 
 The shift simulation through all eight chains passed on the final database of
-run route-bl (gate-level scan-shift check). The constraints define shift only,
+run route-bm (gate-level scan-shift check). The constraints define shift only,
 so a capture cycle with ``scan_en`` low and ``test_mode`` high is not timed by
 any mode.
 
@@ -499,13 +504,13 @@ Power
 =====
 
 The project's idle-power check takes the activity of the testbench's
-sustained workload, simulated on the final netlist of run route-bl, and sums
+sustained workload, simulated on the final netlist of run route-bm, and sums
 the power at the typical corner (1.2 V, 25 C) with parasitics extracted from
 the routed layout. The peak window has every pin toggling random data at full
 rate with the output streaming. The disarmed window follows the disarm, with
 all three clocks and the probes still running.
 
-.. list-table:: Power on run route-bl (mW, typical corner)
+.. list-table:: Power on run route-bm (mW, typical corner)
    :header-rows: 1
    :widths: 22 20 18 18 22
 
@@ -515,10 +520,10 @@ all three clocks and the probes still running.
      - Pads
      - Total
    * - peak (30.32 to 50.32 us)
-     - 50.089
+     - 50.090
      - 31.256
      - 31.888
-     - 113.234
+     - 113.235
    * - disarmed (128.92 to 148.92 us)
      - 4.813
      - 0.001
@@ -527,18 +532,22 @@ all three clocks and the probes still running.
 
 Disarmed standard-cell power is 9.6% of peak, within the specification's 15%.
 The sign-off command's power check reads 85.012 mW over the whole workload on
-the same chip (run route-bl). Of this, 42.101 mW is in the standard cells
-(18.720 mW clock tree, 19.714 mW sequential and 3.667 mW combinational),
+the same chip (run route-bm). Of this, 42.101 mW is in the standard cells
+(18.718 mW clock tree, 19.714 mW sequential and 3.668 mW combinational),
 18.380 mW in the macros and 24.531 mW in the pads. The two totals come from
 different tools and have not been reconciled.
 
 Known limits
 ============
 
-The sign-off run of route-bl, which also wrote its figures as the record,
-ended with::
+``make signoff`` on route-bm, whose sign-off run also wrote its figures as
+the record, ended with::
 
    SIGNOFF PASS niihau_cdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 7 passed, 0 failed
+
+The second line counts the project's own checks that ``make signoff`` runs
+beside the sign-off command.
 
 The sign-off command's release bars, run on the same database, leave the
 kit's extra DRC rules out at this size and ended with::
@@ -548,29 +557,28 @@ kit's extra DRC rules out at this size and ended with::
 Routing, antenna, DRC and LVS found no fault: no router violation, open or
 short, no net over an antenna ratio, no marker of the kit's whole DRC deck
 (863 rules, extra rules and metal density included) outside the kit's own
-cells, and a clean LVS comparison. No pin is over a slew,
-capacitance or fanout limit. Setup meets at every corner in every mode
-(worst +0.198 ns at slow, from the arm controller's ``clear`` register to the
-enable of the leaf clock gate of lane 1's pin 6), hold too (worst +0.050 ns at fast),
-and the ``out_clk`` port registers lie within 0.363 ns of their mean at slow.
-The project's own checks pass but one: insertion delay at slow at most
-2.840 ns for ``core_clk``, 3.073 ns for ``out_clk`` and 1.590 ns for
-``ring_clk`` from the clock pads, spares (2.31% in 130 groups, every grid
-point covered), decap, the floorplan check, the gate-level checks and the
-hand-off views. The strict antenna deck fails, as described below.
+cells, and a clean LVS comparison. No pin is over a slew, capacitance or
+fanout limit. Setup meets at every corner in every mode (worst +0.193 ns at
+slow, from the arm controller's ``clear`` register to the enable of the leaf
+clock gate of lane 1's pin 6), hold too (worst +0.052 ns at fast), and the
+``out_clk`` port registers lie within 0.363 ns of their mean at slow. The
+project's own checks pass: insertion delay at slow at most 2.836 ns for
+``core_clk``, 3.073 ns for ``out_clk`` and 1.590 ns for ``ring_clk`` from the
+clock pads, spares (2.31% in 130 groups, every grid point covered), decap, the
+floorplan check, the gate-level checks, the hand-off views and the strict
+antenna deck.
 
 What stays weak:
 
-- The worst setup path has 0.198 ns to spare at the slow corner beyond the
+- The worst setup path has 0.193 ns to spare at the slow corner beyond the
   specification's 3% uncertainty and 5% derate.
 - The SRAM pin nets carry no antenna diode where the pin edge had no free
   site. The sign-off antenna check leaves out only the inputs of the bond
   pads and the output pads, whose LEF gives no gate area. The stricter copy
-  of the kit's antenna deck (project target ``antenna-strict``) finds 10
-  markers (``Ant.b``, Metal3 to TopMetal2) on route-bl's GDS, all at one cell
-  input, whose cumulative metal ratio it reads at 200.05 against 200.
+  of the kit's antenna deck (project target ``antenna-strict``) finds no
+  marker in its 31 rules on route-bm's GDS.
 - The SDF gate-level simulations (scan shift and memory test, slow and fast)
-  pass on route-bl's final database, with each cell's conditional arcs
+  pass on route-bm's final database, with each cell's conditional arcs
   reduced to its plain arc and none of the kit's timing checks applied.
 - The phase pickers hold the specified 500 ppm and recover every bit up to
   about 1,000 ppm in the reference model, but beyond about 1,100 ppm some
@@ -582,4 +590,4 @@ clear pass (at a pass cycle drawn from the seed; CI cuts the pass at its
 first, 128th and last cycle), the ``test_mode`` inputs of the scan-out
 multiplexer and the reset bypass, a core reset releasing up to three fetched
 records, and an overflow directed at each cycle between the framer's choice
-and take; 27 of 30 mutants are caught (run route-bl, sign-off mutants check).
+and take; 27 of 30 mutants are caught (run route-bm, sign-off mutants check).

@@ -154,8 +154,15 @@ What was not checked
   them. The clear pass makes no FIFO access, and in a test port B's first
   access comes long after its history has refilled.
 - The port A run passes on commit 5392f19 too, so it guards the mask and not
-  the fault. A core reset during the test with ``out_reset`` held, and
-  ``u_port_b_reset`` in the netlist and its timing, were not checked.
+  the fault. A core reset during the test with ``out_reset`` held was not
+  simulated, and neither check runs on the gate-level netlist.
+- ``u_port_b_reset`` stands in the netlist of the release 2.0 chip (runs
+  route-bl and route-bm), whose sign-off timed every mode and corner with
+  it (``func`` holds its select input at 0), and the sign-off crossing
+  check found no crossing from the output domain's reset into port B's
+  registers in ``memtest``. On the netlist of commit 5392f19 the same
+  check lists the ``u_fifo_reset.out_live`` and output reset synchronizer
+  crossings into ``b_dout_q`` and ``macro_b_*``.
 - The benches read internal nets by name (the lane clock, ``clear``, the
   wrappers' ``bist_en`` and ``bist_en_q``, the FIFO collars' state and half,
   and the reset nets), so a rename stops their build.

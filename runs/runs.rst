@@ -666,5 +666,14 @@ floorplan without synthesis buffers.
      - 0.050
      - 0
      - 0 router violations; whole deck with extra rules, no marker; strict antenna deck 10 markers
-     - 942,950
+     - 942,955
+     - Release 2.0: power recovery
+   * - route-bm
+     - release 2.0, the chip to hand on: route-bl's stage folder in a clean clone at commit a65cbed, the ECO stage and all after it built again (21 antenna diodes in the last round), ``make signoff`` passes every step
+     - 0.193
+     - 0
+     - 0.052
+     - 0
+     - 0 router violations; whole deck with extra rules, no marker; strict antenna deck no marker
+     - 943,112
      - Release 2.0: power recovery

@@ -10,59 +10,61 @@ A register ring on its own 20 MHz clock configures the part, reads its status
 and starts a March C- test of the eight SRAM macros. The chip is one flat
 level, `niihau_cdr`, with 64 pads.
 
-<img src="runs/release-2.0/route-bl-final.png" width="360" alt="routed chip">
+<img src="runs/release-2.0/route-bm-final.png" width="360" alt="routed chip">
 
-Release 2.0's routed chip, run route-bl, with seal ring space, pad ring and
+Release 2.0's routed chip, run route-bm, with seal ring space, pad ring and
 the eight SRAM macros in their bands (record "Release 2.0: power recovery").
 
 ## Status
 
-Release 2.0 (run route-bl, built at commit a3013fe, signed off at commit
-28192c3) is **signed off** by the sign-off command and is the chip to hand
-on. One own check of its `make signoff` failed: the strict antenna deck
-finds 10 markers at one gate (open items). It is `niihau_cdr`
-implemented again from its sources to recover power: 32 leaf clock gates in
-the pins' elastic buffers and 8 over the SRAM wrappers' memory-test
-registers sit below the root gates, and the `core_clk` tree is grown per
-region and balanced. Its sources take in the W5 fix, the locked testbench
-and the split supply stubs, and two RTL mends: the SRAM wrappers' `BIST_EN`
-spacing assertions keep their history in a register that `rst_n` clears,
-and FIFO port B masks the output reset while the memory test runs it on
-`core_clk` (section "RTL changes", record "RTL mends").
+Release 2.0 (run route-bm, commit a65cbed) is **signed off** and is the chip
+to hand on. It is `niihau_cdr` implemented again from its sources to recover
+power: 32 leaf clock gates in the pins' elastic buffers and 8 over the SRAM
+wrappers' memory-test registers sit below the root gates, and the `core_clk`
+tree is grown per region and balanced. Its sources take in the W5 fix, the
+locked testbench and the split supply stubs, and two RTL mends: the SRAM
+wrappers' `BIST_EN` spacing assertions keep their history in a register that
+`rst_n` clears, and FIFO port B masks the output reset while the memory test
+runs it on `core_clk` (section "RTL changes", record "RTL mends").
 
-`make signoff SIGNOFF_RECORD=--record` in a clean clone beside the locked
-limits, with an empty build folder, built the chip from synthesis to the GDS
-in 54 minutes and ended:
+The chip was built twice, each time in a clean clone beside the locked
+limits at the pinned eight threads (record "Release 2.0: power recovery").
+Run route-bl built it from an empty build folder at commit a3013fe in 54
+minutes, and its `make signoff SIGNOFF_RECORD=--record` (at 28192c3, no
+stage input changed) passed sign-off, and the release bars, but one own
+check: the kit's antenna deck with strict diodes found 10 markers at one
+gate, whose 410 um net the router's own check reads at 199.48 of 200.
+Commit a65cbed makes the last ECO round put a diode beside every gate pin
+within 10% of an antenna ratio. Run route-bm took a copy of route-bl's stage
+folder into a clean clone at a65cbed. Every stage before the ECO stage
+matched its record and was kept, and the ECO stage and all after it ran
+again: its first two rounds came out byte for byte as route-bl's, and the
+last put in 21 diodes and routed 25 nets again with no violation. `make
+signoff SIGNOFF_RECORD=--record` there ended:
 
     SIGNOFF PASS niihau_cdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    signoff: antenna-strict failed
-    signoff: 6 passed, 1 failed
+    signoff: 7 passed, 0 failed
 
 Its `drc` check ran the kit's whole deck with the extra rules (`[decks]
-extra_rules = true`). Then `signoff run signoff/niihau_cdr.toml --release`
-in the same clone, whose bars leave the extra rules out above 10,000 cells,
-ended:
+extra_rules = true`, 863 rules, no marker). Then `signoff run
+signoff/niihau_cdr.toml --release` in the same clone, whose bars leave the
+extra rules out above 10,000 cells, ended:
 
     SIGNOFF PASS niihau_cdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Release 2.0 meets every target of the plan but the `core_clk` skew that
 `report_clock_skew` reads, which stays at 2.581 ns against 0.5 ns (open
-items). The strict antenna deck's markers lie on one 410 um net
-(`net11536`, into `_45807_/B1`), which the router's own check reads at
-199.48 of 200 on Metal3 and the deck at 200.05; commit a65cbed makes the
-last ECO round put a diode beside every gate pin within 10% of a ratio, and
-the chip has not yet been built and signed off with it. Figures are route-bl's, at commit 28192c3 (record "Release 2.0:
-power recovery"):
+items). Figures are route-bm's, at commit a65cbed:
 
-| release 2.0 target | required | release 2.0 (route-bl) | release 1.3 |
+| release 2.0 target | required | release 2.0 (route-bm) | release 1.3 |
 |---|---|---|---|
-| standard-cell power on the workload (sign-off `power_mw` less `macro_power_mw` and `pad_power_mw`) | at least 20% below release 1.3 | 42.101 mW, 35.8% below (clock 18.720, sequential 19.714, combinational 3.667); `power_mw` 85.012 | 65.581 mW; `power_mw` 108.49 |
-| disarmed standard-cell power (own gate-level estimate, typical corner) | at most 15% of peak | 9.6%: 4.813 mW against 50.089 mW | 5.2%: 4.189 against 81.279 mW |
-| setup at slow, every mode | at least +0.100 ns | +0.198 ns (`func` and `memtest`, `u_arm_ctrl.clear_reg` to a leaf gate's enable); `shift` +1.167 ns | +0.034 ns |
-| hold, every corner | at least 0 | +0.050 ns (fast) | +0.044 ns |
-| `core_clk` skew on timed paths (`report_clock_skew`, `func`) | at most 0.5 ns | **missed**: 2.581 ns setup and 1.895 ns hold at slow, 1.244 and 0.804 ns at fast, each from `u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin; register arrival spread 0.713 ns at slow | about 1.0 ns; spread 1.48 ns |
-| insertion delay from each clock pad, slow | at most 3.5 ns | `core_clk` 1.924 to 2.840 ns, `out_clk` 1.362 to 3.073 ns, `ring_clk` 1.203 to 1.590 ns | 3.274 ns |
-| kit's whole DRC deck with its extra rules | no marker | no marker: 863 rules in `make signoff`'s `drc` check (2,968 s); the release run's 591 rules without the extra rules, no marker | no marker |
+| standard-cell power on the workload (sign-off `power_mw` less `macro_power_mw` and `pad_power_mw`) | at least 20% below release 1.3 | 42.101 mW, 35.8% below (clock 18.718, sequential 19.714, combinational 3.668); `power_mw` 85.012 | 65.581 mW; `power_mw` 108.49 |
+| disarmed standard-cell power (own gate-level estimate, typical corner) | at most 15% of peak | 9.6%: 4.813 mW against 50.090 mW | 5.2%: 4.189 against 81.279 mW |
+| setup at slow, every mode | at least +0.100 ns | +0.193 ns (`func` and `memtest`, `u_arm_ctrl.clear_reg` to a leaf gate's enable); `shift` +1.166 ns | +0.034 ns |
+| hold, every corner | at least 0 | +0.052 ns (fast) | +0.044 ns |
+| `core_clk` skew on timed paths (`report_clock_skew`, `func`) | at most 0.5 ns | **missed**: 2.581 ns setup and 1.895 ns hold at slow, 1.244 and 0.804 ns at fast, each from `u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin; register arrival spread 0.707 ns at slow | about 1.0 ns; spread 1.48 ns |
+| insertion delay from each clock pad, slow | at most 3.5 ns | `core_clk` 1.926 to 2.836 ns, `out_clk` 1.362 to 3.073 ns, `ring_clk` 1.202 to 1.590 ns | 3.274 ns |
+| kit's whole DRC deck with its extra rules | no marker | no marker: 863 rules in `make signoff`'s `drc` check; the release bars' 591 rules, no marker | no marker |
 | locked limits, locked testbench, scan and memory-test runs on the final netlist | pass | sign-off as above; gate-level checks pass (scan shift 8 of 8 chains, 8,060 flops; memory test clean and damaged; four-state reset check; SDF runs at slow and fast) | pass |
 
 Release 1.3 (commit 46cce88) stays signed off as it was (section "Release
@@ -221,11 +223,11 @@ Release 2.0's RTL adds the leaf clock gates (section "Release 2.0") and two
 mends (record "RTL mends"). The SRAM wrappers' `bist_enable_after`
 assertions took `$past` on their gated clocks, whose history `disable iff`
 does not clear, so after a power-up from random state they compared the first
-lane edges of the clear pass with samples from before `rst_n`; the history is
-now a register that the reset clears, which synthesis removes. And FIFO port
-B's registers took the output reset while the memory test runs them on
+lane edges of the clear pass with samples from before `rst_n`. The history is
+now a register that the reset clears, which synthesis removes. FIFO port B's
+registers took the output reset while the memory test runs them on
 `core_clk`, so an `out_reset` in port B's half of a test failed both FIFO
-macros; the output reset now reaches them through `u_core.u_port_b_reset`,
+macros. The output reset now reaches them through `u_core.u_port_b_reset`,
 an OR with the port B clock select, which masks it for the test.
 
 ## Sign-off of run route-an
@@ -273,20 +275,11 @@ tables are in the record "Closure of the routed chip".
 
 ## Open items
 
-Release 2.0 (route-bl) passes sign-off and every own check of `make
-signoff` but the strict antenna deck. What remains open, weak or unmeasured:
+Release 2.0 (route-bm) passes sign-off and every own check of `make
+signoff`. What remains open, weak or unmeasured:
 
-- The strict antenna deck (`make antenna-strict`) finds 10 markers on
-  route-bl's GDS, Ant.b on Metal3 to TopMetal2 at the gate `_45807_/B1`
-  (an `o21ai_1` in lane 0's channel), whose net `net11536` runs 410 um on
-  Metal2 to Metal4 from a `buf_1` of the placement's repair. The router's
-  own check, which the ECO rounds and the sign-off `antenna` check use,
-  reads its Metal3 cumulative ratio at 199.48 against 200, the deck at
-  200.05. Commit a65cbed makes the last ECO round put a diode beside every
-  gate pin within 10% of a ratio (21 pins on route-bl's final database);
-  a chip built with it has not been signed off.
 - `report_clock_skew` for `core_clk` is 2.581 ns (setup) and 1.895 ns (hold)
-  at slow on route-bl, against release 2.0's target of 0.5 ns, from
+  at slow on route-bm, against release 2.0's target of 0.5 ns, from
   `u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin; `make
   clock-stages` fails on it. A clock gate's enable check is timed against
   the gate's own clock, so while the root gates stand beside the pad this
@@ -297,10 +290,10 @@ signoff` but the strict antenna deck. What remains open, weak or unmeasured:
   to the registers it gates, with the same enable (gate cloning), would put
   the gate's clock pin within a leaf stage of its enable register; that
   changes the netlist below the root gates and has not been tried. The
-  register arrival spread is 0.713 ns at slow, from the framer's `take_pin`
+  register arrival spread is 0.707 ns at slow, from the framer's `take_pin`
   registers, which are clocked early on purpose, to the latest buffer bits,
   and the own check fails on it too against 0.5 ns.
-- The setup margin (+0.198 ns at slow) is set by a clock gate's enable,
+- The setup margin (+0.193 ns at slow) is set by a clock gate's enable,
   `u_arm_ctrl.clear_reg` to lane 1's pin 6 leaf gate, which loses 1.2 ns to
   the tree below the gate and passes `buf_1` repeaters of the placement's
   repair. The ECO rounds stop at zero slack.
@@ -320,7 +313,16 @@ signoff` but the strict antenna deck. What remains open, weak or unmeasured:
   rounds' electrical and setup repairs use no `buf_1`, `buf_2` or delay
   cell; the estimate itself is unchanged.
 - The tree stage and the global route repeat exactly (two builds of
-  route-bi); the detailed route and the ECO rounds were not built twice.
+  route-bi), and so do the first two ECO rounds (route-bl and route-bm);
+  the detailed route was not built twice.
+- The last ECO round's diode scan reads the router's antenna check net by
+  net (781 s), and its 10% margin rests on one net: the strict deck read
+  200.05 where the router read 199.48 of 200. The strict deck passes on
+  route-bm, but a net whose two readings differ by more than 10% would pass
+  the scan unseen.
+- Route-bm's build folder was not empty: it kept route-bl's stages before
+  the ECO stage, whose records matched. Route-bl built those stages from an
+  empty folder.
 - The memory-test gates' own checks were written with their RTL, not apart
   from it as the buffer gates' were.
 
@@ -437,23 +439,23 @@ models at slow, typical and fast (each written in a session with only that
 corner loaded, from the functional constraints without a driving cell), the
 netlist with and without supply pins, SPEF at each corner, the constraints of
 each mode as the timer holds them after the tree, and SDF at slow and fast.
-The views to hand on are release 2.0's, written from route-bl's final
+The views to hand on are release 2.0's, written from route-bm's final
 database into `build/flow/views` by its `make signoff`, where all 15 read
 back (`read-back: 15 passed, 0 failed`), as on release 1.3's, route-ap's and
 route-an's.
 
 `doc/pads.rst` is the pad list, generated by `scripts/pad_list.py` (`make
-pad-list`, checked by `make check-pads`, which passes on route-bl's final
+pad-list`, checked by `make check-pads`, which passes on route-bm's final
 database: 64 pads as planned), and `doc/integration.rst` holds the
 integration notes with route-an's figures, which route-ap gives again.
 
 The gate-level checks run on the final netlist, the one that sign-off
 judged: the scan shift through all 8 chains, the memory test through the
 ring (clean and with a damaged macro output), the four-state reset check and
-the disarmed power estimate pass at zero delay (`gate-checks`, on route-bl
+the disarmed power estimate pass at zero delay (`gate-checks`, on route-bm
 and, without the power estimate, on route-ap). The SDF runs
 (targets `scan-sim-sdf-slow`, `scan-sim-sdf-fast`, `memtest-sim-sdf-slow` and
-`memtest-sim-sdf-fast`, or `make gate-checks GATE_SDF=1`) pass on route-bl's
+`memtest-sim-sdf-fast`, or `make gate-checks GATE_SDF=1`) pass on route-bm's
 database and views, and on route-ap's since commit bba920f (section "Release
 1.1"). Icarus
 applies the kit's delays but none of its timing checks, so these runs cannot
@@ -480,15 +482,16 @@ What changed (specification, sections "Leaf clock gates" and "Clock trees"):
 | a leaf gate in each pin's elastic buffer (32), enable `write \| take \| clear \| disarm`, test enable `scan_en`, assertion `closed_gate_holds` | locked bench 12 of 12 runs, throughput 100%, 0 lost bits; duty 7.48% to 7.99% against 8.33% planned on the workload; the assertion fires on a copy without the take term (review case P1) | gating-checks |
 | a leaf gate over each SRAM wrapper's memory-test registers (8), enable `bist_active \| test_start` | closed over the whole workload, open in the memory test while its collar is busy plus two edges; assertions `closed_gate_holds` and `idle_holds` fire on their fault copies | gating-checks |
 | `core_clk` trees per region between and beside the macro rows, fed from hubs in the east column, balanced by `sg13g2_buf_4` chains; windows legalised by the flow's own row-shift legaliser | tree stage and global route repeat byte for byte (two builds of route-bi) | route-bi |
-| 8% of each lane channel's rows held free during global placement; ECO repairs without `buf_1`, `buf_2` or delay cells outside the hold repair | route-bj's and route-bl's ECO rounds converge with no router violation | route-bj, route-bl |
+| 8% of each lane channel's rows held free during global placement; ECO repairs without `buf_1`, `buf_2` or delay cells outside the hold repair | route-bj's, route-bl's and route-bm's ECO rounds converge with no router violation | route-bj, route-bm |
 | W5 fix in the RTL, locked testbench in `tb/` | the resets run passes on the RTL and stops on the hold check on a copy without the fix (`make w5-fault`) | w5-fault |
-| split supply stubs drawn by `flow/pdn.tcl` | on release 1.3's macro database the stubs and their cut arrays equal release 1.3's released ones shape for shape; route-bl's whole-deck DRC below | route-bl |
+| split supply stubs drawn by `flow/pdn.tcl` | on release 1.3's macro database the stubs and their cut arrays equal release 1.3's released ones shape for shape; route-bm's whole-deck DRC below | route-bm |
 | the SRAM wrappers' `bist_en` history in a register, FIFO port B's output reset masked in the memory test | `make bist-history` and `make port-b-reset` pass, and fail on commit 5392f19's RTL and on the fault copies | record "RTL mends" |
 
-### The release run
+### The release runs
 
-Route-bl's stages at the pinned eight threads, slow corner, `func` (record
-"Release 2.0: power recovery"):
+Route-bl's stages from an empty build folder at the pinned eight threads,
+slow corner, `func`; route-bm ran the ECO stage again (record "Release 2.0:
+power recovery"):
 
 | stage | result |
 |---|---|
@@ -496,41 +499,48 @@ Route-bl's stages at the pinned eight threads, slow corner, `func` (record
 | placement, clock tree | setup and hold met |
 | global route | -0.185 ns on 13 endpoints after the driver buffers, met after the repair; no overflow; 4.269 m |
 | detailed route (1,335 s) | no violation; extracted, setup -0.362 ns on one endpoint, hold -0.093 ns in `shift` at fast |
-| ECO rounds (356, 337 and 228 s) | 99, 32 and 0 nets routed again, each with no violation; setup and hold met after the first |
+| ECO rounds 1 and 2 | 99 and 32 nets routed again, each with no violation; setup and hold met after the first; byte for byte the same in route-bl and route-bm |
+| ECO round 3 | route-bl: nothing to repair; route-bm: 21 diodes, 25 nets routed again, no violation after the fourth pass |
 
-Sign-off (`make signoff`) on the final database:
+Sign-off (`make signoff`) on route-bm's final database:
 
-| check | result on route-bl |
+| check | result on route-bm |
 |---|---|
 | lock, design, size, structure, placement, bench, antenna, crossings, grid, equiv, coverage, parasitics, electrical, corners, slack, routing, macros, power, constrained, clocks, sdc, exceptions, ir, gatesim, rtl, lvs, mutants, drc, goals | pass (29); `record` wrote `runs/signoff.csv` |
-| slack | 57 of 57 items: setup +0.198 ns at slow (`func`, `memtest`), +1.167 ns in `shift`; hold +0.050 ns at fast |
+| slack | 57 of 57 items: setup +0.193 ns at slow (`func`, `memtest`), +1.166 ns in `shift`; hold +0.052 ns at fast |
 | clocks | 27 of 27 items; `out_clk` port skew 0.363 ns (limit 0.5); clock-pin slew 78 ps at typical (limit 150) |
 | power, ir | 85.012 mW on the workload, standard cells 42.101 mW; static drop 0.289% (3.47 mV) on `VDD`, 0.252% on `VSS` (limit 1.6%) |
 | crossings | 14 of 14 items; in `memtest` no crossing runs from the output domain's reset into port B's registers |
-| drc, lvs | the kit's whole deck, 863 rules with the extra rules, no marker outside the kit's cells (2,968 s); LVS clean |
-| cells, wire | 942,950 um2 of cells, 3.174 m of wire, 44,529 synthesized cells |
+| drc, lvs | the kit's whole deck, 863 rules with the extra rules, no marker outside the kit's cells (3,246 s); LVS clean |
+| cells, wire | 943,112 um2 of cells, 3.175 m of wire, 44,529 synthesized cells |
+
+Route-bl's sign-off read the same but for setup +0.198 ns, hold +0.050 ns,
+942,955 um2 of cells and 3.174 m of wire, and ended `SIGNOFF PASS
+niihau_cdr: 29 passed`, with the release bars' `SIGNOFF PASS niihau_cdr: 30
+passed`.
 
 The project's own checks in the same `make signoff`:
 
-| own check | result on route-bl |
+| own check | result on route-bm |
 |---|---|
 | floorplan and scan check | pass |
-| insertion delay from each clock pad, every mode and corner | pass: at slow `core_clk` 2.840 ns, `out_clk` 3.073 ns, `ring_clk` 1.590 ns at most; at fast 1.239, 1.342 and 0.679 ns |
+| insertion delay from each clock pad, every mode and corner | pass: at slow `core_clk` 2.836 ns, `out_clk` 3.073 ns, `ring_clk` 1.590 ns at most; at fast 1.238, 1.342 and 0.680 ns |
 | clock-pin slew | nothing to judge: no SDC of any mode sets a clock-path transition limit (the sign-off clocks check judges 150 ps at the typical corner) |
 | spares, decap (`layout-targets`) | pass |
 | hand-off views | 15 of 15 read back |
 | gate-level checks (`GATE_SDF=1`) | pass: scan shift 8 of 8 chains (8,060 flops), memory test through the ring clean and with F1's `B_DOUT[5]` held at 0 (fail bit 7 alone), four-state reset check, disarmed power 9.6% of peak, and the scan and memory-test SDF runs at slow and fast |
 | spare check's fault run | fails on the copy as it must |
-| strict antenna deck on the GDS | **fails**: 10 markers (Ant.b on Metal3 to TopMetal2) at `_45807_/B1`, whose net `net11536` runs 410 um from a `buf_1` of the placement's repair; the router's check reads it at 199.48 of 200 on Metal3 |
+| strict antenna deck on the GDS | pass: 31 rules, no marker (on route-bl 10 markers at `_45807_/B1`, whose net the last round now gives a diode) |
 
 `make clock-stages` on the final database with its extracted parasitics
 (not part of `make signoff`) reads the register arrival spread and
 `report_clock_skew`, and fails on both against 0.5 ns: `core_clk` spreads
-0.713 ns at slow over 7,782 register clock pins (2.127 ns at
-`u_framer.take_pin[2]_reg` to 2.840 ns at a buffer bit of lane 0's pin 11),
+0.707 ns at slow over 7,782 register clock pins (2.129 ns at
+`u_framer.take_pin[2]_reg` to 2.836 ns at a buffer bit of lane 0's pin 11),
 and `report_clock_skew` reads 2.581 ns (setup) from
 `u_arm_ctrl.lane_enable_reg` to the lane root gate's clock pin. At the tree
-stage, on the placement estimate, the same report reads 2.482 ns (setup) and 1.803 ns (hold) over a register spread of 0.564 ns.
+stage, on the placement estimate, the same report reads 2.482 ns (setup) and
+1.803 ns (hold) over a register spread of 0.564 ns.
 
 How the flow got there, run by run from route-av, is in the record "Release
 2.0 trials".
@@ -891,7 +901,7 @@ cells, so the whole deck is judged by `make signoff`.
 runs the kit's antenna deck with the diode edits that the sign-off command's
 help gives (`scripts/antenna_strict.sh`; the deck is written into the stage
 folder from the installed kit at run time) on the final GDS and fails on any
-marker; `make signoff` runs it at four threads (1,010 s on route-bl).
+marker; `make signoff` runs it at four threads (1,020 s on route-bm).
 Its negative test: `$PYTHON_EXE tests/antenna_bad.py /tmp/bad.gds; make
 antenna-strict ANTENNA_GDS=/tmp/bad.gds DESIGN=antenna_bad` must fail.
 
