@@ -176,7 +176,7 @@ moved them.
 | floorplan and scan check on the placed database | pass on route-an (116 nets round a macro row's end, 140 allowed then) and on route-af; on release 2.0's route-bg 146 nets, 150 allowed since commit bb7ec0a (its west passages take no logic, and it routed with no overflow and no router violation); fails on damaged copies and on route-n's placement (record "Floorplan check on a bad database") | `make check-floorplan` |
 | pad list against the specification's pad plan (`scripts/pad_list.py`) | pass on route-an's final database (64 pads as planned); fails on a copy with two pads swapped and on one with a pad removed | `make check-pads` |
 | strict antenna deck on the final GDS (`scripts/antenna_strict.sh`: the kit's antenna deck with the diode edits of the sign-off help, generated at run time) | pass on route-an's GDS, no marker in 31 rules (26 minutes at four threads); no marker either on route-al's GDS (run by hand with the same edits before the target existed); fails on `tests/antenna_bad.py`'s gate under a 100 um Metal1 plate (7 markers) | `make antenna-strict` |
-| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 12 passed, 0 failed`, exit 0, in 1,317 s at commit dd45c64 (with a detailed route of eight threads running beside it for the whole run); in 959 s at commit 21cbdb2 (with an ECO stage of eight threads and a sign-off drop analysis beside it); in 1,037 s at commit 45e7df3 (with an ECO round of eight threads beside it); before, in 1,052 s (17.5 minutes) at commit 69424fc, alone on the machine, with its three groups side by side: flow group 722 s and the early sign-off after it (104 s), sign-off checks 722 s and the W5 negative run after them (322 s), the third group (model, proof, arming seeds, leaf gate checks) 918 s in turn. At 5b5ffd4, with the W5 run in the third group, it passed in 1,168 s, and the same steps took about a third longer than at d23e079 (880 s) and 77ffb0a (776 s); the flow's steps that CI runs did not change between them. Release 1.3's CI (46cce88) took 781 s | `make ci` |
+| CI from a clean clone with an empty HOME (`.ci/run`) | `ci: 14 passed, 0 failed`, exit 0, in 453 s at commit 4c3a9bf, alone on the machine (flow group 304 s and the early sign-off 48 s, sign-off checks 365 s and the W5 run 85 s, the third group 403 s in turn), and in 421 s at commit 28192c3 beside a sign-off run; before the two mends' checks, `ci: 12 passed, 0 failed` in 1,317 s at commit dd45c64 (with a detailed route of eight threads running beside it for the whole run); in 959 s at commit 21cbdb2 (with an ECO stage of eight threads and a sign-off drop analysis beside it); in 1,037 s at commit 45e7df3 (with an ECO round of eight threads beside it); before, in 1,052 s (17.5 minutes) at commit 69424fc, alone on the machine, with its three groups side by side: flow group 722 s and the early sign-off after it (104 s), sign-off checks 722 s and the W5 negative run after them (322 s), the third group (model, proof, arming seeds, leaf gate checks) 918 s in turn. At 5b5ffd4, with the W5 run in the third group, it passed in 1,168 s, and the same steps took about a third longer than at d23e079 (880 s) and 77ffb0a (776 s); the flow's steps that CI runs did not change between them. Release 1.3's CI (46cce88) took 781 s | `make ci` |
 
 The testbench's runs are `workload`, `tracking`, `wrap`, `threshold`,
 `ring`, `arming` (disarm, re-arm, and a disarm during the 256-cycle clear
