@@ -342,11 +342,11 @@ signoff`. What remains open, weak or unmeasured:
 - The placement's repair still strings `buf_1` cells on long nets. Keeping
   `buf_1` out of repair (run route-aj) gave a worse placement and was not
   taken.
-- SRAM pin nets carry no diode where the pin edge has no free site within
-  50 um of the pin (1,954 nets on route-al); the sign-off antenna check does
-  not see the SRAMs' inputs. The stricter deck (`make antenna-strict`) finds
-  no marker on route-an's GDS, nor on route-al's, route-ap's or the ECO's.
-  Since release 2.0 it is part of `make signoff`.
+- The sign-off antenna check leaves out the inputs of the bond pads and the
+  output pads, whose LEF gives no gate area. The stricter deck (`make
+  antenna-strict`), part of `make signoff` since release 2.0, finds no
+  marker on route-bm's GDS, nor on route-an's, route-al's or route-ap's; on
+  route-bl it found 10 at one gate, before the last ECO round's diodes.
 - Release 1.1 keeps design review case W5: a core reset just after a FIFO
   write's macro edge can change port A's inputs inside the macro's hold
   window while the read side still reads that row. Release 1.2 fixes it by
@@ -877,7 +877,11 @@ The ECO stage on the routed database runs three rounds, each on the one
 before's extracted parasitics (`ECO_REPAIR=1`, the default; `ECO_ROUND`
 timing or drive, `ECO_REPAIR=0` writes the routed database as it is). The
 rounds and their commands are in `flow/eco.mk`, which the stage's record
-holds, so a change of the rounds alone reruns the stage.
+holds, so a change of the rounds alone reruns the stage. The last round
+also puts a diode beside every gate pin whose antenna ratio on some layer
+is within `ECO_ANTENNA_MARGIN` (10%) of its limit, on nets of
+`ECO_ANTENNA_MIN_WIRE` (50 um) or more, as the router's own check reads it
+net by net (about 13 minutes).
 
     python3 scripts/eco_config.py OUTPUT [--functional] [--nets-rerouted N] [--check]
 
