@@ -824,7 +824,7 @@ list and the integration notes. All of these now follow route-an.
 | `constraints/` | SDC for the modes `func`, `shift` and `memtest` |
 | `flow/` | flow stages (Yosys, OpenROAD Tcl, Python on OpenDB) and settings |
 | `scripts/` | own checks on the placed, routed and final databases and netlists |
-| `tests/` | benches of the own gate-level checks |
+| `tests/` | benches of the own gate-level and RTL checks, their fault-copy generators and cell stand-ins |
 | `signoff/` | sign-off configuration of the chip, the specification's locked limits, open items |
 | `runs/` | run table, run records, report excerpts and layout pictures |
 
